@@ -45,7 +45,8 @@ source.
 
 A command is taken in a cycle of ``clk_core`` in which ``host_cmd_valid`` and
 ``host_cmd_ready`` are both high. ``host_cmd_ready`` is driven from a register
-and does not depend on the command in the same cycle.
+and does not depend on the command in the same cycle. The command pins are
+listed below.
 
 =========================  =====  =====  =================================================
 Pin                        Dir    Width  Description
@@ -54,7 +55,7 @@ Pin                        Dir    Width  Description
 ``host_cmd_ready``         out    1      Block can take a command
 ``host_cmd_write``         in     1      1 write, 0 read
 ``host_cmd_partial``       in     1      Write only: 1 partial write, 0 full-line write
-``host_cmd_addr``          in     28     Line address; bits [1:0] select the port
+``host_cmd_addr``          in     28     Line address, bits [1:0] select the port
 ``host_cmd_tag``           in     8      Returned with the read data of a read
 =========================  =====  =====  =================================================
 
@@ -73,7 +74,8 @@ other bytes keep the line's current value, corrected by the decoder.
 
 The data of a partial write is taken only once the old line has been read and
 corrected into a read-return slot. ``host_wr_ready`` stays low until then,
-and the data of every later write waits behind it.
+and the data of every later write waits behind it. The write-data pins are
+listed below.
 
 =========================  =====  =====  =================================================
 Pin                        Dir    Width  Description
@@ -89,7 +91,8 @@ Pin                        Dir    Width  Description
 ------------------------
 
 Port p returns each read line on ``host_rdp_*`` as 16 beats in 16
-consecutive cycles, beat 0 first. The channel has no back-pressure.
+consecutive cycles, beat 0 first. The channel has no back-pressure. Its pins
+are listed below.
 
 =========================  =====  =====  =================================================
 Pin                        Dir    Width  Description
@@ -125,8 +128,8 @@ ports are independent.
   command waiting. A corrected line is written back. A scrub read is not
   issued while a pending write matches its line, and its write-back is dropped
   if a write to the line is accepted after the scrub read. An uncorrectable
-  line is never written back; ``STATUS.scrub_uncorr`` is set and the address
-  logged.
+  line is never written back. ``STATUS.scrub_uncorr`` is set and the address
+  is logged in ``ERROR_ADDR``.
 * A write that the far end acknowledges with a CRC failure on an unmarked
   channel marks that channel and is sent again. A write whose unmarked
   channels all pass is complete. After ``RETRY_LIMIT`` failed repeats the
@@ -224,10 +227,10 @@ are both high. It answers reads and writes in command order.
 
 The register port is a four-phase handshake with no clock. The host sets
 ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``. The
-block performs the access and raises ``reg_ack``; for a read, ``reg_rdata``
+block performs the access and raises ``reg_ack``. For a read, ``reg_rdata``
 is valid while ``reg_ack`` is high. The host then lowers ``reg_req``, and the
 block lowers ``reg_ack``. Address, write flag and data must be stable while
-``reg_req`` is high.
+``reg_req`` is high. The register port pins are listed below.
 
 =========================  =====  =====  =================================================
 Pin                        Dir    Width  Description
@@ -246,24 +249,42 @@ Pin                        Dir    Width  Description
 Unlisted addresses read as zero and ignore writes. Counters saturate at
 0xFFFF and clear when written.
 
-=========  ===============  ====  =========  ============================================
-Address    Name             Type  Reset      Fields
-=========  ===============  ====  =========  ============================================
-0x00       ``ID``           RO    0x5241494D Block identifier
-0x01       ``RETRY_LIMIT``  RW    0x2        [3:0] repeated reads or writes after a CRC failure
-0x02       ``RATE``         RW    0x0        [p] rate request of port p: 0 fast, 1 slow
-0x03       ``RATE_STATUS``  RO    0x0        [p] rate in use by port p; [p+4] switch busy on port p
-0x04+p     ``MARK_p``       RW    0x7        [2:0] marked channel of port p, 0 to 4, 7 none
-0x08       ``SCRUB_CTRL``   RW    0x0        [0] enable; [15:8] idle cycles between scrub reads
-0x09       ``SCRUB_LIMIT``  RW    0x0        [25:0] last port line address of the scrub range
-0x0A       ``STATUS``       W1C   0x0        [p] uncorrectable read; [p+4] scrub found uncorrectable;
-                                             [p+8] poison written; [p+12] write lost
-0x0B       ``ERROR_ADDR``   RO    0x0        [27:0] host line address of the last logged error
-0x0C+p     ``CRC_COUNT_p``  RC    0x0        [15:0] frames that failed CRC on port p
-0x10+p     ``CE_COUNT_p``   RC    0x0        [15:0] lines returned corrected on port p
-0x14+p     ``UE_COUNT_p``   RC    0x0        [15:0] lines returned uncorrectable on port p
-0x18+p     ``RETRY_COUNT_p`` RC   0x0        [15:0] repeated reads on port p
-=========  ===============  ====  =========  ============================================
+The registers are listed below. Type RO is read-only, RW read-write, W1C
+cleared bit by bit by writing 1, and RC a counter that a write of any value
+clears.
+
+=========  =================  ====  ==========  ======================================================
+Address    Name               Type  Reset       Fields
+=========  =================  ====  ==========  ======================================================
+0x00       ``ID``             RO    0x5241494D  Block identifier
+0x01       ``RETRY_LIMIT``    RW    0x2         [3:0] repeated reads or writes after a CRC failure
+0x02       ``RATE``           RW    0x0         [p] rate request of port p, 0 fast and 1 slow
+0x03       ``RATE_STATUS``    RO    0x0         [p] rate in use by port p, [p+4] switch busy on port p
+0x04+p     ``MARK_p``         RW    0x7         [2:0] marked channel of port p, 0 to 4, 7 none
+0x08       ``SCRUB_CTRL``     RW    0x0         [0] enable, [15:8] idle cycles between scrub reads
+0x09       ``SCRUB_LIMIT``    RW    0x0         [25:0] last port line address of the scrub range
+0x0A       ``STATUS``         W1C   0x0         [p] uncorrectable read, [p+4] scrub found
+                                                uncorrectable, [p+8] poison written, [p+12] write lost
+0x0B       ``ERROR_ADDR``     RO    0x0         [27:0] host line address of the last logged error
+0x0C+p     ``CRC_COUNT_p``    RC    0x0         [15:0] frames that failed CRC on port p
+0x10+p     ``CE_COUNT_p``     RC    0x0         [15:0] lines returned corrected on port p
+0x14+p     ``UE_COUNT_p``     RC    0x0         [15:0] lines returned uncorrectable on port p
+0x18+p     ``RETRY_COUNT_p``  RC    0x0         [15:0] repeated reads on port p
+=========  =================  ====  ==========  ======================================================
+
+The fields of ``STATUS`` have the names below, which the rest of this
+specification uses. Each field holds one bit for each port p.
+
+==================  ========  ===========================================
+Field               Bits      Set when
+==================  ========  ===========================================
+``uncorr``          [3:0]     a read of port p returns uncorrectable
+``scrub_uncorr``    [7:4]     a scrub of port p finds an uncorrectable line
+``poison``          [11:8]    a partial write on port p writes the poison
+                              pattern
+``write_lost``      [15:12]   a write on port p is dropped after
+                              ``RETRY_LIMIT`` failed repeats
+==================  ========  ===========================================
 
 The scrub engine of each port walks port line addresses from 0 to
 ``SCRUB_LIMIT`` and then starts again. A read of ``MARK_p`` returns the mark
@@ -272,6 +293,8 @@ in use, which the block may have set after a CRC failure. A write of
 
 7. Scan
 =======
+
+The scan pins are listed below.
 
 =========================  =====  =====  =================================================
 Pin                        Dir    Width  Description

@@ -1,6 +1,6 @@
-===================================
+====================================
 Cardwell-RAIM port partition signals
-===================================
+====================================
 
 1. Boundary
 ===========

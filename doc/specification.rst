@@ -1,0 +1,758 @@
+===========================
+Cardwell-RAIM specification
+===========================
+
+1. Design
+=========
+
+Cardwell-RAIM is the redundant-array-of-independent-memory (RAIM) data path of
+the memory controller. It is built in ASAP7 for a 1.0 GHz core clock at the
+slow corner (SS, 0.63 V, 100 C), and the processor chip carries two copies.
+The block joins four memory ports to the host. Each port drives five memory
+channels through a link PHY that sits outside the block, against its south
+edge.
+
+A read line of 256 bytes arrives from the PHY as 16 beats on each of the five
+channels. Each port checks the CRC of every channel frame, aligns the five
+channels and moves them into the core clock, decodes each beat as one
+Reed-Solomon codeword with the marked channel taken as erased, and writes the
+corrected line into its read-return buffer. The line then drains to the host
+at one 128-bit beat per core cycle. Writes flow the other way, through a
+write-merge buffer, the encoder and CRC generation. The top orders retries and
+scrubs against pending writes and holds the register port. Channel striping,
+CRC marking and retry follow the reference subsystem described in "IBM
+zEnterprise redundant array of independent memory subsystem" (P. J. Meaney et
+al., IBM Journal of Research and Development, vol. 56, no. 1/2, 2012).
+
+The pins, registers and ordering rules seen from outside are given in the
+Cardwell-RAIM interface specification, and the signals between the top and a
+port partition in the Cardwell-RAIM port partition signals.
+
+The block has two levels, listed below. The four ports are one hardened
+partition placed four times, and the top holds all twelve SRAMs.
+
+=========  ==============  ======================  ===========================
+Level      Module          Instances               Planned cells (estimate)
+=========  ==============  ======================  ===========================
+Partition  ``raim_port``   ``u_port0`` to          27,000 each
+                           ``u_port3``
+Top        ``raim_top``    the block               14,000 plus 12 SRAMs
+=========  ==============  ======================  ===========================
+
+All cell counts, areas and delays in this document are estimates until the
+first synthesis, and they are marked as such where they are used.
+
+2. Data format and code
+=======================
+
+2.1 Beats and frames
+--------------------
+
+The interface specification, sections 5.2 and 5.3, is the authority for the
+format. A channel beat holds 40 payload bits and a 4-bit share of the frame
+CRC. A frame is four beats of one channel and starts at line beats 0, 4, 8 and
+12. Its CRC-16 uses polynomial 0x1021 and initial value 0xFFFF, without
+reflection or final inversion, over the 160 payload bits from beat 0 bit 39
+down to beat 3 bit 0. Beat k of a frame carries CRC bits [15-4k:12-4k].
+The transmitter therefore holds a whole frame before it sends the first beat,
+and the receiver has the verdict with the fourth beat.
+
+2.2 Code and striping
+---------------------
+
+One beat of all five channels is one codeword of 25 symbols over GF(2^8) with
+primitive polynomial 0x11D and alpha = 0x02. The code is systematic, with 16
+data symbols and 9 check symbols, and its generator has the roots alpha^0 to
+alpha^8. Its coefficients g0 to g8 are 0x25, 0xC5, 0xE8, 0xA4, 0xEB, 0xF5,
+0x9E, 0xCF and 0xE2 (g9 = 1), as typed into the RTL package. Channel c from 0
+to 3 carries data symbols 4c to 4c+3 and check symbol c, and channel 4 carries
+check symbols 4 to 8. As in the reference subsystem, a line is striped over
+all five channels and the fifth channel carries only redundancy.
+
+The code has distance 10. What the decoder corrects, and what it always
+detects beyond that, depends on the mark as shown below.
+
+=====================  =====================================  ==========================
+Mark                   Corrected                              Always detected
+=====================  =====================================  ==========================
+Channel m (0 to 4)     the five symbols of m plus one symbol  2 or 3 symbols in error
+None (7)               one symbol                             2 to 8 symbols in error,
+                                                              a whole channel included
+=====================  =====================================  ==========================
+
+A detected pattern is reported uncorrectable and is never returned as good
+data. With a mark set, the five erasures leave a distance of 5, so four or
+more further errors can be miscorrected. A second channel that fails on the
+link is caught by its CRC and retried, not by the code.
+
+The vectors below were computed from these definitions and serve the
+reference model and the testbench as fixed checks.
+
+==========================================  =====================================
+Input                                       Result
+==========================================  =====================================
+Data symbols 0x00 .. 0x0F (symbol d = d)    check symbols 0 to 8: 6F 8E DA 4D C1
+                                            81 9A D5 79
+Same beat, channel 0 payload                0x6F03020100
+Same beat, channel 4 payload                0x79D59A81C1
+Data symbols all 0xFF                       check symbols 0 to 8: BC 17 5F A4 45
+                                            3E 49 2C 4E
+CRC of a frame of four zero payloads        0xF6B8 (shares F, 6, B, 8)
+CRC of four channel-0 payloads above        0x6B20 (shares 6, B, 2, 0)
+CRC of the ASCII string "123456789"         0x29B1
+==========================================  =====================================
+
+3. Clocks, modes and timing
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. The SDC uses these names.
+
+=================  ==========  ==============================  ==============
+Clock              Period      Source                          Pin edge
+=================  ==========  ==============================  ==============
+``clk_core``       1.000 ns    chip PLL                        north, centre
+``clk_mem_fast``   1.250 ns    PHY PLL, asynchronous           south, centre
+``clk_mem_slow``   1.667 ns    PHY PLL, asynchronous           south, centre
+``clk_scan``       10.000 ns   tester                          west
+``clk_port``       selected    generated at the output of      internal
+                               the port-clock mux
+=================  ==========  ==============================  ==============
+
+Each partition contains a port-clock mux built from instantiated cells behind
+a wrapper with fixed instance names, so that case analysis can name its leaf
+pins. A glitch-free 2:1 stage selects the fast or slow memory clock, with its
+enable flops clocked on the falling edge of each source. A static 2:1 stage
+after it selects ``clk_scan`` while ``scan_mode`` is high. The partition also
+muxes ``clk_core`` with ``clk_scan``, so a partition is timed alone exactly
+as it is inside the top. The rate reaches the mux as a static level from the
+link domain, and the mux synchronizes it. During a switch the shortest pulse
+at the mux output is one phase of the fast clock, 625 ps at a 50% duty cycle,
+and that is the limit the rate-switch simulation checks.
+
+3.2 Modes
+---------
+
+All modes are timed on one layout. Ports never time against each other, so
+the two rate modes cover any mix of port rates.
+
+=========  ===================================  ===================================
+Mode       Case analysis                        Clocks at registers
+=========  ===================================  ===================================
+``fast``   ``scan_mode`` 0, ``scan_en`` 0,      ``clk_core``, ``clk_port`` from
+           every port mux on the fast clock     ``clk_mem_fast``, both memory
+                                                clocks at the mux enable flops
+``slow``   ``scan_mode`` 0, ``scan_en`` 0,      ``clk_core``, ``clk_port`` from
+           every port mux on the slow clock     ``clk_mem_slow``, both memory
+                                                clocks at the mux enable flops
+``shift``  ``scan_mode`` 1, ``scan_en`` 1       ``clk_scan`` through every mux
+=========  ===================================  ===================================
+
+3.3 Timing targets
+------------------
+
+The targets below hold at SS with 5% OCV. Hold is also checked at FF
+(0.77 V, 0 C).
+
+=========================  =====================================================
+Target                     Value
+=========================  =====================================================
+Setup uncertainty          3% of the period (30 ps core, 37.5 ps fast,
+                           50 ps slow, 300 ps scan)
+Hold uncertainty           10 ps
+Memory-link pins           input and output delay 40% of the port period
+                           (500 ps fast, 667 ps slow), against the mean clock
+                           arrival, minimum external delay 0
+Host pins                  input delay 550 ps, output delay 500 ps, minimum
+                           external delay 0
+Register port              asynchronous, every path bounded by a maximum delay
+                           of 1.0 ns
+Clock skew                 at most 100 ps in each clock domain and mode
+Insertion delay            595 ps for ``clk_core`` and 714 ps for ``clk_port``
+                           at both rates, within 5%, from the top's clock pin
+                           to the registers of either level
+=========================  =====================================================
+
+3.4 Insertion-delay split
+-------------------------
+
+The insertion targets count from the top's pins, so each is split into the
+top's share, from its pin to a partition's clock pin, and the partition's
+share, from that pin to its registers. The top's share is set by its longest
+route. One hardened view serves all four partitions, so the top pads the
+routes to the nearer partitions until all four arrive together.
+
+The route estimate assumes the partition row centred in the 600 um outline
+(section 7), each partition's clock pins at the middle of the edge that faces
+their source, and a repeated route of LVT buffers (BUFx12f) every 100 um at
+SS. From the kit's Liberty and layer resistance such a route costs 0.42 ps/um
+on M7 and 0.56 ps/um on M5, so 0.5 ps/um is used, with 20% added for detours
+around the SRAMs.
+
+=========================  =======================  =======================
+Route                      ``clk_core``             ``clk_port``
+=========================  =======================  =======================
+Top pin                    north edge, x = 300 um   south edge, x = 300 um
+Partition pin              north edge, middle       south edge, middle
+Longest (``u_port0``,      189 + 89 = 278 um        189 + 2 = 191 um
+``u_port3``)
+Shortest (``u_port1``,     63 + 89 = 152 um         63 + 2 = 65 um
+``u_port2``)
+Longest at 0.5 ps/um       139 ps                   96 ps
+With 20% for detours       167 ps                   115 ps
+Padding on the short       about 63 ps              about 63 ps
+routes
+=========================  =======================  =======================
+
+The split that follows is given below. Every figure is an estimate, and the
+partition's engineer reports the implemented shares.
+
+=================================  ====================  ====================
+Share                              ``clk_core``          ``clk_port``
+=================================  ====================  ====================
+Total target                       595 ps +/- 29.8 ps    714 ps +/- 35.7 ps
+Top, pin to partition pin          170 ps +/- 8 ps       115 ps +/- 8 ps
+Partition, pin to registers        425 ps +/- 20 ps      599 ps +/- 20 ps
+Partition, ahead of its scan mux   40 ps                 214 ps
+Any tree, behind its scan mux      385 ps                385 ps
+=================================  ====================  ====================
+
+The figures assume 5 ps from a partition's clock pin to its first mux and
+35 ps through a scan mux. The tree behind every scan mux has the same delay
+(385 ps) in both levels. The top's own core registers are clocked behind a
+scan mux that ``clk_core`` reaches at 175 ps, the same point as a partition's
+core scan mux. The port clock's larger share lies ahead of the port's scan
+mux, in the glitch-free stage (about 70 ps) and a delay of about 105 ps after
+it. In ``shift``, ``clk_scan`` reaches every scan mux of both levels at the
+same time, so every scan flop sees it within the skew target. The mux enable flops are clocked ahead of the glitch-free
+stage and are not counted in the ``clk_port`` figures. The flat timing check
+reads both levels together and checks the sum against the target for each
+clock, mode and port.
+
+3.5 Skew budget
+---------------
+
+The skew target of 100 ps is shared between the levels as listed below.
+
+==================  =================================  =====================
+Clock               Top                                Partition
+==================  =================================  =====================
+``clk_core``        25 ps across the four partition    75 ps
+                    pins and its own scan mux
+``clk_port``        none (one pin per partition)       100 ps
+``clk_scan``        25 ps across every scan mux        75 ps behind every
+                                                       scan mux
+==================  =================================  =====================
+
+4. Resets
+=========
+
+4.1 Rules
+---------
+
+Resets are active low, asserted asynchronously and released synchronously by
+a reset synchronizer (``raim_reset_sync``) in each clock domain. Logic flops
+take a synchronous reset from the synchronizer output, because no ASAP7 scan
+flop has an asynchronous reset. The two flops of each synchronizer are off the
+scan chains, and ``scan_mode`` bypasses them so that the resets stay
+controllable in test.
+
+``rst_core_n`` resets the core domain of the top and of every partition.
+``rst_mem0_n`` to ``rst_mem3_n`` each reset the link domain of one port, that
+is its ``clk_port`` logic and its mux enable flops. A clock must run while its
+reset is low, because the logic flops reset on a clock edge. The rules below
+hold for every reset.
+
+* Every crossing is reset on both sides by the reset of either side, through
+  a synchronized copy of that reset.
+* No port accepts a transfer while the logic behind it is in reset. In
+  particular ``host_cmd_ready``, ``host_wr_ready`` and ``reg_ack`` stay low
+  during a core reset, and a port neither sends nor takes link transfers
+  during its link reset.
+* The rate select lives in the link domain, so a core reset never moves a
+  port clock.
+
+4.2 Core reset alone
+--------------------
+
+The interface specification, section 8.1, gives what the host sees. Inside,
+the core side of every crossing is flushed, and so is the link side of every
+crossing through the synchronized copy of ``rst_core_n``. The link side keeps
+its counts of reads and writes sent and not yet answered, drops that many
+answers, and completes a write line that was cut off in mid-transmission with
+a failing CRC, so that the far end discards it. A partition shows this on
+``flush_busy``. ``host_cmd_ready`` rises only when every port whose link is
+out of reset has dropped all such answers. The register map returns to its
+reset values, except the rate in use, which the link domain keeps.
+
+4.3 Link reset alone
+--------------------
+
+The interface specification, section 8.2, gives what the host sees. While
+``rst_memp_n`` is low, port p drops every receive beat and acknowledge, sends
+nothing, and its crossings are flushed on both sides. The rate select resets
+with the link domain, so the port returns to its reset rate (fast) and
+``RATE_STATUS`` shows it. After release the port drops all it receives for 256
+port cycles, which is longer than the far end's response limit of 192 cycles
+plus a line and the largest channel skew (213 cycles). Only then does
+``link_up`` rise. The top keeps every command for the port, and sends the
+reads and writes that were not answered again, in their original order and
+under the ordering rules. The other ports carry on.
+
+5. Port partition
+=================
+
+5.1 Units
+---------
+
+The partition contains the units below, in data-flow order. Each unit is one
+module in its own file.
+
+====================  ===================  ==========================================
+Unit                  Clock                Function
+====================  ===================  ==========================================
+Link receive          ``clk_port``         registers the five beats with their valid
+                                           and line-start flags at the pins
+CRC check (x5)        ``clk_port``         frame CRC, verdict with the fourth beat
+Alignment buffer      write ``clk_port``,  ``ALIGN_DEPTH`` beats per channel with
+(x5)                  read ``clk_core``    Gray pointers, popped together
+Decoder               ``clk_core``         syndromes, erasure locator, Forney
+                                           syndromes, one-error locator, Forney
+                                           values, correction of 16 data symbols
+Encoder               ``clk_core``         9 check symbols and channel mapping
+Transmit crossing     write ``clk_core``,  encoded beats and link commands, with
+                      read ``clk_port``    acknowledges crossing back
+CRC generation (x5)   ``clk_port``         holds a frame, adds the CRC shares,
+                                           drives the pins
+Port-clock mux        all three sources    section 3.1
+====================  ===================  ==========================================
+
+5.2 Alignment buffer and skew window
+------------------------------------
+
+A pop takes one beat of every channel together, with its line framing from the
+unmarked channels. It happens as soon as every unmarked channel holds the
+beat. A marked channel's entry is popped if present, and its symbols are fed
+as erasures either way. An unmarked channel that has not delivered the beat
+within the skew window, or whose buffer would overflow, counts as a CRC
+failure on that channel. It is marked and the line is retried, so a dead or
+late channel never stalls the port.
+
+The window is measured in core cycles from the cycle in which the first
+unmarked channel shows the head beat to the cycle in which the last one does.
+It is the largest window W that lets the pop of a beat happen before the
+earliest channel overwrites that beat's entry. A late channel can be detected
+by counting cycles or by the occupancy of a channel that holds the beat, as
+long as the pop is not delayed beyond W. The derivation assumes the
+following.
+
+* A channel's write pointer reaches the core side through a two-flop
+  synchronizer, so a beat becomes visible between one and two core cycles
+  after its write, the second cycle lost to a metastable first stage.
+* The pop happens in the cycle after the last unmarked channel shows the
+  beat, or in the cycle after the window expires.
+* The earliest channel writes entry k again ``ALIGN_DEPTH`` port cycles after
+  beat k, so the pop must come first: (W + 3) x 1 ns < ``ALIGN_DEPTH`` x T.
+* Two channels that write at the same time can be seen one cycle apart, so a
+  skew below W ns is always absorbed and a skew above (W + 1) ns is always
+  flagged, both to within the metastability window of a synchronizer (a few
+  tens of picoseconds).
+
+The resulting windows are listed below for each depth and rate.
+
+===============  ======  ===============  =========  ===============  ============
+``ALIGN_DEPTH``  Rate    Depth x period   Window W   Skew absorbed    Flagged
+===============  ======  ===============  =========  ===============  ============
+4                fast    5.00 ns          1 cycle    < 1 ns (0.8 T)   > 2 ns
+4                slow    6.67 ns          3 cycles   < 3 ns (1.8 T)   > 4 ns
+6 (planned)      fast    7.50 ns          4 cycles   < 4 ns (3.2 T)   > 5 ns
+6 (planned)      slow    10.00 ns         6 cycles   < 6 ns (3.6 T)   > 7 ns
+8                fast    10.00 ns         6 cycles   < 6 ns (4.8 T)   > 7 ns
+8                slow    13.33 ns         10 cycles  < 10 ns (6.0 T)  > 11 ns
+===============  ======  ===============  =========  ===============  ============
+
+T is the port period. The window is chosen by the rate in use. A single window
+for both rates would be the fast one. The overflow check must sit on the core
+side, on the synchronized write pointer, because a write-side check on the
+synchronized read pointer sees entries freed up to two port cycles late and
+would flag a healthy early channel at depth 4. These figures are the
+specification's estimate. The partition's engineer reports the implemented
+window.
+
+5.3 Marks and retries
+---------------------
+
+A CRC failure on an unmarked channel marks that channel for the port, unless a
+mark is already set or marking is held during a rate switch, and asks for a
+retry of the line. A failure on the marked channel needs no retry, since the
+decoder rebuilds it. The mark in use is carried with each codeword, and a
+retry is waived only if the failing channel was erased in all four beats of
+the failing frame. A failure on a second channel while one is marked is
+retried, and when ``RETRY_LIMIT`` repeats have failed the line is returned as
+uncorrectable. A line is released to the host only after all its frames have
+passed CRC or have been rebuilt. After software clears a mark, the channel
+stays erased until its alignment buffer has been realigned on a line start.
+
+Writes are checked by the far end, which returns one acknowledge per write
+line in order, with a CRC verdict for each channel. An acknowledge counts as
+good when every unmarked channel passed. A failing unmarked channel is marked
+as on a read, and the write is sent again, at most ``RETRY_LIMIT`` times.
+After that the entry is freed, ``STATUS.write_lost`` is set and the address
+is logged. A write stays in its pending-write entry until its good acknowledge
+has crossed back to the core.
+
+5.4 Decoder pipeline and latency
+--------------------------------
+
+The decoder takes one codeword in every core cycle and never stalls. The
+receive path has no back-pressure at all, because the link cannot be stopped,
+so a read is sent only after its read-return slot has been reserved. The steps
+are, in order:
+
+#. syndromes S0 to S8, each an XOR tree over the 200 payload bits
+#. erasure locator of the mark, from a table of six polynomials
+#. Forney syndromes, which remove the erased symbols
+#. one-error locator and its consistency checks
+#. Forney values of the erased symbols and of the one error
+#. correction of the 16 data symbols and the codeword status
+
+Corrected data must be written into the read-return SRAM within 14 core
+cycles of the pop. The count runs from the clock edge that pops the beat to
+the edge at which the SRAM stores it, as listed below.
+
+=============================================  ==================
+Step                                           Core cycles
+=============================================  ==================
+Pop from the alignment buffers                 0
+Decoder (``DECODER_LATENCY``)                  at most 8
+Partition output register                      1
+Top write stage (address and data register)    1
+SRAM write edge                                1
+Total                                          ``DECODER_LATENCY``
+                                               + 3, at most 11
+Limit                                          14
+=============================================  ==================
+
+The count is exact, not a bound, because the cache reserves its return slot
+at a fixed delay. An assertion in the top's RTL checks it.
+
+6. Top
+======
+
+6.1 Units
+---------
+
+The top contains the units below.
+
+==========================  ===================================================
+Unit                        Function
+==========================  ===================================================
+Host command interface      command channel with the port taken from address
+                            bits [1:0], ``host_cmd_ready`` and
+                            ``host_wr_ready`` driven from flops, the command
+                            registered at the pins and checked against its
+                            port's tables in the next cycle
+Write-merge buffer (x4)     one ``fakeram_256x128`` per port, 16 pending line
+                            writes of 16 x 128 bits
+Ordering unit (x4)          16-entry pending-write table with a one-cycle
+                            address match, outstanding-read table, retry
+                            queue and scrub engine, which set the issue order
+Read-return buffer (x4)     two ``fakeregfile_128x64`` per port side by side,
+                            128 bits wide with 8 line slots, draining a line
+                            in 16 core cycles
+Rate switch (x4)            stops issue, drains reads, writes and
+                            acknowledges, holds marking, drives ``memp_rate``,
+                            switches the mux, waits for the new clock, resumes
+Register block              four-phase register port with ``reg_req``
+                            synchronized, rate, marks, retry limit, scrub,
+                            counters and status
+Clock and scan control      core-clock scan mux, reset synchronizers and
+                            scan-enable buffering
+==========================  ===================================================
+
+6.2 Partial writes
+------------------
+
+The write-merge SRAM has one port and no write mask, so a partial write first
+reads the old line. The merge read is sent ahead, and the corrected line goes
+into a read-return slot reserved for it. The host's data is taken only once
+the old line is complete in the slot. Each host beat is then merged with the
+old word by its byte enables on the way into the write-merge SRAM, at one beat
+per cycle, so byte enables are never stored. A scrub write-back takes its data
+from such a slot too. A line that was read as uncorrectable is never encoded
+again as good data. A scrub then drops its write-back, and a partial write
+writes the poison pattern instead. Both set a status bit and log the address.
+
+Until the old line is in its slot, the shared write-data channel waits, for
+all four ports. The stall on an otherwise idle port is derived below, from the
+command's arrival to the rise of ``host_wr_ready``, with the far end taking
+its full response limit and no channel skew.
+
+==================================================  ==========  ==========
+Step (core cycles at 1 ns)                          Fast        Slow
+==================================================  ==========  ==========
+Command at the pins to request at the partition     4           4
+(4 core cycles)
+Transmit crossing and link command (4 port cycles)  5.0         6.7
+Far end to the first beat (192 port cycles)         240.0       320.0
+16 beats of the line                                20.0        26.7
+Receive register and CRC check (2 port cycles)      2.5         3.3
+Pointer synchronizer and pop (3 core cycles)        3           3
+Decoder to the read-return SRAM                     11          11
+Line verdict to ``host_wr_ready`` (2 core cycles)   2           2
+Total                                               288         377
+Without the far end                                 48          57
+==================================================  ==========  ==========
+
+A partial write thus stops the write-data channel for about 48 + 1.25 L core
+cycles at the fast rate and 57 + 1.67 L at the slow rate, where L is the far
+end's response in port cycles. At the response limit that is the time of 18
+and 24 full-line writes. Every retry of the merge read adds one more round
+trip. These figures are estimates until the RTL fixes its pipeline depths.
+
+6.3 Ordering rules
+------------------
+
+The rules seen by the host are in the interface specification, section 4. In
+short, commands to one line of one port complete in acceptance order, and a
+read returns the latest write accepted before it. A retry returns what the
+failed read would have returned, so a younger write to that line is not sent
+while an older read of it is outstanding or waiting for a retry. Writes to one
+line are sent in acceptance order, including writes sent again after a link
+reset or a failed acknowledge. A scrub read is not sent while a pending write
+matches its line, and its write-back is dropped if a write to the line was
+accepted after the scrub read. Read-return slots are reserved in command
+acceptance order, so younger partial writes cannot take every slot from an
+older read. The one-cycle match of a scrub or retry address against the 16
+pending writes of its port is fixed by the architecture.
+
+The full rules, with table sizes, stalls and bypasses, the results of the two
+models and what they leave out, are in the Cardwell-RAIM ordering rules.
+
+7. Sizes and floorplan
+======================
+
+7.1 Partition area
+------------------
+
+The partition area is estimated below from the kit's cell sizes.
+
+=================================  ========  ==============  ============
+Cells                              Count     Area each       Area
+=================================  ========  ==============  ============
+Scan flops (SDFHx1, a fifth)       5,400     0.365 um2       1,968 um2
+Other cells (average)              21,600    0.108 um2       2,333 um2
+Total                              27,000    0.159 um2       4,300 um2
+At 62% utilization                                           6,935 um2
+Outline at 2:1                                               118 x 59 um
+=================================  ========  ==============  ============
+
+The 118 x 59 um outline gives 6,962 um2 and 61.8% utilization at the
+estimated area. The outline is fixed at RTL freeze from the measured area. At
+most 35% of the cells of either level may be SLVT, which the XOR trees of the
+syndromes will press against.
+
+7.2 SRAMs
+---------
+
+The SRAM sizes below are those of the kit's abstracts. In R0 both have all
+their signal pins on M4 along the west edge, and both block M1 to M4.
+
+========================  =====  ==============  =========  =========
+SRAM                      Per    Size            Area       Total
+                          port                              area
+========================  =====  ==============  =========  =========
+``fakeram_256x128``       1      16.72 x 84 um   1,404 um2  5,618 um2
+``fakeregfile_128x64``    2      8.36 x 33.6 um  281 um2    2,247 um2
+========================  =====  ==============  =========  =========
+
+The write-merge SRAM cannot be turned, because its pins would then lie along
+a horizontal edge on M4, which runs horizontally. The two read-return SRAMs
+are stacked, 67.2 um tall, and fit beside it. One of the two SRAM groups of a
+port stands in R0 east of the port's top logic and the other stands mirrored
+(MY) west of it, so that both pin edges face the logic.
+
+7.3 Outline
+-----------
+
+The height is the sum of the shapes stacked from the south edge, and the width
+follows from the 4:1 aspect, as derived below.
+
+==============================================  ===============
+Item                                            Size
+==============================================  ===============
+Pin strip below the partitions                  2 um
+Partition                                       59 um
+Halo between partition and SRAM                 2 um
+Write-merge SRAM                                84 um
+Halo to the north edge                          2 um
+Height (149 um, rounded)                        150 um
+Width at 4:1                                    600 um
+Partition row, 4 x 118 um and 3 x 8 um          496 um
+Spare width, at the two ends                    104 um
+==============================================  ===============
+
+The top region, that is the outline less the partitions and the pin strip, is
+about 60,950 um2. Its SRAMs (7,865 um2) and its own cells (about 2,230 um2 at
+the partition's average cell area) fill about a sixth of it. The low use is a
+cost of the SRAM's height and the 4:1 outline, not of the logic.
+
+7.4 Placement
+-------------
+
+The partitions sit in a row on the south edge, ``u_port0`` at the west, all in
+R0, with channels of at most 8 um between them. Inside a partition, channel
+c's link pins and its CRC and alignment logic occupy the c-th fifth of the
+width. Reads flow north through the alignment buffers and the decoder to the
+core-side pins on the north edge, and writes flow south from the encoder.
+
+Above partition p, against the north edge, sit port p's three SRAMs. Their
+pin edges face port p's top logic, which lies between the write-merge SRAM
+and the read-return stack. Port p's region is 126 um wide, and its SRAMs take
+25 um of it. The register block sits at the west end, next to its pins. The
+write data bus spans the width of the block, so it is registered at the pins
+and pipelined toward the ports.
+
+The pins of each edge are listed below.
+
+=======  ===========================================  =====
+Edge     Pins                                         Count
+=======  ===========================================  =====
+North    ``host_*``, ``clk_core`` and ``rst_core_n``  753
+         at the centre, each port's read-return
+         pins above its SRAMs
+South    ``memp_*`` over partition p, ``rst_memp_n``  1,990
+         over partition p, ``clk_mem_fast`` and
+         ``clk_mem_slow`` at the centre
+West     ``reg_*``, ``scan_*`` and ``clk_scan``       158
+=======  ===========================================  =====
+
+The 496 link pins of a port lie over its 118 um partition, at an average
+pitch of 0.24 um, or five M5 tracks. Partitions route on M1 to M6 and the top
+up to M7.
+
+8. Power
+========
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The budget is given below.
+
+===============  ======  ========
+Level            Share   At 0.63 V
+===============  ======  ========
+Partition        1%      6.3 mV
+Top              2%      12.6 mV
+Sum              3%      18.9 mV
+===============  ======  ========
+
+For IR analysis each ``fakeregfile_128x64`` draws 2 mW and each
+``fakeram_256x128`` 4 mW, which is 8 mW a port and 32 mW for the block. The
+top's supply is fed at the chip's bump sites, not over every strap.
+
+9. Scan
+=======
+
+The block has full scan with 40 chains, as listed below. No chain crosses
+from one clock tree to another, and no chain ends on a synchronizer's first
+stage.
+
+============  ============================  ======================================
+Level         Chains                        Scan flops (estimate)
+============  ============================  ======================================
+Partition p   8, ``scan_in[8p+7:8p]``       about 5,400, about 675 a chain,
+                                            split between the core and port trees
+                                            by their flop counts
+Top           8, ``scan_in[39:32]``         the top's own flops
+============  ============================  ======================================
+
+Only two kinds of flop stay off the chains: the port-clock mux enable flops,
+and the two flops of each reset synchronizer in each domain. The rate-switch
+simulation covers the first kind, and the reset checks cover the second.
+
+10. Verification
+================
+
+10.1 Reference model and testbench
+----------------------------------
+
+A SystemVerilog reference model of the data path is written before the RTL.
+It holds the code, the CRC and the ordering rules, and it reproduces the
+vectors of section 2.2. The self-checking top-level testbench is
+written from the specifications by an engineer other than the RTL's author.
+It models the four PHYs with channel skew, CRC faults, dead channels and
+symbol errors, and it selects a run with ``+test=NAME``. Each run goes at both
+rates unless noted. The runs are listed below.
+
+=========================  ====================================================
+Run                        Case
+=========================  ====================================================
+``workload``               sustained mixed traffic on all ports, reports
+                           ``FIGURE line_drain_cycles N`` (must be 16) and
+                           gives the activity for power
+``symbol_errors``          random symbol errors within and beyond the code's
+                           correction, with and without a mark
+``skew_window``            channel skew just inside the window of section 5.2
+``late_channel``           a channel late beyond the window
+``dead_channel``           an unmarked channel stops
+``dead_marked_channel``    the marked channel stops, reads and writes go on
+``lost_start``             a channel loses its line-start flag
+``retry_limit``            a second channel fails while one is marked
+``mark_mid_frame``         a mark set in the middle of a failing frame
+``mark_clear``             a mark cleared while its channel is misaligned
+``partial_write``          partial writes of each byte-enable class, back to
+                           back with reads
+``slot_order``             younger partial writes against an older read's slot
+``poison``                 partial write over an uncorrectable line, then reads
+``scrub_uncorr``           scrub of an uncorrectable line, then reads
+``scrub_race``             scrub against a pending and a newly accepted write
+``write_crc``              write acknowledge with a failing channel, then reads
+``write_lost``             a write that fails past the retry limit
+``core_reset``             ``rst_core_n`` alone in mid-traffic with reads and
+                           writes in flight, then a command in the first cycle
+                           of ``host_cmd_ready``
+``link_reset``             ``rst_memp_n`` alone in mid-traffic, stale answers
+                           in the quiet time, then a command in the first cycle
+                           of ``link_up``
+``rate_switch``            one port's rate switched under traffic on all
+                           ports (the Cardwell-RAIM requirements, section 9)
+``registers``              reset values, W1C and counter behaviour, and a
+                           register access in the first cycle after reset
+``order_*``                one run for each counterexample of the ordering
+                           models
+=========================  ====================================================
+
+10.2 Project checks
+-------------------
+
+The project's own scripts cover what the sign-off command does not measure.
+Each must fail when it cannot run, and each is seen to fail once on a bad
+input before it is relied on.
+
+=====================================  ==============================================
+Check                                  Pass criterion
+=====================================  ==============================================
+Insertion and skew                     sections 3.4 and 3.5, per clock, mode and port,
+                                       on flat timing
+Flat timing                            both levels with their parasitics, setup and
+                                       hold in every mode at SS and FF
+Read latency                           ``DECODER_LATENCY`` + 3 cycles, at most 14
+Floorplan                              outline, aspect, 62% partition utilization,
+                                       channels of at most 8 um, pin edges, macro
+                                       orientation, routing layers
+SLVT share                             at most 35% of cells at each level
+Scan shift simulation                  a pattern flushed through every one of the 40
+                                       chains
+Four-state reset simulation            no control output unknown after each reset
+Rate-switch simulation                 no pulse under 625 ps at any port-clock mux
+                                       output, no data error on any port
+=====================================  ==============================================
+
+10.3 Sign-off
+-------------
+
+Each level signs off alone with the installed sign-off command, in all three
+modes on one routed layout, and the flat timing check then reads both levels
+together. The figures for skew, insertion delay and latency are recorded for
+each mode.

@@ -1,0 +1,864 @@
+// ============================================================================
+// raim_order.sv : ordering unit of one port
+// ============================================================================
+
+module raim_order
+  import raim_pkg::*;
+  import raim_top_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // Configuration
+  input  logic [3:0]                retry_limit,
+  input  logic                      scrub_enable,
+  input  logic [7:0]                scrub_interval,
+  input  logic [PORT_ADDR_BITS-1:0] scrub_limit,
+  input  logic                      issue_hold,
+
+  // Host commands
+  input  logic                      cmd_waiting,
+  input  logic                      cmd_accept,
+  input  logic                      cmd_write,
+  input  logic                      cmd_partial,
+  input  logic [PORT_ADDR_BITS-1:0] cmd_addr,
+  input  logic [TAG_BITS-1:0]       cmd_tag,
+  output logic                      can_read,
+  output logic                      can_write,
+  output logic                      can_partial,
+  output logic [ENTRY_BITS-1:0]     free_entry,
+  output logic [SLOT_BITS-1:0]      free_slot,
+
+  // Requests to the partition
+  output logic                      req_valid,
+  input  logic                      req_ready,
+  output logic                      req_write,
+  output logic [PORT_ADDR_BITS-1:0] req_addr,
+  output logic [REQ_TAG_BITS-1:0]   req_tag,
+
+  // Answers from the partition
+  input  logic                      line_valid,
+  input  logic [REQ_TAG_BITS-1:0]   line_tag,
+  input  logic [1:0]                line_status,
+  input  logic                      wack_valid,
+  input  logic [REQ_TAG_BITS-1:0]   wack_tag,
+  input  logic                      wack_ok,
+  input  logic                      link_up,
+
+  // Read-return buffer
+  input  logic [SLOTS-1:0]          slot_poison,
+  output logic                      drain_start,
+  output logic [SLOT_BITS-1:0]      drain_slot,
+  output logic [TAG_BITS-1:0]       drain_tag,
+  output logic [1:0]                drain_status,
+  input  logic                      drain_ready,
+  input  logic                      drain_done,
+  input  logic [SLOT_BITS-1:0]      drain_done_slot,
+
+  // Write-merge buffer
+  output logic [SLOTS-1:0]          slot_final,
+  output logic [SLOTS-1:0]          slot_uncorr,
+  input  logic                      fill_done,
+  input  logic [ENTRY_BITS-1:0]     fill_entry,
+  input  logic                      fill_frees_slot,
+  input  logic [SLOT_BITS-1:0]      fill_slot,
+  output logic                      copy_request,
+  output logic [SLOT_BITS-1:0]      copy_slot,
+  output logic [ENTRY_BITS-1:0]     copy_entry,
+  input  logic                      copy_ack,
+  output logic                      send_start,
+  output logic [ENTRY_BITS-1:0]     send_entry,
+  input  logic                      send_idle,
+
+  // Events for the register block
+  output logic                      line_corrected,
+  output logic                      line_uncorr,
+  output logic                      read_repeat,
+  output logic                      read_uncorr,
+  output logic                      scrub_uncorr,
+  output logic                      poison_written,
+  output logic                      write_lost,
+  output logic [PORT_ADDR_BITS-1:0] error_addr
+);
+
+  // Tables are indexed by tag index: 0..15 write entries, 16..23 read slots.
+  localparam int TAG_INDEX = $clog2(TAGS);
+
+  function automatic logic [TAG_INDEX-1:0] tag_index(input logic [REQ_TAG_BITS-1:0] tag);
+    return tag[REQ_TAG_BITS-1] ? TAG_INDEX'(ENTRIES + tag[SLOT_BITS-1:0]) : TAG_INDEX'(tag[ENTRY_BITS-1:0]);
+  endfunction
+
+  function automatic logic [REQ_TAG_BITS-1:0] index_tag(input logic [TAG_INDEX-1:0] index);
+    return (index >= TAG_INDEX'(ENTRIES)) ? slot_tag(SLOT_BITS'(index - TAG_INDEX'(ENTRIES))) : entry_tag(ENTRY_BITS'(index));
+  endfunction
+
+  function automatic logic [TAG_INDEX-1:0] slot_index(input logic [SLOT_BITS-1:0] slot);
+    return TAG_INDEX'(ENTRIES) + TAG_INDEX'(slot);
+  endfunction
+
+  function automatic logic [TAG_INDEX-1:0] entry_index(input logic [ENTRY_BITS-1:0] entry);
+    return TAG_INDEX'(entry);
+  endfunction
+
+  localparam logic [TAGS-1:0] WRITE_TAGS = {{SLOTS{1'b0}}, {ENTRIES{1'b1}}};
+
+  // --------------------------------------------------------------------------
+  // Tables
+  // --------------------------------------------------------------------------
+
+  // busy   allocated
+  // pend   a request must be sent by the log walk (new or lost on the link)
+  // retry  a request must be sent again after a failed answer
+  // fly    taken by the partition and not answered
+  // out    sent at least once and not finally answered
+  // ready  write data in the buffer, or read line final in its slot
+  logic [TAGS-1:0]           busy;
+  logic [TAGS-1:0]           pend;
+  logic [TAGS-1:0]           retry;
+  logic [TAGS-1:0]           fly;
+  logic [TAGS-1:0]           out;
+  logic [TAGS-1:0]           ready;
+  logic [3:0]                tries       [TAGS];
+  logic [PORT_ADDR_BITS-1:0] line_addr   [TAGS];
+  logic [1:0]                slot_kind   [SLOTS];
+  logic [1:0]                slot_status [SLOTS];
+  logic [TAG_BITS-1:0]       slot_host   [SLOTS];
+
+  logic [TAGS-1:0]           busy_next;
+  logic [TAGS-1:0]           pend_next;
+  logic [TAGS-1:0]           retry_next;
+  logic [TAGS-1:0]           fly_next;
+  logic [TAGS-1:0]           out_next;
+  logic [TAGS-1:0]           ready_next;
+
+  // --------------------------------------------------------------------------
+  // Free entries and slots
+  // --------------------------------------------------------------------------
+
+  logic entry_free_any;
+  logic slot_free_any;
+
+  always_comb begin
+    entry_free_any = 1'b0;
+    free_entry     = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!busy[i]) begin
+        entry_free_any = 1'b1;
+        free_entry     = ENTRY_BITS'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    slot_free_any = 1'b0;
+    free_slot     = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!busy[slot_index(SLOT_BITS'(i))]) begin
+        slot_free_any = 1'b1;
+        free_slot     = SLOT_BITS'(i);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue log
+  // --------------------------------------------------------------------------
+
+  // Items stay in acceptance order from acceptance to their final answer.
+  // The walk pointer sends them in that order, and goes back to the oldest
+  // item while the link is down, so lost requests are sent again in order.
+  logic [REQ_TAG_BITS-1:0] log_tag  [LOG_DEPTH];
+  logic [LOG_DEPTH-1:0]    log_live;
+  logic [LOG_BITS:0]       log_head;
+  logic [LOG_BITS:0]       log_walk;
+  logic [LOG_BITS:0]       log_tail;
+  logic [LOG_BITS:0]       log_used;
+
+  logic                    push;
+  logic [REQ_TAG_BITS-1:0] push_tag;
+  logic                    second_pending;
+  logic [ENTRY_BITS-1:0]   second_entry;
+
+  assign log_used = log_tail - log_head;
+
+  // Room checks for the command in the pin register
+  logic room_one;
+  logic room_two;
+
+  assign room_one = !second_pending && (log_used <= (LOG_BITS + 1)'(LOG_DEPTH - 1));
+  assign room_two = !second_pending && (log_used <= (LOG_BITS + 1)'(LOG_DEPTH - 2));
+
+  assign can_read    = room_one && slot_free_any;
+  assign can_write   = room_one && entry_free_any;
+  assign can_partial = room_two && slot_free_any && entry_free_any;
+
+  // Final answers retire their log item
+  logic                    kill_line;
+  logic                    kill_wack;
+  logic [REQ_TAG_BITS-1:0] kill_line_tag;
+  logic [REQ_TAG_BITS-1:0] kill_wack_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_live <= '0;
+    end else begin
+      for (int i = 0; i < LOG_DEPTH; i++) begin
+        if ((kill_line && log_tag[i] == kill_line_tag) || (kill_wack && log_tag[i] == kill_wack_tag)) begin
+          log_live[i] <= 1'b0;
+        end
+      end
+      if (push) begin
+        log_live[log_tail[LOG_BITS-1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      log_tag[log_tail[LOG_BITS-1:0]] <= push_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Answers
+  // --------------------------------------------------------------------------
+
+  logic                    answer_line;
+  logic [REQ_TAG_BITS-1:0] answer_line_tag;
+  logic [1:0]              answer_line_status;
+  logic                    answer_wack;
+  logic [REQ_TAG_BITS-1:0] answer_wack_tag;
+  logic                    answer_wack_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_line <= 1'b0;
+      answer_wack <= 1'b0;
+    end else begin
+      answer_line <= line_valid;
+      answer_wack <= wack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_line_tag    <= line_tag;
+    answer_line_status <= line_status;
+    answer_wack_tag    <= wack_tag;
+    answer_wack_ok     <= wack_ok;
+  end
+
+  // Answers to requests in flight
+  logic                 line_hit;
+  logic [TAG_INDEX-1:0] line_index;
+  logic [SLOT_BITS-1:0] line_slot;
+  logic [3:0]           line_tries;
+  logic                 line_retry;
+  logic                 line_final;
+  logic [1:0]           line_result;
+  logic                 wack_hit;
+  logic [TAG_INDEX-1:0] wack_index;
+  logic [3:0]           wack_tries;
+  logic                 wack_retry;
+  logic                 wack_final;
+
+  assign line_index = tag_index(answer_line_tag);
+  assign line_slot  = answer_line_tag[SLOT_BITS-1:0];
+  assign line_hit   = answer_line && answer_line_tag[REQ_TAG_BITS-1] && fly[line_index];
+  assign line_tries = tries[line_index];
+  assign line_retry = line_hit && (answer_line_status == LINE_RETRY) && (line_tries < retry_limit);
+  assign line_final = line_hit && !line_retry;
+
+  // A retry past the limit is uncorrectable, and so is a good line that
+  // carries the poison pattern.
+  always_comb begin
+    if (answer_line_status == LINE_RETRY || answer_line_status == LINE_UNCORR || slot_poison[line_slot]) begin
+      line_result = RD_UNCORR;
+    end else begin
+      line_result = answer_line_status;
+    end
+  end
+
+  assign wack_index = tag_index(answer_wack_tag);
+  assign wack_hit   = answer_wack && !answer_wack_tag[REQ_TAG_BITS-1] && fly[wack_index];
+  assign wack_tries = tries[wack_index];
+  assign wack_retry = wack_hit && !answer_wack_ok && (wack_tries < retry_limit);
+  assign wack_final = wack_hit && !wack_retry;
+
+  assign kill_line     = line_final;
+  assign kill_line_tag = answer_line_tag;
+  assign kill_wack     = wack_final;
+  assign kill_wack_tag = answer_wack_tag;
+
+  // --------------------------------------------------------------------------
+  // Candidate stage
+  // --------------------------------------------------------------------------
+
+  // Retries first
+  logic                      retry_any;
+  logic [TAG_INDEX-1:0]      retry_pick;
+
+  always_comb begin
+    retry_any  = 1'b0;
+    retry_pick = '0;
+    for (int i = TAGS - 1; i >= 0; i--) begin
+      if (retry[i]) begin
+        retry_any  = 1'b1;
+        retry_pick = TAG_INDEX'(i);
+      end
+    end
+  end
+
+  logic [TAG_INDEX-1:0]      pick_index;
+
+  assign pick_index = retry_any ? retry_pick : tag_index(log_tag[log_walk[LOG_BITS-1:0]]);
+
+  // One read port serves the table: an error to be logged takes it for a
+  // cycle, and the candidate is loaded again in the next.
+  logic                      log_error;
+  logic [TAG_INDEX-1:0]      log_index;
+  logic [TAG_INDEX-1:0]      read_index;
+  logic [PORT_ADDR_BITS-1:0] read_addr;
+
+  assign read_index = log_error ? log_index : pick_index;
+  assign read_addr  = line_addr[read_index];
+  assign error_addr = read_addr;
+
+  // Candidate, held while offered
+  logic                      cand_valid;
+  logic                      cand_from_log;
+  logic [LOG_BITS:0]         cand_walk;
+  logic [REQ_TAG_BITS-1:0]   cand_tag;
+  logic [TAG_INDEX-1:0]      cand_index;
+  logic [PORT_ADDR_BITS-1:0] cand_addr;
+  logic                      cand_load;
+  logic                      cand_issue;
+
+  assign cand_load  = !req_valid && !cand_issue;
+  assign cand_index = tag_index(cand_tag);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+    end else if (cand_load) begin
+      cand_valid <= !log_error && (retry_any || (log_walk != log_tail));
+    end
+  end
+
+  logic cand_clk;
+
+  raim_clock_gate u_cand_gate (
+    .clk         (clk),
+    .enable      (cand_load),
+    .test_enable (scan_en),
+    .gated_clk   (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
+    cand_from_log <= !retry_any;
+    cand_walk     <= log_walk;
+    cand_tag      <= index_tag(pick_index);
+    cand_addr     <= read_addr;
+  end
+
+  // --------------------------------------------------------------------------
+  // Address match
+  // --------------------------------------------------------------------------
+
+  // One-cycle match of the candidate against every outstanding entry and
+  // slot. A write waits for any older request to its line, a read only for
+  // writes, and nothing matches itself.
+  logic [TAGS-1:0] line_match;
+  logic            cand_write;
+  logic            hazard;
+
+  assign cand_write = (cand_index < TAG_INDEX'(ENTRIES));
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      line_match[i] = (line_addr[i] == cand_addr) && out[i] && (TAG_INDEX'(i) != cand_index);
+    end
+  end
+
+  assign hazard = |(line_match & (cand_write ? {TAGS{1'b1}} : WRITE_TAGS));
+
+  // --------------------------------------------------------------------------
+  // Request register
+  // --------------------------------------------------------------------------
+
+  logic cand_current;
+  logic cand_skip;
+  logic cand_sendable;
+  logic taken;
+  logic link_down;
+
+  assign link_down = !link_up;
+  assign taken     = req_valid && req_ready;
+
+  // A log candidate is current while the walk has not moved; it is skipped
+  // when its item has been answered or was sent again as a retry.
+  assign cand_sendable = !cand_write || (ready[cand_index] && send_idle);
+  assign cand_current  = cand_valid && (cand_from_log ? (cand_walk == log_walk) : retry[cand_index]);
+  assign cand_skip     = cand_current && cand_from_log &&
+                         (!log_live[cand_walk[LOG_BITS-1:0]] || !pend[cand_index]);
+  assign cand_issue    = cand_current && !cand_skip && !req_valid && link_up && !issue_hold && !hazard &&
+                         cand_sendable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else if (cand_issue) begin
+      req_valid <= 1'b1;
+    end else if (taken || link_down) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  assign req_write  = cand_write;
+  assign req_addr   = cand_addr;
+  assign req_tag    = cand_tag;
+  assign send_start = taken && req_write;
+  assign send_entry = cand_tag[ENTRY_BITS-1:0];
+
+  // Walk pointer and head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_head <= '0;
+      log_walk <= '0;
+      log_tail <= '0;
+    end else begin
+      if (push) begin
+        log_tail <= log_tail + 1'b1;
+      end
+      if (log_head != log_walk && !log_live[log_head[LOG_BITS-1:0]]) begin
+        log_head <= log_head + 1'b1;
+      end
+      if (link_down) begin
+        log_walk <= log_head;
+      end else if (cand_skip || (cand_issue && cand_from_log)) begin
+        log_walk <= log_walk + 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Scrub engine
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    SCRUB_IDLE,
+    SCRUB_READ,
+    SCRUB_PUSH,
+    SCRUB_COPY
+  } scrub_state_t;
+
+  scrub_state_t              scrub_state;
+  logic [PORT_ADDR_BITS-1:0] scrub_addr;
+  logic [7:0]                scrub_wait;
+  logic                      scrub_dirty;
+  logic [SLOT_BITS-1:0]      scrub_slot;
+  logic [ENTRY_BITS-1:0]     scrub_entry;
+  logic                      scrub_start;
+  logic                      scrub_final;
+  logic                      scrub_keep;
+  logic                      scrub_drop;
+  logic                      scrub_push;
+  logic                      host_push;
+  logic                      scrub_end;
+
+  assign scrub_start = scrub_enable && (scrub_state == SCRUB_IDLE) && (scrub_wait >= scrub_interval) &&
+                       !cmd_waiting && (log_walk == log_tail) && room_one && slot_free_any &&
+                       entry_free_any && link_up && !issue_hold;
+
+  assign scrub_final = line_final && (line_slot == scrub_slot) && (slot_kind[line_slot] == KIND_SCRUB);
+  assign scrub_keep  = scrub_final && (line_result == RD_CORRECTED);
+
+  // The write-back waits for a free log cycle, and a host write to the line
+  // accepted before its push still drops it.
+  assign scrub_drop = (scrub_state == SCRUB_PUSH) && scrub_dirty;
+  assign scrub_push = (scrub_state == SCRUB_PUSH) && !scrub_dirty && !host_push && !second_pending &&
+                      (log_used <= (LOG_BITS + 1)'(LOG_DEPTH - 1));
+
+  assign scrub_end = (scrub_state == SCRUB_READ && scrub_final && !scrub_keep) || scrub_drop ||
+                     (scrub_state == SCRUB_COPY && copy_ack);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_state <= SCRUB_IDLE;
+      scrub_addr  <= '0;
+      scrub_wait  <= '0;
+      scrub_dirty <= 1'b0;
+    end else begin
+      case (scrub_state)
+        SCRUB_IDLE: begin
+          scrub_dirty <= 1'b0;
+          if (scrub_start) begin
+            scrub_state <= SCRUB_READ;
+            scrub_wait  <= '0;
+          end else if (scrub_wait != 8'hFF) begin
+            scrub_wait <= scrub_wait + 1'b1;
+          end
+        end
+        SCRUB_READ: begin
+          if (scrub_keep) begin
+            scrub_state <= SCRUB_PUSH;
+          end else if (scrub_final) begin
+            scrub_state <= SCRUB_IDLE;
+          end
+        end
+        SCRUB_PUSH: begin
+          if (scrub_drop) begin
+            scrub_state <= SCRUB_IDLE;
+          end else if (scrub_push) begin
+            scrub_state <= SCRUB_COPY;
+          end
+        end
+        SCRUB_COPY: begin
+          if (copy_ack) begin
+            scrub_state <= SCRUB_IDLE;
+          end
+        end
+        default: begin
+          scrub_state <= SCRUB_IDLE;
+        end
+      endcase
+      if (scrub_end) begin
+        scrub_addr <= (scrub_addr >= scrub_limit) ? '0 : scrub_addr + 1'b1;
+      end
+      if ((scrub_state == SCRUB_READ || scrub_state == SCRUB_PUSH) && cmd_accept && cmd_write &&
+          cmd_addr == scrub_addr) begin
+        scrub_dirty <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrub_start) begin
+      scrub_slot  <= free_slot;
+      scrub_entry <= free_entry;
+    end
+  end
+
+  assign copy_request = (scrub_state == SCRUB_COPY);
+  assign copy_slot    = scrub_slot;
+  assign copy_entry   = scrub_entry;
+
+  // --------------------------------------------------------------------------
+  // Log pushes
+  // --------------------------------------------------------------------------
+
+  // A partial write takes two items, its merge read and then its write, in
+  // consecutive cycles. Commands are accepted at most every other cycle.
+  assign host_push = cmd_accept || second_pending;
+
+  always_comb begin
+    push     = 1'b1;
+    push_tag = '0;
+    if (second_pending) begin
+      push_tag = entry_tag(second_entry);
+    end else if (cmd_accept && (!cmd_write || cmd_partial)) begin
+      push_tag = slot_tag(free_slot);
+    end else if (cmd_accept) begin
+      push_tag = entry_tag(free_entry);
+    end else if (scrub_start) begin
+      push_tag = slot_tag(free_slot);
+    end else if (scrub_push) begin
+      push_tag = entry_tag(scrub_entry);
+    end else begin
+      push = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_pending <= 1'b0;
+    end else begin
+      second_pending <= cmd_accept && cmd_partial;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_accept) begin
+      second_entry <= free_entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Return order of host reads
+  // --------------------------------------------------------------------------
+
+  logic [SLOT_BITS-1:0] return_slot [SLOTS];
+  logic [SLOT_BITS:0]   return_head;
+  logic [SLOT_BITS:0]   return_tail;
+  logic [SLOT_BITS-1:0] return_next;
+  logic                 return_any;
+
+  assign return_any  = (return_head != return_tail);
+  assign return_next = return_slot[return_head[SLOT_BITS-1:0]];
+
+  assign drain_start  = return_any && ready[slot_index(return_next)] && drain_ready;
+  assign drain_slot   = return_next;
+  assign drain_tag    = slot_host[return_next];
+  assign drain_status = slot_status[return_next];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_head <= '0;
+      return_tail <= '0;
+    end else begin
+      if (cmd_accept && !cmd_write) begin
+        return_tail <= return_tail + 1'b1;
+      end
+      if (drain_start) begin
+        return_head <= return_head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_accept && !cmd_write) begin
+      return_slot[return_tail[SLOT_BITS-1:0]] <= free_slot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table updates
+  // --------------------------------------------------------------------------
+
+  logic [TAG_INDEX-1:0] take_index;
+  logic                 scrub_free;
+
+  assign take_index = cand_index;
+  assign scrub_free = (scrub_final && !scrub_keep) || scrub_drop;
+
+  always_comb begin
+    busy_next  = busy;
+    pend_next  = pend;
+    retry_next = retry;
+    fly_next   = fly;
+    out_next   = out;
+    ready_next = ready;
+
+    // Allocation
+    if (cmd_accept && cmd_write) begin
+      busy_next[entry_index(free_entry)]  = 1'b1;
+      pend_next[entry_index(free_entry)]  = 1'b1;
+      ready_next[entry_index(free_entry)] = 1'b0;
+    end
+    if (cmd_accept && (!cmd_write || cmd_partial)) begin
+      busy_next[slot_index(free_slot)]    = 1'b1;
+      pend_next[slot_index(free_slot)]    = 1'b1;
+      ready_next[slot_index(free_slot)]   = 1'b0;
+    end
+    if (scrub_start) begin
+      busy_next[entry_index(free_entry)]  = 1'b1;
+      ready_next[entry_index(free_entry)] = 1'b0;
+      busy_next[slot_index(free_slot)]    = 1'b1;
+      pend_next[slot_index(free_slot)]    = 1'b1;
+      ready_next[slot_index(free_slot)]   = 1'b0;
+    end
+    if (scrub_push) begin
+      pend_next[entry_index(scrub_entry)] = 1'b1;
+    end
+
+    // Request taken
+    if (taken) begin
+      pend_next[take_index]  = 1'b0;
+      retry_next[take_index] = 1'b0;
+      fly_next[take_index]   = 1'b1;
+      out_next[take_index]   = 1'b1;
+    end
+
+    // Read answers
+    if (line_hit) begin
+      fly_next[line_index] = 1'b0;
+    end
+    if (line_retry) begin
+      retry_next[line_index] = 1'b1;
+    end
+    if (line_final) begin
+      out_next[line_index]   = 1'b0;
+      ready_next[line_index] = 1'b1;
+    end
+
+    // Write answers
+    if (wack_hit) begin
+      fly_next[wack_index] = 1'b0;
+    end
+    if (wack_retry) begin
+      retry_next[wack_index] = 1'b1;
+    end
+    if (wack_final) begin
+      busy_next[wack_index]  = 1'b0;
+      out_next[wack_index]   = 1'b0;
+      ready_next[wack_index] = 1'b0;
+    end
+
+    // Lines filled in the write-merge buffer
+    if (fill_done) begin
+      ready_next[entry_index(fill_entry)] = 1'b1;
+    end
+    if (fill_done && fill_frees_slot) begin
+      busy_next[slot_index(fill_slot)] = 1'b0;
+    end
+
+    // Lines drained to the host
+    if (drain_done) begin
+      busy_next[slot_index(drain_done_slot)] = 1'b0;
+    end
+
+    // Scrubs without a write-back
+    if (scrub_free) begin
+      busy_next[entry_index(scrub_entry)] = 1'b0;
+      busy_next[slot_index(scrub_slot)]   = 1'b0;
+    end
+
+    // Requests in flight when the link goes down are sent again
+    if (link_down) begin
+      pend_next = pend_next | fly_next;
+      fly_next  = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy  <= '0;
+      pend  <= '0;
+      retry <= '0;
+      fly   <= '0;
+      out   <= '0;
+      ready <= '0;
+    end else begin
+      busy  <= busy_next;
+      pend  <= pend_next;
+      retry <= retry_next;
+      fly   <= fly_next;
+      out   <= out_next;
+      ready <= ready_next;
+    end
+  end
+
+  // Allocations
+  logic [TAGS-1:0] addr_load;
+
+  always_comb begin
+    addr_load = '0;
+    if (cmd_accept && cmd_write) begin
+      addr_load[entry_index(free_entry)] = 1'b1;
+    end
+    if (cmd_accept && (!cmd_write || cmd_partial)) begin
+      addr_load[slot_index(free_slot)] = 1'b1;
+    end
+    if (scrub_start) begin
+      addr_load[entry_index(free_entry)] = 1'b1;
+      addr_load[slot_index(free_slot)]   = 1'b1;
+    end
+  end
+
+  // Retry counts
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAGS; i++) begin
+      if (addr_load[i]) begin
+        tries[i] <= '0;
+      end else if (line_retry && line_index == TAG_INDEX'(i)) begin
+        tries[i] <= line_tries + 1'b1;
+      end else if (wack_retry && wack_index == TAG_INDEX'(i)) begin
+        tries[i] <= wack_tries + 1'b1;
+      end
+    end
+  end
+
+  // Slot contents
+  always_ff @(posedge clk) begin
+    if (cmd_accept && (!cmd_write || cmd_partial)) begin
+      slot_kind[free_slot] <= cmd_write ? KIND_MERGE : KIND_HOST;
+      slot_host[free_slot] <= cmd_tag;
+    end else if (scrub_start) begin
+      slot_kind[free_slot] <= KIND_SCRUB;
+    end
+    if (line_final) begin
+      slot_status[line_slot] <= line_result;
+    end
+  end
+
+  assign slot_final  = ready[TAGS-1:ENTRIES];
+  assign slot_uncorr = {slot_status[7] == RD_UNCORR, slot_status[6] == RD_UNCORR,
+                        slot_status[5] == RD_UNCORR, slot_status[4] == RD_UNCORR,
+                        slot_status[3] == RD_UNCORR, slot_status[2] == RD_UNCORR,
+                        slot_status[1] == RD_UNCORR, slot_status[0] == RD_UNCORR};
+
+  // Line addresses, one gated bank per tag
+  for (genvar i = 0; i < TAGS; i++) begin : g_addr
+    logic addr_clk;
+
+    raim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (addr_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (addr_clk)
+    );
+
+    logic [PORT_ADDR_BITS-1:0] stored;
+
+    always_ff @(posedge addr_clk) begin
+      stored <= scrub_start ? scrub_addr : cmd_addr;
+    end
+
+    assign line_addr[i] = stored;
+  end
+
+  // --------------------------------------------------------------------------
+  // Events
+  // --------------------------------------------------------------------------
+
+  // Events leave one cycle after the answer, together with the address
+  // that the table's read port gives for an error.
+  logic [1:0] final_kind;
+  logic       event_uncorr;
+  logic       event_lost;
+
+  assign final_kind   = slot_kind[line_slot];
+  assign event_uncorr = line_final && (line_result == RD_UNCORR);
+  assign event_lost   = wack_final && !answer_wack_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_corrected <= 1'b0;
+      line_uncorr    <= 1'b0;
+      read_repeat    <= 1'b0;
+      read_uncorr    <= 1'b0;
+      scrub_uncorr   <= 1'b0;
+      poison_written <= 1'b0;
+      write_lost     <= 1'b0;
+      log_error      <= 1'b0;
+    end else begin
+      line_corrected <= line_final && (line_result == RD_CORRECTED);
+      line_uncorr    <= event_uncorr;
+      read_repeat    <= line_retry;
+      read_uncorr    <= event_uncorr && (final_kind == KIND_HOST);
+      scrub_uncorr   <= event_uncorr && (final_kind == KIND_SCRUB);
+      poison_written <= event_uncorr && (final_kind == KIND_MERGE);
+      write_lost     <= event_lost;
+      log_error      <= event_uncorr || event_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    log_index <= event_uncorr ? line_index : wack_index;
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Lost and repeated requests never meet an older request to their line.
+  resend_without_hazard: assert property (@(posedge clk) disable iff (!rst_n)
+    cand_current && !cand_skip && (!cand_from_log || out[cand_index]) |-> !hazard);
+
+  log_not_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> log_used != (LOG_BITS + 1)'(LOG_DEPTH));
+
+  one_push_source: assert property (@(posedge clk) disable iff (!rst_n)
+    !(second_pending && (cmd_accept || scrub_start)));
+
+endmodule

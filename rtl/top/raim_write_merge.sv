@@ -1,0 +1,274 @@
+// ============================================================================
+// raim_write_merge.sv : write-merge buffer and write-data sender of one port
+// ============================================================================
+
+module raim_write_merge
+  import raim_pkg::*;
+  import raim_top_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Head of the host write-data queue
+  input  logic                  head_valid,
+  input  logic                  head_partial,
+  input  logic [SLOT_BITS-1:0]  head_slot,
+  input  logic [ENTRY_BITS-1:0] head_entry,
+  output logic                  merge_ready,
+  output logic                  merge_poison,
+  input  logic                  merge_start,
+
+  // Old-line state from the ordering unit
+  input  logic [SLOTS-1:0]      slot_final,
+  input  logic [SLOTS-1:0]      slot_uncorr,
+
+  // Host beats: pin stage and merge stage
+  input  logic                  h0_valid,
+  input  logic [BEAT_INDEX-1:0] h0_beat,
+  input  logic                  h1_valid,
+  input  logic [BEAT_INDEX-1:0] h1_beat,
+  input  logic [DATA_BITS-1:0]  h1_data,
+  input  logic [15:0]           h1_be,
+
+  // Read-return buffer
+  output logic                  lock_request,
+  input  logic                  lock_grant,
+  output logic                  old_read,
+  output logic [6:0]            old_read_addr,
+  input  logic [DATA_BITS-1:0]  old_data,
+
+  // Scrub write-back copies
+  input  logic                  copy_request,
+  input  logic [SLOT_BITS-1:0]  copy_slot,
+  input  logic [ENTRY_BITS-1:0] copy_entry,
+  output logic                  copy_ack,
+
+  // Line complete in the buffer
+  output logic                  fill_done,
+  output logic [ENTRY_BITS-1:0] fill_entry,
+  output logic                  fill_frees_slot,
+  output logic [SLOT_BITS-1:0]  fill_slot,
+
+  // Write data to the partition
+  input  logic                  link_up,
+  input  logic                  send_start,
+  input  logic [ENTRY_BITS-1:0] send_entry,
+  output logic                  send_idle,
+  output logic                  wr_valid,
+  input  logic                  wr_ready,
+  output logic [DATA_BITS-1:0]  wr_data
+);
+
+  // --------------------------------------------------------------------------
+  // Fill sequencer
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    FILL_IDLE,
+    FILL_LOCK,
+    FILL_READY,
+    FILL_HOST,
+    FILL_COPY_LOCK,
+    FILL_COPY
+  } fill_state_t;
+
+  fill_state_t           state;
+  logic [ENTRY_BITS-1:0] entry;
+  logic [SLOT_BITS-1:0]  slot;
+  logic                  partial;
+  logic                  poison;
+  logic [BEAT_INDEX-1:0] copy_beat;
+  logic                  copy_stage;
+  logic [BEAT_INDEX-1:0] copy_stage_beat;
+
+  logic                  head_old_final;
+  logic                  head_old_uncorr;
+
+  assign head_old_final  = slot_final[head_slot];
+  assign head_old_uncorr = slot_uncorr[head_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state     <= FILL_IDLE;
+      copy_beat <= '0;
+    end else begin
+      case (state)
+        FILL_IDLE: begin
+          if (copy_request) begin
+            state <= FILL_COPY_LOCK;
+          end else if (head_valid && !head_partial) begin
+            state <= FILL_READY;
+          end else if (head_valid && head_old_final) begin
+            state <= head_old_uncorr ? FILL_READY : FILL_LOCK;
+          end
+        end
+        FILL_LOCK: begin
+          if (lock_grant) begin
+            state <= FILL_READY;
+          end
+        end
+        FILL_READY: begin
+          if (merge_start) begin
+            state <= FILL_HOST;
+          end
+        end
+        FILL_HOST: begin
+          if (h1_valid && h1_beat == BEAT_INDEX'(LINE_BEATS - 1)) begin
+            state <= FILL_IDLE;
+          end
+        end
+        FILL_COPY_LOCK: begin
+          if (lock_grant) begin
+            state     <= FILL_COPY;
+            copy_beat <= '0;
+          end
+        end
+        FILL_COPY: begin
+          copy_beat <= copy_beat + 1'b1;
+          if (copy_beat == BEAT_INDEX'(LINE_BEATS - 1)) begin
+            state <= FILL_IDLE;
+          end
+        end
+        default: begin
+          state <= FILL_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Line being filled
+  always_ff @(posedge clk) begin
+    if (state == FILL_IDLE && copy_request) begin
+      entry   <= copy_entry;
+      slot    <= copy_slot;
+      partial <= 1'b0;
+      poison  <= 1'b0;
+    end else if (state == FILL_IDLE) begin
+      entry   <= head_entry;
+      slot    <= head_slot;
+      partial <= head_partial;
+      poison  <= head_partial && head_old_uncorr;
+    end
+  end
+
+  assign merge_ready  = (state == FILL_READY);
+  assign merge_poison = poison;
+  assign copy_ack     = (state == FILL_COPY_LOCK) && lock_grant;
+
+  // The read-return port stays locked from the grant until the last old word
+  // has been read, so a drain cannot split a partial write's merge.
+  assign lock_request = (state == FILL_LOCK) || (state == FILL_COPY_LOCK) || (state == FILL_COPY) ||
+                        ((state == FILL_READY || state == FILL_HOST) && partial && !poison);
+
+  // Old-word reads, one cycle ahead of the merge stage
+  assign old_read      = (state == FILL_COPY) || (state == FILL_HOST && h0_valid && partial && !poison);
+  assign old_read_addr = (state == FILL_COPY) ? {slot, copy_beat} : {slot, h0_beat};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_stage <= 1'b0;
+    end else begin
+      copy_stage <= (state == FILL_COPY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_stage_beat <= copy_beat;
+  end
+
+  // --------------------------------------------------------------------------
+  // Merge into the buffer
+  // --------------------------------------------------------------------------
+
+  logic                  host_write;
+  logic                  buffer_write;
+  logic [BEAT_INDEX-1:0] write_beat;
+  logic [DATA_BITS-1:0]  write_data;
+
+  assign host_write   = (state == FILL_HOST) && h1_valid;
+  assign buffer_write = host_write || copy_stage;
+  assign write_beat   = copy_stage ? copy_stage_beat : h1_beat;
+
+  // Byte merge: a copy keeps every old byte
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      write_data[8*i +: 8] = (host_write && h1_be[i]) ? h1_data[8*i +: 8] : old_data[8*i +: 8];
+    end
+  end
+
+  assign fill_done       = (host_write && h1_beat == BEAT_INDEX'(LINE_BEATS - 1)) ||
+                           (copy_stage && copy_stage_beat == BEAT_INDEX'(LINE_BEATS - 1));
+  assign fill_entry      = entry;
+  assign fill_frees_slot = partial || copy_stage;
+  assign fill_slot       = slot;
+
+  // --------------------------------------------------------------------------
+  // Sender
+  // --------------------------------------------------------------------------
+
+  // The sender counts beats taken and reads the next one in every cycle that
+  // the buffer is free, so a beat refused by wr_ready is simply read again.
+  logic                  sending;
+  logic [ENTRY_BITS-1:0] sending_entry;
+  logic [BEAT_INDEX:0]   sent_beats;
+  logic [BEAT_INDEX:0]   next_beats;
+  logic                  send_read;
+
+  assign next_beats = sent_beats + (BEAT_INDEX + 1)'(wr_valid && wr_ready);
+  assign send_read  = sending && link_up && !buffer_write && (next_beats != (BEAT_INDEX + 1)'(LINE_BEATS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sending    <= 1'b0;
+      sent_beats <= '0;
+      wr_valid   <= 1'b0;
+    end else if (send_start) begin
+      sending    <= 1'b1;
+      sent_beats <= '0;
+      wr_valid   <= 1'b0;
+    end else begin
+      sent_beats <= next_beats;
+      wr_valid   <= send_read;
+      if (!link_up || next_beats == (BEAT_INDEX + 1)'(LINE_BEATS)) begin
+        sending  <= 1'b0;
+        wr_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_start) begin
+      sending_entry <= send_entry;
+    end
+  end
+
+  assign send_idle = !sending;
+
+  // --------------------------------------------------------------------------
+  // Buffer
+  // --------------------------------------------------------------------------
+
+  logic [7:0] buffer_addr;
+
+  assign buffer_addr = buffer_write ? {entry, write_beat} : {sending_entry, next_beats[BEAT_INDEX-1:0]};
+
+  raim_wm_sram u_sram (
+    .clk        (clk),
+    .enable     (buffer_write || send_read),
+    .write      (buffer_write),
+    .addr       (buffer_addr),
+    .write_data (write_data),
+    .read_data  (wr_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  start_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    merge_start |-> state == FILL_READY);
+
+  send_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    send_start |-> !sending);
+
+endmodule

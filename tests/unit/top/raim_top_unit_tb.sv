@@ -1,0 +1,907 @@
+// ============================================================================
+// raim_top_unit_tb.sv : unit testbench of the top's own logic
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module raim_top_unit_tb;
+
+  import raim_pkg::*;
+  import raim_top_unit_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  logic clk_core     = 1'b0;
+  logic clk_mem_fast = 1'b0;
+  logic clk_mem_slow = 1'b0;
+  logic clk_scan     = 1'b0;
+
+  always #0.5   clk_core     = ~clk_core;
+  always #0.625 clk_mem_fast = ~clk_mem_fast;
+  always #0.833 clk_mem_slow = ~clk_mem_slow;
+  always #5.0   clk_scan     = ~clk_scan;
+
+  logic       rst_core_n = 1'b0;
+  logic [3:0] rst_mem_n  = 4'h0;
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+
+  logic                      host_cmd_valid   = 1'b0;
+  logic                      host_cmd_ready;
+  logic                      host_cmd_write   = 1'b0;
+  logic                      host_cmd_partial = 1'b0;
+  logic [HOST_ADDR_BITS-1:0] host_cmd_addr    = '0;
+  logic [TAG_BITS-1:0]       host_cmd_tag     = '0;
+  logic                      host_wr_valid    = 1'b0;
+  logic                      host_wr_ready;
+  logic [DATA_BITS-1:0]      host_wr_data     = '0;
+  logic [15:0]               host_wr_be       = '0;
+  logic                      host_wr_last     = 1'b0;
+  logic                      reg_req          = 1'b0;
+  logic                      reg_ack;
+  logic                      reg_write        = 1'b0;
+  logic [7:0]                reg_addr         = '0;
+  logic [31:0]               reg_wdata        = '0;
+  logic [31:0]               reg_rdata;
+  logic [39:0]               scan_out;
+
+  logic [3:0]                rd_valid;
+  logic [DATA_BITS-1:0]      rd_data   [4];
+  logic [TAG_BITS-1:0]       rd_tag    [4];
+  logic [3:0]                rd_first;
+  logic [3:0]                rd_last;
+  logic [1:0]                rd_status [4];
+
+  raim_top dut (
+    .clk_core         (clk_core),
+    .clk_mem_fast     (clk_mem_fast),
+    .clk_mem_slow     (clk_mem_slow),
+    .clk_scan         (clk_scan),
+    .rst_core_n       (rst_core_n),
+    .rst_mem0_n       (rst_mem_n[0]),
+    .rst_mem1_n       (rst_mem_n[1]),
+    .rst_mem2_n       (rst_mem_n[2]),
+    .rst_mem3_n       (rst_mem_n[3]),
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (40'd0),
+    .scan_out         (scan_out),
+    .host_cmd_valid   (host_cmd_valid),
+    .host_cmd_ready   (host_cmd_ready),
+    .host_cmd_write   (host_cmd_write),
+    .host_cmd_partial (host_cmd_partial),
+    .host_cmd_addr    (host_cmd_addr),
+    .host_cmd_tag     (host_cmd_tag),
+    .host_wr_valid    (host_wr_valid),
+    .host_wr_ready    (host_wr_ready),
+    .host_wr_data     (host_wr_data),
+    .host_wr_be       (host_wr_be),
+    .host_wr_last     (host_wr_last),
+    .host_rd0_valid   (rd_valid[0]),
+    .host_rd0_data    (rd_data[0]),
+    .host_rd0_tag     (rd_tag[0]),
+    .host_rd0_first   (rd_first[0]),
+    .host_rd0_last    (rd_last[0]),
+    .host_rd0_status  (rd_status[0]),
+    .host_rd1_valid   (rd_valid[1]),
+    .host_rd1_data    (rd_data[1]),
+    .host_rd1_tag     (rd_tag[1]),
+    .host_rd1_first   (rd_first[1]),
+    .host_rd1_last    (rd_last[1]),
+    .host_rd1_status  (rd_status[1]),
+    .host_rd2_valid   (rd_valid[2]),
+    .host_rd2_data    (rd_data[2]),
+    .host_rd2_tag     (rd_tag[2]),
+    .host_rd2_first   (rd_first[2]),
+    .host_rd2_last    (rd_last[2]),
+    .host_rd2_status  (rd_status[2]),
+    .host_rd3_valid   (rd_valid[3]),
+    .host_rd3_data    (rd_data[3]),
+    .host_rd3_tag     (rd_tag[3]),
+    .host_rd3_first   (rd_first[3]),
+    .host_rd3_last    (rd_last[3]),
+    .host_rd3_status  (rd_status[3]),
+    .reg_req          (reg_req),
+    .reg_ack          (reg_ack),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_rdata        (reg_rdata),
+    .mem0_rx_data     ('0),
+    .mem0_rx_valid    ('0),
+    .mem0_rx_start    ('0),
+    .mem0_tx_data     (),
+    .mem0_tx_valid    (),
+    .mem0_tx_start    (),
+    .mem0_cmd_valid   (),
+    .mem0_cmd_ready   (1'b0),
+    .mem0_cmd_write   (),
+    .mem0_cmd_addr    (),
+    .mem0_wack_valid  (1'b0),
+    .mem0_wack_ok     ('0),
+    .mem0_rate        (),
+    .mem1_rx_data     ('0),
+    .mem1_rx_valid    ('0),
+    .mem1_rx_start    ('0),
+    .mem1_tx_data     (),
+    .mem1_tx_valid    (),
+    .mem1_tx_start    (),
+    .mem1_cmd_valid   (),
+    .mem1_cmd_ready   (1'b0),
+    .mem1_cmd_write   (),
+    .mem1_cmd_addr    (),
+    .mem1_wack_valid  (1'b0),
+    .mem1_wack_ok     ('0),
+    .mem1_rate        (),
+    .mem2_rx_data     ('0),
+    .mem2_rx_valid    ('0),
+    .mem2_rx_start    ('0),
+    .mem2_tx_data     (),
+    .mem2_tx_valid    (),
+    .mem2_tx_start    (),
+    .mem2_cmd_valid   (),
+    .mem2_cmd_ready   (1'b0),
+    .mem2_cmd_write   (),
+    .mem2_cmd_addr    (),
+    .mem2_wack_valid  (1'b0),
+    .mem2_wack_ok     ('0),
+    .mem2_rate        (),
+    .mem3_rx_data     ('0),
+    .mem3_rx_valid    ('0),
+    .mem3_rx_start    ('0),
+    .mem3_tx_data     (),
+    .mem3_tx_valid    (),
+    .mem3_tx_start    (),
+    .mem3_cmd_valid   (),
+    .mem3_cmd_ready   (1'b0),
+    .mem3_cmd_write   (),
+    .mem3_cmd_addr    (),
+    .mem3_wack_valid  (1'b0),
+    .mem3_wack_ok     ('0),
+    .mem3_rate        ()
+  );
+
+  // --------------------------------------------------------------------------
+  // Reference model
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    line_data_t data;
+    bit [1:0]   status;
+    bit [27:0]  addr;
+  } expect_t;
+
+  line_data_t reference [line_key_t];
+  bit         poisoned  [line_key_t];
+  expect_t    expected  [bit [7:0]];
+  int         next_tag;
+  int         returned;
+  int         drain_max;
+  int         retry_limit = 2;
+  longint     cycle;
+
+  typedef struct {
+    line_data_t data;
+    bit [255:0] enables;
+  } write_t;
+
+  write_t write_queue [$];
+  bit     write_abort;
+
+  function automatic line_data_t reference_line(line_key_t key);
+    if (reference.exists(key)) begin
+      return reference[key];
+    end
+    return read_memory(key);
+  endfunction
+
+  function automatic bit [1:0] expected_status(line_key_t key);
+    if (poisoned.exists(key) && poisoned[key]) begin
+      return RD_UNCORR;
+    end
+    if (read_uncorr.exists(key) && read_uncorr[key]) begin
+      return RD_UNCORR;
+    end
+    if (read_fail.exists(key) && read_fail[key] > retry_limit) begin
+      return RD_UNCORR;
+    end
+    if (read_corr.exists(key) && read_corr[key]) begin
+      return RD_CORRECTED;
+    end
+    return RD_GOOD;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $error("%s", text);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Host command driver
+  // --------------------------------------------------------------------------
+
+  function automatic bit [7:0] new_tag();
+    for (int i = 0; i < 256; i++) begin
+      bit [7:0] tag;
+      tag = 8'(next_tag + i);
+      if (!expected.exists(tag)) begin
+        next_tag = next_tag + i + 1;
+        return tag;
+      end
+    end
+    fail("no free read tag");
+    return '0;
+  endfunction
+
+  // Inputs change only between rising edges. A command is taken at the first
+  // rising edge that finds it with host_cmd_ready high.
+  task automatic command(bit write, bit partial, bit [27:0] addr, line_data_t data, bit [255:0] enables,
+                         bit at_falling_edge = 1'b0);
+    bit [7:0] tag;
+    if (!at_falling_edge) begin
+      @(negedge clk_core);
+    end
+    tag = write ? 8'hFF : new_tag();
+    host_cmd_valid   = 1'b1;
+    host_cmd_write   = write;
+    host_cmd_partial = partial;
+    host_cmd_addr    = addr;
+    host_cmd_tag     = tag;
+    while (!host_cmd_ready) begin
+      @(negedge clk_core);
+    end
+    @(negedge clk_core);
+    host_cmd_valid = 1'b0;
+    accepted(write, partial, addr, tag, data, enables);
+  endtask
+
+  // Reference update in acceptance order
+  function automatic void accepted(bit write, bit partial, bit [27:0] addr, bit [7:0] tag,
+                                   line_data_t data, bit [255:0] enables);
+    line_key_t key;
+    write_t    beats;
+    key = addr;
+    if (!write) begin
+      expected[tag].data   = reference_line(key);
+      expected[tag].status = expected_status(key);
+      expected[tag].addr   = addr;
+      return;
+    end
+    beats.data    = data;
+    beats.enables = partial ? enables : '1;
+    write_queue.push_back(beats);
+    if (partial && expected_status(key) == RD_UNCORR) begin
+      poisoned[key] = 1'b1;
+      reference[key] = '0;
+      for (int i = 0; i < 16; i++) begin
+        reference[key][128*i +: 128] = raim_top_pkg::POISON_BEAT;
+      end
+    end else begin
+      line_data_t line;
+      line = reference_line(key);
+      for (int i = 0; i < 256; i++) begin
+        if (beats.enables[i]) begin
+          line[8*i +: 8] = data[8*i +: 8];
+        end
+      end
+      reference[key] = line;
+      poisoned[key]  = 1'b0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Host write-data driver
+  // --------------------------------------------------------------------------
+
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      if (write_abort) begin
+        write_queue.delete();
+        host_wr_valid = 1'b0;
+      end else if (write_queue.size() > 0) begin
+        write_t line;
+        line = write_queue[0];
+        for (int beat = 0; beat < 16 && !write_abort; beat++) begin
+          host_wr_valid = 1'b1;
+          host_wr_data  = line.data[128*beat +: 128];
+          host_wr_be    = line.enables[16*beat +: 16];
+          host_wr_last  = (beat == 15);
+          while (!host_wr_ready && !write_abort) begin
+            @(negedge clk_core);
+          end
+          @(negedge clk_core);
+          host_wr_valid = 1'b0;
+          if ($urandom_range(3, 0) == 0 && !write_abort) begin
+            @(negedge clk_core);
+          end
+        end
+        if (!write_abort) begin
+          void'(write_queue.pop_front());
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read-return monitor
+  // --------------------------------------------------------------------------
+
+  int         beat_count [4];
+  longint     first_cycle [4];
+  line_data_t line_seen [4];
+
+  // Outputs are sampled at the falling edge, where every simulator agrees.
+  always @(negedge clk_core) begin
+    cycle++;
+    for (int p = 0; p < 4; p++) begin
+      if (rd_valid[p]) begin
+        if (rd_first[p] != (beat_count[p] == 0)) begin
+          fail($sformatf("port %0d: first flag on beat %0d", p, beat_count[p]));
+        end
+        if (rd_last[p] != (beat_count[p] == 15)) begin
+          fail($sformatf("port %0d: last flag on beat %0d", p, beat_count[p]));
+        end
+        if (beat_count[p] == 0) begin
+          first_cycle[p] = cycle;
+        end else if (cycle != first_cycle[p] + beat_count[p]) begin
+          fail($sformatf("port %0d: beat %0d of a line is not in the next cycle", p, beat_count[p]));
+        end
+        line_seen[p][128*beat_count[p] +: 128] = rd_data[p];
+        beat_count[p]++;
+        if (beat_count[p] == 16) begin
+          beat_count[p] = 0;
+          if (cycle - first_cycle[p] + 1 > drain_max) begin
+            drain_max = int'(cycle - first_cycle[p] + 1);
+          end
+          check_line(p, rd_tag[p], rd_status[p], line_seen[p]);
+        end
+      end else if (beat_count[p] != 0) begin
+        fail($sformatf("port %0d: line broken after beat %0d", p, beat_count[p]));
+        beat_count[p] = 0;
+      end
+    end
+  end
+
+  function automatic void check_line(int port, bit [7:0] tag, bit [1:0] status, line_data_t data);
+    if (!expected.exists(tag)) begin
+      fail($sformatf("port %0d: line with unknown tag %0d", port, tag));
+      return;
+    end
+    if (expected[tag].addr[1:0] != 2'(port)) begin
+      fail($sformatf("tag %0d returned on port %0d", tag, port));
+    end
+    if (status != expected[tag].status) begin
+      fail($sformatf("tag %0d line %h: status %0d, expected %0d", tag, expected[tag].addr, status,
+                     expected[tag].status));
+    end else if (status != RD_UNCORR && data != expected[tag].data) begin
+      int beat;
+      beat = 0;
+      while (beat < 15 && data[128*beat +: 128] == expected[tag].data[128*beat +: 128]) begin
+        beat++;
+      end
+      fail($sformatf("tag %0d line %h: data differs from the reference from beat %0d: %h, expected %h", tag,
+                     expected[tag].addr, beat, data[128*beat +: 128], expected[tag].data[128*beat +: 128]));
+    end
+    expected.delete(tag);
+    returned++;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+
+  // Four-phase handshake with no clock; the edges fall between core edges.
+  task automatic register_access(bit write, bit [7:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    #0.37;
+    reg_addr  = addr;
+    reg_write = write;
+    reg_wdata = wdata;
+    #0.41;
+    reg_req = 1'b1;
+    wait (reg_ack === 1'b1);
+    #0.23;
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    wait (reg_ack === 1'b0);
+  endtask
+
+  task automatic register_write(bit [7:0] addr, bit [31:0] wdata);
+    bit [31:0] unused;
+    register_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic register_read(bit [7:0] addr, output bit [31:0] rdata);
+    register_access(1'b0, addr, '0, rdata);
+  endtask
+
+  task automatic register_expect(bit [7:0] addr, bit [31:0] value, string name);
+    bit [31:0] rdata;
+    register_read(addr, rdata);
+    if (rdata != value) begin
+      fail($sformatf("%s reads %h, expected %h", name, rdata, value));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset checks
+  // --------------------------------------------------------------------------
+
+  // Nothing is taken or returned while the core is in reset or flushing.
+  always @(negedge clk_core) begin
+    if (!rst_core_n || dut.flush_busy != '0) begin
+      if (host_cmd_ready || host_wr_ready || rd_valid != '0) begin
+        fail($sformatf("host handshake active during a core reset or flush: ready %b %b, valid %b, flush %b",
+                       host_cmd_ready, host_wr_ready, rd_valid, dut.flush_busy));
+      end
+    end
+    if (!rst_core_n && reg_ack) begin
+      fail("reg_ack high during a core reset");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Traffic
+  // --------------------------------------------------------------------------
+
+  function automatic line_data_t random_line();
+    line_data_t line;
+    for (int i = 0; i < 64; i++) begin
+      line[32*i +: 32] = $urandom;
+    end
+    return line;
+  endfunction
+
+  function automatic bit [255:0] random_enables();
+    bit [255:0] enables;
+    int kind;
+    kind = $urandom_range(3, 0);
+    for (int i = 0; i < 8; i++) begin
+      enables[32*i +: 32] = $urandom;
+    end
+    case (kind)
+      0: enables = '0;
+      1: enables = {16{16'h00FF}};
+      2: enables = {255'd0, 1'b1};
+      default: ;
+    endcase
+    return enables;
+  endfunction
+
+  // Random commands over a few lines of each port, so that lines collide
+  bit stop_traffic;
+
+  task automatic traffic(int count, int base, int lines, int partial_percent);
+    for (int i = 0; i < count && !stop_traffic; i++) begin
+      bit [27:0] addr;
+      int kind;
+      addr = 28'((base + $urandom_range(lines - 1, 0)) * 4 + $urandom_range(3, 0));
+      kind = $urandom_range(99, 0);
+      if (kind < 50) begin
+        command(1'b0, 1'b0, addr, '0, '0);
+      end else if (kind < 100 - partial_percent) begin
+        command(1'b1, 1'b0, addr, random_line(), '0);
+      end else begin
+        command(1'b1, 1'b1, addr, random_line(), random_enables());
+      end
+      if ($urandom_range(3, 0) == 0) begin
+        repeat ($urandom_range(6, 1)) @(negedge clk_core);
+      end
+    end
+  endtask
+
+  // Read every line of a range back and wait for all returns
+  task automatic read_back(int base, int lines);
+    for (int l = base; l < base + lines; l++) begin
+      for (int p = 0; p < 4; p++) begin
+        command(1'b0, 1'b0, 28'(l * 4 + p), '0, '0);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  task automatic wait_quiet();
+    longint start;
+    start = cycle;
+    while ((expected.size() > 0 || write_queue.size() > 0) && cycle - start < 200000) begin
+      @(negedge clk_core);
+    end
+    if (expected.size() > 0 || write_queue.size() > 0) begin
+      fail($sformatf("%0d reads and %0d writes never completed", expected.size(), write_queue.size()));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // A core reset ends at an edge, and a command and a register read are
+  // presented in the first cycle after it.
+  task automatic core_reset(int cycles, bit keep_links);
+    bit [31:0] rdata;
+    longint start;
+    start = cycle;
+    @(negedge clk_core);
+    while (!host_cmd_ready && cycle - start < 2000) begin
+      @(negedge clk_core);
+    end
+    write_abort = 1'b1;
+    #0.2;
+    rst_core_n = 1'b0;
+
+    // The handshakes fall before the next rising edge can complete a transfer.
+    #0.1;
+    if (host_cmd_ready || host_wr_ready || rd_valid != '0 || reg_ack) begin
+      fail("a handshake is still high after rst_core_n fell");
+    end
+    if (!keep_links) begin
+      rst_mem_n <= '0;
+    end
+    repeat (cycles) @(negedge clk_core);
+    expected.delete();
+    reference.delete();
+    poisoned.delete();
+    rst_mem_n <= '1;
+    write_abort = 1'b0;
+    rst_core_n <= 1'b1;
+    fork
+      command(1'b0, 1'b0, 28'h0000_F01, '0, '0, 1'b1);
+      begin
+        register_read(8'h01, rdata);
+        if (rdata != 32'h2) begin
+          fail($sformatf("RETRY_LIMIT after reset reads %h", rdata));
+        end
+      end
+    join
+    retry_limit = 2;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  task automatic test_basic();
+    traffic(300, 0, 6, 25);
+    read_back(0, 6);
+  endtask
+
+  // Repeated reads and writes among colliding commands
+  // Each line gets one injection, so that no read fails past the limit.
+  task automatic test_order();
+    fork
+      traffic(400, 'h20, 6, 25);
+      begin
+        for (int i = 0; i < 24; i++) begin
+          line_key_t key;
+          key = 28'(('h20 + i / 4) * 4 + i % 4);
+          repeat ($urandom_range(60, 10)) @(negedge clk_core);
+          if ($urandom_range(1, 0) == 0) begin
+            read_fail[key] = $urandom_range(2, 1);
+          end else begin
+            write_fail[key] = 1;
+          end
+        end
+      end
+    join
+    read_fail.delete();
+    write_fail.delete();
+    read_back('h20, 6);
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] rdata;
+    bit [27:0] line_a;
+    bit [27:0] line_b;
+    bit [27:0] line_c;
+    bit [27:0] line_d;
+    bit [27:0] line_e;
+    line_data_t old_e;
+    line_a = 28'h100 * 4 + 0;
+    line_b = 28'h101 * 4 + 1;
+    line_c = 28'h102 * 4 + 2;
+    line_d = 28'h103 * 4 + 3;
+    line_e = 28'h104 * 4 + 3;
+
+    // Reads repeated within and past the limit, and a corrected line
+    read_fail[line_a] = 2;
+    read_fail[line_b] = 3;
+    read_corr[line_c] = 1'b1;
+    command(1'b0, 1'b0, line_a, '0, '0);
+    command(1'b0, 1'b0, line_b, '0, '0);
+    command(1'b0, 1'b0, line_c, '0, '0);
+    wait_quiet();
+    register_expect(8'h18, 32'd2, "RETRY_COUNT_0");
+    register_expect(8'h0C, 32'd2, "CRC_COUNT_0");
+    register_expect(8'h19, 32'd2, "RETRY_COUNT_1");
+    register_expect(8'h15, 32'd1, "UE_COUNT_1");
+    register_expect(8'h12, 32'd1, "CE_COUNT_2");
+    register_expect(8'h0A, 32'h0000_0002, "STATUS after an uncorrectable read");
+    register_expect(8'h0B, {4'h0, line_b}, "ERROR_ADDR after an uncorrectable read");
+    read_fail.delete();
+    read_corr.delete();
+
+    // Writes repeated within and past the limit
+    old_e = reference_line(line_e);
+    write_fail[line_d] = 2;
+    write_fail[line_e] = 3;
+    command(1'b1, 1'b0, line_d, random_line(), '0);
+    command(1'b1, 1'b0, line_e, random_line(), '0);
+    wait_quiet();
+    repeat (400) @(negedge clk_core);
+    reference[line_e] = old_e;
+    command(1'b0, 1'b0, line_d, '0, '0);
+    command(1'b0, 1'b0, line_e, '0, '0);
+    wait_quiet();
+    register_expect(8'h0A, 32'h0000_8002, "STATUS after a lost write");
+    register_expect(8'h0B, {4'h0, line_e}, "ERROR_ADDR after a lost write");
+
+    // Write-one-to-clear and counter clearing
+    register_write(8'h0A, 32'h0000_0002);
+    register_expect(8'h0A, 32'h0000_8000, "STATUS after clearing bit 1");
+    register_write(8'h18, 32'h0);
+    register_expect(8'h18, 32'd0, "RETRY_COUNT_0 after clearing");
+    register_expect(8'h0C, 32'd2, "CRC_COUNT_0 kept");
+
+    // A lower retry limit
+    register_write(8'h01, 32'h1);
+    retry_limit = 1;
+    read_fail[line_a] = 2;
+    command(1'b0, 1'b0, line_a, '0, '0);
+    wait_quiet();
+    register_expect(8'h14, 32'd1, "UE_COUNT_0 with a retry limit of 1");
+    read_fail.delete();
+    register_write(8'h01, 32'h2);
+    retry_limit = 2;
+    register_read(8'h0A, rdata);
+  endtask
+
+  task automatic test_poison();
+    bit [27:0] line_f;
+    line_f = 28'h200 * 4 + 1;
+
+    // A partial write over an uncorrectable line stores the poison pattern
+    read_uncorr[line_f] = 1'b1;
+    command(1'b1, 1'b1, line_f, random_line(), random_enables());
+    wait_quiet();
+    repeat (400) @(negedge clk_core);
+    register_expect(8'h0A, 32'h0000_0200, "STATUS after a poisoned write");
+    register_expect(8'h0B, {4'h0, line_f}, "ERROR_ADDR after a poisoned write");
+    read_uncorr.delete();
+
+    // It reads as uncorrectable until a full write
+    command(1'b0, 1'b0, line_f, '0, '0);
+    command(1'b1, 1'b1, line_f, random_line(), random_enables());
+    command(1'b0, 1'b0, line_f, '0, '0);
+    command(1'b1, 1'b0, line_f, random_line(), '0);
+    command(1'b0, 1'b0, line_f, '0, '0);
+    command(1'b1, 1'b1, line_f, random_line(), random_enables());
+    command(1'b0, 1'b0, line_f, '0, '0);
+    wait_quiet();
+    register_write(8'h0A, 32'hFFFF);
+  endtask
+
+  task automatic test_scrub();
+    line_key_t good;
+    line_key_t corrected;
+    line_key_t broken;
+    line_key_t busy;
+    good      = 28'h0 * 4 + 0;
+    corrected = 28'h1 * 4 + 0;
+    broken    = 28'h2 * 4 + 0;
+    busy      = 28'h3 * 4 + 0;
+    read_corr[corrected]   = 1'b1;
+    read_uncorr[broken]    = 1'b1;
+    read_corr[busy]        = 1'b1;
+    register_write(8'h09, 32'd3);
+    register_write(8'h08, 32'h0000_0401);
+    repeat (3000) @(negedge clk_core);
+
+    // Host writes to a line that the scrub keeps writing back
+    for (int i = 0; i < 6; i++) begin
+      command(1'b1, 1'b0, busy, random_line(), '0);
+      repeat ($urandom_range(80, 10)) @(negedge clk_core);
+    end
+    repeat (2000) @(negedge clk_core);
+    register_write(8'h08, 32'h0);
+    repeat (600) @(negedge clk_core);
+    if (!writes_seen.exists(corrected) || writes_seen[corrected] == 0) begin
+      fail("a corrected line was not written back");
+    end
+    if (writes_seen.exists(good) || writes_seen.exists(broken)) begin
+      fail("a good or uncorrectable line was written back");
+    end
+    if (read_memory(corrected) != initial_line(corrected)) begin
+      fail("the write-back changed a corrected line");
+    end
+    register_expect(8'h0A, 32'h0000_0010, "STATUS after scrubbing an uncorrectable line");
+    read_corr.delete();
+    read_uncorr.delete();
+    command(1'b0, 1'b0, busy, '0, '0);
+    wait_quiet();
+    register_write(8'h0A, 32'hFFFF);
+
+    // Host writes racing the scrub of one corrected line, with a slow far end
+    // so that writes arrive between a scrub read and its write-back
+    busy = 28'h0 * 4 + 1;
+    read_corr[busy] = 1'b1;
+    latency_min = 80;
+    latency_max = 160;
+    register_write(8'h09, 32'd0);
+    register_write(8'h08, 32'h0000_0001);
+    for (int i = 0; i < 20; i++) begin
+      command(1'b1, $urandom_range(1, 0), busy, random_line(), random_enables());
+      repeat ($urandom_range(700, 300)) @(negedge clk_core);
+      if (i % 5 == 4) begin
+        command(1'b0, 1'b0, busy, '0, '0);
+      end
+    end
+    register_write(8'h08, 32'h0);
+    repeat (1000) @(negedge clk_core);
+    command(1'b0, 1'b0, busy, '0, '0);
+    wait_quiet();
+    $display("scrub race: %0d writes of the line reached the far end", writes_seen[busy]);
+    read_corr.delete();
+    latency_min = 20;
+    latency_max = 60;
+  endtask
+
+  task automatic test_link_reset();
+    latency_min = 100;
+    latency_max = 200;
+    fork
+      traffic(150, 'h40, 5, 20);
+      begin
+        repeat (300) @(negedge clk_core);
+        while ($countones(dut.g_slice[2].u_order.fly) < 3) begin
+          @(negedge clk_core);
+        end
+        rst_mem_n[2] <= 1'b0;
+        repeat (40) @(negedge clk_core);
+        rst_mem_n[2] <= 1'b1;
+      end
+    join
+    // A command to the port in the first cycle after its reset ends
+    rst_mem_n[1] <= 1'b0;
+    repeat (30) @(negedge clk_core);
+    rst_mem_n[1] <= 1'b1;
+    command(1'b0, 1'b0, 28'h45 * 4 + 1, '0, '0, 1'b1);
+    wait_quiet();
+    latency_min = 20;
+    latency_max = 60;
+    read_back('h40, 5);
+    if (replays_checked == 0) begin
+      fail("no request was sent again after a link reset");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] rdata;
+    register_write(8'h01, 32'h5);
+    fork
+      traffic(1000, 'h80, 4, 20);
+      begin
+        repeat (150) @(negedge clk_core);
+        stop_traffic = 1'b1;
+      end
+    join
+    stop_traffic = 1'b0;
+    core_reset(10, 1'b1);
+    register_expect(8'h02, 32'h0, "RATE after a core reset");
+    traffic(80, 'hA0, 4, 20);
+    read_back('hA0, 4);
+  endtask
+
+  task automatic test_rate();
+    bit [31:0] rdata;
+    fork
+      traffic(150, 'hC0, 5, 20);
+      begin
+        repeat (200) @(negedge clk_core);
+        register_write(8'h02, 32'h2);
+        do begin
+          register_read(8'h03, rdata);
+        end while (rdata[7:0] != 8'h02);
+      end
+    join
+    read_back('hC0, 5);
+    if (rate_sets[1] != 1 || rate_sets[0] != 0) begin
+      fail("rate_set not sent exactly once to port 1");
+    end
+    register_expect(8'h02, 32'h2, "RATE after the switch");
+    register_write(8'h02, 32'h0);
+    repeat (200) @(negedge clk_core);
+    register_expect(8'h03, 32'h0, "RATE_STATUS after switching back");
+  endtask
+
+  task automatic test_registers();
+    register_expect(8'h00, 32'h5241_494D, "ID");
+    register_expect(8'h01, 32'h2, "RETRY_LIMIT");
+    register_write(8'h01, 32'hFFFF_FFF7);
+    register_expect(8'h01, 32'h7, "RETRY_LIMIT after a write");
+    register_write(8'h01, 32'h2);
+    register_write(8'h06, 32'h3);
+    register_expect(8'h06, 32'h3, "MARK_2 after a write");
+    register_expect(8'h05, 32'h7, "MARK_1");
+    register_write(8'h06, 32'h7);
+    register_expect(8'h06, 32'h7, "MARK_2 after clearing");
+    register_write(8'h09, 32'hFFFF_FFFF);
+    register_expect(8'h09, 32'h03FF_FFFF, "SCRUB_LIMIT");
+    register_write(8'h09, 32'h0);
+    register_write(8'h08, 32'hFFFF_FF00);
+    register_expect(8'h08, 32'h0000_FF00, "SCRUB_CTRL");
+    register_write(8'h08, 32'h0);
+    register_write(8'h3C, 32'h1234_5678);
+    register_expect(8'h3C, 32'h0, "an unlisted address");
+    register_expect(8'h03, 32'h0, "RATE_STATUS");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  string test;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "basic";
+    end
+    write_abort  = 1'b0;
+    stop_traffic = 1'b0;
+    repeat (20) @(negedge clk_core);
+    rst_mem_n <= '1;
+    repeat (5) @(negedge clk_core);
+
+    // First reset, with an access in the first cycle after it
+    @(negedge clk_core);
+    fork
+      command(1'b0, 1'b0, 28'h0000_F00, '0, '0, 1'b1);
+      begin
+        bit [31:0] rdata;
+        register_read(8'h00, rdata);
+        if (rdata != 32'h5241_494D) begin
+          fail($sformatf("ID reads %h in the first access after reset", rdata));
+        end
+      end
+      begin
+        rst_core_n <= 1'b1;
+      end
+    join
+    wait_quiet();
+
+    case (test)
+      "basic":      test_basic();
+      "order":      test_order();
+      "errors":     test_errors();
+      "poison":     test_poison();
+      "scrub":      test_scrub();
+      "link_reset": test_link_reset();
+      "core_reset": test_core_reset();
+      "rate":       test_rate();
+      "registers":  test_registers();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_quiet();
+    $display("FIGURE line_drain_cycles %0d", drain_max);
+    $display("%0d lines returned, %0d requests sent again in order", returned, replays_checked);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2_000_000;
+    fail("watchdog: the test did not finish");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

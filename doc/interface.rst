@@ -212,8 +212,10 @@ are both high. It answers reads and writes in command order.
   in which its command is taken. The far end pairs write lines with write
   commands in order.
 * A write is answered by one ``memp_wack_valid`` pulse. Bit c of
-  ``memp_wack_ok`` is high when every frame of channel c passed the CRC. A
-  write line that fails on a channel is not stored by the far end.
+  ``memp_wack_ok`` is high when every frame of channel c passed the CRC. The
+  far end stores each channel of the line whose frames all passed, and keeps
+  the old contents of a channel that failed. A channel is a memory of its own,
+  and a dead marked channel must not stop writes to the other four.
 * The far end answers within 192 port-clock cycles of taking a command, and
   drops all that it holds while ``rst_memp_n`` is low.
 
@@ -289,7 +291,10 @@ Field               Bits      Set when
 The scrub engine of each port walks port line addresses from 0 to
 ``SCRUB_LIMIT`` and then starts again. A read of ``MARK_p`` returns the mark
 in use, which the block may have set after a CRC failure. A write of
-``MARK_p`` with 7 clears the mark.
+``MARK_p`` with 7 clears the mark. Writes made while a channel is marked can
+leave that channel holding old data, so software must clear a mark only after
+the channel is repaired and a full scrub pass with the mark still set has
+rewritten every line of the range.
 
 7. Scan
 =======

@@ -52,6 +52,14 @@ module AO22x1_ASAP7_75t_R (
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 
+module NOR2xp33_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+  assign Y = ~(A | B);
+endmodule
+
 module INVx1_ASAP7_75t_R (
   output logic Y,
   input  logic A

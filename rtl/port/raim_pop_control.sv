@@ -1,0 +1,183 @@
+// ============================================================================
+// raim_pop_control.sv : joins the five channel beats into codewords
+// ============================================================================
+
+module raim_pop_control
+  import raim_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    test_enable,
+  input  logic [2:0]                              mark,
+
+  // Alignment buffer heads
+  input  logic [CHANNELS-1:0]                     avail,
+  input  logic [CHANNELS-1:0]                     near_full,
+  input  logic [CHANNELS-1:0]                     head_start,
+  input  logic [CHANNELS-1:0]                     head_fail,
+  input  logic [CHANNELS-1:0][PAYLOAD_BITS-1:0]   head_payload,
+  output logic [CHANNELS-1:0]                     take,
+
+  // Popped codeword, to the decoder and the line verdict
+  output logic                                    pop_valid,
+  output logic [CHANNELS*PAYLOAD_BITS-1:0]        pop_word,
+  output logic [2:0]                              pop_mark,
+  output logic [3:0]                              pop_beat,
+  output logic [CHANNELS-1:0]                     pop_fail,
+  output logic                                    pop_missing,
+  output logic                                    pop_late,
+
+  // Failing frames and late channels, for marking and counting
+  output logic [CHANNELS-1:0]                     event_fail,
+  output logic [CHANNELS-1:0]                     event_late
+);
+
+  logic [3:0]          beat;
+  logic [CHANNELS-1:0] aligned;
+  logic                late_pending;
+
+  // ==========================================================================
+  // Channel classes
+  // ==========================================================================
+
+  logic                expect_start;
+  logic                mark_valid;
+  logic [CHANNELS-1:0] marked;
+  logic [CHANNELS-1:0] required;
+  logic [CHANNELS-1:0] realign;
+  logic [CHANNELS-1:0] ready;
+  logic [CHANNELS-1:0] misframed;
+  logic [CHANNELS-1:0] missing;
+  logic [CHANNELS-1:0] joining;
+  logic [CHANNELS-1:0] awaited;
+
+  assign expect_start = beat == 4'd0;
+  assign mark_valid   = mark < 3'(CHANNELS);
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_class
+    assign marked[channel]    = mark == 3'(channel);
+    assign required[channel]  = aligned[channel] && !marked[channel];
+    assign realign[channel]   = !aligned[channel] && !marked[channel];
+    assign ready[channel]     = required[channel] && avail[channel] && head_start[channel] == expect_start;
+    assign misframed[channel] = required[channel] && avail[channel] && head_start[channel] != expect_start;
+    assign missing[channel]   = required[channel] && !avail[channel];
+    assign joining[channel]   = realign[channel] && avail[channel] && head_start[channel] && expect_start;
+    assign awaited[channel]   = realign[channel] && expect_start && !joining[channel];
+  end
+
+  // ==========================================================================
+  // Pop decision
+  // ==========================================================================
+
+  // A missing channel is waited for until a channel that holds the beat
+  // nears overflow. Then the missing channels are late, and the beat pops
+  // without them. A channel being realigned is waited for at a line start in
+  // the same way, but is never late.
+  logic                pressure;
+  logic                fire;
+  logic [CHANNELS-1:0] late_now;
+  logic [CHANNELS-1:0] deliver;
+  logic [CHANNELS-1:0] discard;
+
+  assign pressure = |((ready | joining) & near_full);
+  assign fire     = |(ready | joining) && (!(|missing) || pressure) && (!(|awaited) || pressure);
+  assign late_now = misframed | (missing & {CHANNELS{|(ready | joining) && pressure}});
+  assign deliver  = (ready | joining) & {CHANNELS{fire}};
+
+  // A marked channel is popped with each codeword if it has a beat. A
+  // channel being realigned drops all but a line start, and holds that
+  // start for the next line unless it would overflow.
+  assign discard = (marked & avail & near_full)
+                 | (realign & avail & (~head_start | (near_full & {CHANNELS{!expect_start}})));
+  assign take    = deliver | (marked & avail & {CHANNELS{fire}}) | discard;
+
+  // ==========================================================================
+  // Erasure of the popped codeword
+  // ==========================================================================
+
+  logic [CHANNELS-1:0] absent;
+  logic [2:0]          erased;
+  logic [2:0]          absent_count;
+
+  assign absent = ~deliver;
+
+  always_comb begin
+    erased = MARK_NONE;
+    for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
+      if (absent[channel]) begin
+        erased = 3'(channel);
+      end
+    end
+    if (mark_valid) begin
+      erased = mark;
+    end
+  end
+
+  always_comb begin
+    absent_count = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      absent_count = absent_count + 3'(absent[channel]);
+    end
+  end
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat         <= '0;
+      aligned      <= '1;
+      late_pending <= 1'b0;
+    end else begin
+      if (fire) begin
+        beat <= beat + 1'b1;
+      end
+      aligned      <= (aligned | (deliver & joining)) & ~late_now & ~marked;
+      late_pending <= (late_pending || |late_now) && !fire;
+    end
+  end
+
+  // ==========================================================================
+  // Pop register
+  // ==========================================================================
+
+  logic word_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_valid  <= 1'b0;
+      event_fail <= '0;
+      event_late <= '0;
+    end else begin
+      pop_valid  <= fire;
+      event_fail <= take & head_fail;
+      event_late <= late_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      pop_mark    <= erased;
+      pop_beat    <= beat;
+      pop_fail    <= (deliver | (marked & avail)) & head_fail;
+      pop_missing <= absent_count > 3'd1;
+      pop_late    <= late_pending || |late_now;
+    end
+  end
+
+  raim_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  // Channels that deliver nothing this beat enter the decoder as zeros
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_word
+    always_ff @(posedge word_clk) begin
+      pop_word[PAYLOAD_BITS*channel +: PAYLOAD_BITS] <= take[channel] ? head_payload[channel] : '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,94 @@
+// ============================================================================
+// raim_rate_control.sv : port rate handshake and clock select
+// ============================================================================
+
+module raim_rate_control (
+  // Core side
+  input  logic clk,
+  input  logic core_rst_n,
+  input  logic rate_set,
+  input  logic rate_value,
+  output logic rate_now,
+
+  // Link side
+  input  logic clk_port,
+  input  logic port_rst_n,
+  input  logic port_cross_rst_n,
+  output logic mem_rate,
+  output logic select_slow
+);
+
+  // ==========================================================================
+  // Core side
+  // ==========================================================================
+
+  logic request_toggle;
+  logic request_value;
+  logic settled;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      request_toggle <= 1'b0;
+      request_value  <= 1'b0;
+    end else if (rate_set) begin
+      request_toggle <= !request_toggle;
+      request_value  <= rate_value;
+    end
+  end
+
+  raim_sync u_now_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (settled),
+    .q     (rate_now)
+  );
+
+  // ==========================================================================
+  // Link side
+  // ==========================================================================
+
+  // The PHY learns the new rate from mem_rate one cycle before the select
+  // moves. The select register keeps its value through a core reset.
+  logic       toggle_seen;
+  logic       toggle_done;
+  logic       switching;
+  logic [1:0] settle;
+
+  raim_sync u_toggle_sync (
+    .clk   (clk_port),
+    .rst_n (port_cross_rst_n),
+    .d     (request_toggle),
+    .q     (toggle_seen)
+  );
+
+  always_ff @(posedge clk_port) begin
+    if (!port_cross_rst_n) begin
+      toggle_done <= 1'b0;
+    end else begin
+      toggle_done <= toggle_seen;
+    end
+  end
+
+  always_ff @(posedge clk_port) begin
+    if (!port_rst_n) begin
+      mem_rate    <= 1'b0;
+      switching   <= 1'b0;
+      select_slow <= 1'b0;
+      settle      <= '0;
+    end else begin
+      if (toggle_seen != toggle_done) begin
+        mem_rate <= request_value;
+      end
+      switching <= toggle_seen != toggle_done;
+      if (switching) begin
+        select_slow <= mem_rate;
+      end
+      settle <= {settle[0], select_slow};
+    end
+  end
+
+  // The old clock gives at most one more edge after the select moves, so
+  // the second stage of settle is clocked by the new source.
+  assign settled = settle[1];
+
+endmodule

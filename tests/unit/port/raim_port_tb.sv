@@ -1,0 +1,1084 @@
+// ============================================================================
+// raim_port_tb.sv : unit testbench of the port partition
+// ============================================================================
+
+module raim_port_tb;
+
+  import raim_pkg::*;
+
+  parameter int ALIGN_DEPTH = 6;
+
+  // Skew that the alignment buffers absorb without a late channel, in beats
+  localparam int SKEW_WINDOW = ALIGN_DEPTH - 4;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic clk_core     = 1'b0;
+  logic clk_mem_fast = 1'b0;
+  logic clk_mem_slow = 1'b0;
+  logic clk_scan     = 1'b0;
+
+  always #0.5   clk_core     = !clk_core;
+  always #0.625 clk_mem_fast = !clk_mem_fast;
+  always #0.833 clk_mem_slow = !clk_mem_slow;
+
+  // ==========================================================================
+  // Partition
+  // ==========================================================================
+
+  logic                      rst_core_n;
+  logic                      rst_mem_n;
+  logic                      scan_mode;
+  logic                      scan_en;
+  logic [7:0]                scan_in;
+  logic [7:0]                scan_out;
+  logic [LINK_BITS-1:0]      mem_rx_data;
+  logic [CHANNELS-1:0]       mem_rx_valid;
+  logic [CHANNELS-1:0]       mem_rx_start;
+  logic [LINK_BITS-1:0]      mem_tx_data;
+  logic [CHANNELS-1:0]       mem_tx_valid;
+  logic [CHANNELS-1:0]       mem_tx_start;
+  logic                      mem_cmd_valid;
+  logic                      mem_cmd_ready;
+  logic                      mem_cmd_write;
+  logic [PORT_ADDR_BITS-1:0] mem_cmd_addr;
+  logic                      mem_wack_valid;
+  logic [CHANNELS-1:0]       mem_wack_ok;
+  logic                      mem_rate;
+  logic                      req_valid;
+  logic                      req_ready;
+  logic                      req_write;
+  logic [PORT_ADDR_BITS-1:0] req_addr;
+  logic [REQ_TAG_BITS-1:0]   req_tag;
+  logic                      wr_valid;
+  logic                      wr_ready;
+  logic [DATA_BITS-1:0]      wr_data;
+  logic                      rd_valid;
+  logic [REQ_TAG_BITS-1:0]   rd_tag;
+  logic [3:0]                rd_beat;
+  logic [DATA_BITS-1:0]      rd_data;
+  logic [1:0]                rd_status;
+  logic                      line_valid;
+  logic [REQ_TAG_BITS-1:0]   line_tag;
+  logic [1:0]                line_status;
+  logic                      wack_valid;
+  logic [REQ_TAG_BITS-1:0]   wack_tag;
+  logic                      wack_ok;
+  logic                      cfg_mark_write;
+  logic [2:0]                cfg_mark;
+  logic                      cfg_hold_mark;
+  logic                      rate_set;
+  logic                      rate_value;
+  logic [2:0]                mark;
+  logic                      crc_event;
+  logic                      rate_now;
+  logic                      link_up;
+  logic                      link_idle;
+  logic                      flush_busy;
+
+  raim_port #(
+    .ALIGN_DEPTH (ALIGN_DEPTH)
+  ) dut (
+    .clk_core       (clk_core),
+    .clk_mem_fast   (clk_mem_fast),
+    .clk_mem_slow   (clk_mem_slow),
+    .clk_scan       (clk_scan),
+    .rst_core_n     (rst_core_n),
+    .rst_mem_n      (rst_mem_n),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mem_rx_data    (mem_rx_data),
+    .mem_rx_valid   (mem_rx_valid),
+    .mem_rx_start   (mem_rx_start),
+    .mem_tx_data    (mem_tx_data),
+    .mem_tx_valid   (mem_tx_valid),
+    .mem_tx_start   (mem_tx_start),
+    .mem_cmd_valid  (mem_cmd_valid),
+    .mem_cmd_ready  (mem_cmd_ready),
+    .mem_cmd_write  (mem_cmd_write),
+    .mem_cmd_addr   (mem_cmd_addr),
+    .mem_wack_valid (mem_wack_valid),
+    .mem_wack_ok    (mem_wack_ok),
+    .mem_rate       (mem_rate),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_write      (req_write),
+    .req_addr       (req_addr),
+    .req_tag        (req_tag),
+    .wr_valid       (wr_valid),
+    .wr_ready       (wr_ready),
+    .wr_data        (wr_data),
+    .rd_valid       (rd_valid),
+    .rd_tag         (rd_tag),
+    .rd_beat        (rd_beat),
+    .rd_data        (rd_data),
+    .rd_status      (rd_status),
+    .line_valid     (line_valid),
+    .line_tag       (line_tag),
+    .line_status    (line_status),
+    .wack_valid     (wack_valid),
+    .wack_tag       (wack_tag),
+    .wack_ok        (wack_ok),
+    .cfg_mark_write (cfg_mark_write),
+    .cfg_mark       (cfg_mark),
+    .cfg_hold_mark  (cfg_hold_mark),
+    .rate_set       (rate_set),
+    .rate_value     (rate_value),
+    .mark           (mark),
+    .crc_event      (crc_event),
+    .rate_now       (rate_now),
+    .link_up        (link_up),
+    .link_idle      (link_idle),
+    .flush_busy     (flush_busy)
+  );
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("%t ERROR %s", $realtime, text);
+  endtask
+
+  function automatic logic [15:0] crc_payload(input logic [15:0] crc, input logic [PAYLOAD_BITS-1:0] payload);
+    logic [15:0] value;
+    value = crc;
+    for (int bit_index = PAYLOAD_BITS - 1; bit_index >= 0; bit_index--) begin
+      value = {value[14:0], 1'b0} ^ ((value[15] ^ payload[bit_index]) ? CRC_POLY : 16'h0000);
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Far end
+  // ==========================================================================
+
+  typedef logic [LINE_BEATS-1:0][CHANNELS-1:0][PAYLOAD_BITS-1:0] line_t;
+  typedef logic [LINE_BEATS-1:0][CHANNELS-1:0][SHARE_BITS-1:0]   shares_t;
+
+  typedef enum int {
+    FAULT_NONE,
+    FAULT_CRC,
+    FAULT_SYMBOL,
+    FAULT_DOUBLE,
+    FAULT_NO_START
+  } fault_t;
+
+  typedef struct {
+    bit write;
+    int addr;
+    int taken;
+  } command_t;
+
+  typedef struct {
+    logic [BEAT_BITS:0] beat;
+    bit                 start;
+  } scheduled_t;
+
+  line_t      far_memory [int];
+  command_t   far_answers [$];
+  command_t   far_writes [$];
+  line_t      far_lines [$];
+  bit [CHANNELS-1:0] far_line_ok [$];
+  int         far_line_start [$];
+  scheduled_t far_schedule [int];
+
+  int         phy_cycle = 0;
+  bit         phy_rate = 1'b0;
+  int         channel_skew [CHANNELS] = '{0, 0, 0, 0, 0};
+  bit [CHANNELS-1:0] dead_channels = '0;
+  int         ready_percent = 90;
+  int         rx_free = 0;
+  int         wack_due = -1;
+  bit [CHANNELS-1:0] wack_bits;
+
+  fault_t     read_fault = FAULT_NONE;
+  int         fault_channel = 0;
+  int         fault_channel_2 = 1;
+  int         write_fault_channel = -1;
+  int         reads_answered = 0;
+  int         writes_stored = 0;
+
+  line_t      tx_line;
+  int         tx_beat = -1;
+  int         tx_started = 0;
+
+  // Sends one read answer with the configured skew and faults
+  task automatic schedule_read(input int addr);
+    line_t    line;
+    int       base;
+    logic [15:0] crc;
+    logic [CHANNELS-1:0][FRAME_BEATS-1:0][15:0] frame_crc;
+    int       symbol_beat;
+    if (far_memory.exists(addr)) begin
+      line = far_memory[addr];
+    end else begin
+      line = '0;
+    end
+
+    // Symbol errors go in before the CRC, so only the code sees them
+    symbol_beat = $urandom_range(LINE_BEATS - 1);
+    if (read_fault == FAULT_SYMBOL || read_fault == FAULT_DOUBLE) begin
+      for (int beat = 0; beat < LINE_BEATS; beat++) begin
+        line[beat][fault_channel][8*(beat % 5) +: 8] ^= 8'($urandom_range(255, 1));
+        if (read_fault == FAULT_DOUBLE && beat == symbol_beat) begin
+          line[beat][fault_channel_2][8*((beat + 2) % 5) +: 8] ^= 8'($urandom_range(255, 1));
+        end
+      end
+    end
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int frame = 0; frame < LINE_BEATS / FRAME_BEATS; frame++) begin
+        crc = CRC_INIT;
+        for (int beat = 0; beat < FRAME_BEATS; beat++) begin
+          crc = crc_payload(crc, line[FRAME_BEATS*frame + beat][channel]);
+        end
+        frame_crc[channel][frame] = crc;
+      end
+    end
+
+    base = phy_cycle + 1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (!dead_channels[channel]) begin
+        for (int beat = 0; beat < LINE_BEATS; beat++) begin
+          scheduled_t entry;
+          logic [3:0] share;
+          share = frame_crc[channel][beat / FRAME_BEATS][15 - 4*(beat % FRAME_BEATS) -: 4];
+          entry.beat  = {1'b1, share, line[beat][channel]};
+          entry.start = beat == 0;
+          if (read_fault == FAULT_CRC && channel == fault_channel && beat == 5) begin
+            entry.beat[0] = !entry.beat[0];
+          end
+          if (read_fault == FAULT_NO_START && channel == fault_channel && beat == 0) begin
+            entry.start = 1'b0;
+          end
+          far_schedule[CHANNELS * (base + channel_skew[channel] + beat) + channel] = entry;
+        end
+      end
+    end
+    rx_free = base + LINE_BEATS;
+    read_fault = FAULT_NONE;
+    reads_answered++;
+  endtask
+
+  // Checks a received write line frame by frame
+  function automatic bit [CHANNELS-1:0] check_line(input line_t line, input shares_t shares);
+    bit [CHANNELS-1:0] ok;
+    logic [15:0]       crc;
+    logic [15:0]       sent;
+    ok = '1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int frame = 0; frame < LINE_BEATS / FRAME_BEATS; frame++) begin
+        crc = CRC_INIT;
+        for (int beat = 0; beat < FRAME_BEATS; beat++) begin
+          crc = crc_payload(crc, line[FRAME_BEATS*frame + beat][channel]);
+          sent[15 - 4*beat -: 4] = shares[FRAME_BEATS*frame + beat][channel];
+        end
+        if (crc != sent) begin
+          ok[channel] = 1'b0;
+        end
+      end
+    end
+    return ok;
+  endfunction
+
+  shares_t tx_shares;
+
+  task automatic far_reset();
+    far_answers.delete();
+    far_writes.delete();
+    far_lines.delete();
+    far_line_ok.delete();
+    far_line_start.delete();
+    far_schedule.delete();
+    tx_beat = -1;
+    wack_due = -1;
+  endtask
+
+  task automatic phy_step();
+    bit ready;
+    #0.1;
+    phy_cycle++;
+
+    if (!rst_mem_n) begin
+      far_reset();
+      mem_cmd_ready  = 1'b0;
+      mem_rx_valid   = '0;
+      mem_rx_start   = '0;
+      mem_wack_valid = 1'b0;
+      phy_rate = mem_rate;
+      return;
+    end
+
+    // Commands, taken at the next edge
+    ready = $urandom_range(99) < ready_percent;
+    if (mem_cmd_valid && ready) begin
+      command_t command;
+      command.write = mem_cmd_write;
+      command.addr  = int'(mem_cmd_addr);
+      command.taken = phy_cycle + 1;
+      far_answers.push_back(command);
+      if (command.write) begin
+        far_writes.push_back(command);
+      end
+    end
+    mem_cmd_ready = ready;
+
+    // Write lines
+    if (mem_tx_valid != '0) begin
+      if (mem_tx_valid != '1 || (mem_tx_start != '0 && mem_tx_start != '1)) begin
+        fail($sformatf("transmit channels out of step: valid %b start %b", mem_tx_valid, mem_tx_start));
+      end
+      if (mem_tx_start[0]) begin
+        if (tx_beat >= 0) begin
+          fail("write line restarted before its sixteenth beat");
+        end
+        tx_beat = 0;
+        tx_started = phy_cycle;
+      end else if (tx_beat < 0) begin
+        fail("write beat outside a line");
+      end
+      if (tx_beat >= 0) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          tx_line[tx_beat][channel]   = mem_tx_data[BEAT_BITS*channel +: PAYLOAD_BITS];
+          tx_shares[tx_beat][channel] = mem_tx_data[BEAT_BITS*channel + PAYLOAD_BITS +: SHARE_BITS];
+        end
+        if (write_fault_channel >= 0 && tx_beat == 6) begin
+          tx_line[tx_beat][write_fault_channel][3] ^= 1'b1;
+        end
+        tx_beat++;
+        if (tx_beat == LINE_BEATS) begin
+          far_lines.push_back(tx_line);
+          far_line_ok.push_back(check_line(tx_line, tx_shares));
+          far_line_start.push_back(tx_started);
+          tx_beat = -1;
+          write_fault_channel = -1;
+        end
+      end
+    end else if (tx_beat >= 0) begin
+      fail("gap inside a write line");
+      tx_beat = -1;
+    end
+
+    // Answers in command order
+    if (far_answers.size() != 0 && phy_cycle >= rx_free) begin
+      command_t head;
+      head = far_answers[0];
+      if (!head.write && phy_cycle >= head.taken + 12) begin
+        schedule_read(head.addr);
+        void'(far_answers.pop_front());
+      end else if (head.write && far_lines.size() != 0 && wack_due < 0) begin
+        line_t line;
+        bit [CHANNELS-1:0] ok;
+        int started;
+        line    = far_lines.pop_front();
+        ok      = far_line_ok.pop_front();
+        started = far_line_start.pop_front();
+        if (started < head.taken) begin
+          fail($sformatf("write line began at %0d, before its command was taken at %0d", started, head.taken));
+        end
+        if (ok == '1) begin
+          far_memory[head.addr] = line;
+          writes_stored++;
+        end
+        wack_due  = phy_cycle + 3;
+        wack_bits = ok;
+        void'(far_answers.pop_front());
+        void'(far_writes.pop_front());
+      end
+    end
+
+    // Receive pins
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int key;
+      key = CHANNELS * (phy_cycle + 1) + channel;
+      if (far_schedule.exists(key)) begin
+        scheduled_t entry;
+        entry = far_schedule[key];
+        far_schedule.delete(key);
+        mem_rx_valid[channel] = 1'b1;
+        mem_rx_start[channel] = entry.start;
+        mem_rx_data[BEAT_BITS*channel +: BEAT_BITS] = entry.beat[BEAT_BITS-1:0];
+      end else begin
+        mem_rx_valid[channel] = 1'b0;
+        mem_rx_start[channel] = 1'b0;
+        mem_rx_data[BEAT_BITS*channel +: BEAT_BITS] = BEAT_BITS'($urandom);
+      end
+    end
+
+    mem_wack_valid = phy_cycle + 1 == wack_due;
+    mem_wack_ok    = wack_bits;
+    if (phy_cycle + 1 == wack_due) begin
+      wack_due = -1;
+    end
+
+    phy_rate = mem_rate;
+  endtask
+
+  // The far end follows mem_rate. Rates change only with the link idle.
+  always @(posedge clk_mem_fast) begin
+    if (!phy_rate) begin
+      phy_step();
+    end
+  end
+
+  always @(posedge clk_mem_slow) begin
+    if (phy_rate) begin
+      phy_step();
+    end
+  end
+
+  // ==========================================================================
+  // Core-side monitor
+  // ==========================================================================
+
+  typedef struct {
+    bit                   active;
+    bit                   write;
+    int                   addr;
+    logic [LINE_BEATS-1:0][DATA_BITS-1:0] data;
+  } request_t;
+
+  request_t             requests [32];
+  int                   verdicts [32];
+  int                   wack_results [32];
+  logic [LINE_BEATS-1:0][DATA_BITS-1:0] host_memory [int];
+  int                   count_status [4] = '{0, 0, 0, 0};
+  int                   crc_events = 0;
+  int                   rd_beat_next = 0;
+  int                   rd_line_tag = -1;
+  logic [DATA_BITS-1:0] rd_line [LINE_BEATS];
+  bit                   check_outputs_in_reset = 1'b1;
+  bit                   core_reset_held = 1'b0;
+  bit                   reset_done = 1'b0;
+  bit                   link_reset_held = 1'b0;
+
+  always @(posedge clk_core) begin
+    #0.1;
+    if (crc_event) begin
+      crc_events++;
+    end
+
+    // No control output is unknown once both resets have acted
+    if (reset_done && $isunknown({req_ready, wr_ready, rd_valid, line_valid, wack_valid, mark, crc_event, rate_now,
+                                  link_up, link_idle, flush_busy, mem_cmd_valid, mem_tx_valid, mem_tx_start,
+                                  mem_rate, scan_out})) begin
+      fail("a control output is unknown");
+    end
+
+    // Registers drop at the first edge after the reset is asserted
+    if (core_reset_held && check_outputs_in_reset) begin
+      if (req_ready || wr_ready || rd_valid || line_valid || wack_valid) begin
+        fail("a transfer is offered while the core side is in reset");
+      end
+    end
+    if (core_reset_held || link_reset_held) begin
+      rd_beat_next = 0;
+    end
+    core_reset_held = !rst_core_n;
+    link_reset_held = !rst_mem_n;
+
+    if (rd_valid) begin
+      if (int'(rd_beat) != rd_beat_next) begin
+        fail($sformatf("read beat %0d where %0d was due", rd_beat, rd_beat_next));
+      end
+      if (rd_beat == 4'd0) begin
+        rd_line_tag = int'(rd_tag);
+      end else if (int'(rd_tag) != rd_line_tag) begin
+        fail("read tag changes within a line");
+      end
+      rd_line[rd_beat] = rd_data;
+      rd_beat_next = (rd_beat_next + 1) % LINE_BEATS;
+    end
+
+    if (line_valid) begin
+      int tag;
+      tag = int'(line_tag);
+      count_status[line_status]++;
+      if (tag != rd_line_tag) begin
+        fail("line verdict tag differs from its beats");
+      end
+      if (!requests[tag].active || requests[tag].write) begin
+        fail($sformatf("line verdict for tag %0d, which has no read waiting", tag));
+      end else begin
+        verdicts[tag] = int'(line_status);
+        if (line_status == LINE_GOOD || line_status == LINE_CORRECTED) begin
+          for (int beat = 0; beat < LINE_BEATS; beat++) begin
+            if (rd_line[beat] !== requests[tag].data[beat]) begin
+              fail($sformatf("tag %0d address %0d beat %0d: data %h, expected %h",
+                             tag, requests[tag].addr, beat, rd_line[beat], requests[tag].data[beat]));
+            end
+          end
+        end
+        requests[tag].active = 1'b0;
+      end
+    end
+
+    if (wack_valid) begin
+      int tag;
+      tag = int'(wack_tag);
+      if (!requests[tag].active || !requests[tag].write) begin
+        fail($sformatf("write acknowledge for tag %0d, which has no write waiting", tag));
+      end else begin
+        wack_results[tag] = int'(wack_ok);
+        if (wack_ok) begin
+          host_memory[requests[tag].addr] = requests[tag].data;
+        end
+        requests[tag].active = 1'b0;
+      end
+    end
+  end
+
+  bit flush_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (flush_busy) begin
+      flush_seen = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Core-side driver
+  // ==========================================================================
+
+  int next_tag = 0;
+
+  task automatic core_cycles(input int count);
+    repeat (count) begin
+      @(posedge clk_core);
+    end
+    #0.1;
+  endtask
+
+  task automatic port_cycles(input int count);
+    repeat (count) begin
+      if (phy_rate) begin
+        @(posedge clk_mem_slow);
+      end else begin
+        @(posedge clk_mem_fast);
+      end
+    end
+    @(posedge clk_core);
+    #0.1;
+  endtask
+
+  function automatic int take_tag();
+    int tag;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 32;
+    verdicts[tag] = -1;
+    wack_results[tag] = -1;
+    return tag;
+  endfunction
+
+  // Called 0.1 ns after a core edge; returns 0.1 ns after the edge that takes it
+  task automatic request(input bit write, input int addr, input int tag);
+    requests[tag].active = 1'b1;
+    requests[tag].write  = write;
+    requests[tag].addr   = addr;
+    req_valid = 1'b1;
+    req_write = write;
+    req_addr  = PORT_ADDR_BITS'(addr);
+    req_tag   = REQ_TAG_BITS'(tag);
+    while (!req_ready) begin
+      core_cycles(1);
+    end
+    core_cycles(1);
+    req_valid = 1'b0;
+  endtask
+
+  task automatic write_line(input int addr, output int tag);
+    tag = take_tag();
+    for (int beat = 0; beat < LINE_BEATS; beat++) begin
+      requests[tag].data[beat] = {$urandom, $urandom, $urandom, $urandom};
+    end
+    request(1'b1, addr, tag);
+    for (int beat = 0; beat < LINE_BEATS; beat++) begin
+      wr_valid = 1'b1;
+      wr_data  = requests[tag].data[beat];
+      while (!wr_ready) begin
+        core_cycles(1);
+      end
+      core_cycles(1);
+      wr_valid = 1'b0;
+      if ($urandom_range(3) == 0) begin
+        core_cycles(1);
+      end
+    end
+  endtask
+
+  task automatic read_line(input int addr, output int tag);
+    tag = take_tag();
+    if (host_memory.exists(addr)) begin
+      requests[tag].data = host_memory[addr];
+    end else begin
+      requests[tag].data = '0;
+    end
+    request(1'b0, addr, tag);
+  endtask
+
+  task automatic wait_idle(input string what);
+    int limit;
+    limit = 0;
+    core_cycles(4);
+    while (!link_idle && limit < 20000) begin
+      core_cycles(1);
+      limit++;
+    end
+    if (!link_idle) begin
+      fail({"port never went idle after ", what});
+    end
+    core_cycles(4);
+  endtask
+
+  // Writes a line and repeats it until its acknowledge is good
+  task automatic store(input int addr);
+    int tag;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      write_line(addr, tag);
+      wait_idle("a write");
+      if (wack_results[tag] == 1) begin
+        return;
+      end
+    end
+    fail($sformatf("write of address %0d never acknowledged as good", addr));
+  endtask
+
+  // Reads lines back to back and returns each one's verdict
+  task automatic fetch(input int addrs [], output int results []);
+    int tags [];
+    tags = new[addrs.size()];
+    results = new[addrs.size()];
+    foreach (addrs[index]) begin
+      read_line(addrs[index], tags[index]);
+    end
+    wait_idle("reads");
+    foreach (tags[index]) begin
+      results[index] = verdicts[tags[index]];
+      if (results[index] < 0) begin
+        fail($sformatf("read of address %0d got no verdict", addrs[index]));
+      end
+    end
+  endtask
+
+  // Reads a line again after each retry verdict, as the top does
+  task automatic fetch_until_done(input int addr, output int result, output int retries);
+    int results [];
+    retries = 0;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      fetch('{addr}, results);
+      result = results[0];
+      if (result != int'(LINE_RETRY)) begin
+        return;
+      end
+      retries++;
+    end
+  endtask
+
+  task automatic expect_all(input int results [], input int allowed_mask, input string what);
+    foreach (results[index]) begin
+      if (results[index] < 0 || !allowed_mask[results[index]]) begin
+        fail($sformatf("%s: read %0d has verdict %0d", what, index, results[index]));
+      end
+    end
+  endtask
+
+  task automatic write_mark(input int value);
+    cfg_mark_write = 1'b1;
+    cfg_mark = 3'(value);
+    core_cycles(1);
+    cfg_mark_write = 1'b0;
+    core_cycles(2);
+  endtask
+
+  task automatic change_rate(input bit slow);
+    int limit;
+    rate_set = 1'b1;
+    rate_value = slow;
+    core_cycles(1);
+    rate_set = 1'b0;
+    limit = 0;
+    while (rate_now != slow && limit < 1000) begin
+      core_cycles(1);
+      limit++;
+    end
+    if (rate_now != slow || mem_rate != slow) begin
+      fail($sformatf("rate change to %0d never completed", slow));
+    end
+    core_cycles(20);
+  endtask
+
+  // ==========================================================================
+  // Scenarios
+  // ==========================================================================
+
+  localparam int GOOD_ONLY     = 1 << LINE_GOOD;
+  localparam int CLEAN         = (1 << LINE_GOOD) | (1 << LINE_CORRECTED);
+  localparam int RETRY_ONLY    = 1 << LINE_RETRY;
+
+  int addrs [] = '{3, 17, 100, 4095, 9, 12, 8000000, 33};
+
+  task automatic store_all();
+    foreach (addrs[index]) begin
+      store(addrs[index]);
+    end
+  endtask
+
+  task automatic test_basic();
+    int results [];
+    store_all();
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "clean reads");
+    fetch('{77, 78}, results);
+    expect_all(results, GOOD_ONLY, "reads of lines never written");
+    if (crc_events != 0) begin
+      fail("CRC events on a clean link");
+    end
+  endtask
+
+  task automatic test_skew();
+    int results [];
+    store_all();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_skew[channel] = (channel * 3) % (SKEW_WINDOW + 1);
+    end
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "skew within the window");
+    channel_skew = '{SKEW_WINDOW, 0, SKEW_WINDOW, 0, 0};
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "skew at the window");
+    if (crc_events != 0 || mark != MARK_NONE) begin
+      fail("skew within the window counted as a failure");
+    end
+  endtask
+
+  task automatic test_symbol();
+    int results [];
+    store_all();
+    read_fault = FAULT_SYMBOL;
+    fault_channel = 1;
+    fetch('{addrs[0]}, results);
+    expect_all(results, 1 << LINE_CORRECTED, "one symbol error in each codeword");
+    read_fault = FAULT_DOUBLE;
+    fault_channel = 0;
+    fault_channel_2 = 3;
+    fetch('{addrs[1]}, results);
+    expect_all(results, 1 << LINE_UNCORR, "two symbol errors in one codeword");
+    write_mark(2);
+    read_fault = FAULT_SYMBOL;
+    fault_channel = 4;
+    fetch('{addrs[2]}, results);
+    expect_all(results, 1 << LINE_CORRECTED, "a marked channel and one symbol error");
+    write_mark(7);
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after the mark is cleared");
+    if (crc_events != 0) begin
+      fail("CRC events from symbol errors");
+    end
+  endtask
+
+  task automatic test_crc();
+    int results [];
+    int result;
+    int retries;
+    store_all();
+    read_fault = FAULT_CRC;
+    fault_channel = 2;
+    fetch_until_done(addrs[0], result, retries);
+    if (retries != 1 || !CLEAN[result]) begin
+      fail($sformatf("CRC failure: %0d retries, verdict %0d", retries, result));
+    end
+    if (mark != 3'd2 || crc_events != 1) begin
+      fail($sformatf("CRC failure: mark %0d, %0d CRC events", mark, crc_events));
+    end
+
+    // A second channel fails while one is marked
+    read_fault = FAULT_CRC;
+    fault_channel = 0;
+    fetch_until_done(addrs[1], result, retries);
+    if (retries != 1 || !CLEAN[result] || mark != 3'd2) begin
+      fail($sformatf("second CRC failure: %0d retries, verdict %0d, mark %0d", retries, result, mark));
+    end
+
+    // A failure on the marked channel needs no retry
+    read_fault = FAULT_CRC;
+    fault_channel = 2;
+    fetch('{addrs[2]}, results);
+    expect_all(results, CLEAN, "CRC failure on the marked channel");
+
+    // Held marks stay clear
+    write_mark(7);
+    cfg_hold_mark = 1'b1;
+    read_fault = FAULT_CRC;
+    fault_channel = 4;
+    fetch('{addrs[3]}, results);
+    expect_all(results, RETRY_ONLY, "CRC failure with marking held");
+    if (mark != MARK_NONE) begin
+      fail("mark set while held");
+    end
+    cfg_hold_mark = 1'b0;
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after the mark is cleared");
+  endtask
+
+  task automatic test_dead();
+    int results [];
+    int result;
+    int retries;
+    store_all();
+    dead_channels = 5'b01000;
+    fetch_until_done(addrs[0], result, retries);
+    if (retries != 1 || !CLEAN[result] || mark != 3'd3) begin
+      fail($sformatf("dead channel: %0d retries, verdict %0d, mark %0d", retries, result, mark));
+    end
+    fetch(addrs, results);
+    expect_all(results, CLEAN, "reads with the dead channel marked");
+
+    // The channel comes back late beyond the window, then in step
+    dead_channels = '0;
+    channel_skew[3] = SKEW_WINDOW + 5;
+    fetch(addrs, results);
+    expect_all(results, CLEAN, "a late marked channel");
+    channel_skew[3] = 0;
+    write_mark(7);
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after realignment");
+
+    // An unmarked channel late beyond the window
+    channel_skew[1] = SKEW_WINDOW + 4;
+    fetch_until_done(addrs[2], result, retries);
+    if (retries != 1 || !CLEAN[result] || mark != 3'd1) begin
+      fail($sformatf("late channel: %0d retries, verdict %0d, mark %0d", retries, result, mark));
+    end
+    channel_skew[1] = 0;
+    write_mark(7);
+
+    // A lost line start
+    read_fault = FAULT_NO_START;
+    fault_channel = 4;
+    fetch_until_done(addrs[3], result, retries);
+    if (retries != 1 || !CLEAN[result] || mark != 3'd4) begin
+      fail($sformatf("lost start: %0d retries, verdict %0d, mark %0d", retries, result, mark));
+    end
+    write_mark(7);
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after the lost start");
+  endtask
+
+  task automatic test_write_fault();
+    int results [];
+    int tag;
+    store_all();
+    write_fault_channel = 1;
+    write_line(addrs[0], tag);
+    wait_idle("a failing write");
+    if (wack_results[tag] != 0 || mark != 3'd1) begin
+      fail($sformatf("write CRC failure: acknowledge %0d, mark %0d", wack_results[tag], mark));
+    end
+    store(addrs[0]);
+    fetch(addrs, results);
+    expect_all(results, CLEAN, "reads after a failed write");
+    write_mark(7);
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after the mark is cleared");
+  endtask
+
+  task automatic test_slow();
+    int results [];
+    int result;
+    int retries;
+    change_rate(1'b1);
+    store_all();
+    channel_skew = '{0, SKEW_WINDOW, SKEW_WINDOW / 2, 0, SKEW_WINDOW};
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "slow rate with skew");
+    read_fault = FAULT_SYMBOL;
+    fault_channel = 3;
+    fetch('{addrs[4]}, results);
+    expect_all(results, 1 << LINE_CORRECTED, "slow rate, symbol errors");
+    dead_channels = 5'b00001;
+    fetch_until_done(addrs[5], result, retries);
+    if (retries != 1 || !CLEAN[result] || mark != 3'd0) begin
+      fail($sformatf("slow rate, dead channel: %0d retries, verdict %0d, mark %0d", retries, result, mark));
+    end
+    dead_channels = '0;
+    channel_skew = '{0, 0, 0, 0, 0};
+    write_mark(7);
+    change_rate(1'b0);
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "fast rate again");
+  endtask
+
+  // Core reset with reads and a write line on the link
+  task automatic test_core_reset();
+    int results [];
+    int tag;
+    int limit;
+    int stored_before;
+    store_all();
+    for (int index = 0; index < 4; index++) begin
+      read_line(addrs[index], tag);
+    end
+    fork
+      write_line(addrs[5], tag);
+    join_none
+    limit = 0;
+    while (tx_beat < 5 && limit < 5000) begin
+      core_cycles(1);
+      limit++;
+    end
+    stored_before = writes_stored;
+    disable fork;
+    req_valid = 1'b0;
+    wr_valid  = 1'b0;
+    rst_core_n = 1'b0;
+    core_cycles(8);
+    for (int index = 0; index < 32; index++) begin
+      requests[index].active = 1'b0;
+    end
+    rst_core_n = 1'b1;
+    next_tag = 16;
+
+    // A request waits from the first cycle after the reset
+    read_line(addrs[6], tag);
+    if (!flush_seen) begin
+      fail("no flush after a core reset with answers outstanding");
+    end
+    wait_idle("the core reset");
+    if (verdicts[tag] != int'(LINE_GOOD)) begin
+      fail($sformatf("first read after the core reset: verdict %0d", verdicts[tag]));
+    end
+    if (writes_stored != stored_before) begin
+      fail("the far end stored a write line that a core reset cut");
+    end
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after the core reset");
+  endtask
+
+  // Link reset with reads and writes in flight
+  task automatic test_link_reset();
+    int results [];
+    int tag;
+    int down_cycles;
+    store_all();
+    for (int index = 0; index < 4; index++) begin
+      read_line(addrs[index], tag);
+    end
+    port_cycles(6);
+    rst_mem_n = 1'b0;
+    port_cycles(20);
+    if (link_up || req_ready || wr_ready) begin
+      fail("link reset: port still takes requests");
+    end
+    for (int index = 0; index < 32; index++) begin
+      requests[index].active = 1'b0;
+    end
+    rst_mem_n = 1'b1;
+    down_cycles = 0;
+    while (!req_ready && down_cycles < 5000) begin
+      core_cycles(1);
+      down_cycles++;
+    end
+    if (down_cycles * 4 < LINK_QUIET_CYCLES * 5) begin
+      fail($sformatf("link came up after %0d core cycles, within its quiet time", down_cycles));
+    end
+
+    // A request in the first cycle that the port takes one
+    read_line(addrs[7], tag);
+    wait_idle("the link reset");
+    if (verdicts[tag] != int'(LINE_GOOD)) begin
+      fail($sformatf("first read after the link reset: verdict %0d", verdicts[tag]));
+    end
+    store(addrs[1]);
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after the link reset");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    string test;
+    int seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "basic";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    rst_core_n     = 1'b0;
+    rst_mem_n      = 1'b0;
+    scan_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+    mem_rx_data    = '0;
+    mem_rx_valid   = '0;
+    mem_rx_start   = '0;
+    mem_cmd_ready  = 1'b0;
+    mem_wack_valid = 1'b0;
+    mem_wack_ok    = '0;
+    req_valid      = 1'b0;
+    req_write      = 1'b0;
+    req_addr       = '0;
+    req_tag        = '0;
+    wr_valid       = 1'b0;
+    wr_data        = '0;
+    cfg_mark_write = 1'b0;
+    cfg_mark       = 3'd7;
+    cfg_hold_mark  = 1'b0;
+    rate_set       = 1'b0;
+    rate_value     = 1'b0;
+
+    core_cycles(10);
+    rst_core_n = 1'b1;
+    rst_mem_n  = 1'b1;
+    while (!req_ready) begin
+      core_cycles(1);
+    end
+    if (mark != MARK_NONE || !link_up || flush_busy || rate_now) begin
+      fail("state after reset");
+    end
+    reset_done = 1'b1;
+
+    case (test)
+      "basic":       test_basic();
+      "skew":        test_skew();
+      "symbol":      test_symbol();
+      "crc":         test_crc();
+      "dead":        test_dead();
+      "write_fault": test_write_fault();
+      "slow":        test_slow();
+      "core_reset":  test_core_reset();
+      "link_reset":  test_link_reset();
+      default:       fail({"unknown test ", test});
+    endcase
+
+    $display("%s: %0d good, %0d corrected, %0d uncorrectable, %0d retry, %0d CRC events, %0d reads answered",
+             test, count_status[0], count_status[1], count_status[2], count_status[3], crc_events, reads_answered);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", errors);
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #400us;
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+endmodule

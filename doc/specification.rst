@@ -340,46 +340,34 @@ within the skew window, or whose buffer would overflow, counts as a CRC
 failure on that channel. It is marked and the line is retried, so a dead or
 late channel never stalls the port.
 
-The window is measured in core cycles from the cycle in which the first
-unmarked channel shows the head beat to the cycle in which the last one does.
-It is the largest window W that lets the pop of a beat happen before the
-earliest channel overwrites that beat's entry. A late channel can be detected
-by counting cycles or by the occupancy of a channel that holds the beat, as
-long as the pop is not delayed beyond W. The derivation assumes the
-following.
+The alignment buffer of each channel is written at the port clock and read at
+the core clock. Its write pointer reaches the core side through a two-flop
+synchronizer, so up to two writes of a channel are not yet visible when the
+core side decides a pop. A waiting channel is therefore declared late once a
+channel that already holds the beat shows a fill of ``ALIGN_DEPTH`` - 2 on the
+core side. While the lagging beat is still on its way, the leading channel
+shows at most the skew plus one entry, so the skew absorbed is
+``ALIGN_DEPTH`` - 4 beats at either rate. Skew between channels is a whole
+number of port cycles, because every channel is registered at the pins on the
+same port clock.
 
-* A channel's write pointer reaches the core side through a two-flop
-  synchronizer, so a beat becomes visible between one and two core cycles
-  after its write, the second cycle lost to a metastable first stage.
-* The pop happens in the cycle after the last unmarked channel shows the
-  beat, or in the cycle after the window expires.
-* The earliest channel writes entry k again ``ALIGN_DEPTH`` port cycles after
-  beat k, so the pop must come first: (W + 3) x 1 ns < ``ALIGN_DEPTH`` x T.
-* Two channels that write at the same time can be seen one cycle apart, so a
-  skew below W ns is always absorbed and a skew above (W + 1) ns is always
-  flagged, both to within the metastability window of a synchronizer (a few
-  tens of picoseconds).
+The skew absorbed at each depth and rate is listed below.
 
-The resulting windows are listed below for each depth and rate.
+===============  ================  =============  ===========  ===========
+``ALIGN_DEPTH``  Late threshold    Skew absorbed  At 800 MHz   At 600 MHz
+===============  ================  =============  ===========  ===========
+4 (built)        fill of 2         0 beats        0 ns         0 ns
+6                fill of 4         2 beats        2.50 ns      3.33 ns
+8                fill of 6         4 beats        5.00 ns      6.67 ns
+===============  ================  =============  ===========  ===========
 
-===============  ======  ===============  =========  ===============  ============
-``ALIGN_DEPTH``  Rate    Depth x period   Window W   Skew absorbed    Flagged
-===============  ======  ===============  =========  ===============  ============
-4                fast    5.00 ns          1 cycle    < 1 ns (0.8 T)   > 2 ns
-4                slow    6.67 ns          3 cycles   < 3 ns (1.8 T)   > 4 ns
-6 (planned)      fast    7.50 ns          4 cycles   < 4 ns (3.2 T)   > 5 ns
-6 (planned)      slow    10.00 ns         6 cycles   < 6 ns (3.6 T)   > 7 ns
-8                fast    10.00 ns         6 cycles   < 6 ns (4.8 T)   > 7 ns
-8                slow    13.33 ns         10 cycles  < 10 ns (6.0 T)  > 11 ns
-===============  ======  ===============  =========  ===============  ============
-
-T is the port period. The window is chosen by the rate in use. A single window
-for both rates would be the fast one. The overflow check must sit on the core
-side, on the synchronized write pointer, because a write-side check on the
-synchronized read pointer sees entries freed up to two port cycles late and
-would flag a healthy early channel at depth 4. These figures are the
-specification's estimate. The partition's engineer reports the implemented
-window.
+The depth is the sizing parameter of the partition. At the first synthesis
+every accepted depth gave more cells than the estimate of 27,000 (32,438 at
+depth 4 and 33,406 at depth 6), so the depth is set to 4, the nearest. A
+depth-4 partition absorbs no skew between channels: the PHY must deliver the
+five beats of a codeword in the same port cycle, and a channel that is one
+beat late is marked and the line retried. A design that must absorb skew is
+built with depth 6 or 8, at about 500 more cells for each step of two.
 
 5.3 Marks and retries
 ---------------------

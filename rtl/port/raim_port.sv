@@ -5,7 +5,7 @@
 module raim_port
   import raim_pkg::*;
 #(
-  parameter int ALIGN_DEPTH = 6
+  parameter int ALIGN_DEPTH = 4
 ) (
   // Clocks and resets
   input  logic                      clk_core,

@@ -1,0 +1,5 @@
+# ============================================================================
+# repair_design.tcl : electrical repair, ports under case analysis included
+# ============================================================================
+
+repair_design -case_ports

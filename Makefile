@@ -1,0 +1,230 @@
+# ============================================================================
+# Makefile : build, layout stages and checks of Cardwell-RAIM
+# ============================================================================
+
+include tools/tools.mk
+include flow/kit.mk
+
+LEVELS  = raim_port raim_top
+STAGES  = synth floorplan pins macros power scan_swap place_global scan_stitch place_detail
+SIGNOFF = signoff run
+
+.PHONY: all model bench ci pictures versions clean FORCE $(LEVELS)
+
+all: $(LEVELS) pictures
+
+# A stage that fails leaves no output behind for the next one to take.
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# Each level runs in a make of its own, which reads that level's settings.
+# "make raim_port" goes to the detailed placement, "make raim_port-pins"
+# stops at a stage, and the top starts from the partition's abstract.
+raim_port:
+	$(MAKE) --no-print-directory LEVEL=raim_port level-place_detail level-abstract
+
+raim_top: raim_port
+	$(MAKE) --no-print-directory LEVEL=raim_top level-place_detail
+
+raim_port-%:
+	$(MAKE) --no-print-directory LEVEL=raim_port level-$*
+
+raim_top-%:
+	$(MAKE) --no-print-directory LEVEL=raim_top level-$*
+
+pictures: $(LEVELS)
+	$(MAKE) --no-print-directory LEVEL=raim_port level-picture
+	$(MAKE) --no-print-directory LEVEL=raim_top level-picture
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+bench:
+	$(SIGNOFF) signoff/raim_top.toml --only $(BENCH_CHECKS)
+
+BENCH_CHECKS ?= lock,design,bench
+
+# CI: the bench, the partition through global placement and scan stitching,
+# its equivalence with the RTL, both levels' early sign-off, and the
+# floorplan and scan check. Every part runs even when an earlier one fails,
+# and any failure fails CI.
+CI_PARTS = ci-bench ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: $(CI_PARTS)
+
+ci:
+	@status=0; for part in $(CI_PARTS); do $(MAKE) --no-print-directory $$part || status=1; done; exit $$status
+
+ci-bench: bench
+
+ci-flow:
+	$(MAKE) --no-print-directory LEVEL=raim_port level-scan_stitch
+
+ci-equivalence: ci-flow
+	$(MAKE) --no-print-directory LEVEL=raim_port level-equivalence
+
+ci-early: ci-flow
+	$(MAKE) --no-print-directory LEVEL=raim_port level-early EARLY_INPUT=8_scan_stitch.def
+	$(MAKE) --no-print-directory LEVEL=raim_top level-synth level-early EARLY_INPUT=synth.v
+
+ci-floorplan: ci-flow
+	$(MAKE) --no-print-directory LEVEL=raim_port level-floorplan-check CHECK_STAGE=8_scan_stitch
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+ifdef LEVEL
+
+include flow/$(LEVEL)/config.mk
+
+L         = build/$(LEVEL)
+FLOW_DIR  = flow
+LEVEL_DIR = $(L)
+PNR_LIBS  = $(SLOW_LIBS) $(MACRO_LIBS)
+SYNTH_MACRO_LIBS ?= $(MACRO_LIBS)
+SYNTH_LIBS = $(SLOW_LIBS) $(SYNTH_MACRO_LIBS)
+SDC_READ_DIR = /opt/signoff
+
+export LEVEL DESIGN LEVEL_DIR FLOW_DIR THREADS PLATFORM_DIR
+export RTL_FILES RTL_INCLUDE BLACKBOXES SDC_FILE SDC_READ_DIR SYNTH_LIBS SYNTH_EFFORT
+export TECH_LEF CELL_LEFS MACRO_LEFS PNR_LIBS DONT_USE_CELLS RC_TCL TRACKS_TCL
+export PORT_BUFFER PLACE_SITE ROW_PAIR TRACK_STEP_X MACRO_GRID MACRO_HALO TAP_CELL TAP_DISTANCE SUPPLY_NETS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PIN_NORTH_KEEPOUT
+export PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_MIN_DISTANCE
+export MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+export SCAN_CHAINS SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_BAND
+export REGISTER_BLOCK VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL PIN_STRIP SRAM_NAMES SRAM_PORT_PATTERN SCAN_FIRST_CHAIN
+
+# A stage is redone only when the content of its inputs changes: each stage
+# keeps a stamp of their checksums and settings, rewritten only on a change.
+# Settings given on the command line count too, but for those that only
+# choose what to run.
+RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS
+SETTINGS_TEXT = $(foreach name,$(filter-out $(RUN_CHOICES),$(sort $(.VARIABLES))),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
+SETTINGS_INPUTS = tools/tools.mk flow/kit.mk flow/$(LEVEL)/config.mk
+SDC_INPUTS      = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc)
+COMMON_INPUTS   = $(SETTINGS_INPUTS) $(SDC_INPUTS) $(wildcard tools/hooks/*.tcl) flow/setup.tcl flow/checks.tcl
+
+define stamp
+$(L)/$(1).stamp: FORCE $(2)
+	@mkdir -p $(L)/logs
+	@{ sha256sum $(or $(3),$(COMMON_INPUTS)) $(2); echo '$(SETTINGS_TEXT)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call stage,number_name,previous,script,level_scripts)
+define stage
+$(call stamp,$(1),$(2) $(3) $(wildcard $(4)))
+$(L)/$(1).odb: $(L)/$(1).stamp $(2)
+	$$(call layout,$(3),$(L)/logs/$(1).log) > /dev/null || { tail -30 $(L)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl,$(SETTINGS_INPUTS) $(SDC_INPUTS)))
+$(L)/synth.v: $(L)/synth.stamp
+	$(SYNTHESIZE) > $(L)/logs/synth.log 2>&1 || { tail -20 $(L)/logs/synth.log; exit 1; }
+	@$(call synthesis_summary,$(L)/logs/synth.log)
+
+$(eval $(call stage,2_floorplan,$(L)/synth.v $(TOP_INPUTS),flow/floorplan.tcl,$(addprefix flow/$(LEVEL)/,outline.tcl plan.tcl partitions.tcl)))
+$(eval $(call stage,3_pins,$(L)/2_floorplan.odb,flow/pins.tcl,$(addprefix flow/$(LEVEL)/,pins.tcl plan.tcl)))
+$(eval $(call stage,4_macros,$(L)/3_pins.odb,flow/macros.tcl,$(addprefix flow/$(LEVEL)/,macros.tcl plan.tcl)))
+$(eval $(call stage,5_power,$(L)/4_macros.odb,flow/power.tcl,flow/$(LEVEL)/grid.tcl))
+$(eval $(call stage,6_scan_swap,$(L)/5_power.odb,flow/scan_swap.tcl))
+$(eval $(call stage,7_place_global,$(L)/6_scan_swap.odb,flow/global_place.tcl))
+$(eval $(call stage,8_scan_stitch,$(L)/7_place_global.odb,flow/scan_stitch.tcl))
+$(eval $(call stage,9_place_detail,$(L)/8_scan_stitch.odb,flow/detail_place.tcl,flow/timing_report.tcl))
+
+.PHONY: $(addprefix level-,$(STAGES)) level-abstract level-picture level-equivalence \
+        level-early level-floorplan-check
+
+level-synth:        $(L)/synth.v
+level-floorplan:    $(L)/2_floorplan.odb
+level-pins:         $(L)/3_pins.odb
+level-macros:       $(L)/4_macros.odb
+level-power:        $(L)/5_power.odb
+level-scan_swap:    $(L)/6_scan_swap.odb
+level-place_global: $(L)/7_place_global.odb
+level-scan_stitch:  $(L)/8_scan_stitch.odb
+level-place_detail: $(L)/9_place_detail.odb
+level-abstract:     $(L)/$(DESIGN).lef
+
+# ----------------------------------------------------------------------------
+# Views and pictures
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,abstract,$(L)/9_place_detail.odb flow/abstract.tcl $(VIEW_SDC_FILE)))
+$(L)/$(DESIGN).lef: $(L)/abstract.stamp $(L)/9_place_detail.odb
+	$(call layout,flow/abstract.tcl,$(L)/logs/abstract.log) > /dev/null || { tail -30 $(L)/logs/abstract.log; exit 1; }
+
+$(L)/$(DESIGN).placed.lib: $(L)/$(DESIGN).lef
+
+level-picture: $(L)/placed.png
+
+# The picture is drawn by OpenROAD's own viewer from the DEF.
+$(L)/placed.png: $(L)/9_place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -log $(L)/logs/picture.log flow/picture.tcl > /dev/null \
+	  || { tail -20 $(L)/logs/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence of the stitched netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The job's folder is reached by its real path, the build folder may be a link.
+EQUIV_DIR = $(shell realpath -m build)/$(LEVEL)/equivalence
+
+level-equivalence: $(L)/equivalence/passed
+
+$(eval $(call stamp,netlist,$(L)/8_scan_stitch.odb flow/netlist.tcl))
+$(L)/8_scan_stitch.v: $(L)/netlist.stamp $(L)/8_scan_stitch.odb
+	$(call layout,flow/netlist.tcl,$(L)/logs/netlist.log) > /dev/null || { tail -30 $(L)/logs/netlist.log; exit 1; }
+
+$(L)/equivalence/passed: $(L)/8_scan_stitch.v $(L)/synth.v $(EQUIV_JOB_TEMPLATE) $(RTL_FILES)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	$(call equiv_reference,$(DESIGN),$(EQUIV_DIR)/inputs/reference.v,$(RTL_FILES)) > $(L)/logs/reference.log 2>&1
+	cp $(L)/8_scan_stitch_functional.v $(EQUIV_DIR)/inputs/netlist.v
+	cp -r $(L)/synth_stages $(EQUIV_DIR)/inputs/stages
+	sed -e 's|@TOP@|$(DESIGN)|' \
+	    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(SLOW_LIBS))|' \
+	    -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(CLOCK_PORTS))|' \
+	    -e 's|@RESETS@|$(subst |, ,$(subst $(space),$(comma) ,$(foreach reset,$(RESET_PORTS),$(reset):|0)))|' \
+	    -e 's|@RESET_CYCLES@|$(EQUIV_RESET_CYCLES)|' \
+	    -e 's|@WALL@|$(EQUIV_WALL_SECONDS)|' \
+	    -e 's|@THREADS@|$(THREADS)|' \
+	    $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	$(call equivalence,$(EQUIV_DIR)) > $(CURDIR)/$(L)/logs/equivalence.log 2>&1 || { tail -30 $(CURDIR)/$(L)/logs/equivalence.log; exit 1; }
+	tail -5 $(L)/logs/equivalence.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Early sign-off and the floorplan check
+# ----------------------------------------------------------------------------
+
+EARLY_INPUT ?= 9_place_detail.def
+CHECK_STAGE ?= 9_place_detail
+
+level-early:
+	$(SIGNOFF) signoff/$(LEVEL).toml --early $(L)/$(EARLY_INPUT)
+
+level-floorplan-check: $(L)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(L)/$(CHECK_STAGE).def openroad -exit -no_init -no_splash \
+	  -log $(L)/logs/floorplan_check.log scripts/check_floorplan.tcl > /dev/null \
+	  || { grep -E "^(Error|FAIL)" $(L)/logs/floorplan_check.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(L)/logs/floorplan_check.log
+
+endif
+
+empty :=
+space := $(empty) $(empty)
+comma := ,

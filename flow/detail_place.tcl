@@ -1,0 +1,47 @@
+# ============================================================================
+# detail_place.tcl : port buffers, repair and legal placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+load_stage 8_scan_stitch
+load_constraints
+
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# The scan enable is held by case analysis in the functional mode, and
+# still needs its own tree to every scan flop.
+step repair_design {
+  repair_design
+}
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_macros
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Placed timing
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_base $level_dir/9_place_detail
+source $::env(FLOW_DIR)/timing_report.tcl
+
+save_stage 9_place_detail

@@ -1,0 +1,62 @@
+# ============================================================================
+# kit.mk : ASAP7 views and settings shared by both levels
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LEF_DIR   = $(PLATFORM_DIR)/lef
+KIT_LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Three threshold flavours, each flop kind in all three. Synthesis and
+# placement time the slow corner (SS, 0.63 V, 100 C).
+VT_FLAVOURS = R L SL
+VT_NAMES    = RVT LVT SLVT
+
+TECH_LEF  = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VT_FLAVOURS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+slow_libs = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+SLOW_LIBS = $(foreach vt,$(VT_NAMES),$(call slow_libs,$(vt)))
+
+# Flops with a Q output have no scan twin, and scan flops come only from
+# the scan swap after the floorplan.
+DONT_USE_CELLS = DFFHQx4_* DFFLQx4_* SDF*
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+PLACE_SITE   = asap7sc7p5t
+TRACKS_TCL   = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
+TAP_CELL     = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE = 25
+SUPPLY_NETS  = VDD VSS
+
+# Two rows, and the step on which the site and the tracks of M1 to M6 meet
+ROW_PAIR      = 0.54
+TRACK_STEP_X  = 0.432
+MACRO_GRID    = 0.432
+
+PIN_LAYER_VERTICAL   = M5 M3
+PIN_LAYER_HORIZONTAL = M4
+PIN_MIN_DISTANCE     = 0.096
+MIN_ROUTING_LAYER    = M2
+MIN_CLOCK_LAYER      = M4
+
+SCAN_ENABLE_PORT = scan_en
+SCAN_IN_PORT     = scan_in
+SCAN_OUT_PORT    = scan_out
+SCAN_BAND        = 8.64
+SCAN_FIRST_CHAIN = 0
+
+# Ports are buffered with the driver that the port budgets assume.
+PORT_BUFFER = BUFx4_ASAP7_75t_R

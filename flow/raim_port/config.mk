@@ -1,0 +1,62 @@
+# ============================================================================
+# config.mk : settings of the port partition
+# ============================================================================
+
+DESIGN = raim_port
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The RTL list is the design description's, so synthesis and sign-off read
+# the same files in the same order.
+RTL_FILES  := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/raim_port.json)
+RTL_INCLUDE = rtl/common
+BLACKBOXES  =
+SDC_FILE    = constraints/raim_port.fast.sdc
+MACRO_LEFS  =
+MACRO_LIBS  =
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+CORE_UTILIZATION = 62
+CORE_ASPECT      = 2.0
+CORE_MARGIN      = 1.08
+MACRO_HALO       = 2.16 2.16
+
+# North pins keep clear of the SRAMs that stand over the partition at the
+# top: the write-merge SRAM (16.72 um) at the west end and the read-return
+# pair (8.36 um) at the east end, each with its halo and buffer room.
+PIN_NORTH_KEEPOUT = 22.0 14.0
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+MAX_ROUTING_LAYER = M6
+PLACE_DENSITY     = 0.70
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+SCAN_CHAINS  = 8
+# The port-clock mux's enable flops run on the falling edges of the two
+# memory clocks and stay off the chains, as do the reset synchronizers,
+# which have no scan twin.
+SCAN_EXCLUDE = u_port_clock_mux.* u_*reset.stage*
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+CLOCK_PORTS = clk_core clk_mem_fast clk_mem_slow clk_scan
+RESET_PORTS = rst_core_n rst_mem_n
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+VIEW_SDC_FILE = constraints/raim_port.views.sdc

@@ -1,0 +1,74 @@
+# ============================================================================
+# config.mk : settings of the top level
+# ============================================================================
+
+DESIGN = raim_top
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The RTL list is the design description's, the partition's RTL included.
+# The partition is a black box here, and the SRAMs come from their views.
+RTL_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/raim_top.json)
+RTL_INCLUDE  = rtl/common
+BLACKBOXES   = raim_port
+SDC_FILE     = constraints/raim_top.fast.sdc
+
+# Synthesis sees the partition as a black box and needs none of its views,
+# while layout reads the abstract and timing view of the placed partition.
+PARTITION_LEF    = build/raim_port/raim_port.lef
+PARTITION_LIB    = build/raim_port/raim_port.placed.lib
+SRAM_NAMES       = fakeram_256x128 fakeregfile_128x64
+SRAM_LIBS        = $(foreach name,$(SRAM_NAMES),$(KIT_LIB_DIR)/$(name).lib)
+MACRO_LEFS       = $(foreach name,$(SRAM_NAMES),$(KIT_LEF_DIR)/$(name).lef) $(PARTITION_LEF)
+MACRO_LIBS       = $(SRAM_LIBS) $(PARTITION_LIB)
+SYNTH_MACRO_LIBS = $(SRAM_LIBS)
+TOP_INPUTS       = $(PARTITION_LEF) $(PARTITION_LIB)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+CORE_ASPECT = 4.0
+CORE_MARGIN = 1.08
+
+# Partition row: u_port0 at the west, channels of 5.184 um (at most 8), and
+# a strip of 5.4 um below it for the port buffers of the link pins, so
+# that the row starts on the macro grid.
+PARTITIONS = u_port0 u_port1 u_port2 u_port3
+CHANNEL    = 5.184
+PIN_STRIP  = 5.40
+
+# The halo is half a channel, so no row survives in a channel, and it keeps
+# room for hold buffers in front of the SRAM pins.
+MACRO_HALO = 2.592 2.16
+
+# The register block stays at the west end, next to the reg_ pins.
+REGISTER_BLOCK = u_regs
+
+# The port digit of an SRAM is the first number in its instance name.
+SRAM_PORT_PATTERN = {^[^.]*?([0-3])}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+MAX_ROUTING_LAYER = M7
+PLACE_DENSITY     = 0.60
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The top's own chains are 32 to 39; the partitions take 0 to 31.
+SCAN_CHAINS      = 8
+SCAN_FIRST_CHAIN = 32
+SCAN_EXCLUDE     = u_*reset.stage*
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+CLOCK_PORTS = clk_core clk_mem_fast clk_mem_slow clk_scan
+RESET_PORTS = rst_core_n rst_mem0_n rst_mem1_n rst_mem2_n rst_mem3_n

@@ -1,0 +1,69 @@
+# ============================================================================
+# macros.tcl : each port's three SRAMs over its partition
+# ============================================================================
+
+source $::env(FLOW_DIR)/$level/plan.tcl
+
+set block     [ord::get_db_block]
+set die_width [microns [[$block getDieArea] dx]]
+set core_top  [microns [[$block getCoreArea] yMax]]
+
+# ----------------------------------------------------------------------------
+# SRAMs by port
+# ----------------------------------------------------------------------------
+
+# The port comes from the instance name, the role from the master. Of the
+# two register files of a port the first by name takes the upper site.
+set found [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $::env(SRAM_NAMES)} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp [lindex $::env(SRAM_PORT_PATTERN) 0] $name -> p]} {
+    fail "SRAM $name has no port digit in its name"
+  }
+  dict lappend found "$p $master" $name
+}
+
+for {set p 0} {$p < [llength $::env(PARTITIONS)]} {incr p} {
+  set sites [sram_sites $p $die_width $core_top]
+
+  set rams [lsort [dict get $found "$p fakeram_256x128"]]
+  set regfiles [lsort [dict get $found "$p fakeregfile_128x64"]]
+  if {[llength $rams] != 1 || [llength $regfiles] != 2} {
+    fail "port $p has [llength $rams] write-merge and [llength $regfiles] read-return SRAMs, 1 and 2 planned"
+  }
+
+  foreach {name site} [list [lindex $rams 0] ram [lindex $regfiles 0] high [lindex $regfiles 1] low] {
+    lassign [dict get $sites $site] x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    puts [format "Macro: %-48s %-4s (%8.3f, %8.3f) %s" $name $site $x $y $orientation]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Register block
+# ----------------------------------------------------------------------------
+
+# The register block's cells are held to the west end, between the core's
+# west edge and the first partition's halo, next to their pins.
+set row_x  [lindex [partition_origin 0 $die_width] 0]
+set core   [$block getCoreArea]
+set region [odb::dbRegion_create $block register_block]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [dbu [expr {$row_x - $halo_x}]] [$core yMax]
+set group [odb::dbGroup_create $region register_block]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match "$::env(REGISTER_BLOCK).*" [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "Register block: $members cells held west of x = [format %.3f [expr {$row_x - $halo_x}]] um"
+if {$members == 0} {
+  fail "no cell of $::env(REGISTER_BLOCK) was found"
+}

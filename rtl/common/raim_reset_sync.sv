@@ -11,6 +11,7 @@ module raim_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic scan_mode_n;
 
   // Asynchronous assertion: no ASAP7 scan flop has an asynchronous reset,
   // so these two flops stay off the scan chains and scan_mode bypasses them.
@@ -24,6 +25,19 @@ module raim_reset_sync (
     end
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // The bypass is built from named cells, because synthesis otherwise merges
+  // the raw reset into the output term and lets it reach the logic directly.
+  INVx1_ASAP7_75t_R u_scan_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_out (
+    .A1 (rst_in_n),
+    .A2 (scan_mode),
+    .B1 (stage2),
+    .B2 (scan_mode_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

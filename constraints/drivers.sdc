@@ -1,0 +1,8 @@
+# ============================================================================
+# drivers.sdc : drivers and loads at every pin
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set_load 10 [all_outputs]
+set_load 10 [all_inputs]

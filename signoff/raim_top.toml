@@ -1,0 +1,91 @@
+# ============================================================================
+# raim_top.toml : sign-off of the block with its four port partitions
+# ============================================================================
+
+include = "signoff/raim_top.limits.toml"
+design  = "designs/raim_top.json"
+
+[vars]
+build      = "build/raim_top"
+port_build = "build/raim_port"
+
+[files]
+synth = "$build/synth.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "fast"
+sdc  = ["constraints/raim_top.fast.sdc"]
+
+[[mode]]
+name = "slow"
+sdc  = ["constraints/raim_top.slow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/raim_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Read-return buffers, two per port
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Write-merge buffers, one per port
+[[macro]]
+name  = "fakeram_256x128"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# Port partition, hardened once and placed four times
+[[macro]]
+name = "raim_port"
+lef  = "$port_build/raim_port.lef"
+gds  = "$port_build/final.gds"
+lib  = { slow = "$port_build/raim_port.slow.lib", typical = "$port_build/raim_port.typical.lib", fast = "$port_build/raim_port.fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_mem0_n", "rst_mem1_n", "rst_mem2_n", "rst_mem3_n"]
+to     = ["u_port*.rst_core_n", "u_port*.rst_mem_n"]
+reason = "each partition synchronizes its resets in every domain that they reset, and the partition's own sign-off checks those chains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+reason = "the core reset is asserted at any time and released through a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+reason = "the register request is synchronized into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_addr", "reg_wdata", "reg_write"]
+reason = "address, write flag and data hold still while the request is high, and are taken only after the synchronized request"

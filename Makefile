@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/kit.mk
 
 LEVELS  = raim_port raim_top
@@ -72,6 +73,8 @@ ci-equivalence: ci-flow
 ci-early: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-early EARLY_INPUT=8_scan_stitch.def
 	$(MAKE) --no-print-directory LEVEL=raim_top level-synth level-early EARLY_INPUT=synth.v
+
+ci-checks: check-reset-xstate check-rate-switch
 
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-floorplan-check CHECK_STAGE=8_scan_stitch

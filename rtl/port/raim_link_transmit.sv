@@ -77,7 +77,10 @@ module raim_link_transmit
   end
 
   always_ff @(posedge clk) begin
-    if (command_take) begin
+    if (!rst_n) begin
+      mem_cmd_write <= 1'b0;
+      mem_cmd_addr  <= '0;
+    end else if (command_take) begin
       mem_cmd_write <= next_is_write;
       mem_cmd_addr  <= command_data[PORT_ADDR_BITS-1:0];
     end

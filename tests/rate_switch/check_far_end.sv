@@ -1,0 +1,345 @@
+// ============================================================================
+// check_far_end.sv : far-end memory of one port for the checks
+// ============================================================================
+
+module check_far_end #(
+  parameter int PORT = 0
+) (
+  input  logic         clk_mem_fast,
+  input  logic         clk_mem_slow,
+  input  logic         rst_mem_n,
+
+  output logic [219:0] rx_data,
+  output logic [4:0]   rx_valid,
+  output logic [4:0]   rx_start,
+  input  logic [219:0] tx_data,
+  input  logic [4:0]   tx_valid,
+  input  logic [4:0]   tx_start,
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  logic         cmd_write,
+  input  logic [25:0]  cmd_addr,
+  output logic         wack_valid,
+  output logic [4:0]   wack_ok,
+  input  logic         rate
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CHANNELS      = 5;
+  localparam int BEAT_BITS     = 44;
+  localparam int LINE_BEATS    = 16;
+  localparam int QUEUE_LIMIT   = 6;
+  localparam int LATENCY_MIN   = 12;
+  localparam int LATENCY_MAX   = 40;
+  localparam int RESPONSE_MAX  = 192;
+
+  typedef logic [CHANNELS*BEAT_BITS-1:0] link_beat_t;
+  typedef link_beat_t                    link_line_t [LINE_BEATS];
+
+  typedef struct {
+    bit          write;
+    int          address;
+    longint      accepted;
+    longint      due;
+    bit          line_received;
+    logic [4:0]  ok;
+    link_line_t  line;
+  } command_t;
+
+  // --------------------------------------------------------------------------
+  // Settings and results, read and set by the bench
+  // --------------------------------------------------------------------------
+
+  int      ready_percent = 85;
+  bit      stall = 1'b0;
+  bit      cut_lines_allowed = 1'b0;
+
+  int      errors = 0;
+  int      crc_failures = 0;
+  int      reads_answered = 0;
+  int      writes_answered = 0;
+  int      late_answers = 0;
+  int      rate_changes = 0;
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  link_line_t memory [int];
+  command_t   answers [$];
+  int         unpaired [$];
+
+  longint     now = 0;
+  bit         phy_rate = 1'b0;
+  bit         in_reset = 1'b1;
+  longint     reset_cycle = 0;
+
+  bit         sending = 1'b0;
+  int         sent = 0;
+  link_line_t outgoing;
+
+  bit         assembling = 1'b0;
+  int         assembled = 0;
+  link_line_t incoming;
+
+  initial begin
+    rx_data = '0;
+    rx_valid = '0;
+    rx_start = '0;
+    cmd_ready = 1'b0;
+    wack_valid = 1'b0;
+    wack_ok = '0;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 10) $display("ERROR %0.3f ns: far end %0d: %s", $realtime, PORT, message);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Frame CRC
+  // --------------------------------------------------------------------------
+
+  function automatic logic [15:0] frame_crc(logic [39:0] beat0, logic [39:0] beat1, logic [39:0] beat2,
+                                            logic [39:0] beat3);
+    logic [159:0] bits;
+    logic [15:0]  crc;
+    logic         feedback;
+    bits = {beat0, beat1, beat2, beat3};
+    crc = 16'hFFFF;
+    for (int i = 159; i >= 0; i--) begin
+      feedback = crc[15] ^ bits[i];
+      crc = {crc[14:0], 1'b0};
+      if (feedback) crc = crc ^ 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  // Lines never written hold zero data, which is a codeword of the code
+  function automatic link_line_t blank_line();
+    link_line_t  line;
+    logic [15:0] crc;
+    crc = frame_crc('0, '0, '0, '0);
+    for (int k = 0; k < LINE_BEATS; k++) begin
+      line[k] = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        line[k][BEAT_BITS*c + 40 +: 4] = crc[15 - 4*(k % 4) -: 4];
+      end
+    end
+    return line;
+  endfunction
+
+  function automatic logic [4:0] channels_passing(link_line_t line);
+    logic [4:0]  passing;
+    logic [39:0] payload [4];
+    logic [15:0] crc;
+    passing = '1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int f = 0; f < LINE_BEATS / 4; f++) begin
+        for (int b = 0; b < 4; b++) payload[b] = line[4*f + b][BEAT_BITS*c +: 40];
+        crc = frame_crc(payload[0], payload[1], payload[2], payload[3]);
+        for (int b = 0; b < 4; b++) begin
+          if (line[4*f + b][BEAT_BITS*c + 40 +: 4] !== crc[15 - 4*b -: 4]) passing[c] = 1'b0;
+        end
+      end
+    end
+    return passing;
+  endfunction
+
+  // The zero frame must give the CRC of the specification's vectors
+  initial begin
+    if (frame_crc('0, '0, '0, '0) != 16'hF6B8) fail("CRC of a zero frame is not 0xF6B8");
+  end
+
+  // --------------------------------------------------------------------------
+  // Link reset
+  // --------------------------------------------------------------------------
+
+  function automatic void drop_all();
+    answers.delete();
+    unpaired.delete();
+    sending = 1'b0;
+    assembling = 1'b0;
+    cmd_ready = 1'b0;
+    wack_valid = 1'b0;
+    rx_valid = '0;
+    rx_start = '0;
+    rx_data = '0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Write lines from the block
+  // --------------------------------------------------------------------------
+
+  function automatic void receive_beat();
+    logic [4:0] passing;
+    int         index;
+
+    if (tx_valid == '0 && tx_start == '0) begin
+      if (assembling) fail($sformatf("write line stopped after %0d beats", assembled));
+      assembling = 1'b0;
+      return;
+    end
+    if ($isunknown({tx_valid, tx_start})) begin
+      fail($sformatf("unknown transmit valid %b or start %b", tx_valid, tx_start));
+      return;
+    end
+    if (tx_valid != '1) fail($sformatf("write beat valid on channels %b only", tx_valid));
+    if (tx_start != '0 && tx_start != '1) fail($sformatf("write start on channels %b only", tx_start));
+
+    if (tx_start != '0) begin
+      if (assembling) fail($sformatf("write line restarted after %0d beats", assembled));
+      assembling = 1'b1;
+      assembled = 0;
+    end else if (!assembling) begin
+      fail("write beat outside a line");
+      return;
+    end
+
+    incoming[assembled] = tx_data;
+    assembled++;
+    if (assembled < LINE_BEATS) return;
+
+    assembling = 1'b0;
+    if (unpaired.size() == 0) begin
+      fail("write line without a write command");
+      return;
+    end
+    index = unpaired.pop_front();
+    passing = channels_passing(incoming);
+    if (passing != '1) begin
+      crc_failures++;
+      if (!cut_lines_allowed) fail($sformatf("write line 0x%0h failed CRC on channels %b", answers[index].address, ~passing));
+    end
+    answers[index].line = incoming;
+    answers[index].ok = passing;
+    answers[index].line_received = 1'b1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Commands
+  // --------------------------------------------------------------------------
+
+  function automatic void take_command();
+    command_t command;
+    cmd_ready = !stall && answers.size() < QUEUE_LIMIT && ($urandom_range(99) < ready_percent);
+    if (!(cmd_ready && cmd_valid)) return;
+    if ($isunknown({cmd_write, cmd_addr})) fail("command with an unknown write flag or address");
+    command.write = cmd_write;
+    command.address = int'(cmd_addr);
+    command.accepted = now;
+    command.due = now + $urandom_range(LATENCY_MAX, LATENCY_MIN);
+    command.line_received = 1'b0;
+    command.ok = '0;
+    answers.push_back(command);
+    if (command.write) unpaired.push_back(answers.size() - 1);
+  endfunction
+
+  // Indices into answers shift when the head is answered
+  function automatic void pop_answer();
+    void'(answers.pop_front());
+    foreach (unpaired[i]) unpaired[i]--;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Answers, in command order
+  // --------------------------------------------------------------------------
+
+  function automatic void answer();
+    logic [4:0] keep;
+    wack_valid = 1'b0;
+    wack_ok = '0;
+    if (answers.size() == 0 || now < answers[0].due) return;
+
+    if (answers[0].write) begin
+      if (!answers[0].line_received) return;
+      wack_valid = 1'b1;
+      wack_ok = answers[0].ok;
+      if (!memory.exists(answers[0].address)) memory[answers[0].address] = blank_line();
+      for (int k = 0; k < LINE_BEATS; k++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (answers[0].ok[c]) memory[answers[0].address][k][BEAT_BITS*c +: BEAT_BITS] = answers[0].line[k][BEAT_BITS*c +: BEAT_BITS];
+        end
+      end
+      writes_answered++;
+      if (now - answers[0].accepted > RESPONSE_MAX) late_answers++;
+      pop_answer();
+    end else if (!sending) begin
+      outgoing = memory.exists(answers[0].address) ? memory[answers[0].address] : blank_line();
+      sending = 1'b1;
+      sent = 0;
+      reads_answered++;
+      if (now + LINE_BEATS - answers[0].accepted > RESPONSE_MAX) late_answers++;
+      pop_answer();
+    end
+  endfunction
+
+  function automatic void emit();
+    if (!sending) begin
+      rx_valid = '0;
+      rx_start = '0;
+      rx_data = '0;
+      return;
+    end
+    rx_data = outgoing[sent];
+    rx_valid = '1;
+    rx_start = (sent == 0) ? '1 : '0;
+    sent++;
+    if (sent == LINE_BEATS) sending = 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // One port-clock cycle, prepared at the falling edge
+  // --------------------------------------------------------------------------
+
+  function automatic bit busy();
+    return answers.size() > 0 || sending || assembling;
+  endfunction
+
+  function automatic void step();
+    now++;
+
+    // The block's reset synchronizer and its output registers take a few
+    // cycles, so the link must be silent from the fifth cycle on.
+    if (rst_mem_n !== 1'b1) begin
+      if (!in_reset) begin
+        drop_all();
+        reset_cycle = now;
+      end
+      in_reset = 1'b1;
+      if (now - reset_cycle > 4 && (cmd_valid !== 1'b0 || tx_valid !== '0)) begin
+        fail("link active during its reset");
+      end
+      return;
+    end
+    in_reset = 1'b0;
+
+    // The PHY follows the rate pin, which may change only on an idle link
+    if (rate !== phy_rate) begin
+      if (busy() || cmd_valid !== 1'b0) fail($sformatf("rate changed to %b with commands outstanding", rate));
+      if (!$isunknown(rate)) phy_rate = rate;
+      rate_changes++;
+    end
+
+    receive_beat();
+    take_command();
+    answer();
+    emit();
+  endfunction
+
+  function automatic void report();
+    $display("FIGURE far end %0d reads %0d writes %0d past the response limit %0d rate changes %0d write CRC failures %0d",
+             PORT, reads_answered, writes_answered, late_answers, rate_changes, crc_failures);
+  endfunction
+
+  initial begin
+    forever begin
+      if (phy_rate) @(negedge clk_mem_slow);
+      else @(negedge clk_mem_fast);
+      step();
+    end
+  end
+
+endmodule

@@ -1,0 +1,289 @@
+// ============================================================================
+// check_host.sv : host traffic and read-data scoreboard for the checks
+// ============================================================================
+
+module check_host (
+  input  logic         clk_core,
+
+  output logic         host_cmd_valid,
+  input  logic         host_cmd_ready,
+  output logic         host_cmd_write,
+  output logic         host_cmd_partial,
+  output logic [27:0]  host_cmd_addr,
+  output logic [7:0]   host_cmd_tag,
+
+  output logic         host_wr_valid,
+  input  logic         host_wr_ready,
+  output logic [127:0] host_wr_data,
+  output logic [15:0]  host_wr_be,
+  output logic         host_wr_last,
+
+  input  logic [3:0]   rd_valid,
+  input  logic [127:0] rd_data [4],
+  input  logic [7:0]   rd_tag [4],
+  input  logic [3:0]   rd_first,
+  input  logic [3:0]   rd_last,
+  input  logic [1:0]   rd_status [4]
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int PORTS      = 4;
+  localparam int LINE_BEATS = 16;
+  localparam int TAGS       = 256;
+
+  typedef logic [127:0] line_t [LINE_BEATS];
+
+  typedef struct {
+    bit    write;
+    int    port;
+    int    line;
+    int    tag;
+    line_t data;
+  } command_t;
+
+  // --------------------------------------------------------------------------
+  // Settings and results, read and set by the bench
+  // --------------------------------------------------------------------------
+
+  bit     issue = 1'b0;
+  bit     check_data = 1'b1;
+  int     lines_per_port = 16;
+  int     write_percent = 25;
+  int     issue_percent = 90;
+
+  // The next write to this port leaves with a bit flipped that the model
+  // never sees, to show that the comparison catches a wrong line.
+  int     flip_write_port = -1;
+
+  int     errors = 0;
+  int     reads_accepted [PORTS] = '{0, 0, 0, 0};
+  int     writes_accepted [PORTS] = '{0, 0, 0, 0};
+  int     lines_checked [PORTS] = '{0, 0, 0, 0};
+  real    last_return [PORTS] = '{0.0, 0.0, 0.0, 0.0};
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 10) $display("ERROR %0.3f ns: host: %s", $realtime, message);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Model of the memory as the host wrote it
+  // --------------------------------------------------------------------------
+
+  line_t    written [int];
+  command_t outstanding [PORTS][int];
+  int       next_tag [PORTS] = '{0, 0, 0, 0};
+
+  function automatic line_t expected_line(int host_address);
+    line_t blank;
+    if (written.exists(host_address)) return written[host_address];
+    foreach (blank[k]) blank[k] = '0;
+    return blank;
+  endfunction
+
+  function automatic int reads_outstanding(int port);
+    return outstanding[port].num();
+  endfunction
+
+  function automatic int all_outstanding();
+    int count;
+    count = 0;
+    for (int p = 0; p < PORTS; p++) count += outstanding[p].num();
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Channel state
+  // --------------------------------------------------------------------------
+
+  bit         cmd_pending = 1'b0;
+  bit         cmd_taken = 1'b0;
+  command_t   current;
+  command_t   write_queue [$];
+  int         beat = 0;
+  bit         beat_taken = 1'b0;
+
+  logic [3:0] in_line = '0;
+  int         line_beat [PORTS];
+  int         line_tag [PORTS];
+  logic [1:0] line_status [PORTS];
+  bit         line_wrong [PORTS];
+
+  // --------------------------------------------------------------------------
+  // Command channel
+  // --------------------------------------------------------------------------
+
+  function automatic command_t new_command();
+    command_t command;
+    command.port = $urandom_range(PORTS - 1);
+    command.line = $urandom_range(lines_per_port - 1);
+    command.write = $urandom_range(99) < write_percent;
+    command.tag = 0;
+    foreach (command.data[k]) command.data[k] = {$urandom, $urandom, $urandom, $urandom};
+    if (!command.write) begin
+      command.tag = next_tag[command.port];
+      while (outstanding[command.port].exists(command.tag)) command.tag = (command.tag + 1) % TAGS;
+      next_tag[command.port] = (command.tag + 1) % TAGS;
+    end
+    return command;
+  endfunction
+
+  function automatic void accept(command_t command);
+    int host_address;
+    host_address = (command.line << 2) | command.port;
+    if (command.write) begin
+      written[host_address] = command.data;
+      writes_accepted[command.port]++;
+      write_queue.push_back(command);
+    end else begin
+      command.data = expected_line(host_address);
+      outstanding[command.port][command.tag] = command;
+      reads_accepted[command.port]++;
+    end
+  endfunction
+
+  function automatic void drive_command();
+    if (cmd_taken) begin
+      accept(current);
+      cmd_pending = 1'b0;
+    end
+    if (!cmd_pending && issue && $urandom_range(99) < issue_percent) begin
+      current = new_command();
+      cmd_pending = 1'b1;
+    end
+    host_cmd_valid = cmd_pending;
+    host_cmd_write = cmd_pending ? current.write : 1'b0;
+    host_cmd_partial = 1'b0;
+    host_cmd_addr = cmd_pending ? ((current.line << 2) | current.port) : '0;
+    host_cmd_tag = cmd_pending ? current.tag[7:0] : '0;
+    cmd_taken = cmd_pending && (host_cmd_ready === 1'b1);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Write-data channel, in command order
+  // --------------------------------------------------------------------------
+
+  function automatic void drive_write_data();
+    logic [127:0] data;
+    if (beat_taken) begin
+      beat++;
+      if (beat == LINE_BEATS) begin
+        void'(write_queue.pop_front());
+        beat = 0;
+      end
+    end
+    host_wr_be = '1;
+    if (write_queue.size() == 0) begin
+      host_wr_valid = 1'b0;
+      host_wr_data = '0;
+      host_wr_last = 1'b0;
+      beat_taken = 1'b0;
+      return;
+    end
+    data = write_queue[0].data[beat];
+    if (write_queue[0].port == flip_write_port && beat == 3) begin
+      data[77] = !data[77];
+      flip_write_port = -1;
+      $display("NOTE %0.3f ns: host: write to port %0d line 0x%0h sent with bit 77 of beat 3 flipped",
+               $realtime, write_queue[0].port, write_queue[0].line);
+    end
+    host_wr_valid = 1'b1;
+    host_wr_data = data;
+    host_wr_last = (beat == LINE_BEATS - 1);
+    beat_taken = (host_wr_ready === 1'b1);
+  endfunction
+
+  // A core reset drops every command that the block holds
+  function automatic void abandon();
+    cmd_pending = 1'b0;
+    cmd_taken = 1'b0;
+    beat_taken = 1'b0;
+    beat = 0;
+    write_queue.delete();
+    for (int p = 0; p < PORTS; p++) outstanding[p].delete();
+    in_line = '0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Read returns
+  // --------------------------------------------------------------------------
+
+  function automatic void check_return(int port);
+    command_t command;
+
+    if (rd_valid[port] !== 1'b1) begin
+      if (rd_valid[port] !== 1'b0) fail($sformatf("port %0d read valid is %b", port, rd_valid[port]));
+      if (in_line[port]) fail($sformatf("port %0d line of tag %0d stopped after %0d beats", port, line_tag[port], line_beat[port]));
+      in_line[port] = 1'b0;
+      return;
+    end
+
+    if (rd_first[port] === 1'b1) begin
+      if (in_line[port]) fail($sformatf("port %0d first beat inside the line of tag %0d", port, line_tag[port]));
+      if (!outstanding[port].exists(int'(rd_tag[port]))) begin
+        fail($sformatf("port %0d returned tag %0d, which no read is waiting for", port, rd_tag[port]));
+        in_line[port] = 1'b0;
+        return;
+      end
+      in_line[port] = 1'b1;
+      line_beat[port] = 0;
+      line_tag[port] = int'(rd_tag[port]);
+      line_status[port] = rd_status[port];
+      line_wrong[port] = 1'b0;
+      if (check_data && rd_status[port] !== 2'd0) begin
+        fail($sformatf("port %0d line 0x%0h tag %0d returned with status %0d", port,
+                       outstanding[port][line_tag[port]].line, line_tag[port], rd_status[port]));
+      end
+    end else if (!in_line[port]) begin
+      fail($sformatf("port %0d beat outside a line (first %b, tag %0d)", port, rd_first[port], rd_tag[port]));
+      return;
+    end
+
+    command = outstanding[port][line_tag[port]];
+    if (rd_tag[port] !== line_tag[port][7:0]) fail($sformatf("port %0d tag changed inside a line", port));
+    if (rd_status[port] !== line_status[port]) fail($sformatf("port %0d status changed inside a line", port));
+    if (rd_last[port] !== (line_beat[port] == LINE_BEATS - 1)) begin
+      fail($sformatf("port %0d last is %b on beat %0d", port, rd_last[port], line_beat[port]));
+    end
+    if (check_data && !line_wrong[port] && rd_data[port] !== command.data[line_beat[port]]) begin
+      fail($sformatf("port %0d line 0x%0h tag %0d beat %0d reads %h, written %h", port, command.line, line_tag[port],
+                     line_beat[port], rd_data[port], command.data[line_beat[port]]));
+      line_wrong[port] = 1'b1;
+    end
+
+    line_beat[port]++;
+    if (line_beat[port] == LINE_BEATS) begin
+      outstanding[port].delete(line_tag[port]);
+      lines_checked[port]++;
+      last_return[port] = $realtime;
+      in_line[port] = 1'b0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // One core cycle, prepared at the falling edge
+  // --------------------------------------------------------------------------
+
+  // Ready comes from registers, so the value seen here is the one that the
+  // next rising edge samples.
+  initial begin
+    host_cmd_valid = 1'b0;
+    host_cmd_write = 1'b0;
+    host_cmd_partial = 1'b0;
+    host_cmd_addr = '0;
+    host_cmd_tag = '0;
+    host_wr_valid = 1'b0;
+    host_wr_data = '0;
+    host_wr_be = '0;
+    host_wr_last = 1'b0;
+    forever begin
+      @(negedge clk_core);
+      for (int p = 0; p < PORTS; p++) check_return(p);
+      drive_command();
+      drive_write_data();
+    end
+  end
+
+endmodule

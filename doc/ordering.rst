@@ -285,3 +285,76 @@ rule named in each case file and fails unless that run fails with the expected
 message. The variables ``THREADS`` (default 2), ``CPUS`` (a core list for
 pinning) and ``TIME_LIMIT`` (default 300 s) can be set. Output goes to
 ``build/model``. Neither target is part of CI.
+
+9. Implementation
+=================
+
+Each port's ordering unit (``raim_order``) issues host commands from a log of
+16 items in acceptance order, with retries ahead of it. The first send of a
+host command is matched in one cycle against the line addresses of all 24
+tags, and the scrub engine keeps its own match against the 16 write entries.
+The rules are kept by the signals and logic listed below.
+
+=====  =========================================================================
+Rule   Kept by
+=====  =========================================================================
+O1     ``hazard`` holds the first send of a command while ``line_match`` finds
+       an open tag of its line. A tag is open (``open``) from the first send of
+       its request until ``complete``: the return of a host read
+       (``drain_done``), the merged line of a partial write in the write-merge
+       buffer (``fill_done``), or the final acknowledge of a write
+       (``wack_final``).
+O2     The log sends commands in acceptance order, so at a first send the open
+       tags of its line are the older live entries that its mask would hold, and
+       no younger one. ``line_match`` reads the registered ``open``, so a tag
+       completed in a cycle holds a first send one cycle more. ``free_entry``
+       and ``free_slot`` come from the registered ``busy``, so a freed tag is
+       allocated from the next cycle on.
+O3     ``can_read`` and ``can_partial`` need ``slot_free_any``, and the slot is
+       taken with ``cmd_accept``. Until then the command stays in the pin
+       register of ``raim_host_cmd``.
+O4     The write queue of ``raim_host_wr`` is in acceptance order.
+       ``raim_write_merge`` raises ``merge_ready`` for a partial write only with
+       ``slot_final`` of its slot, and frees the slot with ``fill_done``.
+O5     A write that is sent again reads its line from the write-merge SRAM
+       (``send_start``). The merge runs once, while the host data is taken.
+O6     Retries (``retry``) are picked ahead of the log and skip the match
+       (``cand_first`` low), and so do lost requests.
+O7     The partition (``raim_write_ack``). The top sends a write again while
+       ``wack_ok`` is low and ``tries`` is below ``retry_limit``.
+S1     ``scrub_start`` needs an empty pin register (``cmd_waiting`` low) and no
+       unsent log item. The slot and the write-back entry are taken when the
+       read is queued (``scrub_issue``). The corrected line is copied from the
+       slot into the write-back entry of the write-merge buffer, and a failed
+       write-back is sent again from there.
+S2     ``scrub_match`` is registered from the compare of ``scrub_addr`` with the
+       16 write entries (``write_line``, ``write_pending``) and from
+       ``scrub_hit`` for a write that enters in the cycle. An entry freed in
+       the cycle still counts for that cycle. ``scrub_issue`` queues the read
+       only while the match is low, and ``retry_held`` holds a failed scrub read
+       while it is high. Scrub reads are left out of the host match
+       (``scrub_read``).
+S3     A write to the line that enters after the read is queued (``scrub_hit``)
+       sets ``scrub_dirty``, or drops a write-back that waits to be queued
+       (``scrub_drop``). ``scrub_free`` frees the slot and entry in that cycle.
+       A write that enters after the write-back has been queued waits for it
+       under O1.
+S4     ``scrub_keep`` needs a corrected line. An uncorrectable one raises
+       ``scrub_uncorr`` with ``error_addr``.
+E1     ``merge_poison`` of ``raim_write_merge`` makes ``raim_host_wr`` store
+       ``POISON_BEAT``, and ``poison_written`` is raised.
+E2     The far end.
+E3     The quiet time is kept by the partition (``raim_link_state``). When
+       ``link_up`` falls, every request in flight (``fly``) returns to ``pend``
+       and ``log_walk`` to ``log_head``, so lost requests go out again in
+       acceptance order.
+E4     The partition (``raim_link_state``).
+E5     ``enable`` in ``raim_top`` holds ``host_cmd_ready`` low until no
+       partition raises ``flush_busy``.
+=====  =========================================================================
+
+The unit testbench of the top runs each case of section 5 that concerns the
+top as a test of the same name (``m01`` to ``m07``, ``p01`` to ``p03`` and
+``p05``). The other four cases concern the partition and the far end. In every
+test a monitor at the partition boundary checks O1, S2 and that no scrub
+write-back lands over a newer write.

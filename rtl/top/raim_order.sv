@@ -101,8 +101,6 @@ module raim_order
     return TAG_INDEX'(entry);
   endfunction
 
-  localparam logic [TAGS-1:0] WRITE_TAGS = {{SLOTS{1'b0}}, {ENTRIES{1'b1}}};
-
   // --------------------------------------------------------------------------
   // Tables
   // --------------------------------------------------------------------------
@@ -111,17 +109,18 @@ module raim_order
   // pend   a request must be sent by the log walk (new or lost on the link)
   // retry  a request must be sent again after a failed answer
   // fly    taken by the partition and not answered
-  // out    sent at least once and not finally answered
+  // open   sent at least once and not complete
   // ready  write data in the buffer, or read line final in its slot
   logic [TAGS-1:0]           busy;
   logic [TAGS-1:0]           pend;
   logic [TAGS-1:0]           retry;
   logic [TAGS-1:0]           fly;
-  logic [TAGS-1:0]           out;
+  logic [TAGS-1:0]           open;
   logic [TAGS-1:0]           ready;
   logic [3:0]                tries       [TAGS];
   logic [PORT_ADDR_BITS-1:0] line_addr   [TAGS];
   logic [1:0]                slot_kind   [SLOTS];
+  logic [TAGS-1:0]           scrub_read;
   logic [1:0]                slot_status [SLOTS];
   logic [TAG_BITS-1:0]       slot_host   [SLOTS];
 
@@ -129,7 +128,7 @@ module raim_order
   logic [TAGS-1:0]           pend_next;
   logic [TAGS-1:0]           retry_next;
   logic [TAGS-1:0]           fly_next;
-  logic [TAGS-1:0]           out_next;
+  logic [TAGS-1:0]           open_next;
   logic [TAGS-1:0]           ready_next;
 
   // --------------------------------------------------------------------------
@@ -294,15 +293,19 @@ module raim_order
   // Candidate stage
   // --------------------------------------------------------------------------
 
-  // Retries first
+  // Retries first, but for a scrub read held by the scrub match
+  logic [TAGS-1:0]           retry_held;
+  logic [TAGS-1:0]           retry_free;
   logic                      retry_any;
   logic [TAG_INDEX-1:0]      retry_pick;
+
+  assign retry_free = retry & ~retry_held;
 
   always_comb begin
     retry_any  = 1'b0;
     retry_pick = '0;
     for (int i = TAGS - 1; i >= 0; i--) begin
-      if (retry[i]) begin
+      if (retry_free[i]) begin
         retry_any  = 1'b1;
         retry_pick = TAG_INDEX'(i);
       end
@@ -365,22 +368,27 @@ module raim_order
   // Address match
   // --------------------------------------------------------------------------
 
-  // One-cycle match of the candidate against every outstanding entry and
-  // slot. A write waits for any older request to its line, a read only for
-  // writes, and nothing matches itself.
+  // One-cycle match of a first send against every open entry and slot. Every
+  // command to a line waits until each older command to it has completed.
+  // Retries, lost requests and scrub reads skip the match, and scrub reads
+  // are left out of it, because the scrub keeps its own match.
+  logic [TAGS-1:0] match_open;
   logic [TAGS-1:0] line_match;
   logic            cand_write;
+  logic            cand_first;
   logic            hazard;
 
   assign cand_write = (cand_index < TAG_INDEX'(ENTRIES));
+  assign cand_first = cand_from_log && !open[cand_index] && !scrub_read[cand_index];
+  assign match_open = open & ~scrub_read;
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      line_match[i] = (line_addr[i] == cand_addr) && out[i] && (TAG_INDEX'(i) != cand_index);
+      line_match[i] = (line_addr[i] == cand_addr) && match_open[i];
     end
   end
 
-  assign hazard = |(line_match & (cand_write ? {TAGS{1'b1}} : WRITE_TAGS));
+  assign hazard = cand_first && |line_match;
 
   // --------------------------------------------------------------------------
   // Request register
@@ -398,7 +406,8 @@ module raim_order
   // A log candidate is current while the walk has not moved; it is skipped
   // when its item has been answered or was sent again as a retry.
   assign cand_sendable = !cand_write || (ready[cand_index] && send_idle);
-  assign cand_current  = cand_valid && (cand_from_log ? (cand_walk == log_walk) : retry[cand_index]);
+  assign cand_current  = cand_valid &&
+                         (cand_from_log ? (cand_walk == log_walk) : (retry[cand_index] && !retry_held[cand_index]));
   assign cand_skip     = cand_current && cand_from_log &&
                          (!log_live[cand_walk[LOG_BITS-1:0]] || !pend[cand_index]);
   assign cand_issue    = cand_current && !cand_skip && !req_valid && link_up && !issue_hold && !hazard &&
@@ -445,8 +454,9 @@ module raim_order
   // Scrub engine
   // --------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SCRUB_IDLE,
+    SCRUB_MATCH,
     SCRUB_READ,
     SCRUB_PUSH,
     SCRUB_COPY
@@ -458,45 +468,102 @@ module raim_order
   logic                      scrub_dirty;
   logic [SLOT_BITS-1:0]      scrub_slot;
   logic [ENTRY_BITS-1:0]     scrub_entry;
+  logic                      scrub_reading;
   logic                      scrub_start;
+  logic                      scrub_issue;
+  logic                      scrub_hit;
   logic                      scrub_final;
   logic                      scrub_keep;
   logic                      scrub_drop;
   logic                      scrub_push;
-  logic                      host_push;
   logic                      scrub_end;
+  logic                      scrub_advance;
+  logic                      scrub_last;
 
-  assign scrub_start = scrub_enable && (scrub_state == SCRUB_IDLE) && (scrub_wait >= scrub_interval) &&
-                       !cmd_waiting && (log_walk == log_tail) && room_one && slot_free_any &&
-                       entry_free_any && link_up && !issue_hold;
+  assign scrub_reading = (scrub_state == SCRUB_READ);
 
-  assign scrub_final = line_final && (line_slot == scrub_slot) && (slot_kind[line_slot] == KIND_SCRUB);
-  assign scrub_keep  = scrub_final && (line_result == RD_CORRECTED);
+  // The match of the scrub line against the pending-write table, registered.
+  // It takes a write that enters in this cycle. An entry freed in this cycle
+  // still counts, which costs the scrub a cycle and keeps the acknowledge
+  // decode off this path. The scrub's own write-back entry is left out until
+  // its line is queued.
+  logic [ENTRIES-1:0] write_line;
+  logic [ENTRIES-1:0] write_pending;
+  logic               scrub_match;
 
-  // The write-back waits for a free log cycle, and a host write to the line
-  // accepted before its push still drops it.
-  assign scrub_drop = (scrub_state == SCRUB_PUSH) && scrub_dirty;
-  assign scrub_push = (scrub_state == SCRUB_PUSH) && !scrub_dirty && !host_push && !second_pending &&
-                      (log_used <= (LOG_BITS + 1)'(LOG_DEPTH - 1));
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_line[e] = (line_addr[e] == scrub_addr);
+    end
+    write_pending = busy[ENTRIES-1:0];
+    if (scrub_state == SCRUB_READ || scrub_state == SCRUB_PUSH) begin
+      write_pending[scrub_entry] = 1'b0;
+    end
+  end
 
-  assign scrub_end = (scrub_state == SCRUB_READ && scrub_final && !scrub_keep) || scrub_drop ||
-                     (scrub_state == SCRUB_COPY && copy_ack);
+  assign scrub_hit = cmd_accept && cmd_write && (cmd_addr == scrub_addr);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scrub_state <= SCRUB_IDLE;
-      scrub_addr  <= '0;
-      scrub_wait  <= '0;
-      scrub_dirty <= 1'b0;
+      scrub_match <= 1'b0;
+    end else begin
+      scrub_match <= |(write_line & write_pending) || scrub_hit;
+    end
+  end
+
+  // A scrub read that failed CRC goes through the match again before it is
+  // sent again.
+  always_comb begin
+    retry_held = '0;
+    retry_held[slot_index(scrub_slot)] = scrub_reading && scrub_match;
+  end
+
+  // Start when idle, then queue the read once no pending write matches. A
+  // host command in the pin register goes first, which also keeps the late
+  // acceptance out of the scrub's own queue decisions.
+  assign scrub_start = scrub_enable && (scrub_state == SCRUB_IDLE) && (scrub_wait >= scrub_interval) &&
+                       !scrub_advance && !cmd_waiting && (log_walk == log_tail) && link_up && !issue_hold;
+  assign scrub_issue = scrub_enable && (scrub_state == SCRUB_MATCH) && !scrub_match && !cmd_waiting && room_one &&
+                       slot_free_any && entry_free_any && link_up && !issue_hold;
+
+  assign scrub_final = scrub_reading && line_final && (line_slot == scrub_slot);
+  assign scrub_keep  = scrub_final && (line_result == RD_CORRECTED) && !scrub_dirty && !scrub_hit;
+
+  // A write to the line that enters after the read was queued drops the
+  // write-back, and the slot and entry are freed in the same cycle. Once the
+  // write-back is queued, a later write waits for it like any younger command.
+  assign scrub_drop = (scrub_state == SCRUB_PUSH) && scrub_hit;
+  assign scrub_push = (scrub_state == SCRUB_PUSH) && !cmd_waiting && room_one;
+
+  assign scrub_end = (scrub_final && !scrub_keep) || scrub_drop || (scrub_state == SCRUB_COPY && copy_ack);
+
+  // The next line is taken one cycle after the end, and the wrap is decided
+  // a cycle ahead, to keep the address compare and increment apart. A start
+  // waits a cycle longer for its match.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_state   <= SCRUB_IDLE;
+      scrub_addr    <= '0;
+      scrub_wait    <= '0;
+      scrub_dirty   <= 1'b0;
+      scrub_advance <= 1'b0;
+      scrub_last    <= 1'b0;
     end else begin
       case (scrub_state)
         SCRUB_IDLE: begin
           scrub_dirty <= 1'b0;
           if (scrub_start) begin
-            scrub_state <= SCRUB_READ;
+            scrub_state <= SCRUB_MATCH;
             scrub_wait  <= '0;
           end else if (scrub_wait != 8'hFF) begin
             scrub_wait <= scrub_wait + 1'b1;
+          end
+        end
+        SCRUB_MATCH: begin
+          if (!scrub_enable) begin
+            scrub_state <= SCRUB_IDLE;
+          end else if (scrub_issue) begin
+            scrub_state <= SCRUB_READ;
           end
         end
         SCRUB_READ: begin
@@ -504,6 +571,8 @@ module raim_order
             scrub_state <= SCRUB_PUSH;
           end else if (scrub_final) begin
             scrub_state <= SCRUB_IDLE;
+          end else if (scrub_hit) begin
+            scrub_dirty <= 1'b1;
           end
         end
         SCRUB_PUSH: begin
@@ -522,18 +591,17 @@ module raim_order
           scrub_state <= SCRUB_IDLE;
         end
       endcase
-      if (scrub_end) begin
-        scrub_addr <= (scrub_addr >= scrub_limit) ? '0 : scrub_addr + 1'b1;
-      end
-      if ((scrub_state == SCRUB_READ || scrub_state == SCRUB_PUSH) && cmd_accept && cmd_write &&
-          cmd_addr == scrub_addr) begin
-        scrub_dirty <= 1'b1;
+      scrub_advance <= scrub_end;
+      scrub_last    <= (scrub_addr >= scrub_limit);
+      if (scrub_advance) begin
+        scrub_addr <= scrub_last ? '0 : scrub_addr + 1'b1;
       end
     end
   end
 
+  // Slot and entry are taken when the read is queued
   always_ff @(posedge clk) begin
-    if (scrub_start) begin
+    if (scrub_issue) begin
       scrub_slot  <= free_slot;
       scrub_entry <= free_entry;
     end
@@ -549,8 +617,6 @@ module raim_order
 
   // A partial write takes two items, its merge read and then its write, in
   // consecutive cycles. Commands are accepted at most every other cycle.
-  assign host_push = cmd_accept || second_pending;
-
   always_comb begin
     push     = 1'b1;
     push_tag = '0;
@@ -560,7 +626,7 @@ module raim_order
       push_tag = slot_tag(free_slot);
     end else if (cmd_accept) begin
       push_tag = entry_tag(free_entry);
-    end else if (scrub_start) begin
+    end else if (scrub_issue) begin
       push_tag = slot_tag(free_slot);
     end else if (scrub_push) begin
       push_tag = entry_tag(scrub_entry);
@@ -627,16 +693,37 @@ module raim_order
 
   logic [TAG_INDEX-1:0] take_index;
   logic                 scrub_free;
+  logic [TAGS-1:0]      complete;
 
   assign take_index = cand_index;
   assign scrub_free = (scrub_final && !scrub_keep) || scrub_drop;
+
+  // A host read is complete once it has been returned, a merge read once the
+  // merged line is in the write-merge buffer, a write at its final
+  // acknowledge and a scrub read at its final answer. The scrub's own drop is
+  // left out, which keeps the late host acceptance off this path.
+  always_comb begin
+    complete = '0;
+    if (wack_final) begin
+      complete[wack_index] = 1'b1;
+    end
+    if (drain_done) begin
+      complete[slot_index(drain_done_slot)] = 1'b1;
+    end
+    if (fill_done && fill_frees_slot) begin
+      complete[slot_index(fill_slot)] = 1'b1;
+    end
+    if (scrub_final) begin
+      complete[slot_index(scrub_slot)] = 1'b1;
+    end
+  end
 
   always_comb begin
     busy_next  = busy;
     pend_next  = pend;
     retry_next = retry;
     fly_next   = fly;
-    out_next   = out;
+    open_next  = open;
     ready_next = ready;
 
     // Allocation
@@ -650,7 +737,7 @@ module raim_order
       pend_next[slot_index(free_slot)]    = 1'b1;
       ready_next[slot_index(free_slot)]   = 1'b0;
     end
-    if (scrub_start) begin
+    if (scrub_issue) begin
       busy_next[entry_index(free_entry)]  = 1'b1;
       ready_next[entry_index(free_entry)] = 1'b0;
       busy_next[slot_index(free_slot)]    = 1'b1;
@@ -666,7 +753,7 @@ module raim_order
       pend_next[take_index]  = 1'b0;
       retry_next[take_index] = 1'b0;
       fly_next[take_index]   = 1'b1;
-      out_next[take_index]   = 1'b1;
+      open_next[take_index]  = 1'b1;
     end
 
     // Read answers
@@ -677,7 +764,6 @@ module raim_order
       retry_next[line_index] = 1'b1;
     end
     if (line_final) begin
-      out_next[line_index]   = 1'b0;
       ready_next[line_index] = 1'b1;
     end
 
@@ -690,7 +776,6 @@ module raim_order
     end
     if (wack_final) begin
       busy_next[wack_index]  = 1'b0;
-      out_next[wack_index]   = 1'b0;
       ready_next[wack_index] = 1'b0;
     end
 
@@ -713,6 +798,9 @@ module raim_order
       busy_next[slot_index(scrub_slot)]   = 1'b0;
     end
 
+    // Completed commands
+    open_next = open_next & ~complete;
+
     // Requests in flight when the link goes down are sent again
     if (link_down) begin
       pend_next = pend_next | fly_next;
@@ -726,14 +814,14 @@ module raim_order
       pend  <= '0;
       retry <= '0;
       fly   <= '0;
-      out   <= '0;
+      open  <= '0;
       ready <= '0;
     end else begin
       busy  <= busy_next;
       pend  <= pend_next;
       retry <= retry_next;
       fly   <= fly_next;
-      out   <= out_next;
+      open  <= open_next;
       ready <= ready_next;
     end
   end
@@ -749,7 +837,7 @@ module raim_order
     if (cmd_accept && (!cmd_write || cmd_partial)) begin
       addr_load[slot_index(free_slot)] = 1'b1;
     end
-    if (scrub_start) begin
+    if (scrub_issue) begin
       addr_load[entry_index(free_entry)] = 1'b1;
       addr_load[slot_index(free_slot)]   = 1'b1;
     end
@@ -773,11 +861,18 @@ module raim_order
     if (cmd_accept && (!cmd_write || cmd_partial)) begin
       slot_kind[free_slot] <= cmd_write ? KIND_MERGE : KIND_HOST;
       slot_host[free_slot] <= cmd_tag;
-    end else if (scrub_start) begin
+    end else if (scrub_issue) begin
       slot_kind[free_slot] <= KIND_SCRUB;
     end
     if (line_final) begin
       slot_status[line_slot] <= line_result;
+    end
+  end
+
+  always_comb begin
+    scrub_read = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      scrub_read[slot_index(SLOT_BITS'(s))] = (slot_kind[s] == KIND_SCRUB);
     end
   end
 
@@ -801,7 +896,7 @@ module raim_order
     logic [PORT_ADDR_BITS-1:0] stored;
 
     always_ff @(posedge addr_clk) begin
-      stored <= scrub_start ? scrub_addr : cmd_addr;
+      stored <= cmd_waiting ? cmd_addr : scrub_addr;
     end
 
     assign line_addr[i] = stored;
@@ -851,14 +946,33 @@ module raim_order
   // Checks
   // --------------------------------------------------------------------------
 
-  // Lost and repeated requests never meet an older request to their line.
-  resend_without_hazard: assert property (@(posedge clk) disable iff (!rst_n)
-    cand_current && !cand_skip && (!cand_from_log || out[cand_index]) |-> !hazard);
+  // At most one command to a line is open at a time, scrub reads aside
+  logic lines_apart;
+
+  always_comb begin
+    lines_apart = 1'b1;
+    for (int i = 0; i < TAGS; i++) begin
+      for (int j = i + 1; j < TAGS; j++) begin
+        if (match_open[i] && match_open[j] && line_addr[i] == line_addr[j]) begin
+          lines_apart = 1'b0;
+        end
+      end
+    end
+  end
+
+  serialized_lines: assert property (@(posedge clk) disable iff (!rst_n)
+    lines_apart);
+
+  // Lost and repeated host requests never meet another open command to their
+  // line, which is why they skip the match.
+  resend_without_match: assert property (@(posedge clk) disable iff (!rst_n)
+    cand_current && !cand_skip && !cand_first && match_open[cand_index] |->
+      (line_match & ~(TAGS'(1) << cand_index)) == '0);
 
   log_not_overrun: assert property (@(posedge clk) disable iff (!rst_n)
     push |-> log_used != (LOG_BITS + 1)'(LOG_DEPTH));
 
   one_push_source: assert property (@(posedge clk) disable iff (!rst_n)
-    !(second_pending && (cmd_accept || scrub_start)));
+    !(second_pending && (cmd_accept || scrub_issue)));
 
 endmodule

@@ -23,8 +23,16 @@ module raim_top_unit_tb;
   always #0.833 clk_mem_slow = ~clk_mem_slow;
   always #5.0   clk_scan     = ~clk_scan;
 
-  logic       rst_core_n = 1'b0;
-  logic [3:0] rst_mem_n  = 4'h0;
+  logic       rst_core_n = 1'b1;
+  logic [3:0] rst_mem_n  = 4'hF;
+
+  // The resets fall just after time zero, so that the synchronizers see an
+  // edge whatever state they start in.
+  initial begin
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_mem_n  = 4'h0;
+  end
 
   // --------------------------------------------------------------------------
   // Device under test
@@ -191,6 +199,7 @@ module raim_top_unit_tb;
 
   write_t write_queue [$];
   bit     write_abort;
+  bit     write_hold;
 
   function automatic line_data_t reference_line(line_key_t key);
     if (reference.exists(key)) begin
@@ -224,6 +233,8 @@ module raim_top_unit_tb;
   // Host command driver
   // --------------------------------------------------------------------------
 
+  bit [7:0] last_tag;
+
   function automatic bit [7:0] new_tag();
     for (int i = 0; i < 256; i++) begin
       bit [7:0] tag;
@@ -246,6 +257,7 @@ module raim_top_unit_tb;
       @(negedge clk_core);
     end
     tag = write ? 8'hFF : new_tag();
+    last_tag = tag;
     host_cmd_valid   = 1'b1;
     host_cmd_write   = write;
     host_cmd_partial = partial;
@@ -303,7 +315,7 @@ module raim_top_unit_tb;
       if (write_abort) begin
         write_queue.delete();
         host_wr_valid = 1'b0;
-      end else if (write_queue.size() > 0) begin
+      end else if (write_queue.size() > 0 && !write_hold) begin
         write_t line;
         line = write_queue[0];
         for (int beat = 0; beat < 16 && !write_abort; beat++) begin
@@ -334,6 +346,7 @@ module raim_top_unit_tb;
   int         beat_count [4];
   longint     first_cycle [4];
   line_data_t line_seen [4];
+  longint     returned_at [bit [7:0]];
 
   // Outputs are sampled at the falling edge, where every simulator agrees.
   always @(negedge clk_core) begin
@@ -360,11 +373,14 @@ module raim_top_unit_tb;
           end
           check_line(p, rd_tag[p], rd_status[p], line_seen[p]);
         end
-      end else if (beat_count[p] != 0) begin
+      end else if (beat_count[p] != 0 && rst_core_n) begin
         fail($sformatf("port %0d: line broken after beat %0d", p, beat_count[p]));
+        beat_count[p] = 0;
+      end else if (!rst_core_n) begin
         beat_count[p] = 0;
       end
     end
+    monitor_order();
   end
 
   function automatic void check_line(int port, bit [7:0] tag, bit [1:0] status, line_data_t data);
@@ -388,7 +404,188 @@ module raim_top_unit_tb;
                      expected[tag].addr, beat, data[128*beat +: 128], expected[tag].data[128*beat +: 128]));
     end
     expected.delete(tag);
+    returned_at[tag] = cycle;
     returned++;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ordering monitor
+  // --------------------------------------------------------------------------
+
+  // Every host command of a port is kept from its acceptance until it is
+  // complete: a read when its last beat is returned, a write at its final
+  // acknowledge. Requests and answers are taken from the partition boundary.
+  typedef struct {
+    bit        write;
+    bit        partial;
+    bit [25:0] addr;
+    bit [7:0]  tag;
+    bit [2:0]  slot;
+    bit [3:0]  entry;
+    bit        sent;
+    int        fails;
+  } live_t;
+
+  typedef struct {
+    longint    cycle;
+    bit        write;
+    bit [25:0] addr;
+    bit        host;
+  } request_t;
+
+  live_t     live [4][$];
+  request_t  request_log [4][$];
+  longint    stored_at [4][bit [25:0]];
+  longint    first_stored [4][bit [25:0]];
+  bit [25:0] scrub_reads [4][bit [4:0]];
+  longint    scrub_answered [4][bit [25:0]];
+  bit [25:0] write_backs [4][bit [4:0]];
+  bit        link_was_up [4];
+  event      write_back_acked;
+  int        write_back_port;
+
+  function automatic int owner(int port, bit [4:0] tag, bit write, bit [25:0] addr, bit any_addr);
+    for (int i = live[port].size() - 1; i >= 0; i--) begin
+      if (any_addr || live[port][i].addr == addr) begin
+        if (tag[4] && !write && (!live[port][i].write || live[port][i].partial) && live[port][i].slot == tag[2:0]) begin
+          return i;
+        end
+        if (!tag[4] && write && live[port][i].write && live[port][i].entry == tag[3:0]) begin
+          return i;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void monitor_order();
+    for (int p = 0; p < 4; p++) begin
+      if (!rst_core_n) begin
+        live[p].delete();
+        continue;
+      end
+
+      // Lines returned to the host
+      if (rd_valid[p] && rd_last[p]) begin
+        for (int i = 0; i < live[p].size(); i++) begin
+          if (!live[p][i].write && live[p][i].tag == rd_tag[p]) begin
+            live[p].delete(i);
+            break;
+          end
+        end
+      end
+
+      // Write acknowledges
+      if (dut.wack_valid[p]) begin
+        int index;
+        index = owner(p, dut.wack_tag[p], 1'b1, '0, 1'b1);
+        if (index >= 0) begin
+          if (dut.wack_ok[p]) begin
+            if (!first_stored[p].exists(live[p][index].addr)) begin
+              first_stored[p][live[p][index].addr] = cycle;
+            end
+            stored_at[p][live[p][index].addr] = cycle;
+            live[p].delete(index);
+          end else begin
+            live[p][index].fails++;
+            if (live[p][index].fails > retry_limit) begin
+              live[p].delete(index);
+            end
+          end
+        end else if (write_backs[p].exists(dut.wack_tag[p])) begin
+          bit [25:0] line;
+          line = write_backs[p][dut.wack_tag[p]];
+          if (dut.wack_ok[p] && stored_at[p].exists(line) && scrub_answered[p].exists(line) &&
+              stored_at[p][line] > scrub_answered[p][line]) begin
+            fail($sformatf("port %0d: scrub write-back of line %h over a newer write", p, line));
+          end
+          write_back_port = p;
+          -> write_back_acked;
+        end
+      end
+
+      // Answers to scrub reads
+      if (dut.line_valid[p] && scrub_reads[p].exists(dut.line_tag[p])) begin
+        scrub_answered[p][scrub_reads[p][dut.line_tag[p]]] = cycle;
+      end
+
+      // A link reset sends again, in order, all that was lost
+      if (link_was_up[p] && !dut.link_up[p]) begin
+        for (int i = 0; i < live[p].size(); i++) begin
+          live[p][i].sent = 1'b0;
+        end
+      end
+      link_was_up[p] = dut.link_up[p];
+
+      // Requests taken by the partition
+      if (dut.req_valid[p] && dut.req_ready[p]) begin
+        request_t  request;
+        bit [4:0]  tag;
+        int        index;
+        tag           = dut.req_tag[p];
+        request.cycle = cycle;
+        request.write = dut.req_write[p];
+        request.addr  = dut.req_addr[p];
+        index         = owner(p, tag, request.write, request.addr, 1'b0);
+        request.host  = (index >= 0);
+        if (index >= 0) begin
+          for (int i = 0; i < index; i++) begin
+            if (live[p][i].addr == request.addr) begin
+              fail($sformatf("port %0d: request for line %h sent before an older command to the line completed",
+                             p, request.addr));
+              break;
+            end
+          end
+          live[p][index].sent = 1'b1;
+          scrub_reads[p].delete(tag);
+          write_backs[p].delete(tag);
+        end else if (!request.write) begin
+          for (int i = 0; i < live[p].size(); i++) begin
+            if (live[p][i].write && live[p][i].addr == request.addr && live[p][i].sent) begin
+              fail($sformatf("port %0d: scrub read of line %h sent while a write to the line is pending",
+                             p, request.addr));
+              break;
+            end
+          end
+          scrub_reads[p][tag] = request.addr;
+        end else begin
+          write_backs[p][tag] = request.addr;
+        end
+        request_log[p].push_back(request);
+      end
+
+      // Commands entering the port's tables
+      if (dut.cmd_accept[p]) begin
+        live_t command;
+        command.write   = dut.cmd_write;
+        command.partial = dut.cmd_partial;
+        command.addr    = dut.cmd_addr;
+        command.tag     = dut.cmd_tag;
+        command.slot    = dut.free_slot[p];
+        command.entry   = dut.free_entry[p];
+        command.sent    = 1'b0;
+        command.fails   = 0;
+        live[p].push_back(command);
+      end
+    end
+  endfunction
+
+  // Requests of one line on a port from a cycle on: any, host or scrub
+  function automatic int requests_of(int port, bit [25:0] addr, bit write, int host, longint from,
+                                     output longint first);
+    int count;
+    count = 0;
+    first = -1;
+    for (int i = 0; i < request_log[port].size(); i++) begin
+      if (request_log[port][i].cycle >= from && request_log[port][i].addr == addr &&
+          request_log[port][i].write == write && (host < 0 || request_log[port][i].host == host)) begin
+        if (count == 0) begin
+          first = request_log[port][i].cycle;
+        end
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -840,6 +1037,323 @@ module raim_top_unit_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Ordering cases
+  // --------------------------------------------------------------------------
+
+  function automatic line_key_t port_line(int port, int line);
+    return line_key_t'({26'(line), 2'(port)});
+  endfunction
+
+  task automatic expect_count(int count, int expected_count, string what);
+    if (count != expected_count) begin
+      fail($sformatf("%s: %0d, expected %0d", what, count, expected_count));
+    end
+  endtask
+
+  // Every host command complete, writes included
+  task automatic wait_complete();
+    longint start;
+    wait_quiet();
+    start = cycle;
+    while ((live[0].size() + live[1].size() + live[2].size() + live[3].size()) > 0 && cycle - start < 200000) begin
+      @(negedge clk_core);
+    end
+    if ((live[0].size() + live[1].size() + live[2].size() + live[3].size()) > 0) begin
+      fail("commands never completed");
+    end
+  endtask
+
+  task automatic set_far_end(int low, int high, int ready);
+    latency_min   = low;
+    latency_max   = high;
+    ready_percent = ready;
+  endtask
+
+  // m01: a read of a line waits for an older read of it that is repeated
+  task automatic test_m01();
+    line_key_t x;
+    bit [7:0]  first;
+    bit [7:0]  second;
+    longint    start;
+    longint    read_b;
+    x = port_line(1, 'h300);
+    start = cycle;
+    read_fail[x] = 1;
+    command(1'b0, 1'b0, x, '0, '0);
+    first = last_tag;
+    command(1'b0, 1'b0, x, '0, '0);
+    second = last_tag;
+    wait_quiet();
+    expect_count(requests_of(1, x[27:2], 1'b0, 1, start, read_b), 3, "m01: reads of the line sent");
+    for (int i = 0; i < request_log[1].size(); i++) begin
+      if (request_log[1][i].cycle >= start && request_log[1][i].addr == x[27:2]) begin
+        read_b = request_log[1][i].cycle;
+      end
+    end
+    if (!returned_at.exists(first) || !returned_at.exists(second) || returned_at[first] >= returned_at[second]) begin
+      fail("m01: the repeated read was not returned first");
+    end else if (read_b < returned_at[first]) begin
+      fail("m01: the second read was sent before the first had returned");
+    end
+  endtask
+
+  // m02: a write waits for an older read of its line that is repeated
+  task automatic test_m02();
+    line_key_t x;
+    bit [7:0]  first;
+    longint    start;
+    longint    write_sent;
+    x = port_line(2, 'h301);
+    start = cycle;
+    read_fail[x] = 1;
+    command(1'b0, 1'b0, x, '0, '0);
+    first = last_tag;
+    command(1'b1, 1'b0, x, random_line(), '0);
+    wait_complete();
+    expect_count(requests_of(2, x[27:2], 1'b1, 1, start, write_sent), 1, "m02: writes of the line sent");
+    if (!returned_at.exists(first) || write_sent < returned_at[first]) begin
+      fail("m02: the write was sent before the repeated read had returned");
+    end
+    command(1'b0, 1'b0, x, '0, '0);
+    wait_quiet();
+  endtask
+
+  // m03: a read waits for the good acknowledge of an older write
+  task automatic test_m03();
+    line_key_t x;
+    longint    start;
+    longint    read_sent;
+    longint    first_write;
+    x = port_line(3, 'h302);
+    start = cycle;
+    write_fail[x] = 1;
+    command(1'b1, 1'b0, x, random_line(), '0);
+    command(1'b0, 1'b0, x, '0, '0);
+    wait_complete();
+    expect_count(requests_of(3, x[27:2], 1'b1, 1, start, first_write), 2, "m03: writes of the line sent");
+    expect_count(requests_of(3, x[27:2], 1'b0, 1, start, read_sent), 1, "m03: reads of the line sent");
+    if (!stored_at[3].exists(x[27:2]) || read_sent <= stored_at[3][x[27:2]]) begin
+      fail("m03: the read was sent before the write was acknowledged good");
+    end
+  endtask
+
+  // m04: a write waits for the good acknowledge of an older write
+  task automatic test_m04();
+    line_key_t x;
+    longint    start;
+    longint    first_write;
+    longint    last_write;
+    x = port_line(0, 'h303);
+    start = cycle;
+    write_fail[x] = 1;
+    command(1'b1, 1'b0, x, random_line(), '0);
+    command(1'b1, 1'b0, x, random_line(), '0);
+    wait_complete();
+    expect_count(requests_of(0, x[27:2], 1'b1, 1, start, first_write), 3, "m04: writes of the line sent");
+    for (int i = 0; i < request_log[0].size(); i++) begin
+      if (request_log[0][i].cycle >= start && request_log[0][i].addr == x[27:2]) begin
+        last_write = request_log[0][i].cycle;
+      end
+    end
+    expect_count(writes_seen[x], 2, "m04: writes stored");
+    if (!first_stored[0].exists(x[27:2]) || last_write <= first_stored[0][x[27:2]]) begin
+      fail("m04: the second write was sent before the first was acknowledged good");
+    end
+    command(1'b0, 1'b0, x, '0, '0);
+    wait_quiet();
+  endtask
+
+  // m05: no scrub read of a line while a write to it is pending
+  task automatic test_m05();
+    line_key_t x;
+    longint    start;
+    longint    scrub_read;
+    int        scrubbed;
+    x = port_line(1, 1);
+    start = cycle;
+    read_corr[x]  = 1'b1;
+    write_fail[x] = 1;
+    set_far_end(300, 400, 100);
+    write_hold = 1'b1;
+    command(1'b1, 1'b0, x, random_line(), '0);
+    register_write(8'h09, 32'd3);
+    register_write(8'h08, 32'h0000_0201);
+    repeat (2000) @(negedge clk_core);
+    write_hold = 1'b0;
+    while (!stored_at[1].exists(x[27:2]) && cycle - start < 20000) begin
+      @(negedge clk_core);
+    end
+    repeat (4000) @(negedge clk_core);
+    register_write(8'h08, 32'h0);
+    set_far_end(20, 60, 80);
+    repeat (1500) @(negedge clk_core);
+    scrubbed = requests_of(1, x[27:2], 1'b0, 0, start, scrub_read);
+    if (scrubbed == 0) begin
+      fail("m05: the line was never scrubbed");
+    end else if (!stored_at[1].exists(x[27:2]) || scrub_read <= stored_at[1][x[27:2]]) begin
+      fail("m05: the line was scrubbed before the write was acknowledged good");
+    end
+    command(1'b0, 1'b0, x, '0, '0);
+    wait_quiet();
+    read_corr.delete();
+  endtask
+
+  // m06: a write accepted while the scrub read is out drops the write-back
+  task automatic test_m06();
+    line_key_t x;
+    longint    start;
+    longint    scrub_read;
+    longint    write_back;
+    x = port_line(2, 2);
+    start = cycle;
+    read_corr[x] = 1'b1;
+    set_far_end(300, 320, 100);
+    register_write(8'h09, 32'd3);
+    register_write(8'h08, 32'h0000_0001);
+    while (requests_of(2, x[27:2], 1'b0, 0, start, scrub_read) == 0 && cycle - start < 20000) begin
+      @(negedge clk_core);
+    end
+    command(1'b1, 1'b0, x, random_line(), '0);
+    register_write(8'h08, 32'h0);
+    repeat (2000) @(negedge clk_core);
+    set_far_end(20, 60, 80);
+    expect_count(requests_of(2, x[27:2], 1'b1, 0, scrub_read, write_back), 0, "m06: write-backs of the line sent");
+    expect_count(writes_seen[x], 1, "m06: writes stored");
+    command(1'b0, 1'b0, x, '0, '0);
+    wait_quiet();
+    read_corr.delete();
+  endtask
+
+  // m07: a partial write over an uncorrectable line writes the poison pattern
+  task automatic test_m07();
+    line_key_t y;
+    y = port_line(1, 'h304);
+    read_uncorr[y] = 1'b1;
+    command(1'b1, 1'b1, y, random_line(), random_enables());
+    wait_complete();
+    repeat (20) @(negedge clk_core);
+    register_expect(8'h0A, 32'h0000_0200, "m07: STATUS after a poisoned write");
+    register_expect(8'h0B, {4'h0, y}, "m07: ERROR_ADDR after a poisoned write");
+    read_uncorr.delete();
+    command(1'b0, 1'b0, y, '0, '0);
+    wait_quiet();
+  endtask
+
+  // Scrub write-back acknowledged on a port
+  task automatic wait_write_back(int port);
+    do begin
+      @(write_back_acked);
+    end while (write_back_port != port);
+  endtask
+
+  // p01: a write that enters in the cycle in which the scrub of its line
+  // computes its match. The scrub repeats on one corrected line and waits in
+  // the match for its last write-back, so a write offered when that
+  // acknowledge is seen enters in the cycle of the match. Earlier offers are
+  // timed by the period of the acknowledges.
+  task automatic test_p01();
+    line_key_t x;
+    longint    acked;
+    longint    period;
+    x = port_line(3, 0);
+    read_corr[x] = 1'b1;
+    set_far_end(30, 30, 100);
+    register_write(8'h09, 32'd0);
+    register_write(8'h08, 32'h0000_0401);
+    for (int offset = -3; offset <= 3; offset++) begin
+      wait_write_back(3);
+      acked = cycle;
+      wait_write_back(3);
+      period = cycle - acked;
+      if (offset < 0) begin
+        repeat (period + offset) @(negedge clk_core);
+      end else begin
+        wait_write_back(3);
+        repeat (offset) @(negedge clk_core);
+      end
+      command(1'b1, 1'b0, x, random_line(), '0, 1'b1);
+      repeat (400) @(negedge clk_core);
+    end
+    register_write(8'h08, 32'h0);
+    repeat (400) @(negedge clk_core);
+    set_far_end(20, 60, 80);
+    command(1'b0, 1'b0, x, '0, '0);
+    wait_quiet();
+    read_corr.delete();
+  endtask
+
+  // p02: three reads of a line, the second entering in the cycle in which
+  // the first frees its slot, and the third taking that slot
+  task automatic test_p02();
+    line_key_t x;
+    bit [7:0]  first;
+    bit [7:0]  second;
+    bit [7:0]  third;
+    x = port_line(0, 'h305);
+    for (int offset = -3; offset <= 3; offset++) begin
+      command(1'b0, 1'b0, x, '0, '0);
+      first = last_tag;
+      do begin
+        @(negedge clk_core);
+      end while (!(rd_valid[0] && rd_first[0] && rd_tag[0] == first));
+      repeat (12 + offset) @(negedge clk_core);
+      command(1'b0, 1'b0, x, '0, '0, 1'b1);
+      second = last_tag;
+      command(1'b0, 1'b0, x, '0, '0);
+      third = last_tag;
+      wait_quiet();
+      if (!returned_at.exists(third) || returned_at[second] >= returned_at[third]) begin
+        fail($sformatf("p02: reads returned out of order at offset %0d", offset));
+      end
+    end
+  endtask
+
+  // p03: a repeated read does not wait for a younger partial write
+  task automatic test_p03();
+    line_key_t x;
+    bit [7:0]  first;
+    longint    start;
+    longint    merge_read;
+    x = port_line(1, 'h306);
+    start = cycle;
+    read_fail[x] = 1;
+    command(1'b0, 1'b0, x, '0, '0);
+    first = last_tag;
+    command(1'b1, 1'b1, x, random_line(), random_enables());
+    wait_complete();
+    expect_count(requests_of(1, x[27:2], 1'b0, 1, start, merge_read), 3, "p03: reads of the line sent");
+    command(1'b0, 1'b0, x, '0, '0);
+    wait_quiet();
+  endtask
+
+  // p05: partial writes and reads of other lines take every slot while an
+  // older partial write waits behind a read of its own line, and a further
+  // partial write waits in the pin register for a slot
+  task automatic test_p05();
+    line_key_t x;
+    x = port_line(2, 'h307);
+    set_far_end(150, 250, 80);
+    command(1'b0, 1'b0, x, '0, '0);
+    command(1'b1, 1'b1, x, random_line(), random_enables());
+    for (int i = 0; i < 2; i++) begin
+      command(1'b1, 1'b1, port_line(2, 'h310 + i), random_line(), random_enables());
+    end
+    for (int i = 2; i < 7; i++) begin
+      command(1'b0, 1'b0, port_line(2, 'h310 + i), '0, '0);
+    end
+    for (int i = 7; i < 10; i++) begin
+      command(1'b1, 1'b1, port_line(2, 'h310 + i), random_line(), random_enables());
+    end
+    wait_complete();
+    set_far_end(20, 60, 80);
+    command(1'b0, 1'b0, x, '0, '0);
+    for (int i = 0; i < 10; i++) begin
+      command(1'b0, 1'b0, port_line(2, 'h310 + i), '0, '0);
+    end
+    wait_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -850,6 +1364,7 @@ module raim_top_unit_tb;
       test = "basic";
     end
     write_abort  = 1'b0;
+    write_hold   = 1'b0;
     stop_traffic = 1'b0;
     repeat (20) @(negedge clk_core);
     rst_mem_n <= '1;
@@ -882,10 +1397,21 @@ module raim_top_unit_tb;
       "core_reset": test_core_reset();
       "rate":       test_rate();
       "registers":  test_registers();
+      "m01":        test_m01();
+      "m02":        test_m02();
+      "m03":        test_m03();
+      "m04":        test_m04();
+      "m05":        test_m05();
+      "m06":        test_m06();
+      "m07":        test_m07();
+      "p01":        test_p01();
+      "p02":        test_p02();
+      "p03":        test_p03();
+      "p05":        test_p05();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 
-    wait_quiet();
+    wait_complete();
     $display("FIGURE line_drain_cycles %0d", drain_max);
     $display("%0d lines returned, %0d requests sent again in order", returned, replays_checked);
     if (errors == 0) begin

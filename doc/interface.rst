@@ -320,9 +320,11 @@ operation.
 8.1 Core reset
 --------------
 
-While ``rst_core_n`` is low, and until the block has finished the clean-up
-below, ``host_cmd_ready``, ``host_wr_ready``, every ``host_rdp_valid`` and
-``reg_ack`` stay low. A core reset discards every command the block holds:
+From the first rising edge of ``clk_core`` at which ``rst_core_n`` is low,
+and until the block has finished the clean-up below, ``host_cmd_ready``,
+``host_wr_ready``, every ``host_rdp_valid`` and ``reg_ack`` stay low. They
+come straight from flops, so a transfer completed at that first edge is
+discarded with the rest of the block's state. A core reset discards every command the block holds:
 pending writes are lost and reads in flight are never returned. The registers
 return to their reset values, except that a port's rate is kept, because it
 lives in the link domain.

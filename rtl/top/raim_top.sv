@@ -184,25 +184,14 @@ module raim_top
     end
   end
 
-  // The logic flops reset at the first edge, but a synchronizer output falls
-  // at once, so a second synchronizer with a small load holds the handshakes
-  // low from the start of a reset. It may release a cycle apart from rst_n,
-  // while the handshake flops are still low.
-  logic handshake_rst_n;
+  // Handshakes straight from their flops, which reset at the first edge
   logic host_cmd_ready_q;
   logic host_wr_ready_q;
   logic reg_ack_q;
 
-  raim_reset_sync u_handshake_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (handshake_rst_n)
-  );
-
-  assign host_cmd_ready = host_cmd_ready_q && handshake_rst_n;
-  assign host_wr_ready  = host_wr_ready_q && handshake_rst_n;
-  assign reg_ack        = reg_ack_q && handshake_rst_n;
+  assign host_cmd_ready = host_cmd_ready_q;
+  assign host_wr_ready  = host_wr_ready_q;
+  assign reg_ack        = reg_ack_q;
 
   // --------------------------------------------------------------------------
   // Per-port signals
@@ -282,7 +271,7 @@ module raim_top
   assign {mem3_cmd_addr, mem2_cmd_addr, mem1_cmd_addr, mem0_cmd_addr}         = mem_cmd_addr;
   assign {mem3_rate, mem2_rate, mem1_rate, mem0_rate}                         = mem_rate;
 
-  assign {host_rd3_valid, host_rd2_valid, host_rd1_valid, host_rd0_valid}     = rd_host_valid & {PORTS{handshake_rst_n}};
+  assign {host_rd3_valid, host_rd2_valid, host_rd1_valid, host_rd0_valid}     = rd_host_valid;
   assign {host_rd3_data, host_rd2_data, host_rd1_data, host_rd0_data}         = rd_host_data;
   assign {host_rd3_tag, host_rd2_tag, host_rd1_tag, host_rd0_tag}             = rd_host_tag;
   assign {host_rd3_first, host_rd2_first, host_rd1_first, host_rd0_first}     = rd_host_first;

@@ -4,6 +4,7 @@
 
 module check_host (
   input  logic         clk_core,
+  input  logic         rst_core_n,
 
   output logic         host_cmd_valid,
   input  logic         host_cmd_ready,
@@ -280,7 +281,12 @@ module check_host (
     host_wr_last = 1'b0;
     forever begin
       @(negedge clk_core);
-      for (int p = 0; p < PORTS; p++) check_return(p);
+      // Returns are judged once the reset has acted and until it comes again
+      if (rst_core_n === 1'b1) begin
+        for (int p = 0; p < PORTS; p++) check_return(p);
+      end else begin
+        in_line = '0;
+      end
       drive_command();
       drive_write_data();
     end

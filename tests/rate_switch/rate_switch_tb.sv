@@ -225,6 +225,7 @@ module rate_switch_tb;
 
   check_host u_host (
     .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
     .host_cmd_valid   (host_cmd_valid),
     .host_cmd_ready   (host_cmd_ready),
     .host_cmd_write   (host_cmd_write),

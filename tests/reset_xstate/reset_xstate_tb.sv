@@ -217,6 +217,7 @@ module reset_xstate_tb;
 
   check_host u_host (
     .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
     .host_cmd_valid   (host_cmd_valid),
     .host_cmd_ready   (host_cmd_ready),
     .host_cmd_write   (host_cmd_write),
@@ -377,12 +378,16 @@ module reset_xstate_tb;
     end
   end
 
-  // Handshakes stay low while the core reset is asserted
+  // Handshakes come from flops, so they are low from the first edge that
+  // sees the core reset until it ends
+  logic reset_at_last_edge = 1'b0;
+
   always @(posedge clk_core) begin
-    if (armed && rst_core_n === 1'b0 && {host_cmd_ready, host_wr_ready, reg_ack, rd_valid} !== 7'd0) begin
+    if (armed && reset_at_last_edge && rst_core_n === 1'b0 && {host_cmd_ready, host_wr_ready, reg_ack, rd_valid} !== 7'd0) begin
       fail($sformatf("handshake high in core reset: cmd_ready %b wr_ready %b reg_ack %b read valid %b", host_cmd_ready,
                      host_wr_ready, reg_ack, rd_valid));
     end
+    reset_at_last_edge = (rst_core_n === 1'b0);
   end
 
   always @(qualified_unknown or rdata_unknown) begin

@@ -730,7 +730,9 @@ module raim_top_unit_tb;
     #0.2;
     rst_core_n = 1'b0;
 
-    // The handshakes fall before the next rising edge can complete a transfer.
+    // The handshakes come from flops, so they are low from the first rising
+    // edge that sees the reset.
+    @(posedge clk_core);
     #0.1;
     if (host_cmd_ready || host_wr_ready || rd_valid != '0 || reg_ack) begin
       fail("a handshake is still high after rst_core_n fell");

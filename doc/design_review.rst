@@ -42,8 +42,7 @@ The faults, their fixes and the runs that cover them are listed below.
        marked one as erasures. An unmarked channel that is late beyond the
        skew window, or overflows, counts as a CRC failure, so it is marked and
        the line retried.
-     - ``dead_channel``, ``late_channel``, ``lost_start``,
-       ``dead_marked_channel``, ``skew_window``
+     - Testbench run ``channels``
    * - R2
      - high
      - A core reset arrives with reads sent and writes in the transmit
@@ -54,7 +53,7 @@ The faults, their fixes and the runs that cover them are listed below.
        drops the answers to commands sent before the core reset, and
        ``host_cmd_ready`` stays low until they are gone. The rate select
        lives in the link domain.
-     - ``core_reset``, four-state reset simulation
+     - Testbench run ``core_reset``, four-state reset simulation
    * - R3
      - high
      - Software changes a port's rate under traffic. The PHY was not told,
@@ -63,7 +62,7 @@ The faults, their fixes and the runs that cover them are listed below.
      - A rate switch sequence stops issue, drains the port, holds marking,
        drives ``memp_rate``, switches the mux and resumes once the new clock
        runs.
-     - ``rate_switch``, rate-switch simulation (no pulse under 625 ps)
+     - Testbench run ``rate``, rate-switch simulation (no pulse under 625 ps)
    * - R4
      - high
      - A scrub or merge read returns an uncorrectable line. The write-back
@@ -71,7 +70,7 @@ The faults, their fixes and the runs that cover them are listed below.
      - An uncorrectable line is never encoded again. A scrub drops its
        write-back, a partial write writes the poison pattern, and both set
        status and log the address.
-     - ``scrub_uncorr``, ``poison``
+     - Testbench run ``scrub``
    * - R5
      - high
      - Write W to line X is pending, a scrub reads X, W is sent, and the scrub
@@ -82,7 +81,7 @@ The faults, their fixes and the runs that cover them are listed below.
        No scrub read is sent while a pending write matches, its write-back is
        dropped if a write was accepted after it, and an entry is held until
        its good acknowledge.
-     - Both ordering models, ``scrub_race``, ``order_*``
+     - Both ordering models, testbench runs ``scrub`` and ``ordering``
    * - R6
      - high
      - A partial write needed 4,096 stored byte-enable bits a port, or two
@@ -91,14 +90,14 @@ The faults, their fixes and the runs that cover them are listed below.
      - The old line is corrected into a reserved read-return slot first. The
        host's beats are taken after it and merged by byte enable on the way
        into the write-merge SRAM at one beat a cycle.
-     - ``partial_write``, ``workload``
+     - Testbench runs ``partial`` and ``workload``
    * - R7
      - medium
      - A bit error hits a write on the link. Nothing told the block, so the
        line was lost without a retry.
      - The far end acknowledges each write with a CRC verdict per channel. A
        failure marks the channel and the write is sent again.
-     - ``write_crc``
+     - Testbench run ``crc``
    * - R8
      - high
      - ``host_cmd_ready`` depended on the address in the same cycle, a path
@@ -140,7 +139,7 @@ The faults, their fixes and the runs that cover them are listed below.
      - The far end drops all it holds while in reset. After release the port
        drops everything it receives for 256 port cycles, longer than the
        192-cycle response limit, and only then sends again.
-     - ``link_reset``
+     - Testbench run ``link_reset``
    * - R13
      - high
      - A dead marked channel failed the CRC of every write acknowledge, so
@@ -148,14 +147,14 @@ The faults, their fixes and the runs that cover them are listed below.
      - An acknowledge is good when every unmarked channel passes. Other
        repeats stop at the retry limit, after which the entry is freed and
        ``STATUS.write_lost`` is set.
-     - ``dead_marked_channel``, ``write_lost``
+     - Testbench runs ``channels`` and ``crc``
    * - R14
      - high
      - A mark set in the middle of a frame waived the retry of a line whose
        earlier beats had been decoded without it.
      - Each codeword carries the mark it was decoded with. A retry is waived
        only if the failing channel was erased in all four beats of the frame.
-     - ``mark_mid_frame``
+     - Testbench run ``crc``
    * - R15
      - high
      - After a core reset, the acknowledge of an old write retired a new write
@@ -163,17 +162,17 @@ The faults, their fixes and the runs that cover them are listed below.
      - The link side counts unanswered writes as well as reads and drops
        their answers. ``host_cmd_ready`` waits for both counts to reach zero,
        and a write line cut off by the reset is completed with a failing CRC.
-     - ``core_reset``
+     - Testbench run ``core_reset``
    * - R16
      - high
      - Younger partial writes took every read-return slot, an older read could
        get none, and the write-data channel deadlocked behind it.
      - Read-return slots are reserved in command acceptance order.
-     - ``slot_order``, ordering models
+     - Testbench runs ``partial`` and ``ordering``, ordering models
    * - R17
      - high
      - A late channel stayed misaligned after software cleared its mark, and
        every later line failed to decode.
      - After a mark is cleared the channel stays erased until its alignment
        buffer has been realigned on a line start.
-     - ``mark_clear``
+     - Testbench run ``channels``

@@ -670,46 +670,48 @@ It holds the code, the CRC and the ordering rules, and it reproduces the
 vectors of section 2.2. The self-checking top-level testbench is
 written from the specifications by an engineer other than the RTL's author.
 It models the four PHYs with channel skew, CRC faults, dead channels and
-symbol errors, and it selects a run with ``+test=NAME``. Each run goes at both
-rates unless noted. The runs are listed below.
+symbol errors, and it selects a run with ``+test=NAME``. The sign-off
+command allows twelve runs, so related cases share a run. Ports 2 and 3 run
+at the slow rate in most runs, and the workload runs at the fast rate. The
+runs are listed below.
 
-=========================  ====================================================
-Run                        Case
-=========================  ====================================================
-``workload``               sustained mixed traffic on all ports, reports
-                           ``FIGURE line_drain_cycles N`` (must be 16) and
-                           gives the activity for power
-``symbol_errors``          random symbol errors within and beyond the code's
-                           correction, with and without a mark
-``skew_window``            channel skew just inside the window of section 5.2
-``late_channel``           a channel late beyond the window
-``dead_channel``           an unmarked channel stops
-``dead_marked_channel``    the marked channel stops, reads and writes go on
-``lost_start``             a channel loses its line-start flag
-``retry_limit``            a second channel fails while one is marked
-``mark_mid_frame``         a mark set in the middle of a failing frame
-``mark_clear``             a mark cleared while its channel is misaligned
-``partial_write``          partial writes of each byte-enable class, back to
-                           back with reads
-``slot_order``             younger partial writes against an older read's slot
-``poison``                 partial write over an uncorrectable line, then reads
-``scrub_uncorr``           scrub of an uncorrectable line, then reads
-``scrub_race``             scrub against a pending and a newly accepted write
-``write_crc``              write acknowledge with a failing channel, then reads
-``write_lost``             a write that fails past the retry limit
-``core_reset``             ``rst_core_n`` alone in mid-traffic with reads and
-                           writes in flight, then a command in the first cycle
-                           of ``host_cmd_ready``
-``link_reset``             ``rst_memp_n`` alone in mid-traffic, stale answers
-                           in the quiet time, then a command in the first cycle
-                           of ``link_up``
-``rate_switch``            one port's rate switched under traffic on all
-                           ports (the Cardwell-RAIM requirements, section 9)
-``registers``              reset values, W1C and counter behaviour, and a
-                           register access in the first cycle after reset
-``order_*``                one run for each counterexample of the ordering
-                           models
-=========================  ====================================================
+==================  ===========================================================
+Run                 Cases
+==================  ===========================================================
+``workload``        sustained mixed traffic on all ports, reports
+                    ``FIGURE line_drain_cycles N`` (must be 16) and gives the
+                    activity for power
+``symbol``          symbol errors within and beyond the code's correction, with
+                    and without a mark
+``crc``             CRC faults on reads (retry and mark), the retry limit, a
+                    mark set in the middle of a failing frame, a write
+                    acknowledge with a failing channel, a write lost past the
+                    retry limit
+``channels``        skew at the window, a late channel beyond it, a dead
+                    channel, a dead marked channel with reads and writes going
+                    on, a lost start flag, and a mark cleared while its channel
+                    is misaligned
+``scrub``           scrub of an uncorrectable line, poison from a partial write
+                    over one, scrub against pending and newly accepted writes,
+                    with reads after each
+``partial``         partial writes of each byte-enable class back to back with
+                    reads, and younger partial writes against an older command's
+                    slot
+``core_reset``      ``rst_core_n`` alone in mid-traffic with reads and writes in
+                    flight, then a command in the first cycle of
+                    ``host_cmd_ready``
+``link_reset``      ``rst_memp_n`` alone in mid-traffic, stale answers in the
+                    quiet time, then an access in the first cycle after it ends
+``rate``            one port's rate switched under traffic on all ports (the
+                    Cardwell-RAIM requirements, section 9)
+``registers``       reset values, W1C and counter behaviour, and a register
+                    access in the first cycle after reset
+``ordering``        every counterexample case of the ordering models
+==================  ===========================================================
+
+A line decoded with a marked channel is reported corrected when a rebuilt
+symbol differs from the one received, and good otherwise. A dead marked
+channel delivers zeros, so its lines are normally reported corrected.
 
 10.2 Project checks
 -------------------

@@ -10,7 +10,7 @@ package raim_code_pkg;
   // Latencies
   // --------------------------------------------------------------------------
 
-  localparam int DECODER_LATENCY = 5;
+  localparam int DECODER_LATENCY = 6;
   localparam int ENCODER_LATENCY = 1;
 
   // --------------------------------------------------------------------------
@@ -23,7 +23,6 @@ package raim_code_pkg;
   localparam int DATA_CHANNELS    = DATA_SYMBOLS / DATA_PER_CHANNEL;
   localparam int MARK_STATES      = CHANNELS + 1;
   localparam int STATE_NONE       = CHANNELS;
-  localparam int ERASURE_TERMS    = CHANNEL_SYMBOLS + 1;
   localparam int FORNEY_SYMBOLS   = CHECK_SYMBOLS - CHANNEL_SYMBOLS;
   localparam int REST_SYMBOLS     = CHECK_SYMBOLS - 2;
 
@@ -45,29 +44,6 @@ package raim_code_pkg;
       shifted = {shifted[SYMBOL_BITS-2:0], 1'b0} ^ (shifted[SYMBOL_BITS-1] ? GF_POLY[SYMBOL_BITS-1:0] : '0);
     end
     return product;
-  endfunction
-
-  // Square and multiply, so that the tables below elaborate quickly
-  function automatic symbol_t gf_power(input symbol_t base, input int exponent);
-    symbol_t result;
-    symbol_t square;
-    result = 8'h01;
-    square = base;
-    for (int e = exponent; e > 0; e = e / 2) begin
-      if (e % 2 == 1) begin
-        result = gf_mul(result, square);
-      end
-      square = gf_mul(square, square);
-    end
-    return result;
-  endfunction
-
-  function automatic symbol_t gf_pow(input int exponent);
-    return gf_power(8'h02, exponent % 255);
-  endfunction
-
-  function automatic symbol_t gf_inv(input symbol_t a);
-    return gf_power(a, 254);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -99,163 +75,822 @@ package raim_code_pkg;
     return (data / DATA_PER_CHANNEL) * PAYLOAD_BITS + (data % DATA_PER_CHANNEL) * SYMBOL_BITS;
   endfunction
 
-  // Position of slot 0 .. 4 of a channel, slot 4 being bits [39:32]
-  function automatic int channel_position(input int channel, input int slot);
-    if (channel == CHANNELS - 1) begin
-      return DATA_CHANNELS + slot;
-    end
-    if (slot == CHANNEL_SYMBOLS - 1) begin
-      return channel;
-    end
-    return CHECK_SYMBOLS + channel * DATA_PER_CHANNEL + slot;
-  endfunction
-
   // --------------------------------------------------------------------------
-  // Locator powers
+  // Constant multipliers
   // --------------------------------------------------------------------------
 
-  // X_j^i = alpha^(i j): the weight of position j in syndrome i
-  typedef symbol_t [CHECK_SYMBOLS-1:0][CODE_SYMBOLS-1:0] locator_power_t;
+  // Each constant product in the data path is linear over GF(2), so bit b of
+  // a result is the parity of the input bits under mask b. The tables are
+  // written by scripts/gen_code_masks.py, which derives them from the code
+  // and the striping. Edit the script and run it again, never the tables.
 
-  function automatic locator_power_t locator_power_table();
-    locator_power_t table_value;
-    for (int i = 0; i < CHECK_SYMBOLS; i++) begin
-      for (int j = 0; j < CODE_SYMBOLS; j++) begin
-        table_value[i][j] = gf_pow(i * j);
-      end
-    end
-    return table_value;
-  endfunction
+  // generated masks begin
+  localparam logic [CHECK_SYMBOLS-1:0][SYMBOL_BITS-1:0][WORD_BITS-1:0] SYNDROME_MASK = {
+    // S8
+    200'h9ADA82764981315997EFD23772A51238D19CF1B0808BAF6F86,
+    200'h4D6D413B24C018ACCBF7E99BB952891C68CE78D84045D7B7C3,
+    200'hA6B6A09D92600C5665FB74CDDCA9448EB4673C6C2022EBDBE1,
+    200'hD35B504EC930062B32FD3AE6EE54A2475A339E36101175EDF0,
+    200'hF3772A512D19B24C0E91CFC4058F431BFC853EAB088315997E,
+    200'hE361175EDF0DE87F90A735D57062B3B52FDE6EE5044A25A339,
+    200'h6B6A09D92607C5665FBC48DDCA944BE24673C6C2022EBDBE1A,
+    200'h35B504EC930362B32FDEA46EE54A2571A339E36101175EDF0D,
+    // S7
+    200'hDA419DC9980EEF9BDC54485196463971F1D8227580F67C1A35,
+    200'h6DA04E644C07F7CDEE2AA4284BA39C38786C11BA407BBE0D9A,
+    200'hB65027B22603FBE67795D29425D1CE1C3C36085D20BDDF864D,
+    200'h5BA813D99381FDF3BBCAE94A1268678E9E1B842E105E6FC3A6,
+    200'h77959425D1CE91E201B13CF41FF20A363E55E0620859CBFBE6,
+    200'h618BD7DBF069A7EA5C0CD62B99BFBC6A6E725244045A19E7C6,
+    200'h6A047624603ABC6E725223445A19E7C4C6618BD702DBF069D6,
+    200'hB5823B92301DDE37B9A991A22D8C73E2E3B045EB01EDF8346B,
+    // S6
+    200'h829D64268174A5442D46239C3C1BC2E28BEBF6BE8086A6AD6A,
+    200'h414EB293C03A52A296A391CE9E8D617145757BDF40C3D3D6B5,
+    200'hA027D949601DA9514BD14867CFC6B03822BABD6F20E1696BDA,
+    200'h5013EC24300E54282568A433E7E3D81C115D5EB710F034356D,
+    200'h2A9412B419738FD03FF2F1854FEAAE6C83C55965087EBC37DC,
+    200'h17D7ED7C0D4D62AC32BF5BDE9BEE95D44A895A8C0439783684,
+    200'h0976929807D29412B4198E73F16C08882EAFDBF8021A9AB6A8,
+    200'h043BC94C03E94A895A8C4739783684C417D7ED7C010D4D5BD4,
+    // S5
+    200'h76C926C01DA49C9EC6D88E0817EB7BC46FF01A4D80ADB5A013,
+    200'h3B6493600ED2CECFE36C47848B75BDE2B7F80DA640D6DA5009,
+    200'h9DB2493007E967E7F13623C245BA5E71DB7C86D3206B6DA804,
+    200'h4ED9249803743373781B9161225DAF38EDBEC3691035B6D482,
+    200'h5125B48C9C9E85A7FA55C6B806C5ACD8992FFB790837EECA52,
+    200'h5EDB7C86D36BDECDBB726D5494892DA8A367E7F10436C245BA,
+    200'hD9249803749173781B6138225DAFED10BEC3693502B6D4824E,
+    200'hEC924C813A48393C8DB01C112ED7F688DFE1349A015B6A4127,
+    // S4
+    200'h4998811DD2238BBAAFF6386FF88669889AADDAA88082277664,
+    200'h244CC00EE991455DD77B1CB77CC334C44DD66DD44041133BB2,
+    200'h922660077448222EEBBD8EDBBEE11AE2A66BB66A20A0099DD9,
+    200'hC99330033AA41117755E47EDDFF00D71D3355BB51050044EEC,
+    200'h2DD1199CCFF1833115591B99977EEFB0F3377772082AA55112,
+    200'hDFF00DD3355B4AA2255AB5A333399E50E33661110417755EED,
+    200'h26600774488E2EEBBDDBE2BEE11AA6206BB66AA002099DD992,
+    200'h9330033AA44717755EED71DFF00DD310355BB55001044EECC9,
+    // S3
+    200'h810E74A4231C8634A635E2AD6D6A501082139DEC8064242630,
+    200'hC0073AD2918EC31AD39A71D6B6B5A88841094E7640B2929398,
+    200'h60031DE94847E10D694D386B5BDAD4C4A004273B20D9C9494C,
+    200'h30810E74A423F08634A61C35AD6D6AE25082139D10EC642426,
+    200'h19CE739EF18D7EF7BCE66C37BBDCE5612A5294A2081296B4A3,
+    200'h0D694D6B5BDA39CF78C6D436B08422A017BAD7BD04ED6F7CE1,
+    200'h073AD2918E711AD39AD688B6B5A84140094E76B202929398C0,
+    200'h031DE94847380D694D6BC45BDAD4A02004273BD901C9494C60,
+    // S2
+    200'hD248238E38E28209279D8876D9649220492698608081071D74,
+    200'hE9A491471C714104134EC43BECB2C91024934C3040C0030E3A,
+    200'h74D248238E38A0820927E29D76D9648892492698206081071D,
+    200'h3AE9A491471C50410413714E3BECB2C4C924934C1030C0030E,
+    200'hCF3CF1C61B6C2AA9A594B05144124BC22DB4D1460819679C73,
+    200'h35D65B6DB5D4175D75D7505E7BEDB741DF7CF0C3040D34D34D,
+    200'h48238E38E28809279D7620D9649249802698608102071D74D2,
+    200'hA491471C71C404134E3B10ECB2C92440934C30C001030E3AE9,
+    // S1
+    200'h3871E2C488108103070E201D3A74E940D2A448918023478E1C,
+    200'h1C3871E2C488C0810307100E1D3A7420E9D2A448409123478E,
+    200'h8E1C3871E2C460C0810388070E1D3A1074E9D2A42048912347,
+    200'h478E1C3871E23060C081C403070E1D883A74E9D210A4489123,
+    200'h1B366CD8B061193367CEC29C3973E784CF9E3C7808F1E3C68D,
+    200'hB56AD4A850A00D1A346941D3A64D9A82356BD6AD045BB66DDA,
+    200'hE2C488102040070E1D3A8074E9D2A40148912347028E1C3871,
+    200'h71E2C488102003070E1D403A74E9D280A448912301478E1C38,
+    // S0
+    200'h80808080808080808080808080808080808080808080808080,
+    200'h40404040404040404040404040404040404040404040404040,
+    200'h20202020202020202020202020202020202020202020202020,
+    200'h10101010101010101010101010101010101010101010101010,
+    200'h08080808080808080808080808080808080808080808080808,
+    200'h04040404040404040404040404040404040404040404040404,
+    200'h02020202020202020202020202020202020202020202020202,
+    200'h01010101010101010101010101010101010101010101010101
+  };
 
-  localparam locator_power_t LOCATOR_POWER = locator_power_table();
+  localparam logic [CHANNELS-1:0][FORNEY_SYMBOLS-1:0][SYMBOL_BITS-1:0][CHECK_SYMBOLS*SYMBOL_BITS-1:0] FORNEY_MASK = {
+    // channel 4, T8 down to T5
+    72'h80E77E652526000000,
+    72'h4073BF321293000000,
+    72'h20395F998949000000,
+    72'h109C2FCC4424000000,
+    72'h0829E90387B4000000,
+    72'h04F30AE4667C000000,
+    72'h029EFB979698000000,
+    72'h01CFFDCB4B4C000000,
+    72'h0080E77E6525260000,
+    72'h004073BF3212930000,
+    72'h0020395F9989490000,
+    72'h00109C2FCC44240000,
+    72'h000829E90387B40000,
+    72'h0004F30AE4667C0000,
+    72'h00029EFB9796980000,
+    72'h0001CFFDCB4B4C0000,
+    72'h000080E77E65252600,
+    72'h00004073BF32129300,
+    72'h000020395F99894900,
+    72'h0000109C2FCC442400,
+    72'h00000829E90387B400,
+    72'h000004F30AE4667C00,
+    72'h0000029EFB97969800,
+    72'h000001CFFDCB4B4C00,
+    72'h00000080E77E652526,
+    72'h0000004073BF321293,
+    72'h00000020395F998949,
+    72'h000000109C2FCC4424,
+    72'h0000000829E90387B4,
+    72'h00000004F30AE4667C,
+    72'h000000029EFB979698,
+    72'h00000001CFFDCB4B4C,
+    // channel 3, T8 down to T5
+    72'h809B75C44E5D000000,
+    72'h40CDBAE2272E000000,
+    72'h20E65D711317000000,
+    72'h10F32E38098B000000,
+    72'h08E262D84A18000000,
+    72'h04EA44A8EB51000000,
+    72'h026ED7103B75000000,
+    72'h0137EB889DBA000000,
+    72'h00809B75C44E5D0000,
+    72'h0040CDBAE2272E0000,
+    72'h0020E65D7113170000,
+    72'h0010F32E38098B0000,
+    72'h0008E262D84A180000,
+    72'h0004EA44A8EB510000,
+    72'h00026ED7103B750000,
+    72'h000137EB889DBA0000,
+    72'h0000809B75C44E5D00,
+    72'h000040CDBAE2272E00,
+    72'h000020E65D71131700,
+    72'h000010F32E38098B00,
+    72'h000008E262D84A1800,
+    72'h000004EA44A8EB5100,
+    72'h0000026ED7103B7500,
+    72'h00000137EB889DBA00,
+    72'h000000809B75C44E5D,
+    72'h00000040CDBAE2272E,
+    72'h00000020E65D711317,
+    72'h00000010F32E38098B,
+    72'h00000008E262D84A18,
+    72'h00000004EA44A8EB51,
+    72'h000000026ED7103B75,
+    72'h0000000137EB889DBA,
+    // channel 2, T8 down to T5
+    72'h809AB64EBBF8000000,
+    72'h404D5B27DD7C000000,
+    72'h20A6AD136EBE000000,
+    72'h10D3D60937DF000000,
+    72'h08F3DD4A2097000000,
+    72'h04E3D8EBAB33000000,
+    72'h026BDA3BEEE1000000,
+    72'h01356D9D77F0000000,
+    72'h00809AB64EBBF80000,
+    72'h00404D5B27DD7C0000,
+    72'h0020A6AD136EBE0000,
+    72'h0010D3D60937DF0000,
+    72'h0008F3DD4A20970000,
+    72'h0004E3D8EBAB330000,
+    72'h00026BDA3BEEE10000,
+    72'h0001356D9D77F00000,
+    72'h0000809AB64EBBF800,
+    72'h0000404D5B27DD7C00,
+    72'h000020A6AD136EBE00,
+    72'h000010D3D60937DF00,
+    72'h000008F3DD4A209700,
+    72'h000004E3D8EBAB3300,
+    72'h0000026BDA3BEEE100,
+    72'h000001356D9D77F000,
+    72'h000000809AB64EBBF8,
+    72'h000000404D5B27DD7C,
+    72'h00000020A6AD136EBE,
+    72'h00000010D3D60937DF,
+    72'h00000008F3DD4A2097,
+    72'h00000004E3D8EBAB33,
+    72'h000000026BDA3BEEE1,
+    72'h00000001356D9D77F0,
+    // channel 1, T8 down to T5
+    72'h80EFCAE9C55B000000,
+    72'h40F7E57462AD000000,
+    72'h20FB723A31D6000000,
+    72'h10FDB91D186B000000,
+    72'h089116E7C96E000000,
+    72'h04A7C19AA16C000000,
+    72'h02BC2AA4156D000000,
+    72'h01DE95D28AB6000000,
+    72'h0080EFCAE9C55B0000,
+    72'h0040F7E57462AD0000,
+    72'h0020FB723A31D60000,
+    72'h0010FDB91D186B0000,
+    72'h00089116E7C96E0000,
+    72'h0004A7C19AA16C0000,
+    72'h0002BC2AA4156D0000,
+    72'h0001DE95D28AB60000,
+    72'h000080EFCAE9C55B00,
+    72'h000040F7E57462AD00,
+    72'h000020FB723A31D600,
+    72'h000010FDB91D186B00,
+    72'h0000089116E7C96E00,
+    72'h000004A7C19AA16C00,
+    72'h000002BC2AA4156D00,
+    72'h000001DE95D28AB600,
+    72'h00000080EFCAE9C55B,
+    72'h00000040F7E57462AD,
+    72'h00000020FB723A31D6,
+    72'h00000010FDB91D186B,
+    72'h000000089116E7C96E,
+    72'h00000004A7C19AA16C,
+    72'h00000002BC2AA4156D,
+    72'h00000001DE95D28AB6,
+    // channel 0, T8 down to T5
+    72'h8076D5FB459D000000,
+    72'h403BEAFD224E000000,
+    72'h209DF57E1127000000,
+    72'h104EFABF0813000000,
+    72'h0851A8A4C194000000,
+    72'h045E0129A5D7000000,
+    72'h02D955EF1776000000,
+    72'h01ECAAF78B3B000000,
+    72'h008076D5FB459D0000,
+    72'h00403BEAFD224E0000,
+    72'h00209DF57E11270000,
+    72'h00104EFABF08130000,
+    72'h000851A8A4C1940000,
+    72'h00045E0129A5D70000,
+    72'h0002D955EF17760000,
+    72'h0001ECAAF78B3B0000,
+    72'h00008076D5FB459D00,
+    72'h0000403BEAFD224E00,
+    72'h0000209DF57E112700,
+    72'h0000104EFABF081300,
+    72'h00000851A8A4C19400,
+    72'h0000045E0129A5D700,
+    72'h000002D955EF177600,
+    72'h000001ECAAF78B3B00,
+    72'h0000008076D5FB459D,
+    72'h000000403BEAFD224E,
+    72'h000000209DF57E1127,
+    72'h000000104EFABF0813,
+    72'h0000000851A8A4C194,
+    72'h000000045E0129A5D7,
+    72'h00000002D955EF1776,
+    72'h00000001ECAAF78B3B
+  };
 
-  // --------------------------------------------------------------------------
-  // Erasure locators
-  // --------------------------------------------------------------------------
+  localparam logic [CODE_SYMBOLS-1:0][SYMBOL_BITS-1:0][SYMBOL_BITS-1:0] POSITION_MASK = {
+    // position 24
+    8'h81,
+    8'hC0,
+    8'h60,
+    8'h30,
+    8'h19,
+    8'h0D,
+    8'h07,
+    8'h03,
+    // position 23
+    8'h03,
+    8'h81,
+    8'hC0,
+    8'h60,
+    8'h33,
+    8'h1A,
+    8'h0E,
+    8'h07,
+    // position 22
+    8'h07,
+    8'h03,
+    8'h81,
+    8'hC0,
+    8'h67,
+    8'h34,
+    8'h1D,
+    8'h0E,
+    // position 21
+    8'h0E,
+    8'h07,
+    8'h03,
+    8'h81,
+    8'hCE,
+    8'h69,
+    8'h3A,
+    8'h1D,
+    // position 20
+    8'h1D,
+    8'h0E,
+    8'h07,
+    8'h03,
+    8'h9C,
+    8'hD3,
+    8'h74,
+    8'h3A,
+    // position 19
+    8'h3A,
+    8'h1D,
+    8'h0E,
+    8'h07,
+    8'h39,
+    8'hA6,
+    8'hE9,
+    8'h74,
+    // position 18
+    8'h74,
+    8'h3A,
+    8'h1D,
+    8'h0E,
+    8'h73,
+    8'h4D,
+    8'hD2,
+    8'hE9,
+    // position 17
+    8'hE9,
+    8'h74,
+    8'h3A,
+    8'h1D,
+    8'hE7,
+    8'h9A,
+    8'hA4,
+    8'hD2,
+    // position 16
+    8'hD2,
+    8'hE9,
+    8'h74,
+    8'h3A,
+    8'hCF,
+    8'h35,
+    8'h48,
+    8'hA4,
+    // position 15
+    8'hA4,
+    8'hD2,
+    8'hE9,
+    8'h74,
+    8'h9E,
+    8'h6B,
+    8'h91,
+    8'h48,
+    // position 14
+    8'h48,
+    8'hA4,
+    8'hD2,
+    8'hE9,
+    8'h3C,
+    8'hD6,
+    8'h23,
+    8'h91,
+    // position 13
+    8'h91,
+    8'h48,
+    8'hA4,
+    8'hD2,
+    8'h78,
+    8'hAD,
+    8'h47,
+    8'h23,
+    // position 12
+    8'h23,
+    8'h91,
+    8'h48,
+    8'hA4,
+    8'hF1,
+    8'h5B,
+    8'h8E,
+    8'h47,
+    // position 11
+    8'h47,
+    8'h23,
+    8'h91,
+    8'h48,
+    8'hE3,
+    8'hB6,
+    8'h1C,
+    8'h8E,
+    // position 10
+    8'h8E,
+    8'h47,
+    8'h23,
+    8'h91,
+    8'hC6,
+    8'h6D,
+    8'h38,
+    8'h1C,
+    // position 9
+    8'h1C,
+    8'h8E,
+    8'h47,
+    8'h23,
+    8'h8D,
+    8'hDA,
+    8'h71,
+    8'h38,
+    // position 8
+    8'h38,
+    8'h1C,
+    8'h8E,
+    8'h47,
+    8'h1B,
+    8'hB5,
+    8'hE2,
+    8'h71,
+    // position 7
+    8'h71,
+    8'h38,
+    8'h1C,
+    8'h8E,
+    8'h36,
+    8'h6A,
+    8'hC4,
+    8'hE2,
+    // position 6
+    8'hE2,
+    8'h71,
+    8'h38,
+    8'h1C,
+    8'h6C,
+    8'hD4,
+    8'h88,
+    8'hC4,
+    // position 5
+    8'hC4,
+    8'hE2,
+    8'h71,
+    8'h38,
+    8'hD8,
+    8'hA8,
+    8'h10,
+    8'h88,
+    // position 4
+    8'h88,
+    8'hC4,
+    8'hE2,
+    8'h71,
+    8'hB0,
+    8'h50,
+    8'h20,
+    8'h10,
+    // position 3
+    8'h10,
+    8'h88,
+    8'hC4,
+    8'hE2,
+    8'h61,
+    8'hA0,
+    8'h40,
+    8'h20,
+    // position 2
+    8'h20,
+    8'h10,
+    8'h88,
+    8'hC4,
+    8'hC2,
+    8'h41,
+    8'h80,
+    8'h40,
+    // position 1
+    8'h40,
+    8'h20,
+    8'h10,
+    8'h88,
+    8'h84,
+    8'h82,
+    8'h01,
+    8'h80,
+    // position 0
+    8'h80,
+    8'h40,
+    8'h20,
+    8'h10,
+    8'h08,
+    8'h04,
+    8'h02,
+    8'h01
+  };
 
-  // Product of (1 + X x) over the five positions of a channel
-  typedef symbol_t [CHANNELS-1:0][ERASURE_TERMS-1:0] locator_t;
+  localparam logic [CHANNEL_SYMBOLS-1:1][SYMBOL_BITS-1:0][CODE_SYMBOLS-1:0] POWER_MASK = {
+    // X^4
+    25'h1528968,
+    25'h1F55C18,
+    25'h0748E20,
+    25'h1DBE1A6,
+    25'h1FBCDDC,
+    25'h05D7B7C,
+    25'h0E91C40,
+    25'h1B7C34D,
+    // X^3
+    25'h038C110,
+    25'h1458494,
+    25'h1F87CE8,
+    25'h01C6088,
+    25'h09A035A,
+    25'h1817BF0,
+    25'h08B0928,
+    25'h1F0F9D1,
+    // X^2
+    25'h0E91C40,
+    25'h1528968,
+    25'h0748E20,
+    25'h0A944B4,
+    25'h0D35B50,
+    25'h1EF3772,
+    25'h1D23880,
+    25'h0A512D1,
+    // X^1
+    25'h1D23880,
+    25'h0E91C40,
+    25'h0748E20,
+    25'h03A4710,
+    25'h1CF1B08,
+    25'h135B504,
+    25'h148E202,
+    25'h1A47101
+  };
 
-  function automatic locator_t erasure_locator_table();
-    locator_t table_value;
-    symbol_t  locator;
-    for (int m = 0; m < CHANNELS; m++) begin
-      table_value[m] = '0;
-      table_value[m][0] = 8'h01;
-      for (int k = 0; k < CHANNEL_SYMBOLS; k++) begin
-        locator = gf_pow(channel_position(m, k));
-        for (int l = k + 1; l > 0; l--) begin
-          table_value[m][l] = table_value[m][l] ^ gf_mul(table_value[m][l-1], locator);
-        end
-      end
-    end
-    return table_value;
-  endfunction
+  localparam logic [MARK_STATES-1:0][SYMBOL_BITS-1:0][CODE_SYMBOLS-1:0] SCALE_MASK = {
+    // no mark
+    25'h1528968,
+    25'h1F55C18,
+    25'h0748E20,
+    25'h1DBE1A6,
+    25'h1FBCDDC,
+    25'h05D7B7C,
+    25'h0E91C40,
+    25'h1B7C34D,
+    // channel 4 marked
+    25'h08B400B,
+    25'h197A80A,
+    25'h031740C,
+    25'h1A4300A,
+    25'h035AA0F,
+    25'h0A21601,
+    25'h165F601,
+    25'h0E24409,
+    // channel 3 marked
+    25'h013B596,
+    25'h0191485,
+    25'h00D9160,
+    25'h0034646,
+    25'h0006034,
+    25'h002DE91,
+    25'h0119D90,
+    25'h0125534,
+    // channel 2 marked
+    25'h100E812,
+    25'h1404C30,
+    25'h1019A03,
+    25'h101AE80,
+    25'h1E115F3,
+    25'h1E1ED43,
+    25'h060A4EA,
+    25'h0400801,
+    // channel 1 marked
+    25'h0741FD0,
+    25'h17611B8,
+    25'h08A0F64,
+    25'h0000389,
+    25'h1FC11B8,
+    25'h08C0C55,
+    25'h15A1581,
+    25'h1AA09BC,
+    // channel 0 marked
+    25'h058814C,
+    25'h1D56022,
+    25'h09C41A8,
+    25'h1E6C0DA,
+    25'h1ED619C,
+    25'h0A4C09E,
+    25'h09B00CC,
+    25'h08A413A
+  };
 
-  localparam locator_t ERASURE_LOCATOR = erasure_locator_table();
+  localparam logic [DATA_SYMBOLS-1:0][SYMBOL_BITS-1:0][CHANNEL_SYMBOLS*SYMBOL_BITS-1:0] SOLVER_MASK = {
+    // data symbol 15
+    40'h96573117AE,
+    40'h4BAB188B57,
+    40'h25550C45AB,
+    40'h12AA062255,
+    40'h1F82B20604,
+    40'h9916E8942C,
+    40'h5A5CC55DB8,
+    40'h2DAE622E5C,
+    // data symbol 14
+    40'h278632EF3C,
+    40'h13C399F79E,
+    40'h09E1CCFBCF,
+    40'h04F066FDE7,
+    40'hA57E81914F,
+    40'h7539F2A79B,
+    40'h9D1ACBBCF1,
+    40'h4E0D65DE78,
+    // data symbol 13
+    40'h169E34F5A6,
+    40'h0BCF1AFAD3,
+    40'h05E70D7D69,
+    40'h0273863E34,
+    40'h17A7F76ABC,
+    40'h9DCDCF4078,
+    40'h5878D3D59A,
+    40'h2C3C69EA4D,
+    // data symbol 12
+    40'h9BB5FD8D1F,
+    40'hCDDA7EC60F,
+    40'hE66DBFE387,
+    40'hF3B65FF143,
+    40'hE2EED2F5BE,
+    40'hEAC21477C0,
+    40'h6ED4F7367F,
+    40'h376AFB1B3F,
+    // data symbol 11
+    40'hFDE50301F9,
+    40'h7E728180FC,
+    40'hBFB9C040FE,
+    40'h5FDC6020FF,
+    40'hD20B331186,
+    40'h14E01A093A,
+    40'hF7950E05E4,
+    40'hFBCA0702F2,
+    // data symbol 10
+    40'h93B7DFC3AF,
+    40'h49DB6FE1D7,
+    40'h24EDB7F0EB,
+    40'h92F6DBF875,
+    40'h5ACC32BF15,
+    40'hBED1469C25,
+    40'h4CDF7C0DBD,
+    40'h266FBE865E,
+    // data symbol 9
+    40'hFAC6403891,
+    40'h7DE3201C48,
+    40'h3EF1108EA4,
+    40'h9F788847D2,
+    40'hB5FA841B78,
+    40'h20BB82B5AD,
+    40'hEA1B01E247,
+    40'hF58D807123,
+    // data symbol 8
+    40'h468FBBA8AC,
+    40'hA3C7DDD456,
+    40'hD1636E6A2B,
+    40'h68B137B515,
+    40'hF2D7207226,
+    40'hBF64AB113F,
+    40'h193DEEA0B3,
+    40'h8C1E775059,
+    // data symbol 7
+    40'h1233315332,
+    40'h8919182999,
+    40'h448C0C14CC,
+    40'hA246060A66,
+    40'h4390B2D681,
+    40'hB3FBE838F2,
+    40'h4BCEC54FCB,
+    40'h256762A765,
+    // data symbol 6
+    40'h4A076B4B2B,
+    40'hA503352515,
+    40'h52819A128A,
+    40'hA9C04D89C5,
+    40'h1E67CD0F49,
+    40'hC5348DCC0F,
+    40'h281DAD2DAC,
+    40'h940ED69656,
+    // data symbol 5
+    40'h48FEEDD65B,
+    40'hA4FFF66BAD,
+    40'hD27F7B35D6,
+    40'hE93FBD9A6B,
+    40'h3CE1B39B6E,
+    40'hD60EB41B6C,
+    40'h23F9B75B6D,
+    40'h91FCDBADB6,
+    // data symbol 4
+    40'h1329F99F75,
+    40'h0914FC4FBA,
+    40'h040AFEA75D,
+    40'h8285FF532E,
+    40'h526B86B662,
+    40'hBA1C3AC444,
+    40'h4EA7E47DD7,
+    40'h2753F23EEB,
+    // data symbol 3
+    40'hB5C498927B,
+    40'hDAE24CC9BD,
+    40'h6D7126645E,
+    40'hB63893B2AF,
+    40'hEED8D14BAC,
+    40'hC2A8F0B72D,
+    40'hD4106049ED,
+    40'h6A883024F6,
+    // data symbol 2
+    40'h2586B3ACBC,
+    40'h12C35956DE,
+    40'h89E1AC2BEF,
+    40'h44F05615F7,
+    40'h877E982647,
+    40'h6639FF3F9F,
+    40'h961ACCB3F3,
+    40'h4B0D665979,
+    // data symbol 1
+    40'hD8CC0F9289,
+    40'h6C6687C944,
+    40'h36B34364A2,
+    40'h1B59A1B251,
+    40'h5560DF4BA1,
+    40'h72FC60B759,
+    40'h61323F4925,
+    40'hB0991F2412,
+    // data symbol 0
+    40'h4D39386E22,
+    40'hA69C1C3711,
+    40'hD3CE8E9B08,
+    40'h696747CD84,
+    40'h790A1B88E0,
+    40'hF1BCB5AA52,
+    40'h35E7E2BB8B,
+    40'h9A7371DD45
+  };
 
-  // --------------------------------------------------------------------------
-  // Error scale
-  // --------------------------------------------------------------------------
-
-  // With channel m erased, the first Forney syndrome of an error Y at X is
-  // Y times the product of (X + Xk) over the channel, and the scale is its
-  // inverse. Without a mark the scale is X^4, which lines the products up
-  // with syndromes S4 .. S8.
-  typedef symbol_t [MARK_STATES-1:0][CODE_SYMBOLS-1:0] scale_t;
-
-  function automatic scale_t error_scale_table();
-    scale_t  table_value;
-    symbol_t product;
-    for (int s = 0; s < MARK_STATES; s++) begin
-      for (int p = 0; p < CODE_SYMBOLS; p++) begin
-        if (s == STATE_NONE) begin
-          table_value[s][p] = gf_pow(p * FORNEY_SYMBOLS);
-        end else if (symbol_channel(p) == s) begin
-          table_value[s][p] = '0;
-        end else begin
-          product = 8'h01;
-          for (int k = 0; k < CHANNEL_SYMBOLS; k++) begin
-            product = gf_mul(product, gf_pow(p) ^ gf_pow(channel_position(s, k)));
-          end
-          table_value[s][p] = gf_inv(product);
-        end
-      end
-    end
-    return table_value;
-  endfunction
-
-  localparam scale_t ERROR_SCALE = error_scale_table();
-
-  // --------------------------------------------------------------------------
-  // Erasure solver
-  // --------------------------------------------------------------------------
-
-  // Erasure value of data symbol d, with its channel marked, from the erasure
-  // syndromes D0 .. D4: the coefficients of the Lagrange polynomial of its locator.
-  typedef symbol_t [DATA_SYMBOLS-1:0][CHANNEL_SYMBOLS-1:0] solver_t;
-
-  function automatic solver_t erasure_solver_table();
-    solver_t                         table_value;
-    symbol_t [CHANNEL_SYMBOLS-1:0]   lagrange;
-    symbol_t                         node;
-    symbol_t                         other;
-    symbol_t                         denominator;
-    int                              channel;
-    int                              degree;
-    for (int d = 0; d < DATA_SYMBOLS; d++) begin
-      channel = d / DATA_PER_CHANNEL;
-      node = gf_pow(CHECK_SYMBOLS + d);
-      lagrange = '0;
-      lagrange[0] = 8'h01;
-      denominator = 8'h01;
-      degree = 0;
-      for (int k = 0; k < CHANNEL_SYMBOLS; k++) begin
-        other = gf_pow(channel_position(channel, k));
-        if (other != node) begin
-          degree++;
-          for (int l = degree; l > 0; l--) begin
-            lagrange[l] = lagrange[l-1] ^ gf_mul(lagrange[l], other);
-          end
-          lagrange[0] = gf_mul(lagrange[0], other);
-          denominator = gf_mul(denominator, node ^ other);
-        end
-      end
-      for (int i = 0; i < CHANNEL_SYMBOLS; i++) begin
-        table_value[d][i] = gf_mul(lagrange[i], gf_inv(denominator));
-      end
-    end
-    return table_value;
-  endfunction
-
-  localparam solver_t ERASURE_SOLVER = erasure_solver_table();
-
-  // --------------------------------------------------------------------------
-  // Encoder remainders
-  // --------------------------------------------------------------------------
-
-  // Coefficients of x^n mod g(x) for n = 9 .. 24, from the generator of raim_pkg
-  typedef symbol_t [DATA_SYMBOLS-1:0][CHECK_SYMBOLS-1:0] remainder_t;
-
-  function automatic remainder_t encoder_remainder_table();
-    remainder_t                    table_value;
-    symbol_t [CHECK_SYMBOLS-1:0]   remainder;
-    symbol_t                       feedback;
-    remainder = '0;
-    remainder[0] = 8'h01;
-    for (int n = 0; n < CODE_SYMBOLS; n++) begin
-      if (n >= CHECK_SYMBOLS) begin
-        table_value[n - CHECK_SYMBOLS] = remainder;
-      end
-      feedback = remainder[CHECK_SYMBOLS-1];
-      for (int k = CHECK_SYMBOLS - 1; k > 0; k--) begin
-        remainder[k] = remainder[k-1] ^ gf_mul(feedback, GEN_COEF[k]);
-      end
-      remainder[0] = gf_mul(feedback, GEN_COEF[0]);
-    end
-    return table_value;
-  endfunction
-
-  localparam remainder_t ENCODER_REMAINDER = encoder_remainder_table();
+  localparam logic [CHECK_SYMBOLS-1:0][SYMBOL_BITS-1:0][DATA_BITS-1:0] ENCODER_MASK = {
+    // check symbol 8
+    128'h228FB71A6E8F9465FF268DF89EAFA617,
+    128'h11C7DB0D37C74A327F93C67CCFD7D38B,
+    128'h0863ED869B63A5993F49E3BEE7EB6945,
+    128'h84B1F6C3CDB152CC1F24F1DF73753422,
+    128'hE0D7CCFB88D73D03F0B4F597A715BC06,
+    128'h5264D1E7AA648AE4077C7733CD257894,
+    128'h8B3DDF69BB3D5197FC9836E178BD9A5D,
+    128'h451E6F34DD1E28CBFE4C1BF03C5E4D2E,
+    // check symbol 7
+    128'h8BD418CE1B982EE07F738D70022D3463,
+    128'h456A0C678D4C17703F39C6B801961AB1,
+    128'h22B50633C6268BB81F9CE35C804B0D58,
+    128'h11DA8319E393455C0FCEF1AE4025862C,
+    128'h83B9D942EAD10C4EF814F527223FF775,
+    128'h4A08F4EFEEF028C7037977631332CFD9,
+    128'h2E5062396C60BA83FECF36C10BB4D38F,
+    128'h17A8319C36305DC1FFE71BE0055A69C7,
+    // check symbol 6
+    128'h1E0C52CE049C0ED9A2717B5E1CDD4089,
+    128'h8F06A96782CE07EC5138BDAF8E6E2044,
+    128'hC783543341670376281C5ED7473710A2,
+    128'h63C12A19A033813B948EAFEB239B8851,
+    128'hAFECC7425485CE44E836AC2B8D1084A1,
+    128'hC97A31EF2EDE697B566A2D4BDA558259,
+    128'h7A314A3913733A6489C4ED7B71770125,
+    128'h3D18A59C09391DB244E2F6BD38BB8012,
+    // check symbol 5
+    128'h36581887F5421DA3287C12E45BF88A7F,
+    128'h1B2C0C43FA210ED194BE89F2AD7CC53F,
+    128'h8D1606A17D9007684ADF44F9D6BE621F,
+    128'hC60B83D03EC803B4A56FA2FC6BDF310F,
+    128'hD55DD96F6AA69CF97ACB431A6E9792F8,
+    128'hDC76F4304091D35F1519B3E96C334303,
+    128'hD863621FD50A748CA2F04B906DE12BFE,
+    128'h6CB1310FEA853A4651F825C8B6F015FF,
+    // check symbol 4
+    128'h70B33511A27031C109CA07BA91C16587,
+    128'hB8599A0851B818E004E5035D48E03243,
+    128'h5CAC4D84285C0C708272812EA47099A1,
+    128'hAE56A6C294AE06B841B9C017D2B8CCD0,
+    128'h2798E670E827B29DA9166731789D036F,
+    128'h63FFC6A95663E88F5DC134A2AD8FE430,
+    128'hC1CCD64589C1C506272A1DEB4706971F,
+    128'hE0666B2244E0628313950E752383CB0F,
+    // check symbol 3
+    128'hE0B86595B36A17EC3B871DDDADF8C895,
+    128'h705C32CA59B58B769D430E6ED67CE4CA,
+    128'hB8AE99E5ACDA453B4EA107376BBEF2E5,
+    128'h5C57CC72566D229D27D0039B35DFF972,
+    128'h4E13032C98DC06A2286F9C103797342C,
+    128'hC7B1E483FF8494BDAF30D3553633D283,
+    128'h83E09754CCA85DB2EC1F7477B6E12154,
+    128'hC170CB2A66D42ED9760F3ABB5BF0902A,
+    // check symbol 2
+    128'h47A4476F41F70E91F50997F9C10C5F47,
+    128'h23D223B7A0FB0748FA04CBFCE0062F23,
+    128'h91E991DB50FD03A47D8265FE70839791,
+    128'h487448EDA87E81D23E4132FFB8C1CB48,
+    128'hE39EE3999548CE786AA90E869DEC3AE3,
+    128'hB66BB6A38B5369AD405D903A8F7A42B6,
+    128'h1C911CBE04DE3A47D5275FE406317E1C,
+    128'h8E488EDF82EF1D23EA132FF28318BF8E,
+    // check symbol 1
+    128'h16C71EF094C14E84EBCE95C9BFD07033,
+    128'h0B638FF84AE027C27567CA645FE8B819,
+    128'h05B1C77CA5701361BA33E5B22FF45C8C,
+    128'h025863BE52B809B05D1972D9977AAE46,
+    128'h17EBAF2F3D9D4A5CC5422C2574ED2790,
+    128'h9DB2C9678A8FEB2A89EF83DB852663FB,
+    128'h581E7AC351063B11AF395424FD43C1CE,
+    128'h2C8F3DE128839D08D79C2A927EA1E067,
+    // check symbol 0
+    128'hC0E76C06C0654F47A652F1E519C25A64,
+    128'h607336836032A723D3A978728C612DB2,
+    128'h30391BC13099539169543CB946B096D9,
+    128'h989C8DE098CC2948342A9EDCA3D84BEC,
+    128'h8C29AA768C035BE3BCC73E0BC8AE7F12,
+    128'h86F3B93D86E4E2B678316EE0FD9565ED,
+    128'h039EB01803973E1C9A4AC69567086892,
+    128'h81CFD80C81CB9F8E4DA5E3CA3384B4C9
+  };
+  // generated masks end
 
 endpackage

@@ -38,12 +38,9 @@ module raim_dec_correct
   logic                       stage_clk;
 
   // Erasure values of every data symbol, as if its own channel were marked
-  always_comb begin
-    for (int d = 0; d < DATA_SYMBOLS; d++) begin
-      erasure_value[d] = '0;
-      for (int i = 0; i < CHANNEL_SYMBOLS; i++) begin
-        erasure_value[d] = erasure_value[d] ^ gf_mul(in_erasure[i], ERASURE_SOLVER[d][i]);
-      end
+  for (genvar d = 0; d < DATA_SYMBOLS; d++) begin : g_erasure
+    for (genvar b = 0; b < SYMBOL_BITS; b++) begin : g_bit
+      assign erasure_value[d][b] = ^(in_erasure & SOLVER_MASK[d][b]);
     end
   end
 

@@ -32,13 +32,10 @@ module raim_dec_forney
   logic                                       stage_clk;
 
   // Forney syndromes T5 .. T8 of every channel's erasure locator
-  always_comb begin
-    for (int m = 0; m < CHANNELS; m++) begin
-      for (int k = 0; k < FORNEY_SYMBOLS; k++) begin
-        forney[m][k] = '0;
-        for (int l = 0; l < ERASURE_TERMS; l++) begin
-          forney[m][k] = forney[m][k] ^ gf_mul(in_syndrome[CHANNEL_SYMBOLS + k - l], ERASURE_LOCATOR[m][l]);
-        end
+  for (genvar m = 0; m < CHANNELS; m++) begin : g_channel
+    for (genvar k = 0; k < FORNEY_SYMBOLS; k++) begin : g_symbol
+      for (genvar b = 0; b < SYMBOL_BITS; b++) begin : g_bit
+        assign forney[m][k][b] = ^(in_syndrome & FORNEY_MASK[m][k][b]);
       end
     end
   end

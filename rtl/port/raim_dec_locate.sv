@@ -31,54 +31,47 @@ module raim_dec_locate
   output logic [SIDE_BITS-1:0]          out_side
 );
 
-  logic [MARK_STATES-1:0]        state;
-  logic [CODE_SYMBOLS-1:0]       hit;
-  logic                          first_zero;
-  logic                          located;
-  logic                          consistent;
-  symbol_t [CHANNEL_SYMBOLS-1:1] power;
-  symbol_t                       scale;
-  logic [DATA_SYMBOLS-1:0]       error;
-  logic                          stage_clk;
+  logic [MARK_STATES-1:0]                  state;
+  symbol_t [CODE_SYMBOLS-1:0]              product;
+  logic [CODE_SYMBOLS-1:0]                 hit;
+  logic                                    first_zero;
+  logic                                    located;
+  logic                                    consistent;
+  symbol_t [CHANNEL_SYMBOLS-1:1]           power;
+  logic [SYMBOL_BITS-1:0][MARK_STATES-1:0] scale_by_state;
+  symbol_t                                 scale;
+  logic [DATA_SYMBOLS-1:0]                 error;
+  logic                                    stage_clk;
 
   // Mark state, one-hot
-  always_comb begin
-    state[CHANNELS-1:0] = in_marked;
-    state[STATE_NONE] = ~|in_marked;
-  end
+  assign state[CHANNELS-1:0] = in_marked;
+  assign state[STATE_NONE] = ~|in_marked;
 
   // Error position: W1 = X W0 with X the locator of a position outside the
   // mark. W0 and W1 must fit either no error or exactly one located error.
-  always_comb begin
-    first_zero = (in_work[0] == '0);
-    for (int p = 0; p < CODE_SYMBOLS; p++) begin
-      hit[p] = (in_work[1] == gf_mul(in_work[0], LOCATOR_POWER[1][p])) && !first_zero && !in_marked[symbol_channel(p)];
+  assign first_zero = (in_work[0] == '0);
+
+  for (genvar p = 0; p < CODE_SYMBOLS; p++) begin : g_position
+    localparam int CHANNEL = symbol_channel(p);
+    for (genvar b = 0; b < SYMBOL_BITS; b++) begin : g_bit
+      assign product[p][b] = ^(in_work[0] & POSITION_MASK[p][b]);
     end
-    located = |hit;
-    consistent = first_zero ? (in_work[1] == '0) : located;
-    for (int d = 0; d < DATA_SYMBOLS; d++) begin
-      error[d] = hit[CHECK_SYMBOLS + d];
-    end
+    assign hit[p] = (in_work[1] == product[p]) && !first_zero && !in_marked[CHANNEL];
   end
 
+  assign located = |hit;
+  assign consistent = first_zero ? (in_work[1] == '0) : located;
+  assign error = hit[CODE_SYMBOLS-1:CHECK_SYMBOLS];
+
   // Powers and scale of the located position
-  always_comb begin
-    power = '0;
-    for (int k = 1; k < CHANNEL_SYMBOLS; k++) begin
-      for (int p = 0; p < CODE_SYMBOLS; p++) begin
-        if (hit[p]) begin
-          power[k] = power[k] | LOCATOR_POWER[k][p];
-        end
-      end
+  for (genvar b = 0; b < SYMBOL_BITS; b++) begin : g_bit
+    for (genvar k = 1; k < CHANNEL_SYMBOLS; k++) begin : g_power
+      assign power[k][b] = |(hit & POWER_MASK[k][b]);
     end
-    scale = '0;
-    for (int s = 0; s < MARK_STATES; s++) begin
-      for (int p = 0; p < CODE_SYMBOLS; p++) begin
-        if (state[s] && hit[p]) begin
-          scale = scale | ERROR_SCALE[s][p];
-        end
-      end
+    for (genvar s = 0; s < MARK_STATES; s++) begin : g_state
+      assign scale_by_state[b][s] = state[s] && |(hit & SCALE_MASK[s][b]);
     end
+    assign scale[b] = |scale_by_state[b];
   end
 
   // Registers

@@ -24,29 +24,21 @@ module raim_dec_syndrome
   output logic [SIDE_BITS-1:0]        out_side
 );
 
-  symbol_t [CODE_SYMBOLS-1:0]  received;
   symbol_t [CHECK_SYMBOLS-1:0] syndrome;
   symbol_t [DATA_SYMBOLS-1:0]  data;
   logic [CHANNELS-1:0]         marked;
   logic                        stage_clk;
 
-  // Symbols by position
-  always_comb begin
-    for (int j = 0; j < CODE_SYMBOLS; j++) begin
-      received[j] = in_word[symbol_offset(j) +: SYMBOL_BITS];
-    end
-    for (int d = 0; d < DATA_SYMBOLS; d++) begin
-      data[d] = received[CHECK_SYMBOLS + d];
-    end
+  // Data symbols
+  for (genvar d = 0; d < DATA_SYMBOLS; d++) begin : g_data
+    localparam int OFFSET = symbol_offset(CHECK_SYMBOLS + d);
+    assign data[d] = in_word[OFFSET +: SYMBOL_BITS];
   end
 
   // Syndromes
-  always_comb begin
-    for (int i = 0; i < CHECK_SYMBOLS; i++) begin
-      syndrome[i] = '0;
-      for (int j = 0; j < CODE_SYMBOLS; j++) begin
-        syndrome[i] = syndrome[i] ^ gf_mul(received[j], LOCATOR_POWER[i][j]);
-      end
+  for (genvar i = 0; i < CHECK_SYMBOLS; i++) begin : g_syndrome
+    for (genvar b = 0; b < SYMBOL_BITS; b++) begin : g_bit
+      assign syndrome[i][b] = ^(in_word & SYNDROME_MASK[i][b]);
     end
   end
 

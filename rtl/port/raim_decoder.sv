@@ -24,6 +24,39 @@ module raim_decoder
 );
 
   // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  // The word is registered ahead of the syndrome trees, to keep the pop
+  // multiplexers of the alignment buffers out of their cycle.
+  logic                 input_valid;
+  logic [199:0]         input_word;
+  logic [2:0]           input_mark;
+  logic [SIDE_BITS-1:0] input_side;
+  logic                 input_clk;
+
+  raim_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
+    input_word <= in_word;
+    input_mark <= in_mark;
+    input_side <= in_side;
+  end
+
+  // --------------------------------------------------------------------------
   // Stage 1: syndromes
   // --------------------------------------------------------------------------
 
@@ -39,10 +72,10 @@ module raim_decoder
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (test_enable),
-    .in_valid     (in_valid),
-    .in_word      (in_word),
-    .in_mark      (in_mark),
-    .in_side      (in_side),
+    .in_valid     (input_valid),
+    .in_word      (input_word),
+    .in_mark      (input_mark),
+    .in_side      (input_side),
     .out_valid    (syndrome_valid),
     .out_syndrome (syndrome),
     .out_marked   (syndrome_marked),

@@ -28,22 +28,20 @@ module raim_encoder
   logic                        stage_clk;
 
   // Check symbols
-  always_comb begin
-    data = in_data;
-    for (int k = 0; k < CHECK_SYMBOLS; k++) begin
-      check[k] = '0;
-      for (int d = 0; d < DATA_SYMBOLS; d++) begin
-        check[k] = check[k] ^ gf_mul(data[d], ENCODER_REMAINDER[d][k]);
-      end
+  assign data = in_data;
+
+  for (genvar k = 0; k < CHECK_SYMBOLS; k++) begin : g_check
+    for (genvar b = 0; b < SYMBOL_BITS; b++) begin : g_bit
+      assign check[k][b] = ^(in_data & ENCODER_MASK[k][b]);
     end
   end
 
   // Striping
-  always_comb begin
-    codeword = {data, check};
-    for (int j = 0; j < CODE_SYMBOLS; j++) begin
-      word[symbol_offset(j) +: SYMBOL_BITS] = codeword[j];
-    end
+  assign codeword = {data, check};
+
+  for (genvar j = 0; j < CODE_SYMBOLS; j++) begin : g_stripe
+    localparam int OFFSET = symbol_offset(j);
+    assign word[OFFSET +: SYMBOL_BITS] = codeword[j];
   end
 
   // Registers

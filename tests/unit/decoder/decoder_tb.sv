@@ -18,221 +18,331 @@ module decoder_tb;
   typedef logic [15:0][7:0] data_t;
 
   // ==========================================================================
-  // Reference field and code
+  // Reference code model
   // ==========================================================================
 
-  // Typed in from the Cardwell-RAIM interface specification, section 5.3
-  localparam int FIELD_POLY = 'h11D;
-  localparam int ROOTS      = 9;
+  // Calls go through a class, so that the simulator builds each function
+  // once instead of inlining it into every caller.
+  class rs;
 
-  int    exp_table [0:509];
-  int    log_table [0:255];
-  int    generator [0:9];
+    // ------------------------------------------------------------------------
+    // Field and code
+    // ------------------------------------------------------------------------
 
-  function automatic logic [7:0] gmul(input logic [7:0] a, input logic [7:0] b);
-    if (a == 0 || b == 0) begin
-      return 8'h00;
-    end
-    return 8'(exp_table[log_table[a] + log_table[b]]);
-  endfunction
+    // Typed in from the Cardwell-RAIM interface specification, section 5.3
+    localparam int FIELD_POLY = 'h11D;
+    localparam int ROOTS      = 9;
 
-  function automatic logic [7:0] ginv(input logic [7:0] a);
-    return 8'(exp_table[255 - log_table[a]]);
-  endfunction
+    static int exp_table [0:509];
+    static int log_table [0:255];
+    static int generator [0:9];
 
-  function automatic logic [7:0] gpow(input int exponent);
-    return 8'(exp_table[exponent % 255]);
-  endfunction
-
-  task automatic build_field();
-    int value;
-    value = 1;
-    for (int i = 0; i < 255; i++) begin
-      exp_table[i] = value;
-      log_table[value] = i;
-      value = value << 1;
-      if (value >= 256) begin
-        value = value ^ FIELD_POLY;
+    static function logic [7:0] gmul(input logic [7:0] a, input logic [7:0] b);
+      if (a == 0 || b == 0) begin
+        return 8'h00;
       end
-    end
-    for (int i = 255; i < 510; i++) begin
-      exp_table[i] = exp_table[i - 255];
-    end
+      return 8'(exp_table[log_table[a] + log_table[b]]);
+    endfunction
 
-    // g(x) = (x + 1)(x + a) ... (x + a^8), low coefficient first
-    generator = '{default: 0};
-    generator[0] = 1;
-    for (int r = 0; r < ROOTS; r++) begin
-      for (int k = r + 1; k > 0; k--) begin
-        generator[k] = generator[k - 1] ^ gmul(8'(generator[k]), gpow(r));
-      end
-      generator[0] = gmul(8'(generator[0]), gpow(r));
-    end
-  endtask
+    static function logic [7:0] ginv(input logic [7:0] a);
+      return 8'(exp_table[255 - log_table[a]]);
+    endfunction
 
-  // Systematic encoding by long division of x^9 d(x) by g(x)
-  function automatic code_t encode(input data_t data);
-    code_t      code;
-    logic [7:0] remainder [0:24];
-    logic [7:0] factor;
-    for (int j = 0; j < 25; j++) begin
-      remainder[j] = (j >= 9) ? data[j - 9] : 8'h00;
-    end
-    for (int j = 24; j >= 9; j--) begin
-      factor = remainder[j];
-      for (int k = 0; k <= 9; k++) begin
-        remainder[j - 9 + k] = remainder[j - 9 + k] ^ gmul(factor, 8'(generator[k]));
-      end
-    end
-    for (int j = 0; j < 25; j++) begin
-      code[j] = (j >= 9) ? data[j - 9] : remainder[j];
-    end
-    return code;
-  endfunction
+    static function logic [7:0] gpow(input int exponent);
+      return 8'(exp_table[exponent % 255]);
+    endfunction
 
-  function automatic syndrome_t syndromes(input code_t code);
-    syndrome_t result;
-    for (int i = 0; i < ROOTS; i++) begin
-      result[i] = 8'h00;
-      for (int j = 0; j < 25; j++) begin
-        result[i] = result[i] ^ gmul(code[j], gpow(i * j));
-      end
-    end
-    return result;
-  endfunction
-
-  // ==========================================================================
-  // Striping
-  // ==========================================================================
-
-  function automatic int channel_of(input int position);
-    if (position < 4) begin
-      return position;
-    end
-    if (position < 9) begin
-      return 4;
-    end
-    return (position - 9) / 4;
-  endfunction
-
-  function automatic int bit_of(input int position);
-    if (position < 4) begin
-      return 40 * position + 32;
-    end
-    if (position < 9) begin
-      return 160 + 8 * (position - 4);
-    end
-    return 40 * ((position - 9) / 4) + 8 * ((position - 9) % 4);
-  endfunction
-
-  function automatic logic [199:0] stripe(input code_t code);
-    logic [199:0] word;
-    for (int j = 0; j < 25; j++) begin
-      word[bit_of(j) +: 8] = code[j];
-    end
-    return word;
-  endfunction
-
-  // ==========================================================================
-  // Reference decoder
-  // ==========================================================================
-
-  // Solves the first rows of the syndrome equations for errors at the given
-  // positions by Gaussian elimination. Returns 0 when they are inconsistent.
-  function automatic bit solve_errors(input syndrome_t syn, input int rows, input int positions [0:5], input int count, output code_t error);
-    logic [7:0] matrix [0:8][0:6];
-    logic [7:0] row_buffer [0:6];
-    logic [7:0] pivot_inverse;
-    logic [7:0] factor;
-    int         row;
-    int         pivot;
-    error = '0;
-    for (int i = 0; i < rows; i++) begin
-      for (int u = 0; u < count; u++) begin
-        matrix[i][u] = gpow(i * positions[u]);
-      end
-      matrix[i][count] = syn[i];
-    end
-    row = 0;
-    for (int column = 0; column < count; column++) begin
-      pivot = -1;
-      for (int r = row; r < rows; r++) begin
-        if (pivot < 0 && matrix[r][column] != 0) begin
-          pivot = r;
+    static function void build_field();
+      int value;
+      value = 1;
+      for (int i = 0; i < 255; i++) begin
+        exp_table[i] = value;
+        log_table[value] = i;
+        value = value << 1;
+        if (value >= 256) begin
+          value = value ^ FIELD_POLY;
         end
       end
-      if (pivot < 0) begin
-        $error("reference: singular system");
-        return 0;
+      for (int i = 255; i < 510; i++) begin
+        exp_table[i] = exp_table[i - 255];
       end
-      for (int c = 0; c <= count; c++) begin
-        row_buffer[c] = matrix[pivot][c];
-        matrix[pivot][c] = matrix[row][c];
-        matrix[row][c] = row_buffer[c];
+
+      // g(x) = (x + 1)(x + a) ... (x + a^8), low coefficient first
+      generator = '{default: 0};
+      generator[0] = 1;
+      for (int r = 0; r < ROOTS; r++) begin
+        for (int k = r + 1; k > 0; k--) begin
+          generator[k] = generator[k - 1] ^ gmul(8'(generator[k]), gpow(r));
+        end
+        generator[0] = gmul(8'(generator[0]), gpow(r));
       end
-      pivot_inverse = ginv(matrix[row][column]);
-      for (int c = 0; c <= count; c++) begin
-        matrix[row][c] = gmul(matrix[row][c], pivot_inverse);
+    endfunction
+
+    // Systematic encoding by long division of x^9 d(x) by g(x)
+    static function code_t encode(input data_t data);
+      code_t      code;
+      logic [7:0] remainder [0:24];
+      logic [7:0] factor;
+      for (int j = 0; j < 25; j++) begin
+        remainder[j] = (j >= 9) ? data[j - 9] : 8'h00;
       end
-      for (int r = 0; r < rows; r++) begin
-        if (r != row && matrix[r][column] != 0) begin
-          factor = matrix[r][column];
-          for (int c = 0; c <= count; c++) begin
-            matrix[r][c] = matrix[r][c] ^ gmul(factor, matrix[row][c]);
+      for (int j = 24; j >= 9; j--) begin
+        factor = remainder[j];
+        for (int k = 0; k <= 9; k++) begin
+          remainder[j - 9 + k] = remainder[j - 9 + k] ^ gmul(factor, 8'(generator[k]));
+        end
+      end
+      for (int j = 0; j < 25; j++) begin
+        code[j] = (j >= 9) ? data[j - 9] : remainder[j];
+      end
+      return code;
+    endfunction
+
+    static function syndrome_t syndromes(input code_t code);
+      syndrome_t result;
+      for (int i = 0; i < ROOTS; i++) begin
+        result[i] = 8'h00;
+        for (int j = 0; j < 25; j++) begin
+          result[i] = result[i] ^ gmul(code[j], gpow(i * j));
+        end
+      end
+      return result;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Striping
+    // ------------------------------------------------------------------------
+
+    static function int channel_of(input int position);
+      if (position < 4) begin
+        return position;
+      end
+      if (position < 9) begin
+        return 4;
+      end
+      return (position - 9) / 4;
+    endfunction
+
+    static function int bit_of(input int position);
+      if (position < 4) begin
+        return 40 * position + 32;
+      end
+      if (position < 9) begin
+        return 160 + 8 * (position - 4);
+      end
+      return 40 * ((position - 9) / 4) + 8 * ((position - 9) % 4);
+    endfunction
+
+    static function logic [199:0] stripe(input code_t code);
+      logic [199:0] word;
+      for (int j = 0; j < 25; j++) begin
+        word[bit_of(j) +: 8] = code[j];
+      end
+      return word;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Reference decoder
+    // ------------------------------------------------------------------------
+
+    // Solves the first rows of the syndrome equations for errors at the given
+    // positions by Gaussian elimination. Returns 0 when they are inconsistent.
+    static function bit solve_errors(input syndrome_t syn, input int rows, input int positions [0:5], input int count, output code_t error);
+      logic [7:0] matrix [0:8][0:6];
+      logic [7:0] row_buffer [0:6];
+      logic [7:0] pivot_inverse;
+      logic [7:0] factor;
+      int         row;
+      int         pivot;
+      error = '0;
+      for (int i = 0; i < rows; i++) begin
+        for (int u = 0; u < count; u++) begin
+          matrix[i][u] = gpow(i * positions[u]);
+        end
+        matrix[i][count] = syn[i];
+      end
+      row = 0;
+      for (int column = 0; column < count; column++) begin
+        pivot = -1;
+        for (int r = row; r < rows; r++) begin
+          if (pivot < 0 && matrix[r][column] != 0) begin
+            pivot = r;
+          end
+        end
+        if (pivot < 0) begin
+          $error("reference: singular system");
+          return 0;
+        end
+        for (int c = 0; c <= count; c++) begin
+          row_buffer[c] = matrix[pivot][c];
+          matrix[pivot][c] = matrix[row][c];
+          matrix[row][c] = row_buffer[c];
+        end
+        pivot_inverse = ginv(matrix[row][column]);
+        for (int c = 0; c <= count; c++) begin
+          matrix[row][c] = gmul(matrix[row][c], pivot_inverse);
+        end
+        for (int r = 0; r < rows; r++) begin
+          if (r != row && matrix[r][column] != 0) begin
+            factor = matrix[r][column];
+            for (int c = 0; c <= count; c++) begin
+              matrix[r][c] = matrix[r][c] ^ gmul(factor, matrix[row][c]);
+            end
+          end
+        end
+        row++;
+      end
+      for (int r = row; r < rows; r++) begin
+        if (matrix[r][count] != 0) begin
+          return 0;
+        end
+      end
+      for (int u = 0; u < count; u++) begin
+        error[positions[u]] = matrix[u][count];
+      end
+      return 1;
+    endfunction
+
+    // Marked channel as erasures plus at most one error anywhere else
+    static function void reference_decode(input code_t received, input int mark, output data_t data, output logic [1:0] status);
+      syndrome_t syn;
+      code_t     error;
+      code_t     corrected;
+      int        positions [0:5];
+      int        count;
+      bit        found;
+      syn = syndromes(received);
+      count = 0;
+      if (mark < 5) begin
+        for (int j = 0; j < 25; j++) begin
+          if (channel_of(j) == mark) begin
+            positions[count] = j;
+            count++;
           end
         end
       end
-      row++;
-    end
-    for (int r = row; r < rows; r++) begin
-      if (matrix[r][count] != 0) begin
-        return 0;
+      found = (count == 0) ? (syn == '0) : solve_errors(syn, ROOTS, positions, count, error);
+      if (count == 0) begin
+        error = '0;
       end
-    end
-    for (int u = 0; u < count; u++) begin
-      error[positions[u]] = matrix[u][count];
-    end
-    return 1;
-  endfunction
+      for (int p = 0; p < 25 && !found; p++) begin
+        if (mark >= 5 || channel_of(p) != mark) begin
+          positions[count] = p;
+          found = solve_errors(syn, ROOTS, positions, count + 1, error);
+        end
+      end
+      corrected = received ^ error;
+      data = corrected[24:9];
+      if (!found) begin
+        status = CW_UNCORR;
+      end else if (error == '0) begin
+        status = CW_CLEAN;
+      end else begin
+        status = CW_CORRECTED;
+      end
+    endfunction
 
-  // Marked channel as erasures plus at most one error anywhere else
-  function automatic void reference_decode(input code_t received, input int mark, output data_t data, output logic [1:0] status);
-    syndrome_t syn;
-    code_t     error;
-    code_t     corrected;
-    int        positions [0:5];
-    int        count;
-    bit        found;
-    syn = syndromes(received);
-    count = 0;
-    if (mark < 5) begin
-      for (int j = 0; j < 25; j++) begin
-        if (channel_of(j) == mark) begin
-          positions[count] = j;
+    // ------------------------------------------------------------------------
+    // Error patterns
+    // ------------------------------------------------------------------------
+
+    static function data_t random_data();
+      data_t data;
+      for (int d = 0; d < 16; d++) begin
+        data[d] = 8'($urandom);
+      end
+      return data;
+    endfunction
+
+    // Random nonzero errors at distinct positions outside the marked channel
+    static function code_t add_errors(input code_t code, input int mark, input int errors);
+      logic [24:0] used;
+      int          position;
+      used = '0;
+      while ($countones(used) < errors) begin
+        position = $urandom_range(24, 0);
+        if (!used[position] && (mark >= 5 || channel_of(position) != mark)) begin
+          code[position] = code[position] ^ 8'($urandom_range(255, 1));
+          used[position] = 1'b1;
+        end
+      end
+      return code;
+    endfunction
+
+    // Five errors whose syndromes S0 .. S3 vanish, so that only S4 .. S8
+    // show them: four values solve the first four equations for the fifth.
+    static function code_t add_hidden_errors(input code_t code);
+      logic [24:0] used;
+      int          positions [0:5];
+      int          count;
+      syndrome_t   target;
+      code_t       error;
+      logic [7:0]  last;
+      used = '0;
+      count = 0;
+      while (count < 5) begin
+        positions[count] = $urandom_range(24, 0);
+        if (!used[positions[count]]) begin
+          used[positions[count]] = 1'b1;
           count++;
         end
       end
-    end
-    found = (count == 0) ? (syn == '0) : solve_errors(syn, ROOTS, positions, count, error);
-    if (count == 0) begin
-      error = '0;
-    end
-    for (int p = 0; p < 25 && !found; p++) begin
-      if (mark >= 5 || channel_of(p) != mark) begin
-        positions[count] = p;
-        found = solve_errors(syn, ROOTS, positions, count + 1, error);
+      last = 8'($urandom_range(255, 1));
+      for (int i = 0; i < ROOTS; i++) begin
+        target[i] = gmul(last, gpow(i * positions[4]));
       end
-    end
-    corrected = received ^ error;
-    data = corrected[24:9];
-    if (!found) begin
-      status = CW_UNCORR;
-    end else if (error == '0) begin
-      status = CW_CLEAN;
-    end else begin
-      status = CW_CORRECTED;
-    end
-  endfunction
+      if (!solve_errors(target, 4, positions, 4, error)) begin
+        $error("hidden pattern has no solution");
+      end
+      error[positions[4]] = last;
+      return code ^ error;
+    endfunction
+
+    // Errors outside the marked channel, and away from one other position,
+    // whose first Forney syndromes T5 .. T(4+count) equal the target. An error
+    // Y at X adds Y X^k times the product of (X + Xe) over the erased locators
+    // Xe to T(5+k).
+    static function code_t add_forney_errors(input code_t code, input int mark, input int avoid, input int count, input syndrome_t target);
+      logic [24:0] used;
+      int          positions [0:5];
+      int          placed;
+      code_t       weighted;
+      logic [7:0]  weight;
+      used = '0;
+      placed = 0;
+      while (placed < count) begin
+        positions[placed] = $urandom_range(24, 0);
+        if (!used[positions[placed]] && channel_of(positions[placed]) != mark && positions[placed] != avoid) begin
+          used[positions[placed]] = 1'b1;
+          placed++;
+        end
+      end
+      if (!solve_errors(target, count, positions, count, weighted)) begin
+        $error("Forney pattern has no solution");
+      end
+      for (int u = 0; u < count; u++) begin
+        weight = 8'h01;
+        for (int j = 0; j < 25; j++) begin
+          if (channel_of(j) == mark) begin
+            weight = gmul(weight, gpow(positions[u]) ^ gpow(j));
+          end
+        end
+        code[positions[u]] = code[positions[u]] ^ gmul(weighted[positions[u]], ginv(weight));
+      end
+      return code;
+    endfunction
+
+    // Garbage in about half the symbols of a marked channel
+    static function code_t erase(input code_t code, input int mark);
+      for (int j = 0; j < 25; j++) begin
+        if (mark < 5 && channel_of(j) == mark && $urandom_range(1, 0) == 1) begin
+          code[j] = 8'($urandom);
+        end
+      end
+      return code;
+    endfunction
+
+  endclass
 
   // ==========================================================================
   // Devices under test
@@ -413,109 +523,13 @@ module decoder_tb;
     dec_in_word = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   endtask
 
-  function automatic data_t random_data();
-    data_t data;
-    for (int d = 0; d < 16; d++) begin
-      data[d] = 8'($urandom);
-    end
-    return data;
-  endfunction
-
-  // Random nonzero errors at distinct positions outside the marked channel
-  function automatic code_t add_errors(input code_t code, input int mark, input int errors);
-    logic [24:0] used;
-    int          position;
-    used = '0;
-    while ($countones(used) < errors) begin
-      position = $urandom_range(24, 0);
-      if (!used[position] && (mark >= 5 || channel_of(position) != mark)) begin
-        code[position] = code[position] ^ 8'($urandom_range(255, 1));
-        used[position] = 1'b1;
-      end
-    end
-    return code;
-  endfunction
-
-  // Five errors whose syndromes S0 .. S3 vanish, so that only S4 .. S8
-  // show them: four values solve the first four equations for the fifth.
-  function automatic code_t add_hidden_errors(input code_t code);
-    logic [24:0] used;
-    int          positions [0:5];
-    int          count;
-    syndrome_t   target;
-    code_t       error;
-    logic [7:0]  last;
-    used = '0;
-    count = 0;
-    while (count < 5) begin
-      positions[count] = $urandom_range(24, 0);
-      if (!used[positions[count]]) begin
-        used[positions[count]] = 1'b1;
-        count++;
-      end
-    end
-    last = 8'($urandom_range(255, 1));
-    for (int i = 0; i < ROOTS; i++) begin
-      target[i] = gmul(last, gpow(i * positions[4]));
-    end
-    if (!solve_errors(target, 4, positions, 4, error)) begin
-      $error("hidden pattern has no solution");
-    end
-    error[positions[4]] = last;
-    return code ^ error;
-  endfunction
-
-  // Errors outside the marked channel, and away from one other position,
-  // whose first Forney syndromes T5 .. T(4+count) equal the target. An error
-  // Y at X adds Y X^k times the product of (X + Xe) over the erased locators
-  // Xe to T(5+k).
-  function automatic code_t add_forney_errors(input code_t code, input int mark, input int avoid, input int count, input syndrome_t target);
-    logic [24:0] used;
-    int          positions [0:5];
-    int          placed;
-    code_t       weighted;
-    logic [7:0]  weight;
-    used = '0;
-    placed = 0;
-    while (placed < count) begin
-      positions[placed] = $urandom_range(24, 0);
-      if (!used[positions[placed]] && channel_of(positions[placed]) != mark && positions[placed] != avoid) begin
-        used[positions[placed]] = 1'b1;
-        placed++;
-      end
-    end
-    if (!solve_errors(target, count, positions, count, weighted)) begin
-      $error("Forney pattern has no solution");
-    end
-    for (int u = 0; u < count; u++) begin
-      weight = 8'h01;
-      for (int j = 0; j < 25; j++) begin
-        if (channel_of(j) == mark) begin
-          weight = gmul(weight, gpow(positions[u]) ^ gpow(j));
-        end
-      end
-      code[positions[u]] = code[positions[u]] ^ gmul(weighted[positions[u]], ginv(weight));
-    end
-    return code;
-  endfunction
-
-  // Garbage in about half the symbols of a marked channel
-  function automatic code_t erase(input code_t code, input int mark);
-    for (int j = 0; j < 25; j++) begin
-      if (mark < 5 && channel_of(j) == mark && $urandom_range(1, 0) == 1) begin
-        code[j] = 8'($urandom);
-      end
-    end
-    return code;
-  endfunction
-
   // Sends one received codeword. The expected result comes from the
   // reference decoder, which must also agree with what the stimulus knows.
   task automatic send(input code_t sent, input code_t received, input int mark, input kind_t kind, input outcome_t outcome);
     data_t                data;
     logic [1:0]           status;
     logic [SIDE_BITS-1:0] side;
-    reference_decode(received, mark, data, status);
+    rs::reference_decode(received, mark, data, status);
     if (outcome == REJECTED && status != CW_UNCORR) begin
       fail($sformatf("reference decoded a pattern it must reject (%s)", KIND_NAME[kind]));
     end
@@ -528,7 +542,7 @@ module decoder_tb;
     @(negedge clk);
     side = SIDE_BITS'($urandom);
     dec_in_valid = 1'b1;
-    dec_in_word = stripe(received);
+    dec_in_word = rs::stripe(received);
     dec_in_mark = 3'(mark);
     dec_in_side = side;
     decoder_queue.push_back('{due: cycle + DECODER_LATENCY, data: data, status: status, side: side, kind: kind});
@@ -540,12 +554,12 @@ module decoder_tb;
     for (int n = 0; n < count; n++) begin
       @(negedge clk);
       enc_in_valid = ($urandom_range(4, 0) != 0);
-      data = random_data();
+      data = rs::random_data();
       side = SIDE_BITS'($urandom);
       enc_in_data = data;
       enc_in_side = side;
       if (enc_in_valid) begin
-        encoder_queue.push_back('{due: cycle + ENCODER_LATENCY, word: stripe(encode(data)), side: side});
+        encoder_queue.push_back('{due: cycle + ENCODER_LATENCY, word: rs::stripe(rs::encode(data)), side: side});
       end
     end
     @(negedge clk);
@@ -569,9 +583,9 @@ module decoder_tb;
       end
     end
     rst_n = 1'b1;
-    sent = encode(random_data());
+    sent = rs::encode(rs::random_data());
     dec_in_valid = 1'b1;
-    dec_in_word = stripe(sent);
+    dec_in_word = rs::stripe(sent);
     dec_in_mark = 3'(NO_MARK);
     dec_in_side = '1;
     decoder_queue.push_back('{due: cycle + DECODER_LATENCY, data: sent[24:9], status: CW_CLEAN, side: '1, kind: KIND_CLEAN});
@@ -588,7 +602,7 @@ module decoder_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    build_field();
+    rs::build_field();
     if (DECODER_LATENCY > 8) begin
       fail("decoder latency above 8 cycles");
     end
@@ -599,8 +613,8 @@ module decoder_tb;
     // Clean words with every mark state, erased symbols left intact or not
     for (int n = 0; n < 1800; n++) begin
       mark = marks[n % 6];
-      sent = encode(random_data());
-      received = (n % 12 < 6) ? sent : erase(sent, mark);
+      sent = rs::encode(rs::random_data());
+      received = (n % 12 < 6) ? sent : rs::erase(sent, mark);
       send(sent, received, mark, KIND_CLEAN, CORRECTABLE);
     end
 
@@ -609,8 +623,8 @@ module decoder_tb;
       for (int s = 0; s < 6; s++) begin
         for (int position = 0; position < 25; position++) begin
           mark = marks[s];
-          sent = encode(random_data());
-          received = erase(sent, mark);
+          sent = rs::encode(rs::random_data());
+          received = rs::erase(sent, mark);
           received[position] = received[position] ^ 8'($urandom_range(255, 1));
           send(sent, received, mark, KIND_SINGLE, CORRECTABLE);
         end
@@ -623,31 +637,31 @@ module decoder_tb;
 
     // Uncorrectable patterns, which must never come back clean or corrected
     for (int n = 0; n < 2000; n++) begin
-      sent = encode(random_data());
-      send(sent, add_errors(sent, NO_MARK, 2), NO_MARK, KIND_TWO, REJECTED);
+      sent = rs::encode(rs::random_data());
+      send(sent, rs::add_errors(sent, NO_MARK, 2), NO_MARK, KIND_TWO, REJECTED);
     end
     reset_in_traffic();
     for (int n = 0; n < 2000; n++) begin
-      sent = encode(random_data());
-      send(sent, add_errors(sent, NO_MARK, 3), NO_MARK, KIND_THREE, REJECTED);
+      sent = rs::encode(rs::random_data());
+      send(sent, rs::add_errors(sent, NO_MARK, 3), NO_MARK, KIND_THREE, REJECTED);
     end
     for (int n = 0; n < 2500; n++) begin
       mark = marks[n % 5];
-      sent = encode(random_data());
-      send(sent, add_errors(erase(sent, mark), mark, 2), mark, KIND_MARK_TWO, REJECTED);
+      sent = rs::encode(rs::random_data());
+      send(sent, rs::add_errors(rs::erase(sent, mark), mark, 2), mark, KIND_MARK_TWO, REJECTED);
     end
     for (int n = 0; n < 1500; n++) begin
       mark = marks[n % 5];
-      sent = encode(random_data());
-      send(sent, add_errors(erase(sent, mark), mark, 3), mark, KIND_MARK_THREE, REJECTED);
+      sent = rs::encode(rs::random_data());
+      send(sent, rs::add_errors(rs::erase(sent, mark), mark, 3), mark, KIND_MARK_THREE, REJECTED);
     end
 
     // Patterns that only the last five syndromes reveal
     for (int n = 0; n < 1000; n++) begin
-      sent = encode(random_data());
-      received = add_hidden_errors(sent);
+      sent = rs::encode(rs::random_data());
+      received = rs::add_hidden_errors(sent);
       send(sent, received, NO_MARK, KIND_HIDDEN_FIVE, REJECTED);
-      send(sent, add_errors(received, NO_MARK, 1), NO_MARK, KIND_HIDDEN_SIX, REJECTED);
+      send(sent, rs::add_errors(received, NO_MARK, 1), NO_MARK, KIND_HIDDEN_SIX, REJECTED);
     end
 
     // Patterns shaped against the Forney syndromes of the mark
@@ -656,33 +670,33 @@ module decoder_tb;
       int        position;
       logic [7:0] value;
       mark = marks[n % 5];
-      sent = encode(random_data());
+      sent = rs::encode(rs::random_data());
       value = 8'($urandom_range(255, 1));
       case (n % 3)
         0: begin
           do begin
             position = $urandom_range(24, 0);
-          end while (channel_of(position) == mark);
+          end while (rs::channel_of(position) == mark);
           for (int k = 0; k < 9; k++) begin
-            target[k] = gmul(value, gpow(k * position));
+            target[k] = rs::gmul(value, rs::gpow(k * position));
           end
-          received = add_forney_errors(erase(sent, mark), mark, position, 3, target);
+          received = rs::add_forney_errors(rs::erase(sent, mark), mark, position, 3, target);
           send(sent, received, mark, KIND_FORNEY_THREE, REJECTED);
         end
         1: begin
           do begin
             position = $urandom_range(24, 0);
-          end while (channel_of(position) != mark);
+          end while (rs::channel_of(position) != mark);
           for (int k = 0; k < 9; k++) begin
-            target[k] = gmul(value, gpow(k * position));
+            target[k] = rs::gmul(value, rs::gpow(k * position));
           end
-          received = add_forney_errors(erase(sent, mark), mark, position, 4, target);
+          received = rs::add_forney_errors(rs::erase(sent, mark), mark, position, 4, target);
           send(sent, received, mark, KIND_AIMED_AT_MARK, UNKNOWN);
         end
         default: begin
           target = '0;
           target[1] = value;
-          received = add_forney_errors(erase(sent, mark), mark, -1, 4, target);
+          received = rs::add_forney_errors(rs::erase(sent, mark), mark, -1, 4, target);
           send(sent, received, mark, KIND_FIRST_ZERO, UNKNOWN);
         end
       endcase
@@ -691,8 +705,8 @@ module decoder_tb;
     // Beyond the guarantee the reference decides
     for (int n = 0; n < 1000; n++) begin
       mark = marks[n % 5];
-      sent = encode(random_data());
-      received = add_errors(erase(sent, mark), mark, 4);
+      sent = rs::encode(rs::random_data());
+      received = rs::add_errors(rs::erase(sent, mark), mark, 4);
       send(sent, received, mark, KIND_MARK_FOUR, UNKNOWN);
     end
     test_enable = 1'b1;

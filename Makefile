@@ -75,6 +75,7 @@ ci-early: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_top level-synth level-early EARLY_INPUT=synth.v
 
 ci-checks: check-reset-xstate check-rate-switch
+	python3 scripts/gen_code_masks.py --check
 
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-floorplan-check CHECK_STAGE=8_scan_stitch

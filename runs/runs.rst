@@ -22,6 +22,8 @@ align-6          synthesis          -171 (est.)     n/a             n/a        n
 port-01          global placement   n/a             n/a             n/a        0.099      n/a   n/a         ``flow_checks.rst``
 port-02          detailed place     +39.7           0               +25.6      0.099      n/a   5,660       ``placement_01.rst``
 top-01           detailed place     -35.7 (core)    -35.7 (core)    +26.7      0.099      n/a   6,327       ``placement_01.rst``
+port-03          detailed place     +49.3           0               +23.6      0.099      n/a   5,398         ``placement_02.rst``
+top-02           detailed place     +72.6 (core)    0 (core)        +23.1      0.099      n/a   6,082       ``placement_02.rst``
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 
 2. Notes

@@ -54,9 +54,10 @@ BENCH_CHECKS ?= lock,design,bench
 
 # CI: the bench, the partition through global placement and scan stitching,
 # its equivalence with the RTL, both levels' early sign-off, and the
-# floorplan and scan check. Every part runs even when an earlier one fails,
+# floorplan and scan check, and the rate-switch and reset simulations. Every
+# part runs even when an earlier one fails,
 # and any failure fails CI.
-CI_PARTS = ci-bench ci-flow ci-equivalence ci-early ci-floorplan
+CI_PARTS = ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-checks
 .PHONY: $(CI_PARTS)
 
 ci:

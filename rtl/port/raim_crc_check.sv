@@ -13,11 +13,13 @@ module raim_crc_check
   input  logic                    in_beat_valid,
   input  logic                    in_valid,
   input  logic [3:0]              in_position,
+  input  logic                    in_leading,
   input  logic [BEAT_BITS-1:0]    in_beat,
 
   // Beat with its verdict, to the alignment buffer
   output logic                    out_valid,
   output logic                    out_start,
+  output logic                    out_leading,
   output logic                    out_fail,
   output logic [PAYLOAD_BITS-1:0] out_payload
 );
@@ -72,13 +74,15 @@ module raim_crc_check
   // Verdict, carried with the fourth beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_start <= 1'b0;
-      out_fail  <= 1'b0;
+      out_valid   <= 1'b0;
+      out_start   <= 1'b0;
+      out_leading <= 1'b0;
+      out_fail    <= 1'b0;
     end else begin
-      out_valid <= in_valid;
-      out_start <= in_position == 4'd0;
-      out_fail  <= frame_last && (payload_part ^ sum_part) != crc_received;
+      out_valid   <= in_valid;
+      out_start   <= in_position == 4'd0;
+      out_leading <= in_leading;
+      out_fail    <= frame_last && (payload_part ^ sum_part) != crc_received;
     end
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// raim_link_receive.sv : receive pins, line framing and answer windows
+// raim_link_receive.sv : receive pins, line framing and answer tracking
 // ============================================================================
 
 module raim_link_receive
@@ -22,21 +22,16 @@ module raim_link_receive
   // Beats at the pins and beats of lines kept, to the CRC checks
   output logic [CHANNELS-1:0]          beat_seen,
   output logic [CHANNELS-1:0]          beat_valid,
+  output logic [CHANNELS-1:0]          beat_leading,
   output logic [CHANNELS-1:0][3:0]     beat_position,
   output logic [CHANNELS-1:0][BEAT_BITS-1:0] beat_data,
 
   // Answers
-  output logic                         window_open,
+  output logic                         answer_start,
   output logic                         flushing_line,
   output logic                         wack_valid,
   output logic [CHANNELS-1:0]          wack_ok
 );
-
-  // A read answer opens a window at the first line start of any channel.
-  // Starts on other channels within LINE_BEATS cycles belong to the same
-  // answer, because the skew between channels is far less than a line.
-  localparam int WINDOW_BITS = $clog2(LINE_BEATS) + 1;
-  localparam logic [WINDOW_BITS-1:0] WINDOW_CLOSED = WINDOW_BITS'(LINE_BEATS);
 
   // ==========================================================================
   // Pin registers
@@ -64,27 +59,97 @@ module raim_link_receive
   end
 
   // ==========================================================================
-  // Answer windows
+  // Answers
   // ==========================================================================
 
-  logic [WINDOW_BITS-1:0] window_age;
-  logic                   window_dropped;
-  logic                   start_dropped;
+  // Each channel keeps its lag, the number of answers whose line it has not
+  // started yet. A line start on a channel that owes nothing begins a new
+  // answer, and a start on a channel that owes answers belongs to the oldest
+  // of them. A dead, misframed or late channel therefore never opens an
+  // answer of its own, even when it is more than a line behind. A lag holds
+  // up to 15, above the 12 answers that can begin within the response limit.
+  localparam int LAG_BITS  = 4;
+  localparam int IDLE_BITS = $clog2(LINK_RESPONSE_MAX + 1);
 
-  assign window_open   = |(rx_valid & rx_start) && window_age == WINDOW_CLOSED;
-  assign start_dropped = window_open ? drop_new_line : window_dropped;
+  logic [CHANNELS-1:0]               line_start;
+  logic [CHANNELS-1:0]               owing;
+  logic [CHANNELS-1:0]               leading;
+  logic [CHANNELS-1:0]               start_dropped;
+  logic [CHANNELS-1:0][LAG_BITS-1:0] lag;
+  logic [CHANNELS-1:0][LAG_BITS-1:0] lag_next;
+  logic [CHANNELS-1:0][LAG_BITS-1:0] lag_kept;
+  logic [CHANNELS-1:0]               paid;
+  logic [CHANNELS-1:0]               counted;
+  logic [CHANNELS-1:0]               owes_answer;
+  logic [CHANNELS-1:0]               owes_answer_next;
+  logic [CHANNELS-1:0]               owes_dropped;
+  logic [CHANNELS-1:0]               owes_dropped_next;
+  logic [IDLE_BITS-1:0]              idle_cycles;
+  logic                              lags_stale;
 
+  assign answer_start = |leading;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_answer
+    assign line_start[channel]    = rx_valid[channel] && rx_start[channel];
+    assign owing[channel]         = owes_answer[channel] && !lags_stale;
+    assign leading[channel]       = line_start[channel] && !owing[channel];
+    assign start_dropped[channel] = owing[channel] ? owes_dropped[channel] : drop_new_line;
+  end
+
+  // A channel that owes a dropped answer drops every line it owes, which at
+  // worst drops a line that was kept on the others. The channel then counts
+  // as late and the line is retried.
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      lag_kept[channel] = owing[channel] ? lag[channel] : '0;
+      paid[channel]     = line_start[channel] && owing[channel];
+      counted[channel]  = answer_start && !leading[channel];
+
+      case ({paid[channel], counted[channel]})
+        2'b10: begin
+          lag_next[channel] = lag_kept[channel] - 1'b1;
+        end
+        2'b01: begin
+          lag_next[channel] = lag_kept[channel] == '1 ? lag_kept[channel] : lag_kept[channel] + 1'b1;
+        end
+        default: begin
+          lag_next[channel] = lag_kept[channel];
+        end
+      endcase
+
+      owes_answer_next[channel]  = counted[channel] || (paid[channel] ? lag_kept[channel] > LAG_BITS'(1) : lag_kept[channel] != '0);
+      owes_dropped_next[channel] = owes_answer_next[channel]
+                                && (drop_all || (counted[channel] && drop_new_line) || (owing[channel] && owes_dropped[channel]));
+    end
+  end
+
+  // Whether a lag is zero is kept in its own register, which keeps the line
+  // start decision to a few gates after the pin registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_age     <= WINDOW_CLOSED;
-      window_dropped <= 1'b0;
+      lag          <= '0;
+      owes_answer  <= '0;
+      owes_dropped <= '0;
     end else begin
-      if (window_open) begin
-        window_age <= WINDOW_BITS'(1);
-      end else if (window_age != WINDOW_CLOSED) begin
-        window_age <= window_age + 1'b1;
-      end
-      window_dropped <= start_dropped || drop_all;
+      lag          <= lag_next;
+      owes_dropped <= owes_dropped_next;
+      owes_answer  <= owes_answer_next;
+    end
+  end
+
+  // Every channel delivers its line within the far end's response limit, so
+  // a lag is stale once no line has started for that long. A dead channel
+  // stays at the largest lag until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_cycles <= '0;
+      lags_stale  <= 1'b0;
+    end else if (|line_start) begin
+      idle_cycles <= '0;
+      lags_stale  <= 1'b0;
+    end else if (!lags_stale) begin
+      idle_cycles <= idle_cycles + 1'b1;
+      lags_stale  <= idle_cycles == IDLE_BITS'(LINK_RESPONSE_MAX - 1);
     end
   end
 
@@ -100,8 +165,9 @@ module raim_link_receive
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     assign line_beat[channel]     = rx_valid[channel] && (rx_start[channel] || in_line[channel]);
-    assign beat_dropped[channel]  = drop_all || (rx_start[channel] ? start_dropped : dropping[channel]);
+    assign beat_dropped[channel]  = drop_all || (rx_start[channel] ? start_dropped[channel] : dropping[channel]);
     assign beat_valid[channel]    = line_beat[channel] && !beat_dropped[channel];
+    assign beat_leading[channel]  = leading[channel];
     assign beat_seen[channel]     = rx_valid[channel];
     assign beat_position[channel] = rx_start[channel] ? 4'd0 : position[channel];
     assign beat_data[channel]     = rx_data[BEAT_BITS*channel +: BEAT_BITS];
@@ -122,6 +188,6 @@ module raim_link_receive
     end
   end
 
-  assign flushing_line = |(in_line & dropping) || (window_dropped && window_age != WINDOW_CLOSED);
+  assign flushing_line = |(in_line & dropping) || |(owing & owes_dropped);
 
 endmodule

@@ -15,7 +15,7 @@ module raim_link_state
   input  logic stale_sent,
 
   // Answers from the far end
-  input  logic window_open,
+  input  logic answer_start,
   input  logic flushing_line,
   input  logic wack_arrived,
 
@@ -81,7 +81,7 @@ module raim_link_state
   end
 
   assign core_in_reset  = !cross_rst_n;
-  assign read_answered  = window_open && reads_open != '0;
+  assign read_answered  = answer_start && reads_open != '0;
   assign write_answered = wack_arrived && writes_open != '0;
 
   always_comb begin
@@ -129,7 +129,7 @@ module raim_link_state
     if (read_counted && stale_counted) begin
       reads_flushed_next = reads_flushed_next + 1'b1;
     end
-    if (window_open && reads_flushed != '0) begin
+    if (answer_start && reads_flushed != '0) begin
       reads_flushed_next = reads_flushed_next - 1'b1;
     end
 

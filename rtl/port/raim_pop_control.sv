@@ -14,6 +14,7 @@ module raim_pop_control
   input  logic [CHANNELS-1:0]                     avail,
   input  logic [CHANNELS-1:0]                     near_full,
   input  logic [CHANNELS-1:0]                     head_start,
+  input  logic [CHANNELS-1:0]                     head_leading,
   input  logic [CHANNELS-1:0]                     head_fail,
   input  logic [CHANNELS-1:0][PAYLOAD_BITS-1:0]   head_payload,
   output logic [CHANNELS-1:0]                     take,
@@ -73,22 +74,28 @@ module raim_pop_control
   // nears overflow. Then the missing channels are late, and the beat pops
   // without them. A channel being realigned is waited for at a line start in
   // the same way, but is never late.
+  // A channel being realigned frames a line only with a start that began an
+  // answer on the link. A channel whose mark was just cleared can hold the
+  // start of a late line whose codewords have already popped, and that line
+  // must not pop a second time on its own.
+  logic [CHANNELS-1:0] framing;
   logic                pressure;
   logic                fire;
   logic [CHANNELS-1:0] late_now;
   logic [CHANNELS-1:0] deliver;
   logic [CHANNELS-1:0] discard;
 
-  assign pressure = |((ready | joining) & near_full);
-  assign fire     = |(ready | joining) && (!(|missing) || pressure) && (!(|awaited) || pressure);
-  assign late_now = misframed | (missing & {CHANNELS{|(ready | joining) && pressure}});
+  assign framing  = ready | (joining & head_leading);
+  assign pressure = |(framing & near_full);
+  assign fire     = |framing && (!(|missing) || pressure) && (!(|awaited) || pressure);
+  assign late_now = misframed | (missing & {CHANNELS{pressure}});
   assign deliver  = (ready | joining) & {CHANNELS{fire}};
 
   // A marked channel is popped with each codeword if it has a beat. A
   // channel being realigned drops all but a line start, and holds that
   // start for the next line unless it would overflow.
   assign discard = (marked & avail & near_full)
-                 | (realign & avail & (~head_start | (near_full & {CHANNELS{!expect_start}})));
+                 | (realign & avail & (~head_start | near_full));
   assign take    = deliver | (marked & avail & {CHANNELS{fire}}) | discard;
 
   // ==========================================================================

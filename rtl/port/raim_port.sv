@@ -165,7 +165,7 @@ module raim_port
   logic read_sent;
   logic write_sent;
   logic stale_sent;
-  logic window_open;
+  logic answer_start;
   logic flushing_line;
   logic link_wack_valid;
   logic [CHANNELS-1:0] link_wack_ok;
@@ -184,7 +184,7 @@ module raim_port
     .read_sent     (read_sent),
     .write_sent    (write_sent),
     .stale_sent    (stale_sent),
-    .window_open   (window_open),
+    .answer_start  (answer_start),
     .flushing_line (flushing_line),
     .wack_arrived  (link_wack_valid),
     .drop_all      (drop_all),
@@ -210,10 +210,12 @@ module raim_port
 
   logic [CHANNELS-1:0]                 beat_seen;
   logic [CHANNELS-1:0]                 beat_valid;
+  logic [CHANNELS-1:0]                 beat_leading;
   logic [CHANNELS-1:0][3:0]            beat_position;
   logic [CHANNELS-1:0][BEAT_BITS-1:0]  beat_data;
   logic [CHANNELS-1:0]                 checked_valid;
   logic [CHANNELS-1:0]                 checked_start;
+  logic [CHANNELS-1:0]                 checked_leading;
   logic [CHANNELS-1:0]                 checked_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] checked_payload;
 
@@ -229,9 +231,10 @@ module raim_port
     .drop_new_line  (drop_new_line),
     .beat_seen      (beat_seen),
     .beat_valid     (beat_valid),
+    .beat_leading   (beat_leading),
     .beat_position  (beat_position),
     .beat_data      (beat_data),
-    .window_open    (window_open),
+    .answer_start   (answer_start),
     .flushing_line  (flushing_line),
     .wack_valid     (link_wack_valid),
     .wack_ok        (link_wack_ok)
@@ -245,6 +248,7 @@ module raim_port
   logic [CHANNELS-1:0]                   head_avail;
   logic [CHANNELS-1:0]                   head_near_full;
   logic [CHANNELS-1:0]                   head_start;
+  logic [CHANNELS-1:0]                   head_leading;
   logic [CHANNELS-1:0]                   head_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] head_payload;
   logic [CHANNELS-1:0]                   head_take;
@@ -257,9 +261,11 @@ module raim_port
       .in_beat_valid (beat_seen[channel]),
       .in_valid      (beat_valid[channel]),
       .in_position   (beat_position[channel]),
+      .in_leading    (beat_leading[channel]),
       .in_beat       (beat_data[channel]),
       .out_valid     (checked_valid[channel]),
       .out_start     (checked_start[channel]),
+      .out_leading   (checked_leading[channel]),
       .out_fail      (checked_fail[channel]),
       .out_payload   (checked_payload[channel])
     );
@@ -272,6 +278,7 @@ module raim_port
       .test_enable   (scan_en),
       .write         (checked_valid[channel]),
       .write_start   (checked_start[channel]),
+      .write_leading (checked_leading[channel]),
       .write_fail    (checked_fail[channel]),
       .write_payload (checked_payload[channel]),
       .clk           (clk),
@@ -280,6 +287,7 @@ module raim_port
       .avail         (head_avail[channel]),
       .near_full     (head_near_full[channel]),
       .head_start    (head_start[channel]),
+      .head_leading  (head_leading[channel]),
       .head_fail     (head_fail[channel]),
       .head_payload  (head_payload[channel])
     );
@@ -311,6 +319,7 @@ module raim_port
     .avail        (head_avail),
     .near_full    (head_near_full),
     .head_start   (head_start),
+    .head_leading (head_leading),
     .head_fail    (head_fail),
     .head_payload (head_payload),
     .take         (head_take),

@@ -195,6 +195,7 @@ module raim_port_tb;
   int         channel_skew [CHANNELS] = '{0, 0, 0, 0, 0};
   bit [CHANNELS-1:0] dead_channels = '0;
   int         ready_percent = 90;
+  int         answer_delay = 12;
   int         rx_free = 0;
   int         wack_due = -1;
   bit [CHANNELS-1:0] wack_bits;
@@ -371,7 +372,7 @@ module raim_port_tb;
     if (far_answers.size() != 0 && phy_cycle >= rx_free) begin
       command_t head;
       head = far_answers[0];
-      if (!head.write && phy_cycle >= head.taken + 12) begin
+      if (!head.write && phy_cycle >= head.taken + answer_delay) begin
         schedule_read(head.addr);
         void'(far_answers.pop_front());
       end else if (head.write && far_lines.size() != 0 && wack_due < 0) begin
@@ -872,6 +873,52 @@ module raim_port_tb;
     expect_all(results, GOOD_ONLY, "reads after the lost start");
   endtask
 
+  // A channel more than a line late. Reads are spaced so that one is waiting
+  // when the late line start of the one before arrives on its own.
+  task automatic test_late_line();
+    int results [];
+    int result;
+    int retries;
+    int first_tag;
+    int second_tag;
+    int limit;
+    store_all();
+    answer_delay = 40;
+    channel_skew[2] = LINE_BEATS + 8;
+    fetch_until_done(addrs[0], result, retries);
+    if (retries != 1 || !CLEAN[result] || mark != 3'd2) begin
+      fail($sformatf("late line: %0d retries, verdict %0d, mark %0d", retries, result, mark));
+    end
+
+    for (int gap = 20; gap <= 100 && errors == 0; gap += 4) begin
+      read_line(addrs[(gap / 4) % 8], first_tag);
+      core_cycles(gap);
+      read_line(addrs[(gap / 4 + 3) % 8], second_tag);
+      wait_idle("spaced reads");
+      expect_all('{verdicts[first_tag], verdicts[second_tag]}, CLEAN, $sformatf("reads %0d cycles apart", gap));
+    end
+    port_cycles(2 * LINE_BEATS);
+
+    // The mark is cleared after a line has popped and before its late part
+    // arrives, with reads waiting. The far end answers them after the late
+    // part, with the channel in step again.
+    answer_delay = 12;
+    channel_skew[2] = 2 * LINE_BEATS + 8;
+    read_line(addrs[1], first_tag);
+    limit = 0;
+    while (verdicts[first_tag] < 0 && limit < 2000) begin
+      core_cycles(1);
+      limit++;
+    end
+    expect_all('{verdicts[first_tag]}, CLEAN, "a read with the late channel marked");
+    write_mark(7);
+    answer_delay = 60;
+    channel_skew[2] = 0;
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after the mark is cleared");
+    answer_delay = 12;
+  endtask
+
   task automatic test_write_fault();
     int results [];
     int tag;
@@ -1055,6 +1102,7 @@ module raim_port_tb;
       "symbol":      test_symbol();
       "crc":         test_crc();
       "dead":        test_dead();
+      "late_line":   test_late_line();
       "write_fault": test_write_fault();
       "slow":        test_slow();
       "core_reset":  test_core_reset();

@@ -216,8 +216,9 @@ are both high. It answers reads and writes in command order.
   far end stores each channel of the line whose frames all passed, and keeps
   the old contents of a channel that failed. A channel is a memory of its own,
   and a dead marked channel must not stop writes to the other four.
-* The far end answers within 192 port-clock cycles of taking a command, and
-  drops all that it holds while ``rst_memp_n`` is low.
+* The far end answers within 192 port-clock cycles of taking a command: the
+  first beat of every channel of a read answer, and a write acknowledge, come
+  no later than that. It drops all that it holds while ``rst_memp_n`` is low.
 
 ``memp_rate`` changes only while no command is outstanding on the link.
 

@@ -296,7 +296,7 @@ nothing, and its crossings are flushed on both sides. The rate select resets
 with the link domain, so the port returns to its reset rate (fast) and
 ``RATE_STATUS`` shows it. After release the port drops all it receives for 256
 port cycles, which is longer than the far end's response limit of 192 cycles
-plus a line and the largest channel skew (213 cycles). Only then does
+to the first beat of every channel plus the 16 beats of a line (208 cycles). Only then does
 ``link_up`` rise. The top keeps every command for the port, and sends the
 reads and writes that were not answered again, in their original order and
 under the ordering rules. The other ports carry on.
@@ -368,6 +368,18 @@ depth-4 partition absorbs no skew between channels: the PHY must deliver the
 five beats of a codeword in the same port cycle, and a channel that is one
 beat late is marked and the line retried. A design that must absorb skew is
 built with depth 6 or 8, at about 500 more cells for each step of two.
+
+The link side pairs answers with reads by counting line starts per channel.
+Each channel keeps the number of answers that it has not started yet. A line
+start on a channel that owes no answer begins a new answer, and a start on a
+channel that owes answers belongs to the oldest of them, so a channel that is
+late by more than a line still joins the right answer. A count left by a
+channel that stopped clears after 192 port cycles without a line start.
+
+A channel whose mark is cleared while it is misaligned is fed as erasures
+until it rejoins on a line start. It joins pops that the aligned channels
+start, and it may lead a pop only with a line start that began an answer, so
+a stale start cannot make a line out of nothing.
 
 5.3 Marks and retries
 ---------------------

@@ -50,7 +50,7 @@ model:
 bench:
 	$(SIGNOFF) signoff/raim_top.toml --only $(BENCH_CHECKS)
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 # CI: the bench, the partition through global placement and scan stitching,
 # its equivalence with the RTL, both levels' early sign-off, and the

@@ -18,7 +18,7 @@ CHECK_PLUSARGS ?=
 # The RTL list and the SRAM models come from the design description. An
 # empty list fails the check rather than simulating the bench alone.
 CHECK_DESIGN := designs/raim_top.json
-CHECK_RTL    := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + [m for x in d["macros"] for m in x["model"]]))' $(CHECK_DESIGN) 2> /dev/null)
+CHECK_RTL    := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + [m for x in d["macros"] for m in x.get("model", [])]))' $(CHECK_DESIGN) 2> /dev/null)
 CHECK_BENCH   = tb/cells/kit_cells.sv tests/rate_switch/check_far_end.sv tests/rate_switch/check_host.sv
 
 RATE_SWITCH_FILES  = $(CHECK_RTL) $(CHECK_BENCH) tests/rate_switch/check_pulse_monitor.sv tests/rate_switch/rate_switch_tb.sv

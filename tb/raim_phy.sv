@@ -346,7 +346,8 @@ module raim_phy
     for (int c = 0; c < CHANNELS; c++) begin
       data[BEAT_BITS*c +: BEAT_BITS] = {random.next(), random.next()};
       valid[c] = 1'b0;
-      start[c] = 1'b0;
+      // The receiver must ignore start on a beat that is not valid
+      start[c] = random.chance(50);
       if (lane_count[c] > 0 && lanes[c][lane_head[c]].at <= now) begin
         if (lanes[c][lane_head[c]].valid) begin
           data[BEAT_BITS*c +: BEAT_BITS] = lanes[c][lane_head[c]].beat;

@@ -871,6 +871,21 @@ module raim_tb;
     void'(read_line(p, base + 8));
     wait_quiet(4'b1 << p);
 
+    // Every mark with one more error elsewhere
+    for (int m = 0; m < 5; m++) begin
+      set_mark(p, m);
+      for (int i = 0; i < 4; i++) begin
+        int beat;
+        int other;
+        beat = random.below(LINE_BEATS);
+        other = (m + 1 + random.below(4)) % 5;
+        for (int s = 0; s < 5; s++) store_error(p, base + 16 + 4 * m + i, beat, m, s, 8'(1 + random.below(255)));
+        store_error(p, base + 16 + 4 * m + i, beat, other, random.below(5), 8'(1 + random.below(255)));
+        void'(read_line(p, base + 16 + 4 * m + i));
+      end
+      wait_quiet(4'b1 << p);
+    end
+
     // Mark cleared again
     set_mark(p, NO_MARK);
     void'(read_line(p, base + 4));
@@ -1253,6 +1268,17 @@ module raim_tb;
     end
     reg_read_word(REG_STATUS, value);
     if (value[7:4] !== 4'hF) fail($sformatf("STATUS 0x%08h: scrub of the poisoned lines not logged", value));
+    wait_quiet(4'b1111);
+
+    // Poison written with no read of the line before or after
+    for (int p = 0; p < 4; p++) begin
+      store_error(p, 'h40 + p, 7, p, 1, 8'h5C);
+      store_error(p, 'h40 + p, 7, (p + 2) % 5, 3, 8'hA3);
+      void'(write_partial(p, 'h40 + p, enable_class(6)));
+      wait_quiet(4'b1111);
+      reg_read_word(REG_ERROR_ADDR, value);
+      if (value !== 32'(far[p].host_address('h40 + p))) fail($sformatf("ERROR_ADDR 0x%08h after the poison write on port %0d", value, p));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1407,6 +1433,36 @@ module raim_tb;
       void'(write_partial(p, 'h520, enable_class(5)));
       void'(read_line(p, 'h520));
       void'(read_line(p, 'h500 + p));
+    end
+    wait_quiet(4'b1111);
+
+    // Reset while a read waits at the link pins, whose answer must be dropped
+    for (int p = 0; p < 4; p++) begin
+      void'(write_line(p, 'h530));
+      void'(write_line(p, 'h531));
+    end
+    wait_quiet(4'b1111);
+    for (int p = 0; p < 4; p++) begin
+      far[p].ready_percent = 0;
+      void'(read_line(p, 'h530));
+    end
+    for (int p = 0; p < 4; p++) begin
+      while (!cmd_valid[p]) core_cycles(1);
+    end
+    core_cycles(20);
+    core_reset_pulse(8);
+    // Slow answers keep the stale line in flight well past the reset
+    for (int p = 0; p < 4; p++) begin
+      far[p].latency_min = 150;
+      far[p].latency_max = 150;
+      far[p].ready_percent = 90;
+    end
+    while (core_in_reset) core_cycles(1);
+    for (int p = 0; p < 4; p++) void'(read_line(p, 'h531));
+    wait_quiet(4'b1111);
+    for (int p = 0; p < 4; p++) begin
+      far[p].latency_min = 8;
+      far[p].latency_max = 40;
     end
   endtask
 

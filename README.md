@@ -18,16 +18,15 @@ yet), from run top-02 at commit `46b3f14`.
 Nothing is signed off. The RTL is complete at full size, its testbench
 passes every run under the sign-off command, and both levels are placed on
 their floorplans. Clock trees, routing, GDS and a whole sign-off run are the
-next work. Every open item stands in `signoff/pending` with its reason,
-among them seven mutants that the testbench does not catch yet. RTL freeze
-has not been declared.
+next work. Every open item stands in `signoff/pending` with its reason.
+RTL freeze has not been declared.
 
 Closed so far: the specification, interface and ordering rules (both
 ordering models pass `make model`), the full RTL, the testbench with its
 reference model, the constraints of all three modes at both levels, the
 flow through detailed placement, and the rate-switch and reset checks at
 RTL. Open: clock trees, routing and GDS at both levels, the partition's
-timing views, sign-off, coverage, the mutant score, insertion and skew,
+timing views, sign-off, coverage, insertion and skew,
 IR drop, and the link-pin budgets at the top (see `signoff/pending`).
 
 The targets against the measured results are listed below. Figures come from
@@ -42,7 +41,7 @@ the runs named in `runs/runs.rst`, at the commit given.
 | Setup at SS, `clk_core`, placed, top | WNS >= 0 | +72.6 ps (ideal clocks) | top-02, `46b3f14` |
 | Line drain on a read-return channel | 16 cycles | 16 (testbench workload run) | `bench`, `ac82e34` |
 | Testbench runs under the sign-off command | all pass | 11 of 11 (17 of 17 items) | `bench`, `ac82e34` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30, and 19 of 20 | `mutants`, `ac82e34` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | `mutants`, `70a97cd` |
 | Pop to read-return SRAM write | at most 14 core cycles | 9 by design, held by RTL assertions | unit tests, `46b3f14` |
 | Rate switch: shortest clock phase | at least 625 ps | 625 ps, 1,684 lines without error (RTL) | check-rate-switch, `d26b53b` |
 | Control outputs known after reset | all | 43 of 43 (RTL, four-state) | check-reset-xstate, `d26b53b` |

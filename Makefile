@@ -61,7 +61,12 @@ CI_PARTS = ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-checks
 .PHONY: $(CI_PARTS)
 
 ci:
-	@status=0; for part in $(CI_PARTS); do $(MAKE) --no-print-directory $$part || status=1; done; exit $$status
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 ci-bench: bench
 

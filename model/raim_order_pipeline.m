@@ -135,7 +135,7 @@ var
   faults_left      : 0..FAULTS;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Common functions
 -- ----------------------------------------------------------------------------
 
 function MasksClear(r : array [ReadIndex] of boolean; w : array [WriteIndex] of boolean) : boolean;

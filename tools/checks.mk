@@ -1,8 +1,8 @@
 # ============================================================================
-# checks.mk : simulator runs of the rate-switch and reset checks
+# checks.mk : simulator runs of the project's own checks
 # ============================================================================
 
-.PHONY: check-rate-switch check-reset-xstate
+.PHONY: check-rate-switch check-reset-xstate check-read-latency check-scan-shift
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -23,24 +23,26 @@ CHECK_BENCH   = tb/cells/kit_cells.sv tests/rate_switch/check_far_end.sv tests/r
 
 RATE_SWITCH_FILES  = $(CHECK_RTL) $(CHECK_BENCH) tests/rate_switch/check_pulse_monitor.sv tests/rate_switch/rate_switch_tb.sv
 RESET_XSTATE_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/reset_xstate/reset_xstate_tb.sv
+READ_LATENCY_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/read_latency/read_latency_monitor.sv tests/read_latency/read_latency_tb.sv
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
 # A run passes only with exit code 0 and the bench's own PASS line. A missing
-# tool or file, a crash or the wall-clock limit each give one FAIL line.
-# $(call check_run,name,top,files,verdict)
-define check_run
+# tool or input, a failed preparation, a crash or the wall-clock limit each
+# give one FAIL line. Generated files join the file list after preparation.
+# $(call check_sim,name,top,inputs,verdict,options,preparation,generated)
+define check_sim
 	@mkdir -p $(CHECK_DIR)
 	@log=$(CHECK_DIR)/$(1).log; rc=0; : > $$log; \
-	[ -n "$(CHECK_RTL)" ] || { echo "no RTL list from $(CHECK_DESIGN)" >> $$log; rc=2; }; \
 	for file in $(3); do [ -f $$file ] || { echo "missing $$file" >> $$log; rc=2; }; done; \
-	for tool in poppy taskset timeout; do command -v $$tool > /dev/null || { echo "$$tool not found" >> $$log; rc=2; }; done; \
+	for tool in poppy taskset timeout python3; do command -v $$tool > /dev/null || { echo "$$tool not found" >> $$log; rc=2; }; done; \
+	if [ $$rc -eq 0 ]; then { $(or $(6),true); } >> $$log 2>&1 || rc=2; fi; \
 	if [ $$rc -eq 0 ]; then \
-	  printf '%s\n' $(3) > $(CHECK_DIR)/$(1).f; \
+	  printf '%s\n' $(3) $(7) > $(CHECK_DIR)/$(1).f; \
 	  taskset -c $(CHECK_CPUS) timeout $(CHECK_SECONDS) poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps \
-	    -f $(CHECK_DIR)/$(1).f --top $(2) --seed $(CHECK_SEED) $(CHECK_PLUSARGS) >> $$log 2>&1; rc=$$?; \
+	    -f $(CHECK_DIR)/$(1).f --top $(2) --seed $(CHECK_SEED) $(5) $(CHECK_PLUSARGS) >> $$log 2>&1; rc=$$?; \
 	fi; \
 	verdict=$$(grep -m1 -E '^$(4) (PASS|FAIL)' $$log); \
 	if [ $$rc -eq 0 ] && [ "$${verdict#$(4) PASS}" != "$$verdict" ]; then \
@@ -54,8 +56,62 @@ define check_run
 	fi
 endef
 
+# RTL runs, which fail on an empty RTL list
+# $(call check_run,name,top,files,verdict)
+check_run = $(call check_sim,$(1),$(2),$(3),$(4),,test -n "$(CHECK_RTL)" || { echo "no RTL list from $(CHECK_DESIGN)"; false; })
+
 check-rate-switch:
 	$(call check_run,check-rate-switch,rate_switch_tb,$(RATE_SWITCH_FILES),RATE SWITCH)
 
 check-reset-xstate:
 	$(call check_run,check-reset-xstate,reset_xstate_tb,$(RESET_XSTATE_FILES),RESET XSTATE)
+
+check-read-latency:
+	$(call check_run,check-read-latency,read_latency_tb,$(READ_LATENCY_FILES),READ LATENCY)
+
+# ----------------------------------------------------------------------------
+# Scan shift on a netlist
+# ----------------------------------------------------------------------------
+
+# The netlist of one stage at each level: 8_scan_stitch after stitching,
+# final after routing. The top's netlist holds the partition as a cell, so
+# the partition's netlist of the same stage comes with it.
+SHIFT_STAGE ?= 8_scan_stitch
+SHIFT_DIR    = $(CHECK_DIR)/scan-shift-$(LEVEL)
+
+SHIFT_NETLISTS_raim_port = build/raim_port/$(SHIFT_STAGE).v
+SHIFT_NETLISTS_raim_top  = build/raim_top/$(SHIFT_STAGE).v build/raim_port/$(SHIFT_STAGE).v
+SHIFT_NETLISTS          ?= $(SHIFT_NETLISTS_$(LEVEL))
+
+# Stitch reports as REPORT:OFFSET. Partition p drives the top's chains 8p
+# to 8p + 7, and the top's own report already counts from 32.
+SHIFT_REPORTS_raim_port = build/raim_port/scan_chains.txt:0
+SHIFT_REPORTS_raim_top  = $(foreach offset,0 8 16 24,build/raim_port/scan_chains.txt:$(offset)) build/raim_top/scan_chains.txt:0
+SHIFT_REPORTS          ?= $(SHIFT_REPORTS_$(LEVEL))
+
+SHIFT_CHAINS_raim_port  = 8
+SHIFT_CHAINS_raim_top   = 40
+SHIFT_TOP_raim_port     = 0
+SHIFT_TOP_raim_top      = 1
+SHIFT_MACROS_raim_top   = $(shell python3 -c 'import json, sys; print(" ".join(m for x in json.load(open(sys.argv[1]))["macros"] for m in x.get("model", [])))' $(CHECK_DESIGN) 2> /dev/null)
+
+# The kit's RVT models, with empty views of the tap and filler cells
+SHIFT_CELL_DIR    = $(PLATFORM_DIR)/verilog/stdcell
+SHIFT_CELL_MODELS = $(sort $(wildcard $(SHIFT_CELL_DIR)/asap7sc7p5t_*.v)) $(SHIFT_CELL_DIR)/empty.v
+
+SHIFT_FILES = $(SHIFT_CELL_MODELS) $(SHIFT_MACROS_$(LEVEL)) $(SHIFT_NETLISTS) tests/scan_shift/scan_shift_tb.sv
+
+# Every path delay and timing limit of the kit's models is zero, so their
+# specify blocks are left out.
+SHIFT_OPTIONS = -nospecify -GTOP_LEVEL=$(SHIFT_TOP_$(LEVEL)) +chains=$(SHIFT_DIR)/chains.txt
+
+# The chain list and the wrappers of the LVT and SLVT cells are written
+# before every run.
+SHIFT_PREPARE = case "$(LEVEL)" in raim_port|raim_top) ;; *) echo "LEVEL must be raim_port or raim_top"; false;; esac \
+  && { [ -n "$(wildcard $(SHIFT_CELL_DIR)/asap7sc7p5t_*.v)" ] || { echo "no cell models in $(SHIFT_CELL_DIR)"; false; }; } \
+  && mkdir -p $(SHIFT_DIR) \
+  && python3 scripts/scan_chain_list.py $(SHIFT_CHAINS_$(LEVEL)) $(SHIFT_DIR)/chains.txt $(SHIFT_REPORTS) \
+  && python3 scripts/cell_wrappers.py $(SHIFT_CELL_DIR) $(SHIFT_DIR)/cells.v $(SHIFT_NETLISTS)
+
+check-scan-shift:
+	$(call check_sim,check-scan-shift-$(LEVEL),scan_shift_tb,$(SHIFT_FILES),SCAN SHIFT,$(SHIFT_OPTIONS),$(SHIFT_PREPARE),$(SHIFT_DIR)/cells.v)

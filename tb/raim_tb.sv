@@ -77,8 +77,10 @@ module raim_tb;
   // Design
   // --------------------------------------------------------------------------
 
-  logic                 rst_core_n = 1'b0;
-  logic [3:0]           rst_mem_n  = 4'b0000;
+  // Resets start released and fall just after time zero, so that the
+  // synchronizers' asynchronous assertion sees an edge from any start state.
+  logic                 rst_core_n = 1'b1;
+  logic [3:0]           rst_mem_n  = 4'b1111;
 
   logic                 host_cmd_valid   = 1'b0;
   logic                 host_cmd_ready;
@@ -748,6 +750,7 @@ module raim_tb;
   endtask
 
   task automatic start_up();
+    #(0.01);
     rst_core_n = 1'b0;
     rst_mem_n = 4'b0000;
     core_cycles(24);
@@ -1114,6 +1117,10 @@ module raim_tb;
       end
     end
     expect_counter(REG_RETRY_COUNT, p, retries_before, "no retries with the dead channel marked");
+
+    // More answers in one burst than the dead channel can count as owed
+    channel_reads(p, base, 20, 0);
+    expect_counter(REG_RETRY_COUNT, p, retries_before, "no retries in a long burst with the dead channel marked");
     far[p].dead = '0;
     far[p].rebuild_channel(dead_channel);
     set_mark(p, NO_MARK);
@@ -1279,6 +1286,97 @@ module raim_tb;
       reg_read_word(REG_ERROR_ADDR, value);
       if (value !== 32'(far[p].host_address('h40 + p))) fail($sformatf("ERROR_ADDR 0x%08h after the poison write on port %0d", value, p));
     end
+
+    scrub_meets_host_commands();
+    scrub_off_while_blocked();
+  endtask
+
+  // Scrub turned off while its read waits behind a write on the link. The
+  // sweep before it leaves every scrub on line 0.
+  task automatic scrub_off_while_blocked();
+    int blocked [4];
+
+    for (int p = 0; p < 4; p++) begin
+      far[p].latency_min = 150;
+      far[p].latency_max = 150;
+      blocked[p] = far[p].count_of(far[p].writes, 0);
+      void'(write_line(p, 0));
+    end
+    for (int p = 0; p < 4; p++) begin
+      while (far[p].count_of(far[p].writes, 0) == blocked[p]) core_cycles(1);
+      blocked[p] = far[p].count_of(far[p].read_commands, 0);
+    end
+    reg_write_word(REG_SCRUB_CTRL, 32'h0000_0001);
+    core_cycles(40);
+    reg_write_word(REG_SCRUB_CTRL, 0);
+    for (int p = 0; p < 4; p++) begin
+      far[p].latency_min = 8;
+      far[p].latency_max = 40;
+    end
+    wait_quiet(4'b1111);
+    for (int p = 0; p < 4; p++) begin
+      if (far[p].count_of(far[p].read_commands, 0) != blocked[p]) begin
+        fail($sformatf("port %0d: scrub read over a pending write, or after the scrub was turned off", p));
+      end
+      void'(read_line(p, 0));
+    end
+    wait_quiet(4'b1111);
+  endtask
+
+  // Commands at a set distance after the scrub answer on one port
+  task automatic scrub_meet_port(int p, int seen, int offset);
+    while (far[p].count_of(far[p].read_commands, 0) == seen) core_cycles(1);
+    while (rx_valid[p] == '0) core_cycles(1);
+    while (rx_valid[p] != '0) core_cycles(1);
+    core_cycles(offset);
+    if (p < 2) void'(write_line(p, 0));
+    else void'(read_line(p, 1));
+    void'(read_line(p, 0));
+  endtask
+
+  // Host commands that arrive as the scrub read of a corrected line ends: a
+  // write to the line drops the write-back, and other commands delay it.
+  task automatic scrub_meets_host_commands();
+    raim_line line;
+    int       written [4];
+    int       seen [4];
+    reg_write_word(REG_SCRUB_LIMIT, 0);
+    for (int p = 0; p < 4; p++) begin
+      far[p].latency_min = 20;
+      far[p].latency_max = 20;
+    end
+    for (int offset = 6; offset < 16; offset++) begin
+      for (int p = 0; p < 4; p++) begin
+        store_error(p, 0, 4, (p + 1) % 5, 2, 8'h3C);
+        scrub_may_fix(p, 0);
+        seen[p] = far[p].count_of(far[p].read_commands, 0);
+        written[p] = far[p].count_of(far[p].writes, 0);
+      end
+      reg_write_word(REG_SCRUB_CTRL, 32'h0000_FF01);
+      fork
+        scrub_meet_port(0, seen[0], offset);
+        scrub_meet_port(1, seen[1], offset);
+        scrub_meet_port(2, seen[2], offset);
+        scrub_meet_port(3, seen[3], offset);
+      join
+      reg_write_word(REG_SCRUB_CTRL, 0);
+      wait_quiet(4'b1111);
+      for (int p = 0; p < 4; p++) begin
+        if (p >= 2 && far[p].count_of(far[p].writes, 0) != written[p] + 1) begin
+          fail($sformatf("port %0d: corrected line written back %0d times behind a host read", p, far[p].count_of(far[p].writes, 0) - written[p]));
+        end
+        line = board.store.get(far[p].host_address(0));
+        line.stored = {};
+        line.scrub_may_fix = 1'b0;
+      end
+
+      // A write-back that lands after the host write would show here
+      board.check_far_ends();
+    end
+    for (int p = 0; p < 4; p++) begin
+      far[p].latency_min = 8;
+      far[p].latency_max = 40;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1368,6 +1466,7 @@ module raim_tb;
   task automatic run_core_reset();
     logic [31:0] value;
     bit          rate_before;
+    int          stored_before [4];
 
     set_rate(3, 1'b1);
     set_retry_limit(3);
@@ -1460,10 +1559,46 @@ module raim_tb;
     while (core_in_reset) core_cycles(1);
     for (int p = 0; p < 4; p++) void'(read_line(p, 'h531));
     wait_quiet(4'b1111);
+
+    // Reset while a write waits at the link pins. The write is lost, so the
+    // far end must keep the line it had. Ports 0 and 3 hold it at the pins
+    // until the clean-up has ended, behind a new write that must not take
+    // the old write's acknowledge as its own.
     for (int p = 0; p < 4; p++) begin
       far[p].latency_min = 8;
       far[p].latency_max = 40;
+      far[p].ready_percent = 0;
+      void'(write_line(p, 'h531));
     end
+    for (int p = 0; p < 4; p++) begin
+      while (!(cmd_valid[p] && cmd_write[p])) core_cycles(1);
+      stored_before[p] = far[p].count_of(far[p].stored, 'h531);
+    end
+    core_cycles(20);
+    core_reset_pulse(8);
+    far[1].ready_percent = 90;
+    far[2].ready_percent = 90;
+    void'(write_line(0, 'h533));
+    void'(write_line(3, 'h533));
+    while (core_in_reset) core_cycles(1);
+    for (int p = 0; p < 4; p += 3) begin
+      far[p].cut_allowed = 1'b1;
+      far[p].ready_percent = 90;
+    end
+    wait_quiet(4'b1111);
+    for (int p = 0; p < 4; p++) begin
+      far[p].cut_allowed = 1'b0;
+      if (far[p].count_of(far[p].stored, 'h531) != stored_before[p]) fail($sformatf("port %0d: the far end stored a write lost to the core reset", p));
+      void'(read_line(p, 'h531));
+    end
+    for (int p = 0; p < 4; p += 3) begin
+      if (far[p].count_of(far[p].writes, 'h533) != 1) begin
+        fail($sformatf("port %0d: write after the reset sent %0d times, expected 1", p, far[p].count_of(far[p].writes, 'h533)));
+      end
+      expect_mark(p, NO_MARK, "acknowledge of a write lost to the core reset");
+      void'(read_line(p, 'h533));
+    end
+    wait_quiet(4'b1111);
   endtask
 
   // --------------------------------------------------------------------------

@@ -112,7 +112,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["rst_core_n", "rst_mem_n", "u_rate_control.select_slow", "u_port_reset.stage2",
+from   = ["rst_core_n", "rst_mem_n", "u_rate_control.select_slow",
           "u_port_clock_mux.u_fast_hold", "u_port_clock_mux.u_slow_hold"]
 reason = "in shift the tester drives the resets on the scan clock and holds the rate select still, and the mux enable flops clock nothing that shifts"
 
@@ -152,3 +152,12 @@ from   = ["g_channel[*].u_align_buffer.g_entry[*].value", "u_beat_crossing.g_ent
           "u_command_crossing.g_entry[*].value", "u_wack_crossing.g_entry[*].value",
           "u_rate_control.request_value"]
 reason = "FIFO entries are read only once the synchronized write pointer shows them written, and the rate value only after its request toggle has crossed"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "raim_transmit_control"
+text   = ["default: begin"]
+reason = "the state register takes only IDLE, DATA and DRAIN from reset on, so the fourth code of its two bits never occurs"

@@ -89,3 +89,37 @@ reason = "the register request is synchronized into the core domain"
 scheme = "qualified"
 from   = ["reg_addr", "reg_wdata", "reg_write"]
 reason = "address, write flag and data hold still while the request is high, and are taken only after the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "raim_transmit_control"
+text   = ["default: begin"]
+reason = "the state register takes only IDLE, DATA and DRAIN from reset on, so the fourth code of its two bits never occurs"
+
+[[coverage.exclude]]
+module = "raim_order"
+text   = ["default: begin"]
+reason = "the scrub state takes only its five named codes from reset on, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "raim_rate_switch"
+text   = ["default: begin"]
+reason = "the switch state takes only its five named codes from reset on, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "raim_write_merge"
+text   = ["default: begin"]
+reason = "the fill state takes only its six named codes from reset on, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "raim_write_merge"
+text   = ["if (merge_start) begin"]
+reason = "FILL_READY is entered only while the write-data sequencer is idle with this port's write at its queue head, and the sequencer starts that write in the next cycle, so the state never waits for merge_start"
+
+[[coverage.exclude]]
+module = "raim_order"
+text   = ["if (match_open[i] && match_open[j] && line_addr[i] == line_addr[j]) begin"]
+reason = "the pairwise compare feeds only the assertion serialized_lines, and its inner branch is taken only when that assertion fails"

@@ -7,7 +7,7 @@ include tools/checks.mk
 include flow/kit.mk
 
 LEVELS  = raim_port raim_top
-STAGES  = synth floorplan pins macros power scan_swap place_global scan_stitch place_detail
+STAGES  = synth floorplan pins macros power scan_swap place_global scan_stitch place_detail clock_tree clock_repair global_route detail_route clock_trim eco input_hold finish
 SIGNOFF = signoff run
 
 .PHONY: all model bench ci pictures versions clean FORCE $(LEVELS)
@@ -22,13 +22,13 @@ all: $(LEVELS) pictures
 # ----------------------------------------------------------------------------
 
 # Each level runs in a make of its own, which reads that level's settings.
-# "make raim_port" goes to the detailed placement, "make raim_port-pins"
-# stops at a stage, and the top starts from the partition's abstract.
+# "make raim_port" goes to the routed partition and its views, "make
+# raim_port-pins" stops at a stage, and the top starts from those views.
 raim_port:
-	$(MAKE) --no-print-directory LEVEL=raim_port level-place_detail level-abstract
+	$(MAKE) --no-print-directory LEVEL=raim_port level-finish level-views level-gds
 
 raim_top: raim_port
-	$(MAKE) --no-print-directory LEVEL=raim_top level-place_detail
+	$(MAKE) --no-print-directory LEVEL=raim_top level-finish level-gds
 
 raim_port-%:
 	$(MAKE) --no-print-directory LEVEL=raim_port level-$*
@@ -104,6 +104,9 @@ L         = build/$(LEVEL)
 FLOW_DIR  = flow
 LEVEL_DIR = $(L)
 PNR_LIBS  = $(SLOW_LIBS) $(MACRO_LIBS)
+PNR_FAST_LIBS = $(FAST_LIBS) $(MACRO_FAST_LIBS)
+MODES         = fast slow shift
+MODE_SDC_STEM = constraints/$(DESIGN)
 SYNTH_MACRO_LIBS ?= $(MACRO_LIBS)
 SYNTH_LIBS = $(SLOW_LIBS) $(SYNTH_MACRO_LIBS)
 SDC_READ_DIR = /opt/signoff
@@ -116,13 +119,15 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PIN_NORTH_KEEPOUT
 export PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_MIN_DISTANCE
 export MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
 export SCAN_CHAINS SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_BAND
+export PARTITION_SHARES PNR_FAST_LIBS MODES MODE_SDC_STEM CLOCK_BUFFERS CLOCK_ROOT CLOCK_MAX_SLEW CLOCK_MAX_SKEW CLOCK_PAD_CELL
+export PORT_HOLD_MARGIN PORT_HOLD_SETUP_ROOM HOLD_PAD_CELL HOLD_MARGIN SETUP_MARGIN FILL_CELLS RCX_RULES PHYSICAL_ONLY_CELLS
 export REGISTER_BLOCK VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL PIN_STRIP SRAM_NAMES SRAM_PORT_PATTERN SCAN_FIRST_CHAIN
 
 # A stage is redone only when the content of its inputs changes: each stage
 # keeps a stamp of their checksums and settings, rewritten only on a change.
 # Settings given on the command line count too, but for those that only
 # choose what to run.
-RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS
+RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS PICTURE_STAGE
 SETTINGS_TEXT = $(foreach name,$(filter-out $(RUN_CHOICES),$(sort $(.VARIABLES))),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 SETTINGS_INPUTS = tools/tools.mk flow/kit.mk flow/$(LEVEL)/config.mk
 SDC_INPUTS      = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc)
@@ -155,8 +160,16 @@ $(eval $(call stage,6_scan_swap,$(L)/5_power.odb,flow/scan_swap.tcl))
 $(eval $(call stage,7_place_global,$(L)/6_scan_swap.odb,flow/global_place.tcl))
 $(eval $(call stage,8_scan_stitch,$(L)/7_place_global.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,9_place_detail,$(L)/8_scan_stitch.odb,flow/detail_place.tcl,flow/timing_report.tcl))
+$(eval $(call stage,10_clock_tree,$(L)/9_place_detail.odb,flow/clock_tree.tcl,flow/$(LEVEL)/clock_plan.tcl flow/$(LEVEL)/clock_pads.tcl))
+$(eval $(call stage,11_clock_repair,$(L)/10_clock_tree.odb,flow/clock_repair.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
+$(eval $(call stage,12_global_route,$(L)/11_clock_repair.odb,flow/global_route.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
+$(eval $(call stage,13_detail_route,$(L)/12_global_route.odb,flow/detail_route.tcl))
+$(eval $(call stage,14_clock_trim,$(L)/13_detail_route.odb,flow/clock_trim.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/clock_trim.tcl flow/$(LEVEL)/clock_shares.tcl))
+$(eval $(call stage,15_eco,$(L)/14_clock_trim.odb,flow/eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
+$(eval $(call stage,16_input_hold,$(L)/15_eco.odb,flow/input_hold.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
+$(eval $(call stage,final,$(L)/16_input_hold.odb,flow/finish.tcl,flow/timing_scenes.tcl flow/area_report.tcl flow/$(LEVEL)/clock_shares.tcl))
 
-.PHONY: $(addprefix level-,$(STAGES)) level-abstract level-picture level-equivalence \
+.PHONY: $(addprefix level-,$(STAGES)) level-abstract level-views level-picture level-equivalence \
         level-early level-floorplan-check
 
 level-synth:        $(L)/synth.v
@@ -168,24 +181,51 @@ level-scan_swap:    $(L)/6_scan_swap.odb
 level-place_global: $(L)/7_place_global.odb
 level-scan_stitch:  $(L)/8_scan_stitch.odb
 level-place_detail: $(L)/9_place_detail.odb
+level-clock_tree:   $(L)/10_clock_tree.odb
+level-clock_repair: $(L)/11_clock_repair.odb
+level-global_route: $(L)/12_global_route.odb
+level-detail_route: $(L)/13_detail_route.odb
+level-clock_trim:   $(L)/14_clock_trim.odb
+level-eco:          $(L)/15_eco.odb
+level-input_hold:   $(L)/16_input_hold.odb
+level-finish:       $(L)/final.odb
 level-abstract:     $(L)/$(DESIGN).lef
 
 # ----------------------------------------------------------------------------
 # Views and pictures
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,abstract,$(L)/9_place_detail.odb flow/abstract.tcl $(VIEW_SDC_FILE)))
-$(L)/$(DESIGN).lef: $(L)/abstract.stamp $(L)/9_place_detail.odb
+$(eval $(call stamp,abstract,$(L)/final.odb flow/abstract.tcl))
+$(L)/$(DESIGN).lef: $(L)/abstract.stamp $(L)/final.odb
 	$(call layout,flow/abstract.tcl,$(L)/logs/abstract.log) > /dev/null || { tail -30 $(L)/logs/abstract.log; exit 1; }
 
-$(L)/$(DESIGN).placed.lib: $(L)/$(DESIGN).lef
+# One timing view per corner, each from a session that loads that corner's
+# cells alone.
+VIEW_CORNERS     = slow typical fast
+view_libs_slow    = $(SLOW_LIBS)
+view_libs_typical = $(TYPICAL_LIBS)
+view_libs_fast    = $(FAST_LIBS)
 
-level-picture: $(L)/placed.png
+define view
+$(call stamp,view_$(1),$(L)/final.odb flow/views.tcl $(VIEW_SDC_FILE))
+$(L)/$(DESIGN).$(1).lib: $(L)/view_$(1).stamp $(L)/final.odb
+	PNR_LIBS="$$(view_libs_$(1))" VIEW_CORNER=$(1) $$(call layout,flow/views.tcl,$(L)/logs/view_$(1).log) > /dev/null \
+	  || { tail -30 $(L)/logs/view_$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner))))
+
+level-views: $(L)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(L)/$(DESIGN).$(corner).lib)
+
+PICTURE_STAGE ?= final
+
+level-picture: $(L)/$(PICTURE_STAGE).png
 
 # The picture is drawn by OpenROAD's own viewer from the DEF.
-$(L)/placed.png: $(L)/9_place_detail.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -log $(L)/logs/picture.log flow/picture.tcl > /dev/null \
+$(L)/$(PICTURE_STAGE).png: $(L)/$(PICTURE_STAGE).odb flow/picture.tcl
+	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -log $(L)/logs/picture.log flow/picture.tcl > /dev/null \
 	  || { tail -20 $(L)/logs/picture.log; exit 1; }
+
+include flow/gds.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist with the RTL

@@ -26,6 +26,16 @@ slow_libs = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
             $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 SLOW_LIBS = $(foreach vt,$(VT_NAMES),$(call slow_libs,$(vt)))
 
+# Hold is also met at FF (0.77 V, 0 C), and the typical corner serves the
+# partition's third timing view.
+corner_libs = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+FAST_LIBS    = $(foreach vt,$(VT_NAMES),$(call corner_libs,$(vt),FF))
+TYPICAL_LIBS = $(foreach vt,$(VT_NAMES),$(call corner_libs,$(vt),TT))
+
 # Flops with a Q output have no scan twin, and scan flops come only from
 # the scan swap after the floorplan.
 DONT_USE_CELLS = DFFHQx4_* DFFLQx4_* SDF*
@@ -60,3 +70,35 @@ SCAN_FIRST_CHAIN = 0
 
 # Ports are buffered with the driver that the port budgets assume.
 PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+# Trees of LVT buffers, with the slew at the registers kept well under the
+# 60 ps that sign-off allows at the typical corner.
+CLOCK_BUFFERS    = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CLOCK_ROOT       = BUFx12f_ASAP7_75t_L
+CLOCK_MAX_SLEW   = 45
+CLOCK_MAX_SKEW   = 40
+
+# Clock padding: one cell of known delay, repeated
+CLOCK_PAD_CELL   = BUFx4_ASAP7_75t_L
+
+# Hold is repaired with a small margin at FF, where the trees are fastest,
+# for the few ps that flat timing reads worse than the partition alone.
+HOLD_MARGIN      = 5
+SETUP_MARGIN     = 10
+
+# Registers that an input pin reaches directly keep half the tree's spread
+# at FF as hold margin, given by delay cells where setup has room for them.
+PORT_HOLD_MARGIN    = 25
+PORT_HOLD_SETUP_ROOM = 80
+HOLD_PAD_CELL       = HB1xp67_ASAP7_75t_R
+
+FILL_CELLS = $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+             DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Cells without function, left out of the netlist with supplies
+PHYSICAL_ONLY_CELLS = TAPCELL_ASAP7_75t_* DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*

@@ -42,6 +42,82 @@ proc load_constraints {} {
   set_wire_rc -clock -layer M5
 }
 
+# Every mode at SS and FF in one session, after the tree with the clocks
+# propagated and the port budgets counted from the tree's mean arrival.
+# The parasitics come first, because the constraints pick the register
+# nearest the mean arrival as they are read, as sign-off does.
+proc load_scenes {{tree_built 1} {parasitics {}}} {
+  foreach lib $::env(PNR_FAST_LIBS) {
+    read_liberty $lib
+  }
+  source $::env(RC_TCL)
+  set_wire_rc -clock -layer M5
+  uplevel #0 $parasitics
+  set ::clock_tree_built $tree_built
+  watch_queries
+  foreach mode $::env(MODES) {
+    read_sdc -mode $mode $::env(MODE_SDC_STEM).$mode.sdc
+  }
+  unwatch_queries
+  foreach query $::unmatched_queries {
+    puts "Error: constraint matches nothing: $query"
+  }
+  if {[llength $::unmatched_queries] > 0} {
+    fail "the constraints leave gaps, see above"
+  }
+  foreach mode $::env(MODES) {
+    define_scene ${mode}_ss -mode $mode -liberty $::env(PNR_LIBS)
+    define_scene ${mode}_ff -mode $mode -liberty $::env(PNR_FAST_LIBS)
+  }
+}
+
+# The routed design's parasitics, for timing and for reading the constraints
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+# Mean arrival of a clock's rising edge at the pins given, in ps
+proc mean_arrival {pins clock scene} {
+  set head "($clock ^) r "
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_full_name $pin]]
+    set at [string first $head $text]
+    if {$at < 0} {
+      continue
+    }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      fail "arrival at [get_full_name $pin] not read: $text"
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "no arrival of $clock at the [llength $pins] pins given"
+  }
+  return [expr {$total / $count}]
+}
+
+# Clock pins of a clock's registers in the current mode, one in every
+# step'th, for a quick mean
+proc sinks_of {clock {step 7}} {
+  set sinks {}
+  set index 0
+  foreach sink [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $sink] is_macro]} {
+      continue
+    }
+    if {[incr index] % $step == 0} {
+      lappend sinks $sink
+    }
+  }
+  if {[llength $sinks] == 0} {
+    fail "no registers of $clock"
+  }
+  return $sinks
+}
+
 proc save_stage {name} {
   write_db $::level_dir/$name.odb
   write_def $::level_dir/$name.def

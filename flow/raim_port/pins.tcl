@@ -30,8 +30,10 @@ constrain_pins [port_names mem_cmd_* mem_wack_valid mem_rate rst_mem_n] \
 
 # Both memory clocks come up from the PHY at the centre of the south edge.
 set clock_pitch 1.728
-place_pin -pin_name clk_mem_fast -layer $vertical_layer -location [list [expr {$centre_x - $clock_pitch}] $die_ymin]
-place_pin -pin_name clk_mem_slow -layer $vertical_layer -location [list [expr {$centre_x + $clock_pitch}] $die_ymin]
+place_pin -pin_name clk_mem_fast -layer $vertical_layer \
+  -location [list [expr {$centre_x - $clock_pitch}] $die_ymin] -force_to_die_boundary
+place_pin -pin_name clk_mem_slow -layer $vertical_layer \
+  -location [list [expr {$centre_x + $clock_pitch}] $die_ymin] -force_to_die_boundary
 
 # ----------------------------------------------------------------------------
 # North edge, core side
@@ -52,4 +54,5 @@ constrain_pins [port_names cfg_* rate_* mark* crc_event link_* flush_busy rst_co
 constrain_pins [port_names rd_* line_* wack_*] \
   top [expr {$north_to - $third}] $north_to
 
-place_pin -pin_name clk_core -layer $vertical_layer -location [list $north_mid $die_ymax]
+place_pin -pin_name clk_core -layer $vertical_layer \
+  -location [list $north_mid $die_ymax] -force_to_die_boundary

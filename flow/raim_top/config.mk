@@ -16,15 +16,19 @@ BLACKBOXES   = raim_port
 SDC_FILE     = constraints/raim_top.fast.sdc
 
 # Synthesis sees the partition as a black box and needs none of its views,
-# while layout reads the abstract and timing view of the placed partition.
+# while layout reads the abstract, the timing views and the clock shares of
+# the routed partition.
 PARTITION_LEF    = build/raim_port/raim_port.lef
-PARTITION_LIB    = build/raim_port/raim_port.placed.lib
+PARTITION_LIB    = build/raim_port/raim_port.slow.lib
+PARTITION_FAST_LIB = build/raim_port/raim_port.fast.lib
+PARTITION_SHARES = build/raim_port/clock_shares.tcl
 SRAM_NAMES       = fakeram_256x128 fakeregfile_128x64
 SRAM_LIBS        = $(foreach name,$(SRAM_NAMES),$(KIT_LIB_DIR)/$(name).lib)
 MACRO_LEFS       = $(foreach name,$(SRAM_NAMES),$(KIT_LEF_DIR)/$(name).lef) $(PARTITION_LEF)
 MACRO_LIBS       = $(SRAM_LIBS) $(PARTITION_LIB)
+MACRO_FAST_LIBS  = $(SRAM_LIBS) $(PARTITION_FAST_LIB)
 SYNTH_MACRO_LIBS = $(SRAM_LIBS)
-TOP_INPUTS       = $(PARTITION_LEF) $(PARTITION_LIB)
+TOP_INPUTS       = $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB) $(PARTITION_SHARES)
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -1,0 +1,95 @@
+# ============================================================================
+# input_hold.tcl : hold margin at the registers behind input pins
+# ============================================================================
+
+# A session of its own after every change to the clock trees, so that the
+# constraints pick their reference register as the final reading will.
+source $::env(FLOW_DIR)/setup.tcl
+
+load_stage 15_eco
+load_scenes 1 extract
+
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# A level may keep some checks from repair, with its reason.
+if {[file exists $::env(FLOW_DIR)/$level/repair_scope.tcl]} {
+  source $::env(FLOW_DIR)/$level/repair_scope.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Hold at the input pins
+# ----------------------------------------------------------------------------
+
+# Input budgets count from the register nearest the mean clock arrival, which
+# each reading of the constraints picks anew, at every corner alone in
+# sign-off. A register that an input reaches directly may be clocked up to
+# half the tree's spread after that one, so those paths keep a wider hold
+# margin, given by one delay cell in front of each register concerned.
+# Worst setup slack at a pin over every scene, in ps
+proc setup_slack {pin} {
+  set worst 1e6
+  foreach end [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$end slack] * 1e12)}]
+  }
+  return $worst
+}
+
+# Registers behind input pins whose hold slack is under the margin, where
+# setup has room for another cell
+proc short_input_paths {margin} {
+  set pins {}
+  foreach scene [lmap s [sta::scenes] {$s name}] {
+    foreach end [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set start [[$end startpoint] pin]
+      if {[llength [get_ports -quiet [get_full_name $start]]] == 0} {
+        continue
+      }
+      set pin [get_full_name [$end pin]]
+      if {$pin in $pins || [setup_slack $pin] < $::env(PORT_HOLD_SETUP_ROOM)} {
+        continue
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# A register that is still short after one cell gets another, up to three.
+global_route -start_incremental
+set index 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [short_input_paths $::env(PORT_HOLD_MARGIN)]
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    set name input_hold_pad_[incr index]
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(HOLD_PAD_CELL) \
+      -buffer_name $name -net_name ${name}_net
+  }
+  puts "Input hold pads, round $round: [llength $pins]"
+}
+detailed_placement
+global_route -end_incremental
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+  -output_drc           $level_dir/16_input_hold.drc.rpt
+step route_checks {
+  check_placement -verbose
+}
+global_connect
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract
+set report_base $level_dir/16_input_hold
+source $::env(FLOW_DIR)/timing_scenes.tcl
+
+save_stage 16_input_hold

@@ -51,7 +51,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -100,7 +100,8 @@
       "+test=link_reset",
       "+test=rate",
       "+test=registers",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

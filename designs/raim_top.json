@@ -62,7 +62,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -111,7 +111,8 @@
       "+test=link_reset",
       "+test=rate",
       "+test=registers",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

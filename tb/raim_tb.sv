@@ -42,6 +42,11 @@ module raim_tb;
 
   int     absorbed_skew = ABSORBED_SKEW;
 
+  // Quiet time after a link reset, and the port cycles allowed after it for
+  // the synchronizers, both crossings and the top's issue logic
+  localparam int LINK_QUIET_CYCLES = 256;
+  localparam int RESEND_ALLOWANCE  = 32;
+
   raim_random random;
 
   // --------------------------------------------------------------------------
@@ -53,23 +58,61 @@ module raim_tb;
   logic clk_mem_slow = 1'b0;
   logic clk_scan     = 1'b0;
 
+  // The host side and the far ends follow the scan clock in test mode, as
+  // every block clock does. Each copy is written together with its source,
+  // which leaves the order of events at the functional clocks unchanged.
+  logic scan_mode       = 1'b0;
+  bit   scan_clock_on   = 1'b0;
+  logic host_clock      = 1'b0;
+  logic link_clock_fast = 1'b0;
+  logic link_clock_slow = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #(0.3);
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+      if (!scan_mode) host_clock = clk_core;
+    end
   end
 
   initial begin
     #(0.137);
-    forever #(0.625) clk_mem_fast = ~clk_mem_fast;
+    forever begin
+      #(0.625);
+      clk_mem_fast = ~clk_mem_fast;
+      if (!scan_mode) link_clock_fast = clk_mem_fast;
+    end
   end
 
   // 1.667 ns from half periods of 0.833 and 0.834 ns
   initial begin
     #(0.291);
     forever begin
-      #(0.833) clk_mem_slow = ~clk_mem_slow;
-      #(0.834) clk_mem_slow = ~clk_mem_slow;
+      #(0.833);
+      clk_mem_slow = ~clk_mem_slow;
+      if (!scan_mode) link_clock_slow = clk_mem_slow;
+      #(0.834);
+      clk_mem_slow = ~clk_mem_slow;
+      if (!scan_mode) link_clock_slow = clk_mem_slow;
+    end
+  end
+
+  // The tester runs the scan clock only in test mode
+  initial begin
+    forever begin
+      wait (scan_clock_on);
+      #(5.0);
+      clk_scan = 1'b1;
+      host_clock = 1'b1;
+      link_clock_fast = 1'b1;
+      link_clock_slow = 1'b1;
+      #(5.0);
+      clk_scan = 1'b0;
+      host_clock = 1'b0;
+      link_clock_fast = 1'b0;
+      link_clock_slow = 1'b0;
     end
   end
 
@@ -135,7 +178,7 @@ module raim_tb;
     .rst_mem1_n       (rst_mem_n[1]),
     .rst_mem2_n       (rst_mem_n[2]),
     .rst_mem3_n       (rst_mem_n[3]),
-    .scan_mode        (1'b0),
+    .scan_mode        (scan_mode),
     .scan_en          (1'b0),
     .scan_in          (40'd0),
     .scan_out         (scan_out),
@@ -241,8 +284,8 @@ module raim_tb;
   for (genvar p = 0; p < 4; p++) begin : g_phy
     raim_phy u_phy (
       .port         (2'(p)),
-      .clk_mem_fast (clk_mem_fast),
-      .clk_mem_slow (clk_mem_slow),
+      .clk_mem_fast (link_clock_fast),
+      .clk_mem_slow (link_clock_slow),
       .rst_mem_n    (rst_mem_n[p]),
       .rx_data      (rx_data[p]),
       .rx_valid     (rx_valid[p]),
@@ -411,7 +454,7 @@ module raim_tb;
     drive_write_data();
   endfunction
 
-  always @(negedge clk_core) begin
+  always @(negedge host_clock) begin
     if (board != null) host_step();
   end
 
@@ -474,7 +517,7 @@ module raim_tb;
   // --------------------------------------------------------------------------
 
   task automatic core_cycles(int count);
-    repeat (count) @(negedge clk_core);
+    repeat (count) @(negedge host_clock);
   endtask
 
   function automatic raim_attempt crc_attempt(logic [CHANNELS-1:0] failing, int frame);
@@ -538,7 +581,7 @@ module raim_tb;
     int waited;
     waited = 0;
     while (!command.done && waited < limit) begin
-      @(negedge clk_core);
+      @(negedge host_clock);
       waited++;
     end
     if (!command.done) fail($sformatf("%s not finished after %0d cycles", command.describe(), limit));
@@ -559,7 +602,7 @@ module raim_tb;
     waited = 0;
     quiet = 1'b0;
     while (!quiet && waited < limit) begin
-      @(negedge clk_core);
+      @(negedge host_clock);
       waited++;
       quiet = write_queue.size() == 0;
       for (int p = 0; p < 4; p++) begin
@@ -577,7 +620,7 @@ module raim_tb;
     int address;
     int kind;
     for (int i = 0; i < count; i++) begin
-      while (command_queue.size() >= queue_limit) @(negedge clk_core);
+      while (command_queue.size() >= queue_limit) @(negedge host_clock);
       port = random.below(4);
       while (!ports[port]) port = (port + 1) % 4;
       address = base + random.below(span);
@@ -605,7 +648,7 @@ module raim_tb;
         else if (kind < 70) void'(write_partial(port, address, random.enables()));
         else void'(write_line(port, address));
       end
-      @(negedge clk_core);
+      @(negedge host_clock);
     end
   endtask
 
@@ -713,8 +756,8 @@ module raim_tb;
 
   task automatic port_clock_cycles(int port, int count);
     repeat (count) begin
-      if (far[port].rate != 0) @(negedge clk_mem_slow);
-      else @(negedge clk_mem_fast);
+      if (far[port].rate != 0) @(negedge link_clock_slow);
+      else @(negedge link_clock_fast);
     end
   endtask
 
@@ -760,7 +803,7 @@ module raim_tb;
       rst_mem_n[p] = 1'b1;
     end
     core_cycles(2);
-    @(posedge clk_core);
+    @(posedge host_clock);
     #(0.25);
     rst_core_n = 1'b1;
     core_cycles(1);
@@ -1452,11 +1495,11 @@ module raim_tb;
   // --------------------------------------------------------------------------
 
   task automatic core_reset_pulse(int cycles);
-    @(posedge clk_core);
+    @(posedge host_clock);
     #(0.25);
     resync_pending = 1'b1;
     rst_core_n = 1'b0;
-    repeat (cycles) @(posedge clk_core);
+    repeat (cycles) @(posedge host_clock);
     // Keep a command waiting so that it is offered in the first cycle
     if (presented == null && command_queue.size() == 0) void'(read_line(random.below(4), 'h500));
     #(0.25);
@@ -1653,6 +1696,46 @@ module raim_tb;
     end
   endtask
 
+  // A far end that answers through the reset delivers a line late in the
+  // quiet time. The port must still send again right after the quiet time,
+  // with no channel out of step.
+  task automatic late_answer_reset(int port);
+    raim_command after;
+    bit          stale;
+    int          seen;
+    int          waited;
+    stale = far[port].stale;
+    far[port].stale = 1'b1;
+    far[port].latency_min = 150;
+    far[port].latency_max = 150;
+    clear_counters(port);
+    seen = far[port].count_of(far[port].read_commands, 'h610);
+    void'(read_line(port, 'h610));
+    while (far[port].count_of(far[port].read_commands, 'h610) == seen) core_cycles(1);
+    port_clock_cycles(port, 4);
+    #(0.2);
+    rst_mem_n[port] = 1'b0;
+    port_clock_cycles(port, 10);
+    far[port].latency_min = 8;
+    far[port].latency_max = 40;
+    after = read_line(port, 'h611);
+    #(0.2);
+    rst_mem_n[port] = 1'b1;
+    waited = 0;
+    while (cmd_valid[port] !== 1'b1 && waited < 2000) begin
+      port_clock_cycles(port, 1);
+      waited++;
+    end
+    if (waited > LINK_QUIET_CYCLES + RESEND_ALLOWANCE) begin
+      fail($sformatf("port %0d sent again only %0d port cycles after its link reset", port, waited));
+    end
+    wait_done(after);
+    wait_quiet(4'b1 << port);
+    far[port].stale = stale;
+    expect_mark(port, NO_MARK, "mark after a late answer in the quiet time");
+    expect_counter(REG_CRC_COUNT, port, 0, "CRC failures after a late answer in the quiet time");
+  endtask
+
   task automatic run_link_reset();
     far[2].stale = 1'b1;
     for (int port = 0; port < 4; port++) begin
@@ -1669,6 +1752,8 @@ module raim_tb;
         end
       join
     end
+    wait_quiet(4'b1111);
+    for (int port = 0; port < 4; port++) late_answer_reset(port);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2100,6 +2185,113 @@ module raim_tb;
     order_m09(3);
   endtask
 
+  // --------------------------------------------------------------------------
+  // scan_mode: functional operation on the scan clock
+  // --------------------------------------------------------------------------
+
+  // Test mode is switched only while every clock at the muxes is low, to
+  // avoid a short pulse at any mux output. The scan clock is stopped low
+  // before test mode is left.
+  task automatic switch_scan_mode(bit on);
+    if (!on) begin
+      scan_clock_on = 1'b0;
+      #(12.0);
+    end
+    do begin
+      @(negedge clk_mem_slow);
+      #(0.01);
+    end while (clk_core || clk_mem_fast);
+    scan_mode = on;
+    scan_clock_on = on;
+  endtask
+
+  task automatic run_scan_mode();
+    raim_command waiting;
+    logic [31:0] value;
+
+    // Lines written on the functional clocks, ports 2 and 3 slow
+    slow_ports(4'b1100);
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 0; a < 4; a++) void'(write_line(p, 'h900 + a));
+    end
+    wait_quiet(4'b1111);
+    switch_scan_mode(1'b1);
+
+    // Register port, top and partition registers
+    expect_register(REG_ID, BLOCK_ID, "ID in test mode");
+    set_retry_limit(5);
+    expect_register(REG_RETRY_LIMIT, 5, "RETRY_LIMIT written in test mode");
+    for (int p = 0; p < 4; p++) set_mark(p, p);
+    for (int p = 0; p < 4; p++) expect_mark(p, p, "MARK written in test mode");
+
+    // Reads and writes through every port
+    for (int p = 0; p < 4; p++) begin
+      void'(read_line(p, 'h900));
+      void'(write_line(p, 'h904));
+      void'(write_partial(p, 'h901, random.enables()));
+      void'(read_line(p, 'h901));
+      void'(read_line(p, 'h904));
+    end
+    wait_quiet(4'b1111);
+
+    // Core reset with reads waiting at the far ends. With the synchronizers
+    // bypassed, the reset must act at the first scan clock edge.
+    for (int p = 0; p < 4; p++) begin
+      far[p].latency_min = 60;
+      far[p].latency_max = 80;
+      void'(read_line(p, 'h902));
+    end
+    for (int p = 0; p < 4; p++) begin
+      while (far[p].outstanding == 0) core_cycles(1);
+    end
+
+    @(posedge host_clock);
+    #(1.0);
+    resync_pending = 1'b1;
+    rst_core_n = 1'b0;
+    @(posedge host_clock);
+    #(1.0);
+    if (host_cmd_ready !== 1'b0 || host_wr_ready !== 1'b0 || reg_ack !== 1'b0 || rd_valid !== 4'b0) begin
+      fail("a handshake output is still high after the first scan clock edge of the core reset");
+    end
+    repeat (4) @(posedge host_clock);
+    #(1.0);
+    rst_core_n = 1'b1;
+    while (core_in_reset) core_cycles(1);
+
+    expect_register(REG_RETRY_LIMIT, 2, "RETRY_LIMIT after the core reset in test mode");
+    for (int p = 0; p < 4; p++) expect_mark(p, NO_MARK, "MARK after the core reset in test mode");
+    for (int p = 0; p < 4; p++) begin
+      far[p].latency_min = 8;
+      far[p].latency_max = 40;
+      void'(read_line(p, 'h902));
+    end
+    wait_quiet(4'b1111);
+
+    // Link reset of port 3 alone, which also returns it to the fast rate
+    port_clock_cycles(3, 1);
+    #(1.0);
+    rst_mem_n[3] = 1'b0;
+    for (int p = 0; p < 4; p++) void'(read_line(p, 'h903));
+    port_clock_cycles(3, 20);
+    waiting = make_read(3, 'h904);
+    command_queue.push_back(waiting);
+    #(1.0);
+    rst_mem_n[3] = 1'b1;
+    wait_done(waiting);
+    reg_read_word(REG_RATE_STATUS, value);
+    if (value[3] !== 1'b0) fail($sformatf("RATE_STATUS 0x%08h: port 3 kept the slow rate through its link reset", value));
+    set_rate(3, 1'b0);
+    wait_quiet(4'b1111);
+
+    // Back on the functional clocks
+    switch_scan_mode(1'b0);
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 0; a < 5; a++) void'(read_line(p, 'h900 + a));
+    end
+    wait_quiet(4'b1111);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2145,6 +2337,7 @@ module raim_tb;
       "rate":       run_rate();
       "registers":  run_registers();
       "ordering":   run_ordering();
+      "scan_mode":  run_scan_mode();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -12,13 +12,22 @@ from pathlib import Path
 # wrapper around its RVT model.
 CELL = re.compile(r"^\s*(\w+)_ASAP7_75t_(L|SL)\s", re.MULTILINE)
 MODULE = re.compile(r"^module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^endmodule", re.MULTILINE | re.DOTALL)
+EMPTY_MODULE = re.compile(r"^module\s+(\w+)\s*;", re.MULTILINE)
 DIRECTION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.MULTILINE)
 
 
 def read_models(model_dir):
     models = {}
-    for path in sorted(Path(model_dir).glob("*.v")):
-        for name, ports, body in MODULE.findall(path.read_text()):
+    # The kit's dff.v repeats some flops for another simulator, so only the
+    # files that the checks read are taken.
+    paths = sorted(Path(model_dir).glob("asap7sc7p5t_*.v")) + [Path(model_dir) / "empty.v"]
+    for path in paths:
+        if not path.is_file():
+            continue
+        text = path.read_text()
+        for name in EMPTY_MODULE.findall(text):
+            models[name] = []
+        for name, ports, body in MODULE.findall(text):
             directions = {}
             for direction, names in DIRECTION.findall(body):
                 for port in names.split(","):
@@ -29,6 +38,9 @@ def read_models(model_dir):
 
 
 def wrapper(name, base, ports):
+    # Tap, filler and decap cells have no pins and need no model inside
+    if not ports:
+        return "module %s;\nendmodule\n" % name
     lines = ["module %s (%s);" % (name, ", ".join(port for port, _ in ports))]
     for port, direction in ports:
         lines.append("  %s %s;" % (direction, port))

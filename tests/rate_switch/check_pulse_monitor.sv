@@ -31,6 +31,14 @@ module check_pulse_monitor #(
   real shortest_high_at [3];
   real shortest_low_at [3];
 
+  // A run may raise the limit, never lower it
+  int limit_ps = LIMIT_PS;
+
+  initial begin
+    int requested;
+    if ($value$plusargs("pulse_limit_ps=%d", requested) && requested > LIMIT_PS) limit_ps = requested;
+  end
+
   // --------------------------------------------------------------------------
   // Edges
   // --------------------------------------------------------------------------
@@ -81,7 +89,7 @@ module check_pulse_monitor #(
             shortest_low[mode] = width;
             shortest_low_at[mode] = last_edge;
           end
-          if (width < LIMIT_PS) begin
+          if (width < limit_ps) begin
             errors++;
             if (errors <= 10) begin
               $display("ERROR %0.3f ns: port %0d clock mux output %s phase of %0d ps from %0.3f ns (%s)", now, PORT,

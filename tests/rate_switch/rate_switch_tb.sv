@@ -274,31 +274,65 @@ module rate_switch_tb;
 
   logic armed = 1'b0;
 
+  // Mux cells by their fixed instance names, which a netlist keeps with the
+  // hierarchy separator escaped
+  logic mux_clock [PORTS];
+  logic mux_fast_enable [PORTS];
+  logic mux_slow_enable [PORTS];
+
+`ifdef NETLIST
+  assign mux_clock[0]       = dut.u_port0.\u_port_clock_mux.u_clock_out .Y;
+  assign mux_fast_enable[0] = dut.u_port0.\u_port_clock_mux.u_fast_hold .QN;
+  assign mux_slow_enable[0] = dut.u_port0.\u_port_clock_mux.u_slow_hold .QN;
+  assign mux_clock[1]       = dut.u_port1.\u_port_clock_mux.u_clock_out .Y;
+  assign mux_fast_enable[1] = dut.u_port1.\u_port_clock_mux.u_fast_hold .QN;
+  assign mux_slow_enable[1] = dut.u_port1.\u_port_clock_mux.u_slow_hold .QN;
+  assign mux_clock[2]       = dut.u_port2.\u_port_clock_mux.u_clock_out .Y;
+  assign mux_fast_enable[2] = dut.u_port2.\u_port_clock_mux.u_fast_hold .QN;
+  assign mux_slow_enable[2] = dut.u_port2.\u_port_clock_mux.u_slow_hold .QN;
+  assign mux_clock[3]       = dut.u_port3.\u_port_clock_mux.u_clock_out .Y;
+  assign mux_fast_enable[3] = dut.u_port3.\u_port_clock_mux.u_fast_hold .QN;
+  assign mux_slow_enable[3] = dut.u_port3.\u_port_clock_mux.u_slow_hold .QN;
+`else
+  assign mux_clock[0]       = dut.u_port0.u_port_clock_mux.u_clock_out.Y;
+  assign mux_fast_enable[0] = dut.u_port0.u_port_clock_mux.u_fast_hold.QN;
+  assign mux_slow_enable[0] = dut.u_port0.u_port_clock_mux.u_slow_hold.QN;
+  assign mux_clock[1]       = dut.u_port1.u_port_clock_mux.u_clock_out.Y;
+  assign mux_fast_enable[1] = dut.u_port1.u_port_clock_mux.u_fast_hold.QN;
+  assign mux_slow_enable[1] = dut.u_port1.u_port_clock_mux.u_slow_hold.QN;
+  assign mux_clock[2]       = dut.u_port2.u_port_clock_mux.u_clock_out.Y;
+  assign mux_fast_enable[2] = dut.u_port2.u_port_clock_mux.u_fast_hold.QN;
+  assign mux_slow_enable[2] = dut.u_port2.u_port_clock_mux.u_slow_hold.QN;
+  assign mux_clock[3]       = dut.u_port3.u_port_clock_mux.u_clock_out.Y;
+  assign mux_fast_enable[3] = dut.u_port3.u_port_clock_mux.u_fast_hold.QN;
+  assign mux_slow_enable[3] = dut.u_port3.u_port_clock_mux.u_slow_hold.QN;
+`endif
+
   check_pulse_monitor #(.PORT (0), .LIMIT_PS (PULSE_MIN_PS)) u_monitor0 (
-    .clock       (dut.u_port0.u_port_clock_mux.u_clock_out.Y),
-    .fast_enable (dut.u_port0.u_port_clock_mux.u_fast_hold.QN),
-    .slow_enable (dut.u_port0.u_port_clock_mux.u_slow_hold.QN),
+    .clock       (mux_clock[0]),
+    .fast_enable (mux_fast_enable[0]),
+    .slow_enable (mux_slow_enable[0]),
     .armed       (armed)
   );
 
   check_pulse_monitor #(.PORT (1), .LIMIT_PS (PULSE_MIN_PS)) u_monitor1 (
-    .clock       (dut.u_port1.u_port_clock_mux.u_clock_out.Y),
-    .fast_enable (dut.u_port1.u_port_clock_mux.u_fast_hold.QN),
-    .slow_enable (dut.u_port1.u_port_clock_mux.u_slow_hold.QN),
+    .clock       (mux_clock[1]),
+    .fast_enable (mux_fast_enable[1]),
+    .slow_enable (mux_slow_enable[1]),
     .armed       (armed)
   );
 
   check_pulse_monitor #(.PORT (2), .LIMIT_PS (PULSE_MIN_PS)) u_monitor2 (
-    .clock       (dut.u_port2.u_port_clock_mux.u_clock_out.Y),
-    .fast_enable (dut.u_port2.u_port_clock_mux.u_fast_hold.QN),
-    .slow_enable (dut.u_port2.u_port_clock_mux.u_slow_hold.QN),
+    .clock       (mux_clock[2]),
+    .fast_enable (mux_fast_enable[2]),
+    .slow_enable (mux_slow_enable[2]),
     .armed       (armed)
   );
 
   check_pulse_monitor #(.PORT (3), .LIMIT_PS (PULSE_MIN_PS)) u_monitor3 (
-    .clock       (dut.u_port3.u_port_clock_mux.u_clock_out.Y),
-    .fast_enable (dut.u_port3.u_port_clock_mux.u_fast_hold.QN),
-    .slow_enable (dut.u_port3.u_port_clock_mux.u_slow_hold.QN),
+    .clock       (mux_clock[3]),
+    .fast_enable (mux_fast_enable[3]),
+    .slow_enable (mux_slow_enable[3]),
     .armed       (armed)
   );
 
@@ -493,13 +527,23 @@ module rate_switch_tb;
     register_read(REG_ID, value);
     if (value !== 32'h5241_494D) fail($sformatf("ID reads 0x%08h", value));
 
+    $display("NOTE pulse limit %0d ps, fault %s", u_monitor0.limit_ps, fault);
+
     // Bad inputs that show the check failing
     case (fault)
       "none": ;
+      // Each source gated straight from the rate select, past the enable flops
+`ifdef NETLIST
       "mux_bypass": begin
-        force dut.u_port1.u_port_clock_mux.u_fast_gate.B = dut.u_port1.u_port_clock_mux.u_select_inv.Y;
-        force dut.u_port1.u_port_clock_mux.u_slow_gate.B = dut.u_port1.u_port_clock_mux.u_select_inv.A;
+        force dut.u_port1.\u_port_clock_mux.u_fast_gate .B = dut.u_port1.\u_port_clock_mux.u_slow_request .A;
+        force dut.u_port1.\u_port_clock_mux.u_slow_gate .B = dut.u_port1.\u_port_clock_mux.u_fast_request .A;
       end
+`else
+      "mux_bypass": begin
+        force dut.u_port1.u_port_clock_mux.u_fast_gate.B = dut.u_port1.u_port_clock_mux.u_slow_request.A;
+        force dut.u_port1.u_port_clock_mux.u_slow_gate.B = dut.u_port1.u_port_clock_mux.u_fast_request.A;
+      end
+`endif
       "write_data": u_host.flip_write_port = 2;
       "far_end_stall": ;
       default: fail($sformatf("unknown fault %s", fault));

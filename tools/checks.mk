@@ -2,7 +2,7 @@
 # checks.mk : simulator runs of the project's own checks
 # ============================================================================
 
-.PHONY: check-rate-switch check-reset-xstate check-read-latency check-scan-shift
+.PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-scan-shift
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -70,6 +70,43 @@ check-read-latency:
 	$(call check_run,check-read-latency,read_latency_tb,$(READ_LATENCY_FILES),READ LATENCY)
 
 # ----------------------------------------------------------------------------
+# Netlist models
+# ----------------------------------------------------------------------------
+
+# The kit's RVT models, with empty views of the tap, filler and decap cells.
+# Every path delay and timing limit in them is zero, so their specify blocks
+# are left out.
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS    = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
+CELL_OPTIONS   = -nospecify
+MACRO_MODELS   = $(shell python3 -c 'import json, sys; print(" ".join(m for x in json.load(open(sys.argv[1]))["macros"] for m in x.get("model", [])))' $(CHECK_DESIGN) 2> /dev/null)
+
+# $(call cell_wrappers,folder,netlists)
+cell_wrappers = { [ -n "$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)" ] || { echo "no cell models in $(CELL_MODEL_DIR)"; false; }; } \
+  && mkdir -p $(1) \
+  && python3 scripts/cell_wrappers.py $(CELL_MODEL_DIR) $(1)/cells.v $(2)
+
+# ----------------------------------------------------------------------------
+# Rate switch on the routed netlists
+# ----------------------------------------------------------------------------
+
+# The top's netlist holds the four partitions as cells, which the
+# partition's netlist of the same stage defines. The bench reaches the mux
+# cells by their instance names, and the scan ports are tied low.
+RATE_STAGE    ?= final
+RATE_DIR       = $(CHECK_DIR)/rate-switch-netlist
+RATE_NETLISTS  = build/raim_top/$(RATE_STAGE).v build/raim_port/$(RATE_STAGE).v
+RATE_FILES     = $(CELL_MODELS) $(MACRO_MODELS) $(RATE_NETLISTS) $(filter-out tb/cells/kit_cells.sv,$(CHECK_BENCH)) \
+                 tests/rate_switch/check_pulse_monitor.sv tests/rate_switch/rate_switch_tb.sv
+RATE_OPTIONS   = $(CELL_OPTIONS) +define+NETLIST
+RATE_PREPARE   = { [ -n "$(MACRO_MODELS)" ] || { echo "no SRAM models from $(CHECK_DESIGN)"; false; }; } \
+  && $(call cell_wrappers,$(RATE_DIR),$(RATE_NETLISTS))
+
+check-rate-switch-netlist: CHECK_SECONDS = 600
+check-rate-switch-netlist:
+	$(call check_sim,check-rate-switch-netlist,rate_switch_tb,$(RATE_FILES),RATE SWITCH,$(RATE_OPTIONS),$(RATE_PREPARE),$(RATE_DIR)/cells.v)
+
+# ----------------------------------------------------------------------------
 # Scan shift on a netlist
 # ----------------------------------------------------------------------------
 
@@ -93,25 +130,17 @@ SHIFT_CHAINS_raim_port  = 8
 SHIFT_CHAINS_raim_top   = 40
 SHIFT_TOP_raim_port     = 0
 SHIFT_TOP_raim_top      = 1
-SHIFT_MACROS_raim_top   = $(shell python3 -c 'import json, sys; print(" ".join(m for x in json.load(open(sys.argv[1]))["macros"] for m in x.get("model", [])))' $(CHECK_DESIGN) 2> /dev/null)
+SHIFT_MACROS_raim_top   = $(MACRO_MODELS)
 
-# The kit's RVT models, with empty views of the tap and filler cells
-SHIFT_CELL_DIR    = $(PLATFORM_DIR)/verilog/stdcell
-SHIFT_CELL_MODELS = $(sort $(wildcard $(SHIFT_CELL_DIR)/asap7sc7p5t_*.v)) $(SHIFT_CELL_DIR)/empty.v
-
-SHIFT_FILES = $(SHIFT_CELL_MODELS) $(SHIFT_MACROS_$(LEVEL)) $(SHIFT_NETLISTS) tests/scan_shift/scan_shift_tb.sv
-
-# Every path delay and timing limit of the kit's models is zero, so their
-# specify blocks are left out.
-SHIFT_OPTIONS = -nospecify -GTOP_LEVEL=$(SHIFT_TOP_$(LEVEL)) +chains=$(SHIFT_DIR)/chains.txt
+SHIFT_FILES   = $(CELL_MODELS) $(SHIFT_MACROS_$(LEVEL)) $(SHIFT_NETLISTS) tests/scan_shift/scan_shift_tb.sv
+SHIFT_OPTIONS = $(CELL_OPTIONS) -GTOP_LEVEL=$(SHIFT_TOP_$(LEVEL)) +chains=$(SHIFT_DIR)/chains.txt
 
 # The chain list and the wrappers of the LVT and SLVT cells are written
 # before every run.
 SHIFT_PREPARE = case "$(LEVEL)" in raim_port|raim_top) ;; *) echo "LEVEL must be raim_port or raim_top"; false;; esac \
-  && { [ -n "$(wildcard $(SHIFT_CELL_DIR)/asap7sc7p5t_*.v)" ] || { echo "no cell models in $(SHIFT_CELL_DIR)"; false; }; } \
   && mkdir -p $(SHIFT_DIR) \
   && python3 scripts/scan_chain_list.py $(SHIFT_CHAINS_$(LEVEL)) $(SHIFT_DIR)/chains.txt $(SHIFT_REPORTS) \
-  && python3 scripts/cell_wrappers.py $(SHIFT_CELL_DIR) $(SHIFT_DIR)/cells.v $(SHIFT_NETLISTS)
+  && $(call cell_wrappers,$(SHIFT_DIR),$(SHIFT_NETLISTS))
 
 check-scan-shift:
 	$(call check_sim,check-scan-shift-$(LEVEL),scan_shift_tb,$(SHIFT_FILES),SCAN SHIFT,$(SHIFT_OPTIONS),$(SHIFT_PREPARE),$(SHIFT_DIR)/cells.v)

@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/flat.mk
 include flow/kit.mk
 
 LEVELS  = raim_port raim_top

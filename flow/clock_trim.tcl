@@ -33,6 +33,31 @@ proc pad_step {prefix clock scene {fallback 0}} {
   return [expr {([lindex $times end] - [lindex $times 0]) / ([llength $times] - 1)}]
 }
 
+# Takes one pad out of its chain: its loads go back on its input net.
+proc drop_pad {pad} {
+  set name    [get_full_name $pad]
+  set in_net  [get_nets -of_objects [get_pins $name/A]]
+  set out_net [get_nets -of_objects [get_pins $name/Y]]
+  set loads [get_pins -of_objects $out_net -filter "direction == input"]
+  set kept  {}
+  foreach cell [get_cells -quiet -of_objects $loads] {
+    if {[string match *_pad_* [get_full_name $cell]]} {
+      lappend kept $cell
+    }
+  }
+  unset_dont_touch [concat [list $pad] $kept]
+  foreach load $loads {
+    set load_name [get_full_name $load]
+    disconnect_pin $out_net $load
+    connect_pin $in_net $load_name
+  }
+  delete_instance $name
+  delete_net $out_net
+  if {[llength $kept] > 0} {
+    set_dont_touch $kept
+  }
+}
+
 # Adds pads in front of a chain's loads, or removes pads of the chain, so that the mean arrival at
 # the pins measured comes nearest the target; returns the new arrival that
 # the count foretells.
@@ -64,9 +89,7 @@ proc trim_clock {driver measured clock scene target prefix step} {
     set_dont_touch $kept
   }
   for {set index 0} {$index < -$count} {incr index} {
-    set pad [lindex $pads $index]
-    unset_dont_touch $pad
-    remove_buffers [list $pad]
+    drop_pad [lindex $pads $index]
   }
   set foretold [expr {$now + $count * $step}]
   puts [format "Trim %-40s %+3d pads of %.1f ps, %s from %.1f to %.1f ps (target %.1f)" \

@@ -71,9 +71,14 @@ proc load_scenes {{tree_built 1} {parasitics {}}} {
   }
 }
 
-# The routed design's parasitics, for timing and for reading the constraints
+# The routed design's parasitics, for timing and for reading the constraints.
+# The extraction reaches the timer through a SPEF file, so that no stage
+# times on estimates by mistake.
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::level_dir/extracted.spef
+  write_spef $spef
+  read_spef $spef
 }
 
 # Mean arrival of a clock's rising edge at the pins given, in ps

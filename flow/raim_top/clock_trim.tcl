@@ -34,12 +34,17 @@ set fallback [pad_step top_core_pad clk_core fast_ss [pad_step top_tree_pad clk_
 # Every clock reaches the four partitions together: at the arrival that
 # gives the flat insertion target, or as late as it reaches the farthest
 # partition where that is later. The scan clock has no insertion target.
+# A route's own arrival is read without its pads, so that a pad too many
+# at the tree stage does not set the arrival of all four.
 set pin_target(clk_scan) 0.0
 foreach clock {clk_core clk_mem_fast clk_mem_slow clk_scan} {
   set_mode [lindex [split $pin_scene($clock) _] 0]
   foreach partition $::env(PARTITIONS) {
+    set prefix  ${partition}_${clock}_pad
+    set pin_step($partition,$clock) [pad_step $prefix $clock $pin_scene($clock) $fallback]
     set arrival [mean_arrival [get_pins $partition/$clock] $clock $pin_scene($clock)]
-    set pin_target($clock) [expr {max($pin_target($clock), $arrival)}]
+    set pads    [llength [get_cells -quiet ${prefix}_*]]
+    set pin_target($clock) [expr {max($pin_target($clock), $arrival - $pads * $pin_step($partition,$clock))}]
   }
   puts [format "Partition pins of %-14s at %.1f ps" $clock $pin_target($clock)]
 }
@@ -48,9 +53,8 @@ foreach clock {clk_core clk_mem_fast clk_mem_slow clk_scan} {
   set_mode [lindex [split $pin_scene($clock) _] 0]
   foreach partition $::env(PARTITIONS) {
     set pin  [get_pins $partition/$clock]
-    set step [pad_step ${partition}_${clock}_pad $clock $pin_scene($clock) $fallback]
     trim_clock [driver_of $pin] [list $pin] $clock $pin_scene($clock) $pin_target($clock) \
-      ${partition}_${clock}_pad $step
+      ${partition}_${clock}_pad $pin_step($partition,$clock)
   }
 }
 

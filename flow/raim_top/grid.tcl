@@ -2,6 +2,8 @@
 # grid.tcl : top grid, rails to M7, partitions and SRAMs joined
 # ============================================================================
 
+source $::env(FLOW_DIR)/$level/plan.tcl
+
 # The M7 straps are the block's supply pins, fed at the chip's bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
@@ -10,7 +12,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Straps as in the partition on M5 and M6, and M7 over everything
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.096 -pitch 4.320 -offset 1.080
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.128 -pitch 8.640 -offset 2.160
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.800 -offset 2.700
 

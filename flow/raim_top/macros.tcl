@@ -45,6 +45,25 @@ for {set p 0} {$p < [llength $::env(PARTITIONS)]} {incr p} {
 }
 
 # ----------------------------------------------------------------------------
+# Pin columns
+# ----------------------------------------------------------------------------
+
+# Each SRAM's pins are small M4 squares in one column at its edge, 0.144 um
+# apart. Where that column lies on an M5 track the router reaches every pin
+# by a via from M5, and the vias of neighbouring pins collide. An M5
+# blockage over the column makes it enter each pin on M4, along the pin's
+# own track.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(SRAM_NAMES)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+  odb::dbObstruction_create $block $m5 [expr {$pin_x - [dbu 0.1]}] [$box yMin] [expr {$pin_x + [dbu 0.1]}] [$box yMax]
+}
+
+# ----------------------------------------------------------------------------
 # Register block
 # ----------------------------------------------------------------------------
 

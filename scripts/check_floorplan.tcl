@@ -77,9 +77,14 @@ set cell_area  0.0
 set macro_area 0.0
 set macros     {}
 set cells      {}
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    incr fillers
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
@@ -90,13 +95,44 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-if {[dict get $target utilization] ne ""} {
+if {$fillers > 0} {
+  # The target sizes the core at the floorplan, which settings:utilization
+  # checks. A finished layout also holds its trees and hold repair.
+  report outline:utilization 1 [format "%.1f%% of the standard-cell area with trees and repair, fillers aside" $utilization]
+} elseif {[dict get $target utilization] ne ""} {
   # Repair and port buffers may add a few points on top of the sized core.
   set goal [dict get $target utilization]
   report outline:utilization [expr {$utilization >= $goal - 1.0 && $utilization <= $goal + 4.0}] \
     [format "%.1f%% of the standard-cell area, %.0f%% planned (-1 to +4)" $utilization $goal]
 } else {
   report outline:utilization 1 [format "%.1f%% of the standard-cell area, no target" $utilization]
+}
+
+# ----------------------------------------------------------------------------
+# Threshold mix
+# ----------------------------------------------------------------------------
+
+# SLVT cells are at most 35% of the cells that carry function; taps,
+# fillers and decaps are not counted.
+set slvt_limit 35.0
+set slvt 0
+set counted 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr counted
+  if {[string match *_SL $master]} {
+    incr slvt
+  }
+}
+if {$counted == 0} {
+  report cells:slvt_share 0 "no standard cells found"
+} else {
+  set share [expr {100.0 * $slvt / $counted}]
+  report cells:slvt_share [expr {$share <= $slvt_limit}] \
+    [format "%d of %d cells SLVT, %.1f%% (at most %.0f%%)" $slvt $counted $share $slvt_limit]
 }
 
 # ----------------------------------------------------------------------------
@@ -376,7 +412,7 @@ proc next_flop {net} {
     if {$pin eq "SI" && [is_scan_flop $inst]} {
       return $inst
     }
-    if {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       set found [next_flop [[$inst findITerm Y] getNet]]
       if {$found ne ""} {
         return $found
@@ -386,7 +422,8 @@ proc next_flop {net} {
   return ""
 }
 
-# True if the net drives the port, directly or through buffers.
+# True if the net drives the port, directly or through buffers and inverters,
+# which repair may put on a chain.
 proc reaches_port {net port} {
   if {$net eq "NULL"} {
     return 0
@@ -396,7 +433,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
         return 1
       }

@@ -65,6 +65,8 @@ Pin                        Dir    Width  Description
 Every write command, full or partial, is followed on this channel by exactly
 16 beats, in command acceptance order. Beat k carries bytes 16k to 16k+15 of
 the line, byte 0 in bits [7:0]. ``host_wr_last`` is high on the sixteenth beat.
+The block counts the beats itself and does not read ``host_wr_last``, which
+only the simulation's assertions compare with the count.
 A beat is taken when ``host_wr_valid`` and ``host_wr_ready`` are both high.
 Beats of a write may be offered from the cycle after its command is taken.
 
@@ -249,8 +251,9 @@ Pin                        Dir    Width  Description
 6.2 Register map
 ----------------
 
-Unlisted addresses read as zero and ignore writes. Counters saturate at
-0xFFFF and clear when written.
+Unlisted addresses read as zero and ignore writes. Bits outside a
+register's fields read as zero and ignore writes, and no writable field
+reaches above bit 25. Counters saturate at 0xFFFF and clear when written.
 
 The registers are listed below. Type RO is read-only, RW read-write, W1C
 cleared bit by bit by writing 1, and RC a counter that a write of any value

@@ -66,6 +66,20 @@ stage  = "layout"
 reason = "the top's own scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's scan outputs low"
 
 # ----------------------------------------------------------------------------
+# Inputs that no logic reads
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_wr_last"]
+reason = "the write-data channel counts sixteen beats to a line, and the last flag is only compared with that count by an assertion in simulation"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register is wider than 26 bits, and a write ignores the bits above a register's width"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
@@ -79,6 +93,13 @@ reason = "each partition synchronizes its resets in every domain that they reset
 scheme = "reset"
 from   = ["rst_core_n"]
 reason = "the core reset is asserted at any time and released through a reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["fast", "slow"]
+from   = ["scan_in"]
+to     = ["u_port*.scan_in"]
+reason = "with scan_en at 0 the scan inputs carry no data, and each partition's own sign-off bounds its scan inputs in the functional modes"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -21,11 +21,6 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 4300 $scan_outputs
   set_output_delay {*}$outside -min 0    $scan_outputs
 
-  # The tester holds the resets still while it shifts, and the port clock
-  # follows clk_scan whatever the mux enable flops hold. The bound on paths
-  # into those flops would otherwise start after the 4300 ps input delay.
-  set_false_path -from $resets -to [get_clocks {clk_mem_fast clk_mem_slow}]
-
 } else {
 
   # The resets are asserted at any time and released through a synchronizer

@@ -17,6 +17,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# Shift: the tester holds every reset released, so that no flop resets while
+# the chains shift
+set_case_analysis 1 [get_ports {rst_core_n rst_mem_n}]
+
 set port_source clk_scan
 source $constraints/port_clock.sdc
 

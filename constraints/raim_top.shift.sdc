@@ -18,6 +18,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# Shift: the tester holds every reset released, so that no flop resets while
+# the chains shift
+set_case_analysis 1 [get_ports rst_*]
+
 # Scan test: the partitions' clock muxes pass clk_scan alone, so their timing
 # views drop their arcs on the core and memory clocks
 set_case_analysis 0 [get_pins {u_port*/clk_core u_port*/clk_mem_fast u_port*/clk_mem_slow}]

@@ -51,13 +51,13 @@ model:
 bench:
 	$(SIGNOFF) signoff/raim_top.toml --only $(BENCH_CHECKS)
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-# CI: the bench, the partition through global placement and scan stitching,
-# its equivalence with the RTL, both levels' early sign-off, and the
-# floorplan and scan check, and the rate-switch and reset simulations. Every
-# part runs even when an earlier one fails,
-# and any failure fails CI.
+# CI: the bench with mutants and coverage, the partition through global
+# placement and scan stitching, its equivalence with the RTL, both levels'
+# early sign-off, the floorplan and scan check, and the rate-switch, reset
+# and read-latency simulations. Every part runs even when an earlier one
+# fails, and any failure fails CI.
 CI_PARTS = ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-checks
 .PHONY: $(CI_PARTS)
 
@@ -81,11 +81,44 @@ ci-early: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-early EARLY_INPUT=8_scan_stitch.def
 	$(MAKE) --no-print-directory LEVEL=raim_top level-synth level-early EARLY_INPUT=synth.v
 
-ci-checks: check-reset-xstate check-rate-switch
+ci-checks: check-reset-xstate check-rate-switch check-read-latency
 	python3 scripts/gen_code_masks.py --check
 
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-floorplan-check CHECK_STAGE=8_scan_stitch
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from the committed sources to GDS and views, the sign-off
+# command on each, and the project's own checks on the routed design. Every
+# part runs even when an earlier one fails. The target passes only when
+# every part passes and the command says SIGNOFF PASS at both levels.
+SIGNOFF_PARTS = signoff-raim_port signoff-raim_top check-flat-timing check-clock-insertion \
+                signoff-scan-shift signoff-floorplan check-rate-switch check-rate-switch-netlist \
+                check-reset-xstate check-read-latency
+.PHONY: signoff $(SIGNOFF_PARTS)
+
+signoff: raim_top
+	@passed=0; failed=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$part failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-raim_port signoff-raim_top: signoff-%:
+	$(SIGNOFF) signoff/$*.toml --out build/signoff/$* > build/signoff_$*.log 2>&1; \
+	  tail -1 build/signoff_$*.log; grep -q '^SIGNOFF PASS' build/signoff_$*.log
+
+signoff-scan-shift:
+	$(MAKE) --no-print-directory check-scan-shift LEVEL=raim_port SHIFT_STAGE=final
+	$(MAKE) --no-print-directory check-scan-shift LEVEL=raim_top SHIFT_STAGE=final
+
+signoff-floorplan:
+	$(MAKE) --no-print-directory LEVEL=raim_port level-floorplan-check CHECK_STAGE=final
+	$(MAKE) --no-print-directory LEVEL=raim_top level-floorplan-check CHECK_STAGE=final
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -128,7 +161,7 @@ export REGISTER_BLOCK VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL 
 # keeps a stamp of their checksums and settings, rewritten only on a change.
 # Settings given on the command line count too, but for those that only
 # choose what to run.
-RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS PICTURE_STAGE
+RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS
 SETTINGS_TEXT = $(foreach name,$(filter-out $(RUN_CHOICES),$(sort $(.VARIABLES))),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 SETTINGS_INPUTS = tools/tools.mk flow/kit.mk flow/$(LEVEL)/config.mk
 SDC_INPUTS      = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc)
@@ -170,7 +203,7 @@ $(eval $(call stage,15_eco,$(L)/14_clock_trim.odb,flow/eco.tcl,flow/timing_scene
 $(eval $(call stage,16_input_hold,$(L)/15_eco.odb,flow/input_hold.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
 $(eval $(call stage,final,$(L)/16_input_hold.odb,flow/finish.tcl,flow/timing_scenes.tcl flow/area_report.tcl flow/$(LEVEL)/clock_shares.tcl))
 
-.PHONY: $(addprefix level-,$(STAGES)) level-abstract level-views level-picture level-equivalence \
+.PHONY: $(addprefix level-,$(STAGES)) level-abstract level-views level-picture level-placed-picture level-equivalence \
         level-early level-floorplan-check
 
 level-synth:        $(L)/synth.v
@@ -217,14 +250,22 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner))))
 
 level-views: $(L)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(L)/$(DESIGN).$(corner).lib)
 
-PICTURE_STAGE ?= final
+level-picture: $(L)/final.png
 
-level-picture: $(L)/$(PICTURE_STAGE).png
+# The placed picture is drawn by OpenROAD's viewer from the DEF, the routed
+# one by KLayout from the GDS, with the signal layers M3 to the level's top.
+level-placed-picture: $(L)/placed.png
 
-# The picture is drawn by OpenROAD's own viewer from the DEF.
-$(L)/$(PICTURE_STAGE).png: $(L)/$(PICTURE_STAGE).odb flow/picture.tcl
-	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -log $(L)/logs/picture.log flow/picture.tcl > /dev/null \
+$(L)/placed.png: $(L)/9_place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -log $(L)/logs/picture.log flow/picture.tcl > /dev/null \
 	  || { tail -20 $(L)/logs/picture.log; exit 1; }
+
+PICTURE_LAYERS_raim_port = 30,40,50,60
+PICTURE_LAYERS_raim_top  = 30,40,50,60,70
+
+$(L)/final.png: $(L)/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(KLAYOUT_LAYERS) \
+	  --show $(PICTURE_LAYERS_$(LEVEL)) --width 1600 --out $@
 
 include flow/gds.mk
 

@@ -8,7 +8,8 @@ PYTHON_EXE ?= python3
 # Kit layouts
 # ----------------------------------------------------------------------------
 
-KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_TECH   = $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyp
 CELL_GDS     = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The SRAM models come with an abstract only, so their cells stay empty.

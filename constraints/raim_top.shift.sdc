@@ -22,6 +22,11 @@ set_case_analysis 1 [get_ports scan_en]
 # the chains shift
 set_case_analysis 1 [get_ports rst_*]
 
+# Shift: the link is idle and the tester holds the link inputs still. The
+# link flops behind them take their scan inputs, and their data paths from
+# the pins would otherwise be padded for a hold that shift never uses.
+set_case_analysis 0 [get_ports {mem?_rx_* mem?_cmd_ready mem?_wack_*}]
+
 # Scan test: the partitions' clock muxes pass clk_scan alone, so their timing
 # views drop their arcs on the core and memory clocks
 set_case_analysis 0 [get_pins {u_port*/clk_core u_port*/clk_mem_fast u_port*/clk_mem_slow}]

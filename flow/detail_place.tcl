@@ -21,7 +21,7 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 # The scan enable is held by case analysis in the functional mode, and
 # still needs its own tree to every scan flop.
 step repair_design {
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 
 # ----------------------------------------------------------------------------

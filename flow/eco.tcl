@@ -24,6 +24,7 @@ if {[file exists $::env(FLOW_DIR)/$level/repair_scope.tcl]} {
 # cells, and routes again only the nets that the changes touched.
 step routed_repair {
   global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
   detailed_placement

@@ -31,7 +31,7 @@ if {[file exists $::env(FLOW_DIR)/$level/repair_scope.tcl]} {
   source $::env(FLOW_DIR)/$level/repair_scope.tcl
 }
 
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 detailed_placement

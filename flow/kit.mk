@@ -90,6 +90,12 @@ CLOCK_PAD_CELL   = BUFx4_ASAP7_75t_L
 HOLD_MARGIN      = 5
 SETUP_MARGIN     = 10
 
+# Sign-off extracts the slow corner with its maximum RC, which reads some
+# long nets slower than the flow's nominal rules, so slew and capacitance
+# are repaired with a margin.
+SLEW_MARGIN = 20
+CAP_MARGIN  = 10
+
 # Registers that an input pin reaches directly keep half the tree's spread
 # at FF as hold margin, given by delay cells where setup has room for them.
 PORT_HOLD_MARGIN    = 25

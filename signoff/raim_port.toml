@@ -112,9 +112,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["rst_core_n", "rst_mem_n", "u_rate_control.select_slow",
-          "u_port_clock_mux.u_fast_hold", "u_port_clock_mux.u_slow_hold"]
-reason = "in shift the tester drives the resets on the scan clock and holds the rate select still, and the mux enable flops clock nothing that shifts"
+from   = ["u_rate_control.select_slow", "u_port_clock_mux.u_fast_hold", "u_port_clock_mux.u_slow_hold"]
+reason = "in shift the tester holds the rate select still, and the mux enable flops clock nothing that shifts"
 
 # A chain of the link domain may end at a scan output, which the functional
 # modes time against the core clock.

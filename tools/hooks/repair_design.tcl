@@ -2,4 +2,4 @@
 # repair_design.tcl : electrical repair, ports under case analysis included
 # ============================================================================
 
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

@@ -37,32 +37,9 @@ proc partition_origin {p die_width} {
   return [list $x $y]
 }
 
-# M5 straps of the core grid: pairs of 0.120 um lines 0.096 um apart
+# M5 strap pairs of the core grid
 set strap_pitch  4.320
 set strap_offset 1.080
-set strap_pair   0.336
-
-# An SRAM's pins lie in one column at its edge, on M4, and the router drops
-# vias from M5 onto them. A strap pair over that column blocks them, so the
-# SRAM moves by whole macro-grid steps until its pin column lies midway
-# between two pairs.
-proc clear_of_straps {x pin_offset} {
-  set best $x
-  set best_gap -1.0
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5} {
-    set trial [expr {$x + $step * $::grid}]
-    set relative [expr {fmod($trial + $pin_offset - $::strap_offset, $::strap_pitch)}]
-    if {$relative < 0} {
-      set relative [expr {$relative + $::strap_pitch}]
-    }
-    set gap [expr {$relative < $::strap_pair ? -1.0 : min($relative - $::strap_pair, $::strap_pitch - $relative)}]
-    if {$gap > $best_gap + 1e-6} {
-      set best $trial
-      set best_gap $gap
-    }
-  }
-  return $best
-}
 
 # SRAM sites of port p, flush with the top of the core. The write-merge SRAM
 # stands over the west end of the partition with its pins turned east, and
@@ -72,12 +49,10 @@ proc sram_sites {p die_width core_top} {
   lassign [partition_origin $p $die_width] x y
   set ram_y     [expr {floor(($core_top - $::ram_height) / $::grid) * $::grid}]
   set regfile_x [expr {floor(($x + $::partition_width - $::regfile_width) / $::grid) * $::grid}]
-  set regfile_x [clear_of_straps $regfile_x 0.0]
-  set ram_x     [clear_of_straps $x $::ram_width]
   set high_y    [expr {floor(($core_top - $::regfile_height) / $::grid) * $::grid}]
   set low_y     [expr {floor(($high_y - $::regfile_height) / $::grid) * $::grid}]
   return [dict create \
-    ram  [list $ram_x $ram_y MY] \
+    ram  [list $x $ram_y MY] \
     low  [list $regfile_x $low_y R0] \
     high [list $regfile_x $high_y R0]]
 }

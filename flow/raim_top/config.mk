@@ -61,11 +61,6 @@ SRAM_PORT_PATTERN = {^[^.]*?([0-3])}
 MAX_ROUTING_LAYER = M7
 PLACE_DENSITY     = 0.60
 
-# The top's hold repair keeps twice the partition's margin: a fresh reading
-# of the extracted top found paths into the SRAMs up to 8 ps short of the
-# margin that the repair had met.
-HOLD_MARGIN = 10
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -20,10 +20,3 @@ foreach mode {fast slow} {
 }
 set_mode fast
 puts "Repair scope: [llength $link_inputs] link inputs and [llength $link_outputs] link outputs judged by flat timing in the functional modes"
-
-# The scan enable is constant in every mode, so a plain repair leaves its
-# tree alone, and sign-off's slow extraction found its slew over the limit.
-# The repair that also takes nets under case analysis runs here.
-step repair_design {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-}

@@ -77,10 +77,9 @@ section 3.3. They are summarized below.
   of taking the command.
 * A read answer is one line on all five channels, 16 consecutive beats on
   each, with ``start`` on beat 0. The skew between channels must stay within
-  what the alignment buffers absorb. At the planned depth of 6 that is
-  estimated at under 4 ns at the fast rate and under 6 ns at the slow rate,
-  until the partition's implemented window is measured. A larger skew marks
-  the late channel.
+  what the alignment buffers absorb (specification, section 5.2). The built
+  depth of 4 absorbs none, so the PHY delivers the five beats of a codeword
+  in the same port cycle. A late channel is marked and the line retried.
 * Write lines arrive on ``memp_tx_*`` no earlier than the cycle in which
   their command is taken, and the PHY pairs them with write commands in
   order. A write line that fails CRC on a channel is not stored.
@@ -171,30 +170,36 @@ lines and repeated reads of port p. They saturate at 0xFFFF.
 7. Hand-off views
 =================
 
-The views below are built for each level, the partition and the top, from
-one routed layout. The SRAM views are those of the ASAP7 kit and are not part
-of the hand-off.
+The views below are built by ``make`` from one routed layout of each level.
+The SRAM views are those of the ASAP7 kit and are not part of the hand-off.
 
 ==================  ==========================================================
 View                Content
 ==================  ==========================================================
-GDS                 layout of the partition, and of the top with the
-                    partitions merged
-LEF                 abstract with pins, blockages on M1 to M6 for the
-                    partition and M1 to M7 for the top
-Liberty             timing model at SS (0.63 V, 100 C) and at FF (0.77 V,
-                    0 C), one file a corner
-Netlist             routed Verilog netlist
-SPEF                parasitics of the routed layout
+GDS                 layout of the partition (``build/raim_port/final.gds``),
+                    and of the top with the partitions merged
+                    (``build/raim_top/final.gds``); the SRAMs stay empty
+LEF                 abstract of the partition with its pins and blockages on
+                    M1 to M6 (``raim_port.lef``)
+Liberty             timing model of the partition at SS (0.63 V, 100 C), TT
+                    and FF (0.77 V, 0 C), one file a corner, each written
+                    with that corner's cells alone; one model serves all
+                    three modes
+Netlist             routed Verilog netlist of each level (``final.v``), and
+                    one with supply pins (``final.pg.v``)
+SPEF                parasitics of each routed level (``final.spef``)
 SDC                 constraints for each mode (``fast``, ``slow`` and
-                    ``shift``)
+                    ``shift``) at both levels, the partition's view
+                    constraints, and those that flat timing adds
 ==================  ==========================================================
+
+The top's own LEF abstract and timing views are not built yet.
 
 8. Status
 =========
 
-Nothing is signed off. The RTL is being written, and no synthesis, layout or
-sign-off run has taken place. Every size, delay and window in the
-specification is an estimate, and the hand-off views do not exist yet. The
-insertion and skew figures, the read latency and the rate-switch result will
-be recorded for each mode when the first routed layout passes sign-off.
+The partition is signed off: its whole sign-off run passes with the routed
+layout of run port-11. The top is routed to GDS but not signed off; its open
+items and the figures of both levels stand in the README and in
+``signoff/pending``. The insertion, skew and latency figures are recorded
+for each mode in the runs' records.

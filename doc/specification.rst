@@ -231,6 +231,43 @@ stage and are not counted in the ``clk_port`` figures. The flat timing check
 reads both levels together and checks the sum against the target for each
 clock, mode and port.
 
+3.4.1 Implemented split
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The routed levels did not follow the estimate above. The top's clock routes
+came out longer (the partition clock pins are reached through a trunk
+driver, repeaters and a driver beside each pin, and the farthest partition
+sets the arrival of all four), so the partition's share was cut until the
+sum came back to the target. The partition pads its trees by whole cells of
+about 24 ps, counted on the extracted wires, so each share is met to within
+half a cell. The shares as built, at SS on extracted wires, are listed
+below.
+
+=================================  ====================  ====================
+Share, as built                    ``clk_core``          ``clk_port``
+=================================  ====================  ====================
+Partition target                   280 ps                500 ps
+Partition, pin to registers        270.1 ps              499.0 ps (fast),
+                                                         500.5 ps (slow)
+Partition, ahead of its core mux   69.3 ps               (glitch-free stage
+                                                         and pads)
+Top, pin to partition pin          316 to 329 ps         230 to 232 ps (fast),
+                                                         209 to 260 ps (slow)
+Sum at the partitions' registers   586.4 to 599.4 ps     728.8 to 730.7 ps
+                                                         (fast), 709.6 to
+                                                         760.9 ps (slow)
+=================================  ====================  ====================
+
+The sums come from the flat check of the routed levels (run top-10 with
+port-11). The slow port clock of the two outer partitions is 11 ps beyond
+its window.
+
+The top's own core registers are padded to the same total, ahead of and
+behind the top's scan mux. In ``shift`` the top's scan mux is padded so that
+the top's scan flops and the partitions' see ``clk_scan`` at the same mean
+arrival. The flat check of insertion and skew (section 10.2) reads the sum
+for every clock, mode and partition.
+
 3.5 Skew budget
 ---------------
 
@@ -299,7 +336,8 @@ port cycles, which is longer than the far end's response limit of 192 cycles
 to the first beat of every channel plus the 16 beats of a line (208 cycles). Only then does
 ``link_up`` rise. The top keeps every command for the port, and sends the
 reads and writes that were not answered again, in their original order and
-under the ordering rules. The other ports carry on.
+under the ordering rules, the first of them within 288 port cycles of the
+release. The other ports carry on.
 
 5. Port partition
 =================
@@ -599,6 +637,24 @@ about 60,950 um2. Its SRAMs (7,865 um2) and its own cells (about 2,230 um2 at
 the partition's average cell area) fill about a sixth of it. The low use is a
 cost of the SRAM's height and the 4:1 outline, not of the logic.
 
+The outline is fixed at RTL freeze from the measured shapes, listed below.
+The floorplan scripts derive it from the synthesized netlist and the SRAM
+views, so the figures are those of the routed levels.
+
+==============================================  ===============
+Measured item                                   Size
+==============================================  ===============
+Partition cells at synthesis                    30,138 cells,
+                                                4,551 um2
+Partition core at 62% utilization (with the      129.2 x 64.8 um
+scan flops' added 635 um2)
+Partition die                                   131.3 x 67.0 um
+Partition row, 4 partitions and 3 x 5.184 um    540.8 um
+Pin strip below the partitions                  5.40 um
+Top die                                         652.3 x 163.1 um
+Aspect                                          4.00
+==============================================  ===============
+
 7.4 Placement
 -------------
 
@@ -683,7 +739,7 @@ vectors of section 2.2. The self-checking top-level testbench is
 written from the specifications by an engineer other than the RTL's author.
 It models the four PHYs with channel skew, CRC faults, dead channels and
 symbol errors, and it selects a run with ``+test=NAME``. The sign-off
-command allows twelve runs, so related cases share a run. Ports 2 and 3 run
+command allows twelve runs, all of them in use, so related cases share a run. Ports 2 and 3 run
 at the slow rate in most runs, and the workload runs at the fast rate. The
 runs are listed below.
 
@@ -713,12 +769,18 @@ Run                 Cases
                     flight, then a command in the first cycle of
                     ``host_cmd_ready``
 ``link_reset``      ``rst_memp_n`` alone in mid-traffic, stale answers in the
-                    quiet time, then an access in the first cycle after it ends
+                    quiet time, then an access in the first cycle after it
+                    ends, and the first command sent within 288 port cycles
+                    of the release (section 4.3)
 ``rate``            one port's rate switched under traffic on all ports (the
                     Cardwell-RAIM requirements, section 9)
 ``registers``       reset values, W1C and counter behaviour, and a register
                     access in the first cycle after reset
 ``ordering``        every counterexample case of the ordering models
+``scan_mode``       ``scan_mode`` high with ``scan_en`` low on ``clk_scan``:
+                    register access, reads, full and partial writes, a core
+                    reset and a link reset acting through the bypassed
+                    synchronizers, and functional mode again afterwards
 ==================  ===========================================================
 
 A line decoded with a marked channel is reported corrected when a rebuilt

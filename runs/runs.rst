@@ -5,14 +5,21 @@ Cardwell-RAIM runs
 1. Runs
 =======
 
-Every run that decided something is listed below, the latest last. Slacks
-are from the fast mode at SS (0.63 V, 100 C) with 5% OCV and the setup
-uncertainty of each clock, on scan flops and the design's clock gates, with
-ideal clocks and wires estimated from placement. Hold is read on the same
-ideal clocks and is a first reading only. Overflow is global placement's
-final density overflow. No run has been routed, so no DRC count exists yet.
-Area is that of the standard cells and taps, SRAMs and partitions aside,
-or the synthesized cell area where a run stopped at synthesis.
+Every run that decided something is listed below, the latest last. Up to
+top-02, slacks are from the fast mode at SS (0.63 V, 100 C) with 5% OCV and
+the setup uncertainty of each clock, with ideal clocks and wires estimated
+from placement, and overflow is global placement's final density overflow.
+From port-04 on, slacks are the worst over all three modes, setup at SS and
+hold at FF, with propagated clocks, from the flow's own report of its last
+stage; overflow is global routing's (edges over the capacity that it keeps
+in hand); DRC is the detailed router's markers left. The flow's routed
+figures up to port-09 and top-07 were read on placement estimates, which
+the timer kept after the extraction, and are marked "est.". Area is that of
+the standard cells and taps, SRAMs, partitions and fillers aside, or the
+synthesized cell area where a run stopped at synthesis. Sign-off runs are
+in ``signoff_01.rst``. For the top, slack leaves out the link and scan pins,
+which its own report reads against the ideal edge of the memory clocks (see
+``routing_02.rst``), except in top-09, whose figure is the scan outputs'.
 
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC   Area (um2)  Record
@@ -24,6 +31,18 @@ port-02          detailed place     +39.7           0               +25.6      0
 top-01           detailed place     -35.7 (core)    -35.7 (core)    +26.7      0.099      n/a   6,327       ``placement_01.rst``
 port-03          detailed place     +49.3           0               +23.6      0.099      n/a   5,398         ``placement_02.rst``
 top-02           detailed place     +72.6 (core)    0 (core)        +23.1      0.099      n/a   6,082       ``placement_02.rst``
+port-05          detailed route     n/a             n/a             n/a        14 edges   5     n/a         ``routing_01.rst``
+port-07          GDS                +55.5 (est.)    0               +2.1 (est) 14 edges   0     5,764       ``routing_01.rst``
+port-09          GDS                +41.4 (est.)    0               +3.0 (est) 12 edges   0     5,764       ``routing_01.rst``
+port-10          GDS                +33.1           0               +8.4       12 edges   0     5,724       ``routing_01.rst``
+top-03           clock tree         n/a             n/a             n/a        n/a        n/a   n/a         ``routing_02.rst``
+top-05           detailed route     n/a             n/a             n/a        16 edges   2,195 n/a         ``routing_02.rst``
+top-06           detailed route     n/a             n/a             n/a        16 edges   2,902 n/a         ``routing_02.rst``
+top-07           GDS                met (est.)      0               -1.9 (est) 12 edges   0     7,923       ``routing_02.rst``
+port-11          GDS                +72.0           0               +6.4       10 edges   0     5,721       ``routing_01.rst``
+top-08           GDS                -2.0            -3.4            -8.2       n/a        0     7,672       ``routing_02.rst``
+top-09           GDS                -1,734          -787,636        +10.1      n/a        0     7,887       ``routing_02.rst``
+top-10           GDS                met             0               -16.3      93 edges   0     7,918       ``routing_02.rst``
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 
 2. Notes

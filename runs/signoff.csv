@@ -14,3 +14,18 @@ raim_port,setup_slack_ns,0.050808
 raim_port,synth_cells,30138
 raim_port,timed_endpoints,53816
 raim_port,wire_length_um,189412
+raim_top,bench_cycles,7239
+raim_top,bench_line_drain_cycles,16
+raim_top,cell_area_um2,7663.67
+raim_top,core_area_um2,104624
+raim_top,die_area_um2,106380
+raim_top,excepted_endpoints,2698
+raim_top,exceptions,21
+raim_top,hold_slack_ns,-0.613411
+raim_top,max_delays_ns,1
+raim_top,period_ns,1
+raim_top,power_mw,124.71
+raim_top,setup_slack_ns,-0.968544
+raim_top,synth_cells,32320
+raim_top,timed_endpoints,55348
+raim_top,wire_length_um,594236

@@ -75,7 +75,19 @@ covers:
 
 ::
 
-@TOPLINES@
+  OPEN  slack        49 of 60 items passed
+        fail output_setup/fast/SS: -0.96854 ns, u_port0/mem_tx_data[63] to mem0_tx_data[63]; 1062 of 1675 endpoints miss
+        fail hold/fast/SS: -0.58013 ns, mem0_rx_data[33] to u_port0/mem_rx_data[33]; 948 of 17043 endpoints miss
+  PASS  electrical   19 of 19 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  clocks       15 of 15 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF OPEN raim_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures include a static IR drop of 1.91% (2% allowed at the top), no
+DRC violation, a clock skew of 36.3 ps and 124.7 mW of power in the
+workload. The run wrote the top's row of ``runs/signoff.csv``.
 
 3. Flat checks on top-07
 ========================

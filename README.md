@@ -19,8 +19,10 @@ have no layout in the kit, so their sites are empty.
 The partition `raim_port` is signed off: its whole sign-off run (so-port-5,
 layout port-11 at commit `8fbd1f5`) ends in SIGNOFF PASS, with every mode at
 SS, TT and FF. The top `raim_top` is routed to GDS with the four partitions
-merged, but it is not signed off. Its open items stand in `signoff/pending`,
-each with its figure, and are listed below.
+merged, and its whole run (so-top-3, layout top-10 at commit `8243a3c`) ends
+in SIGNOFF OPEN: every check passes but slack, which is open on the link and
+scan pins only. The top is therefore not signed off. Its open items stand in
+`signoff/pending`, each with its figure, and are listed below.
 
 RTL freeze is declared with this pass, on the RTL as it stands since commit
 `ac82e34`. The outline follows from the
@@ -63,7 +65,7 @@ installed sign-off command.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-5 on port-11, `8fbd1f5` |
-| Whole sign-off, top | SIGNOFF PASS | not signed off: only slack open, on the link and scan pins (a `tool:` row) | so-top-3 on top-10, `8243a3c` |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack open on the link and scan pins only (a `tool:` row) | so-top-3 on top-10, `8243a3c` |
 | Setup and hold, partition (sign-off) | >= 0 | setup +50.8 ps, hold +5.7 ps | so-port-5, `8fbd1f5` |
 | Setup and hold, flat (own check) | >= 0 | partition alone passes; block misses setup by 434 ps on scan pins across the block, hold in shift by 56.6 ps | flat check on top-10, `8243a3c` |
 | Cells per partition (estimate) | about 27,000 | 30,138 at synthesis, 35,990 routed (taps and fillers aside) | port-11, `8fbd1f5` |
@@ -83,8 +85,8 @@ installed sign-off command.
 | Channels between partitions | at most 8 um | 5.184 um | top-10, `8243a3c` |
 | Block outline | about 4:1 | 652.3 x 163.1 um (4.00:1) | top-10, `8243a3c` |
 | SLVT share | at most 35% | partition 2.7%, top's own cells 10.2% | floorplan check, `8243a3c` |
-| Static IR drop | 1% partition, 2% top | partition 0.24% | so-port-5, `8fbd1f5` |
-| DRC, LVS | no class beyond a stock block's | partition clean (36 of 98 windows drawn), LVS traced | so-port-5, `8fbd1f5` |
+| Static IR drop | 1% partition, 2% top | partition 0.24%, top 1.91% | so-port-5, so-top-3 |
+| DRC, LVS | no class beyond a stock block's | clean at both levels (the deck draws a sample of windows; SRAMs have no layout), LVS traced | so-port-5, so-top-3 |
 
 ## Building and testing
 

@@ -47,6 +47,13 @@ module raim_tb;
   localparam int LINK_QUIET_CYCLES = 256;
   localparam int RESEND_ALLOWANCE  = 32;
 
+  // A channel this many port cycles late still owes its line, since the far
+  // end answers within 192 cycles. It is more than half of that limit.
+  localparam int LONG_LATE_CYCLES = 140;
+
+  // Core cycles for a write line taken at the host pins to reach its port
+  localparam int NEW_LINE_CYCLES = 200;
+
   raim_random random;
 
   // --------------------------------------------------------------------------
@@ -828,9 +835,13 @@ module raim_tb;
   endtask
 
   task automatic finish_verdict();
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
+    end
   endtask
 
   initial begin
@@ -1187,6 +1198,41 @@ module raim_tb;
     trace($sformatf("port %0d: channel %0d on time, mark cleared", p, late_channel));
     channel_reads(p, base, 10, 20);
     expect_mark(p, NO_MARK, "realigned channel");
+
+    // Marked channel late by more than half the response limit. The next
+    // read goes out as the late line starts, so its answer arrives while the
+    // late channel has just paid what it owed.
+    trace($sformatf("port %0d: channel %0d late by %0d cycles", p, late_channel, LONG_LATE_CYCLES));
+    set_mark(p, late_channel);
+    far[p].late = 5'b1 << late_channel;
+    far[p].late_cycles = LONG_LATE_CYCLES;
+    far[p].latency_min = 10;
+    far[p].latency_max = 10;
+    for (int i = 0; i < 3; i++) begin
+      void'(read_line(p, base + i));
+      wait_line_start(p, late_channel);
+      void'(read_line(p, base + i + 4));
+      wait_quiet(4'b1 << p);
+    end
+    expect_mark(p, late_channel, "channel late by more than half the response limit");
+    far[p].late = '0;
+    far[p].late_cycles = 24;
+    far[p].latency_min = 8;
+    far[p].latency_max = 40;
+    set_mark(p, NO_MARK);
+    channel_reads(p, base, 6, 0);
+    expect_mark(p, NO_MARK, "channel on time after a long lag");
+  endtask
+
+  task automatic wait_line_start(int port, int channel);
+    int waited;
+    waited = 0;
+    while (!(rx_valid[port][channel] && rx_start[port][channel]) && waited < 1000) begin
+      port_clock_cycles(port, 1);
+      #(0.1);
+      waited++;
+    end
+    if (waited == 1000) fail($sformatf("port %0d: no line start on channel %0d", port, channel));
   endtask
 
   task automatic run_channels();
@@ -1605,8 +1651,9 @@ module raim_tb;
 
     // Reset while a write waits at the link pins. The write is lost, so the
     // far end must keep the line it had. Ports 0 and 3 hold it at the pins
-    // until the clean-up has ended, behind a new write that must not take
-    // the old write's acknowledge as its own.
+    // until a new write's beats wait behind it in the port. The old line
+    // must still go out cut, and the new write must not take the old
+    // write's acknowledge as its own.
     for (int p = 0; p < 4; p++) begin
       far[p].latency_min = 8;
       far[p].latency_max = 40;
@@ -1624,6 +1671,8 @@ module raim_tb;
     void'(write_line(0, 'h533));
     void'(write_line(3, 'h533));
     while (core_in_reset) core_cycles(1);
+    while (write_queue.size() != 0 || queued_for(0) || queued_for(3)) core_cycles(1);
+    core_cycles(NEW_LINE_CYCLES);
     for (int p = 0; p < 4; p += 3) begin
       far[p].cut_allowed = 1'b1;
       far[p].ready_percent = 90;

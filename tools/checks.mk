@@ -19,7 +19,8 @@ CHECK_PLUSARGS ?=
 # empty list fails the check rather than simulating the bench alone.
 CHECK_DESIGN := designs/raim_top.json
 CHECK_RTL    := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + [m for x in d["macros"] for m in x.get("model", [])]))' $(CHECK_DESIGN) 2> /dev/null)
-CHECK_BENCH   = tb/cells/kit_cells.sv tests/rate_switch/check_far_end.sv tests/rate_switch/check_host.sv
+CHECK_BENCH   = tb/cells/kit_cells.sv tests/rate_switch/check_far_end.sv tests/rate_switch/check_host.sv \
+                tests/common/check_harness.sv tb/raim_clock_mux_checks.sv
 
 RATE_SWITCH_FILES  = $(CHECK_RTL) $(CHECK_BENCH) tests/rate_switch/check_pulse_monitor.sv tests/rate_switch/rate_switch_tb.sv
 RESET_XSTATE_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/reset_xstate/reset_xstate_tb.sv
@@ -92,11 +93,13 @@ cell_wrappers = { [ -n "$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)" ] || { ec
 
 # The top's netlist holds the four partitions as cells, which the
 # partition's netlist of the same stage defines. The bench reaches the mux
-# cells by their instance names, and the scan ports are tied low.
+# cells by their instance names, and the scan ports are tied low. The mux
+# assertions are bound to the mux module, which a netlist no longer has.
 RATE_STAGE    ?= final
 RATE_DIR       = $(CHECK_DIR)/rate-switch-netlist
 RATE_NETLISTS  = build/raim_top/$(RATE_STAGE).v build/raim_port/$(RATE_STAGE).v
-RATE_FILES     = $(CELL_MODELS) $(MACRO_MODELS) $(RATE_NETLISTS) $(filter-out tb/cells/kit_cells.sv,$(CHECK_BENCH)) \
+RATE_FILES     = $(CELL_MODELS) $(MACRO_MODELS) $(RATE_NETLISTS) \
+                 $(filter-out tb/cells/kit_cells.sv tb/raim_clock_mux_checks.sv,$(CHECK_BENCH)) \
                  tests/rate_switch/check_pulse_monitor.sv tests/rate_switch/rate_switch_tb.sv
 RATE_OPTIONS   = $(CELL_OPTIONS) +define+NETLIST
 RATE_PREPARE   = { [ -n "$(MACRO_MODELS)" ] || { echo "no SRAM models from $(CHECK_DESIGN)"; false; }; } \

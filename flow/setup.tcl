@@ -69,6 +69,30 @@ proc load_scenes {{tree_built 1} {parasitics {}}} {
     define_scene ${mode}_ss -mode $mode -liberty $::env(PNR_LIBS)
     define_scene ${mode}_ff -mode $mode -liberty $::env(PNR_FAST_LIBS)
   }
+
+  # Parasitics read before a scene exists never reach it, so the scenes
+  # would time on bare pins. They are read again for the scenes.
+  if {$parasitics eq "extract"} {
+    read_spef $::level_dir/extracted.spef
+  } else {
+    uplevel #0 $parasitics
+  }
+  if {$parasitics ne ""} {
+    check_wire_load
+  }
+}
+
+# Fails when the scenes see no wire on the first clock pin's net
+proc check_wire_load {} {
+  set port [lindex $::env(CLOCK_PORTS) 0]
+  set net [get_nets -of_objects [get_ports $port]]
+  with_output_to_variable text {report_net -digits 4 [get_full_name $net]}
+  if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
+    fail "no wire capacitance reported on [get_full_name $net]"
+  }
+  if {$wire <= 0.0} {
+    fail "the scenes time [get_full_name $net] without its wire"
+  }
 }
 
 # The routed design's parasitics, for timing and for reading the constraints.

@@ -78,10 +78,34 @@ foreach clock $partition_clocks {
 detailed_placement
 repair_clock_nets
 detailed_placement
+
+# The trunks are held as built. Repair would otherwise buffer them again as
+# data nets, with cells of any drive, and unbalance the four arrivals.
+proc trunk_cells {net} {
+  set found {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[string match *_driver [get_full_name $cell]] || [get_property $cell is_macro]} {
+      continue
+    }
+    lappend found $cell
+    set found [concat $found [trunk_cells [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]]
+  }
+  return $found
+}
 foreach clock $partition_clocks {
+  set trunk_net [get_nets ${clock}_partition_trunk_net]
+  set repeaters [trunk_cells $trunk_net]
+  set_dont_touch [get_cells ${clock}_partition_trunk]
+  set_dont_touch $trunk_net
+  foreach repeater $repeaters {
+    set_dont_touch $repeater
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
+  }
   foreach partition $::env(PARTITIONS) {
     set_dont_touch [get_cells ${partition}_${clock}_driver]
   }
+  puts "Trunk of $clock: [llength $repeaters] repeaters held"
 }
 estimate_parasitics -placement
 

@@ -29,10 +29,10 @@ if {$mode eq "shift"} {
   set_max_delay 1000 -ignore_clock_latency -from $resets
   set_false_path -hold                     -from $resets
 
-  # Functional modes: the top bounds each scan pin to 1000 ps like an
-  # asynchronous pin, and its route takes 300 ps of that. The rest is the
-  # partition's, on the core clock, and across the core-to-link bounds for
-  # chains of the link domain.
+  # Functional modes: the chain-end gates hold both ends of every chain low
+  # while scan_mode is low, so these budgets time no path. They stand for
+  # a run with scan_mode left free: the top bounds each scan pin to 1000 ps
+  # like an asynchronous pin, and its route takes 300 ps of that.
   set outside [at_mean_arrival clk_core]
 
   set_input_delay  {*}$outside -max 300 $scan_inputs

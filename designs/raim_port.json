@@ -7,6 +7,7 @@
     "rtl/common/raim_core_clock_mux.sv",
     "rtl/common/raim_port_clock_mux.sv",
     "rtl/common/raim_reset_sync.sv",
+    "rtl/common/raim_scan_ends.sv",
     "rtl/common/raim_sync.sv",
     "rtl/port/raim_align_buffer.sv",
     "rtl/port/raim_crc_check.sv",

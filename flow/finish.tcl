@@ -28,6 +28,11 @@ set report_base $level_dir/final
 source $::env(FLOW_DIR)/timing_scenes.tcl
 source $::env(FLOW_DIR)/area_report.tcl
 
+source $::env(FLOW_DIR)/scan_tree.tcl
+if {[check_enable_slew] > 0} {
+  fail "the scan enable or scan mode tree breaks the slew limit"
+}
+
 # A partition records its clock shares, to which the top balances its routes.
 if {[file exists $::env(FLOW_DIR)/$level/clock_shares.tcl]} {
   source $::env(FLOW_DIR)/$level/clock_shares.tcl

@@ -71,6 +71,22 @@ SCAN_FIRST_CHAIN = 0
 # Ports are buffered with the driver that the port budgets assume.
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 
+# Timing-driven global placement may keep the buffers that its own repair
+# passes add; 1 keeps them all, 0 none.
+PLACE_KEEP_RESIZE = 1
+
+# Scan enable and scan mode trees, built by location after stitching. A
+# buffer drives 16 pins, about 12 fF with their wire, and no wire of the
+# tree runs more than 80 um without a repeater.
+SCAN_TREE_PORTS    = scan_en scan_mode
+SCAN_TREE_BUFFER   = BUFx4_ASAP7_75t_R
+SCAN_TREE_INVERTER = INVx3_ASAP7_75t_R
+SCAN_TREE_FANOUT   = 16
+SCAN_TREE_SPAN     = 80
+
+# The kit's transition limit on every pin, in ps
+MAX_TRANSITION = 320
+
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------

@@ -222,7 +222,6 @@ set index 0
 foreach entry $ordered_chains {
   lassign $entry root chain
   set port_index [expr {$::env(SCAN_FIRST_CHAIN) + $index}]
-  set scan_in  [$block findBTerm "$::env(SCAN_IN_PORT)\[$port_index\]"]
   set scan_out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$port_index\]"]
 
   # The chain runs toward its scan output pin.
@@ -231,7 +230,20 @@ foreach entry $ordered_chains {
     set chain [lreverse $chain]
   }
 
-  set previous [$scan_in getNet]
+  # Each chain runs between the two gates that hold its ends low outside
+  # scan mode.
+  set gate_index [expr {$port_index - $::env(SCAN_FIRST_CHAIN)}]
+  set in_gate  [$block findInst "u_scan_ends.g_chain\[$gate_index\].u_in_gate"]
+  set out_gate [$block findInst "u_scan_ends.g_chain\[$gate_index\].u_out_gate"]
+  if {$in_gate eq "NULL" || $out_gate eq "NULL"} {
+    fail "no chain-end gates for chain $port_index"
+  }
+  set head [$in_gate findITerm Y]
+  if {[$head getNet] eq "NULL"} {
+    $head connect [odb::dbNet_create $block "scan_head_$port_index"]
+  }
+
+  set previous [$head getNet]
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
@@ -241,10 +253,11 @@ foreach entry $ordered_chains {
     set previous [$output getNet]
   }
 
-  set old [$scan_out getNet]
-  $scan_out disconnect
+  set tail [$out_gate findITerm A]
+  set old [$tail getNet]
+  $tail disconnect
   remove_dangling $old
-  $scan_out connect $previous
+  $tail connect $previous
 
   puts $report [format "%-6d %-44s %6d  %s .. %s" $port_index $root [llength $chain] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
@@ -255,6 +268,22 @@ close $report
 if {$index != $chains} {
   fail "stitched $index chains, $chains planned"
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable and scan mode trees
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan_tree.tcl
+foreach port $::env(SCAN_TREE_PORTS) {
+  build_enable_tree $port
+}
+
+set repeaters 0
+foreach port [get_ports [list $::env(SCAN_IN_PORT)* $::env(SCAN_OUT_PORT)*]] {
+  regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _ name
+  incr repeaters [repeat_port_route $port [string trimright $name _]_route]
+}
+puts "Scan pin routes: $repeaters repeaters"
 
 load_constraints
 

@@ -401,7 +401,20 @@ proc clock_tree {inst} {
   }
 }
 
-# Follows a chain from its scan input through the SI pins, past buffers.
+# Buffers and inverters that repair may put on a chain, and the gates that
+# hold the chain ends low outside scan mode
+proc passes_chain {inst pin} {
+  if {$pin ne "A"} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB|INV)} $master]} {
+    return 1
+  }
+  expr {[regexp {^AND2} $master] && [string match u_scan_ends.* [$inst getName]]}
+}
+
+# Follows a chain from its scan input through the SI pins
 proc next_flop {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -412,7 +425,7 @@ proc next_flop {net} {
     if {$pin eq "SI" && [is_scan_flop $inst]} {
       return $inst
     }
-    if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[passes_chain $inst $pin]} {
       set found [next_flop [[$inst findITerm Y] getNet]]
       if {$found ne ""} {
         return $found
@@ -422,8 +435,7 @@ proc next_flop {net} {
   return ""
 }
 
-# True if the net drives the port, directly or through buffers and inverters,
-# which repair may put on a chain.
+# True if the net drives the port, directly or through the cells above
 proc reaches_port {net port} {
   if {$net eq "NULL"} {
     return 0
@@ -433,7 +445,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [passes_chain $inst [[$iterm getMTerm] getName]]} {
       if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
         return 1
       }

@@ -101,7 +101,7 @@ load_ff = 10.0
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the scan outputs low"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, between the chain-end gates, which drive the scan outputs low in the RTL until then"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -122,7 +122,7 @@ scheme = "other"
 modes  = ["fast", "slow"]
 from   = ["*"]
 to     = ["scan_out"]
-reason = "with scan_en at 0 the scan outputs carry no data, and nothing samples them"
+reason = "with scan_mode at 0 the chain-end gates hold the scan outputs low, and nothing samples them"
 
 [[crossing]]
 scheme = "reset"

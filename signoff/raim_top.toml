@@ -63,7 +63,7 @@ lib  = { slow = "$port_build/raim_port.slow.lib", typical = "$port_build/raim_po
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's scan outputs low"
+reason = "the top's own scan flops are swapped in after the floorplan and stitched after global placement, between the chain-end gates, which drive the scan outputs low in the RTL until then"
 
 # ----------------------------------------------------------------------------
 # Inputs that no logic reads
@@ -99,7 +99,7 @@ scheme = "other"
 modes  = ["fast", "slow"]
 from   = ["scan_in"]
 to     = ["u_port*.scan_in"]
-reason = "with scan_en at 0 the scan inputs carry no data, and each partition's own sign-off bounds its scan inputs in the functional modes"
+reason = "with scan_mode at 0 the chain-end gates hold the scan inputs away from every flop, and each partition's own sign-off bounds its scan inputs in the functional modes"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -156,7 +156,15 @@ module raim_port
     .rst_out_n (port_cross_rst_n)
   );
 
-  assign scan_out = '0;
+  raim_scan_ends #(
+    .CHAINS (8)
+  ) u_scan_ends (
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in),
+    .chain_in  (),
+    .chain_out ('0),
+    .scan_out  (scan_out)
+  );
 
   // ==========================================================================
   // Link state

@@ -157,8 +157,19 @@ module raim_top
 
   // The top's own chains are stitched after synthesis
   logic [PORTS-1:0][7:0] port_scan_out;
+  logic [7:0]            top_scan_out;
 
-  assign scan_out = {8'd0, port_scan_out[3], port_scan_out[2], port_scan_out[1], port_scan_out[0]};
+  raim_scan_ends #(
+    .CHAINS (8)
+  ) u_scan_ends (
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in[39:32]),
+    .chain_in  (),
+    .chain_out ('0),
+    .scan_out  (top_scan_out)
+  );
+
+  assign scan_out = {top_scan_out, port_scan_out[3], port_scan_out[2], port_scan_out[1], port_scan_out[0]};
 
   // --------------------------------------------------------------------------
   // Clean-up after a core reset

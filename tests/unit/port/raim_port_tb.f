@@ -2,6 +2,7 @@ rtl/common/raim_pkg.sv
 rtl/port/raim_code_pkg.sv
 rtl/common/raim_sync.sv
 rtl/common/raim_reset_sync.sv
+rtl/common/raim_scan_ends.sv
 rtl/common/raim_clock_gate.sv
 rtl/common/raim_core_clock_mux.sv
 rtl/common/raim_port_clock_mux.sv

@@ -7,6 +7,7 @@ rtl/port/raim_code_pkg.sv
 rtl/top/raim_top_pkg.sv
 rtl/common/raim_sync.sv
 rtl/common/raim_reset_sync.sv
+rtl/common/raim_scan_ends.sv
 rtl/common/raim_clock_gate.sv
 rtl/common/raim_core_clock_mux.sv
 rtl/macros/fakeregfile_128x64.sv

@@ -57,3 +57,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline fixed at RTL freeze: the partition's core at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8800

@@ -86,3 +86,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_line_drain_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: the row of partitions and the SRAM band at 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 106400

@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/sdf.mk
 include tools/flat.mk
 include flow/kit.mk
 
@@ -11,9 +12,9 @@ LEVELS  = raim_port raim_top
 STAGES  = synth floorplan pins macros power scan_swap place_global scan_stitch place_detail clock_tree clock_repair global_route detail_route clock_trim eco input_hold finish
 SIGNOFF = signoff run
 
-.PHONY: all model bench ci pictures versions clean FORCE $(LEVELS)
+.PHONY: all model bench ci pictures handoff check-views versions clean FORCE $(LEVELS)
 
-all: $(LEVELS) pictures
+all: $(LEVELS) pictures handoff
 
 # A stage that fails leaves no output behind for the next one to take.
 .DELETE_ON_ERROR:
@@ -40,6 +41,21 @@ raim_top-%:
 pictures: $(LEVELS)
 	$(MAKE) --no-print-directory LEVEL=raim_port level-picture
 	$(MAKE) --no-print-directory LEVEL=raim_top level-picture
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, timing views of each mode and corner, netlists, SPEF and the
+# constraints of each mode, gathered for each level in build/handoff and
+# checked there.
+handoff: $(LEVELS)
+	$(MAKE) --no-print-directory LEVEL=raim_port level-handoff
+	$(MAKE) --no-print-directory LEVEL=raim_top level-handoff
+
+check-views:
+	$(MAKE) --no-print-directory LEVEL=raim_port level-check-views
+	$(MAKE) --no-print-directory LEVEL=raim_top level-check-views
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -97,7 +113,7 @@ ci-floorplan: ci-flow
 # every part passes and the command says SIGNOFF PASS at both levels.
 SIGNOFF_PARTS = signoff-raim_port signoff-raim_top check-flat-timing check-clock-insertion \
                 signoff-scan-shift signoff-floorplan check-rate-switch check-rate-switch-netlist \
-                check-reset-xstate check-read-latency
+                check-rate-switch-sdf check-reset-xstate check-read-latency handoff
 .PHONY: signoff $(SIGNOFF_PARTS)
 
 signoff: raim_top
@@ -124,7 +140,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS))
+	rm -rf $(addprefix build/,$(LEVELS) handoff)
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -152,7 +168,7 @@ export PORT_BUFFER PLACE_SITE ROW_PAIR TRACK_STEP_X MACRO_GRID MACRO_HALO TAP_CE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PIN_NORTH_KEEPOUT
 export PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_MIN_DISTANCE
 export MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
-export SCAN_CHAINS SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_BAND
+export SCAN_CHAINS SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_BAND SCAN_TREE_PORTS SCAN_TREE_BUFFER SCAN_TREE_INVERTER SCAN_TREE_FANOUT SCAN_TREE_SPAN MAX_TRANSITION PLACE_KEEP_RESIZE
 export PARTITION_SHARES PNR_FAST_LIBS MODES MODE_SDC_STEM CLOCK_BUFFERS CLOCK_ROOT CLOCK_MAX_SLEW CLOCK_MAX_SKEW CLOCK_PAD_CELL
 export SLEW_MARGIN CAP_MARGIN PORT_HOLD_MARGIN PORT_HOLD_SETUP_ROOM HOLD_PAD_CELL HOLD_MARGIN SETUP_MARGIN FILL_CELLS RCX_RULES PHYSICAL_ONLY_CELLS
 export REGISTER_BLOCK VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL PIN_STRIP SRAM_NAMES SRAM_PORT_PATTERN SCAN_FIRST_CHAIN
@@ -164,7 +180,10 @@ export REGISTER_BLOCK VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL 
 RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS
 SETTINGS_TEXT = $(foreach name,$(filter-out $(RUN_CHOICES),$(sort $(.VARIABLES))),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 SETTINGS_INPUTS = tools/tools.mk flow/kit.mk flow/$(LEVEL)/config.mk
-SDC_INPUTS      = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc)
+# A level's constraints: its mode files and the files that they source
+SDC_SOURCES_raim_port = raim_port.*.sdc port_*.sdc clocks.sdc drivers.sdc
+SDC_SOURCES_raim_top  = raim_top.*.sdc top_*.sdc clocks.sdc drivers.sdc
+SDC_INPUTS      = $(filter-out %.views.sdc,$(SDC_FILE) $(wildcard $(addprefix $(dir $(SDC_FILE)),$(SDC_SOURCES_$(LEVEL)))))
 COMMON_INPUTS   = $(SETTINGS_INPUTS) $(SDC_INPUTS) $(wildcard tools/hooks/*.tcl) flow/setup.tcl flow/checks.tcl
 
 define stamp
@@ -191,8 +210,8 @@ $(eval $(call stage,3_pins,$(L)/2_floorplan.odb,flow/pins.tcl,$(addprefix flow/$
 $(eval $(call stage,4_macros,$(L)/3_pins.odb,flow/macros.tcl,$(addprefix flow/$(LEVEL)/,macros.tcl plan.tcl)))
 $(eval $(call stage,5_power,$(L)/4_macros.odb,flow/power.tcl,flow/$(LEVEL)/grid.tcl))
 $(eval $(call stage,6_scan_swap,$(L)/5_power.odb,flow/scan_swap.tcl))
-$(eval $(call stage,7_place_global,$(L)/6_scan_swap.odb,flow/global_place.tcl))
-$(eval $(call stage,8_scan_stitch,$(L)/7_place_global.odb,flow/scan_stitch.tcl))
+$(eval $(call stage,7_place_global,$(L)/6_scan_swap.odb,flow/global_place.tcl,flow/$(LEVEL)/units.tcl))
+$(eval $(call stage,8_scan_stitch,$(L)/7_place_global.odb,flow/scan_stitch.tcl,flow/scan_tree.tcl))
 $(eval $(call stage,9_place_detail,$(L)/8_scan_stitch.odb,flow/detail_place.tcl,flow/timing_report.tcl))
 $(eval $(call stage,10_clock_tree,$(L)/9_place_detail.odb,flow/clock_tree.tcl,flow/$(LEVEL)/clock_plan.tcl flow/$(LEVEL)/clock_pads.tcl))
 $(eval $(call stage,11_clock_repair,$(L)/10_clock_tree.odb,flow/clock_repair.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
@@ -201,9 +220,9 @@ $(eval $(call stage,13_detail_route,$(L)/12_global_route.odb,flow/detail_route.t
 $(eval $(call stage,14_clock_trim,$(L)/13_detail_route.odb,flow/clock_trim.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/clock_trim.tcl flow/$(LEVEL)/clock_shares.tcl))
 $(eval $(call stage,15_eco,$(L)/14_clock_trim.odb,flow/eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
 $(eval $(call stage,16_input_hold,$(L)/15_eco.odb,flow/input_hold.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
-$(eval $(call stage,final,$(L)/16_input_hold.odb,flow/finish.tcl,flow/timing_scenes.tcl flow/area_report.tcl flow/$(LEVEL)/clock_shares.tcl))
+$(eval $(call stage,final,$(L)/16_input_hold.odb,flow/finish.tcl,flow/timing_scenes.tcl flow/area_report.tcl flow/scan_tree.tcl flow/$(LEVEL)/clock_shares.tcl))
 
-.PHONY: $(addprefix level-,$(STAGES)) level-abstract level-views level-picture level-placed-picture level-equivalence \
+.PHONY: $(addprefix level-,$(STAGES)) level-abstract level-views level-picture level-placed-picture level-unit-picture level-equivalence \
         level-early level-floorplan-check
 
 level-synth:        $(L)/synth.v
@@ -233,22 +252,44 @@ $(eval $(call stamp,abstract,$(L)/final.odb flow/abstract.tcl))
 $(L)/$(DESIGN).lef: $(L)/abstract.stamp $(L)/final.odb
 	$(call layout,flow/abstract.tcl,$(L)/logs/abstract.log) > /dev/null || { tail -30 $(L)/logs/abstract.log; exit 1; }
 
-# One timing view per corner, each from a session that loads that corner's
-# cells alone.
-VIEW_CORNERS     = slow typical fast
-view_libs_slow    = $(SLOW_LIBS)
-view_libs_typical = $(TYPICAL_LIBS)
-view_libs_fast    = $(FAST_LIBS)
+# Cells and macro views of each corner. Every timing view and every mode's
+# constraints are written in a session of their own, which loads one corner
+# alone.
+VIEW_CORNERS   = ss tt ff
+view_cells_ss  = $(SLOW_LIBS)
+view_cells_tt  = $(TYPICAL_LIBS)
+view_cells_ff  = $(FAST_LIBS)
+view_macros_ss = $(MACRO_LIBS)
+view_macros_tt = $(MACRO_TYPICAL_LIBS)
+view_macros_ff = $(MACRO_FAST_LIBS)
 
+# $(call view,session,mode,corner,file)
 define view
-$(call stamp,view_$(1),$(L)/final.odb flow/views.tcl $(VIEW_SDC_FILE))
-$(L)/$(DESIGN).$(1).lib: $(L)/view_$(1).stamp $(L)/final.odb
-	PNR_LIBS="$$(view_libs_$(1))" VIEW_CORNER=$(1) $$(call layout,flow/views.tcl,$(L)/logs/view_$(1).log) > /dev/null \
-	  || { tail -30 $(L)/logs/view_$(1).log; exit 1; }
+$(call stamp,$(1),$(L)/final.odb flow/views.tcl $(VIEW_SDC_FILE) $(MACRO_LEFS) $(view_macros_$(3)))
+$(4): $(L)/$(1).stamp $(L)/final.odb
+	@mkdir -p $$(@D)
+	PNR_LIBS="$$(view_cells_$(3)) $$(view_macros_$(3))" VIEW_MODE=$(2) VIEW_FILE=$$@ \
+	  $$(call layout,flow/views.tcl,$(L)/logs/$(1).log) > /dev/null || { tail -30 $(L)/logs/$(1).log; exit 1; }
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner))))
 
-level-views: $(L)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(L)/$(DESIGN).$(corner).lib)
+# A partition also gets one view of each corner that keeps the arcs of every
+# mode, which the top's layout reads.
+ifdef VIEW_ALL_MODES
+ALL_MODE_VIEWS = $(L)/$(DESIGN).slow.lib $(L)/$(DESIGN).typical.lib $(L)/$(DESIGN).fast.lib
+$(eval $(call view,view_slow,all,ss,$(L)/$(DESIGN).slow.lib))
+$(eval $(call view,view_typical,all,tt,$(L)/$(DESIGN).typical.lib))
+$(eval $(call view,view_fast,all,ff,$(L)/$(DESIGN).fast.lib))
+endif
+
+# A view of each mode at each corner, and the constraints of each mode
+MODE_VIEWS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(L)/views/$(DESIGN).$(mode).$(corner).lib))
+MODE_SDCS  = $(foreach mode,$(MODES),$(L)/views/$(DESIGN).$(mode).sdc)
+
+$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view,view_$(mode)_$(corner),$(mode),$(corner),$(L)/views/$(DESIGN).$(mode).$(corner).lib))))
+$(foreach mode,$(MODES),$(eval $(call view,sdc_$(mode),$(mode),ss,$(L)/views/$(DESIGN).$(mode).sdc)))
+
+level-views: $(L)/$(DESIGN).lef $(ALL_MODE_VIEWS) $(MODE_VIEWS) $(MODE_SDCS)
 
 level-picture: $(L)/final.png
 
@@ -263,11 +304,53 @@ $(L)/placed.png: $(L)/9_place_detail.odb flow/picture.tcl
 PICTURE_LAYERS_raim_port = 30,40,50,60
 PICTURE_LAYERS_raim_top  = 30,40,50,60,70
 
+# The top's placed cells by unit: each port's own logic, the distribution
+# and the register block.
+level-unit-picture: $(L)/units.png
+
+$(L)/units.png: $(L)/9_place_detail.odb scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(L)/9_place_detail.def --units $(L)/units.txt \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
 $(L)/final.png: $(L)/final.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(KLAYOUT_LAYERS) \
 	  --show $(PICTURE_LAYERS_$(LEVEL)) --width 1600 --out $@
 
 include flow/gds.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The level's views under the design's name, in a folder of their own. The
+# extraction rules hold one RC corner, so one SPEF serves every corner.
+HANDOFF_DIR   = build/handoff/$(LEVEL)
+HANDOFF_VIEWS = $(patsubst $(L)/views/%,$(HANDOFF_DIR)/%,$(MODE_VIEWS) $(MODE_SDCS))
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds lef v pg.v spef) $(HANDOFF_VIEWS)
+
+$(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v pg.v spef): $(HANDOFF_DIR)/$(DESIGN).%: $(L)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(L)/$(DESIGN).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(L)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The abstract against the layout, and each timing view against its mode
+CHECK_VIEWS = python3 scripts/check_views.py --design $(DESIGN) --def $(L)/final.def \
+              --folder $(HANDOFF_DIR) --modes $(MODES) --corners $(VIEW_CORNERS)
+
+.PHONY: level-handoff level-check-views
+
+level-handoff: $(HANDOFF_FILES)
+	$(CHECK_VIEWS)
+
+level-check-views:
+	$(CHECK_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist with the RTL

@@ -60,3 +60,6 @@ RESET_PORTS = rst_core_n rst_mem_n
 # ----------------------------------------------------------------------------
 
 VIEW_SDC_FILE = constraints/raim_port.views.sdc
+
+# The top's layout reads one view of each corner that holds every mode.
+VIEW_ALL_MODES = 1

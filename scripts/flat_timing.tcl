@@ -17,8 +17,34 @@ proc capture_clock {end} {
   expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}
 }
 
+# Class of a path's start or end: a port without its bit, or the unit of a
+# register or pin, its partition and indices taken as any
+proc path_class {name} {
+  set name [string map {\\ {}} $name]
+  if {[string first / $name] < 0} {
+    regsub {\[[0-9]+\]$} $name {} name
+    regsub {^mem[0-9]_} $name {mem*_} name
+    regsub {^host_rd[0-9]_} $name {host_rd*_} name
+    return $name
+  }
+  set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+  set prefix ""
+  if {[regexp {^(u_port)[0-9]+/(.*)$} $cell -> partition inner]} {
+    set prefix "$partition*/"
+    set cell $inner
+  }
+  set fields [split $cell .]
+  if {[llength $fields] < 2} {
+    return "${prefix}glue logic"
+  }
+  set unit [join [lrange $fields 0 [expr {[string match g_* [lindex $fields 0]] ? 1 : 0}]] .]
+  regsub -all {\[[0-9]+\]} $unit {[*]} unit
+  return $prefix$unit
+}
+
 set clocks {}
 set failing_endpoints {}
+set classes [dict create]
 foreach check {setup hold} delay {max min} {
   set run_worst($check) ""
   set run_total($check) 0.0
@@ -48,6 +74,11 @@ foreach check {setup hold} delay {max min} {
       dict set failing($key) $endpoint 1
       if {$check in $judged} {
         dict set failing_endpoints $endpoint 1
+        set key [list $check [path_class [get_full_name [get_property $end startpoint]]] [path_class $endpoint]]
+        dict incr classes $key
+        if {![info exists class_worst($key)] || $slack < $class_worst($key)} {
+          set class_worst($key) $slack
+        }
       }
     }
   }
@@ -72,6 +103,20 @@ foreach clock [lsort $clocks] {
     }
   }
   puts $report $line
+}
+
+# Failing endpoints by class, worst first
+if {[dict size $classes] > 0} {
+  puts $report "\nFailing endpoints by class of start and end\n"
+  puts $report [format "%-6s %10s %8s  %s" check "worst" endpoints "start -> end"]
+  set ranked {}
+  dict for {key count} $classes {
+    lappend ranked [list $class_worst($key) $count {*}$key]
+  }
+  foreach item [lsort -real -index 0 $ranked] {
+    lassign $item worst_slack count check start end
+    puts $report [format "%-6s %10.1f %8d  %s -> %s" $check $worst_slack $count $start $end]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -61,6 +61,11 @@ SRAM_PORT_PATTERN = {^[^.]*?([0-3])}
 MAX_ROUTING_LAYER = M7
 PLACE_DENSITY     = 0.60
 
+# The routed top lost up to 26 ps of setup between global route and the
+# routed repair (top-13), which its rounds could not win back, so repair
+# before routing keeps 30 ps in hand.
+SETUP_MARGIN = 30
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -76,3 +81,14 @@ SCAN_EXCLUDE     = u_*reset.stage*
 
 CLOCK_PORTS = clk_core clk_mem_fast clk_mem_slow clk_scan
 RESET_PORTS = rst_core_n rst_mem0_n rst_mem1_n rst_mem2_n rst_mem3_n
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+VIEW_SDC_FILE = constraints/raim_top.views.sdc
+
+# The partition's view and the SRAMs' at the typical corner, for the top's
+# own views at that corner
+PARTITION_TYPICAL_LIB = build/raim_port/raim_port.typical.lib
+MACRO_TYPICAL_LIBS    = $(SRAM_LIBS) $(PARTITION_TYPICAL_LIB)

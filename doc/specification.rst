@@ -36,7 +36,8 @@ Level      Module          Instances               Planned cells (estimate)
 =========  ==============  ======================  ===========================
 Partition  ``raim_port``   ``u_port0`` to          27,000 each
                            ``u_port3``
-Top        ``raim_top``    the block               14,000 plus 12 SRAMs
+Top        ``raim_top``    the block               14,000 plus 12 SRAMs; 32,343
+                                                   at synthesis (section 6.1.1)
 =========  ==============  ======================  ===========================
 
 All cell counts, areas and delays in this document are estimates until the
@@ -131,6 +132,23 @@ as it is inside the top. The rate reaches the mux as a static level from the
 link domain, and the mux synchronizes it. During a switch the shortest pulse
 at the mux output is one phase of the fast clock, 625 ps at a 50% duty cycle,
 and that is the limit the rate-switch simulation checks.
+
+Every path into or out of the mux enable flops is a crossing, also where
+``clk_port`` is generated from the same memory clock. It is bounded by a
+maximum delay of 1 ns without clock latency, and its hold is not checked.
+This is safe because of three properties, which assertions bound to every mux
+(``tb/raim_clock_mux_checks.sv``) check in the rate-switch, reset and
+read-latency simulations. The rate select does not move again until the
+previous switch has finished, with the new source's enable high and the old
+one's low. Each clock gate takes its enable from the second flop of its
+source, one cycle behind the first. The two enables are never high together.
+A late or early sample of the select, or of the other source's enable, at a
+first flop therefore only moves the switch by one cycle of that source's
+clock, and a sample that goes metastable has a full cycle to resolve before
+the second flop takes it. The 1 ns bound is shorter than either source
+period, so the uncertainty stays at that one cycle. The assertions run in the
+project's own simulations only, because the sign-off testbench may not reach
+inside the design.
 
 3.2 Modes
 ---------
@@ -240,27 +258,27 @@ driver, repeaters and a driver beside each pin, and the farthest partition
 sets the arrival of all four), so the partition's share was cut until the
 sum came back to the target. The partition pads its trees by whole cells of
 about 24 ps, counted on the extracted wires, so each share is met to within
-half a cell. The shares as built, at SS on extracted wires, are listed
-below.
+half a cell. A share counts from the first cells behind the partition's
+clock pin, because the driving cell that the partition's own constraints
+put on the pin is, at the top, the top's route. The shares as built, at SS
+on extracted wires, are listed below.
 
 =================================  ====================  ====================
 Share, as built                    ``clk_core``          ``clk_port``
 =================================  ====================  ====================
-Partition target                   280 ps                500 ps
-Partition, pin to registers        270.1 ps              499.0 ps (fast),
-                                                         500.5 ps (slow)
-Partition, ahead of its core mux   69.3 ps               (glitch-free stage
+Partition target, from its pin     280 ps                500 ps
+Partition, first cells to          252.5 ps              459.3 ps (fast),
+registers                                                462.5 ps (slow)
+Partition, ahead of its core mux   49.9 ps               (glitch-free stage
                                                          and pads)
-Top, pin to partition pin          316 to 329 ps         230 to 232 ps (fast),
-                                                         209 to 260 ps (slow)
-Sum at the partitions' registers   586.4 to 599.4 ps     728.8 to 730.7 ps
-                                                         (fast), 709.6 to
-                                                         760.9 ps (slow)
+Top, pin to partition pin          331 to 350 ps         241 to 266 ps
+Sum at the partitions' registers   578 to 597 ps         715 to 724 ps
+                                                         (fast), 702 to 721 ps
+                                                         (slow)
 =================================  ====================  ====================
 
-The sums come from the flat check of the routed levels (run top-10 with
-port-11). The slow port clock of the two outer partitions is 11 ps beyond
-its window.
+The sums come from the flat check of the routed levels (run top-14), and
+each lies within 5% of its target.
 
 The top's own core registers are padded to the same total, ahead of and
 behind the top's scan mux. In ``shift`` the top's scan mux is padded so that
@@ -510,6 +528,36 @@ Clock and scan control      core-clock scan mux, reset synchronizers and
                             scan-enable buffering
 ==========================  ===================================================
 
+6.1.1 Size by unit
+------------------
+
+The top's own logic is 32,343 cells at synthesis, 7,064 of them registers,
+against the estimate of 14,000. The cells of each unit are counted below on the netlist after the
+scan flops are swapped in (run top-11). Registers are counted by their
+names. A gate has no unit in its name and is counted with the unit of the
+cells that read its output, where two thirds of them agree, so the counts of
+gates are an estimate.
+
+==========================  ==========  =========  ==========================
+Unit                        Registers   Cells      Share of the top's cells
+==========================  ==========  =========  ==========================
+Port 0 logic                1,568       6,928      21%
+Port 1 logic                1,568       6,805      21%
+Port 2 logic                1,568       6,917      21%
+Port 3 logic                1,568       6,905      21%
+Command and write data      400         796        2%
+Register block              386         2,126      7%
+Shared by several units     7           1,862      6%
+==========================  ==========  =========  ==========================
+
+A port's logic is its ordering unit (1,223 registers), read-return control
+(307), write-merge control (32) and rate switch (6). The ordering unit holds
+the 24 tags of a port (16 pending writes and 8 read slots) with their line
+addresses, and matches every new command, retry and scrub address against
+all of them in one cycle, as the architecture fixes. Those comparators and
+the tables' read multiplexers are most of a port's 6,900 cells. The counts
+are the function of the design, so the planned size is corrected to them.
+
 6.2 Partial writes
 ------------------
 
@@ -666,10 +714,22 @@ core-side pins on the north edge, and writes flow south from the encoder.
 
 Above partition p, against the north edge, sit port p's three SRAMs. Their
 pin edges face port p's top logic, which lies between the write-merge SRAM
-and the read-return stack. Port p's region is 126 um wide, and its SRAMs take
-25 um of it. The register block sits at the west end, next to its pins. The
-write data bus spans the width of the block, so it is registered at the pins
-and pipelined toward the ports.
+and the read-return stack. The write data bus spans the width of the block,
+so it is registered at the pins and pipelined toward the ports.
+
+Placement is not held to regions. In run top-11 each port's own logic
+(ordering unit, read-return and write-merge control, rate switch) was held
+in a region over its partition, which set the logic of each port beside its
+SRAMs. The top's RTL has one-cycle paths between every port's ordering unit
+and the units that serve all four ports (the register block's error log and
+configuration, and the command and write-data distribution), and over the
+partitions these became wires of up to 300 um, which missed setup by up to
+145 ps in flat timing. The register block first stood in a region at the west
+end, next to its pins, where those paths missed by up to 1.05 ns at
+placement. Placed freely, every unit settles toward the centre, between the
+ports that it serves. The unit of each cell is still recorded for the placed
+picture: a register's unit follows from its name, and a gate takes the unit
+of the cells that read its output where two thirds of them agree.
 
 The pins of each edge are listed below.
 
@@ -705,7 +765,10 @@ Sum              3%      18.9 mV
 
 For IR analysis each ``fakeregfile_128x64`` draws 2 mW and each
 ``fakeram_256x128`` 4 mW, which is 8 mW a port and 32 mW for the block. The
-top's supply is fed at the chip's bump sites, not over every strap.
+top's supply pins are its M7 straps, which the chip's upper grid feeds from
+its bump sites. The sign-off analysis feeds the block over every strap pin,
+so the drop in the chip's upper grid between a bump and the straps is the
+chip's own, and is not part of the top's 2%.
 
 9. Scan
 =======
@@ -726,6 +789,27 @@ Top           8, ``scan_in[39:32]``         the top's own flops
 Only two kinds of flop stay off the chains: the port-clock mux enable flops,
 and the two flops of each reset synchronizer in each domain. The rate-switch
 simulation covers the first kind, and the reset checks cover the second.
+
+Both ends of every chain pass an AND gate with ``scan_mode``, so that in the
+functional modes a scan input reaches no flop and a scan output carries a
+constant. The gates stand in a wrapper of each level, and the chains are
+stitched between them. Without them the functional modes time every scan pin
+against its 1 ns bound, and the top's routes from the west edge to the
+partitions' chains (up to about 600 um) missed it by up to 434 ps in flat
+timing. In ``shift`` the gates pass the chains, and the pins keep the
+tester's 40% of the scan period.
+
+``scan_en`` and ``scan_mode`` are constant under case analysis in every mode,
+so timing repair never buffers them. Each is given a buffer tree after the
+chains are stitched: its loads are grouped by place, 16 to a buffer, level by
+level, every wire longer than 80 um gets repeaters, and the tree is held as
+built. The final stage frees both ports and checks the slew of every tree
+pin at SS and at FF against the kit's 320 ps limit less the 20% slew margin
+of repair (256 ps). The route from each scan pin to its chain end gets
+repeaters every 80 um too, held as built, because the partitions' timing
+views serve every mode and keep the arcs of the scan inputs, which hid a
+slow route from repair (1.3 ns from the west edge to ``u_port3`` in run
+top-12).
 
 10. Verification
 ================

@@ -20,6 +20,10 @@ synthesized cell area where a run stopped at synthesis. Sign-off runs are
 in ``signoff_01.rst``. For the top, slack leaves out the link and scan pins,
 which its own report reads against the ideal edge of the memory clocks (see
 ``routing_02.rst``), except in top-09, whose figure is the scan outputs'.
+From top-11 on, the top's slacks are those of the flat timing check of the
+block with its partitions, worst over every mode and corner, which times the
+link and scan pins against the registers; the partition of those runs is
+built by the same flow as the top.
 
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC   Area (um2)  Record
@@ -43,6 +47,10 @@ port-11          GDS                +72.0           0               +6.4       1
 top-08           GDS                -2.0            -3.4            -8.2       n/a        0     7,672       ``routing_02.rst``
 top-09           GDS                -1,734          -787,636        +10.1      n/a        0     7,887       ``routing_02.rst``
 top-10           GDS                met             0               -16.3      93 edges   0     7,918       ``routing_02.rst``
+top-11           GDS                -144.5 (flat)   -36,423 (flat)  +3.8       n/a        0     7,994       ``closure_01.rst``
+top-12           GDS                -315.4 (flat)   -3,267 (flat)   +5.5       n/a        0     7,529       ``closure_01.rst``
+top-13           GDS                -14.5 (flat)    -34 (flat)      +0.6       n/a        0     7,282       ``closure_01.rst``
+top-14           GDS                +27.4 (flat)    0 (flat)        +8.2       105 edges  0     7,417       ``closure_01.rst``
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 
 2. Notes

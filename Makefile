@@ -124,8 +124,10 @@ signoff: raim_top
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# SIGNOFF_FLAGS=--record renews the recorded figures after a change that
+# moves them.
 signoff-raim_port signoff-raim_top: signoff-%:
-	$(SIGNOFF) signoff/$*.toml --out build/signoff/$* > build/signoff_$*.log 2>&1; \
+	$(SIGNOFF) signoff/$*.toml --out build/signoff/$* $(SIGNOFF_FLAGS) > build/signoff_$*.log 2>&1; \
 	  tail -1 build/signoff_$*.log; grep -q '^SIGNOFF PASS' build/signoff_$*.log
 
 signoff-scan-shift:
@@ -177,7 +179,7 @@ export REGISTER_BLOCK VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL 
 # keeps a stamp of their checksums and settings, rewritten only on a change.
 # Settings given on the command line count too, but for those that only
 # choose what to run.
-RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS
+RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS SIGNOFF_FLAGS
 SETTINGS_TEXT = $(foreach name,$(filter-out $(RUN_CHOICES),$(sort $(.VARIABLES))),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 SETTINGS_INPUTS = tools/tools.mk flow/kit.mk flow/$(LEVEL)/config.mk
 # A level's constraints: its mode files and the files that they source

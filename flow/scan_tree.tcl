@@ -256,7 +256,8 @@ proc enable_tree_pins {port} {
 # The scan pins stand on one edge, and a chain end may lie across the block
 # from its pin. Each such route gets repeaters every SCAN_TREE_SPAN, held as
 # built, so that in shift and under the functional modes' bound it is as
-# fast as its length allows whatever the partitions' views say of it.
+# fast as its length allows whatever the partitions' views say of it. The
+# port's own net stays free for its port buffer.
 proc port_location {port} {
   set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -267,7 +268,7 @@ proc repeat_port_route {port name} {
   set net [get_nets -of_objects $port]
   lassign [port_location $port] port_x port_y
   set count 0
-  set held [list $net]
+  set held {}
   set repeaters {}
   if {[get_property $port direction] eq "input"} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
@@ -303,8 +304,11 @@ proc repeat_port_route {port name} {
   foreach repeater $repeaters {
     set_dont_touch $repeater
   }
+  set port_net [get_full_name [get_nets -of_objects $port]]
   foreach held_net $held {
-    set_dont_touch $held_net
+    if {[get_full_name $held_net] ne $port_net} {
+      set_dont_touch $held_net
+    }
   }
   return $count
 }

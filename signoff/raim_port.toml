@@ -115,15 +115,6 @@ modes  = ["shift"]
 from   = ["u_rate_control.select_slow", "u_port_clock_mux.u_fast_hold", "u_port_clock_mux.u_slow_hold"]
 reason = "in shift the tester holds the rate select still, and the mux enable flops clock nothing that shifts"
 
-# A chain of the link domain may end at a scan output, which the functional
-# modes time against the core clock.
-[[crossing]]
-scheme = "other"
-modes  = ["fast", "slow"]
-from   = ["*"]
-to     = ["scan_out"]
-reason = "with scan_mode at 0 the chain-end gates hold the scan outputs low, and nothing samples them"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_mem_n"]

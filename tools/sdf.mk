@@ -88,7 +88,7 @@ $(foreach corner,$(SDF_CORNERS),$(eval $(call sdf_files,$(corner))))
 SDF_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(SDF_NETLISTS) $(filter-out tb/cells/kit_cells.sv tb/raim_clock_mux_checks.sv,$(CHECK_BENCH)) \
             tests/rate_switch/check_pulse_monitor.sv tests/rate_switch/rate_switch_tb.sv tests/rate_switch/rate_switch_sdf.sv
 
-sdf_scope = rate_switch_tb.dut
+sdf_scope = rate_switch_tb.u_harness.dut
 sdf_annotations = -sdf $(sdf_delay_$(1)):$(sdf_scope)=$(SDF_DIR)/$(1)/raim_top.sdf \
   $(foreach partition,$(SDF_PARTITIONS),-sdf $(sdf_delay_$(1)):$(sdf_scope).$(partition)=$(SDF_DIR)/$(1)/$(partition).sdf)
 sdf_inputs = $(SDF_DIR)/$(1)/raim_top.sdf $(foreach partition,$(SDF_PARTITIONS),$(SDF_DIR)/$(1)/$(partition).sdf) $(SDF_DIR)/$(1)/clocks.f

@@ -18,6 +18,22 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
+# buffer_ports passes over a port that case analysis holds, which the scan
+# outputs are, driven by their chain-end gates. Each gets its buffer here,
+# beside its pin.
+foreach port [get_ports $::env(SCAN_OUT_PORT)*] {
+  set net [get_nets -of_objects $port]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {[get_property $driver is_buffer]} {
+    continue
+  }
+  set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _ name
+  insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER) \
+    -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name [string trimright $name _]_port_buffer -net_name [string trimright $name _]_port_net
+}
+
 # The scan enable is held by case analysis in the functional mode, and
 # still needs its own tree to every scan flop.
 step repair_design {

@@ -168,11 +168,16 @@ proc repeat_long_wires {root name} {
   return $count
 }
 
-# The port's net, and one inverted net for the loads that read it through
-# an odd number of the inverters taken out
+# The port's net, one inverted net for the loads that read it through an
+# odd number of the inverters taken out, and every net behind an inverter or
+# buffer of the netlist that these drive, such as the scan-mode inverters of
+# the clock muxes and reset synchronizers, which synthesis shares between
+# wrappers placed far apart. Each such inverter or buffer is held, because
+# area recovery would else shrink it, untimed as it is under case analysis.
 proc build_enable_tree {port} {
   set net [get_nets -of_objects [get_ports $port]]
   set inverted [drop_buffers $net]
+  set pending [list $net]
   if {[llength $inverted] > 0} {
     make_instance ${port}_inverter $::env(SCAN_TREE_INVERTER)
     make_net ${port}_inverted
@@ -184,9 +189,27 @@ proc build_enable_tree {port} {
     lassign [pin_location [lindex [get_pins $inverted] 0]] x y
     place_inst -name ${port}_inverter -location [list $x $y]
     set_dont_touch [get_cells ${port}_inverter]
-    build_tree [get_nets ${port}_inverted] ${port}_inverted
+    lappend pending [get_nets ${port}_inverted]
   }
-  build_tree $net $port
+
+  set index 0
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    set next {}
+    foreach load [get_pins -quiet -of_objects $current -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set cell_name [get_full_name $cell]
+      if {[regexp {^(INV|BUF)} [get_property $cell ref_name]] && ![string match ${port}_* $cell_name]} {
+        lappend next $cell
+      }
+    }
+    build_tree $current [expr {$index == 0 ? $port : "${port}_net$index"}]
+    incr index
+    foreach cell $next {
+      set_dont_touch $cell
+      lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
 }
 
 # Slew on the trees at every corner, against the kit's transition limit
@@ -239,7 +262,7 @@ proc enable_tree_pins {port} {
         lappend pins $pin
         set cell [get_cells -of_objects $pin]
         set cell_name [get_full_name $cell]
-        if {[string match *_tree_* $cell_name] || [regexp {^INV} [get_property $cell ref_name]]} {
+        if {[string match *_tree_* $cell_name] || [regexp {^(INV|BUF|HB)} [get_property $cell ref_name]]} {
           lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
         }
       }

@@ -294,6 +294,11 @@ proc repeat_port_route {port name} {
   set held {}
   set repeaters {}
   if {[get_property $port direction] eq "input"} {
+    # Buffers that placement put on the route go first, so that the
+    # repeaters start from the port.
+    if {[llength [drop_buffers $net]] > 0} {
+      fail "a scan route from [get_full_name $port] passes an odd number of inverters"
+    }
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       lassign [pin_location $load] x1 y1
       set stages [expr {int(ceil((abs($x1 - $port_x) + abs($y1 - $port_y)) / $span)) - 1}]

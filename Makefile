@@ -343,8 +343,11 @@ $(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(L)/views/%
 	cp $< $@
 
 # The abstract against the layout, and each timing view against its mode
+# In the functional modes the chain-end gates cut the scan pins off inside
+# the block, so their views carry no arcs for the pins' port delays.
+VIEW_CUT_PORTS = $(foreach mode,fast slow,'$(mode):scan_in*' '$(mode):scan_out*')
 CHECK_VIEWS = python3 scripts/check_views.py --design $(DESIGN) --def $(L)/final.def \
-              --folder $(HANDOFF_DIR) --modes $(MODES) --corners $(VIEW_CORNERS)
+              --folder $(HANDOFF_DIR) --modes $(MODES) --corners $(VIEW_CORNERS) --cut $(VIEW_CUT_PORTS)
 
 .PHONY: level-handoff level-check-views
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -408,7 +409,7 @@ def has_arcs(arcs, clocks, kinds):
     return bool(present) if "rising_edge" in kinds else len(present) == len(kinds)
 
 
-def check_view(design, path, mode_sdc, ports, unused):
+def check_view(design, path, mode_sdc, ports, unused, cut=frozenset()):
     pins = read_liberty(path, design)
     clock_ports, delays, held = mode_sdc
     name = "view %s" % path.name
@@ -425,11 +426,12 @@ def check_view(design, path, mode_sdc, ports, unused):
            "clock pins %s, clocks of the mode on %s" % (" ".join(sorted(clocks)), " ".join(sorted(clock_ports))))
 
     # Every clocked port delay needs an arc on the clock's pin, except on a
-    # port that the mode holds constant or that no cell reads or drives.
+    # port that the mode holds constant, that case analysis cuts off inside
+    # the block, or that no cell reads or drives.
     missing_arcs = set()
     checked = crossed = 0
     for port, clocks in delays.items():
-        if port in held or port in unused or port not in pins:
+        if port in held or port in cut or port in unused or port not in pins:
             continue
         kinds = CHECKS["output" if ports[port] == "output" else "input"]
         for clock, (own, across) in clocks.items():
@@ -442,9 +444,9 @@ def check_view(design, path, mode_sdc, ports, unused):
                 missing_arcs.add("%s/%s" % (port, clock))
     report(not missing_arcs, "%s arcs" % name,
            "%d port and clock pairs of the mode's port delays, %d of them met across a crossing; without arcs: %s; "
-           "left out: %d held constant, %d unconnected"
+           "left out: %d held constant, %d cut off inside, %d unconnected"
            % (checked, crossed, sample(missing_arcs) or "none", len(held & set(delays)),
-              len(unused & set(delays) - held)))
+              len(cut & set(delays) - held), len(unused & set(delays) - held)))
 
     # A port held constant by the mode has no arc in its view
     timed = {port for port in held & set(pins) if pins[port]["arcs"]}
@@ -463,7 +465,15 @@ def main():
     parser.add_argument("--folder", required=True, type=Path)
     parser.add_argument("--modes", required=True, nargs="+")
     parser.add_argument("--corners", required=True, nargs="+")
+    parser.add_argument("--cut", nargs="*", default=[], metavar="MODE:PATTERN",
+                        help="ports that case analysis cuts off inside the block in a mode, by glob pattern")
     args = parser.parse_args()
+    cut_patterns = []
+    for entry in args.cut:
+        mode, _, pattern = entry.partition(":")
+        if not mode or not pattern:
+            stop("--cut %s is not MODE:PATTERN" % entry)
+        cut_patterns.append((mode, pattern))
 
     folder = args.folder
     design = args.design
@@ -476,8 +486,10 @@ def main():
 
     for mode in args.modes:
         mode_sdc = read_sdc(folder / ("%s.%s.sdc" % (design, mode)))
+        cut = frozenset(port for port in ports for cut_mode, pattern in cut_patterns
+                        if cut_mode == mode and fnmatch.fnmatchcase(port, pattern))
         for corner in args.corners:
-            check_view(design, folder / ("%s.%s.%s.lib" % (design, mode, corner)), mode_sdc, ports, unused)
+            check_view(design, folder / ("%s.%s.%s.lib" % (design, mode, corner)), mode_sdc, ports, unused, cut)
 
     print("check_views.py: %s %s, %d failed" % (design, "passed" if failures == 0 else "failed", failures))
     return 1 if failures else 0

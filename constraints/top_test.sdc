@@ -27,17 +27,15 @@ if {$mode eq "shift"} {
   set_max_delay 1000 -ignore_clock_latency -from $resets
   set_false_path -hold                     -from $resets
 
-  # The chain-end gates hold both ends of every chain low while scan_mode
-  # is low, so these bounds time no path. They stand for a run with
-  # scan_mode left free, in which the pins are asynchronous.
+  # The scan inputs are bounded like asynchronous pins. The chain-end gates
+  # stop them inside the block while scan_mode is low, but the partitions'
+  # timing views serve every mode and keep their arcs.
   set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
   set_false_path -hold                     -from $scan_inputs
-  set_max_delay 1000 -ignore_clock_latency -to   $scan_outputs
-  set_false_path -hold                     -to   $scan_outputs
 
-  # The partitions have the same gates inside. Their timing views serve
-  # every mode and keep the arcs of the scan outputs, so the gates' effect
-  # is stated at the partitions' pins, where each scan output is held low.
-  # The scan inputs keep the bound above.
+  # The scan outputs are held low by their chain-end gates while scan_mode
+  # is low, so no path reaches them and they need no bound. The partitions'
+  # views keep the arcs of their scan outputs, so the gates' effect is
+  # stated at the partitions' pins.
   set_case_analysis 0 [get_pins u_port*/scan_out*]
 }

@@ -5,201 +5,538 @@ Cardwell-RAIM integration notes
 1. Block
 ========
 
-Cardwell-RAIM is the RAIM data path of the memory controller, built in ASAP7
-for a 1.0 GHz core clock. It joins four memory ports of five channels each to
-the host, and the processor chip carries two copies. The block is hardened as
-a top (``raim_top``) that holds four copies of one hardened port partition
-(``raim_port``) and twelve SRAMs. Its outline is about 600 x 150 um, with the
-partitions in a row along the south edge. The pins, registers and protocols
-are defined in the Cardwell-RAIM interface specification, and the budgets in
-the Cardwell-RAIM specification. These notes collect what the chip team needs
-to place, connect and program the block.
+Cardwell-RAIM is the RAIM data path of the memory controller, hardened in
+ASAP7 for a 1.0 GHz core clock at SS (0.63 V, 100 C). The block
+(``raim_top``) joins four memory ports of five channels each to the host,
+and the processor chip places two copies of it. Each copy contains four
+copies of the hardened port partition ``raim_port``, in a row along its
+south edge, and twelve SRAMs behind its north edge. The die is 652.320 x
+163.080 um (layout top-14) and is routed on M1 to M7, with its supply on M7.
+The link PHYs abut the south edge, the host connects on the north edge, and
+the register and scan pins are on the west edge. The east edge has no pins.
+Each copy has its own pins for every clock, reset and interface. Function,
+pins and registers are defined in the Cardwell-RAIM interface
+specification, and the timing targets in the Cardwell-RAIM specification.
 
 2. Pins
 =======
 
-The pins of each edge are listed below. Positions are estimates until the
-outline is fixed at RTL freeze.
+2.1 Block
+---------
 
-=======  ==========================================  ======  =======================
-Edge     Pins                                        Count   Timed against
-=======  ==========================================  ======  =======================
-North    ``host_cmd_*`` and ``host_wr_*`` at the     753     ``clk_core``
-         centre, ``host_rdp_*`` above port p's
-         SRAMs, ``clk_core`` and ``rst_core_n`` at
-         the centre
-South    ``memp_*`` and ``rst_memp_n`` over          1,990   port p's clock
-         partition p, ``clk_mem_fast`` and
-         ``clk_mem_slow`` at the centre
-West     ``reg_*``, ``scan_*`` and ``clk_scan``      158     ``clk_scan`` for
-                                                             ``scan_*``, no clock
-                                                             for ``reg_*``
-East     none                                        0
-=======  ==========================================  ======  =======================
+The signal pins of ``raim_top`` are listed below by edge and layer, as
+placed in layout top-14. Positions are measured from the south-west corner
+of the die, and p runs from 0 to 3. Pins on the north and south edges are on
+the vertical layers M3 and M5, and pins on the west edge on M4.
 
-Port p's 496 link pins lie over partition p, between about x = 52 + 126p um
-and x = 170 + 126p um from the west edge, at an average pitch of 0.24 um. The
-PHYs abut the south edge. The block routes up to M7.
+=====  ==================================  ========================  ======  ======  ======  =====
+Edge   Pins                                Position (um)             M3      M4      M5      Total
+=====  ==================================  ========================  ======  ======  ======  =====
+North  ``host_cmd_*``, ``host_wr_*``,      x = 260.5 to 391.8        89      0       99      188
+       ``rst_core_n``
+North  ``clk_core``                        x = 326.2                 0       0       1       1
+North  ``host_rdp_*``                      x = 121.4 + 136.512p to   265     0       299     564
+                                           187.1 + 136.512p
+South  ``memp_*``, ``rst_memp_n``          x = 55.7 + 136.512p to    924     0       1,064   1,988
+                                           187.1 + 136.512p
+South  ``clk_mem_fast``,                   x = 324.4 and 327.9       0       0       2       2
+       ``clk_mem_slow``
+West   ``reg_*``                           y = 81.5 to 163.1         0       75      0       75
+West   ``clk_scan``                        y = 81.5                  0       1       0       1
+West   ``scan_*``                          y = 0 to 81.5             0       82      0       82
+=====  ==================================  ========================  ======  ======  ======  =====
 
-3. Clocks
+The block has 2,901 signal pins. Each port has 497 pins on the south edge
+(231 on M3 and 266 on M5), and each of them lies directly below the
+partition pin that it feeds, on the same layer. The read-return pins of port
+p lie above its read-return SRAMs. The supply pins ``VDD`` and ``VSS`` are
+M7 straps over the whole height of the die, 0.544 um wide, with one strap of
+each net every 10.8 um.
+
+2.2 Partition
+-------------
+
+The partition is 131.328 x 66.960 um and has 854 signal pins on M3 and M5,
+placed by its pin plan as listed below. Its supply pins are M6 straps.
+
+=====  ================================================  ==================================  =====
+Edge   Pins                                              Position                            Count
+=====  ================================================  ==================================  =====
+South  ``mem_rx_*``, ``mem_tx_*`` and ``mem_wack_ok``    channel c in the c-th fifth of the  499
+       bits of channel c, ``mem_cmd_*``,                 width, the rest in the middle
+       ``mem_wack_valid``, ``mem_rate``,                 fifth, the clocks 1.728 um either
+       ``rst_mem_n``, ``clk_mem_fast``,                  side of the centre
+       ``clk_mem_slow``
+North  ``req_*`` and ``wr_*`` in the west third,         between 22.0 um from the west edge  355
+       ``cfg_*``, ``rate_*``, ``mark*``,                 and 14.0 um from the east edge,
+       ``crc_event``, ``link_*``, ``flush_busy``,        clear of the SRAMs above it,
+       ``scan_*``, ``clk_scan`` and ``rst_core_n`` in    ``clk_core`` at x = 69.66 um
+       the middle third, ``rd_*``, ``line_*`` and
+       ``wack_*`` in the east third
+=====  ================================================  ==================================  =====
+
+The signals between the top and a partition are defined in the
+Cardwell-RAIM port partition signals.
+
+3. Port budgets
+===============
+
+The port budgets of the block's constraints are listed below for each mode,
+in ps. Input and output delays count from the mean arrival of the named
+clock at the registers behind the pins, and their minimum is 0. A maximum
+path delay ignores clock latency and has no hold check. Every input is
+driven by a ``BUFx4_ASAP7_75t_R``, and every pin carries 10 fF.
+
+============  ============================  =================  =================  =================
+Group         Pins                          ``fast``           ``slow``           ``shift``
+============  ============================  =================  =================  =================
+Host inputs   ``host_cmd_*`` and            input 550 on       input 550 on       input 4,000 on
+              ``host_wr_*`` inputs          ``clk_core``       ``clk_core``       ``clk_scan``
+Host outputs  ``host_cmd_ready``,           output 500 on      output 500 on      output 4,000 on
+              ``host_wr_ready``,            ``clk_core``       ``clk_core``       ``clk_scan``
+              ``host_rdp_*``
+Link inputs   ``memp_rx_*``,                input 500 on       input 667 on       held at 0
+              ``memp_cmd_ready``,           ``clk_mem_fast``   ``clk_mem_slow``
+              ``memp_wack_*``
+Link outputs  ``memp_tx_*``,                output 500 on      output 667 on      output 4,000 on
+              ``memp_cmd_valid``,           ``clk_mem_fast``   ``clk_mem_slow``   ``clk_scan``
+              ``memp_cmd_write``,
+              ``memp_cmd_addr``,
+              ``memp_rate``
+Register      ``reg_*``                     path delay 1,000   path delay 1,000   path delay 1,000
+Resets        ``rst_*``                     path delay 1,000   path delay 1,000   held at 1
+Scan inputs   ``scan_in``                   path delay 1,000   path delay 1,000   input 4,000 on
+                                                                                  ``clk_scan``
+Scan outputs  ``scan_out``                  path delay         path delay         output 4,000 on
+                                            1,000, held low    1,000, held low    ``clk_scan``
+Scan control  ``scan_mode``, ``scan_en``    held at 0          held at 0          held at 1
+============  ============================  =================  =================  =================
+
+The link budgets are 40% of the port period, and every budget in ``shift``
+is 40% of the scan period. Setup uncertainty is 3% of each period (30 ps
+core, 37.5 ps fast, 50 ps slow and 300 ps scan, and 300 ps for every clock
+in ``shift``), and hold uncertainty is 10 ps. On-chip variation is 5% on
+cells and wires and 10% on the SRAMs. Setup is checked at SS, and hold at
+SS and FF.
+
+The PHY of each port must also keep the link rules of the Cardwell-RAIM
+interface specification, section 5.4. The alignment buffers as built
+(``ALIGN_DEPTH`` 4) absorb no skew between channels, so the PHY must deliver
+the five beats of a codeword in the same port cycle (the Cardwell-RAIM
+specification, section 5.2). The PHY runs its link at the rate shown on
+``memp_rate`` and takes its clock from the same source as the block.
+
+4. Clocks
 =========
 
-The clock pins and their sources are listed below.
+The clock pins are listed below.
 
-==================  =========  ===================  ==================================
-Pin                 Frequency  Source               Condition
-==================  =========  ===================  ==================================
-``clk_core``        1.0 GHz    chip PLL             runs whenever ``rst_core_n`` is
-                                                    low or the block is in use
-``clk_mem_fast``    800 MHz    PHY PLL              runs whenever any port is in use
-                                                    or in link reset, high and low
-                                                    phases of 625 ps each
-``clk_mem_slow``    600 MHz    PHY PLL              runs whenever any port uses the
-                                                    slow rate or switches to or
-                                                    from it
-``clk_scan``        100 MHz    tester               only with ``scan_mode`` high
-==================  =========  ===================  ==================================
+==================  =========  ============  =================================
+Pin                 Frequency  Source        Must run
+==================  =========  ============  =================================
+``clk_core``        1.0 GHz    chip PLL      while the block is in use and
+                                             while ``rst_core_n`` is low
+``clk_mem_fast``    800 MHz    PHY PLL       while any port is in use or in
+                                             link reset, with a 50% duty cycle
+``clk_mem_slow``    600 MHz    PHY PLL       while any port uses the slow
+                                             rate or switches to or from it
+``clk_scan``        100 MHz    tester        while ``scan_mode`` is high
+==================  =========  ============  =================================
 
-The memory clocks are asynchronous to ``clk_core``, and the block assumes no
-phase relation between them. A port switches between them only through its
-own glitch-free clock mux. The limit
-of 625 ps on any port-clock pulse assumes a fast clock with a 50% duty cycle.
+The memory clocks are asynchronous to ``clk_core`` and to each other. Each
+partition selects its port clock (``clk_port``) from them with a
+glitch-free mux, whose enable flops run on their falling edges. The
+shortest port-clock phase is one phase of the fast clock, 625 ps.
 
-4. PHY obligations
-==================
+The measured insertion delay and skew are listed below, from the flat check
+of layout top-14 with its partition (commit 0f73e72) at SS on extracted
+wires. Insertion runs from the block's clock pin to the registers, and skew
+is the spread over all registers of one clock in one mode. The port clock
+comes from ``clk_mem_fast`` in ``fast`` and from ``clk_mem_slow`` in
+``slow``, and the mux enable flops take both memory clocks directly. The
+partition's own share of each delay is given in the Cardwell-RAIM
+specification, section 3.4.1.
 
-The PHY of port p must meet the rules of the interface specification,
-section 5.4, and the pin timing of the Cardwell-RAIM specification,
-section 3.3. They are summarized below.
+============  =====  ===============  ============================  ============  =========
+Clock         Mode   Target (ps)      Insertion (ps)                Skew (ps)     Run
+============  =====  ===============  ============================  ============  =========
+``clk_core``  fast   595 +/- 29.75,   577.8 to 596.5 (partition     67.4          top-14
+                     skew 100         means), 592.4 (top's own
+                                      registers)
+``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       67.4          top-14
+                     skew 100
+``clk_port``  fast   714 +/- 35.7,    715.3 to 724.1 (partition     9.3 in each   top-14
+                     skew 100         means)                        partition
+``clk_port``  slow   714 +/- 35.7,    702.0 to 720.6 (partition     9.3 in each   top-14
+                     skew 100         means)                        partition
+``clk_scan``  shift  skew 100         621.9 to 692.9 (mean 638.1)   71.0          top-14
+Mux enables   fast,  none             not measured                  not measured
+              slow
+============  =====  ===============  ============================  ============  =========
 
-* It takes a command when ``memp_cmd_valid`` and ``memp_cmd_ready`` are both
-  high and answers reads and writes in command order, within 192 port cycles
-  of taking the command.
-* A read answer is one line on all five channels, 16 consecutive beats on
-  each, with ``start`` on beat 0. The skew between channels must stay within
-  what the alignment buffers absorb (specification, section 5.2). The built
-  depth of 4 absorbs none, so the PHY delivers the five beats of a codeword
-  in the same port cycle. A late channel is marked and the line retried.
-* Write lines arrive on ``memp_tx_*`` no earlier than the cycle in which
-  their command is taken, and the PHY pairs them with write commands in
-  order. A write line that fails CRC on a channel is not stored.
-* Each write is answered by one ``memp_wack_valid`` pulse, with bit c of
-  ``memp_wack_ok`` high when every frame of channel c passed CRC.
-* While ``rst_memp_n`` is low the far end drops every command and answer that
-  it holds.
-* ``memp_rate`` changes only while no command is outstanding, and the PHY
-  runs its link at the rate that it shows.
-* Input and output delays at the link pins are at most 40% of the port
-  period (500 ps fast, 667 ps slow) and at least 0, against the port clock,
-  which the PHY takes from the same source as the block.
+The measured latencies in core cycles are listed below. The read latency
+runs from the pop out of the alignment buffers to the write of the
+read-return SRAM, and the line drain covers one line on its host
+read-return channel, first and last beat included.
 
-5. Reset sequencing
-===================
+=============================  =====  ==============  ==============  ===================================
+Figure                         Limit  ``fast``        ``slow``        Run
+=============================  =====  ==============  ==============  ===================================
+Pop to read-return SRAM write  14     9, in all       not measured    read-latency check on the RTL at
+                                      13,264                          commit 7f504a9
+                                      codewords
+Line drain                     16     16              not measured    so-port-6 and so-top-4, workload
+=============================  =====  ==============  ==============  ===================================
 
-Every reset is active low and can be asserted and released at any time,
-since each domain has its own synchronizer. The clock of a domain
-must run while its reset is low. The resets are independent, and the order of
-release does not matter.
+The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), so the
+slow mode should give the same count. Neither figure applies in ``shift``.
 
-At power-up, all resets are held low until the clocks are stable. Every port
-then starts at the fast rate. After ``rst_core_n`` rises the block first drops
-the answers to commands that were in flight on every port whose link is out
-of reset. ``host_cmd_ready`` and ``reg_ack`` can therefore stay low for up to
-about 215 port cycles (about 270 ns at the fast rate and 360 ns at the slow
-rate), an estimate from the far end's response limit of 192 cycles, one line
-and the channel skew. A core reset in operation loses
-every pending write and every read in flight, and keeps each port's rate.
+5. Resets and rate switch
+=========================
 
-A link reset of port p affects that port alone. Host commands to it are still
-taken up to the port's capacity, and the block sends them, together with the
-unanswered commands from before the reset, 256 port cycles after
-``rst_memp_n`` rises. The port returns to the fast rate, so software must
-check ``RATE_STATUS`` after a link reset. ``scan_mode`` must stay low in
-functional operation, because it bypasses every reset synchronizer.
+5.1 Resets
+----------
 
-6. Register programming
-=======================
+Every reset is active low and can be asserted at any time. Each clock
+domain releases its reset through its own synchronizer, so the resets are
+independent and can be released in any order. The clock of a domain must
+run while its reset is low, because the flops reset on a clock edge. The
+specifications set no minimum reset width, and the reset checks use pulses
+of 40 ns. ``scan_mode`` must stay low in functional operation, because it
+bypasses every reset synchronizer.
 
-6.1 Rate switch
+The effect of each reset alone is listed below. The Cardwell-RAIM interface
+specification, section 8, gives the full rules.
+
+==================  =================================  =================================================
+Reset               During reset                       After release
+==================  =================================  =================================================
+``rst_core_n``      ``host_cmd_ready``,                Each port drops the answers to the commands that
+                    ``host_wr_ready``, every           it sent before the reset. ``host_cmd_ready``
+                    ``host_rdp_valid`` and             rises when every port out of link reset has
+                    ``reg_ack`` stay low. Pending      dropped them, after up to about 208 port cycles
+                    writes are lost, reads in flight   (the far end's 192 cycles and one line of 16
+                    are never returned, and the        beats, about 260 ns fast and 347 ns slow), an
+                    registers return to their reset    estimate. Each port keeps its rate.
+                    values.
+``rst_memp_n``      Port p drops every receive beat    Port p stays quiet for 256 port cycles, then
+                    and acknowledge and sends          sends its unanswered commands again in their
+                    nothing. Host commands to it are   original order, the first within 288 port
+                    still taken up to the capacity     cycles. It runs at the fast rate. The other
+                    of its tables.                     ports are not affected.
+==================  =================================  =================================================
+
+The power-up sequence is listed below.
+
+====  ========================================================================
+Step  Action
+====  ========================================================================
+1     Hold every reset low, keep ``scan_mode`` and ``scan_en`` low, and start
+      ``clk_core`` and ``clk_mem_fast`` (and ``clk_mem_slow`` if any port will
+      run slow).
+2     Once the clocks are stable, release the resets in any order.
+3     Wait for ``host_cmd_ready``. Every port starts at the fast rate.
+4     Switch the ports that run slow (section 5.2), then program the other
+      registers.
+====  ========================================================================
+
+A link reset returns its port to the fast rate, so software reads
+``RATE_STATUS`` before it relies on the rate of a port that has been
+through a link reset.
+
+5.2 Rate switch
 ---------------
 
-A rate switch of port p is programmed as shown below. Traffic on the port may
-continue, and the other ports are not affected.
+A rate switch of port p is programmed as listed below. Traffic may continue
+on every port.
 
 ====  ========================================================================
 Step  Action
 ====  ========================================================================
 1     Read ``RATE_STATUS`` and check that bit p+4 (switch busy) is 0.
-2     Write ``RATE`` with bit p set to the new rate (0 fast, 1 slow) and the
+2     Write ``RATE`` with bit p at the new rate (0 fast, 1 slow) and the
       other bits unchanged.
 3     Poll ``RATE_STATUS`` until bit p+4 is 0 and bit p shows the new rate.
 ====  ========================================================================
 
-The interface specification does not define a second change of bit p while
-its switch is busy, so software must wait for step 3 first. Marking is held
-during the switch.
+During the switch the block stops sending to port p, waits until every
+command sent is answered, holds CRC marking, drives ``memp_rate``, switches
+the port clock and resumes. Host commands to port p are taken and wait. The
+host command channel is shared, so once port p's tables are full
+``host_cmd_ready`` falls and commands to the other ports wait as well. The
+Cardwell-RAIM interface specification does not define a second change of
+bit p while its switch is busy, so software must finish step 3 first. Both
+memory clocks must run during a switch.
 
-6.2 Scrub
----------
+The rate-switch simulation gave the results below. Port 1 was switched
+eight times under traffic on all four ports.
 
-Scrub is programmed as shown below. It reads a port's lines only while that
-port has no host command waiting.
+=================  ===============================  ===================================
+Figure             Result                           Run
+=================  ===============================  ===================================
+Shortest phase     625 ps, and no data error in     RTL and routed netlists in zero
+                   1,685 lines                      delay, commit 7f504a9
+Phase with delays  high 689 to 704 ps and low 543   routed netlists with SDF delays
+                   to 558 ps at SS on every         at SS, commit 7f504a9
+                   fast-clock cycle, switch or
+                   not; no data error
+Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds 1 to 8
+                   write to the status read that
+                   shows it done, polling included
+=================  ===============================  ===================================
 
-====  ========================================================================
-Step  Action
-====  ========================================================================
-1     Write ``SCRUB_CTRL`` with bit 0 low to stop any scrub in progress.
-2     Write ``SCRUB_LIMIT`` with the last port line address to scrub.
-3     Write ``SCRUB_CTRL`` with the idle cycles between scrub reads in
-      [15:8] and bit 0 high.
-4     Read ``STATUS`` from time to time. Bit p+4 shows an uncorrectable line
-      found by scrub on port p, and ``ERROR_ADDR`` holds its host line
-      address. Write 1 to a ``STATUS`` bit to clear it.
-====  ========================================================================
+6. Scan
+=======
 
-6.3 Marks and counters
-----------------------
+The block has 40 scan chains, listed below with the flop counts of layout
+top-14 with its partition (commit 0f73e72). Every partition has
+the same chains, and p runs from 0 to 3. Chain k runs from ``scan_in[k]``
+to ``scan_out[k]``, and all scan pins are on M4 on the west edge.
 
-The block marks a channel by itself after a CRC failure, and ``MARK_p`` shows
-the mark in use. After the channel has been repaired, software writes 7 to
-``MARK_p``. The channel then stays erased until its alignment buffer has been
-realigned on a line start. ``CRC_COUNT_p``, ``CE_COUNT_p``, ``UE_COUNT_p``
-and ``RETRY_COUNT_p`` count failed frames, corrected lines, uncorrectable
-lines and repeated reads of port p. They saturate at 0xFFFF.
+============  ============  =====================================  ======================================
+Chains        Instance      Clock tree                             Flops per chain
+============  ============  =====================================  ======================================
+8p to 8p+2    ``u_portp``   port clock (``u_port_clock_mux``)      1,003, 1,005 and 1,000
+8p+3 to 8p+7  ``u_portp``   partition core clock                   1,142, 1,141, 1,143, 1,141 and 1,138
+                            (``u_core_clock_mux``)
+32 to 38      top           top core clock (``u_core_clock_mux``)  883 each
+39            top           top core clock (``u_core_clock_mux``)  881
+============  ============  =====================================  ======================================
 
-7. Hand-off views
+The chains hold 41,914 flops, 8,713 in each partition and 7,062 in the
+top's own logic. The longest chain needs 1,143 shift cycles, 11.43 us at
+100 MHz. No chain crosses from one clock tree to another. The port-clock mux
+enable flops and the two flops of each reset synchronizer are the only flops
+left off the chains.
+
+Both ends of every chain pass an AND gate with ``scan_mode``
+(``u_scan_ends``, one pair of gates for each chain in each level). In the
+functional modes a scan input therefore reaches no flop, and every scan
+output is held low, so the scan pins are constant. ``scan_en`` and
+``scan_mode`` are held constant in every mode, so timing repair never
+buffers them. Each is given a buffer tree of ``BUFx4_ASAP7_75t_R`` after
+the chains are stitched, with 16 loads to a buffer, grouped by place. The
+final stage checks the slew of every tree pin in each mode at SS and at FF
+against 256 ps, the kit's 320 ps less the 20% margin of repair. In
+top-14 the worst tree pin reads 159.0 ps in the partition and 251.6 ps at
+the top. The route from each scan pin to its chain end has a repeater every
+80 um.
+
+7. Power and IR drop
+====================
+
+Power was measured on the routed netlist with extracted parasitics, at the
+typical corner, with the activity of the testbench's sustained workload,
+which runs every port at the fast rate. The block's figure includes its
+four partitions and twelve SRAMs, and the partition's uses the activity of
+``u_port0``. The results are listed below.
+
+=========  ============  ============  ============  ====================
+Level      ``fast``      ``slow``      ``shift``     Run
+=========  ============  ============  ============  ====================
+Block      125.1 mW      not measured  not measured  so-top-4 on the
+           (estimate)                                release layout
+Partition  6.7 mW        not measured  not measured  so-port-6 on the
+                                                     release layout
+=========  ============  ============  ============  ====================
+
+The block figure counts each SRAM at the power assumed below and each
+partition at its own run's 6.7 mW, so it is an estimate.
+
+The static IR drop limit of 3% per rail is shared between the levels,
+because their drops add (the Cardwell-RAIM specification, section 8). The
+shares and the measured drops are listed below.
+
+=========  =====  =================  ====================
+Level      Share  Measured           Run
+=========  =====  =================  ====================
+Partition  1%     0.28%              so-port-6
+Top        2%     1.91% (estimate)   so-top-4
+=========  =====  =================  ====================
+
+The supply assumptions are listed below.
+
+=======================  ====================================================
+Item                     Assumption
+=======================  ====================================================
+Top supply               fed by the chip at its bump sites onto the M7
+                         straps of section 2.1
+Partition supply         M6 straps, fed by vias from the top's M7 straps
+SRAM power for IR        2 mW for each ``fakeregfile_128x64`` and 4 mW for
+                         each ``fakeram_256x128``, 8 mW a port and 32 mW a
+                         block
+=======================  ====================================================
+
+The IR analysis of so-top-4 fed each supply net over all of its M7 strap
+pins. The chip's bump sites were not modelled, so the chip's own analysis
+must confirm the top's 2% share with its bump pattern.
+
+8. Keep-outs and routing layers
+===============================
+
+The routing layers and keep-outs of each level are listed below.
+
+======================  ==================================================================
+Item                    Rule
+======================  ==================================================================
+Partition routing       M1 to M6, signals from M2 and clocks from M4
+Top routing             M1 to M7, signals from M2 and clocks from M4
+Partition abstract      M1 to M6 blocked over the whole outline, so the top crosses a
+                        partition on M7 only
+Block abstract          M1 to M7 blocked over the whole outline, so the chip routes over
+                        the block above M7 only
+SRAM pin columns        an M5 blockage 0.2 um wide over the pin edge of each of the 12
+                        SRAMs, over the SRAM's full height
+SRAM bodies             M1 to M4, from the kit's abstracts
+Halos                   no cell rows within 2.592 um east and west and 2.16 um north and
+                        south of every partition and SRAM
+Register block          placed west of x = 53.136 um, next to the ``reg_*`` pins
+======================  ==================================================================
+
+The SRAM pins are small M4 squares 0.144 um apart on M5 tracks, so the
+router reached each from M5 and the vias of neighbouring pins collided (runs
+top-05 and top-06). The blockage makes it enter every pin on M4.
+
+The macros are placed as listed below, in layout top-14, as in every
+layout since top-10.
+
+==============================================  ======================  ========================  ===========
+Instance                                        Master                  Origin (um)               Orientation
+==============================================  ======================  ========================  ===========
+``u_portp``                                     ``raim_port``           (55.728 + 136.512p,       R0
+                                                                        6.480)
+``g_slice[p].u_write_merge.u_sram.u_ram``       ``fakeram_256x128``     (55.728 + 136.512p,       MY
+                                                                        77.760)
+``g_slice[p].u_read_return.u_sram.u_high``      ``fakeregfile_128x64``  (178.416 + 136.512p,      R0
+                                                                        128.304)
+``g_slice[p].u_read_return.u_sram.u_low``       ``fakeregfile_128x64``  (178.416 + 136.512p,      R0
+                                                                        94.608)
+==============================================  ======================  ========================  ===========
+
+The partitions are 5.184 um apart, and a strip of 5.40 um below them holds
+the port buffers of the link pins. Each SRAM's pin edge faces the port's
+own logic between the write-merge SRAM and the read-return pair.
+
+9. Hand-off views
 =================
 
-The views below are built by ``make`` from one routed layout of each level.
-The SRAM views are those of the ASAP7 kit and are not part of the hand-off.
+``make handoff`` builds both levels and gathers the views of each in
+``build/handoff/raim_port/`` and ``build/handoff/raim_top/``. The files of a
+level are listed below, with DESIGN the level's name, MODE one of
+``fast``, ``slow`` and ``shift``, and CORNER one of ``ss``, ``tt`` and
+``ff``.
 
-==================  ==========================================================
-View                Content
-==================  ==========================================================
-GDS                 layout of the partition (``build/raim_port/final.gds``),
-                    and of the top with the partitions merged
-                    (``build/raim_top/final.gds``); the SRAMs stay empty
-LEF                 abstract of the partition with its pins and blockages on
-                    M1 to M6 (``raim_port.lef``)
-Liberty             timing model of the partition at SS (0.63 V, 100 C), TT
-                    and FF (0.77 V, 0 C), one file a corner, each written
-                    with that corner's cells alone; one model serves all
-                    three modes
-Netlist             routed Verilog netlist of each level (``final.v``), and
-                    one with supply pins (``final.pg.v``)
-SPEF                parasitics of each routed level (``final.spef``)
-SDC                 constraints for each mode (``fast``, ``slow`` and
-                    ``shift``) at both levels, the partition's view
-                    constraints, and those that flat timing adds
-==================  ==========================================================
+=========================  ==================================================================
+File                       Built from
+=========================  ==================================================================
+DESIGN.gds                 the routed DEF, merged with the kit's cell layouts and, at the
+                           top, with the partition's GDS. The SRAM cells are empty, because
+                           the kit has abstracts only for them.
+DESIGN.lef                 the routed layout. Pins are as placed, and every layer that the
+                           level routes is blocked over the whole outline.
+DESIGN.MODE.CORNER.lib     the routed layout with its SPEF and the level's view constraints
+                           (the clocks and the mode's case analysis, without port budgets,
+                           drivers or derates, which the level above applies), written with
+                           that corner's cell views alone. The top reads the partition's
+                           view of the same corner and the SRAMs' typical view.
+DESIGN.v                   the routed netlist of the final stage
+DESIGN.pg.v                the routed netlist with supply pins, without taps, decaps and
+                           fillers
+DESIGN.spef                extraction of the routed layout. The extraction rules hold a
+                           single RC corner, so one SPEF serves all three corners.
+DESIGN.MODE.sdc            the mode's sign-off constraints, read on the routed layout after
+                           its SPEF at SS and written flat, with every port budget resolved
+                           to a reference register
+=========================  ==================================================================
 
-The top's own LEF abstract and timing views are not built yet.
+The partition also has one view of each corner that keeps the arcs of every
+mode (``raim_port.slow.lib``, ``raim_port.typical.lib`` and
+``raim_port.fast.lib``). The top's layout and sign-off read these views,
+and the top chooses a mode by case analysis on the partitions' clock pins.
+They are built beside the partition's layout, and the hand-off targets do
+not copy them into ``build/handoff/raim_port/``.
 
-8. Status
-=========
+At the top the link registers lie inside the partitions, which the top
+reads as timing views. The sign-off command therefore resolves the top's
+link budgets against the ideal edge of the memory clocks (section 11), and
+the top's written SDC is expected to do the same.
 
-The partition is signed off: its whole sign-off run passes with the routed
-layout of run port-11. The top is routed to GDS but not signed off; its open
-items and the figures of both levels stand in the README and in
-``signoff/pending``. The insertion, skew and latency figures are recorded
-for each mode in the runs' records.
+``make check-views`` runs the checks below on each level's hand-off folder.
+
+=====================  ======================================================================
+Check                  Passes when
+=====================  ======================================================================
+Files                  the GDS, LEF, both netlists and the SPEF are present
+LEF size               the LEF size equals the routed die
+LEF pins               the LEF signal pins are exactly the netlist's ports
+LEF shapes             every pin has the layers and shapes of the routed DEF, inside the die
+View pins              every view has the netlist's ports, with their directions
+View clocks            the clock pins of each view are the clocks of its mode's SDC
+View arcs              every port with a clocked delay in the mode's SDC has a setup and hold
+                       arc (input) or a clock-to-output arc (output) on that clock or on a
+                       clock that the mode bounds it against, unless the mode holds the port
+                       constant or no cell uses it
+Held ports             no port that the mode holds constant has an arc
+=====================  ======================================================================
+
+The check does not read the all-mode views, the GDS content or the SPEF.
+Neither target has been run on a recorded layout yet.
+
+10. Estimates
+=============
+
+The figures below rest on the SRAMs' typical-only timing views, on the
+assumed SRAM power, or on the partition's abstract and timing views, and
+are estimates. The kit has typical Liberty only for the SRAMs, so their
+timing at SS and FF is the typical view's, with 10% of variation on either
+side.
+
+=================  ==================================================  ==================
+Figure             Rests on                                            Run
+=================  ==================================================  ==================
+SRAM paths         the typical SRAM view, for the slack of every path  so-top-4 and the
+                   into or out of an SRAM in sign-off, in the flow's   flat check of the
+                   reports and in flat timing                          release layout
+Top views          the typical SRAM view, for arcs through an SRAM in  hand-off of the
+                   the top's ``ss`` and ``ff`` timing views            release layout
+Top slack          the partition's abstract and timing views, for the  so-top-4
+                   top's sign-off slack and electrical figures
+Block power        the assumed SRAM power and the partitions at their  so-top-4
+                   own run's figure, for the 125.1 mW
+Top IR drop        the assumed SRAM power, the partitions as           so-top-4
+                   abstracts and the supply fed over every M7 strap,
+                   for the 1.91%
+Top DRC and LVS    the SRAMs, which have no layout                     so-top-4
+=================  ==================================================  ==================
+
+The insertion delays, skews and flat timing of paths without an SRAM read
+both routed netlists with their parasitics, and rest on no abstract.
+
+11. Status
+==========
+
+Release 1.0 is one ``make signoff`` from a clean checkout of commit
+``7f504a9`` (the layout of top-14 with its partition, rebuilt). The
+partition is signed off: so-port-6 ends in SIGNOFF PASS in every mode at SS,
+TT and FF. The top is not signed off: so-top-4 ends in SIGNOFF FAIL, with
+slack open on the link pins alone and two bounds that match no path, which
+are removed after the release. The release record (``runs/release_1.0.rst``)
+and the README give every verdict and figure, and the pending list
+(``signoff/pending``) holds the open rows below.
+
+===================  ==============================================================
+Pending row          Subject
+===================  ==============================================================
+``raim_top:slack``   the sign-off command times the link pins against the ideal
+                     clock edge, and flat timing stands in for it
+``flat-timing``      thirteen scan input routes over their 1 ns bound; the fix is
+                     committed after the release and not yet run
+``rate-switch-sdf``  phases under 625 ps at the mux outputs on every fast-clock
+                     cycle with SDF delays, and one register read wrong at SS
+===================  ==============================================================
+
+Power in ``slow`` and ``shift`` and the read latency in ``slow`` have not
+been measured. ``reg_rdata`` can reach the pins after ``reg_ack`` (up to
+128 ps at SS on layout top-10, not measured on the release layout), which
+nothing bounds, so the chip's register master must allow for that skew until
+it is fixed.

@@ -23,7 +23,9 @@ which its own report reads against the ideal edge of the memory clocks (see
 From top-11 on, the top's slacks are those of the flat timing check of the
 block with its partitions, worst over every mode and corner, which times the
 link and scan pins against the registers; the partition of those runs is
-built by the same flow as the top.
+built by the same flow as the top. Run port-12 is the partition of the
+release, whose slacks are those of its sign-off run so-port-6, and
+release-1.0 is the top of the release run from a clean checkout.
 
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC   Area (um2)  Record
@@ -51,6 +53,8 @@ top-11           GDS                -144.5 (flat)   -36,423 (flat)  +3.8       n
 top-12           GDS                -315.4 (flat)   -3,267 (flat)   +5.5       n/a        0     7,529       ``closure_01.rst``
 top-13           GDS                -14.5 (flat)    -34 (flat)      +0.6       n/a        0     7,282       ``closure_01.rst``
 top-14           GDS                +27.4 (flat)    0 (flat)        +8.2       105 edges  0     7,417       ``closure_01.rst``
+port-12          GDS                +46.6           0               +6.4       n/a        0     5,729       ``release_1.0.rst``
+release-1.0      GDS                -301.0 (flat)   -1,471 (flat)   +6.8       n/a        0     7,137       ``release_1.0.rst``
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 
 2. Notes

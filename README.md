@@ -10,83 +10,97 @@ reads, writes, retries and scrubs, and an asynchronous register port.
 
 ![Routed top: four partitions on the south edge, each port's three SRAMs behind the north host pins](doc/images/raim_top_routed.png)
 
-The picture shows the routed top (layers M3 to M7), from run top-10 at
-commit `8243a3c`, drawn by `make LEVEL=raim_top level-picture`. The SRAMs
-have no layout in the kit, so their sites are empty.
+The picture shows the routed top (layers M3 to M7) of layout top-14, drawn by
+`make LEVEL=raim_top level-picture`. The SRAMs have no layout in the kit, so
+their sites are empty. The placed top with each unit's cells in their own
+colours is in `doc/images/raim_top_units.png` (ports 0 to 3 red, green, blue
+and orange; command and write-data distribution violet; register block
+brown; buffers and shared logic grey).
 
 ## Status
 
-The partition `raim_port` is signed off: its whole sign-off run (so-port-5,
-layout port-11 at commit `8fbd1f5`) ends in SIGNOFF PASS, with every mode at
-SS, TT and FF. The top `raim_top` is routed to GDS with the four partitions
-merged, and its whole run (so-top-3, layout top-10 at commit `8243a3c`) ends
-in SIGNOFF OPEN: every check passes but slack, which is open on the link and
-scan pins only. The top is therefore not signed off. Its open items stand in
-`signoff/pending`, each with its figure, and are listed below.
+Release 1.0 is **not signed off at the top**. It is one `make signoff` run
+from a clean checkout at commit `7f504a9` (runs so-port-6 and so-top-4, with
+the figures recorded), described in `runs/release_1.0.rst`.
 
-RTL freeze is declared with this pass, on the RTL as it stands since commit
-`ac82e34`. The outline follows from the
-measured partition (30,138 cells, 4,551 um2 at synthesis; die 131.3 x 67.0
-um) and the SRAM views, which give a top of 652.3 x 163.1 um (4.00:1). From
-here on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+- The partition `raim_port` is signed off: so-port-6 ends in SIGNOFF PASS in
+  every mode at SS, TT and FF.
+- The top `raim_top` ends in SIGNOFF FAIL in so-top-4: 27 checks pass, slack is
+  open on the `tool:` row alone, and the exceptions check fails because two
+  bounds on the scan outputs match no path now that the chain-end gates hold
+  them low. Those bounds are removed after the release (`532b4b6`), which has
+  not been run through sign-off.
+- Flat timing of the block fails only on thirteen scan input routes (301 ps
+  over their 1 ns bound); the fix is committed after the release (`660400c`)
+  and has not been run through sign-off.
+- The rate switch with SDF delays fails requirement 9 as written: the clock
+  cells give every fast-clock cycle a phase under 625 ps at the mux outputs,
+  switch or not; the switch itself adds no shorter pulse and no memory-port
+  data error. One register read goes wrong at SS (see below).
+- The hand-off check failed in the release on the partition's functional
+  views, whose scan pins the chain-end gates cut off; the check takes such
+  ports since `380ef30`, and passes on the release's partition views.
 
-Closed in this pass: clock trees, routing, the ECO stage, fillers and GDS at
-both levels, and the partition's LEF and per-corner Liberty views; whole
-sign-off runs of both levels; the project's own checks (flat timing, insertion and
-skew, scan shift through all 40 chains, SLVT share, floorplan, reset,
-read latency, and the rate switch on the RTL and on the routed netlists);
-coverage of 99.8% of the top's lines and branches, in CI from the freeze.
+Closed since the first routed pass: flat timing of every other path in every
+mode and corner; insertion delay and skew of every clock, mode and
+partition; the top's scan-enable and scan-mode trees; chain ends held by
+`scan_mode`; the top's LEF and timing views for every mode and corner and
+the hand-off folder; the rate switch with SDF delays as a check; assertions
+of the mux enable properties; one harness for the check benches.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- The top's link pins are timed by the sign-off command against the ideal
-  edge of the memory clocks, because their registers lie inside the
-  partitions, which the timing views hide (a row starting `tool:`). The
-  project's flat timing check times them against the registers instead.
-- Flat timing misses setup in the functional modes by up to 434 ps, worst
-  on the scan inputs and outputs routed across the block (the partitions
-  budget 300 ps for that route), and hold in shift by up to 57 ps across
-  the spread of `clk_scan`.
-- The slow port clock reaches the outer partitions 47 ps late (760.9 ps
-  against 714 ps within 5%), and `clk_scan` spreads 228 ps over the scan
-  flops in shift: the trim left the top's routes of those two clocks to the
-  partitions unequal, for a cause not yet found.
-- The top's own LEF and timing views are not built.
+- `raim_top:slack` (a row starting `tool:`): the sign-off command times the
+  link pins against the ideal edge of the memory clocks, because their
+  registers lie inside the partitions, which the timing views hide. Flat
+  timing stands in.
+- `flat-timing`: the thirteen scan input routes above.
+- `rate-switch-sdf`: the phases above.
+- Not a check of its own: with SDF delays `reg_rdata` reaches the pins after
+  `reg_ack` (up to 128 ps at SS on layout top-10), so one register read of
+  the timed rate-switch run returns a wrong value. Nothing bounds that skew
+  against the interface's rule that the data are valid while `reg_ack` is
+  high.
 
-See `runs/runs.rst` and its records for what each run found and changed.
+RTL freeze stands since `ac82e34`, changed once since with a reason from a
+report (the chain-end gates, commit `2fba048`). See `runs/runs.rst` and its
+records for what each run found and changed.
 
 ## Targets and results
 
-The targets against the measured results are listed below. Figures come from
-the runs named in `runs/runs.rst`, at the commit given; "sign-off" means the
-installed sign-off command.
+The targets against the measured results are listed below. Unless a row
+says otherwise, figures come from the release run at commit `7f504a9` (the
+layout of top-14 with its partition, rebuilt from a clean checkout), with
+sign-off runs so-port-6 and so-top-4; "sign-off" means the installed
+sign-off command.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-5 on port-11, `8fbd1f5` |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack open on the link and scan pins only (a `tool:` row) | so-top-3 on top-10, `8243a3c` |
-| Setup and hold, partition (sign-off) | >= 0 | setup +50.8 ps, hold +5.7 ps | so-port-5, `8fbd1f5` |
-| Setup and hold, flat (own check) | >= 0 | partition alone passes; block misses setup by 434 ps on scan pins across the block, hold in shift by 56.6 ps | flat check on top-10, `8243a3c` |
-| Cells per partition (estimate) | about 27,000 | 30,138 at synthesis, 35,990 routed (taps and fillers aside) | port-11, `8fbd1f5` |
-| Cells of the top's own logic (estimate) | about 14,000 | 32,320 at synthesis, 69,177 routed | top-10, `8243a3c` |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-6 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack open on the link pins only (the `tool:` row); exceptions fail on two bounds that match no path (removed after the release) | so-top-4 |
+| Setup and hold, partition (sign-off) | >= 0 | setup +46.6 ps, hold +6.4 ps | so-port-6 |
+| Setup and hold, flat (own check) | >= 0 | setup -301.0 ps on 13 scan input routes, +22.0 ps in shift, every other path met; hold +6.8 ps at FF, +25.9 ps at SS | flat check |
+| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-6, floorplan |
+| Cells per partition (estimate) | about 27,000 | 30,161 at synthesis, 36,021 routed | so-port-6 |
+| Cells of the top's own logic (estimate) | about 14,000 | 32,343 at synthesis (by unit in the specification, section 6.1.1), 63,031 routed | release |
 | `ALIGN_DEPTH` | 4 to 8, planned 6 | 4, nearest the estimate | align-4, `d811954` |
-| Insertion, `clk_core` | 595 ps within 5% | 586.4 to 599.4 ps at the partitions, 595.0 ps at the top's registers | flat check on top-10, `8243a3c` |
-| Insertion, port clock | 714 ps within 5% | fast 728.8 to 730.7 ps; slow 709.6 to 760.9 ps (u_port0 and u_port3 over) | flat check on top-10, `8243a3c` |
-| Skew per domain | at most 100 ps | `clk_core` 52.0 ps, port clock 13.3 ps, `clk_scan` in shift 228.4 ps (over) | flat check on top-10, `8243a3c` |
-| Pop to read-return SRAM write | at most 14 core cycles | 9 cycles for every codeword (13,264 measured) | check-read-latency, `8243a3c` |
-| Line drain on a read-return channel | 16 cycles | 16 | so-top-3, `8243a3c` |
-| Rate switch: shortest clock phase, data errors | at least 625 ps, none | 625 ps, 1,684 lines without error, on the RTL and on the routed netlists (zero delay) | check-rate-switch(-netlist), `8243a3c` |
-| Control outputs known after reset | all | 43 of 43 (RTL, four-state) | check-reset-xstate, `8243a3c` |
-| Scan shift | every chain | 40 chains, 41,914 flops, routed netlists | check-scan-shift, `8243a3c` |
-| Mutants caught | 85% of all | 28 of 30 at both levels | so-port-5, so-top-3 |
-| Coverage of lines and branches | at least 90% | top 99.8% and 99.8%, partition 99.7% and 99.6% | so-top-3, so-port-5 |
-| Partition utilization | 62% | 61.9% at the floorplan, 68.3% routed with trees and hold cells | port-11, `8fbd1f5` |
-| Channels between partitions | at most 8 um | 5.184 um | top-10, `8243a3c` |
-| Block outline | about 4:1 | 652.3 x 163.1 um (4.00:1) | top-10, `8243a3c` |
-| SLVT share | at most 35% | partition 2.7%, top's own cells 10.2% | floorplan check, `8243a3c` |
-| Static IR drop | 1% partition, 2% top | partition 0.24%, top 1.91% | so-port-5, so-top-3 |
-| DRC, LVS | no class beyond a stock block's | clean at both levels (the deck draws a sample of windows; SRAMs have no layout), LVS traced | so-port-5, so-top-3 |
+| Insertion, `clk_core` | 595 ps within 5% | 584.9 to 590.4 ps at the partitions, 604.6 ps at the top's registers | insertion check |
+| Insertion, port clock | 714 ps within 5% | fast 706.8 to 718.9 ps, slow 701.1 to 723.8 ps | insertion check |
+| Skew per domain | at most 100 ps | `clk_core` 49.4 ps, port clock 12.8 ps, `clk_scan` in shift 41.8 ps | insertion check |
+| Pop to read-return SRAM write | at most 14 core cycles | 9 cycles for every codeword | check-read-latency |
+| Line drain on a read-return channel | 16 cycles | 16 | so-port-6, so-top-4 |
+| Rate switch, RTL and netlists at zero delay | no phase under 625 ps, no data error | 625 ps at every mux output, 1,685 lines without error, on the RTL and on the routed netlists | check-rate-switch(-netlist) |
+| Rate switch with SDF delays | no phase under 625 ps, no data error | fail: every fast-clock cycle has a phase under 625 ps at the mux outputs (shortest 543 ps at SS, 608 ps at FF), switch or not; no memory-port data error; one register read wrong at SS | check-rate-switch-sdf |
+| Control outputs known after reset | all | 43 of 43 (RTL, four-state) | check-reset-xstate |
+| Scan shift | every chain | 40 chains, 41,914 flops, routed netlists | check-scan-shift |
+| Mutants caught | 85% of all | partition 27 of 30 (90%), top 28 of 30 (93.3%) | so-port-6, so-top-4 |
+| Coverage of lines and branches | at least 90% | partition 99.7% and 99.6%, top 99.8% and 99.8% | so-port-6, so-top-4 |
+| Partition utilization | 62% | 62.0% at the floorplan, 68.8% routed | so-port-6 |
+| Channels between partitions | at most 8 um | 5.184 um | floorplan |
+| Block outline | about 4:1 | 652.3 x 163.1 um (4.00:1) | floorplan |
+| SLVT share | at most 35% | partition 0.5%, top's own cells 7.1% | release |
+| Static IR drop | 1% partition, 2% top | partition 0.28%, top 1.91% | so-port-6, so-top-4 |
+| DRC, LVS | no class beyond a stock block's | partition clean; top DRC clean on the 225 windows that the deck drew of 1,122, LVS traced (SRAMs have no layout) | so-port-6, so-top-4 |
 
 ## Building and testing
 
@@ -103,13 +117,15 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | Both levels to routed GDS, with the partition's views and the pictures |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks on the routed design |
+| `make` | Both levels to routed GDS, the pictures, and the hand-off views of both levels |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks on the routed design, and the hand-off; `SIGNOFF_FLAGS=--record` renews the recorded figures |
+| `make handoff`, `make check-views` | GDS, LEF, timing views for each mode and corner, netlists, SPEF and mode constraints of both levels in `build/handoff`, and the check of each LEF and view against its layout and mode |
 | `make raim_port-STAGE` | One level up to one stage: synth, floorplan, pins, macros, power, scan_swap, place_global, scan_stitch, place_detail, clock_tree, clock_repair, global_route, detail_route, clock_trim, eco, input_hold, finish |
-| `make LEVEL=raim_port level-views level-gds` | The partition's LEF, its Liberty view per corner, and its GDS |
+| `make LEVEL=raim_port level-views level-gds` | A level's LEF, its timing views, and its GDS |
+| `make LEVEL=raim_top level-unit-picture` | The placed top with each unit's cells in a colour of its own |
 | `make check-flat-timing`, `make check-clock-insertion` | Both levels timed flat, and insertion delay and skew per clock, mode and partition |
 | `make check-scan-shift LEVEL=... SHIFT_STAGE=final` | A pattern through every scan chain of a routed netlist |
-| `make check-rate-switch`, `make check-rate-switch-netlist` | Requirement 9 on the RTL and on the routed netlists |
+| `make check-rate-switch`, `make check-rate-switch-netlist`, `make check-rate-switch-sdf` | Requirement 9 on the RTL, on the routed netlists at zero delay, and on the routed netlists with SDF delays at SS and FF |
 | `make check-reset-xstate`, `make check-read-latency` | Control outputs known after reset (four-state), and the 14-cycle read latency |
 | `make model` | The two Murphi models of the ordering rules (outside CI) |
 | `make bench` | The testbench under the sign-off command |

@@ -279,8 +279,9 @@ proc enable_tree_pins {port} {
 # The scan pins stand on one edge, and a chain end may lie across the block
 # from its pin. Each such route gets repeaters every SCAN_TREE_SPAN, held as
 # built, so that in shift and under the functional modes' bound it is as
-# fast as its length allows whatever the partitions' views say of it. The
-# port's own net stays free for its port buffer.
+# fast as its length allows whatever the partitions' views say of it. A
+# route without repeaters leaves the port's own net free for its port
+# buffer; on a route with them, the first repeater is the port's buffer.
 proc port_location {port} {
   set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -334,7 +335,7 @@ proc repeat_port_route {port name} {
   }
   set port_net [get_full_name [get_nets -of_objects $port]]
   foreach held_net $held {
-    if {[get_full_name $held_net] ne $port_net} {
+    if {$count > 0 || [get_full_name $held_net] ne $port_net} {
       set_dont_touch $held_net
     }
   }

@@ -128,6 +128,12 @@ addresses missing hold at FF by up to 16.3 ps; the routed repair had timed
 them on bare pins. In top-14 flat timing at FF, those paths included, holds
 with +8.2 ps at worst.
 
+The release run (``release_1.0.rst``) rebuilt this flow from a clean
+checkout with port buffers on the scan pins, and found thirteen scan input
+routes over their bound again, because placement's own buffers kept the
+route step from adding repeaters. Its fix is in top-16, which passes flat
+setup and misses hold by 3.9 ps at FF on three host command endpoints.
+
 5. Not checked
 ==============
 

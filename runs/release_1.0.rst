@@ -38,9 +38,13 @@ The hand-off check's failure is the check's own: the chain-end gates cut
 the scan pins off inside the partition in the functional modes, so their
 views carry no arcs for the pins' port delays. The check takes such ports
 since commit ``380ef30``, and then passes on the release's partition views.
-The top's two unmatched bounds are removed in commit ``532b4b6``. Neither
-fix, nor the scan-route fix of commit ``660400c``, has been through a whole
-run.
+The top's two unmatched bounds are removed in commit ``532b4b6``; with that
+constraint file, the exceptions, constrained and sdc checks of the top pass
+on the release layout. The scan input routes are fixed in commits
+``660400c`` and ``b9d9e10``; a rebuild of the top at ``b9d9e10`` (top-16)
+passes flat setup in every mode (+8.9 ps) and misses hold by 3.9 ps at FF on
+three ``host_cmd_valid`` endpoints. None of these fixes has been through a
+whole run.
 
 The main figures are listed below.
 
@@ -82,8 +86,8 @@ Row                    Reason
 ``flat-timing``        thirteen scan input routes to ``u_port2`` and
                        ``u_port3`` miss their 1 ns bound by up to 301.0 ps;
                        placement had put buffers on them, so the route step
-                       added no repeaters. The fix (commit ``660400c``) is
-                       not in this release.
+                       added no repeaters. The fix (commits ``660400c`` and
+                       ``b9d9e10``) is not in this release.
 ``rate-switch-sdf``    with SDF delays every fast-clock cycle has a phase
                        under 625 ps at the mux outputs, because the clock
                        cells pass a rising edge faster than a falling one;

@@ -25,7 +25,9 @@ block with its partitions, worst over every mode and corner, which times the
 link and scan pins against the registers; the partition of those runs is
 built by the same flow as the top. Run port-12 is the partition of the
 release, whose slacks are those of its sign-off run so-port-6, and
-release-1.0 is the top of the release run from a clean checkout.
+release-1.0 is the top of the release run from a clean checkout; top-15
+and top-16 rebuild the top after it with the scan input route fixes of
+commits 660400c and b9d9e10.
 
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC   Area (um2)  Record
@@ -55,6 +57,8 @@ top-13           GDS                -14.5 (flat)    -34 (flat)      +0.6       n
 top-14           GDS                +27.4 (flat)    0 (flat)        +8.2       105 edges  0     7,417       ``closure_01.rst``
 port-12          GDS                +46.6           0               +6.4       n/a        0     5,729       ``release_1.0.rst``
 release-1.0      GDS                -301.0 (flat)   -1,471 (flat)   +6.8       n/a        0     7,137       ``release_1.0.rst``
+top-15           GDS                -313.2 (flat)   -2,658 (flat)   +6.7       n/a        0     n/a         ``release_1.0.rst``
+top-16           GDS                +8.9 (flat)     0 (flat)        -3.9       n/a        0     n/a         ``release_1.0.rst``
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 
 2. Notes

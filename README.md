@@ -31,8 +31,12 @@ the figures recorded), described in `runs/release_1.0.rst`.
   them low. Those bounds are removed after the release (`532b4b6`), which has
   not been run through sign-off.
 - Flat timing of the block fails only on thirteen scan input routes (301 ps
-  over their 1 ns bound); the fix is committed after the release (`660400c`)
-  and has not been run through sign-off.
+  over their 1 ns bound). Fixed after the release (`660400c`, `b9d9e10`): a
+  rebuild of the top at `b9d9e10` (top-16, not signed off) passes flat setup
+  in every mode (+8.9 ps) and misses hold by 3.9 ps at FF on three
+  `host_cmd_valid` endpoints.
+- The top's two unmatched bounds are removed after the release (`532b4b6`);
+  on the release layout the exceptions, constrained and sdc checks then pass.
 - The rate switch with SDF delays fails requirement 9 as written: the clock
   cells give every fast-clock cycle a phase under 625 ps at the mux outputs,
   switch or not; the switch itself adds no shorter pulse and no memory-port
@@ -54,7 +58,8 @@ Open, each with its figure in `signoff/pending`:
   link pins against the ideal edge of the memory clocks, because their
   registers lie inside the partitions, which the timing views hide. Flat
   timing stands in.
-- `flat-timing`: the thirteen scan input routes above.
+- `flat-timing`: the thirteen scan input routes above, and the 3.9 ps of
+  hold in the rebuild with their fix.
 - `rate-switch-sdf`: the phases above.
 - Not a check of its own: with SDF delays `reg_rdata` reaches the pins after
   `reg_ack` (up to 128 ps at SS on layout top-10), so one register read of

@@ -233,9 +233,13 @@ are both high. It answers reads and writes in command order.
 The register port is a four-phase handshake with no clock. The host sets
 ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``. The
 block performs the access and raises ``reg_ack``. For a read, ``reg_rdata``
-is valid while ``reg_ack`` is high. The host then lowers ``reg_req``, and the
-block lowers ``reg_ack``. Address, write flag and data must be stable while
-``reg_req`` is high. The register port pins are listed below.
+is valid while ``reg_ack`` is high. The read data are driven one core cycle
+before ``reg_ack`` rises, and every output path of the port is bounded to
+1 ns from its register, so the data settle at the pins before the
+acknowledge. They stay unchanged until the next read. The host then lowers
+``reg_req``, and the block lowers ``reg_ack``. Address, write flag and data
+must be stable while ``reg_req`` is high. The register port pins are listed
+below.
 
 =========================  =====  =====  =================================================
 Pin                        Dir    Width  Description

@@ -68,6 +68,7 @@ module raim_regs
   logic request;
   logic access;
   logic write_access;
+  logic respond;
 
   raim_sync u_req_sync (
     .clk   (clk),
@@ -78,13 +79,24 @@ module raim_regs
 
   // Address, data and direction are stable while the synchronized request is
   // high, so they are sampled only in the access cycle.
-  assign access       = enable && request && !reg_ack;
+  assign access       = enable && request && !respond && !reg_ack;
   assign write_access = access && reg_write;
+
+  // The acknowledge rises one cycle after the read data are loaded. The
+  // port's outputs are bounded to one cycle, so the data reach the pins
+  // before the acknowledge does, whatever the skew between their routes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      respond <= 1'b0;
+    end else begin
+      respond <= access;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-    end else if (access) begin
+    end else if (respond) begin
       reg_ack <= 1'b1;
     end else if (!request) begin
       reg_ack <= 1'b0;

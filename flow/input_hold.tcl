@@ -26,18 +26,34 @@ if {[file exists $::env(FLOW_DIR)/$level/repair_scope.tcl]} {
 # each reading of the constraints picks anew, at every corner alone in
 # sign-off. A register that an input reaches directly may be clocked up to
 # half the tree's spread after that one, so those paths keep a wider hold
-# margin, given by one delay cell in front of each register concerned.
-# Worst setup slack at a pin over every scene, in ps
-proc setup_slack {pin} {
-  set worst 1e6
-  foreach end [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-    set worst [expr {min($worst, [$end slack] * 1e12)}]
+# margin, given by one delay cell on each path concerned. The cell goes on
+# the pin nearest the register whose setup has room for it, because a
+# register's D pin often also ends a data path that hold cells have already
+# slowed (a load enable from host_cmd_valid and the held data behind it).
+# Pin of the short path nearest its end with setup room on a free net, or
+# none
+proc pad_pin {end} {
+  foreach pin [[$end path] pins] {
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]] > 0} {
+      break
+    }
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    if {[get_property $pin slack_max] >= $::env(PORT_HOLD_SETUP_ROOM)} {
+      return $name
+    }
   }
-  return $worst
+  return ""
 }
 
-# Registers behind input pins whose hold slack is under the margin, where
-# setup has room for another cell
+# Pins to pad on the paths from input pins whose hold slack is under the
+# margin
 proc short_input_paths {margin} {
   set pins {}
   foreach scene [lmap s [sta::scenes] {$s name}] {
@@ -47,8 +63,8 @@ proc short_input_paths {margin} {
       if {[llength [get_ports -quiet [get_full_name $start]]] == 0} {
         continue
       }
-      set pin [get_full_name [$end pin]]
-      if {$pin in $pins || [setup_slack $pin] < $::env(PORT_HOLD_SETUP_ROOM)} {
+      set pin [pad_pin $end]
+      if {$pin eq "" || $pin in $pins} {
         continue
       }
       lappend pins $pin

@@ -76,13 +76,15 @@ PORT_BUFFER = BUFx4_ASAP7_75t_R
 PLACE_KEEP_RESIZE = 1
 
 # Scan enable and scan mode trees, built by location after stitching. A
-# buffer drives 16 pins, about 12 fF with their wire, and no wire of the
-# tree runs more than 80 um without a repeater.
-SCAN_TREE_PORTS    = scan_en scan_mode
-SCAN_TREE_BUFFER   = BUFx4_ASAP7_75t_R
-SCAN_TREE_INVERTER = INVx3_ASAP7_75t_R
-SCAN_TREE_FANOUT   = 16
-SCAN_TREE_SPAN     = 80
+# first-level buffer drives 16 pins, about 12 fF with their wire, and no
+# wire of the tree runs more than 80 um without a repeater. Upper levels
+# drove up to 57 fF at the top, 255 ps of slew with a BUFx4 (top-16).
+SCAN_TREE_PORTS        = scan_en scan_mode
+SCAN_TREE_BUFFER       = BUFx4_ASAP7_75t_R
+SCAN_TREE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
+SCAN_TREE_INVERTER     = INVx3_ASAP7_75t_R
+SCAN_TREE_FANOUT       = 16
+SCAN_TREE_SPAN         = 80
 
 # The kit's transition limit on every pin, in ps
 MAX_TRANSITION = 320

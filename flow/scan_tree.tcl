@@ -94,6 +94,10 @@ proc build_tree {net name} {
   while {[llength $loads] > $fanout} {
     set buffers {}
     set index 0
+
+    # Buffers above the first level drive other buffers spread over up to
+    # a partition's width, so they are the stronger cell.
+    set cell [expr {$level == 0 ? $::env(SCAN_TREE_BUFFER) : $::env(SCAN_TREE_TRUNK_BUFFER)}]
     foreach cluster [cluster_by_location $loads $fanout] {
       set x 0.0
       set y 0.0
@@ -105,7 +109,7 @@ proc build_tree {net name} {
         lappend pins $pin
       }
       set buffer_name ${name}_tree_${level}_${index}
-      lappend buffers [insert_buffer -load_pins $pins -buffer_cell $::env(SCAN_TREE_BUFFER) \
+      lappend buffers [insert_buffer -load_pins $pins -buffer_cell $cell \
         -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net]
       incr index
     }

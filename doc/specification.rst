@@ -803,7 +803,9 @@ tester's 40% of the scan period.
 so timing repair never buffers them. Each is given a buffer tree after the
 chains are stitched: its loads are grouped by place, 16 to a buffer, level by
 level, every wire longer than 80 um gets repeaters, and the tree is held as
-built. The final stage frees both ports and checks the slew of every tree
+built. The first level uses BUFx4 and the levels above it BUFx12f, because
+their loads spread over up to a partition's width (57 fF on one such net of
+the top). The final stage frees both ports and checks the slew of every tree
 pin at SS and at FF against the kit's 320 ps limit less the 20% slew margin
 of repair (256 ps). The route from each scan pin to its chain end gets
 repeaters every 80 um too, held as built, because the partitions' timing

@@ -149,7 +149,7 @@ glitch-free mux, whose enable flops run on their falling edges. The
 shortest port-clock phase is one phase of the fast clock, 625 ps.
 
 The measured insertion delay and skew are listed below, from the flat check
-of layout top-14 with its partition (commit 0f73e72) at SS on extracted
+of release 1.1 (commit 263fc8b) at SS on extracted
 wires. Insertion runs from the block's clock pin to the registers, and skew
 is the spread over all registers of one clock in one mode. The port clock
 comes from ``clk_mem_fast`` in ``fast`` and from ``clk_mem_slow`` in
@@ -160,16 +160,16 @@ specification, section 3.4.1.
 ============  =====  ===============  ============================  ============  =========
 Clock         Mode   Target (ps)      Insertion (ps)                Skew (ps)     Run
 ============  =====  ===============  ============================  ============  =========
-``clk_core``  fast   595 +/- 29.75,   577.8 to 596.5 (partition     67.4          top-14
-                     skew 100         means), 592.4 (top's own
+``clk_core``  fast   595 +/- 29.75,   577.8 to 599.1 (partition     36.9          rel. 1.1
+                     skew 100         means), 594.1 (top's own
                                       registers)
-``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       67.4          top-14
+``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       36.9          rel. 1.1
                      skew 100
-``clk_port``  fast   714 +/- 35.7,    715.3 to 724.1 (partition     9.3 in each   top-14
+``clk_port``  fast   714 +/- 35.7,    700.8 to 716.6 (partition     10.7 in each  rel. 1.1
                      skew 100         means)                        partition
-``clk_port``  slow   714 +/- 35.7,    702.0 to 720.6 (partition     9.3 in each   top-14
+``clk_port``  slow   714 +/- 35.7,    700.8 to 723.7 (partition     10.7 in each  rel. 1.1
                      skew 100         means)                        partition
-``clk_scan``  shift  skew 100         621.9 to 692.9 (mean 638.1)   71.0          top-14
+``clk_scan``  shift  skew 100         631.6 to 663.9 (mean 644.8)   32.3          rel. 1.1
 Mux enables   fast,  none             not measured                  not measured
               slow
 ============  =====  ===============  ============================  ============  =========
@@ -183,9 +183,9 @@ read-return channel, first and last beat included.
 Figure                         Limit  ``fast``        ``slow``        Run
 =============================  =====  ==============  ==============  ===================================
 Pop to read-return SRAM write  14     9, in all       not measured    read-latency check on the RTL at
-                                      13,264                          commit 7f504a9
+                                      13,264                          commit 263fc8b
                                       codewords
-Line drain                     16     16              not measured    so-port-6 and so-top-4, workload
+Line drain                     16     16              not measured    so-port-7 and so-top-5, workload
 =============================  =====  ==============  ==============  ===================================
 
 The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), so the
@@ -275,11 +275,12 @@ eight times under traffic on all four ports.
 Figure             Result                           Run
 =================  ===============================  ===================================
 Shortest phase     625 ps, and no data error in     RTL and routed netlists in zero
-                   1,685 lines                      delay, commit 7f504a9
-Phase with delays  high 689 to 704 ps and low 543   routed netlists with SDF delays
-                   to 558 ps at SS on every         at SS, commit 7f504a9
-                   fast-clock cycle, switch or
-                   not; no data error
+                   1,688 lines                      delay, commit 263fc8b
+Phase with delays  high 681 to 695 ps and low 550   routed netlists with SDF delays
+                   to 564 ps at SS, high 631 to     at SS and FF, commit 263fc8b
+                   634 ps and low 613 to 616 ps at
+                   FF, on every fast-clock cycle,
+                   switch or not; no data error
 Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds 1 to 8
                    write to the status read that
                    shows it done, polling included
@@ -288,8 +289,8 @@ Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds
 6. Scan
 =======
 
-The block has 40 scan chains, listed below with the flop counts of layout
-top-14 with its partition (commit 0f73e72). Every partition has
+The block has 40 scan chains, listed below with the flop counts of
+release 1.1 (commit 263fc8b). Every partition has
 the same chains, and p runs from 0 to 3. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``, and all scan pins are on M4 on the west edge.
 
@@ -299,11 +300,11 @@ Chains        Instance      Clock tree                             Flops per cha
 8p to 8p+2    ``u_portp``   port clock (``u_port_clock_mux``)      1,003, 1,005 and 1,000
 8p+3 to 8p+7  ``u_portp``   partition core clock                   1,142, 1,141, 1,143, 1,141 and 1,138
                             (``u_core_clock_mux``)
-32 to 38      top           top core clock (``u_core_clock_mux``)  883 each
-39            top           top core clock (``u_core_clock_mux``)  881
+32            top           top core clock (``u_core_clock_mux``)  882
+33 to 39      top           top core clock (``u_core_clock_mux``)  883 each
 ============  ============  =====================================  ======================================
 
-The chains hold 41,914 flops, 8,713 in each partition and 7,062 in the
+The chains hold 41,915 flops, 8,713 in each partition and 7,063 in the
 top's own logic. The longest chain needs 1,143 shift cycles, 11.43 us at
 100 MHz. No chain crosses from one clock tree to another. The port-clock mux
 enable flops and the two flops of each reset synchronizer are the only flops
@@ -314,12 +315,12 @@ Both ends of every chain pass an AND gate with ``scan_mode``
 functional modes a scan input therefore reaches no flop, and every scan
 output is held low, so the scan pins are constant. ``scan_en`` and
 ``scan_mode`` are held constant in every mode, so timing repair never
-buffers them. Each is given a buffer tree of ``BUFx4_ASAP7_75t_R`` after
-the chains are stitched, with 16 loads to a buffer, grouped by place. The
-final stage checks the slew of every tree pin in each mode at SS and at FF
-against 256 ps, the kit's 320 ps less the 20% margin of repair. In
-top-14 the worst tree pin reads 159.0 ps in the partition and 251.6 ps at
-the top. The route from each scan pin to its chain end has a repeater every
+buffers them. Each is given a buffer tree after the chains are stitched,
+with 16 loads to a buffer, grouped by place, ``BUFx4_ASAP7_75t_R`` on the
+first level and ``BUFx12f_ASAP7_75t_R`` above it. The final stage checks
+the slew of every tree pin in each mode at SS and at FF against 256 ps, the
+kit's 320 ps less the 20% margin of repair. In release 1.1 the worst tree
+pin reads 145.8 ps in the partition and 245.5 ps at the top. The route from each scan pin to its chain end has a repeater every
 80 um.
 
 7. Power and IR drop
@@ -334,14 +335,14 @@ four partitions and twelve SRAMs, and the partition's uses the activity of
 =========  ============  ============  ============  ====================
 Level      ``fast``      ``slow``      ``shift``     Run
 =========  ============  ============  ============  ====================
-Block      125.1 mW      not measured  not measured  so-top-4 on the
-           (estimate)                                release layout
-Partition  6.7 mW        not measured  not measured  so-port-6 on the
-                                                     release layout
+Block      125.4 mW      not measured  not measured  so-top-5,
+           (estimate)                                release 1.1
+Partition  6.8 mW        not measured  not measured  so-port-7,
+                                                     release 1.1
 =========  ============  ============  ============  ====================
 
 The block figure counts each SRAM at the power assumed below and each
-partition at its own run's 6.7 mW, so it is an estimate.
+partition at its own run's 6.8 mW, so it is an estimate.
 
 The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add (the Cardwell-RAIM specification, section 8). The
@@ -350,8 +351,8 @@ shares and the measured drops are listed below.
 =========  =====  =================  ====================
 Level      Share  Measured           Run
 =========  =====  =================  ====================
-Partition  1%     0.28%              so-port-6
-Top        2%     1.91% (estimate)   so-top-4
+Partition  1%     0.22%              so-port-7
+Top        2%     1.91% (estimate)   so-top-5
 =========  =====  =================  ====================
 
 The supply assumptions are listed below.
@@ -367,7 +368,7 @@ SRAM power for IR        2 mW for each ``fakeregfile_128x64`` and 4 mW for
                          block
 =======================  ====================================================
 
-The IR analysis of so-top-4 fed each supply net over all of its M7 strap
+The IR analysis of so-top-5 fed each supply net over all of its M7 strap
 pins. The chip's bump sites were not modelled, so the chip's own analysis
 must confirm the top's 2% share with its bump pattern.
 
@@ -494,19 +495,19 @@ side.
 =================  ==================================================  ==================
 Figure             Rests on                                            Run
 =================  ==================================================  ==================
-SRAM paths         the typical SRAM view, for the slack of every path  so-top-4 and the
-                   into or out of an SRAM in sign-off, in the flow's   flat check of the
-                   reports and in flat timing                          release layout
-Top views          the typical SRAM view, for arcs through an SRAM in  hand-off of the
-                   the top's ``ss`` and ``ff`` timing views            release layout
-Top slack          the partition's abstract and timing views, for the  so-top-4
+SRAM paths         the typical SRAM view, for the slack of every path  so-top-5 and the
+                   into or out of an SRAM in sign-off, in the flow's   flat check of
+                   reports and in flat timing                          release 1.1
+Top views          the typical SRAM view, for arcs through an SRAM in  hand-off of
+                   the top's ``ss`` and ``ff`` timing views            release 1.1
+Top slack          the partition's abstract and timing views, for the  so-top-5
                    top's sign-off slack and electrical figures
-Block power        the assumed SRAM power and the partitions at their  so-top-4
-                   own run's figure, for the 125.1 mW
-Top IR drop        the assumed SRAM power, the partitions as           so-top-4
+Block power        the assumed SRAM power and the partitions at their  so-top-5
+                   own run's figure, for the 125.4 mW
+Top IR drop        the assumed SRAM power, the partitions as           so-top-5
                    abstracts and the supply fed over every M7 strap,
                    for the 1.91%
-Top DRC and LVS    the SRAMs, which have no layout                     so-top-4
+Top DRC and LVS    the SRAMs, which have no layout                     so-top-5
 =================  ==================================================  ==================
 
 The insertion delays, skews and flat timing of paths without an SRAM read
@@ -515,28 +516,28 @@ both routed netlists with their parasitics, and rest on no abstract.
 11. Status
 ==========
 
-Release 1.0 is one ``make signoff`` from a clean checkout of commit
-``7f504a9`` (the layout of top-14 with its partition, rebuilt). The
-partition is signed off: so-port-6 ends in SIGNOFF PASS in every mode at SS,
-TT and FF. The top is not signed off: so-top-4 ends in SIGNOFF FAIL, with
-slack open on the link pins alone and two bounds that match no path, which
-are removed after the release. The release record (``runs/release_1.0.rst``)
-and the README give every verdict and figure, and the pending list
-(``signoff/pending``) holds the open rows below.
+Release 1.1 is one ``make signoff`` from a clean checkout of commit
+``263fc8b``. The partition is signed off: so-port-7 ends in SIGNOFF PASS in
+every mode at SS, TT and FF. The top is not signed off: so-top-5 ends in
+SIGNOFF OPEN, with slack open on the link pins alone, and flat timing,
+which stands in for those pins, passes in every mode and corner. The
+release record (``runs/release_1.1.rst``) and the README give every verdict
+and figure, and the pending list (``signoff/pending``) holds the open rows
+below.
 
 ===================  ==============================================================
 Pending row          Subject
 ===================  ==============================================================
 ``raim_top:slack``   the sign-off command times the link pins against the ideal
                      clock edge, and flat timing stands in for it
-``flat-timing``      thirteen scan input routes over their 1 ns bound; the fix is
-                     committed after the release and not yet run
 ``rate-switch-sdf``  phases under 625 ps at the mux outputs on every fast-clock
-                     cycle with SDF delays, and one register read wrong at SS
+                     cycle with SDF delays, from the duty-cycle distortion of the
+                     clock path
 ===================  ==============================================================
 
 Power in ``slow`` and ``shift`` and the read latency in ``slow`` have not
-been measured. ``reg_rdata`` can reach the pins after ``reg_ack`` (up to
-128 ps at SS on layout top-10, not measured on the release layout), which
-nothing bounds, so the chip's register master must allow for that skew until
-it is fixed.
+been measured. Since commit ``c077d96`` the read data leave their registers
+one core cycle before ``reg_ack`` rises, and every register port output is
+bounded to 1 ns, so ``reg_rdata`` is settled at the pins when ``reg_ack``
+rises. In the timed rate-switch runs of release 1.1 every register read
+returned its expected value at SS and at FF.

@@ -27,7 +27,9 @@ built by the same flow as the top. Run port-12 is the partition of the
 release, whose slacks are those of its sign-off run so-port-6, and
 release-1.0 is the top of the release run from a clean checkout; top-15
 and top-16 rebuild the top after it with the scan input route fixes of
-commits 660400c and b9d9e10.
+commits 660400c and b9d9e10. Run port-13 and release-1.1 are the partition
+and the top of the second release run, from a clean checkout of commit
+263fc8b, with the partition's slacks from so-port-7.
 
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC   Area (um2)  Record
@@ -59,6 +61,8 @@ port-12          GDS                +46.6           0               +6.4       n
 release-1.0      GDS                -301.0 (flat)   -1,471 (flat)   +6.8       n/a        0     7,137       ``release_1.0.rst``
 top-15           GDS                -313.2 (flat)   -2,658 (flat)   +6.7       n/a        0     n/a         ``release_1.0.rst``
 top-16           GDS                +8.9 (flat)     0 (flat)        -3.9       n/a        0     n/a         ``release_1.0.rst``
+port-13          GDS                +51.7           0               +7.7       n/a        0     5,792       ``release_1.1.rst``
+release-1.1      GDS                +22.3 (flat)    0 (flat)        +5.3       n/a        0     6,918       ``release_1.1.rst``
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 
 2. Notes

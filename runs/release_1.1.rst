@@ -151,6 +151,21 @@ falling one. The two phases of a cycle add up to the 1,250 ps period, so
 both reach 625 ps only with no duty-cycle distortion on that path at
 either corner. The row ``rate-switch-sdf`` stays in ``signoff/pending``.
 
+The timer places the distortion on the release layout as follows, as the
+difference of the mean falling and rising arrivals at SS (FF in
+parentheses): 3 ps from the partition's clock pin to ``u_rate_or``, and
+33 ps from there to the mux output, mostly in the seven BUFx4 insertion
+pads, for 36 ps (6 ps) inside the partition. The top's route to the
+partition pin adds about 29 ps at SS (``rate_switch_sdf.rst``). As a trial
+in a scratch session, six of the seven pads were given the INVx4 cell, so
+that they form three inverter pairs, and the partition's share fell to
+10 ps (3 ps), with the wires of the routed layout kept. The pads then give
+about 100 ps less delay, which more pairs would have to make up. Inverter
+pairs for every clock pad of both levels would so bring the shortest phase
+to roughly 600 ps at SS, but not to 625 ps, because the mux gates and the
+input stages keep some distortion of their own. The trial was not adopted
+in this release.
+
 The other errors of the runs were the four far ends' "link active during
 its reset" at 7.5 ns, from the start in unknown state described in
 ``rate_switch_sdf.rst``. Every timing check that the simulator reported

@@ -11,7 +11,7 @@ ASAP7 for a 1.0 GHz core clock at SS (0.63 V, 100 C). The block
 and the processor chip places two copies of it. Each copy contains four
 copies of the hardened port partition ``raim_port``, in a row along its
 south edge, and twelve SRAMs behind its north edge. The die is 652.320 x
-163.080 um (layout top-14) and is routed on M1 to M7, with its supply on M7.
+163.080 um (release 1.1) and is routed on M1 to M7, with its supply on M7.
 The link PHYs abut the south edge, the host connects on the north edge, and
 the register and scan pins are on the west edge. The east edge has no pins.
 Each copy has its own pins for every clock, reset and interface. Function,
@@ -25,7 +25,7 @@ specification, and the timing targets in the Cardwell-RAIM specification.
 ---------
 
 The signal pins of ``raim_top`` are listed below by edge and layer, as
-placed in layout top-14. Positions are measured from the south-west corner
+placed in release 1.1. Positions are measured from the south-west corner
 of the die, and p runs from 0 to 3. Pins on the north and south edges are on
 the vertical layers M3 and M5, and pins on the west edge on M4.
 
@@ -398,7 +398,7 @@ The SRAM pins are small M4 squares 0.144 um apart on M5 tracks, so the
 router reached each from M5 and the vias of neighbouring pins collided (runs
 top-05 and top-06). The blockage makes it enter every pin on M4.
 
-The macros are placed as listed below, in layout top-14, as in every
+The macros are placed as listed below, in release 1.1, as in every
 layout since top-10.
 
 ==============================================  ======================  ========================  ===========

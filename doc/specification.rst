@@ -267,18 +267,20 @@ on extracted wires, are listed below.
 Share, as built                    ``clk_core``          ``clk_port``
 =================================  ====================  ====================
 Partition target, from its pin     280 ps                500 ps
-Partition, first cells to          252.5 ps              459.3 ps (fast),
-registers                                                462.5 ps (slow)
-Partition, ahead of its core mux   49.9 ps               (glitch-free stage
+Partition, first cells to          254.9 ps              460.9 ps (fast),
+registers                                                460.7 ps (slow)
+Partition, ahead of its core mux   48.2 ps               (glitch-free stage
                                                          and pads)
-Top, pin to partition pin          331 to 350 ps         241 to 266 ps
-Sum at the partitions' registers   578 to 597 ps         715 to 724 ps
-                                                         (fast), 702 to 721 ps
+Top, pin to partition pin (sum     323 to 344 ps         240 to 256 ps
+less the partition's share)                              (fast), 240 to 263 ps
+                                                         (slow)
+Sum at the partitions' registers   578 to 599 ps         701 to 717 ps
+                                                         (fast), 701 to 724 ps
                                                          (slow)
 =================================  ====================  ====================
 
-The sums come from the flat check of the routed levels (run top-14), and
-each lies within 5% of its target.
+The sums come from the flat check of release 1.1 (commit 263fc8b), as means
+over each partition's registers, and each lies within 5% of its target.
 
 The top's own core registers are padded to the same total, ahead of and
 behind the top's scan mux. In ``shift`` the top's scan mux is padded so that

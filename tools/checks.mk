@@ -2,7 +2,7 @@
 # checks.mk : simulator runs of the project's own checks
 # ============================================================================
 
-.PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-scan-shift
+.PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -69,6 +69,9 @@ check-reset-xstate:
 
 check-read-latency:
 	$(call check_run,check-read-latency,read_latency_tb,$(READ_LATENCY_FILES),READ LATENCY)
+
+check-read-latency-slow:
+	$(call check_sim,check-read-latency-slow,read_latency_tb,$(READ_LATENCY_FILES),READ LATENCY,+rate=slow,test -n "$(CHECK_RTL)" || { echo "no RTL list from $(CHECK_DESIGN)"; false; })
 
 # ----------------------------------------------------------------------------
 # Netlist models

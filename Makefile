@@ -97,7 +97,7 @@ ci-early: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-early EARLY_INPUT=8_scan_stitch.def
 	$(MAKE) --no-print-directory LEVEL=raim_top level-synth level-early EARLY_INPUT=synth.v
 
-ci-checks: check-reset-xstate check-rate-switch check-read-latency
+ci-checks: check-reset-xstate check-rate-switch check-read-latency check-read-latency-slow
 	python3 scripts/gen_code_masks.py --check
 
 ci-floorplan: ci-flow
@@ -113,7 +113,7 @@ ci-floorplan: ci-flow
 # every part passes and the command says SIGNOFF PASS at both levels.
 SIGNOFF_PARTS = signoff-raim_port signoff-raim_top check-flat-timing check-clock-insertion \
                 signoff-scan-shift signoff-floorplan check-rate-switch check-rate-switch-netlist \
-                check-rate-switch-sdf check-reset-xstate check-read-latency handoff
+                check-rate-switch-sdf check-reset-xstate check-read-latency check-read-latency-slow handoff
 .PHONY: signoff $(SIGNOFF_PARTS)
 
 signoff: raim_top

@@ -182,14 +182,15 @@ read-return channel, first and last beat included.
 =============================  =====  ==============  ==============  ===================================
 Figure                         Limit  ``fast``        ``slow``        Run
 =============================  =====  ==============  ==============  ===================================
-Pop to read-return SRAM write  14     9, in all       not measured    read-latency check on the RTL at
-                                      13,264                          commit 263fc8b
-                                      codewords
+Pop to read-return SRAM write  14     9, in all       9, in all       read-latency checks on the RTL,
+                                      13,264          10,912          ``fast`` at commit 263fc8b,
+                                      codewords       codewords       ``slow`` since release 1.1
 Line drain                     16     16              not measured    so-port-7 and so-top-5, workload
 =============================  =====  ==============  ==============  ===================================
 
-The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), so the
-slow mode should give the same count. Neither figure applies in ``shift``.
+The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), and the
+slow run, with every port switched to the slow clock before traffic,
+gives the same count. Neither figure applies in ``shift``.
 
 5. Resets and rate switch
 =========================
@@ -535,8 +536,7 @@ Pending row          Subject
                      clock path
 ===================  ==============================================================
 
-Power in ``slow`` and ``shift`` and the read latency in ``slow`` have not
-been measured. Since commit ``c077d96`` the read data leave their registers
+Power in ``slow`` and ``shift`` has not been measured. Since commit ``c077d96`` the read data leave their registers
 one core cycle before ``reg_ack`` rises, and every register port output is
 bounded to 1 ns, so ``reg_rdata`` is settled at the pins when ``reg_ack``
 rises. In the timed rate-switch runs of release 1.1 every register read

@@ -11,11 +11,15 @@ module read_latency_tb;
 
   localparam int PORTS = 4;
 
+  localparam logic [7:0] REG_RATE        = 8'h02;
+  localparam logic [7:0] REG_RATE_STATUS = 8'h03;
+
   // The cache reserves its return slot this many core cycles after the pop
   int    latency_limit = 14;
   real   traffic_ns    = 8000.0;
   real   timeout_ns    = 30000.0;
   string fault         = "none";
+  string rate          = "fast";
 
   // --------------------------------------------------------------------------
   // Latency monitors
@@ -107,10 +111,10 @@ module read_latency_tb;
     error_count += u_harness.all_errors();
 
     if (error_count == 0) begin
-      $display("READ LATENCY PASS: worst %0d cycles over %0d codewords", worst, codewords);
+      $display("READ LATENCY PASS: worst %0d cycles over %0d codewords, ports %s", worst, codewords, rate);
     end else begin
-      $display("READ LATENCY FAIL: worst %0d cycles over %0d codewords, limit %0d, %0d unmatched, %0d errors", worst,
-               codewords, latency_limit, orphans, error_count);
+      $display("READ LATENCY FAIL: worst %0d cycles over %0d codewords, ports %s, limit %0d, %0d unmatched, %0d errors",
+               worst, codewords, rate, latency_limit, orphans, error_count);
       $error("read latency check failed");
     end
     $finish;
@@ -120,10 +124,32 @@ module read_latency_tb;
   // Sequence
   // --------------------------------------------------------------------------
 
+  // Every port to the slow clock before traffic starts
+  task automatic all_ports_slow();
+    logic [31:0] status;
+    real         started;
+
+    started = $realtime;
+    u_harness.register_write(REG_RATE, 32'h0000_000F);
+    status = '0;
+    while ((status[3:0] !== 4'hF || status[7:4] !== 4'h0) && $realtime - started < 10000.0) begin
+      #20.0;
+      u_harness.register_read(REG_RATE_STATUS, status);
+    end
+    if (status[3:0] !== 4'hF || status[7:4] !== 4'h0) begin
+      u_harness.fail($sformatf("switch to slow unfinished, RATE_STATUS 0x%08h", status));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (u_harness.mem_rate[p] !== 1'b1) u_harness.fail($sformatf("mem%0d_rate is %b after the switch", p, u_harness.mem_rate[p]));
+    end
+    $display("NOTE %0.3f ns: every port on the slow clock", $realtime);
+  endtask
+
   initial begin
     void'($value$plusargs("latency_limit=%d", latency_limit));
     void'($value$plusargs("fault=%s", fault));
-    $display("NOTE latency limit %0d core cycles, fault %s", latency_limit, fault);
+    void'($value$plusargs("rate=%s", rate));
+    $display("NOTE latency limit %0d core cycles, fault %s, ports %s", latency_limit, fault, rate);
 
     // Mostly reads, so that every port keeps its decoder busy
     u_harness.u_host.write_percent = 10;
@@ -135,6 +161,12 @@ module read_latency_tb;
     armed = 1'b1;
     wait (u_harness.host_cmd_ready === 1'b1);
     $display("NOTE %0.3f ns: host_cmd_ready high", $realtime);
+
+    if (rate == "slow") begin
+      all_ports_slow();
+    end else if (rate != "fast") begin
+      u_harness.fail($sformatf("unknown rate %s", rate));
+    end
 
     u_harness.u_host.issue = 1'b1;
 

@@ -74,7 +74,7 @@ command.
 | Insertion, `clk_core` | 595 ps within 5% | means 577.8 to 599.1 ps at the partitions, 594.1 ps at the top's registers | insertion check |
 | Insertion, port clock | 714 ps within 5% | means fast 700.8 to 716.6 ps, slow 700.8 to 723.7 ps | insertion check |
 | Skew per domain | at most 100 ps | `clk_core` 36.9 ps, port clock 10.7 ps, `clk_scan` in shift 32.3 ps | insertion check |
-| Pop to read-return SRAM write | at most 14 core cycles | 9 cycles for every codeword | check-read-latency |
+| Pop to read-return SRAM write | at most 14 core cycles | 9 cycles for every codeword, ports fast; 9 cycles with every port slow (RTL, commit after the release) | check-read-latency(-slow) |
 | Line drain on a read-return channel | 16 cycles | 16 | so-port-7, so-top-5 |
 | Rate switch, RTL and netlists at zero delay | no phase under 625 ps, no data error | 625 ps at every mux output, 1,688 lines without error, on the RTL and on the routed netlists | check-rate-switch(-netlist) |
 | Rate switch with SDF delays | no phase under 625 ps, no data error | fail: every fast-clock cycle has a phase under 625 ps at the mux outputs (shortest 550 ps at SS, 613 ps at FF), switch or not; 1,671 lines and every register read without error at both corners | check-rate-switch-sdf |
@@ -114,7 +114,7 @@ Other targets:
 | `make check-flat-timing`, `make check-clock-insertion` | Both levels timed flat, and insertion delay and skew per clock, mode and partition |
 | `make check-scan-shift LEVEL=... SHIFT_STAGE=final` | A pattern through every scan chain of a routed netlist |
 | `make check-rate-switch`, `make check-rate-switch-netlist`, `make check-rate-switch-sdf` | Requirement 9 on the RTL, on the routed netlists at zero delay, and on the routed netlists with SDF delays at SS and FF |
-| `make check-reset-xstate`, `make check-read-latency` | Control outputs known after reset (four-state), and the 14-cycle read latency |
+| `make check-reset-xstate`, `make check-read-latency`, `make check-read-latency-slow` | Control outputs known after reset (four-state), and the 14-cycle read latency with every port fast or slow |
 | `make model` | The two Murphi models of the ordering rules (outside CI) |
 | `make bench` | The testbench under the sign-off command |
 

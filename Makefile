@@ -113,7 +113,8 @@ ci-floorplan: ci-flow
 # every part passes and the command says SIGNOFF PASS at both levels.
 SIGNOFF_PARTS = signoff-raim_port signoff-raim_top check-flat-timing check-clock-insertion \
                 signoff-scan-shift signoff-floorplan check-rate-switch check-rate-switch-netlist \
-                check-rate-switch-sdf check-reset-xstate check-read-latency check-read-latency-slow handoff
+                check-rate-switch-sdf check-reset-xstate check-read-latency check-read-latency-slow \
+                signoff-power-modes handoff
 .PHONY: signoff $(SIGNOFF_PARTS)
 
 signoff: raim_top
@@ -129,6 +130,23 @@ signoff: raim_top
 signoff-raim_port signoff-raim_top: signoff-%:
 	$(SIGNOFF) signoff/$*.toml --out build/signoff/$* $(SIGNOFF_FLAGS) > build/signoff_$*.log 2>&1; \
 	  tail -1 build/signoff_$*.log; grep -q '^SIGNOFF PASS' build/signoff_$*.log
+
+# Power in the slow and shift modes, from the workload with every port slow
+# and from random data shifted through the chains. Each partition run comes
+# first, and the top's configuration must count each partition at its figure.
+POWER_MODES = slow shift
+
+signoff-power-modes:
+	@for mode in $(POWER_MODES); do \
+	  for level in raim_port raim_top; do \
+	    name=$$level.$${mode}_power; \
+	    $(SIGNOFF) signoff/$$name.toml --only power --out build/signoff/$$name > build/signoff_$$name.log 2>&1; \
+	    grep -q '^PASS  power' build/signoff_$$name.log || { tail -5 build/signoff_$$name.log; exit 1; }; \
+	    echo "$$name: $$(grep '^figures:' build/signoff_$$name.log)"; \
+	  done; \
+	  python3 scripts/check_power_share.py --report build/signoff/raim_port.$${mode}_power/report.json \
+	    --config signoff/raim_top.$${mode}_power.toml || exit 1; \
+	done
 
 signoff-scan-shift:
 	$(MAKE) --no-print-directory check-scan-shift LEVEL=raim_port SHIFT_STAGE=final

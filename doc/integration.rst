@@ -328,22 +328,32 @@ pin reads 145.8 ps in the partition and 245.5 ps at the top. The route from each
 ====================
 
 Power was measured on the routed netlist with extracted parasitics, at the
-typical corner, with the activity of the testbench's sustained workload,
-which runs every port at the fast rate. The block's figure includes its
-four partitions and twelve SRAMs, and the partition's uses the activity of
-``u_port0``. The results are listed below.
+typical corner, by the sign-off command's power check. In ``fast`` the
+activity is that of the testbench's sustained workload, which runs every
+port at the fast rate. In ``slow`` the same workload runs after every port
+has been switched to the slow clock (run ``workload_slow``). In ``shift``
+random data are shifted through every chain on the 100 MHz scan clock, and
+the window starts once the chains are full (run ``shift``). The block's
+figures include its four partitions and twelve SRAMs, and the partition's
+use the activity of ``u_port0``. The results are listed below.
 
-=========  ============  ============  ============  ====================
+=========  ============  ============  ============  ================================
 Level      ``fast``      ``slow``      ``shift``     Run
-=========  ============  ============  ============  ====================
-Block      125.4 mW      not measured  not measured  so-top-5,
-           (estimate)                                release 1.1
-Partition  6.8 mW        not measured  not measured  so-port-7,
-                                                     release 1.1
-=========  ============  ============  ============  ====================
+=========  ============  ============  ============  ================================
+Block      125.4 mW      119.3 mW      56.3 mW       so-top-5 (fast), power runs of
+           (estimate)    (estimate)    (estimate)    the mode configurations (slow,
+                                                     shift), release 1.1 layout
+Partition  6.8 mW        5.5 mW        3.3 mW        so-port-7 (fast), power runs of
+                                                     the mode configurations (slow,
+                                                     shift), release 1.1 layout
+=========  ============  ============  ============  ================================
 
-The block figure counts each SRAM at the power assumed below and each
-partition at its own run's 6.8 mW, so it is an estimate.
+The block figures count each SRAM at the power that its view and the
+assumption below give, and each partition at its own run's figure in the
+same mode, so they are estimates. ``make signoff-power-modes`` runs the
+slow and shift configurations (``signoff/*.slow_power.toml`` and
+``signoff/*.shift_power.toml``) and checks that the top's configuration
+counts each partition at its partition run's figure.
 
 The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add (the Cardwell-RAIM specification, section 8). The
@@ -503,8 +513,8 @@ Top views          the typical SRAM view, for arcs through an SRAM in  hand-off 
                    the top's ``ss`` and ``ff`` timing views            release 1.1
 Top slack          the partition's abstract and timing views, for the  so-top-5
                    top's sign-off slack and electrical figures
-Block power        the assumed SRAM power and the partitions at their  so-top-5
-                   own run's figure, for the 125.4 mW
+Block power        the assumed SRAM power and the partitions at their  so-top-5 and the
+                   own run's figure, for the 125.4, 119.3 and 56.3 mW  mode power runs
 Top IR drop        the assumed SRAM power, the partitions as           so-top-5
                    abstracts and the supply fed over every M7 strap,
                    for the 1.91%
@@ -536,8 +546,7 @@ Pending row          Subject
                      clock path
 ===================  ==============================================================
 
-Power in ``slow`` and ``shift`` has not been measured. Since commit ``c077d96`` the read data leave their registers
-one core cycle before ``reg_ack`` rises, and every register port output is
-bounded to 1 ns, so ``reg_rdata`` is settled at the pins when ``reg_ack``
-rises. In the timed rate-switch runs of release 1.1 every register read
+Since commit ``c077d96`` the read data leave their registers one core cycle
+before ``reg_ack`` rises, and every register port output is bounded to
+1 ns, so ``reg_rdata`` is settled at the pins when ``reg_ack`` rises. In the timed rate-switch runs of release 1.1 every register read
 returned its expected value at SS and at FF.

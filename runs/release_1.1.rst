@@ -182,3 +182,36 @@ FF).
 * Mutant 18 of the partition (the fast enable's hold flop clocked on the
   wrong edge) still survives the sign-off bench. The mux assertions of the
   project's own checks catch it, and the sign-off bench may not bind them.
+
+5. After the release
+====================
+
+Two figures that the integration notes list for each mode were measured
+after the release, on its layout, without changing it.
+
+The read-latency check ran with every port switched to the slow clock
+before traffic (``make check-read-latency-slow``): 9 core cycles at worst
+over 10,912 codewords, as with every port fast. With the bench's
+``lost_write`` fault it fails (worst 29 cycles, 114 errors).
+
+The sign-off command's power check ran in ``slow`` and ``shift`` from mode
+configurations of each level (``make signoff-power-modes``). The testbench
+gained two runs for them: ``workload_slow``, the sustained workload after
+every port has switched to the slow clock, and ``shift``, random data
+through every chain on the scan clock, measured from 12,165 to 20,165 ns
+once the chains are full. The top counts each partition at its own run's
+figure in the same mode, and a short script fails the target when the
+top's configuration differs from that figure (seen failing with the slow
+figure against the shift run, and with a missing report).
+
+=========  ==========  ==========  ==========
+Level      ``fast``    ``slow``    ``shift``
+=========  ==========  ==========  ==========
+Partition  6.82 mW     5.52 mW     3.34 mW
+Block      125.4 mW    119.3 mW    56.3 mW
+=========  ==========  ==========  ==========
+
+In ``shift`` every scan flop of the partition drew switching power (at
+least 7.8 nW each, against none for some in ``fast``), so the chains did
+shift. The block figures rest on the SRAMs' views and the assumed SRAM
+power, and are estimates.

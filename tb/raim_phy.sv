@@ -378,6 +378,7 @@ module raim_phy
 
   task automatic step();
     now++;
+    if (model.deaf) return;
 
     if (!rst_mem_n) begin
       if (!in_reset) enter_reset();

@@ -69,6 +69,8 @@ module raim_tb;
   // every block clock does. Each copy is written together with its source,
   // which leaves the order of events at the functional clocks unchanged.
   logic scan_mode       = 1'b0;
+  logic scan_en         = 1'b0;
+  logic [39:0] scan_in  = '0;
   bit   scan_clock_on   = 1'b0;
   logic host_clock      = 1'b0;
   logic link_clock_fast = 1'b0;
@@ -186,8 +188,8 @@ module raim_tb;
     .rst_mem2_n       (rst_mem_n[2]),
     .rst_mem3_n       (rst_mem_n[3]),
     .scan_mode        (scan_mode),
-    .scan_en          (1'b0),
-    .scan_in          (40'd0),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
     .scan_out         (scan_out),
     .host_cmd_valid   (host_cmd_valid),
     .host_cmd_ready   (host_cmd_ready),
@@ -873,6 +875,37 @@ module raim_tb;
       $display("workload: port %0d returned %0d lines in %0d cycles", p, board.returned[p][0] - returned_before[p], core_cycle - start);
     end
     $display("FIGURE cycles %0d", core_cycle - start);
+  endtask
+
+  // workload_slow: the same traffic with every port on the slow clock
+  task automatic run_workload_slow();
+    slow_ports(4'b1111);
+    run_workload();
+  endtask
+
+  // shift: random data shifted through every chain on the scan clock, for
+  // the power of the shift mode. The chains are filled first, and the
+  // window between the two FIGURE lines is the one measured. The run ends
+  // in test mode, because shifting leaves every flop at a random value, and
+  // the host checks and far ends ignore the pins meanwhile.
+  localparam int SHIFT_FILL_CYCLES    = 1200;
+  localparam int SHIFT_MEASURE_CYCLES = 800;
+
+  task automatic run_shift();
+    wait_quiet(4'b1111);
+    judged = 1'b0;
+    for (int p = 0; p < 4; p++) far[p].deaf = 1'b1;
+    switch_scan_mode(1'b1);
+    @(negedge clk_scan);
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < SHIFT_FILL_CYCLES + SHIFT_MEASURE_CYCLES; cycle++) begin
+      if (cycle == SHIFT_FILL_CYCLES) $display("FIGURE shift_start_ns %0d", int'($realtime));
+      scan_in = 40'({$urandom, $urandom});
+      @(negedge clk_scan);
+    end
+    $display("FIGURE shift_end_ns %0d", int'($realtime));
+    scan_en = 1'b0;
+    finish_verdict();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2375,19 +2408,21 @@ module raim_tb;
 
     start_up();
     case (test_name)
-      "workload":   run_workload();
-      "symbol":     run_symbol();
-      "crc":        run_crc();
-      "channels":   run_channels();
-      "scrub":      run_scrub();
-      "partial":    run_partial();
-      "core_reset": run_core_reset();
-      "link_reset": run_link_reset();
-      "rate":       run_rate();
-      "registers":  run_registers();
-      "ordering":   run_ordering();
-      "scan_mode":  run_scan_mode();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "workload":      run_workload();
+      "workload_slow": run_workload_slow();
+      "symbol":        run_symbol();
+      "crc":           run_crc();
+      "channels":      run_channels();
+      "scrub":         run_scrub();
+      "partial":       run_partial();
+      "core_reset":    run_core_reset();
+      "link_reset":    run_link_reset();
+      "rate":          run_rate();
+      "registers":     run_registers();
+      "ordering":      run_ordering();
+      "scan_mode":     run_scan_mode();
+      "shift":         run_shift();
+      default:         fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
   end

@@ -123,6 +123,9 @@ package raim_tb_pkg;
     bit                  cut_allowed;
     int                  late_answers;
 
+    // Set while the chains shift, when the link pins carry scan data
+    bit                  deaf;
+
     function new(int port);
       this.port = port;
       for (int c = 0; c < CHANNELS; c++) skew[c] = 0;
@@ -142,6 +145,7 @@ package raim_tb_pkg;
       rate = 0;
       cut_allowed = 1'b0;
       late_answers = 0;
+      deaf = 1'b0;
     endfunction
 
     function int host_address(int port_address);

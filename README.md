@@ -87,7 +87,7 @@ command.
 | Block outline | about 4:1 | 652.3 x 163.1 um (4.00:1) | floorplan |
 | SLVT share | at most 35% | partition 0.5%, top's own cells 6.4% | floorplan check |
 | Static IR drop | 1% partition, 2% top | partition 0.22%, top 1.91% (estimate) | so-port-7, so-top-5 |
-| Power, sustained workload | none | partition 6.8 mW, block 125.4 mW (estimate) | so-port-7, so-top-5 |
+| Power, sustained workload | none | fast: partition 6.8 mW, block 125.4 mW; slow: 5.5 mW, 119.3 mW; shift: 3.3 mW, 56.3 mW (block figures estimates; slow and shift measured after the release on its layout) | so-port-7, so-top-5, signoff-power-modes |
 | DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-7, so-top-5 |
 
 ## Building and testing
@@ -111,6 +111,7 @@ Other targets:
 | `make raim_port-STAGE` | One level up to one stage: synth, floorplan, pins, macros, power, scan_swap, place_global, scan_stitch, place_detail, clock_tree, clock_repair, global_route, detail_route, clock_trim, eco, input_hold, finish |
 | `make LEVEL=raim_port level-views level-gds` | A level's LEF, its timing views, and its GDS |
 | `make LEVEL=raim_top level-unit-picture` | The placed top with each unit's cells in a colour of its own |
+| `make signoff-power-modes` | Power of both levels in the slow and shift modes, each partition's figure counted at the top |
 | `make check-flat-timing`, `make check-clock-insertion` | Both levels timed flat, and insertion delay and skew per clock, mode and partition |
 | `make check-scan-shift LEVEL=... SHIFT_STAGE=final` | A pattern through every scan chain of a routed netlist |
 | `make check-rate-switch`, `make check-rate-switch-netlist`, `make check-rate-switch-sdf` | Requirement 9 on the RTL, on the routed netlists at zero delay, and on the routed netlists with SDF delays at SS and FF |

@@ -41,6 +41,11 @@ Every figure below comes from that run unless its row says otherwise.
   all. The switch adds no shorter pulse, and no port has a data or register
   read error at either corner.
 
+- The commits after `263fc8b` change no RTL and no layout script. They add
+  the read latency with every port slow (9 cycles) and the power of both
+  levels in the slow and shift modes, measured on the release layout, and
+  the documents of this release.
+
 Open, each with its figure in `signoff/pending`:
 
 - `raim_top:slack` (a row starting `tool:`): the sign-off command times the

@@ -2,7 +2,8 @@
 # flat.mk : flat timing and clock insertion of the routed levels
 # ============================================================================
 
-.PHONY: check-flat-timing check-clock-insertion level-flat-timing level-clock-insertion
+.PHONY: check-flat-timing check-clock-insertion report-clock-duty
+.PHONY: level-flat-timing level-clock-insertion level-clock-duty
 
 # The block by default, or the partition alone with LEVEL=raim_port. Each
 # check runs in a make of the level, which reads that level's settings.
@@ -10,6 +11,10 @@ FLAT_LEVEL = $(or $(LEVEL),raim_top)
 
 check-flat-timing check-clock-insertion:
 	@$(MAKE) --no-print-directory LEVEL=$(FLAT_LEVEL) level-$(patsubst check-%,%,$@)
+
+# Duty-cycle distortion needs the block with its partitions.
+report-clock-duty:
+	@$(MAKE) --no-print-directory LEVEL=raim_top level-clock-duty
 
 # ----------------------------------------------------------------------------
 # Timer
@@ -43,6 +48,7 @@ FLAT_EXTRA_SDC_raim_top = constraints/raim_top.flat.sdc
 
 FLAT_LIBS_slow = $(SLOW_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_fast = $(FAST_LIBS) $(SRAM_LIBS)
+FLAT_LIBS_typical = $(TYPICAL_LIBS) $(SRAM_LIBS)
 
 # Setup counts at SS, hold at both corners.
 FLAT_JUDGED_slow = setup hold
@@ -100,21 +106,28 @@ FLAT_MODES       = fast slow shift
 FLAT_CORNERS     = slow fast
 FLAT_TIMING_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 INSERTION_RUNS   = $(foreach mode,$(FLAT_MODES),$(mode)_slow)
+DUTY_RUNS        = $(foreach mode,$(FLAT_MODES),$(foreach corner,slow typical fast,$(mode)_$(corner)))
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,flat_timing,$(mode),$(corner)))))
 $(foreach mode,$(FLAT_MODES),$(eval $(call flat_run,clock_insertion,$(mode),slow)))
+$(foreach run,$(DUTY_RUNS),$(eval $(call flat_run,clock_duty,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run))))))
 
 FLAT_TIMING_ROWS = $(foreach run,$(FLAT_TIMING_RUNS),$(FLAT_DIR)/runs/flat_timing_$(run).row)
 INSERTION_ROWS   = $(foreach run,$(INSERTION_RUNS),$(FLAT_DIR)/runs/clock_insertion_$(run).row)
-.PHONY: $(FLAT_TIMING_ROWS) $(INSERTION_ROWS)
+DUTY_ROWS        = $(foreach run,$(DUTY_RUNS),$(FLAT_DIR)/runs/clock_duty_$(run).row)
+.PHONY: $(FLAT_TIMING_ROWS) $(INSERTION_ROWS) $(DUTY_ROWS)
 
 FLAT_TIMING_TITLE = Flat timing of $(DESIGN) on extracted parasitics (ps). Setup at the fast corner is not judged.
 INSERTION_TITLE   = Clock insertion of $(DESIGN) from its clock pins at the slow corner (ps)
+DUTY_TITLE        = Duty-cycle distortion of $(DESIGN): falling minus rising arrival from the clock pins, high phase and shortest phase (ps, %)
 
 level-flat-timing: $(FLAT_TIMING_ROWS)
 	$(call flat_table,flat_timing,$(FLAT_TIMING_RUNS),mode|corner|setup WNS|setup TNS|hold WNS|hold TNS|failing endpoints|result,$$mode|$$corner|-|-|-|-|-,3-7,$(FLAT_DIR)/summary.txt,$(FLAT_TIMING_TITLE))
 
 level-clock-insertion: $(INSERTION_ROWS)
 	$(call flat_table,clock_insertion,$(INSERTION_RUNS),mode|clock|part|registers|mean|min|max|skew|target|result,$$mode|-|-|-|-|-|-|-|-,4-8,$(FLAT_DIR)/insertion.txt,$(INSERTION_TITLE))
+
+level-clock-duty: $(DUTY_ROWS)
+	$(call flat_table,clock_duty,$(DUTY_RUNS),mode|corner|clock|part|points|count|mean|min|max|high %|shortest phase,$$mode|$$corner|-|-|-|-|-|-|-|-|-,6-11,$(FLAT_DIR)/duty.txt,$(DUTY_TITLE))
 
 endif

@@ -10,18 +10,31 @@ module raim_core_clock_mux (
 );
 
   logic scan_mode_n;
+  logic core_select_n;
+  logic scan_select_n;
 
+  // NAND2 pairs of one size keep the duty cycle of either clock
   INVx1_ASAP7_75t_R u_scan_inv (
     .A (scan_mode),
     .Y (scan_mode_n)
   );
 
-  AO22x1_ASAP7_75t_R u_clock_out (
-    .A1 (clk_core),
-    .A2 (scan_mode_n),
-    .B1 (clk_scan),
-    .B2 (scan_mode),
-    .Y  (clk_out)
+  NAND2x2_ASAP7_75t_R u_core_select (
+    .A (clk_core),
+    .B (scan_mode_n),
+    .Y (core_select_n)
+  );
+
+  NAND2x2_ASAP7_75t_R u_scan_select (
+    .A (clk_scan),
+    .B (scan_mode),
+    .Y (scan_select_n)
+  );
+
+  NAND2x2_ASAP7_75t_R u_clock_out (
+    .A (core_select_n),
+    .B (scan_select_n),
+    .Y (clk_out)
   );
 
 endmodule

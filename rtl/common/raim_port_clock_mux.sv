@@ -18,9 +18,11 @@ module raim_port_clock_mux (
   logic slow_request;
   logic slow_stage_n;
   logic slow_enable;
-  logic fast_gated;
-  logic slow_gated;
+  logic fast_gated_n;
+  logic slow_gated_n;
   logic rate_clock;
+  logic rate_select_n;
+  logic scan_select_n;
   logic scan_mode_n;
 
   // Enable requests
@@ -68,37 +70,49 @@ module raim_port_clock_mux (
     .QN  (slow_enable)
   );
 
-  // Gates and join
-  AND2x2_ASAP7_75t_R u_fast_gate (
+  // Gates, join and scan bypass
+  // Every stage is a NAND2 of one size, in pairs that pass each edge once
+  // through the pull-down and once through the pull-up of the same cell,
+  // so the path keeps the source's duty cycle. The clock always enters pin A.
+  NAND2x2_ASAP7_75t_R u_fast_gate (
     .A (clk_mem_fast),
     .B (fast_enable),
-    .Y (fast_gated)
+    .Y (fast_gated_n)
   );
 
-  AND2x2_ASAP7_75t_R u_slow_gate (
+  NAND2x2_ASAP7_75t_R u_slow_gate (
     .A (clk_mem_slow),
     .B (slow_enable),
-    .Y (slow_gated)
+    .Y (slow_gated_n)
   );
 
-  OR2x2_ASAP7_75t_R u_rate_or (
-    .A (fast_gated),
-    .B (slow_gated),
+  NAND2x2_ASAP7_75t_R u_rate_or (
+    .A (fast_gated_n),
+    .B (slow_gated_n),
     .Y (rate_clock)
   );
 
-  // Scan bypass
   INVx1_ASAP7_75t_R u_scan_inv (
     .A (scan_mode),
     .Y (scan_mode_n)
   );
 
-  AO22x1_ASAP7_75t_R u_clock_out (
-    .A1 (rate_clock),
-    .A2 (scan_mode_n),
-    .B1 (clk_scan),
-    .B2 (scan_mode),
-    .Y  (clk_port)
+  NAND2x2_ASAP7_75t_R u_rate_select (
+    .A (rate_clock),
+    .B (scan_mode_n),
+    .Y (rate_select_n)
+  );
+
+  NAND2x2_ASAP7_75t_R u_scan_select (
+    .A (clk_scan),
+    .B (scan_mode),
+    .Y (scan_select_n)
+  );
+
+  NAND2x2_ASAP7_75t_R u_clock_out (
+    .A (rate_select_n),
+    .B (scan_select_n),
+    .Y (clk_port)
   );
 
 endmodule

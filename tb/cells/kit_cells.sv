@@ -34,12 +34,12 @@ module AND2x2_ASAP7_75t_R (
   assign Y = A & B;
 endmodule
 
-module OR2x2_ASAP7_75t_R (
+module NAND2x2_ASAP7_75t_R (
   output logic Y,
   input  logic A,
   input  logic B
 );
-  assign Y = A | B;
+  assign Y = ~(A & B);
 endmodule
 
 module AO22x1_ASAP7_75t_R (

@@ -40,21 +40,17 @@ estimate_parasitics -placement
 # Insertion delay
 # ----------------------------------------------------------------------------
 
-# Pads the net driven by a pin with a chain of equal cells until the mean
-# arrival at the pins measured reaches the target. Each pad goes in front
-# of the net's loads, so a driver that is kept from repair stays as it is,
-# and each pad is kept too, since it is there only for its delay.
+# Pads the net driven by a pin, one unit at a time, until the mean arrival
+# at the pins measured reaches the target. Each pad goes in front of the
+# net's loads, so a driver that is kept from repair stays as it is.
 proc pad_clock {driver measured clock scene target prefix} {
-  set cell  $::env(CLOCK_PAD_CELL)
+  set unit  [pad_unit $prefix]
   set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
   set count 0
   set now   [mean_arrival $measured $clock $scene]
   set step  0.0
   while {$target - $now > $step / 2} {
-    set name ${prefix}_[incr count]
-    set pad  [insert_buffer -load_pins $loads -load_pins_on_diff_nets -buffer_cell $cell \
-      -buffer_name $name -net_name ${name}_net]
-    set_dont_touch $pad
+    insert_pad $loads ${prefix}_[incr count] $unit
     detailed_placement
     estimate_parasitics -placement
     set before $now
@@ -64,7 +60,7 @@ proc pad_clock {driver measured clock scene target prefix} {
       fail "padding $driver adds no delay"
     }
   }
-  puts [format "Pad %-40s %3d cells of %s, %s at %.1f ps (target %.1f)" $driver $count $cell $clock $now $target]
+  puts [format "Pad %-40s %3d %ss, %s at %.1f ps (target %.1f)" $driver $count $unit $clock $now $target]
   return $now
 }
 

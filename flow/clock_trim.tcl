@@ -17,35 +17,47 @@ set_routing_layers \
 
 # The tree's pads were counted on placement estimates, which read the clock
 # some 13% slower than the extracted wires. Each chain is lengthened or
-# shortened here by whole pads, at the delay that one pad of it now adds.
+# shortened here by whole units, at the delay that one unit of it now adds,
+# read from the chain's input to its output.
 proc pad_step {prefix clock scene {fallback 0}} {
+  set pads  [get_cells -quiet ${prefix}_*]
+  set units [expr {[pad_unit $prefix] eq "pair" ? [llength $pads] / 2 : [llength $pads]}]
   set times {}
-  foreach pad [get_cells -quiet ${prefix}_*] {
-    lappend times [mean_arrival [get_pins [get_full_name $pad]/A] $clock $scene]
+  foreach pad $pads {
+    foreach pin {A Y} {
+      set time [rising_arrival [get_pins [get_full_name $pad]/$pin] $clock $scene]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
   }
-  if {[llength $times] < 2 && $fallback > 0} {
+  if {$units < 1 && $fallback > 0} {
     return $fallback
   }
-  if {[llength $times] < 2} {
-    fail "chain $prefix has fewer than two pads"
+  if {$units < 1 || [llength $times] < 2} {
+    fail "chain $prefix has no pad to measure"
   }
   set times [lsort -real $times]
-  return [expr {([lindex $times end] - [lindex $times 0]) / ([llength $times] - 1)}]
+  return [expr {([lindex $times end] - [lindex $times 0]) / $units}]
 }
 
-# Takes one pad out of its chain: its loads go back on its input net.
+# Takes one pad out of its chain: its loads go back on its input net. Held
+# loads (pads, clock mux stages) are freed while they move.
 proc drop_pad {pad} {
+  set block   [ord::get_db_block]
   set name    [get_full_name $pad]
   set in_net  [get_nets -of_objects [get_pins $name/A]]
   set out_net [get_nets -of_objects [get_pins $name/Y]]
   set loads [get_pins -of_objects $out_net -filter "direction == input"]
-  set kept  {}
+  set held  {}
   foreach cell [get_cells -quiet -of_objects $loads] {
-    if {[string match *_pad_* [get_full_name $cell]]} {
-      lappend kept $cell
+    set inst [$block findInst [get_full_name $cell]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
     }
   }
-  unset_dont_touch [concat [list $pad] $kept]
+  [$block findInst $name] setDoNotTouch 0
   foreach load $loads {
     set load_name [get_full_name $load]
     disconnect_pin $out_net $load
@@ -53,47 +65,34 @@ proc drop_pad {pad} {
   }
   delete_instance $name
   delete_net $out_net
-  if {[llength $kept] > 0} {
-    set_dont_touch $kept
+  foreach inst $held {
+    $inst setDoNotTouch 1
   }
 }
 
-# Adds pads in front of a chain's loads, or removes pads of the chain, so that the mean arrival at
-# the pins measured comes nearest the target; returns the new arrival that
-# the count foretells.
+# Adds units in front of a chain's loads, or removes units of the chain, so
+# that the mean arrival at the pins measured comes nearest the target;
+# returns the new arrival that the count foretells.
 proc trim_clock {driver measured clock scene target prefix step} {
+  set unit  [pad_unit $prefix]
+  set size  [expr {$unit eq "pair" ? 2 : 1}]
   set now   [mean_arrival $measured $clock $scene]
   set count [expr {round(($target - $now) / $step)}]
   set pads  [get_cells -quiet ${prefix}_*]
-  if {$count < 0 && -$count > [llength $pads]} {
-    set count [expr {-[llength $pads]}]
+  set units [expr {[llength $pads] / $size}]
+  if {$count < 0 && -$count > $units} {
+    set count [expr {-$units}]
   }
-  # A load that is itself a kept pad is freed while the new pads go in.
   set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
-  set kept  {}
-  foreach cell [get_cells -quiet -of_objects $loads] {
-    if {[string match *_pad_* [get_full_name $cell]]} {
-      lappend kept $cell
-    }
-  }
-  if {[llength $kept] > 0} {
-    unset_dont_touch $kept
-  }
   for {set index 0} {$index < $count} {incr index} {
-    set name ${prefix}_trim[expr {$index + 1}]
-    set pad  [insert_buffer -load_pins $loads -load_pins_on_diff_nets -buffer_cell $::env(CLOCK_PAD_CELL) \
-      -buffer_name $name -net_name ${name}_net]
-    set_dont_touch $pad
+    insert_pad $loads ${prefix}_trim[expr {$index + 1}] $unit
   }
-  if {[llength $kept] > 0} {
-    set_dont_touch $kept
-  }
-  for {set index 0} {$index < -$count} {incr index} {
+  for {set index 0} {$index < -$size * $count} {incr index} {
     drop_pad [lindex $pads $index]
   }
   set foretold [expr {$now + $count * $step}]
-  puts [format "Trim %-40s %+3d pads of %.1f ps, %s from %.1f to %.1f ps (target %.1f)" \
-    $driver $count $step $clock $now $foretold $target]
+  puts [format "Trim %-40s %+3d %ss of %.1f ps, %s from %.1f to %.1f ps (target %.1f)" \
+    $driver $count $unit $step $clock $now $foretold $target]
   return $foretold
 }
 

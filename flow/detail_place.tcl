@@ -34,6 +34,17 @@ foreach port [get_ports $::env(SCAN_OUT_PORT)*] {
     -buffer_name [string trimright $name _]_port_buffer -net_name [string trimright $name _]_port_net
 }
 
+# A clock mux's NAND2 stages are matched in pairs, so repair must neither
+# resize them nor change their threshold. They are held from here on, once
+# the scan trees that reach their select inputs are built.
+foreach pattern $::env(CLOCK_MUX_CELLS) {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] == 0} {
+    fail "no clock mux cell matches $pattern"
+  }
+  set_dont_touch $cells
+}
+
 # The scan enable is held by case analysis in the functional mode, and
 # still needs its own tree to every scan flop.
 step repair_design {

@@ -100,8 +100,11 @@ CLOCK_ROOT       = BUFx12f_ASAP7_75t_L
 CLOCK_MAX_SLEW   = 45
 CLOCK_MAX_SKEW   = 40
 
-# Clock padding: one cell of known delay, repeated
-CLOCK_PAD_CELL   = BUFx4_ASAP7_75t_L
+# Clock padding: one buffer, repeated, or on the chains that a level names
+# in CLOCK_PAIR_CHAINS pairs of one inverter, each placed as the buffer and
+# then given the inverter
+CLOCK_PAD_CELL     = BUFx4_ASAP7_75t_L
+CLOCK_PAD_INVERTER = INVx4_ASAP7_75t_L
 
 # Hold is repaired with a small margin at FF, where the trees are fastest,
 # for the few ps that flat timing reads worse than the partition alone.

@@ -105,6 +105,55 @@ proc extract {} {
   read_spef $spef
 }
 
+# A clock pad is one buffer, or on a chain named in CLOCK_PAIR_CHAINS a pair
+# of equal inverters. A pair passes each edge once rising and once falling
+# through the same cell and load, so it keeps the clock's duty cycle, which
+# a buffer does not. It costs more cells, and the timer spreads the early
+# and late arrivals of a chain of short stages further apart, so pairs are
+# kept to the paths whose duty cycle is specified.
+proc pad_unit {prefix} {
+  foreach pattern $::env(CLOCK_PAIR_CHAINS) {
+    if {[string match $pattern $prefix]} {
+      return pair
+    }
+  }
+  return cell
+}
+
+# Pads of one unit in front of the loads given. A pair is inserted as two
+# buffers that are then given the inverter. Held loads (pads, clock mux
+# stages) are freed while their input net changes. Pads are held too, since
+# they are there only for their delay.
+proc insert_pad {loads name unit} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach load $loads {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+
+  set halves [expr {$unit eq "pair" ? {a b} : {{}}}]
+  set pads {}
+  foreach half $halves {
+    lappend pads [insert_buffer -load_pins $loads -load_pins_on_diff_nets -buffer_cell $::env(CLOCK_PAD_CELL) \
+      -buffer_name ${name}${half} -net_name ${name}${half}_net]
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+
+  foreach pad $pads {
+    if {$unit eq "pair"} {
+      [$block findInst [get_full_name $pad]] swapMaster [[ord::get_db] findMaster $::env(CLOCK_PAD_INVERTER)]
+    }
+    set_dont_touch $pad
+  }
+  return $pads
+}
+
 # Mean arrival of a clock's rising edge at the pins given, in ps
 proc mean_arrival {pins clock scene} {
   set head "($clock ^) r "
@@ -126,6 +175,25 @@ proc mean_arrival {pins clock scene} {
     fail "no arrival of $clock at the [llength $pins] pins given"
   }
   return [expr {$total / $count}]
+}
+
+# Arrival of a clock's rising edge at a pin, or nothing where the pin
+# carries it inverted (between the two inverters of a pad)
+proc rising_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_full_name $pin]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0} {
+    fail "$clock does not reach [get_full_name $pin]"
+  }
+  set rest [string range $text [expr {$at + [string length $head]}] end]
+  if {[string match ---* $rest]} {
+    return ""
+  }
+  if {[scan $rest %f:%f early late] != 2} {
+    fail "arrival at [get_full_name $pin] not read: $text"
+  }
+  return [expr {($early + $late) / 2.0}]
 }
 
 # Clock pins of a clock's registers in the current mode, one in every

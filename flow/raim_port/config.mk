@@ -48,6 +48,14 @@ SCAN_CHAINS  = 8
 # which have no scan twin.
 SCAN_EXCLUDE = u_port_clock_mux.* u_*reset.stage*
 
+# The NAND2 pairs of both clock muxes keep the size that the RTL gives them.
+CLOCK_MUX_CELLS = u_port_clock_mux.u_*_gate u_port_clock_mux.u_rate_or u_port_clock_mux.u_*_select \
+                  u_port_clock_mux.u_clock_out u_core_clock_mux.u_*_select u_core_clock_mux.u_clock_out
+
+# No chain of the partition lies between the memory clock pins and the
+# port-clock mux, so every pad is a buffer.
+CLOCK_PAIR_CHAINS =
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------

@@ -135,7 +135,9 @@ foreach clock {clk_core clk_mem_fast clk_mem_slow clk_scan} {
 # The top's own registers
 # ----------------------------------------------------------------------------
 
-set mux u_core_clock_mux.u_clock_out
+set mux        u_core_clock_mux.u_clock_out
+set core_entry u_core_clock_mux.u_core_select/A
+set scan_entry u_core_clock_mux.u_scan_select/A
 set_mode fast
 set sinks [sinks_of clk_core]
 
@@ -145,9 +147,13 @@ set mux_arrival [mean_arrival [get_pins $mux/Y] clk_core fast_ss]
 pad_clock $mux/Y $sinks clk_core fast_ss [expr {$mux_arrival + $behind_target}] top_tree_pad
 
 # Ahead of the mux, the rest of the core clock's total
-foreach input {A1 B1} {
-  set driver [insert_buffer -load_pins [get_pins $mux/$input] -buffer_cell $::env(CLOCK_ROOT) \
+# The mux stage is held, and is freed while its input net changes.
+foreach {input entry} [list core $core_entry scan $scan_entry] {
+  set stage [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $entry]]]]
+  $stage setDoNotTouch 0
+  set driver [insert_buffer -load_pins [get_pins $entry] -buffer_cell $::env(CLOCK_ROOT) \
     -buffer_name top_mux_${input}_driver -net_name top_mux_${input}_net]
+  $stage setDoNotTouch 1
   set_dont_touch $driver
 }
 detailed_placement
@@ -156,11 +162,11 @@ estimate_parasitics -placement
 proc driver_of {pin} {
   get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
 }
-pad_clock [driver_of $mux/A1] $sinks clk_core fast_ss $core_total top_core_pad
+pad_clock [driver_of $core_entry] $sinks clk_core fast_ss $core_total top_core_pad
 
 # In shift, as late as the partitions' scan flops
 set_mode shift
 set scan_sinks [sinks_of clk_scan]
-pad_clock [driver_of $mux/B1] $scan_sinks clk_scan shift_ss \
+pad_clock [driver_of $scan_entry] $scan_sinks clk_scan shift_ss \
   [expr {$pin_target(clk_scan) + $partition_share(clk_scan)}] top_scan_pad
 set_mode fast

@@ -23,7 +23,9 @@ proc driver_of {pin} {
 }
 
 set_mode fast
-set mux   u_core_clock_mux.u_clock_out
+set mux        u_core_clock_mux.u_clock_out
+set core_entry u_core_clock_mux.u_core_select/A
+set scan_entry u_core_clock_mux.u_scan_select/A
 set sinks [sinks_of clk_core]
 set fallback [pad_step top_core_pad clk_core fast_ss [pad_step top_tree_pad clk_core fast_ss 24.0]]
 
@@ -71,16 +73,16 @@ set core_now [trim_clock $mux/Y $sinks clk_core fast_ss [expr {$mux_arrival + $b
 set behind_added [expr {$core_now - $core_before}]
 
 set shortfall [expr {$core_total - $core_now}]
-set ahead_now [mean_arrival [get_pins $mux/A1] clk_core fast_ss]
+set ahead_now [mean_arrival [get_pins $core_entry] clk_core fast_ss]
 set step [pad_step top_core_pad clk_core fast_ss $fallback]
-trim_clock [driver_of $mux/A1] [get_pins $mux/A1] clk_core fast_ss [expr {$ahead_now + $shortfall}] top_core_pad $step
+trim_clock [driver_of $core_entry] [get_pins $core_entry] clk_core fast_ss [expr {$ahead_now + $shortfall}] top_core_pad $step
 
 set_mode shift
 set scan_sinks [sinks_of clk_scan]
 set scan_now [expr {[mean_arrival $scan_sinks clk_scan shift_ss] + $behind_added}]
 set scan_target [expr {$pin_target(clk_scan) + $partition_share(clk_scan)}]
-set ahead_now [mean_arrival [get_pins $mux/B1] clk_scan shift_ss]
+set ahead_now [mean_arrival [get_pins $scan_entry] clk_scan shift_ss]
 set step [pad_step top_scan_pad clk_scan shift_ss $fallback]
-trim_clock [driver_of $mux/B1] [get_pins $mux/B1] clk_scan shift_ss \
+trim_clock [driver_of $scan_entry] [get_pins $scan_entry] clk_scan shift_ss \
   [expr {$ahead_now + $scan_target - $scan_now}] top_scan_pad $step
 set_mode fast

@@ -75,6 +75,13 @@ SCAN_CHAINS      = 8
 SCAN_FIRST_CHAIN = 32
 SCAN_EXCLUDE     = u_*reset.stage*
 
+# The NAND2 pairs of the core clock mux keep the size that the RTL gives them.
+CLOCK_MUX_CELLS = u_core_clock_mux.u_*_select u_core_clock_mux.u_clock_out
+
+# The memory clocks' routes to the partitions feed the port-clock muxes,
+# whose output duty cycle is specified, so their pads are inverter pairs.
+CLOCK_PAIR_CHAINS = *_clk_mem_fast_pad *_clk_mem_slow_pad
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------

@@ -138,8 +138,9 @@ Pin                 Frequency  Source        Must run
                                              while ``rst_core_n`` is low
 ``clk_mem_fast``    800 MHz    PHY PLL       while any port is in use or in
                                              link reset, with a 50% duty cycle
-``clk_mem_slow``    600 MHz    PHY PLL       while any port uses the slow
-                                             rate or switches to or from it
+``clk_mem_slow``    600 MHz    PHY PLL       while any port is in link
+                                             reset, uses the slow rate or
+                                             switches to or from it
 ``clk_scan``        100 MHz    tester        while ``scan_mode`` is high
 ==================  =========  ============  =================================
 
@@ -233,8 +234,8 @@ The power-up sequence is listed below.
 Step  Action
 ====  ========================================================================
 1     Hold every reset low, keep ``scan_mode`` and ``scan_en`` low, and start
-      ``clk_core`` and ``clk_mem_fast`` (and ``clk_mem_slow`` if any port will
-      run slow).
+      ``clk_core`` and both memory clocks. A port's clock starts only once
+      both memory clocks have run (interface specification, section 8.3).
 2     Once the clocks are stable, release the resets in any order.
 3     Wait for ``host_cmd_ready``. Every port starts at the fast rate.
 4     Switch the ports that run slow (section 5.2), then program the other

@@ -347,13 +347,42 @@ answers.
 --------------
 
 While ``rst_memp_n`` is low, port p drops every receive beat and write
-acknowledge, sends nothing, and its crossings are flushed on both sides.
+acknowledge, sends nothing (after power-up, from the edge given in section
+8.3), and its crossings are flushed on both sides.
 Host commands to port p are still taken, up to the capacity of the port's
 tables. After ``rst_memp_n`` rises, port p waits 256 port-clock cycles, longer
 than the far end's response time, and drops anything it receives meanwhile.
 It then sends again, in their original order, every read and write that was
 sent before the reset and not answered, under the ordering rules of section 4.
 The other ports are not affected.
+
+8.3 Link power-up
+-----------------
+
+The enable flops of port p's clock multiplexer have no reset, so at
+power-up its port clock does not run until they have settled. A low
+``rst_memp_n`` selects the fast clock, and both memory clocks must run while
+it is low, because the slow clock clears its own enable before the fast
+clock's enable can be set. Counted from the time at which ``rst_memp_n`` is
+low and both memory clocks run, the first rising edge of port p's clock
+comes at the latest with the seventh rising edge of ``clk_mem_fast``
+(8.75 ns). The link registers take their reset values at that edge.
+
+Before that edge the link outputs of port p are undefined and may toggle.
+From it on they hold the values listed below, with the pin timing of section
+2, until the port sends again after the reset (section 8.2). A far end that
+counts the rising edges of ``clk_mem_fast`` from power-up sees a quiet link
+in the cycle that starts with the seventh and in every later one.
+
+==========================================  ======================================
+Pin                                         Value
+==========================================  ======================================
+``memp_tx_valid``, ``memp_tx_start``        low
+``memp_cmd_valid``, ``memp_cmd_write``      low
+``memp_cmd_addr``                           zero
+``memp_rate``                               low (fast clock)
+``memp_tx_data``                            undefined until the first write line
+==========================================  ======================================
 
 9. Rate switch
 ==============

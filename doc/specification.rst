@@ -319,8 +319,10 @@ controllable in test.
 ``rst_core_n`` resets the core domain of the top and of every partition.
 ``rst_mem0_n`` to ``rst_mem3_n`` each reset the link domain of one port, that
 is its ``clk_port`` logic and its mux enable flops. A clock must run while its
-reset is low, because the logic flops reset on a clock edge. The rules below
-hold for every reset.
+reset is low, because the logic flops reset on a clock edge. A link domain
+needs both memory clocks at power-up, because its port clock starts only
+after the slow clock has cleared its mux enable and the fast clock has set
+its own (section 4.4). The rules below hold for every reset.
 
 * Every crossing is reset on both sides by the reset of either side, through
   a synchronized copy of that reset.
@@ -358,6 +360,47 @@ to the first beat of every channel plus the 16 beats of a line (208 cycles). Onl
 reads and writes that were not answered again, in their original order and
 under the ordering rules, the first of them within 288 port cycles of the
 release. The other ports carry on.
+
+4.4 Port clock at power-up
+--------------------------
+
+The four enable flops of the port-clock mux have no reset, and the link
+registers reset only on an edge of the port clock, so at power-up the link
+outputs stay undefined until the enables have settled. A low ``rst_memp_n``
+clears the port's reset synchronizer at once, and ``raim_port`` gates the
+rate select with the synchronizer's output, so the mux is asked for the
+fast clock before any clock edge. The enables then settle in the order
+listed below. Each step is counted from the time at which ``rst_memp_n`` is
+low and both memory clocks run, and the last column gives its latest edge.
+
+====  ==========================================  ===================================
+Step  Event                                       Latest edge
+====  ==========================================  ===================================
+1     The select holds the slow request low, and  second falling edge of
+      two falling edges of ``clk_mem_slow``       ``clk_mem_slow``, 3.33 ns
+      clear the slow enable.
+2     The fast request rises, and the first fast  fifth falling edge of
+      flop takes it.                              ``clk_mem_fast``
+3     The second fast flop sets the fast enable.  sixth falling edge of
+                                                  ``clk_mem_fast``
+4     The fast gate opens, and the port clock's   seventh rising edge of
+      first rising edge resets the link           ``clk_mem_fast``, 8.75 ns
+      registers.
+====  ==========================================  ===================================
+
+Step 2 rests on the 1 ns bound of the path from the slow enable flop to the
+first fast flop (section 3.1). The request is therefore up by 4.33 ns, and
+at most four falling edges of ``clk_mem_fast`` fall in any 4.33 ns, so the
+fifth is the first that is sure to see it. The bound ignores clock latency,
+which leaves 0.67 ns for the difference between the two memory clocks'
+arrivals at the enable flops. On the release layout that difference is
+under 10 ps. The interface specification, section 8.3, gives the result to
+the far end.
+
+A zero-delay simulation of the RTL shows the link outputs low from the
+first edge of ``clk_mem_fast``, because an RTL flop takes its synchronous
+reset on an edge of an unknown clock. Gate-level flops stay unknown until
+the first clean edge, so only the netlist runs show the real start.
 
 5. Port partition
 =================

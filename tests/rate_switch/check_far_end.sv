@@ -35,6 +35,11 @@ module check_far_end #(
   localparam int LATENCY_MAX   = 40;
   localparam int RESPONSE_MAX  = 192;
 
+  // After power-up the link outputs are defined and quiet from the seventh
+  // rising edge of clk_mem_fast on. The far end samples at the falling edge
+  // after each rising edge, so its cycle n sees what edge n launched.
+  localparam int POWER_UP_EDGE = 7;
+
   typedef logic [CHANNELS*BEAT_BITS-1:0] link_beat_t;
   typedef link_beat_t                    link_line_t [LINE_BEATS];
 
@@ -74,7 +79,9 @@ module check_far_end #(
   longint     now = 0;
   bit         phy_rate = 1'b0;
   bit         in_reset = 1'b1;
+  bit         power_up = 1'b1;
   longint     reset_cycle = 0;
+  longint     quiet_from = 0;
 
   bit         sending = 1'b0;
   int         sent = 0;
@@ -156,6 +163,18 @@ module check_far_end #(
   // --------------------------------------------------------------------------
   // Link reset
   // --------------------------------------------------------------------------
+
+  // Every link output but the write data is low from POWER_UP_EDGE on
+  function automatic void check_power_up();
+    bit quiet;
+    quiet = {tx_valid, tx_start, cmd_valid, cmd_write, cmd_addr, rate} === '0;
+    if (!quiet) quiet_from = 0;
+    else if (quiet_from == 0) quiet_from = now;
+    if (now >= POWER_UP_EDGE && !quiet) begin
+      fail($sformatf("link not quiet in cycle %0d of the power-up reset: tx_valid %b tx_start %b cmd_valid %b cmd_write %b cmd_addr %h rate %b",
+                     now, tx_valid, tx_start, cmd_valid, cmd_write, cmd_addr, rate));
+    end
+  endfunction
 
   function automatic void drop_all();
     answers.delete();
@@ -301,20 +320,24 @@ module check_far_end #(
   function automatic void step();
     now++;
 
-    // The block's reset synchronizer and its output registers take a few
-    // cycles, so the link must be silent from the fifth cycle on.
+    // In a later reset the block's reset synchronizer and its output
+    // registers take a few cycles, so the link must be silent from the fifth
+    // cycle on.
     if (rst_mem_n !== 1'b1) begin
       if (!in_reset) begin
         drop_all();
         reset_cycle = now;
       end
       in_reset = 1'b1;
-      if (now - reset_cycle > 4 && (cmd_valid !== 1'b0 || tx_valid !== '0)) begin
+      if (power_up) begin
+        check_power_up();
+      end else if (now - reset_cycle > 4 && (cmd_valid !== 1'b0 || tx_valid !== '0)) begin
         fail("link active during its reset");
       end
       return;
     end
     in_reset = 1'b0;
+    power_up = 1'b0;
 
     // The PHY follows the rate pin, which may change only on an idle link
     if (rate !== phy_rate) begin
@@ -332,6 +355,8 @@ module check_far_end #(
   function automatic void report();
     $display("FIGURE far end %0d reads %0d writes %0d past the response limit %0d rate changes %0d write CRC failures %0d",
              PORT, reads_answered, writes_answered, late_answers, rate_changes, crc_failures);
+    $display("FIGURE far end %0d power-up: link quiet from cycle %s, checked from cycle %0d", PORT,
+             (quiet_from > 0) ? $sformatf("%0d", quiet_from) : "none", POWER_UP_EDGE);
   endfunction
 
   initial begin

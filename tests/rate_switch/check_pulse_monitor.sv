@@ -25,6 +25,7 @@ module check_pulse_monitor #(
   // --------------------------------------------------------------------------
 
   int  errors = 0;
+  int  short_phases = 0;
   int  pulses [3] = '{0, 0, 0};
   int  shortest_high [3] = '{NONE, NONE, NONE};
   int  shortest_low [3] = '{NONE, NONE, NONE};
@@ -91,6 +92,7 @@ module check_pulse_monitor #(
           end
           if (width < limit_ps) begin
             errors++;
+            short_phases++;
             if (errors <= 10) begin
               $display("ERROR %0.3f ns: port %0d clock mux output %s phase of %0d ps from %0.3f ns (%s)", now, PORT,
                        was_high ? "high" : "low", width, last_edge, mode_name(mode));

@@ -209,6 +209,8 @@ module rate_switch_tb;
   task automatic finish();
     int lines;
     int shortest;
+    int monitor_errors;
+    int short_phases;
     u_monitor0.report();
     u_monitor1.report();
     u_monitor2.report();
@@ -227,6 +229,11 @@ module rate_switch_tb;
     shortest = (u_monitor1.shortest_phase() < shortest) ? u_monitor1.shortest_phase() : shortest;
     shortest = (u_monitor2.shortest_phase() < shortest) ? u_monitor2.shortest_phase() : shortest;
     shortest = (u_monitor3.shortest_phase() < shortest) ? u_monitor3.shortest_phase() : shortest;
+    monitor_errors = u_monitor0.errors + u_monitor1.errors + u_monitor2.errors + u_monitor3.errors;
+    short_phases = u_monitor0.short_phases + u_monitor1.short_phases + u_monitor2.short_phases + u_monitor3.short_phases;
+    $display("FIGURE errors: bench %0d, host %0d, far ends %0d, mux outputs %0d (phases under %0d ps %0d, others %0d)",
+             u_harness.errors, u_harness.u_host.errors, u_harness.far_errors(), monitor_errors, PULSE_MIN_PS, short_phases,
+             monitor_errors - short_phases);
     if (total_errors() == 0) begin
       $display("RATE SWITCH PASS: %0d lines checked, shortest phase %0d ps, %0d switches", lines, shortest, switch_count);
     end else begin
@@ -244,6 +251,20 @@ module rate_switch_tb;
     logic [31:0] value;
 
     void'($value$plusargs("fault=%s", fault));
+
+    // A port that drives a command in its power-up reset, after the far
+    // end's allowance
+    if (fault == "power_up_active") begin
+      fork
+        begin
+          #20.0;
+          $display("NOTE %0.3f ns: fault %s applied", $realtime, fault);
+          force u_harness.dut.mem2_cmd_valid = 1'b1;
+          #2.5;
+          release u_harness.dut.mem2_cmd_valid;
+        end
+      join_none
+    end
 
     // Resets held while every clock runs, then released apart
     #40.0;
@@ -278,9 +299,10 @@ module rate_switch_tb;
 `endif
       "write_data": u_harness.u_host.flip_write_port = 2;
       "far_end_stall": ;
+      "power_up_active": ;
       default: u_harness.fail($sformatf("unknown fault %s", fault));
     endcase
-    if (fault != "none") $display("NOTE %0.3f ns: fault %s applied", $realtime, fault);
+    if (fault != "none" && fault != "power_up_active") $display("NOTE %0.3f ns: fault %s applied", $realtime, fault);
 
     // One port goes slow and back four times, at varied phases of the
     // clocks, while all four carry traffic.

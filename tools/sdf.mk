@@ -119,7 +119,7 @@ define sdf_run
 	      || reason="$${reason:+$$reason, }$$file not applied in full"; \
 	  done; \
 	fi; \
-	grep -h -E '^FIGURE (switches|phases|rate writes)' $$log; \
+	grep -h -E '^FIGURE (switches|phases|rate writes|errors)' $$log; \
 	verdict=$$(grep -m1 -E '^RATE SWITCH (PASS|FAIL)' $$log); \
 	if [ -z "$$reason" ] && [ "$${verdict#RATE SWITCH PASS}" != "$$verdict" ]; then \
 	  echo "check-rate-switch-sdf-$(1): PASS ($${verdict#*: })"; \

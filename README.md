@@ -44,7 +44,10 @@ Every figure below comes from that run unless its row says otherwise.
 - The commits after `263fc8b` change no RTL and no layout script. They add
   the read latency with every port slow (9 cycles) and the power of both
   levels in the slow and shift modes, measured on the release layout, and
-  the documents of this release.
+  the documents of this release. They also state when a port's link
+  outputs are defined after power-up (the seventh rising edge of
+  `clk_mem_fast`), which the checks' far ends now follow, so the timed
+  rate switch fails on the phases alone (`runs/rate_switch_power_up.rst`).
 
 Open, each with its figure in `signoff/pending`:
 

@@ -285,7 +285,7 @@ over each partition's registers, and each lies within 5% of its target.
 The top's own core registers are padded to the same total, ahead of and
 behind the top's scan mux. In ``shift`` the top's scan mux is padded so that
 the top's scan flops and the partitions' see ``clk_scan`` at the same mean
-arrival. The flat check of insertion and skew (section 10.2) reads the sum
+arrival. The flat check of insertion and skew (section 10.3) reads the sum
 for every clock, mode and partition.
 
 3.5 Skew budget
@@ -918,7 +918,92 @@ A line decoded with a marked channel is reported corrected when a rebuilt
 symbol differs from the one received, and good otherwise. A dead marked
 channel delivers zeros, so its lines are normally reported corrected.
 
-10.2 Project checks
+10.2 Surviving mutants
+----------------------
+
+The runs above catch all but six of the mutants that the sign-off command
+draws. In runs ``so_port_mut0`` and ``so_top_mut0`` (commit 8a383cb) the
+partition caught 27 of 30 mutants over all modules and 19 of 20 in control
+logic, and the top 28 of 30 and 20 of 20. Each survivor was traced to what it
+changes and to whether any input sequence from reset shows it at an output, in
+any cycle. Five change no output, one of them only while every reset reaches
+both sides of its crossing, and the sixth only moves the restart of a port
+after a switch to the fast clock, so no run was added for them. The six are
+listed below.
+
+=============  ============================================  ======================
+Mutant         Change                                        Answer
+=============  ============================================  ======================
+Partition 5    ``pop_taken`` of ``u_write_tags`` ignores     equivalent while each
+               ``count``, so an acknowledge may pop the      reset acts on both
+               empty queue                                   sides of the crossing
+Partition 18   ``u_port_clock_mux.u_fast_hold`` clocked on   caught by
+               the rising edge of ``clk_mem_fast``           ``check-rate-switch``
+Partition 28   ``scan_mode`` held low at ``u_out_gate`` of   equivalent
+               chain 2 in ``u_scan_ends``
+Partition 94   reset value of ``u_rate_control.switching``   equivalent
+               inverted (control logic)
+Top 16         ``wr_valid`` of ``g_slice[1].u_write_merge``  equivalent
+               cleared at 17 beats, ``sending`` still at 16
+Top 22         ``cfg_hold_mark`` of ``g_slice[2]`` low in    equivalent
+               ``RATE_SET``
+=============  ============================================  ======================
+
+Partition 5. The link side forwards a write acknowledge only while
+``writes_open`` is not zero and ``writes_flushed`` is zero. Both counters move
+together for flushed and stale writes, so the forwarded acknowledges never
+outnumber the writes sent since the last reset, and each of those pushed its
+tag before its command entered the crossing. An acknowledge therefore never
+meets an empty queue. If one did, the partition would already have raised
+``wack_valid`` with no write behind it, an error of the unchanged design that
+needs a reset acting on one side of the acknowledge crossing only.
+
+Partition 18. At zero delay the fast enable falls together with a rising edge
+at each switch to the slow clock, which gives a high phase of 0 ps at the mux
+output, and it rises half a cycle early at each switch back, so the port clock
+restarts one fast cycle early. The testbench sees only the earlier restart. In
+the ``rate`` run the first command after port 1 returns to fast leaves at
+1660.762 ns in place of 1662.012 ns, and the interface sets no time for it. With
+the mutation applied by hand to a copy of commit 8a383cb, ``make
+check-rate-switch`` fails with a high phase of 0 ps at port 1's mux output at
+each of the four switches to slow, and the assertion ``fast_second_stage`` fires
+at each of them. The same check passes on the unchanged RTL (shortest phase
+625 ps, 1,688 lines).
+
+Partition 28. The gate's other input is ``chain_out``, which the RTL ties to 0
+until the chains are stitched, so ``scan_out[2]`` is 0 either way. The sign-off
+proof cuts out kit cells and cannot see the tie.
+
+Partition 94. In the first cycle after a link reset, ``switching`` at 1 copies
+``mem_rate`` into ``select_slow``. Both registers were reset on the same edges,
+``mem_rate`` to 0, the reset value of ``select_slow``, so no register differs
+from the second cycle on.
+
+Top 16. The constant 16 becomes 17 only in the condition that clears
+``wr_valid``. With 16 beats counted, ``send_read`` is low, so ``wr_valid``
+falls either way, and ``next_beats`` never reaches 17, because ``wr_valid`` is
+low whenever ``sent_beats`` is 16 and ``send_start`` clears both. With the
+condition of ``sending`` changed as well, the ``workload`` run hangs.
+
+Top 22. Marking acts on a read's CRC failure or late channel, which comes
+before the line verdict that pops the read tag, or on a failing acknowledge,
+one cycle after the write tag pops. ``RATE_DRAIN`` waits until ``link_idle``,
+which follows the empty tag queues by a cycle, has held for four cycles, so
+nothing that can mark arrives by ``RATE_SET``. After the drain the partition
+takes only late beats of a channel that owed the last answer, and that channel
+is marked or being realigned, so it neither pops a codeword nor counts as
+late. A copy of the testbench switched port 1 25 times while a channel 30 or
+140 cycles late was still delivering its line, some with its mark just
+cleared, and no marking input rose after ``RATE_DRAIN`` in any of them. At
+each of these switches the far end model reported ``memp_rate`` changing while
+the late channel was still sending, a case that no run of section 10.1
+covers.
+
+Built with the mutations of 5, 16, 22, 28 and 94 together, the testbench gives
+the same outputs as the unchanged RTL in every cycle of all twelve runs, also
+with far ends that send acknowledges for no write.
+
+10.3 Project checks
 -------------------
 
 The project's own scripts cover what the sign-off command does not measure.
@@ -944,7 +1029,7 @@ Rate-switch simulation                 no pulse under 625 ps at any port-clock m
                                        output, no data error on any port
 =====================================  ==============================================
 
-10.3 Sign-off
+10.4 Sign-off
 -------------
 
 Each level signs off alone with the installed sign-off command, in all three

@@ -27,7 +27,8 @@ if {[file exists $::env(FLOW_DIR)/$level/repair_scope.tcl]} {
 # Hold was repaired before routing, on the clocks as they stood before their
 # trim. On a path that now misses setup, hold cells are taken out in path
 # order for as long as the hold slack through them, less their delays,
-# stays above the hold margin. Slacks and delays are the worst of every
+# stays above the hold margin, or above the port hold margin on a path to an
+# output pin (see input_hold.tcl). Slacks and delays are the worst of every
 # scene.
 proc cell_delay {cell} {
   set in  [get_pins $cell/A]
@@ -52,13 +53,17 @@ set spare {}
 set seen [dict create]
 foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
   set budget ""
+  set margin $::env(HOLD_MARGIN)
+  if {[llength [get_ports -quiet [get_full_name [lindex [[$end path] pins] 0]]]] > 0} {
+    set margin $::env(PORT_HOLD_MARGIN)
+  }
   foreach pin [[$end path] pins] {
     if {![regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> cell] || [dict exists $seen $cell]} {
       continue
     }
     dict set seen $cell 1
     if {$budget eq ""} {
-      set budget [expr {[get_property $pin slack_min] - $::env(HOLD_MARGIN)}]
+      set budget [expr {[get_property $pin slack_min] - $margin}]
     }
     set delay [cell_delay $cell]
     if {$delay <= $budget} {

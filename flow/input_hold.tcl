@@ -22,22 +22,30 @@ if {[file exists $::env(FLOW_DIR)/$level/repair_scope.tcl]} {
 # Hold at the input pins
 # ----------------------------------------------------------------------------
 
-# Input budgets count from the register nearest the mean clock arrival, which
+# Port budgets count from the register nearest the mean clock arrival, which
 # each reading of the constraints picks anew, at every corner alone in
 # sign-off. A register that an input reaches directly may be clocked up to
-# half the tree's spread after that one, so those paths keep a wider hold
+# half the tree's spread after that one, and flat timing takes that mean
+# over the partitions' registers too, which the top's constraints cannot
+# see. Paths from input pins and to output pins therefore keep a wider hold
 # margin, given by one delay cell on each path concerned. The cell goes on
-# the pin nearest the register whose setup has room for it, because a
+# the pin nearest the path's end whose setup has room for it, because a
 # register's D pin often also ends a data path that hold cells have already
 # slowed (a load enable from host_cmd_valid and the held data behind it).
 # Pin of the short path nearest its end with setup room on a free net, or
 # none
 proc pad_pin {end} {
+  set first 1
   foreach pin [[$end path] pins] {
     set name [get_full_name $pin]
     if {[llength [get_ports -quiet $name]] > 0} {
+      if {$first} {
+        set first 0
+        continue
+      }
       break
     }
+    set first 0
     if {[get_property $pin direction] ne "input"} {
       continue
     }
@@ -52,15 +60,16 @@ proc pad_pin {end} {
   return ""
 }
 
-# Pins to pad on the paths from input pins whose hold slack is under the
-# margin
-proc short_input_paths {margin} {
+# Pins to pad on the paths from input pins and to output pins whose hold
+# slack is under the margin
+proc short_port_paths {margin} {
   set pins {}
   foreach scene [lmap s [sta::scenes] {$s name}] {
     foreach end [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max $margin] {
-      set start [[$end startpoint] pin]
-      if {[llength [get_ports -quiet [get_full_name $start]]] == 0} {
+      set start [get_full_name [[$end startpoint] pin]]
+      set stop  [get_full_name [lindex [[$end path] pins] 0]]
+      if {[llength [get_ports -quiet $start]] == 0 && [llength [get_ports -quiet $stop]] == 0} {
         continue
       }
       set pin [pad_pin $end]
@@ -77,7 +86,7 @@ proc short_input_paths {margin} {
 global_route -start_incremental
 set index 0
 for {set round 1} {$round <= 3} {incr round} {
-  set pins [short_input_paths $::env(PORT_HOLD_MARGIN)]
+  set pins [short_port_paths $::env(PORT_HOLD_MARGIN)]
   if {[llength $pins] == 0} {
     break
   }

@@ -177,6 +177,31 @@ proc mean_arrival {pins clock scene} {
   return [expr {$total / $count}]
 }
 
+# Mean early and late arrival of a clock's rising edge at the pins given
+proc mean_arrival_edges {pins clock scene} {
+  set head "($clock ^) r "
+  set early_total 0.0
+  set late_total  0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_full_name $pin]]
+    set at [string first $head $text]
+    if {$at < 0} {
+      continue
+    }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      fail "arrival at [get_full_name $pin] not read: $text"
+    }
+    set early_total [expr {$early_total + $early}]
+    set late_total  [expr {$late_total + $late}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "no arrival of $clock at the [llength $pins] pins given"
+  }
+  return [list [expr {$early_total / $count}] [expr {$late_total / $count}]]
+}
+
 # Arrival of a clock's rising edge at a pin, or nothing where the pin
 # carries it inverted (between the two inverters of a pad)
 proc rising_arrival {pin clock scene} {

@@ -58,10 +58,21 @@ foreach clock $partition_clocks {
   place_beside $trunk {*}[inside_core $x $y]
 
   foreach partition $::env(PARTITIONS) {
+    # On a route padded with inverter pairs the driver is one pair of the
+    # pads' inverter too, since a buffer there would narrow the high phase.
     set driver ${partition}_${clock}_driver
-    make_instance $driver $::env(CLOCK_ROOT)
+    if {[pad_unit ${partition}_${clock}_pad] eq "pair"} {
+      make_instance ${driver}_input $::env(CLOCK_PAD_INVERTER)
+      make_instance $driver $::env(CLOCK_PAD_INVERTER)
+      make_net ${driver}_input_net
+      connect_pin ${trunk}_net ${driver}_input/A
+      connect_pin ${driver}_input_net ${driver}_input/Y
+      connect_pin ${driver}_input_net $driver/A
+    } else {
+      make_instance $driver $::env(CLOCK_ROOT)
+      connect_pin ${trunk}_net $driver/A
+    }
     make_net ${driver}_net
-    connect_pin ${trunk}_net $driver/A
     connect_pin ${driver}_net $driver/Y
     connect_pin ${driver}_net $partition/$clock
     set iterm [[$block findInst $partition] findITerm $clock]
@@ -73,6 +84,9 @@ foreach clock $partition_clocks {
       set y [expr {$y - 3.0}]
     }
     place_beside $driver {*}[inside_core $x $y]
+    if {[llength [get_cells -quiet ${driver}_input]] > 0} {
+      place_beside ${driver}_input {*}[inside_core $x $y]
+    }
   }
 }
 detailed_placement
@@ -85,7 +99,7 @@ proc trunk_cells {net} {
   set found {}
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $load]
-    if {[string match *_driver [get_full_name $cell]] || [get_property $cell is_macro]} {
+    if {[string match *_driver* [get_full_name $cell]] || [get_property $cell is_macro]} {
       continue
     }
     lappend found $cell
@@ -103,7 +117,7 @@ foreach clock $partition_clocks {
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
   }
   foreach partition $::env(PARTITIONS) {
-    set_dont_touch [get_cells ${partition}_${clock}_driver]
+    set_dont_touch [get_cells ${partition}_${clock}_driver*]
   }
   puts "Trunk of $clock: [llength $repeaters] repeaters held"
 }

@@ -111,7 +111,7 @@ ci-floorplan: ci-flow
 # command on each, and the project's own checks on the routed design. Every
 # part runs even when an earlier one fails. The target passes only when
 # every part passes and the command says SIGNOFF PASS at both levels.
-SIGNOFF_PARTS = signoff-raim_port signoff-raim_top check-flat-timing check-clock-insertion \
+SIGNOFF_PARTS = signoff-raim_port signoff-raim_top check-flat-timing check-clock-insertion report-clock-duty \
                 signoff-scan-shift signoff-floorplan check-rate-switch check-rate-switch-netlist \
                 check-rate-switch-sdf check-reset-xstate check-read-latency check-read-latency-slow \
                 signoff-power-modes handoff

@@ -126,7 +126,11 @@ Each partition contains a port-clock mux built from instantiated cells behind
 a wrapper with fixed instance names, so that case analysis can name its leaf
 pins. A glitch-free 2:1 stage selects the fast or slow memory clock, with its
 enable flops clocked on the falling edge of each source. A static 2:1 stage
-after it selects ``clk_scan`` while ``scan_mode`` is high. The partition also
+after it selects ``clk_scan`` while ``scan_mode`` is high. Both stages are
+built of NAND2 cells of one size in pairs (gate and join, select and
+output), so that each clock edge passes once through the pull-down and once
+through the pull-up of the same cell and the mux keeps the duty cycle of its
+source (section 3.4.2). The partition also
 muxes ``clk_core`` with ``clk_scan``, so a partition is timed alone exactly
 as it is inside the top. The rate reaches the mux as a static level from the
 link domain, and the mux synchronizes it. During a switch the shortest pulse
@@ -256,30 +260,36 @@ The routed levels did not follow the estimate above. The top's clock routes
 came out longer (the partition clock pins are reached through a trunk
 driver, repeaters and a driver beside each pin, and the farthest partition
 sets the arrival of all four), so the partition's share was cut until the
-sum came back to the target. The partition pads its trees by whole cells of
-about 24 ps, counted on the extracted wires, so each share is met to within
-half a cell. A share counts from the first cells behind the partition's
-clock pin, because the driving cell that the partition's own constraints
-put on the pin is, at the top, the top's route. The shares as built, at SS
-on extracted wires, are listed below.
+sum came back to the target. Each tree of the partition takes its whole
+share behind its scan mux, and no pad stands between the memory clock pins
+and the port-clock mux, because every buffer there narrows one phase of the
+mux output (section 3.4.2). The port tree is therefore longer than the core
+tree, and ``clk_scan`` is padded into the core mux by the difference, so
+that it still reaches every scan flop of the partition together. The
+partition pads its trees by whole buffers of about 25 ps, counted on the
+extracted wires, so each share is met to within half a buffer. A share
+counts from the first cells behind the partition's clock pin, because the
+driving cell that the partition's own constraints put on the pin is, at the
+top, the top's route. The shares as built, at SS on extracted wires, are
+listed below.
 
 =================================  ====================  ====================
 Share, as built                    ``clk_core``          ``clk_port``
 =================================  ====================  ====================
 Partition target, from its pin     280 ps                500 ps
-Partition, first cells to          254.9 ps              460.9 ps (fast),
-registers                                                460.7 ps (slow)
-Partition, ahead of its core mux   48.2 ps               (glitch-free stage
-                                                         and pads)
-Top, pin to partition pin (sum     323 to 344 ps         240 to 256 ps
-less the partition's share)                              (fast), 240 to 263 ps
+Partition, first cells to          249.4 ps              473.1 ps (fast),
+registers                                                469.0 ps (slow)
+Partition, ahead of its mux        64.3 ps               clock buffer and the
+output                                                   two NAND2 pairs
+Top, pin to partition pin (sum     331 to 342 ps         219 to 233 ps
+less the partition's share)                              (fast), 232 to 247 ps
                                                          (slow)
-Sum at the partitions' registers   578 to 599 ps         701 to 717 ps
-                                                         (fast), 701 to 724 ps
+Sum at the partitions' registers   581 to 592 ps         692 to 706 ps
+                                                         (fast), 701 to 716 ps
                                                          (slow)
 =================================  ====================  ====================
 
-The sums come from the flat check of release 1.1 (commit 263fc8b), as means
+The sums come from the flat check of release 1.2 (commit f760e86), as means
 over each partition's registers, and each lies within 5% of its target.
 
 The top's own core registers are padded to the same total, ahead of and
@@ -287,6 +297,44 @@ behind the top's scan mux. In ``shift`` the top's scan mux is padded so that
 the top's scan flops and the partitions' see ``clk_scan`` at the same mean
 arrival. The flat check of insertion and skew (section 10.3) reads the sum
 for every clock, mode and partition.
+
+3.4.2 Duty cycle of the memory clocks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Requirement 9 bounds every phase at the port-clock mux output at 625 ps, which
+is half the fast clock's period, so the path from the memory clock pins to the
+mux output must pass a rising and a falling edge with the same delay. A buffer
+does not, because in the kit each buffer passes a rising edge about 4.5 ps
+faster than a falling one at SS and 0.5 ps at FF. The path is therefore built
+as follows.
+
+=======================================  ==============================================
+Part of the path                         Built as
+=======================================  ==============================================
+Top, pin to a trunk driver               one BUFx12f beside the pin, with the repeaters
+                                         that long clock wires get
+Top, driver beside each partition        a pair of INVx4
+Top, pads that equalize the four routes  pairs of INVx4, one pair about 15 ps at SS
+Partition, pin to the glitch-free stage  the clock buffer that the tree builder puts
+                                         at the pin, no pad
+Glitch-free stage and scan select        NAND2x2 in pairs, held from repair
+=======================================  ==============================================
+
+A pair of equal inverters with equal loads passes each edge once rising and
+once falling through the same cell. The timer spreads the early and late
+arrival of a chain of such short stages further apart than the 5% derates,
+so pairs are used only on these routes. For the same reason the top's flow
+counts its link pins from the early and late arrival that the layout
+measures at the partition pins, plus the partition's own early and late
+share, and not from the insertion target less 5%.
+
+The falling minus the rising arrival at the mux output, and the shortest
+phase of the timed rate-switch run, are listed in the integration notes,
+section 4. Some stages still pass the two edges unequally. These are the
+trunk buffer, the first inverter of each driver pair (which takes the slow
+edges of the long trunk wire), the partition's input buffer and the
+repeater on the outer ports' trunk. They leave up to 5 ps at FF, so the
+phase stays under 625 ps.
 
 3.5 Skew budget
 ---------------

@@ -36,8 +36,14 @@ if {[file exists $::env(FLOW_DIR)/$level/repair_scope.tcl]} {
 # that are free, or none
 proc pad_pin {end} {
   set first 1
+  # The walk ends at the startpoint: on a path from a hardened block that is
+  # the block's clock pin, and the clock network lies behind it.
+  set start [get_full_name [[$end startpoint] pin]]
   foreach pin [[$end path] pins] {
     set name [get_full_name $pin]
+    if {$name eq $start} {
+      break
+    }
     if {[llength [get_ports -quiet $name]] > 0} {
       if {$first} {
         set first 0

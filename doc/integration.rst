@@ -11,7 +11,7 @@ ASAP7 for a 1.0 GHz core clock at SS (0.63 V, 100 C). The block
 and the processor chip places two copies of it. Each copy contains four
 copies of the hardened port partition ``raim_port``, in a row along its
 south edge, and twelve SRAMs behind its north edge. The die is 652.320 x
-163.080 um (release 1.1) and is routed on M1 to M7, with its supply on M7.
+163.080 um (release 1.2) and is routed on M1 to M7, with its supply on M7.
 The link PHYs abut the south edge, the host connects on the north edge, and
 the register and scan pins are on the west edge. The east edge has no pins.
 Each copy has its own pins for every clock, reset and interface. Function,
@@ -25,7 +25,7 @@ specification, and the timing targets in the Cardwell-RAIM specification.
 ---------
 
 The signal pins of ``raim_top`` are listed below by edge and layer, as
-placed in release 1.1. Positions are measured from the south-west corner
+placed in release 1.2. Positions are measured from the south-west corner
 of the die, and p runs from 0 to 3. Pins on the north and south edges are on
 the vertical layers M3 and M5, and pins on the west edge on M4.
 
@@ -147,10 +147,11 @@ Pin                 Frequency  Source        Must run
 The memory clocks are asynchronous to ``clk_core`` and to each other. Each
 partition selects its port clock (``clk_port``) from them with a
 glitch-free mux, whose enable flops run on their falling edges. The
-shortest port-clock phase is one phase of the fast clock, 625 ps.
+shortest port-clock phase is one phase of the fast clock, 625 ps, less the
+duty-cycle distortion listed below.
 
 The measured insertion delay and skew are listed below, from the flat check
-of release 1.1 (commit 263fc8b) at SS on extracted
+of release 1.2 (commit b558b6f) at SS on extracted
 wires. Insertion runs from the block's clock pin to the registers, and skew
 is the spread over all registers of one clock in one mode. The port clock
 comes from ``clk_mem_fast`` in ``fast`` and from ``clk_mem_slow`` in
@@ -161,19 +162,59 @@ specification, section 3.4.1.
 ============  =====  ===============  ============================  ============  =========
 Clock         Mode   Target (ps)      Insertion (ps)                Skew (ps)     Run
 ============  =====  ===============  ============================  ============  =========
-``clk_core``  fast   595 +/- 29.75,   577.8 to 599.1 (partition     36.9          rel. 1.1
-                     skew 100         means), 594.1 (top's own
+``clk_core``  fast   595 +/- 29.75,   580.5 to 591.6 (partition     31.2          rel. 1.2
+                     skew 100         means), 587.8 (top's own
                                       registers)
-``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       36.9          rel. 1.1
+``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       31.2          rel. 1.2
                      skew 100
-``clk_port``  fast   714 +/- 35.7,    700.8 to 716.6 (partition     10.7 in each  rel. 1.1
+``clk_port``  fast   714 +/- 35.7,    691.7 to 706.0 (partition     15.3 in each  rel. 1.2
                      skew 100         means)                        partition
-``clk_port``  slow   714 +/- 35.7,    700.8 to 723.7 (partition     10.7 in each  rel. 1.1
+``clk_port``  slow   714 +/- 35.7,    701.1 to 715.5 (partition     15.3 in each  rel. 1.2
                      skew 100         means)                        partition
-``clk_scan``  shift  skew 100         631.6 to 663.9 (mean 644.8)   32.3          rel. 1.1
+``clk_scan``  shift  skew 100         799.5 to 887.6 (mean 830.6)   88.1          rel. 1.2
 Mux enables   fast,  none             not measured                  not measured
               slow
 ============  =====  ===============  ============================  ============  =========
+
+The duty-cycle distortion of each clock is listed below, from
+``make report-clock-duty`` on the same layout. It is the falling minus the
+rising arrival from the block's clock pin, each arrival midway between its
+early and late value, so a positive figure lengthens the high phase and
+shortens the low phase by that much. The range is over the partitions and
+the top's own registers, and the shortest phase is half the period less the
+largest distortion. The port clock's figures at the mux outputs are those
+that requirement 9 bounds.
+
+============================  =====  ======  =====================  ==============
+Clock, point                  Mode   Corner  Distortion (ps)        Shortest phase
+============================  =====  ======  =====================  ==============
+``clk_core``, registers       fast,  SS      +4.9 to +46.0          454.0 ps
+                              slow   TT      +9.3 to +23.7          476.3 ps
+                                     FF      +5.3 to +17.1          482.9 ps
+Port clock, mux outputs       fast   SS      -1.0 to -0.7           624.0 ps
+                                     TT      +2.0 to +3.9           621.1 ps
+                                     FF      +2.6 to +5.0           620.0 ps
+Port clock, registers         fast   SS      +39.3 to +44.9         580.1 ps
+                                     TT      +16.8 to +21.6         603.4 ps
+                                     FF      +7.7 to +12.4          612.6 ps
+Port clock, mux outputs       slow   SS      +0.7 to +0.9           832.6 ps
+                                     TT      +3.5 to +5.4           828.1 ps
+                                     FF      +3.9 to +6.2           827.3 ps
+Port clock, registers         slow   SS      +41.0 to +46.5         787.0 ps
+                                     TT      +18.3 to +23.0         810.5 ps
+                                     FF      +9.1 to +13.6          819.9 ps
+``clk_scan``, registers       shift  SS      +47.0 to +98.4         4,901.6 ps
+                                     TT      +29.2 to +40.8         4,959.2 ps
+                                     FF      +13.9 to +24.7         4,975.3 ps
+============================  =====  ======  =====================  ==============
+
+The memory clocks reach the port-clock muxes through inverter pairs and
+NAND2 pairs, which keep their duty cycle to within the figures above. The
+trees behind the muxes and the core and scan clock paths are built of
+buffers, which pass a rising edge faster than a falling one, so the
+registers see a longer high phase. The clock pins should be driven with a
+50% duty cycle. The distortion of the driving cell that the specification
+assumes at each pin (BUFx4) is included.
 
 The measured latencies in core cycles are listed below. The read latency
 runs from the pop out of the alignment buffers to the write of the
@@ -184,9 +225,9 @@ read-return channel, first and last beat included.
 Figure                         Limit  ``fast``        ``slow``        Run
 =============================  =====  ==============  ==============  ===================================
 Pop to read-return SRAM write  14     9, in all       9, in all       read-latency checks on the RTL,
-                                      13,264          10,912          ``fast`` at commit 263fc8b,
-                                      codewords       codewords       ``slow`` since release 1.1
-Line drain                     16     16              not measured    so-port-7 and so-top-5, workload
+                                      13,264          10,912          release 1.2 (commit b558b6f)
+                                      codewords       codewords
+Line drain                     16     16              not measured    so-port-8 and so-top-6, workload
 =============================  =====  ==============  ==============  ===================================
 
 The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), and the
@@ -277,12 +318,11 @@ eight times under traffic on all four ports.
 Figure             Result                           Run
 =================  ===============================  ===================================
 Shortest phase     625 ps, and no data error in     RTL and routed netlists in zero
-                   1,688 lines                      delay, commit 263fc8b
-Phase with delays  high 681 to 695 ps and low 550   routed netlists with SDF delays
-                   to 564 ps at SS, high 631 to     at SS and FF, commit 263fc8b
-                   634 ps and low 613 to 616 ps at
-                   FF, on every fast-clock cycle,
-                   switch or not; no data error
+                   1,688 lines                      delay, commit b558b6f
+Phase with delays  623 to 627 ps at SS and 620 to   routed netlists with SDF delays
+                   630 ps at FF on every fast-      at SS and FF, commit b558b6f
+                   clock cycle, switch or not; no
+                   data, register or link error
 Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds 1 to 8
                    write to the status read that
                    shows it done, polling included
@@ -292,7 +332,7 @@ Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds
 =======
 
 The block has 40 scan chains, listed below with the flop counts of
-release 1.1 (commit 263fc8b). Every partition has
+release 1.2 (commit b558b6f). Every partition has
 the same chains, and p runs from 0 to 3. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``, and all scan pins are on M4 on the west edge.
 
@@ -341,12 +381,12 @@ use the activity of ``u_port0``. The results are listed below.
 =========  ============  ============  ============  ================================
 Level      ``fast``      ``slow``      ``shift``     Run
 =========  ============  ============  ============  ================================
-Block      125.4 mW      119.3 mW      56.3 mW       so-top-5 (fast), power runs of
+Block      125.0 mW      @@PS@@ mW      @@PH@@ mW       so-top-6 (fast), power runs of
            (estimate)    (estimate)    (estimate)    the mode configurations (slow,
-                                                     shift), release 1.1 layout
-Partition  6.8 mW        5.5 mW        3.3 mW        so-port-7 (fast), power runs of
+                                                     shift), release 1.2
+Partition  6.7 mW        5.4 mW        3.4 mW        so-port-8 (fast), power runs of
                                                      the mode configurations (slow,
-                                                     shift), release 1.1 layout
+                                                     shift), release 1.2
 =========  ============  ============  ============  ================================
 
 The block figures count each SRAM at the power that its view and the
@@ -363,8 +403,8 @@ shares and the measured drops are listed below.
 =========  =====  =================  ====================
 Level      Share  Measured           Run
 =========  =====  =================  ====================
-Partition  1%     0.22%              so-port-7
-Top        2%     1.91% (estimate)   so-top-5
+Partition  1%     0.21%              so-port-8
+Top        2%     1.91% (estimate)   so-top-6
 =========  =====  =================  ====================
 
 The supply assumptions are listed below.
@@ -380,7 +420,7 @@ SRAM power for IR        2 mW for each ``fakeregfile_128x64`` and 4 mW for
                          block
 =======================  ====================================================
 
-The IR analysis of so-top-5 fed each supply net over all of its M7 strap
+The IR analysis of so-top-6 fed each supply net over all of its M7 strap
 pins. The chip's bump sites were not modelled, so the chip's own analysis
 must confirm the top's 2% share with its bump pattern.
 
@@ -410,7 +450,7 @@ The SRAM pins are small M4 squares 0.144 um apart on M5 tracks, so the
 router reached each from M5 and the vias of neighbouring pins collided (runs
 top-05 and top-06). The blockage makes it enter every pin on M4.
 
-The macros are placed as listed below, in release 1.1, as in every
+The macros are placed as listed below, in release 1.2, as in every
 layout since top-10.
 
 ==============================================  ======================  ========================  ===========
@@ -507,19 +547,19 @@ side.
 =================  ==================================================  ==================
 Figure             Rests on                                            Run
 =================  ==================================================  ==================
-SRAM paths         the typical SRAM view, for the slack of every path  so-top-5 and the
+SRAM paths         the typical SRAM view, for the slack of every path  so-top-6 and the
                    into or out of an SRAM in sign-off, in the flow's   flat check of
-                   reports and in flat timing                          release 1.1
+                   reports and in flat timing                          release 1.2
 Top views          the typical SRAM view, for arcs through an SRAM in  hand-off of
-                   the top's ``ss`` and ``ff`` timing views            release 1.1
-Top slack          the partition's abstract and timing views, for the  so-top-5
+                   the top's ``ss`` and ``ff`` timing views            release 1.2
+Top slack          the partition's abstract and timing views, for the  so-top-6
                    top's sign-off slack and electrical figures
-Block power        the assumed SRAM power and the partitions at their  so-top-5 and the
-                   own run's figure, for the 125.4, 119.3 and 56.3 mW  mode power runs
-Top IR drop        the assumed SRAM power, the partitions as           so-top-5
+Block power        the assumed SRAM power and the partitions at their  so-top-6 and the
+                   own run's figure, for the 125.0, @@PS@@ and @@PH@@ mW  mode power runs
+Top IR drop        the assumed SRAM power, the partitions as           so-top-6
                    abstracts and the supply fed over every M7 strap,
                    for the 1.91%
-Top DRC and LVS    the SRAMs, which have no layout                     so-top-5
+Top DRC and LVS    the SRAMs, which have no layout                     so-top-6
 =================  ==================================================  ==================
 
 The insertion delays, skews and flat timing of paths without an SRAM read
@@ -528,26 +568,28 @@ both routed netlists with their parasitics, and rest on no abstract.
 11. Status
 ==========
 
-Release 1.1 is one ``make signoff`` from a clean checkout of commit
-``263fc8b``. The partition is signed off: so-port-7 ends in SIGNOFF PASS in
-every mode at SS, TT and FF. The top is not signed off: so-top-5 ends in
-SIGNOFF OPEN, with slack open on the link pins alone, and flat timing,
-which stands in for those pins, passes in every mode and corner. The
-release record (``runs/release_1.1.rst``) and the README give every verdict
-and figure, and the pending list (``signoff/pending``) holds the open rows
-below.
+Release 1.2 is one ``make signoff`` from a clean checkout of commit
+``b558b6f``. The partition is signed off: so-port-8 ends in SIGNOFF PASS in
+every mode at SS, TT and FF. The top is not signed off: so-top-6 ends in
+SIGNOFF OPEN, with slack open on the link pins and on two ``host_wr_data``
+inputs (0.6 ps at SS, cleared by commit ``e9f4dbd`` on a working-tree build),
+and flat timing, which stands in for the link pins, passes in every mode and
+corner. The release record
+(``runs/release_1.2.rst``) and the README give every verdict and figure,
+and the pending list (``signoff/pending``) holds the open rows below.
 
-===================  ==============================================================
-Pending row          Subject
-===================  ==============================================================
-``raim_top:slack``   the sign-off command times the link pins against the ideal
-                     clock edge, and flat timing stands in for it
-``rate-switch-sdf``  phases under 625 ps at the mux outputs on every fast-clock
-                     cycle with SDF delays, from the duty-cycle distortion of the
-                     clock path
-===================  ==============================================================
+=================================  ================================================
+Pending row                        Subject
+=================================  ================================================
+``raim_top:slack:output_setup/*``  the sign-off command times the link pins
+``raim_top:slack:hold/*``          against the ideal clock edge, and flat timing
+                                   stands in for it
+``rate-switch-sdf``                phases of 623 ps (SS) and 620 ps (FF) at the mux
+                                   outputs with SDF delays, from what remains of
+                                   the clock path's duty-cycle distortion
+=================================  ================================================
 
 Since commit ``c077d96`` the read data leave their registers one core cycle
 before ``reg_ack`` rises, and every register port output is bounded to
-1 ns, so ``reg_rdata`` is settled at the pins when ``reg_ack`` rises. In the timed rate-switch runs of release 1.1 every register read
+1 ns, so ``reg_rdata`` is settled at the pins when ``reg_ack`` rises. In the timed rate-switch runs of release 1.2 every register read
 returned its expected value at SS and at FF.

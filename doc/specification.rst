@@ -289,7 +289,7 @@ Sum at the partitions' registers   581 to 592 ps         692 to 706 ps
                                                          (slow)
 =================================  ====================  ====================
 
-The sums come from the flat check of release 1.2 (commit f760e86), as means
+The sums come from the flat check of release 1.2 (commit b558b6f), as means
 over each partition's registers, and each lies within 5% of its target.
 
 The top's own core registers are padded to the same total, ahead of and
@@ -977,7 +977,9 @@ changes and to whether any input sequence from reset shows it at an output, in
 any cycle. Five change no output, one of them only while every reset reaches
 both sides of its crossing, and the sixth only moves the restart of a port
 after a switch to the fast clock, so no run was added for them. The six are
-listed below.
+listed below. The sign-off runs of release 1.2 (so-port-8 and so-top-6, on
+the RTL with the new clock-mux cells) left the same six, with the top's two
+numbered 17 and 23 (in parentheses).
 
 =============  ============================================  ======================
 Mutant         Change                                        Answer
@@ -991,9 +993,9 @@ Partition 28   ``scan_mode`` held low at ``u_out_gate`` of   equivalent
                chain 2 in ``u_scan_ends``
 Partition 94   reset value of ``u_rate_control.switching``   equivalent
                inverted (control logic)
-Top 16         ``wr_valid`` of ``g_slice[1].u_write_merge``  equivalent
+Top 16 (17)    ``wr_valid`` of ``g_slice[1].u_write_merge``  equivalent
                cleared at 17 beats, ``sending`` still at 16
-Top 22         ``cfg_hold_mark`` of ``g_slice[2]`` low in    equivalent
+Top 22 (23)    ``cfg_hold_mark`` of ``g_slice[2]`` low in    equivalent
                ``RATE_SET``
 =============  ============================================  ======================
 

@@ -136,7 +136,9 @@ power-up at 7.5 ns).
 
 Attempt 3 is kept, as the only layout that meets every other target. Its
 shortest phase is 623 ps at SS and 620 ps at FF, against 550 and 613 ps in
-release 1.1. What is left at FF on port 0 is listed below (excerpt of the
+release 1.1. Release 1.2 (commit b558b6f) adds two changes to the input
+hold stage for the top's own sign-off and flat hold (``release_1.2.rst``),
+which leave the duty-cycle figures at the mux outputs as they are here. What is left at FF on port 0 is listed below (excerpt of the
 report, inverter pairs summed).
 
 ==========================================  ==================  ========

@@ -29,7 +29,15 @@ release-1.0 is the top of the release run from a clean checkout; top-15
 and top-16 rebuild the top after it with the scan input route fixes of
 commits 660400c and b9d9e10. Run port-13 and release-1.1 are the partition
 and the top of the second release run, from a clean checkout of commit
-263fc8b, with the partition's slacks from so-port-7.
+263fc8b, with the partition's slacks from so-port-7. Runs duty-1 to
+duty-3 are the three clock-path attempts for the duty cycle at the
+port-clock muxes, each a layout of both levels timed flat. From them on the
+area is the final stage's cell area with taps, and DRC counts the eight M6
+spacing markers that the router leaves between a VSS strap and the
+abstract of ``u_port0`` in every top layout, release 1.1 included, which the
+sign-off DRC of the merged GDS judges. Run port-14 and release-1.2 are the
+partition and the top of the third release run, from a clean checkout of
+commit b558b6f, with the partition's slacks from so-port-8.
 
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC   Area (um2)  Record
@@ -63,6 +71,11 @@ top-15           GDS                -313.2 (flat)   -2,658 (flat)   +6.7       n
 top-16           GDS                +8.9 (flat)     0 (flat)        -3.9       n/a        0     n/a         ``release_1.0.rst``
 port-13          GDS                +51.7           0               +7.7       n/a        0     5,792       ``release_1.1.rst``
 release-1.1      GDS                +22.3 (flat)    0 (flat)        +5.3       n/a        0     6,918       ``release_1.1.rst``
+duty-1           GDS                -35.7 (flat)    -1,468 (flat)   -10.7      n/a        8     7,297       ``clock_duty.rst``
+duty-2           GDS                -15.9 (flat)    -925 (flat)     -4.7       n/a        8     7,299       ``clock_duty.rst``
+duty-3           GDS                +1.8 (flat)     0 (flat)        +8.3       n/a        8     7,300       ``clock_duty.rst``
+port-14          GDS                +23.1           0               +7.8       n/a        0     5,901       ``release_1.2.rst``
+release-1.2      GDS                +4.9 (flat)     0 (flat)        +7.5       n/a        8     7,354       ``release_1.2.rst``
 ===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
 
 2. Notes

@@ -10,7 +10,7 @@ reads, writes, retries and scrubs, and an asynchronous register port.
 
 ![Routed top: four partitions on the south edge, each port's three SRAMs behind the north host pins](doc/images/raim_top_routed.png)
 
-The picture shows the routed top (layers M3 to M7) of release 1.1, drawn by
+The picture shows the routed top (layers M3 to M7) of release 1.2, drawn by
 `make LEVEL=raim_top level-picture`. The SRAMs have no layout in the kit, so
 their sites are empty. The placed top with each unit's cells in their own
 colours is in `doc/images/raim_top_units.png` (ports 0 to 3 red, green, blue
@@ -19,84 +19,96 @@ brown; buffers and shared logic grey).
 
 ## Status
 
-Release 1.1 is **not signed off at the top**. It is one `make signoff` run
-from a clean checkout at commit `263fc8b` (sign-off runs so-port-7 and
-so-top-5, with the figures recorded), described in `runs/release_1.1.rst`.
+Release 1.2 is **not signed off at the top**. It is one `make signoff` run
+from a clean checkout at commit `b558b6f` (sign-off runs so-port-8 and
+so-top-6, with the figures recorded), described in `runs/release_1.2.rst`.
 Every figure below comes from that run unless its row says otherwise.
 
-- The partition `raim_port` is signed off: so-port-7 ends in SIGNOFF PASS in
+- The partition `raim_port` is signed off: so-port-8 ends in SIGNOFF PASS in
   every mode at SS, TT and FF.
-- The top `raim_top` ends in SIGNOFF OPEN in so-top-5: 28 checks pass, and
-  slack is open on the `tool:` row alone.
-- Flat timing of the block, which stands in for that row, passes in every
-  mode and corner on the same layout (setup +22.3 ps at SS, hold +5.3 ps at
-  FF). Insertion delay and skew of every clock, mode and partition, scan
-  shift through all 40 chains, the floorplan and scan checks, the rate
-  switch on the RTL and on the routed netlists, the four-state reset run,
-  the read latency and the hand-off view check pass too.
-- The rate switch with SDF delays fails requirement 9 as written: the clock
-  cells give every fast-clock cycle a phase under 625 ps at the mux outputs
-  (550 ps at SS, 613 ps at FF), switch or not. The two phases add up to the
-  1,250 ps period, so 625 ps is met only with no duty-cycle distortion at
-  all. The switch adds no shorter pulse, and no port has a data or register
-  read error at either corner.
-
-- The commits after `263fc8b` change no RTL and no layout script. They add
-  the read latency with every port slow (9 cycles) and the power of both
-  levels in the slow and shift modes, measured on the release layout, and
-  the documents of this release. They also state when a port's link
-  outputs are defined after power-up (the seventh rising edge of
-  `clk_mem_fast`), which the checks' far ends now follow, so the timed
-  rate switch fails on the phases alone (`runs/rate_switch_power_up.rst`).
+- The top `raim_top` ends in SIGNOFF OPEN in so-top-6: 28 checks pass, and
+  slack is open. Its link-pin items are the `tool:` rows as before, and two
+  `host_wr_data` inputs also miss setup at SS by up to 0.6 ps in this run.
+- Flat timing of the block, which stands in for the tool row, passes in
+  every mode and corner on the same layout (setup +4.9 ps at SS, hold
+  +7.5 ps at FF). Insertion delay and skew of every clock, mode and
+  partition, scan shift through all 40 chains, the floorplan and scan
+  checks, the rate switch on the RTL and on the routed netlists, the
+  four-state reset run, the read latency and the hand-off view check pass
+  too.
+- The clock paths were rebuilt to keep the memory clocks' duty cycle (NAND2
+  pairs in both clock muxes, inverter pairs on the top's memory-clock
+  routes, no pad between a partition's memory clock pins and its port-clock
+  mux). The rate switch with SDF delays still misses requirement 9: the
+  shortest phase at the mux outputs is 623 ps at SS and 620 ps at FF
+  (550 and 613 ps in release 1.1), after three recorded attempts
+  (`runs/clock_duty.rst`). The switch adds no shorter pulse, and the timed
+  runs show no data, register or link error.
+- The interface specification now states when a port's link outputs are
+  defined after power-up (the seventh rising edge of `clk_mem_fast`), and
+  the far ends of the checks follow it.
+- The input hold stage of this release put a delay cell on the top's net to
+  the scan clock pin of `u_port0`, because a path from a hardened block
+  starts at its clock pin. In `shift` that partition's scan flops are
+  clocked about 55 ps after the others (skew 88.1 ps of the 100 ps
+  allowed), and flat timing still passes.
+- Commit `e9f4dbd`, after the release, ends that stage's walk at a path's
+  startpoint. Checked on a working-tree build of the top, not in a release
+  run: the scan clock's skew is 37.1 ps, flat timing passes, and the top's
+  sign-off slack (`signoff run --only slack,electrical`) is open on the
+  link pins alone, without the `host_wr_data` misses. The later commits
+  change only documents (`runs/release_1.2.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- `raim_top:slack` (a row starting `tool:`): the sign-off command times the
-  link pins against the ideal edge of the memory clocks, because their
-  registers lie inside the partitions, which the timing views hide. Flat
-  timing stands in.
+- `raim_top:slack:output_setup/*` and `raim_top:slack:hold/*` (rows
+  starting `tool:`): the sign-off command times the link pins against the
+  ideal edge of the memory clocks, because their registers lie inside the
+  partitions, which the timing views hide. Flat timing stands in.
 - `rate-switch-sdf`: the phases above.
 
-RTL freeze stands since `ac82e34`, changed twice since with a reason from a
-report or a failing check: the chain-end gates (commit `2fba048`) and the
-register acknowledge one cycle after the read data (commit `c077d96`, from
-the timed rate-switch run). See `runs/runs.rst` and its records for what
-each run found and changed.
+RTL freeze stands since `ac82e34`, changed three times since with a reason
+from a report or a failing check: the chain-end gates (commit `2fba048`),
+the register acknowledge one cycle after the read data (commit `c077d96`,
+from the timed rate-switch run) and the cells of both clock muxes (commit
+`dcbe9e3`, from the duty-cycle report). See `runs/runs.rst` and its records
+for what each run found and changed.
 
 ## Targets and results
 
 The targets against the measured results are listed below, from the run of
-release 1.1 at commit `263fc8b`; "sign-off" means the installed sign-off
+release 1.2 at commit `b558b6f`; "sign-off" means the installed sign-off
 command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-7 |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on the link pins only (the `tool:` row) | so-top-5 |
-| Setup and hold, partition (sign-off) | >= 0 | setup +51.7 ps, hold +7.7 ps | so-port-7 |
-| Setup and hold, flat (own check) | >= 0 | setup +22.3 ps at SS (fast), +31.7 ps in shift; hold +8.0 ps at FF in the functional modes, +5.3 ps in shift | flat check |
-| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-7, so-top-5 |
-| Cells per partition (estimate) | about 27,000 | 30,161 at synthesis, 37,121 routed | so-port-7 |
-| Cells of the top's own logic (estimate) | about 14,000 | 32,374 at synthesis (by unit in the specification, section 6.1.1), 61,043 routed | so-top-5 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-8 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on the link pins (the `tool:` rows) and on two `host_wr_data` inputs (-0.6 ps) | so-top-6 |
+| Setup and hold, partition (sign-off) | >= 0 | setup +23.1 ps, hold +7.8 ps | so-port-8 |
+| Setup and hold, flat (own check) | >= 0 | setup +4.9 ps at SS (fast), +13.8 ps in shift; hold +7.5 ps at FF in the functional modes, +8.3 ps in shift | flat check |
+| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-8, so-top-6 |
+| Cells per partition (estimate) | about 27,000 | 30,083 at synthesis, 37,201 routed | so-port-8 |
+| Cells of the top's own logic (estimate) | about 14,000 | 32,380 at synthesis (by unit in the specification, section 6.1.1), 62,870 routed | so-top-6 |
 | `ALIGN_DEPTH` | 4 to 8, planned 6 | 4, nearest the estimate | align-4, `d811954` |
-| Insertion, `clk_core` | 595 ps within 5% | means 577.8 to 599.1 ps at the partitions, 594.1 ps at the top's registers | insertion check |
-| Insertion, port clock | 714 ps within 5% | means fast 700.8 to 716.6 ps, slow 700.8 to 723.7 ps | insertion check |
-| Skew per domain | at most 100 ps | `clk_core` 36.9 ps, port clock 10.7 ps, `clk_scan` in shift 32.3 ps | insertion check |
-| Pop to read-return SRAM write | at most 14 core cycles | 9 cycles for every codeword, ports fast; 9 cycles with every port slow (RTL, commit after the release) | check-read-latency(-slow) |
-| Line drain on a read-return channel | 16 cycles | 16 | so-port-7, so-top-5 |
+| Insertion, `clk_core` | 595 ps within 5% | means 580.5 to 591.6 ps at the partitions, 587.8 ps at the top's registers | insertion check |
+| Insertion, port clock | 714 ps within 5% | means fast 691.7 to 706.0 ps, slow 701.1 to 715.5 ps | insertion check |
+| Skew per domain | at most 100 ps | `clk_core` 31.2 ps, port clock 15.3 ps, `clk_scan` in shift 88.1 ps | insertion check |
+| Duty cycle at the port-clock mux outputs | (requirement 9, below) | falling minus rising arrival -1.0 to -0.7 ps at SS, +2.6 to +5.0 ps at FF (fast); +0.7 to +0.9 ps and +3.9 to +6.2 ps (slow); every clock, mode and corner in the integration notes, section 4 | clock-duty report |
+| Pop to read-return SRAM write | at most 14 core cycles | 9 cycles for every codeword, with every port fast and with every port slow | check-read-latency(-slow) |
+| Line drain on a read-return channel | 16 cycles | 16 | so-port-8, so-top-6 |
 | Rate switch, RTL and netlists at zero delay | no phase under 625 ps, no data error | 625 ps at every mux output, 1,688 lines without error, on the RTL and on the routed netlists | check-rate-switch(-netlist) |
-| Rate switch with SDF delays | no phase under 625 ps, no data error | fail: every fast-clock cycle has a phase under 625 ps at the mux outputs (shortest 550 ps at SS, 613 ps at FF), switch or not; 1,671 lines and every register read without error at both corners | check-rate-switch-sdf |
+| Rate switch with SDF delays | no phase under 625 ps, no data error | fail: shortest phase 623 ps at SS and 620 ps at FF at the mux outputs, on steady cycles and switches alike; no data, register or link error at either corner | check-rate-switch-sdf |
 | Control outputs known after reset | all | 43 of 43 (RTL, four-state) | check-reset-xstate |
 | Scan shift | every chain | 40 chains, 41,915 flops, routed netlists | check-scan-shift |
-| Mutants caught | 85% of all | partition 27 of 30 (90%), top 28 of 30 (93.3%) | so-port-7, so-top-5 |
-| Coverage of lines and branches | at least 90% | partition 99.7% and 99.6%, top 99.9% and 99.8% | so-port-7, so-top-5 |
-| Partition utilization | 62% | 62.0% at the floorplan, 69.6% routed | so-port-7 |
+| Mutants caught | 85% of all | partition 27 of 30 (90%), top 28 of 30 (93.3%); the six survivors are answered in the specification, section 10.2 | so-port-8, so-top-6 |
+| Coverage of lines and branches | at least 90% | partition 99.7% and 99.6%, top 99.8% and 99.8% | so-port-8, so-top-6 |
+| Partition utilization | 62% | 62.0% at the floorplan, 70.5% routed | so-port-8 |
 | Channels between partitions | at most 8 um | 5.184 um | floorplan |
 | Block outline | about 4:1 | 652.3 x 163.1 um (4.00:1) | floorplan |
-| SLVT share | at most 35% | partition 0.5%, top's own cells 6.4% | floorplan check |
-| Static IR drop | 1% partition, 2% top | partition 0.22%, top 1.91% (estimate) | so-port-7, so-top-5 |
-| Power, sustained workload | none | fast: partition 6.8 mW, block 125.4 mW; slow: 5.5 mW, 119.3 mW; shift: 3.3 mW, 56.3 mW (block figures estimates; slow and shift measured after the release on its layout) | so-port-7, so-top-5, signoff-power-modes |
-| DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-7, so-top-5 |
+| SLVT share | at most 35% | partition 0.4%, top's own cells 7.2% | floorplan check |
+| Static IR drop | 1% partition, 2% top | partition 0.21%, top 1.91% (estimate) | so-port-8, so-top-6 |
+| Power, sustained workload | none | fast: partition 6.7 mW, block 125.0 mW; slow: 5.4 mW, @@PWRSLOW@@ mW; shift: 3.4 mW, @@PWRSHIFT@@ mW (block figures estimates) | so-port-8, so-top-6, signoff-power-modes |
+| DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-8, so-top-6 |
 
 ## Building and testing
 

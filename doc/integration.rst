@@ -381,7 +381,7 @@ use the activity of ``u_port0``. The results are listed below.
 =========  ============  ============  ============  ================================
 Level      ``fast``      ``slow``      ``shift``     Run
 =========  ============  ============  ============  ================================
-Block      125.0 mW      @@PS@@ mW      @@PH@@ mW       so-top-6 (fast), power runs of
+Block      125.0 mW      118.8 mW      56.6 mW       so-top-6 (fast), power runs of
            (estimate)    (estimate)    (estimate)    the mode configurations (slow,
                                                      shift), release 1.2
 Partition  6.7 mW        5.4 mW        3.4 mW        so-port-8 (fast), power runs of
@@ -555,7 +555,7 @@ Top views          the typical SRAM view, for arcs through an SRAM in  hand-off 
 Top slack          the partition's abstract and timing views, for the  so-top-6
                    top's sign-off slack and electrical figures
 Block power        the assumed SRAM power and the partitions at their  so-top-6 and the
-                   own run's figure, for the 125.0, @@PS@@ and @@PH@@ mW  mode power runs
+                   own run's figure, for the 125.0, 118.8 and 56.6 mW  mode power runs
 Top IR drop        the assumed SRAM power, the partitions as           so-top-6
                    abstracts and the supply fed over every M7 strap,
                    for the 1.91%

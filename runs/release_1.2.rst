@@ -17,22 +17,22 @@ The changes are listed below. The first three are the clock-path attempts
 of ``clock_duty.rst``; the last came from the top's sign-off on the layout
 of attempt 3.
 
-==========  ==================================================  ==========================================
-Commit      Cause                                               Change
-==========  ==================================================  ==========================================
-``dcbe9e3`` AND2, OR2 and AO22 in both clock muxes narrowed     NAND2x2 in pairs, held from repair (RTL,
-            the high phase                                      after the freeze)
-``05afdc1`` fourteen buffers on each memory-clock path          inverter pairs on the top's memory-clock
-            (4.5 ps each at SS)                                 routes, no pad ahead of the port mux, the
-                                                                port tree's share behind it
-``f760e86`` flat link-output setup -15.9 ps and shift hold      link budgets from the measured early and
-            -4.7 ps on attempt 2                                late clock arrival, port hold margin on
-                                                                output paths, driver pairs
-``b558b6f`` top sign-off setup -0.8 ps on three                 smaller hold cells on input paths short of
-            ``host_wr_data`` inputs (attempt 3), and flat        the setup margin; 70 ps hold margin on the
-            shift hold -9.6 ps on host read-return data once    top's output pins; partition power of the
-            those were fixed                                    slow and shift runs stated anew
-==========  ==================================================  ==========================================
+===========  ==================================================  ==========================================
+Commit       Cause                                               Change
+===========  ==================================================  ==========================================
+``dcbe9e3``  AND2, OR2 and AO22 in both clock muxes narrowed     NAND2x2 in pairs, held from repair (RTL,
+             the high phase                                      after the freeze)
+``05afdc1``  fourteen buffers on each memory-clock path          inverter pairs on the top's memory-clock
+             (4.5 ps each at SS)                                 routes, no pad ahead of the port mux, the
+                                                                 port tree's share behind it
+``f760e86``  flat link-output setup -15.9 ps and shift hold      link budgets from the measured early and
+             -4.7 ps on attempt 2                                late clock arrival, port hold margin on
+                                                                 output paths, driver pairs
+``b558b6f``  top sign-off setup -0.8 ps on three                 smaller hold cells on input paths short of
+             ``host_wr_data`` inputs on attempt 3, and flat      the setup margin; 70 ps hold margin on the
+             shift hold -9.6 ps on host read-return data once    top's output pins; partition power of the
+             those were fixed                                    slow and shift runs stated anew
+===========  ==================================================  ==========================================
 
 The clock-mux change is an RTL change after the freeze. Its reason is the
 duty-cycle report of release 1.1. Equivalence, the bench, mutants and
@@ -50,30 +50,30 @@ The release is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout of commit ``b558b6f``. It built both levels to GDS, ran the
 sign-off command on each with the figures recorded in ``runs/signoff.csv``
 (so-port-8 and so-top-6), ran the project's own checks on the routed
-design, and wrote and checked the hand-off folder. It took @@TIME@@ on 8
+design, and wrote and checked the hand-off folder. It took 117 minutes on 8
 threads. A build of the same commit in a working tree gave the same
 ``final.def`` at both levels, byte for byte. The verdicts are listed below.
 
-=====================  =================================================================  =========
-Part                   Verdict                                                            Run
-=====================  =================================================================  =========
-``raim_port``          SIGNOFF PASS, every mode at SS, TT and FF                          so-port-8
-``raim_top``           SIGNOFF OPEN: 28 checks pass, slack open                           so-top-6
-Flat timing            pass in every mode and corner                                      own check
-Clock insertion        pass for every clock, mode and partition                           own check
-Clock duty cycle       report written for every mode at SS, TT and FF                     own check
-Scan shift             pass, 40 chains, 41,915 flops (top), 8 chains, 8,713 (partition)   own check
-Floorplan and scan     pass at both levels                                                          own check
-Rate switch, RTL       pass, shortest phase 625 ps                                        own check
-Rate switch, netlists  pass, shortest phase 625 ps                                        own check
-Rate switch, SDF       fail: phases of 623 ps (SS) and 620 ps (FF), no other error   own check
-Reset, four-state      pass, 43 of 43 outputs                                             own check
-Read latency           pass, 9 cycles at worst, every port fast and every port slow       own check
-Power in each mode     @@PWRMODES@@                                                       own check
-Hand-off views         @@HANDOFF@@                                                        own check
-=====================  =================================================================  =========
+=====================  ================================================================  =========
+Part                   Verdict                                                           Run
+=====================  ================================================================  =========
+``raim_port``          SIGNOFF PASS, every mode at SS, TT and FF                         so-port-8
+``raim_top``           SIGNOFF OPEN: 28 checks pass, slack open                          so-top-6
+Flat timing            pass in every mode and corner                                     own check
+Clock insertion        pass for every clock, mode and partition                          own check
+Clock duty cycle       report written for every mode at SS, TT and FF                    own check
+Scan shift             pass, 40 chains, 41,915 flops (top), 8 chains, 8,713 (partition)  own check
+Floorplan and scan     pass at both levels                                               own check
+Rate switch, RTL       pass, shortest phase 625 ps                                       own check
+Rate switch, netlists  pass, shortest phase 625 ps                                       own check
+Rate switch, SDF       fail: phases of 623 ps (SS) and 620 ps (FF), no other error       own check
+Reset, four-state      pass, 43 of 43 outputs                                            own check
+Read latency           pass, 9 cycles at worst, every port fast and every port slow      own check
+Power in each mode     pass: block 118.8 and 56.6 mW (slow, shift; estimates)            own check
+Hand-off views         pass at both levels                                               own check
+=====================  ================================================================  =========
 
-``make signoff`` ends with "@@SUMMARY@@". The top's closing line is this::
+``make signoff`` ends with "signoff: 13 passed, 2 failed". The top's closing line is this::
 
   SIGNOFF OPEN raim_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
@@ -114,9 +114,9 @@ Insertion, ``clk_core``         means 580.5 to 591.6 ps at the  flat check
 Insertion, port clock           fast 691.7 to 706.0 ps, slow    flat check
                                 701.1 to 715.5 ps (means)
 Skew, worst domain              88.1 ps (``clk_scan``, shift)   flat check
-Power, workload                 6.7 mW partition, 125.0    so-port-8,
-                                mW block (estimate)             so-top-6
-Static IR drop                  0.21% partition, 1.91% top  so-port-8,
+Power, workload                 6.7 mW partition, 125.0 mW      so-port-8,
+                                block (estimate)                so-top-6
+Static IR drop                  0.21% partition, 1.91% top      so-port-8,
                                                                 so-top-6
 Mutants caught                  27 of 30 partition, 28 of 30    so-port-8,
                                 top                             so-top-6

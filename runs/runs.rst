@@ -39,44 +39,44 @@ sign-off DRC of the merged GDS judges. Run port-14 and release-1.2 are the
 partition and the top of the third release run, from a clean checkout of
 commit b558b6f, with the partition's slacks from so-port-8.
 
-===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
-Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC   Area (um2)  Record
-===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
-align-4          synthesis          -221 (est.)     n/a             n/a        n/a        n/a   4,756       ``align_depth.rst``
-align-6          synthesis          -171 (est.)     n/a             n/a        n/a        n/a   4,949       ``align_depth.rst``
-port-01          global placement   n/a             n/a             n/a        0.099      n/a   n/a         ``flow_checks.rst``
-port-02          detailed place     +39.7           0               +25.6      0.099      n/a   5,660       ``placement_01.rst``
-top-01           detailed place     -35.7 (core)    -35.7 (core)    +26.7      0.099      n/a   6,327       ``placement_01.rst``
-port-03          detailed place     +49.3           0               +23.6      0.099      n/a   5,398         ``placement_02.rst``
-top-02           detailed place     +72.6 (core)    0 (core)        +23.1      0.099      n/a   6,082       ``placement_02.rst``
-port-05          detailed route     n/a             n/a             n/a        14 edges   5     n/a         ``routing_01.rst``
-port-07          GDS                +55.5 (est.)    0               +2.1 (est) 14 edges   0     5,764       ``routing_01.rst``
-port-09          GDS                +41.4 (est.)    0               +3.0 (est) 12 edges   0     5,764       ``routing_01.rst``
-port-10          GDS                +33.1           0               +8.4       12 edges   0     5,724       ``routing_01.rst``
-top-03           clock tree         n/a             n/a             n/a        n/a        n/a   n/a         ``routing_02.rst``
-top-05           detailed route     n/a             n/a             n/a        16 edges   2,195 n/a         ``routing_02.rst``
-top-06           detailed route     n/a             n/a             n/a        16 edges   2,902 n/a         ``routing_02.rst``
-top-07           GDS                met (est.)      0               -1.9 (est) 12 edges   0     7,923       ``routing_02.rst``
-port-11          GDS                +72.0           0               +6.4       10 edges   0     5,721       ``routing_01.rst``
-top-08           GDS                -2.0            -3.4            -8.2       n/a        0     7,672       ``routing_02.rst``
-top-09           GDS                -1,734          -787,636        +10.1      n/a        0     7,887       ``routing_02.rst``
-top-10           GDS                met             0               -16.3      93 edges   0     7,918       ``routing_02.rst``
-top-11           GDS                -144.5 (flat)   -36,423 (flat)  +3.8       n/a        0     7,994       ``closure_01.rst``
-top-12           GDS                -315.4 (flat)   -3,267 (flat)   +5.5       n/a        0     7,529       ``closure_01.rst``
-top-13           GDS                -14.5 (flat)    -34 (flat)      +0.6       n/a        0     7,282       ``closure_01.rst``
-top-14           GDS                +27.4 (flat)    0 (flat)        +8.2       105 edges  0     7,417       ``closure_01.rst``
-port-12          GDS                +46.6           0               +6.4       n/a        0     5,729       ``release_1.0.rst``
-release-1.0      GDS                -301.0 (flat)   -1,471 (flat)   +6.8       n/a        0     7,137       ``release_1.0.rst``
-top-15           GDS                -313.2 (flat)   -2,658 (flat)   +6.7       n/a        0     n/a         ``release_1.0.rst``
-top-16           GDS                +8.9 (flat)     0 (flat)        -3.9       n/a        0     n/a         ``release_1.0.rst``
-port-13          GDS                +51.7           0               +7.7       n/a        0     5,792       ``release_1.1.rst``
-release-1.1      GDS                +22.3 (flat)    0 (flat)        +5.3       n/a        0     6,918       ``release_1.1.rst``
-duty-1           GDS                -35.7 (flat)    -1,468 (flat)   -10.7      n/a        8     7,297       ``clock_duty.rst``
-duty-2           GDS                -15.9 (flat)    -925 (flat)     -4.7       n/a        8     7,299       ``clock_duty.rst``
-duty-3           GDS                +1.8 (flat)     0 (flat)        +8.3       n/a        8     7,300       ``clock_duty.rst``
-port-14          GDS                +23.1           0               +7.8       n/a        0     5,901       ``release_1.2.rst``
-release-1.2      GDS                +4.9 (flat)     0 (flat)        +7.5       n/a        8     7,354       ``release_1.2.rst``
-===============  =================  ==============  ==============  =========  =========  ====  ==========  =================================
+===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
+Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
+===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
+align-4          synthesis          -221 (est.)     n/a             n/a        n/a        n/a    4,756       ``align_depth.rst``
+align-6          synthesis          -171 (est.)     n/a             n/a        n/a        n/a    4,949       ``align_depth.rst``
+port-01          global placement   n/a             n/a             n/a        0.099      n/a    n/a         ``flow_checks.rst``
+port-02          detailed place     +39.7           0               +25.6      0.099      n/a    5,660       ``placement_01.rst``
+top-01           detailed place     -35.7 (core)    -35.7 (core)    +26.7      0.099      n/a    6,327       ``placement_01.rst``
+port-03          detailed place     +49.3           0               +23.6      0.099      n/a    5,398         ``placement_02.rst``
+top-02           detailed place     +72.6 (core)    0 (core)        +23.1      0.099      n/a    6,082       ``placement_02.rst``
+port-05          detailed route     n/a             n/a             n/a        14 edges   5      n/a         ``routing_01.rst``
+port-07          GDS                +55.5 (est.)    0               +2.1 est.  14 edges   0      5,764       ``routing_01.rst``
+port-09          GDS                +41.4 (est.)    0               +3.0 est.  12 edges   0      5,764       ``routing_01.rst``
+port-10          GDS                +33.1           0               +8.4       12 edges   0      5,724       ``routing_01.rst``
+top-03           clock tree         n/a             n/a             n/a        n/a        n/a    n/a         ``routing_02.rst``
+top-05           detailed route     n/a             n/a             n/a        16 edges   2,195  n/a         ``routing_02.rst``
+top-06           detailed route     n/a             n/a             n/a        16 edges   2,902  n/a         ``routing_02.rst``
+top-07           GDS                met (est.)      0               -1.9 est.  12 edges   0      7,923       ``routing_02.rst``
+port-11          GDS                +72.0           0               +6.4       10 edges   0      5,721       ``routing_01.rst``
+top-08           GDS                -2.0            -3.4            -8.2       n/a        0      7,672       ``routing_02.rst``
+top-09           GDS                -1,734          -787,636        +10.1      n/a        0      7,887       ``routing_02.rst``
+top-10           GDS                met             0               -16.3      93 edges   0      7,918       ``routing_02.rst``
+top-11           GDS                -144.5 (flat)   -36,423 (flat)  +3.8       n/a        0      7,994       ``closure_01.rst``
+top-12           GDS                -315.4 (flat)   -3,267 (flat)   +5.5       n/a        0      7,529       ``closure_01.rst``
+top-13           GDS                -14.5 (flat)    -34 (flat)      +0.6       n/a        0      7,282       ``closure_01.rst``
+top-14           GDS                +27.4 (flat)    0 (flat)        +8.2       105 edges  0      7,417       ``closure_01.rst``
+port-12          GDS                +46.6           0               +6.4       n/a        0      5,729       ``release_1.0.rst``
+release-1.0      GDS                -301.0 (flat)   -1,471 (flat)   +6.8       n/a        0      7,137       ``release_1.0.rst``
+top-15           GDS                -313.2 (flat)   -2,658 (flat)   +6.7       n/a        0      n/a         ``release_1.0.rst``
+top-16           GDS                +8.9 (flat)     0 (flat)        -3.9       n/a        0      n/a         ``release_1.0.rst``
+port-13          GDS                +51.7           0               +7.7       n/a        0      5,792       ``release_1.1.rst``
+release-1.1      GDS                +22.3 (flat)    0 (flat)        +5.3       n/a        0      6,918       ``release_1.1.rst``
+duty-1           GDS                -35.7 (flat)    -1,468 (flat)   -10.7      n/a        8      7,297       ``clock_duty.rst``
+duty-2           GDS                -15.9 (flat)    -925 (flat)     -4.7       n/a        8      7,299       ``clock_duty.rst``
+duty-3           GDS                +1.8 (flat)     0 (flat)        +8.3       n/a        8      7,300       ``clock_duty.rst``
+port-14          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.2.rst``
+release-1.2      GDS                +4.9 (flat)     0 (flat)        +7.5       n/a        8      7,354       ``release_1.2.rst``
+===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes
 ========

@@ -107,7 +107,7 @@ command.
 | Block outline | about 4:1 | 652.3 x 163.1 um (4.00:1) | floorplan |
 | SLVT share | at most 35% | partition 0.4%, top's own cells 7.2% | floorplan check |
 | Static IR drop | 1% partition, 2% top | partition 0.21%, top 1.91% (estimate) | so-port-8, so-top-6 |
-| Power, sustained workload | none | fast: partition 6.7 mW, block 125.0 mW; slow: 5.4 mW, @@PWRSLOW@@ mW; shift: 3.4 mW, @@PWRSHIFT@@ mW (block figures estimates) | so-port-8, so-top-6, signoff-power-modes |
+| Power, sustained workload | none | fast: partition 6.7 mW, block 125.0 mW; slow: 5.4 mW, 118.8 mW; shift: 3.4 mW, 56.6 mW (block figures estimates) | so-port-8, so-top-6, signoff-power-modes |
 | DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-8, so-top-6 |
 
 ## Building and testing
@@ -132,7 +132,7 @@ Other targets:
 | `make LEVEL=raim_port level-views level-gds` | A level's LEF, its timing views, and its GDS |
 | `make LEVEL=raim_top level-unit-picture` | The placed top with each unit's cells in a colour of its own |
 | `make signoff-power-modes` | Power of both levels in the slow and shift modes, each partition's figure counted at the top |
-| `make check-flat-timing`, `make check-clock-insertion` | Both levels timed flat, and insertion delay and skew per clock, mode and partition |
+| `make check-flat-timing`, `make check-clock-insertion`, `make report-clock-duty` | Both levels timed flat, insertion delay and skew per clock, mode and partition, and the duty-cycle distortion of every clock path at SS, TT and FF |
 | `make check-scan-shift LEVEL=... SHIFT_STAGE=final` | A pattern through every scan chain of a routed netlist |
 | `make check-rate-switch`, `make check-rate-switch-netlist`, `make check-rate-switch-sdf` | Requirement 9 on the RTL, on the routed netlists at zero delay, and on the routed netlists with SDF delays at SS and FF |
 | `make check-reset-xstate`, `make check-read-latency`, `make check-read-latency-slow` | Control outputs known after reset (four-state), and the 14-cycle read latency with every port fast or slow |

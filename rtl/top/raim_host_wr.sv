@@ -21,27 +21,16 @@ module raim_host_wr
   // Writes in command order
   input  logic                  queue_push,
   input  logic [1:0]            queue_port,
-  input  logic [ENTRY_BITS-1:0] queue_entry,
-  input  logic [SLOT_BITS-1:0]  queue_slot,
-  input  logic                  queue_partial,
   output logic                  queue_space,
 
-  // Head of the queue, offered to its port
-  output logic [PORTS-1:0]      head_valid,
-  output logic [ENTRY_BITS-1:0] head_entry,
-  output logic [SLOT_BITS-1:0]  head_slot,
-  output logic                  head_partial,
-  input  logic [PORTS-1:0]      merge_ready,
-  input  logic [PORTS-1:0]      merge_poison,
-  output logic [PORTS-1:0]      merge_start,
+  // Lines offered by the slices
+  input  logic [PORTS-1:0]      line_offer,
 
-  // Pin stage and merge stage
-  output logic [PORTS-1:0]      h0_valid,
-  output logic [BEAT_INDEX-1:0] h0_beat,
-  output logic [PORTS-1:0]      h1_valid,
-  output logic [BEAT_INDEX-1:0] h1_beat,
-  output logic [DATA_BITS-1:0]  h1_data,
-  output logic [15:0]           h1_be
+  // Beat bus to the slices: the beat index one cycle ahead of the data
+  output logic [PORTS-1:0]      beat_early,
+  output logic [BEAT_INDEX-1:0] beat_early_index,
+  output logic [DATA_BITS-1:0]  beat_data,
+  output logic [15:0]           beat_be
 );
 
   // --------------------------------------------------------------------------
@@ -50,11 +39,7 @@ module raim_host_wr
 
   localparam int QUEUE_BITS = $clog2(WDQ_DEPTH);
 
-  logic [1:0]            queue_port_q    [WDQ_DEPTH];
-  logic [ENTRY_BITS-1:0] queue_entry_q   [WDQ_DEPTH];
-  logic [SLOT_BITS-1:0]  queue_slot_q    [WDQ_DEPTH];
-  logic                  queue_partial_q [WDQ_DEPTH];
-
+  logic [1:0]            queue_port_q [WDQ_DEPTH];
   logic [QUEUE_BITS:0]   queue_head;
   logic [QUEUE_BITS:0]   queue_tail;
   logic                  queue_empty;
@@ -79,19 +64,35 @@ module raim_host_wr
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_port_q[queue_tail[QUEUE_BITS-1:0]]    <= queue_port;
-      queue_entry_q[queue_tail[QUEUE_BITS-1:0]]   <= queue_entry;
-      queue_slot_q[queue_tail[QUEUE_BITS-1:0]]    <= queue_slot;
-      queue_partial_q[queue_tail[QUEUE_BITS-1:0]] <= queue_partial;
+      queue_port_q[queue_tail[QUEUE_BITS-1:0]] <= queue_port;
     end
   end
 
   logic [1:0] head_port;
 
-  assign head_port    = queue_port_q[queue_head[QUEUE_BITS-1:0]];
-  assign head_entry   = queue_entry_q[queue_head[QUEUE_BITS-1:0]];
-  assign head_slot    = queue_slot_q[queue_head[QUEUE_BITS-1:0]];
-  assign head_partial = queue_partial_q[queue_head[QUEUE_BITS-1:0]];
+  assign head_port = queue_port_q[queue_head[QUEUE_BITS-1:0]];
+
+  // --------------------------------------------------------------------------
+  // Line offers
+  // --------------------------------------------------------------------------
+
+  // A slice offers a line when it can take all 16 beats of its next write at
+  // one per cycle, so the stream is never stopped once it has started.
+  logic [PORTS-1:0]      offered;
+  logic [PORTS-1:0][1:0] offers;
+  logic                  start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offered <= '0;
+      offers  <= '0;
+    end else begin
+      offered <= line_offer;
+      for (int p = 0; p < PORTS; p++) begin
+        offers[p] <= offers[p] + 2'(offered[p]) - 2'(start && head_port == 2'(p));
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Beat sequencer
@@ -99,27 +100,13 @@ module raim_host_wr
 
   logic                  active;
   logic [1:0]            active_port;
-  logic                  active_partial;
-  logic                  active_poison;
   logic [BEAT_INDEX-1:0] beat;
-  logic                  start;
   logic                  taken;
 
-  assign start = enable && !active && !queue_empty && merge_ready[head_port];
+  assign start = enable && !active && !queue_empty && offers[head_port] != '0;
   assign taken = host_wr_valid && host_wr_ready;
 
   assign queue_pop = start;
-
-  always_comb begin
-    head_valid  = '0;
-    merge_start = '0;
-    if (!queue_empty && !active) begin
-      head_valid[head_port] = 1'b1;
-    end
-    if (start) begin
-      merge_start[head_port] = 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,9 +128,7 @@ module raim_host_wr
 
   always_ff @(posedge clk) begin
     if (start) begin
-      active_port    <= head_port;
-      active_partial <= head_partial;
-      active_poison  <= merge_poison[head_port];
+      active_port <= head_port;
     end
   end
 
@@ -151,27 +136,25 @@ module raim_host_wr
   // Pin stage
   // --------------------------------------------------------------------------
 
-  logic                  h0_any;
-  logic [1:0]            h0_port;
-  logic                  h0_partial;
-  logic                  h0_poison;
-  logic [DATA_BITS-1:0]  h0_data;
-  logic [15:0]           h0_be;
+  logic                  pin_any;
+  logic [DATA_BITS-1:0]  pin_data;
+  logic [15:0]           pin_be;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      h0_any <= 1'b0;
+      pin_any    <= 1'b0;
+      beat_early <= '0;
     end else begin
-      h0_any <= taken;
+      pin_any <= taken;
+      for (int p = 0; p < PORTS; p++) begin
+        beat_early[p] <= taken && active_port == 2'(p);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (taken) begin
-      h0_port    <= active_port;
-      h0_beat    <= beat;
-      h0_partial <= active_partial;
-      h0_poison  <= active_poison;
+      beat_early_index <= beat;
     end
   end
 
@@ -185,56 +168,26 @@ module raim_host_wr
   );
 
   always_ff @(posedge pin_clk) begin
-    h0_data <= host_wr_data;
-    h0_be   <= host_wr_be;
-  end
-
-  always_comb begin
-    h0_valid = '0;
-    h0_valid[h0_port] = h0_any;
+    pin_data <= host_wr_data;
+    pin_be   <= host_wr_be;
   end
 
   // --------------------------------------------------------------------------
-  // Merge stage
+  // Bus stage
   // --------------------------------------------------------------------------
 
-  // A poisoned write keeps taking its 16 host beats but stores the poison
-  // pattern in every byte.
-  logic       h1_any;
-  logic [1:0] h1_port;
+  logic bus_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      h1_any <= 1'b0;
-    end else begin
-      h1_any <= h0_any;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (h0_any) begin
-      h1_port <= h0_port;
-      h1_beat <= h0_beat;
-      h1_be   <= (h0_partial && !h0_poison) ? h0_be : 16'hFFFF;
-    end
-  end
-
-  logic merge_clk;
-
-  raim_clock_gate u_merge_gate (
+  raim_clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (h0_any),
+    .enable      (pin_any),
     .test_enable (scan_en),
-    .gated_clk   (merge_clk)
+    .gated_clk   (bus_clk)
   );
 
-  always_ff @(posedge merge_clk) begin
-    h1_data <= h0_poison ? POISON_BEAT : h0_data;
-  end
-
-  always_comb begin
-    h1_valid = '0;
-    h1_valid[h1_port] = h1_any;
+  always_ff @(posedge bus_clk) begin
+    beat_data <= pin_data;
+    beat_be   <= pin_be;
   end
 
   // --------------------------------------------------------------------------
@@ -246,5 +199,10 @@ module raim_host_wr
 
   no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n)
     queue_push |-> queue_space);
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_check
+    one_offer_at_a_time: assert property (@(posedge clk) disable iff (!rst_n)
+      offers[p] != 2'd3);
+  end
 
 endmodule

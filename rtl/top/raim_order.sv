@@ -10,25 +10,24 @@ module raim_order
   input  logic                      rst_n,
   input  logic                      scan_en,
 
-  // Configuration
-  input  logic [3:0]                retry_limit,
-  input  logic                      scrub_enable,
-  input  logic [7:0]                scrub_interval,
-  input  logic [PORT_ADDR_BITS-1:0] scrub_limit,
+  // Configuration from the register block
+  input  logic [3:0]                cfg_retry_limit,
+  input  logic                      cfg_scrub_enable,
+  input  logic [7:0]                cfg_scrub_interval,
+  input  logic [PORT_ADDR_BITS-1:0] cfg_scrub_limit,
   input  logic                      issue_hold,
 
-  // Host commands
-  input  logic                      cmd_waiting,
-  input  logic                      cmd_accept,
-  input  logic                      cmd_write,
-  input  logic                      cmd_partial,
-  input  logic [PORT_ADDR_BITS-1:0] cmd_addr,
-  input  logic [TAG_BITS-1:0]       cmd_tag,
-  output logic                      can_read,
-  output logic                      can_write,
-  output logic                      can_partial,
-  output logic [ENTRY_BITS-1:0]     free_entry,
-  output logic [SLOT_BITS-1:0]      free_slot,
+  // Host commands from the distribution
+  input  logic                      host_cmd,
+  input  logic                      host_write,
+  input  logic                      host_partial,
+  input  logic [PORT_ADDR_BITS-1:0] host_addr,
+  input  logic [TAG_BITS-1:0]       host_tag,
+
+  // Credits returned to the distribution
+  output logic [1:0]                credit_slot,
+  output logic                      credit_entry,
+  output logic                      credit_log,
 
   // Requests to the partition
   output logic                      req_valid,
@@ -59,6 +58,10 @@ module raim_order
   // Write-merge buffer
   output logic [SLOTS-1:0]          slot_final,
   output logic [SLOTS-1:0]          slot_uncorr,
+  output logic                      write_push,
+  output logic                      write_partial,
+  output logic [SLOT_BITS-1:0]      write_slot,
+  output logic [ENTRY_BITS-1:0]     write_entry,
   input  logic                      fill_done,
   input  logic [ENTRY_BITS-1:0]     fill_entry,
   input  logic                      fill_frees_slot,
@@ -81,6 +84,61 @@ module raim_order
   output logic                      write_lost,
   output logic [PORT_ADDR_BITS-1:0] error_addr
 );
+
+  // --------------------------------------------------------------------------
+  // Arrival registers
+  // --------------------------------------------------------------------------
+
+  logic [3:0]                retry_limit;
+  logic                      scrub_enable;
+  logic [7:0]                scrub_interval;
+  logic [PORT_ADDR_BITS-1:0] scrub_limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_limit    <= 4'd2;
+      scrub_enable   <= 1'b0;
+      scrub_interval <= '0;
+      scrub_limit    <= '0;
+    end else begin
+      retry_limit    <= cfg_retry_limit;
+      scrub_enable   <= cfg_scrub_enable;
+      scrub_interval <= cfg_scrub_interval;
+      scrub_limit    <= cfg_scrub_limit;
+    end
+  end
+
+  // A command that arrives is taken in the same cycle: the distribution
+  // sends only what the port's credits cover.
+  logic                      cmd_accept;
+  logic                      cmd_write;
+  logic                      cmd_partial;
+  logic [PORT_ADDR_BITS-1:0] cmd_addr;
+  logic [TAG_BITS-1:0]       cmd_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_accept <= 1'b0;
+    end else begin
+      cmd_accept <= host_cmd;
+    end
+  end
+
+  logic arrival_clk;
+
+  raim_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (host_cmd),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    cmd_write   <= host_write;
+    cmd_partial <= host_partial;
+    cmd_addr    <= host_addr;
+    cmd_tag     <= host_tag;
+  end
 
   // Tables are indexed by tag index: 0..15 write entries, 16..23 read slots.
   localparam int TAG_INDEX = $clog2(TAGS);
@@ -135,8 +193,10 @@ module raim_order
   // Free entries and slots
   // --------------------------------------------------------------------------
 
-  logic entry_free_any;
-  logic slot_free_any;
+  logic                  entry_free_any;
+  logic                  slot_free_any;
+  logic [ENTRY_BITS-1:0] free_entry;
+  logic [SLOT_BITS-1:0]  free_slot;
 
   always_comb begin
     entry_free_any = 1'b0;
@@ -169,6 +229,7 @@ module raim_order
   // item while the link is down, so lost requests are sent again in order.
   logic [REQ_TAG_BITS-1:0] log_tag  [LOG_DEPTH];
   logic [LOG_DEPTH-1:0]    log_live;
+  logic [LOG_DEPTH-1:0]    log_scrub;
   logic [LOG_BITS:0]       log_head;
   logic [LOG_BITS:0]       log_walk;
   logic [LOG_BITS:0]       log_tail;
@@ -181,16 +242,12 @@ module raim_order
 
   assign log_used = log_tail - log_head;
 
-  // Room checks for the command in the pin register
+  // Room for one more log item, for the scrub
   logic room_one;
   logic room_two;
 
   assign room_one = !second_pending && (log_used <= (LOG_BITS + 1)'(LOG_DEPTH - 1));
-  assign room_two = !second_pending && (log_used <= (LOG_BITS + 1)'(LOG_DEPTH - 2));
-
-  assign can_read    = room_one && slot_free_any;
-  assign can_write   = room_one && entry_free_any;
-  assign can_partial = room_two && slot_free_any && entry_free_any;
+  assign room_two = log_used <= (LOG_BITS + 1)'(LOG_DEPTH - 2);
 
   // Final answers retire their log item
   logic                    kill_line;
@@ -215,7 +272,8 @@ module raim_order
 
   always_ff @(posedge clk) begin
     if (push) begin
-      log_tag[log_tail[LOG_BITS-1:0]] <= push_tag;
+      log_tag[log_tail[LOG_BITS-1:0]]   <= push_tag;
+      log_scrub[log_tail[LOG_BITS-1:0]] <= push_scrub;
     end
   end
 
@@ -325,7 +383,6 @@ module raim_order
 
   assign read_index = log_error ? log_index : pick_index;
   assign read_addr  = line_addr[read_index];
-  assign error_addr = read_addr;
 
   // Candidate, held while offered
   logic                      cand_valid;
@@ -430,6 +487,10 @@ module raim_order
   assign send_entry = cand_tag[ENTRY_BITS-1:0];
 
   // Walk pointer and head
+  logic head_pass;
+
+  assign head_pass = (log_head != log_walk) && !log_live[log_head[LOG_BITS-1:0]];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       log_head <= '0;
@@ -439,7 +500,7 @@ module raim_order
       if (push) begin
         log_tail <= log_tail + 1'b1;
       end
-      if (log_head != log_walk && !log_live[log_head[LOG_BITS-1:0]]) begin
+      if (head_pass) begin
         log_head <= log_head + 1'b1;
       end
       if (link_down) begin
@@ -518,13 +579,36 @@ module raim_order
     retry_held[slot_index(scrub_slot)] = scrub_reading && scrub_match;
   end
 
+  // The scrub's reserve: one slot, one entry and two log items, which the
+  // host is never credited. A scrub read is queued only when the whole
+  // reserve is free, so the host's share of each table is always there for
+  // the commands already on their way.
+  logic [ENTRIES-1:0] entry_scrub;
+  logic               scrub_slot_held;
+  logic               scrub_entry_held;
+  logic [1:0]         scrub_items;
+  logic               reserve_free;
+
+  always_comb begin
+    scrub_slot_held = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (busy[slot_index(SLOT_BITS'(i))] && slot_kind[i] == KIND_SCRUB) begin
+        scrub_slot_held = 1'b1;
+      end
+    end
+  end
+
+  assign scrub_entry_held = |(busy[ENTRIES-1:0] & entry_scrub);
+  assign reserve_free     = !scrub_slot_held && !scrub_entry_held && (scrub_items == 2'd0) &&
+                            slot_free_any && entry_free_any;
+
   // Start when idle, then queue the read once no pending write matches. A
-  // host command in the pin register goes first, which also keeps the late
-  // acceptance out of the scrub's own queue decisions.
+  // host command arriving goes first, which also keeps the acceptance out of
+  // the scrub's own queue decisions.
   assign scrub_start = scrub_enable && (scrub_state == SCRUB_IDLE) && (scrub_wait >= scrub_interval) &&
-                       !scrub_advance && !cmd_waiting && (log_walk == log_tail) && link_up && !issue_hold;
-  assign scrub_issue = scrub_enable && (scrub_state == SCRUB_MATCH) && !scrub_match && !cmd_waiting && room_one &&
-                       slot_free_any && entry_free_any && link_up && !issue_hold;
+                       !scrub_advance && !cmd_accept && (log_walk == log_tail) && link_up && !issue_hold;
+  assign scrub_issue = scrub_enable && (scrub_state == SCRUB_MATCH) && !scrub_match && !cmd_accept && room_one &&
+                       reserve_free && link_up && !issue_hold;
 
   assign scrub_final = scrub_reading && line_final && (line_slot == scrub_slot);
   assign scrub_keep  = scrub_final && (line_result == RD_CORRECTED) && !scrub_dirty && !scrub_hit;
@@ -533,7 +617,7 @@ module raim_order
   // write-back, and the slot and entry are freed in the same cycle. Once the
   // write-back is queued, a later write waits for it like any younger command.
   assign scrub_drop = (scrub_state == SCRUB_PUSH) && scrub_hit;
-  assign scrub_push = (scrub_state == SCRUB_PUSH) && !cmd_waiting && room_one;
+  assign scrub_push = (scrub_state == SCRUB_PUSH) && !cmd_accept && room_one;
 
   assign scrub_end = (scrub_final && !scrub_keep) || scrub_drop || (scrub_state == SCRUB_COPY && copy_ack);
 
@@ -616,7 +700,12 @@ module raim_order
   // --------------------------------------------------------------------------
 
   // A partial write takes two items, its merge read and then its write, in
-  // consecutive cycles. Commands are accepted at most every other cycle.
+  // consecutive cycles. The distribution sends no command to this port in
+  // the cycle after a partial write.
+  logic push_scrub;
+
+  assign push_scrub = !second_pending && !cmd_accept && (scrub_issue || scrub_push);
+
   always_comb begin
     push     = 1'b1;
     push_tag = '0;
@@ -684,6 +773,56 @@ module raim_order
   always_ff @(posedge clk) begin
     if (cmd_accept && !cmd_write) begin
       return_slot[return_tail[SLOT_BITS-1:0]] <= free_slot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Writes for the write-merge buffer
+  // --------------------------------------------------------------------------
+
+  assign write_push    = cmd_accept && cmd_write;
+  assign write_partial = cmd_partial;
+  assign write_slot    = free_slot;
+  assign write_entry   = free_entry;
+
+  // --------------------------------------------------------------------------
+  // Credits and the scrub's reserve
+  // --------------------------------------------------------------------------
+
+  // Only the host's own slots, entries and log items are credited back: a
+  // drained read, a merged partial write's old line, a write's final
+  // acknowledge and a log item that the head has passed.
+  logic merge_freed;
+  logic wack_host;
+
+  assign merge_freed = fill_done && fill_frees_slot && (slot_kind[fill_slot] == KIND_MERGE);
+  assign wack_host   = wack_final && !entry_scrub[wack_index[ENTRY_BITS-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_slot  <= '0;
+      credit_entry <= 1'b0;
+      credit_log   <= 1'b0;
+      scrub_items  <= '0;
+    end else begin
+      credit_slot  <= 2'(drain_done) + 2'(merge_freed);
+      credit_entry <= wack_host;
+      credit_log   <= head_pass && !log_scrub[log_head[LOG_BITS-1:0]];
+      scrub_items  <= scrub_items + 2'(push && push_scrub) -
+                      2'(head_pass && log_scrub[log_head[LOG_BITS-1:0]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_scrub <= '0;
+    end else begin
+      if (cmd_accept && cmd_write) begin
+        entry_scrub[free_entry] <= 1'b0;
+      end
+      if (scrub_issue) begin
+        entry_scrub[free_entry] <= 1'b1;
+      end
     end
   end
 
@@ -896,7 +1035,7 @@ module raim_order
     logic [PORT_ADDR_BITS-1:0] stored;
 
     always_ff @(posedge addr_clk) begin
-      stored <= cmd_waiting ? cmd_addr : scrub_addr;
+      stored <= cmd_accept ? cmd_addr : scrub_addr;
     end
 
     assign line_addr[i] = stored;
@@ -906,15 +1045,45 @@ module raim_order
   // Events
   // --------------------------------------------------------------------------
 
-  // Events leave one cycle after the answer, together with the address
-  // that the table's read port gives for an error.
+  // Events are ready one cycle after the answer, together with the address
+  // that the table's read port gives for an error, and leave from a register
+  // one cycle later.
   logic [1:0] final_kind;
   logic       event_uncorr;
   logic       event_lost;
+  logic       corrected_now;
+  logic       uncorr_now;
+  logic       repeat_now;
+  logic       read_uncorr_now;
+  logic       scrub_uncorr_now;
+  logic       poison_now;
+  logic       lost_now;
 
   assign final_kind   = slot_kind[line_slot];
   assign event_uncorr = line_final && (line_result == RD_UNCORR);
   assign event_lost   = wack_final && !answer_wack_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_now    <= 1'b0;
+      uncorr_now       <= 1'b0;
+      repeat_now       <= 1'b0;
+      read_uncorr_now  <= 1'b0;
+      scrub_uncorr_now <= 1'b0;
+      poison_now       <= 1'b0;
+      lost_now         <= 1'b0;
+      log_error        <= 1'b0;
+    end else begin
+      corrected_now    <= line_final && (line_result == RD_CORRECTED);
+      uncorr_now       <= event_uncorr;
+      repeat_now       <= line_retry;
+      read_uncorr_now  <= event_uncorr && (final_kind == KIND_HOST);
+      scrub_uncorr_now <= event_uncorr && (final_kind == KIND_SCRUB);
+      poison_now       <= event_uncorr && (final_kind == KIND_MERGE);
+      lost_now         <= event_lost;
+      log_error        <= event_uncorr || event_lost;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -925,17 +1094,19 @@ module raim_order
       scrub_uncorr   <= 1'b0;
       poison_written <= 1'b0;
       write_lost     <= 1'b0;
-      log_error      <= 1'b0;
     end else begin
-      line_corrected <= line_final && (line_result == RD_CORRECTED);
-      line_uncorr    <= event_uncorr;
-      read_repeat    <= line_retry;
-      read_uncorr    <= event_uncorr && (final_kind == KIND_HOST);
-      scrub_uncorr   <= event_uncorr && (final_kind == KIND_SCRUB);
-      poison_written <= event_uncorr && (final_kind == KIND_MERGE);
-      write_lost     <= event_lost;
-      log_error      <= event_uncorr || event_lost;
+      line_corrected <= corrected_now;
+      line_uncorr    <= uncorr_now;
+      read_repeat    <= repeat_now;
+      read_uncorr    <= read_uncorr_now;
+      scrub_uncorr   <= scrub_uncorr_now;
+      poison_written <= poison_now;
+      write_lost     <= lost_now;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    error_addr <= read_addr;
   end
 
   always_ff @(posedge clk) begin
@@ -974,5 +1145,13 @@ module raim_order
 
   one_push_source: assert property (@(posedge clk) disable iff (!rst_n)
     !(second_pending && (cmd_accept || scrub_issue)));
+
+  // A command reaches the slice only with a free slot, entry and log place
+  credited_command_fits: assert property (@(posedge clk) disable iff (!rst_n)
+    cmd_accept |-> (slot_free_any || (cmd_write && !cmd_partial)) && (entry_free_any || !cmd_write) &&
+                   (cmd_partial ? room_two : (log_used <= (LOG_BITS + 1)'(LOG_DEPTH - 1))));
+
+  scrub_within_reserve: assert property (@(posedge clk) disable iff (!rst_n)
+    scrub_items <= 2'd2);
 
 endmodule

@@ -6,9 +6,9 @@ module raim_rate_switch (
   input  logic clk,
   input  logic rst_n,
 
-  // Requested rate and the rate in use
-  input  logic rate_written,
-  input  logic rate_request,
+  // Rate request from the register block, and the rate in use
+  input  logic cfg_rate_write,
+  input  logic cfg_rate,
   input  logic rate_now,
 
   // Port state
@@ -34,6 +34,37 @@ module raim_rate_switch (
   rate_state_t state;
   logic [1:0]  quiet_cycles;
 
+  // A request arrives as a strobe with its value and is kept until the port
+  // runs at that rate. A core reset clears it, and never starts a switch.
+  logic request_write;
+  logic request_rate;
+  logic target_valid;
+  logic target;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_write <= 1'b0;
+    end else begin
+      request_write <= cfg_rate_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_rate <= cfg_rate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_valid <= 1'b0;
+      target       <= 1'b0;
+    end else if (request_write) begin
+      target_valid <= 1'b1;
+      target       <= request_rate;
+    end else if (state == RATE_IDLE && target_valid && target == rate_now) begin
+      target_valid <= 1'b0;
+    end
+  end
+
   // link_idle comes from partition registers and can lag a request that was
   // just taken, so it must hold for four cycles with nothing waiting.
   always_ff @(posedge clk) begin
@@ -45,9 +76,9 @@ module raim_rate_switch (
       case (state)
         RATE_IDLE: begin
           quiet_cycles <= '0;
-          if (rate_written && (rate_request != rate_now)) begin
+          if (target_valid && (target != rate_now) && !request_write) begin
             state      <= RATE_DRAIN;
-            rate_value <= rate_request;
+            rate_value <= target;
           end
         end
         RATE_DRAIN: begin

@@ -19,8 +19,8 @@ module raim_regs
 
   // Configuration
   output logic [3:0]                            retry_limit,
-  output logic                                  rate_written,
-  output logic [PORTS-1:0]                      rate_request,
+  output logic                                  rate_write,
+  output logic [PORTS-1:0]                      rate_value,
   output logic [PORTS-1:0]                      mark_write,
   output logic [2:0]                            mark_value,
   output logic                                  scrub_enable,
@@ -28,20 +28,20 @@ module raim_regs
   output logic [PORT_ADDR_BITS-1:0]             scrub_limit,
 
   // Port state
-  input  logic [PORTS-1:0]                      rate_now,
-  input  logic [PORTS-1:0]                      rate_busy,
-  input  logic [PORTS-1:0][2:0]                 mark,
+  input  logic [PORTS-1:0]                      port_rate_now,
+  input  logic [PORTS-1:0]                      port_rate_busy,
+  input  logic [PORTS-1:0][2:0]                 port_mark,
 
   // Events
-  input  logic [PORTS-1:0]                      crc_event,
-  input  logic [PORTS-1:0]                      line_corrected,
-  input  logic [PORTS-1:0]                      line_uncorr,
-  input  logic [PORTS-1:0]                      read_repeat,
-  input  logic [PORTS-1:0]                      read_uncorr,
-  input  logic [PORTS-1:0]                      scrub_uncorr,
-  input  logic [PORTS-1:0]                      poison_written,
-  input  logic [PORTS-1:0]                      write_lost,
-  input  logic [PORTS-1:0][PORT_ADDR_BITS-1:0]  error_addr
+  input  logic [PORTS-1:0]                      port_crc_event,
+  input  logic [PORTS-1:0]                      port_line_corrected,
+  input  logic [PORTS-1:0]                      port_line_uncorr,
+  input  logic [PORTS-1:0]                      port_read_repeat,
+  input  logic [PORTS-1:0]                      port_read_uncorr,
+  input  logic [PORTS-1:0]                      port_scrub_uncorr,
+  input  logic [PORTS-1:0]                      port_poison_written,
+  input  logic [PORTS-1:0]                      port_write_lost,
+  input  logic [PORTS-1:0][PORT_ADDR_BITS-1:0]  port_error_addr
 );
 
   // --------------------------------------------------------------------------
@@ -60,6 +60,52 @@ module raim_regs
   localparam logic [7:0]  ADDR_COUNTERS    = 8'h0C;
   localparam int          COUNTERS         = 16;
   localparam logic [31:0] BLOCK_ID         = 32'h5241_494D;
+
+  // --------------------------------------------------------------------------
+  // Arrival registers
+  // --------------------------------------------------------------------------
+
+  logic [PORTS-1:0]                     rate_now;
+  logic [PORTS-1:0]                     rate_busy;
+  logic [PORTS-1:0][2:0]                mark;
+  logic [PORTS-1:0]                     crc_event;
+  logic [PORTS-1:0]                     line_corrected;
+  logic [PORTS-1:0]                     line_uncorr;
+  logic [PORTS-1:0]                     read_repeat;
+  logic [PORTS-1:0]                     read_uncorr;
+  logic [PORTS-1:0]                     scrub_uncorr;
+  logic [PORTS-1:0]                     poison_written;
+  logic [PORTS-1:0]                     write_lost;
+  logic [PORTS-1:0][PORT_ADDR_BITS-1:0] error_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_event      <= '0;
+      line_corrected <= '0;
+      line_uncorr    <= '0;
+      read_repeat    <= '0;
+      read_uncorr    <= '0;
+      scrub_uncorr   <= '0;
+      poison_written <= '0;
+      write_lost     <= '0;
+    end else begin
+      crc_event      <= port_crc_event;
+      line_corrected <= port_line_corrected;
+      line_uncorr    <= port_line_uncorr;
+      read_repeat    <= port_read_repeat;
+      read_uncorr    <= port_read_uncorr;
+      scrub_uncorr   <= port_scrub_uncorr;
+      poison_written <= port_poison_written;
+      write_lost     <= port_write_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rate_now   <= port_rate_now;
+    rate_busy  <= port_rate_busy;
+    mark       <= port_mark;
+    error_addr <= port_error_addr;
+  end
 
   // --------------------------------------------------------------------------
   // Handshake
@@ -117,13 +163,15 @@ module raim_regs
   // Configuration registers
   // --------------------------------------------------------------------------
 
-  logic [PORTS-1:0] rate_reg;
+  logic             rate_written;
+  logic [PORTS-1:0] rate_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_limit    <= 4'd2;
       rate_written   <= 1'b0;
-      rate_reg       <= '0;
+      rate_write     <= 1'b0;
+      rate_value     <= '0;
       scrub_enable   <= 1'b0;
       scrub_interval <= '0;
       scrub_limit    <= '0;
@@ -131,9 +179,10 @@ module raim_regs
       if (write_select[ADDR_RETRY_LIMIT[4:0]]) begin
         retry_limit <= reg_wdata[3:0];
       end
+      rate_write <= write_select[ADDR_RATE[4:0]];
       if (write_select[ADDR_RATE[4:0]]) begin
         rate_written <= 1'b1;
-        rate_reg     <= reg_wdata[PORTS-1:0];
+        rate_value   <= reg_wdata[PORTS-1:0];
       end
       if (write_select[ADDR_SCRUB_CTRL[4:0]]) begin
         scrub_enable   <= reg_wdata[0];
@@ -146,8 +195,9 @@ module raim_regs
   end
 
   // The rate lives in the link domain, so until RATE is written it reads as
-  // the rate that each port runs at.
-  assign rate_request = rate_written ? rate_reg : rate_now;
+  // the rate that each port runs at. A write goes to the ports as a strobe
+  // with its value.
+  assign rate_request = rate_written ? rate_value : rate_now;
 
   // Mark writes go straight to the partitions
   always_ff @(posedge clk) begin

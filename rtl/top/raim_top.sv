@@ -176,20 +176,29 @@ module raim_top
   // --------------------------------------------------------------------------
 
   // The partitions raise flush_busy a few cycles after their own reset
-  // synchronizers release, so it is read only after eight cycles.
+  // synchronizers release, and it passes two registers on its way here, so
+  // it is read only after ten cycles.
+  localparam logic [3:0] SETTLE_CYCLES = 4'd10;
+
   logic [PORTS-1:0] flush_busy;
-  logic [2:0]       settle;
+  logic [PORTS-1:0] flush_busy_slice;
+  logic [PORTS-1:0] flush_busy_seen;
+  logic [3:0]       settle;
   logic             enable;
+
+  always_ff @(posedge clk) begin
+    flush_busy_seen <= flush_busy_slice;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle <= '0;
       enable <= 1'b0;
     end else begin
-      if (settle != 3'd7) begin
+      if (settle != SETTLE_CYCLES) begin
         settle <= settle + 1'b1;
       end
-      if (settle == 3'd7 && flush_busy == '0) begin
+      if (settle == SETTLE_CYCLES && flush_busy_seen == '0) begin
         enable <= 1'b1;
       end
     end
@@ -245,6 +254,7 @@ module raim_top
   logic [PORTS-1:0][REQ_TAG_BITS-1:0]   wack_tag;
   logic [PORTS-1:0]                     wack_ok;
   logic [PORTS-1:0]                     cfg_mark_write;
+  logic [PORTS-1:0][2:0]                cfg_mark;
   logic [PORTS-1:0]                     cfg_hold_mark;
   logic [PORTS-1:0]                     rate_set;
   logic [PORTS-1:0]                     rate_value;
@@ -294,13 +304,18 @@ module raim_top
   // --------------------------------------------------------------------------
 
   logic [3:0]                           retry_limit;
-  logic                                 rate_written;
+  logic                                 rate_write;
   logic [PORTS-1:0]                     rate_request;
+  logic [PORTS-1:0]                     mark_write;
   logic [2:0]                           mark_value;
   logic                                 scrub_enable;
   logic [7:0]                           scrub_interval;
   logic [PORT_ADDR_BITS-1:0]            scrub_limit;
   logic [PORTS-1:0]                     rate_busy;
+  logic [PORTS-1:0]                     rate_now_slice;
+  logic [PORTS-1:0]                     rate_busy_slice;
+  logic [PORTS-1:0][2:0]                mark_slice;
+  logic [PORTS-1:0]                     crc_event_slice;
   logic [PORTS-1:0]                     line_corrected;
   logic [PORTS-1:0]                     line_uncorr;
   logic [PORTS-1:0]                     read_repeat;
@@ -320,26 +335,26 @@ module raim_top
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
-    .retry_limit    (retry_limit),
-    .rate_written   (rate_written),
-    .rate_request   (rate_request),
-    .mark_write     (cfg_mark_write),
-    .mark_value     (mark_value),
-    .scrub_enable   (scrub_enable),
-    .scrub_interval (scrub_interval),
-    .scrub_limit    (scrub_limit),
-    .rate_now       (rate_now),
-    .rate_busy      (rate_busy),
-    .mark           (mark),
-    .crc_event      (crc_event),
-    .line_corrected (line_corrected),
-    .line_uncorr    (line_uncorr),
-    .read_repeat    (read_repeat),
-    .read_uncorr    (read_uncorr),
-    .scrub_uncorr   (scrub_uncorr),
-    .poison_written (poison_written),
-    .write_lost     (write_lost),
-    .error_addr     (error_addr)
+    .retry_limit         (retry_limit),
+    .rate_write          (rate_write),
+    .rate_value          (rate_request),
+    .mark_write          (mark_write),
+    .mark_value          (mark_value),
+    .scrub_enable        (scrub_enable),
+    .scrub_interval      (scrub_interval),
+    .scrub_limit         (scrub_limit),
+    .port_rate_now       (rate_now_slice),
+    .port_rate_busy      (rate_busy_slice),
+    .port_mark           (mark_slice),
+    .port_crc_event      (crc_event_slice),
+    .port_line_corrected (line_corrected),
+    .port_line_uncorr    (line_uncorr),
+    .port_read_repeat    (read_repeat),
+    .port_read_uncorr    (read_uncorr),
+    .port_scrub_uncorr   (scrub_uncorr),
+    .port_poison_written (poison_written),
+    .port_write_lost     (write_lost),
+    .port_error_addr     (error_addr)
   );
 
   // --------------------------------------------------------------------------
@@ -390,7 +405,7 @@ module raim_top
     .wack_tag       (wack_tag[0]),
     .wack_ok        (wack_ok[0]),
     .cfg_mark_write (cfg_mark_write[0]),
-    .cfg_mark       (mark_value),
+    .cfg_mark       (cfg_mark[0]),
     .cfg_hold_mark  (cfg_hold_mark[0]),
     .rate_set       (rate_set[0]),
     .rate_value     (rate_value[0]),
@@ -446,7 +461,7 @@ module raim_top
     .wack_tag       (wack_tag[1]),
     .wack_ok        (wack_ok[1]),
     .cfg_mark_write (cfg_mark_write[1]),
-    .cfg_mark       (mark_value),
+    .cfg_mark       (cfg_mark[1]),
     .cfg_hold_mark  (cfg_hold_mark[1]),
     .rate_set       (rate_set[1]),
     .rate_value     (rate_value[1]),
@@ -502,7 +517,7 @@ module raim_top
     .wack_tag       (wack_tag[2]),
     .wack_ok        (wack_ok[2]),
     .cfg_mark_write (cfg_mark_write[2]),
-    .cfg_mark       (mark_value),
+    .cfg_mark       (cfg_mark[2]),
     .cfg_hold_mark  (cfg_hold_mark[2]),
     .rate_set       (rate_set[2]),
     .rate_value     (rate_value[2]),
@@ -558,7 +573,7 @@ module raim_top
     .wack_tag       (wack_tag[3]),
     .wack_ok        (wack_ok[3]),
     .cfg_mark_write (cfg_mark_write[3]),
-    .cfg_mark       (mark_value),
+    .cfg_mark       (cfg_mark[3]),
     .cfg_hold_mark  (cfg_hold_mark[3]),
     .rate_set       (rate_set[3]),
     .rate_value     (rate_value[3]),
@@ -574,22 +589,16 @@ module raim_top
   // Host command and write-data channels
   // --------------------------------------------------------------------------
 
-  logic [PORTS-1:0]                     can_read;
-  logic [PORTS-1:0]                     can_write;
-  logic [PORTS-1:0]                     can_partial;
-  logic [PORTS-1:0][ENTRY_BITS-1:0]     free_entry;
-  logic [PORTS-1:0][SLOT_BITS-1:0]      free_slot;
-  logic [PORTS-1:0]                     cmd_waiting;
-  logic [PORTS-1:0]                     cmd_accept;
+  logic [PORTS-1:0][1:0]                credit_slot;
+  logic [PORTS-1:0]                     credit_entry;
+  logic [PORTS-1:0]                     credit_log;
+  logic [PORTS-1:0]                     cmd_valid;
   logic                                 cmd_write;
   logic                                 cmd_partial;
   logic [PORT_ADDR_BITS-1:0]            cmd_addr;
   logic [TAG_BITS-1:0]                  cmd_tag;
   logic                                 queue_push;
   logic [1:0]                           queue_port;
-  logic [ENTRY_BITS-1:0]                queue_entry;
-  logic [SLOT_BITS-1:0]                 queue_slot;
-  logic                                 queue_partial;
   logic                                 queue_space;
 
   raim_host_cmd u_host_cmd (
@@ -602,68 +611,43 @@ module raim_top
     .host_cmd_partial (host_cmd_partial),
     .host_cmd_addr    (host_cmd_addr),
     .host_cmd_tag     (host_cmd_tag),
-    .port_can_read    (can_read),
-    .port_can_write   (can_write),
-    .port_can_partial (can_partial),
-    .port_free_entry  (free_entry),
-    .port_free_slot   (free_slot),
+    .credit_slot      (credit_slot),
+    .credit_entry     (credit_entry),
+    .credit_log       (credit_log),
     .queue_space      (queue_space),
-    .cmd_waiting      (cmd_waiting),
-    .cmd_accept       (cmd_accept),
+    .cmd_valid        (cmd_valid),
     .cmd_write        (cmd_write),
     .cmd_partial      (cmd_partial),
     .cmd_addr         (cmd_addr),
     .cmd_tag          (cmd_tag),
     .queue_push       (queue_push),
-    .queue_port       (queue_port),
-    .queue_entry      (queue_entry),
-    .queue_slot       (queue_slot),
-    .queue_partial    (queue_partial)
+    .queue_port       (queue_port)
   );
 
-  logic [PORTS-1:0]                     head_valid;
-  logic [ENTRY_BITS-1:0]                head_entry;
-  logic [SLOT_BITS-1:0]                 head_slot;
-  logic                                 head_partial;
-  logic [PORTS-1:0]                     merge_ready;
-  logic [PORTS-1:0]                     merge_poison;
-  logic [PORTS-1:0]                     merge_start;
-  logic [PORTS-1:0]                     h0_valid;
-  logic [BEAT_INDEX-1:0]                h0_beat;
-  logic [PORTS-1:0]                     h1_valid;
-  logic [BEAT_INDEX-1:0]                h1_beat;
-  logic [DATA_BITS-1:0]                 h1_data;
-  logic [15:0]                          h1_be;
+  logic [PORTS-1:0]                     line_offer;
+  logic [PORTS-1:0]                     beat_early;
+  logic [BEAT_INDEX-1:0]                beat_early_index;
+  logic [DATA_BITS-1:0]                 beat_data;
+  logic [15:0]                          beat_be;
 
   raim_host_wr u_host_wr (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .enable        (enable),
-    .host_wr_valid (host_wr_valid),
-    .host_wr_ready (host_wr_ready_q),
-    .host_wr_data  (host_wr_data),
-    .host_wr_be    (host_wr_be),
-    .host_wr_last  (host_wr_last),
-    .queue_push    (queue_push),
-    .queue_port    (queue_port),
-    .queue_entry   (queue_entry),
-    .queue_slot    (queue_slot),
-    .queue_partial (queue_partial),
-    .queue_space   (queue_space),
-    .head_valid    (head_valid),
-    .head_entry    (head_entry),
-    .head_slot     (head_slot),
-    .head_partial  (head_partial),
-    .merge_ready   (merge_ready),
-    .merge_poison  (merge_poison),
-    .merge_start   (merge_start),
-    .h0_valid      (h0_valid),
-    .h0_beat       (h0_beat),
-    .h1_valid      (h1_valid),
-    .h1_beat       (h1_beat),
-    .h1_data       (h1_data),
-    .h1_be         (h1_be)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .enable           (enable),
+    .host_wr_valid    (host_wr_valid),
+    .host_wr_ready    (host_wr_ready_q),
+    .host_wr_data     (host_wr_data),
+    .host_wr_be       (host_wr_be),
+    .host_wr_last     (host_wr_last),
+    .queue_push       (queue_push),
+    .queue_port       (queue_port),
+    .queue_space      (queue_space),
+    .line_offer       (line_offer),
+    .beat_early       (beat_early),
+    .beat_early_index (beat_early_index),
+    .beat_data        (beat_data),
+    .beat_be          (beat_be)
   );
 
   // --------------------------------------------------------------------------
@@ -696,26 +680,28 @@ module raim_top
     logic [ENTRY_BITS-1:0]     send_entry;
     logic                      send_idle;
 
+    logic                      write_push;
+    logic                      write_partial;
+    logic [SLOT_BITS-1:0]      write_slot;
+    logic [ENTRY_BITS-1:0]     write_entry;
+
     raim_order u_order (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .scan_en         (scan_en),
-      .retry_limit     (retry_limit),
-      .scrub_enable    (scrub_enable),
-      .scrub_interval  (scrub_interval),
-      .scrub_limit     (scrub_limit),
-      .issue_hold      (issue_hold),
-      .cmd_waiting     (cmd_waiting[p]),
-      .cmd_accept      (cmd_accept[p]),
-      .cmd_write       (cmd_write),
-      .cmd_partial     (cmd_partial),
-      .cmd_addr        (cmd_addr),
-      .cmd_tag         (cmd_tag),
-      .can_read        (can_read[p]),
-      .can_write       (can_write[p]),
-      .can_partial     (can_partial[p]),
-      .free_entry      (free_entry[p]),
-      .free_slot       (free_slot[p]),
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .cfg_retry_limit    (retry_limit),
+      .cfg_scrub_enable   (scrub_enable),
+      .cfg_scrub_interval (scrub_interval),
+      .cfg_scrub_limit    (scrub_limit),
+      .issue_hold         (issue_hold),
+      .host_cmd           (cmd_valid[p]),
+      .host_write         (cmd_write),
+      .host_partial       (cmd_partial),
+      .host_addr          (cmd_addr),
+      .host_tag           (cmd_tag),
+      .credit_slot        (credit_slot[p]),
+      .credit_entry       (credit_entry[p]),
+      .credit_log         (credit_log[p]),
       .req_valid       (req_valid[p]),
       .req_ready       (req_ready[p]),
       .req_write       (req_write[p]),
@@ -738,6 +724,10 @@ module raim_top
       .drain_done_slot (drain_done_slot),
       .slot_final      (slot_final),
       .slot_uncorr     (slot_uncorr),
+      .write_push      (write_push),
+      .write_partial   (write_partial),
+      .write_slot      (write_slot),
+      .write_entry     (write_entry),
       .fill_done       (fill_done),
       .fill_entry      (fill_entry),
       .fill_frees_slot (fill_frees_slot),
@@ -797,23 +787,20 @@ module raim_top
 
     // Write-merge buffer
     raim_write_merge u_write_merge (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .head_valid      (head_valid[p]),
-      .head_partial    (head_partial),
-      .head_slot       (head_slot),
-      .head_entry      (head_entry),
-      .merge_ready     (merge_ready[p]),
-      .merge_poison    (merge_poison[p]),
-      .merge_start     (merge_start[p]),
-      .slot_final      (slot_final),
-      .slot_uncorr     (slot_uncorr),
-      .h0_valid        (h0_valid[p]),
-      .h0_beat         (h0_beat),
-      .h1_valid        (h1_valid[p]),
-      .h1_beat         (h1_beat),
-      .h1_data         (h1_data),
-      .h1_be           (h1_be),
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .write_push       (write_push),
+      .write_partial    (write_partial),
+      .write_slot       (write_slot),
+      .write_entry      (write_entry),
+      .line_offer       (line_offer[p]),
+      .slot_final       (slot_final),
+      .slot_uncorr      (slot_uncorr),
+      .beat_early       (beat_early[p]),
+      .beat_early_index (beat_early_index),
+      .beat_data        (beat_data),
+      .beat_be          (beat_be),
       .lock_request    (lock_request),
       .lock_grant      (lock_grant),
       .old_read        (old_read),
@@ -840,8 +827,8 @@ module raim_top
     raim_rate_switch u_rate_switch (
       .clk             (clk),
       .rst_n           (rst_n),
-      .rate_written    (rate_written),
-      .rate_request    (rate_request[p]),
+      .cfg_rate_write  (rate_write),
+      .cfg_rate        (rate_request[p]),
       .rate_now        (rate_now[p]),
       .link_idle       (link_idle[p]),
       .request_pending (req_valid[p]),
@@ -851,6 +838,26 @@ module raim_top
       .rate_value      (rate_value[p]),
       .busy            (rate_busy[p])
     );
+
+    // Mark writes on their way to the partition, and port state on its way
+    // to the register block and the clean-up
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cfg_mark_write[p]  <= 1'b0;
+        crc_event_slice[p] <= 1'b0;
+      end else begin
+        cfg_mark_write[p]  <= mark_write[p];
+        crc_event_slice[p] <= crc_event[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      cfg_mark[p]         <= mark_value;
+      rate_now_slice[p]   <= rate_now[p];
+      rate_busy_slice[p]  <= rate_busy[p];
+      mark_slice[p]       <= mark[p];
+      flush_busy_slice[p] <= flush_busy[p];
+    end
 
   end
 

@@ -13,6 +13,12 @@ package raim_top_pkg;
   localparam int LOG_DEPTH  = 16;
   localparam int WDQ_DEPTH  = 4;
 
+  // Host share of each port's tables: the scrub keeps one slot, one entry and
+  // two log places for itself, which are never credited to the host.
+  localparam int HOST_SLOTS      = SLOTS - 1;
+  localparam int HOST_ENTRIES    = ENTRIES - 1;
+  localparam int HOST_LOG_PLACES = LOG_DEPTH - 2;
+
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int SLOT_BITS  = $clog2(SLOTS);
   localparam int LOG_BITS   = $clog2(LOG_DEPTH);

@@ -8,27 +8,24 @@ module raim_write_merge
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  // Head of the host write-data queue
-  input  logic                  head_valid,
-  input  logic                  head_partial,
-  input  logic [SLOT_BITS-1:0]  head_slot,
-  input  logic [ENTRY_BITS-1:0] head_entry,
-  output logic                  merge_ready,
-  output logic                  merge_poison,
-  input  logic                  merge_start,
+  // Writes in arrival order
+  input  logic                  write_push,
+  input  logic                  write_partial,
+  input  logic [SLOT_BITS-1:0]  write_slot,
+  input  logic [ENTRY_BITS-1:0] write_entry,
+  output logic                  line_offer,
 
   // Old-line state from the ordering unit
   input  logic [SLOTS-1:0]      slot_final,
   input  logic [SLOTS-1:0]      slot_uncorr,
 
-  // Host beats: pin stage and merge stage
-  input  logic                  h0_valid,
-  input  logic [BEAT_INDEX-1:0] h0_beat,
-  input  logic                  h1_valid,
-  input  logic [BEAT_INDEX-1:0] h1_beat,
-  input  logic [DATA_BITS-1:0]  h1_data,
-  input  logic [15:0]           h1_be,
+  // Beat bus from the write-data channel
+  input  logic                  beat_early,
+  input  logic [BEAT_INDEX-1:0] beat_early_index,
+  input  logic [DATA_BITS-1:0]  beat_data,
+  input  logic [15:0]           beat_be,
 
   // Read-return buffer
   output logic                  lock_request,
@@ -60,6 +57,92 @@ module raim_write_merge
 );
 
   // --------------------------------------------------------------------------
+  // Write queue
+  // --------------------------------------------------------------------------
+
+  localparam int QUEUE_BITS = $clog2(WDQ_DEPTH);
+
+  logic                  queue_partial_q [WDQ_DEPTH];
+  logic [SLOT_BITS-1:0]  queue_slot_q    [WDQ_DEPTH];
+  logic [ENTRY_BITS-1:0] queue_entry_q   [WDQ_DEPTH];
+  logic [QUEUE_BITS:0]   queue_head;
+  logic [QUEUE_BITS:0]   queue_tail;
+  logic                  queue_pop;
+  logic                  head_valid;
+  logic                  head_partial;
+  logic [SLOT_BITS-1:0]  head_slot;
+  logic [ENTRY_BITS-1:0] head_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+    end else begin
+      if (write_push) begin
+        queue_tail <= queue_tail + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_push) begin
+      queue_partial_q[queue_tail[QUEUE_BITS-1:0]] <= write_partial;
+      queue_slot_q[queue_tail[QUEUE_BITS-1:0]]    <= write_slot;
+      queue_entry_q[queue_tail[QUEUE_BITS-1:0]]   <= write_entry;
+    end
+  end
+
+  assign head_valid   = (queue_head != queue_tail);
+  assign head_partial = queue_partial_q[queue_head[QUEUE_BITS-1:0]];
+  assign head_slot    = queue_slot_q[queue_head[QUEUE_BITS-1:0]];
+  assign head_entry   = queue_entry_q[queue_head[QUEUE_BITS-1:0]];
+
+  // --------------------------------------------------------------------------
+  // Beat arrival
+  // --------------------------------------------------------------------------
+
+  // The index arrives one cycle ahead of its data, which gives the old word
+  // of a partial write its read cycle.
+  logic                  early;
+  logic [BEAT_INDEX-1:0] early_index;
+  logic                  arrived;
+  logic [BEAT_INDEX-1:0] arrived_index;
+  logic [DATA_BITS-1:0]  arrived_data;
+  logic [15:0]           arrived_be;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early   <= 1'b0;
+      arrived <= 1'b0;
+    end else begin
+      early   <= beat_early;
+      arrived <= early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_index   <= beat_early_index;
+    arrived_index <= early_index;
+  end
+
+  logic arrival_clk;
+
+  raim_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (early),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrived_data <= beat_data;
+    arrived_be   <= beat_be;
+  end
+
+  // --------------------------------------------------------------------------
   // Fill sequencer
   // --------------------------------------------------------------------------
 
@@ -73,6 +156,7 @@ module raim_write_merge
   } fill_state_t;
 
   fill_state_t           state;
+  fill_state_t           state_next;
   logic [ENTRY_BITS-1:0] entry;
   logic [SLOT_BITS-1:0]  slot;
   logic                  partial;
@@ -83,56 +167,69 @@ module raim_write_merge
 
   logic                  head_old_final;
   logic                  head_old_uncorr;
+  logic                  host_write;
 
   assign head_old_final  = slot_final[head_slot];
   assign head_old_uncorr = slot_uncorr[head_slot];
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      FILL_IDLE: begin
+        if (copy_request) begin
+          state_next = FILL_COPY_LOCK;
+        end else if (head_valid && !head_partial) begin
+          state_next = FILL_READY;
+        end else if (head_valid && head_old_final) begin
+          state_next = head_old_uncorr ? FILL_READY : FILL_LOCK;
+        end
+      end
+      FILL_LOCK: begin
+        if (lock_grant) begin
+          state_next = FILL_READY;
+        end
+      end
+      FILL_READY: begin
+        if (early) begin
+          state_next = FILL_HOST;
+        end
+      end
+      FILL_HOST: begin
+        if (host_write && arrived_index == BEAT_INDEX'(LINE_BEATS - 1)) begin
+          state_next = FILL_IDLE;
+        end
+      end
+      FILL_COPY_LOCK: begin
+        if (lock_grant) begin
+          state_next = FILL_COPY;
+        end
+      end
+      FILL_COPY: begin
+        if (copy_beat == BEAT_INDEX'(LINE_BEATS - 1)) begin
+          state_next = FILL_IDLE;
+        end
+      end
+      default: begin
+        state_next = FILL_IDLE;
+      end
+    endcase
+  end
+
+  assign queue_pop = (state == FILL_IDLE) && !copy_request && (state_next != FILL_IDLE);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state     <= FILL_IDLE;
-      copy_beat <= '0;
+      state      <= FILL_IDLE;
+      copy_beat  <= '0;
+      line_offer <= 1'b0;
     end else begin
-      case (state)
-        FILL_IDLE: begin
-          if (copy_request) begin
-            state <= FILL_COPY_LOCK;
-          end else if (head_valid && !head_partial) begin
-            state <= FILL_READY;
-          end else if (head_valid && head_old_final) begin
-            state <= head_old_uncorr ? FILL_READY : FILL_LOCK;
-          end
-        end
-        FILL_LOCK: begin
-          if (lock_grant) begin
-            state <= FILL_READY;
-          end
-        end
-        FILL_READY: begin
-          if (merge_start) begin
-            state <= FILL_HOST;
-          end
-        end
-        FILL_HOST: begin
-          if (h1_valid && h1_beat == BEAT_INDEX'(LINE_BEATS - 1)) begin
-            state <= FILL_IDLE;
-          end
-        end
-        FILL_COPY_LOCK: begin
-          if (lock_grant) begin
-            state     <= FILL_COPY;
-            copy_beat <= '0;
-          end
-        end
-        FILL_COPY: begin
-          copy_beat <= copy_beat + 1'b1;
-          if (copy_beat == BEAT_INDEX'(LINE_BEATS - 1)) begin
-            state <= FILL_IDLE;
-          end
-        end
-        default: begin
-          state <= FILL_IDLE;
-        end
-      endcase
+      state      <= state_next;
+      line_offer <= (state_next == FILL_READY) && (state != FILL_READY);
+      if (state == FILL_COPY_LOCK) begin
+        copy_beat <= '0;
+      end else if (state == FILL_COPY) begin
+        copy_beat <= copy_beat + 1'b1;
+      end
     end
   end
 
@@ -151,18 +248,17 @@ module raim_write_merge
     end
   end
 
-  assign merge_ready  = (state == FILL_READY);
-  assign merge_poison = poison;
-  assign copy_ack     = (state == FILL_COPY_LOCK) && lock_grant;
+  assign copy_ack = (state == FILL_COPY_LOCK) && lock_grant;
 
   // The read-return port stays locked from the grant until the last old word
   // has been read, so a drain cannot split a partial write's merge.
   assign lock_request = (state == FILL_LOCK) || (state == FILL_COPY_LOCK) || (state == FILL_COPY) ||
                         ((state == FILL_READY || state == FILL_HOST) && partial && !poison);
 
-  // Old-word reads, one cycle ahead of the merge stage
-  assign old_read      = (state == FILL_COPY) || (state == FILL_HOST && h0_valid && partial && !poison);
-  assign old_read_addr = (state == FILL_COPY) ? {slot, copy_beat} : {slot, h0_beat};
+  // Old-word reads, one cycle ahead of the merge
+  assign old_read      = (state == FILL_COPY) ||
+                         ((state == FILL_READY || state == FILL_HOST) && early && partial && !poison);
+  assign old_read_addr = (state == FILL_COPY) ? {slot, copy_beat} : {slot, early_index};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,23 +276,29 @@ module raim_write_merge
   // Merge into the buffer
   // --------------------------------------------------------------------------
 
-  logic                  host_write;
   logic                  buffer_write;
   logic [BEAT_INDEX-1:0] write_beat;
   logic [DATA_BITS-1:0]  write_data;
+  logic [DATA_BITS-1:0]  host_data;
+  logic [15:0]           host_be;
 
-  assign host_write   = (state == FILL_HOST) && h1_valid;
+  assign host_write   = (state == FILL_HOST) && arrived;
   assign buffer_write = host_write || copy_stage;
-  assign write_beat   = copy_stage ? copy_stage_beat : h1_beat;
+  assign write_beat   = copy_stage ? copy_stage_beat : arrived_index;
+
+  // A poisoned write keeps taking its 16 host beats but stores the poison
+  // pattern in every byte.
+  assign host_data = poison ? POISON_BEAT : arrived_data;
+  assign host_be   = (partial && !poison) ? arrived_be : 16'hFFFF;
 
   // Byte merge: a copy keeps every old byte
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      write_data[8*i +: 8] = (host_write && h1_be[i]) ? h1_data[8*i +: 8] : old_data[8*i +: 8];
+      write_data[8*i +: 8] = (host_write && host_be[i]) ? host_data[8*i +: 8] : old_data[8*i +: 8];
     end
   end
 
-  assign fill_done       = (host_write && h1_beat == BEAT_INDEX'(LINE_BEATS - 1)) ||
+  assign fill_done       = (host_write && arrived_index == BEAT_INDEX'(LINE_BEATS - 1)) ||
                            (copy_stage && copy_stage_beat == BEAT_INDEX'(LINE_BEATS - 1));
   assign fill_entry      = entry;
   assign fill_frees_slot = partial || copy_stage;
@@ -265,8 +367,11 @@ module raim_write_merge
   // Checks
   // --------------------------------------------------------------------------
 
-  start_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
-    merge_start |-> state == FILL_READY);
+  beats_when_offered: assert property (@(posedge clk) disable iff (!rst_n)
+    early |-> state == FILL_READY || state == FILL_HOST);
+
+  queue_not_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+    write_push |-> (queue_tail - queue_head) != (QUEUE_BITS + 1)'(WDQ_DEPTH));
 
   send_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
     send_start |-> !sending);

@@ -197,7 +197,7 @@ export REGISTER_BLOCK VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL 
 # keeps a stamp of their checksums and settings, rewritten only on a change.
 # Settings given on the command line count too, but for those that only
 # choose what to run.
-RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS SIGNOFF_FLAGS
+RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS SIGNOFF_FLAGS CENSUS_BUILD CENSUS_DIR
 SETTINGS_TEXT = $(foreach name,$(filter-out $(RUN_CHOICES),$(sort $(.VARIABLES))),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 SETTINGS_INPUTS = tools/tools.mk flow/kit.mk flow/$(LEVEL)/config.mk
 # A level's constraints: its mode files and the files that they source
@@ -331,6 +331,30 @@ level-unit-picture: $(L)/units.png
 $(L)/units.png: $(L)/9_place_detail.odb scripts/unit_picture.py
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(L)/9_place_detail.def --units $(L)/units.txt \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
+# The top's census: cells by unit placed and routed, repeaters and hold
+# cells by cause, power by group in each mode and clock gating by unit. It
+# reads the layouts and sign-off runs of CENSUS_BUILD, another release's
+# build folder too, and writes CENSUS_DIR/census.txt. Nothing is rebuilt.
+CENSUS_BUILD ?= build
+CENSUS_DIR   ?= $(L)
+CENSUS_WORK   = $(CENSUS_DIR)/census
+CENSUS_STAGES = 9_place_detail final
+
+.PHONY: census
+census: THREADS = 4
+census:
+	@[ "$(LEVEL)" = raim_top ] || { echo "census: the top's census only (LEVEL=raim_top)"; exit 1; }
+	@mkdir -p $(CENSUS_WORK)
+	@for stage in $(CENSUS_STAGES); do \
+	  CENSUS_DB=$(CENSUS_BUILD)/$(LEVEL)/$$stage.odb CENSUS_OUT=$(CENSUS_WORK)/$$stage \
+	    $(call layout,scripts/top_census.tcl,$(CENSUS_WORK)/$$stage.log) > /dev/null \
+	    || { tail -20 $(CENSUS_WORK)/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/top_census.py --build $(CENSUS_BUILD) --design $(DESIGN) --census $(CENSUS_WORK) \
+	  --placed $(firstword $(CENSUS_STAGES)) --routed $(lastword $(CENSUS_STAGES)) \
+	  --modes $(firstword $(MODES)) $(POWER_MODES) --physical $(foreach pattern,$(PHYSICAL_ONLY_CELLS),'$(pattern)') \
+	  --out $(CENSUS_DIR)/census.txt
 
 $(L)/final.png: $(L)/final.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(KLAYOUT_LAYERS) \

@@ -37,7 +37,10 @@ spacing markers that the router leaves between a VSS strap and the
 abstract of ``u_port0`` in every top layout, release 1.1 included, which the
 sign-off DRC of the merged GDS judges. Run port-14 and release-1.2 are the
 partition and the top of the third release run, from a clean checkout of
-commit b558b6f, with the partition's slacks from so-port-8.
+commit b558b6f, with the partition's slacks from so-port-8. Run census-1.2
+reads the top of that run without building anything, and counts its cells,
+repeaters, hold cells and power, so its timing, routing and area columns
+read n/a.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -76,6 +79,7 @@ duty-2           GDS                -15.9 (flat)    -925 (flat)     -4.7       n
 duty-3           GDS                +1.8 (flat)     0 (flat)        +8.3       n/a        8      7,300       ``clock_duty.rst``
 port-14          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.2.rst``
 release-1.2      GDS                +4.9 (flat)     0 (flat)        +7.5       n/a        8      7,354       ``release_1.2.rst``
+census-1.2       GDS (read only)    n/a             n/a             n/a        n/a        n/a    n/a         ``census_1.2.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

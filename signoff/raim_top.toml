@@ -136,11 +136,6 @@ text   = ["default: begin"]
 reason = "the fill state takes only its six named codes from reset on, so codes 6 and 7 never occur"
 
 [[coverage.exclude]]
-module = "raim_write_merge"
-text   = ["if (merge_start) begin"]
-reason = "FILL_READY is entered only while the write-data sequencer is idle with this port's write at its queue head, and the sequencer starts that write in the next cycle, so the state never waits for merge_start"
-
-[[coverage.exclude]]
 module = "raim_order"
 text   = ["if (match_open[i] && match_open[j] && line_addr[i] == line_addr[j]) begin"]
 reason = "the pairwise compare feeds only the assertion serialized_lines, and its inner branch is taken only when that assertion fails"

@@ -103,7 +103,8 @@ module raim_host_wr
   logic [BEAT_INDEX-1:0] beat;
   logic                  taken;
 
-  assign start = enable && !active && !queue_empty && offers[head_port] != '0;
+  // An offer counts from the cycle in which it arrives
+  assign start = enable && !active && !queue_empty && (offers[head_port] != '0 || offered[head_port]);
   assign taken = host_wr_valid && host_wr_ready;
 
   assign queue_pop = start;

@@ -168,6 +168,7 @@ module raim_write_merge
   logic                  head_old_final;
   logic                  head_old_uncorr;
   logic                  host_write;
+  logic                  next_full;
 
   assign head_old_final  = slot_final[head_slot];
   assign head_old_uncorr = slot_uncorr[head_slot];
@@ -196,7 +197,7 @@ module raim_write_merge
       end
       FILL_HOST: begin
         if (host_write && arrived_index == BEAT_INDEX'(LINE_BEATS - 1)) begin
-          state_next = FILL_IDLE;
+          state_next = next_full ? FILL_READY : FILL_IDLE;
         end
       end
       FILL_COPY_LOCK: begin
@@ -215,7 +216,11 @@ module raim_write_merge
     endcase
   end
 
-  assign queue_pop = (state == FILL_IDLE) && !copy_request && (state_next != FILL_IDLE);
+  // A full-line write next in the queue is offered as soon as the line
+  // before it is complete, unless a scrub copy waits.
+  assign next_full = head_valid && !head_partial && !copy_request;
+  assign queue_pop = ((state == FILL_IDLE) && !copy_request && (state_next != FILL_IDLE)) ||
+                     ((state == FILL_HOST) && (state_next == FILL_READY));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,7 +245,7 @@ module raim_write_merge
       slot    <= copy_slot;
       partial <= 1'b0;
       poison  <= 1'b0;
-    end else if (state == FILL_IDLE) begin
+    end else if (state == FILL_IDLE || queue_pop) begin
       entry   <= head_entry;
       slot    <= head_slot;
       partial <= head_partial;

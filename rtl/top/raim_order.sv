@@ -270,7 +270,17 @@ module raim_order
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Log contents load only on a push
+  logic log_clk;
+
+  raim_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
     if (push) begin
       log_tag[log_tail[LOG_BITS-1:0]]   <= push_tag;
       log_scrub[log_tail[LOG_BITS-1:0]] <= push_scrub;
@@ -982,8 +992,17 @@ module raim_order
     end
   end
 
-  // Retry counts
-  always_ff @(posedge clk) begin
+  // Retry counts load on an allocation or a retry
+  logic tries_clk;
+
+  raim_clock_gate u_tries_gate (
+    .clk         (clk),
+    .enable      ((|addr_load) || line_retry || wack_retry),
+    .test_enable (scan_en),
+    .gated_clk   (tries_clk)
+  );
+
+  always_ff @(posedge tries_clk) begin
     for (int i = 0; i < TAGS; i++) begin
       if (addr_load[i]) begin
         tries[i] <= '0;
@@ -995,8 +1014,17 @@ module raim_order
     end
   end
 
-  // Slot contents
-  always_ff @(posedge clk) begin
+  // Slot contents load on an allocation or a final answer
+  logic slot_clk;
+
+  raim_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      ((cmd_accept && (!cmd_write || cmd_partial)) || scrub_issue || line_final),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (cmd_accept && (!cmd_write || cmd_partial)) begin
       slot_kind[free_slot] <= cmd_write ? KIND_MERGE : KIND_HOST;
       slot_host[free_slot] <= cmd_tag;

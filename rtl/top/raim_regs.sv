@@ -8,6 +8,7 @@ module raim_regs
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  enable,
+  input  logic                                  scan_en,
 
   // Register port pins
   input  logic                                  reg_req,
@@ -262,18 +263,24 @@ module raim_regs
 
   assign count_event = {read_repeat, line_uncorr, line_corrected, crc_event};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
+  // Each counter clocks only on its event, a clear or the reset
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic counter_clk;
+
+    raim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || write_select[ADDR_COUNTERS[4:0] + 5'(i)] || count_event[i]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n) begin
         counter[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (write_select[ADDR_COUNTERS[4:0] + 5'(i)]) begin
-          counter[i] <= '0;
-        end else if (count_event[i] && counter[i] != 16'hFFFF) begin
-          counter[i] <= counter[i] + 1'b1;
-        end
+      end else if (write_select[ADDR_COUNTERS[4:0] + 5'(i)]) begin
+        counter[i] <= '0;
+      end else if (count_event[i] && counter[i] != 16'hFFFF) begin
+        counter[i] <= counter[i] + 1'b1;
       end
     end
   end

@@ -329,6 +329,7 @@ module raim_top
     .clk            (clk),
     .rst_n          (rst_n),
     .enable         (enable),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_ack        (reg_ack_q),
     .reg_write      (reg_write),

@@ -176,3 +176,79 @@ The faults, their fixes and the runs that cover them are listed below.
      - After a mark is cleared the channel stays erased until its alignment
        buffer has been realigned on a line start.
      - Testbench run ``channels``
+
+3. Release 1.3 change
+=====================
+
+The change that registers every path between a port's slice and the shared
+units was reviewed in the same way before any design work. Its findings,
+rows R12 to R16 of that review, are listed below as R18 to R22, with the
+make target that covers each. R22 needed no change. The locked testbench
+(18 runs, among them ``workload``, ``scrub`` and ``core_reset``) passes on the
+changed RTL as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R18
+     - high
+     - Port 0 is idle and holds 8 slot credits. Its scrub takes a slot, the
+       host sends 8 reads in consecutive cycles, and all are accepted. The
+       eighth reaches the slice with no free slot, and the command pipeline
+       cannot stop it. A scrub write-back's entry breaks the write count in
+       the same way.
+     - The slot, entry and two log places that a slice keeps for its scrub
+       are never credited to the host, whose pools are 7 slots, 15 entries
+       and 14 log places on each port.
+     - Unit test ``credits`` (``make check-unit-top``), with its check and
+       the ordering unit's assertion that no command reaches a slice
+       without room, and testbench runs ``workload`` and ``scrub``
+   * - R19
+     - medium
+     - A core reset cleared every credit count. The tables were empty, so
+       no credit ever returned, and the first command to any port waited for
+       ever.
+     - The reset loads every count with its full pool. With no answers owed
+       on the links, the first command is taken at the 15th edge of
+       ``clk_core`` after the release.
+     - ``make check-core-reset``: a quiet core reset and one in mid-traffic,
+       each with a command offered in the first cycle after it, the counts
+       at their pools, and every line written and read back afterwards;
+       testbench run ``core_reset``
+   * - R20
+     - medium
+     - Port 2 runs slow. A core reset returns ``RATE`` to fast, and a rate
+       carried to the slice as a level would start a switch after the release
+       and move the port clock.
+     - A rate write reaches each slice as a strobe with its value, which no
+       reset raises. The rate in use stays in the link domain and is read
+       back through ``RATE_STATUS``.
+     - ``make check-core-reset-slow``: every port clock phase and rate pin
+       watched over a core reset in mid-traffic with port 2 slow
+   * - R21
+     - medium
+     - A status read follows a register write. With registers on both the
+       configuration and the status paths, the read could return the old
+       status.
+     - A written mark reaches the status register 4 cycles after the write
+       is performed, and the shortest handshake performs the next read 7
+       cycles after it.
+     - ``make check-register-readback``: ``MARK_0`` to ``MARK_3`` written
+       and read back at once, the host answering every edge of ``reg_ack``
+       within 1 ps
+   * - R22
+     - none
+     - A write's acknowledge is still on the link at a core reset alone.
+       After the release it is taken for the next write's acknowledge and
+       frees a live entry.
+     - No change. The link side drops as many answers as it has commands
+       sent and not answered, and ``host_cmd_ready`` waits until it has.
+     - ``make check-core-reset-write-ack``: a reset with whole and cut write
+       lines waiting for acknowledges, then writes to the same lines, the
+       first failing CRC, and a read back

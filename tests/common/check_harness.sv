@@ -286,6 +286,37 @@ module check_harness;
   endtask
 
   // --------------------------------------------------------------------------
+  // Core reset alone
+  // --------------------------------------------------------------------------
+
+  // Rising edges of clk_core from time zero
+  longint core_edges = 0;
+
+  always @(posedge clk_core) core_edges++;
+
+  function automatic void allow_cut_lines(bit allowed);
+    g_far[0].u_far_end.cut_lines_allowed = allowed;
+    g_far[1].u_far_end.cut_lines_allowed = allowed;
+    g_far[2].u_far_end.cut_lines_allowed = allowed;
+    g_far[3].u_far_end.cut_lines_allowed = allowed;
+  endfunction
+
+  // Asserted just after a core edge, so that the host never counts a
+  // command as taken by an edge that the reset has already blocked, and
+  // released 0.25 ns after an edge. Write lines cut by the reset reach the
+  // far end with a failing CRC.
+  task automatic core_reset_alone(int cycles);
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b0;
+    u_host.abandon();
+    allow_cut_lines(1'b1);
+    repeat (cycles) @(posedge clk_core);
+    #0.25;
+    rst_core_n = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Drain
   // --------------------------------------------------------------------------
 

@@ -31,8 +31,6 @@ module check_far_end #(
   localparam int BEAT_BITS     = 44;
   localparam int LINE_BEATS    = 16;
   localparam int QUEUE_LIMIT   = 6;
-  localparam int LATENCY_MIN   = 12;
-  localparam int LATENCY_MAX   = 40;
   localparam int RESPONSE_MAX  = 192;
 
   // After power-up the link outputs are defined and quiet from the seventh
@@ -58,12 +56,24 @@ module check_far_end #(
   // --------------------------------------------------------------------------
 
   int      ready_percent = 85;
+  int      latency_min = 12;
+  int      latency_max = 40;
   bit      stall = 1'b0;
   bit      cut_lines_allowed = 1'b0;
+
+  // Write lines paired with a command taken from cycle corrupt_from on are
+  // stored with one payload bit of corrupt_channel flipped, until
+  // corrupt_writes of them have failed.
+  int      corrupt_writes = 0;
+  int      corrupt_channel = 0;
+  longint  corrupt_from = 0;
 
   int      errors = 0;
   int      crc_failures = 0;
   int      reads_answered = 0;
+  int      writes_taken = 0;
+  int      write_lines = 0;
+  int      writes_corrupted = 0;
   int      writes_answered = 0;
   int      late_answers = 0;
   int      rate_changes = 0;
@@ -195,6 +205,7 @@ module check_far_end #(
   function automatic void receive_beat();
     logic [4:0] passing;
     int         index;
+    bit         corrupt;
 
     if (tx_valid == '0 && tx_start == '0) begin
       if (assembling) fail($sformatf("write line stopped after %0d beats", assembled));
@@ -227,10 +238,21 @@ module check_far_end #(
       return;
     end
     index = unpaired.pop_front();
+    write_lines++;
+    corrupt = corrupt_writes > 0 && answers[index].accepted >= corrupt_from;
+    if (corrupt) begin
+      incoming[5][BEAT_BITS*corrupt_channel + 9] ^= 1'b1;
+      corrupt_writes--;
+      writes_corrupted++;
+      $display("NOTE %0.3f ns: far end %0d: write line 0x%0h corrupted on channel %0d", $realtime, PORT,
+               answers[index].address, corrupt_channel);
+    end
     passing = channels_passing(incoming);
     if (passing != '1) begin
       crc_failures++;
-      if (!cut_lines_allowed) fail($sformatf("write line 0x%0h failed CRC on channels %b", answers[index].address, ~passing));
+      if (!cut_lines_allowed && !corrupt) begin
+        fail($sformatf("write line 0x%0h failed CRC on channels %b", answers[index].address, ~passing));
+      end
     end
     answers[index].line = incoming;
     answers[index].ok = passing;
@@ -249,11 +271,14 @@ module check_far_end #(
     command.write = cmd_write;
     command.address = int'(cmd_addr);
     command.accepted = now;
-    command.due = now + $urandom_range(LATENCY_MAX, LATENCY_MIN);
+    command.due = now + $urandom_range(latency_max, latency_min);
     command.line_received = 1'b0;
     command.ok = '0;
     answers.push_back(command);
-    if (command.write) unpaired.push_back(answers.size() - 1);
+    if (command.write) begin
+      unpaired.push_back(answers.size() - 1);
+      writes_taken++;
+    end
   endfunction
 
   // Indices into answers shift when the head is answered

@@ -35,13 +35,18 @@ module check_host (
   localparam int TAGS       = 256;
 
   typedef logic [127:0] line_t [LINE_BEATS];
+  typedef logic [15:0]  enables_t [LINE_BEATS];
 
   typedef struct {
-    bit    write;
-    int    port;
-    int    line;
-    int    tag;
-    line_t data;
+    bit       write;
+    bit       partial;
+    int       port;
+    int       line;
+    int       tag;
+    line_t    data;
+    enables_t enables;
+    bit       unchecked;
+    bit [2:0] allowed;
   } command_t;
 
   // --------------------------------------------------------------------------
@@ -58,10 +63,14 @@ module check_host (
   // never sees, to show that the comparison catches a wrong line.
   int     flip_write_port = -1;
 
+  // Commands queued by a bench go out before random ones, one a cycle
+  command_t directed [$];
+
   int     errors = 0;
   int     reads_accepted [PORTS] = '{0, 0, 0, 0};
   int     writes_accepted [PORTS] = '{0, 0, 0, 0};
   int     lines_checked [PORTS] = '{0, 0, 0, 0};
+  int     lines_compared [PORTS] = '{0, 0, 0, 0};
   real    last_return [PORTS] = '{0.0, 0.0, 0.0, 0.0};
 
   function automatic void fail(string message);
@@ -77,11 +86,19 @@ module check_host (
   command_t outstanding [PORTS][int];
   int       next_tag [PORTS] = '{0, 0, 0, 0};
 
+  // Lines whose last write may have been lost to a core reset are not
+  // compared, and may return with any status, until a full-line write.
+  bit       uncertain [int];
+
   function automatic line_t expected_line(int host_address);
     line_t blank;
     if (written.exists(host_address)) return written[host_address];
     foreach (blank[k]) blank[k] = '0;
     return blank;
+  endfunction
+
+  function automatic void forget_written();
+    foreach (written[address]) uncertain[address] = 1'b1;
   endfunction
 
   function automatic int reads_outstanding(int port);
@@ -116,30 +133,69 @@ module check_host (
   // Command channel
   // --------------------------------------------------------------------------
 
-  function automatic command_t new_command();
+  function automatic int free_tag(int port);
+    int tag;
+    tag = next_tag[port];
+    while (outstanding[port].exists(tag)) tag = (tag + 1) % TAGS;
+    next_tag[port] = (tag + 1) % TAGS;
+    return tag;
+  endfunction
+
+  function automatic command_t make_command(bit write, bit partial, int port, int line);
     command_t command;
-    command.port = $urandom_range(PORTS - 1);
-    command.line = $urandom_range(lines_per_port - 1);
-    command.write = $urandom_range(99) < write_percent;
+    command.write = write;
+    command.partial = write && partial;
+    command.port = port;
+    command.line = line;
     command.tag = 0;
     foreach (command.data[k]) command.data[k] = {$urandom, $urandom, $urandom, $urandom};
-    if (!command.write) begin
-      command.tag = next_tag[command.port];
-      while (outstanding[command.port].exists(command.tag)) command.tag = (command.tag + 1) % TAGS;
-      next_tag[command.port] = (command.tag + 1) % TAGS;
+    foreach (command.enables[k]) command.enables[k] = '1;
+    if (command.partial) begin
+      foreach (command.enables[k]) command.enables[k] = 16'($urandom);
     end
     return command;
   endfunction
 
+  function automatic command_t new_command();
+    int  port;
+    int  line;
+    bit  write;
+    command_t command;
+    port = $urandom_range(PORTS - 1);
+    line = $urandom_range(lines_per_port - 1);
+    write = $urandom_range(99) < write_percent;
+    command = make_command(write, 1'b0, port, line);
+    if (!write) command.tag = free_tag(port);
+    return command;
+  endfunction
+
+  function automatic void queue_read(int port, int line);
+    directed.push_back(make_command(1'b0, 1'b0, port, line));
+  endfunction
+
+  function automatic void queue_write(int port, int line, bit partial = 1'b0);
+    directed.push_back(make_command(1'b1, partial, port, line));
+  endfunction
+
   function automatic void accept(command_t command);
     int host_address;
+    line_t merged;
     host_address = (command.line << 2) | command.port;
     if (command.write) begin
-      written[host_address] = command.data;
+      merged = expected_line(host_address);
+      foreach (merged[k]) begin
+        for (int b = 0; b < 16; b++) begin
+          if (command.enables[k][b]) merged[k][8*b +: 8] = command.data[k][8*b +: 8];
+        end
+      end
+      written[host_address] = merged;
+      if (!command.partial) uncertain.delete(host_address);
       writes_accepted[command.port]++;
       write_queue.push_back(command);
     end else begin
       command.data = expected_line(host_address);
+      command.unchecked = uncertain.exists(host_address);
+      command.allowed = command.unchecked ? 3'b111 : 3'b001;
       outstanding[command.port][command.tag] = command;
       reads_accepted[command.port]++;
     end
@@ -150,13 +206,17 @@ module check_host (
       accept(current);
       cmd_pending = 1'b0;
     end
-    if (!cmd_pending && issue && $urandom_range(99) < issue_percent) begin
+    if (!cmd_pending && directed.size() > 0) begin
+      current = directed.pop_front();
+      if (!current.write) current.tag = free_tag(current.port);
+      cmd_pending = 1'b1;
+    end else if (!cmd_pending && issue && $urandom_range(99) < issue_percent) begin
       current = new_command();
       cmd_pending = 1'b1;
     end
     host_cmd_valid = cmd_pending;
     host_cmd_write = cmd_pending ? current.write : 1'b0;
-    host_cmd_partial = 1'b0;
+    host_cmd_partial = cmd_pending ? current.partial : 1'b0;
     host_cmd_addr = cmd_pending ? ((current.line << 2) | current.port) : '0;
     host_cmd_tag = cmd_pending ? current.tag[7:0] : '0;
     cmd_taken = cmd_pending && (host_cmd_ready === 1'b1);
@@ -175,8 +235,8 @@ module check_host (
         beat = 0;
       end
     end
-    host_wr_be = '1;
     if (write_queue.size() == 0) begin
+      host_wr_be = '1;
       host_wr_valid = 1'b0;
       host_wr_data = '0;
       host_wr_last = 1'b0;
@@ -192,6 +252,7 @@ module check_host (
     end
     host_wr_valid = 1'b1;
     host_wr_data = data;
+    host_wr_be = write_queue[0].enables[beat];
     host_wr_last = (beat == LINE_BEATS - 1);
     beat_taken = (host_wr_ready === 1'b1);
   endfunction
@@ -233,9 +294,10 @@ module check_host (
       line_tag[port] = int'(rd_tag[port]);
       line_status[port] = rd_status[port];
       line_wrong[port] = 1'b0;
-      if (check_data && rd_status[port] !== 2'd0) begin
-        fail($sformatf("port %0d line 0x%0h tag %0d returned with status %0d", port,
-                       outstanding[port][line_tag[port]].line, line_tag[port], rd_status[port]));
+      command = outstanding[port][line_tag[port]];
+      if (check_data && ($isunknown(rd_status[port]) || rd_status[port] > 2'd2 || !command.allowed[rd_status[port]])) begin
+        fail($sformatf("port %0d line 0x%0h tag %0d returned with status %0d", port, command.line, line_tag[port],
+                       rd_status[port]));
       end
     end else if (!in_line[port]) begin
       fail($sformatf("port %0d beat outside a line (first %b, tag %0d)", port, rd_first[port], rd_tag[port]));
@@ -248,7 +310,8 @@ module check_host (
     if (rd_last[port] !== (line_beat[port] == LINE_BEATS - 1)) begin
       fail($sformatf("port %0d last is %b on beat %0d", port, rd_last[port], line_beat[port]));
     end
-    if (check_data && !line_wrong[port] && rd_data[port] !== command.data[line_beat[port]]) begin
+    if (check_data && !command.unchecked && line_status[port] !== 2'd2 && !line_wrong[port] &&
+        rd_data[port] !== command.data[line_beat[port]]) begin
       fail($sformatf("port %0d line 0x%0h tag %0d beat %0d reads %h, written %h", port, command.line, line_tag[port],
                      line_beat[port], rd_data[port], command.data[line_beat[port]]));
       line_wrong[port] = 1'b1;
@@ -256,6 +319,7 @@ module check_host (
 
     line_beat[port]++;
     if (line_beat[port] == LINE_BEATS) begin
+      if (check_data && !command.unchecked && line_status[port] !== 2'd2) lines_compared[port]++;
       outstanding[port].delete(line_tag[port]);
       lines_checked[port]++;
       last_return[port] = $realtime;

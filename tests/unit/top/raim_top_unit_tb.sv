@@ -433,6 +433,29 @@ module raim_top_unit_tb;
     bit        host;
   } request_t;
 
+  // Commands are taken at each slice's arrival register
+  logic [3:0] slice_accept;
+  logic       slice_write   [4];
+  logic       slice_partial [4];
+  logic [25:0] slice_addr   [4];
+  logic [7:0] slice_tag     [4];
+  logic [2:0] slice_slot    [4];
+  logic [3:0] slice_entry   [4];
+  logic [3:0] slice_fits;
+
+  for (genvar p = 0; p < 4; p++) begin : g_arrival
+    assign slice_fits[p]    = (dut.g_slice[p].u_order.slot_free_any || (slice_write[p] && !slice_partial[p])) &&
+                              (dut.g_slice[p].u_order.entry_free_any || !slice_write[p]) &&
+                              (dut.g_slice[p].u_order.log_used <= (slice_partial[p] ? 5'd14 : 5'd15));
+    assign slice_accept[p]  = dut.g_slice[p].u_order.cmd_accept;
+    assign slice_write[p]   = dut.g_slice[p].u_order.cmd_write;
+    assign slice_partial[p] = dut.g_slice[p].u_order.cmd_partial;
+    assign slice_addr[p]    = dut.g_slice[p].u_order.cmd_addr;
+    assign slice_tag[p]     = dut.g_slice[p].u_order.cmd_tag;
+    assign slice_slot[p]    = dut.g_slice[p].u_order.free_slot;
+    assign slice_entry[p]   = dut.g_slice[p].u_order.free_entry;
+  end
+
   live_t     live [4][$];
   request_t  request_log [4][$];
   longint    stored_at [4][bit [25:0]];
@@ -555,14 +578,14 @@ module raim_top_unit_tb;
       end
 
       // Commands entering the port's tables
-      if (dut.cmd_accept[p]) begin
+      if (slice_accept[p]) begin
         live_t command;
-        command.write   = dut.cmd_write;
-        command.partial = dut.cmd_partial;
-        command.addr    = dut.cmd_addr;
-        command.tag     = dut.cmd_tag;
-        command.slot    = dut.free_slot[p];
-        command.entry   = dut.free_entry[p];
+        command.write   = slice_write[p];
+        command.partial = slice_partial[p];
+        command.addr    = slice_addr[p];
+        command.tag     = slice_tag[p];
+        command.slot    = slice_slot[p];
+        command.entry   = slice_entry[p];
         command.sent    = 1'b0;
         command.fails   = 0;
         live[p].push_back(command);
@@ -1356,6 +1379,216 @@ module raim_top_unit_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Credit pools
+  // --------------------------------------------------------------------------
+
+  localparam int HOST_SLOTS   = 7;
+  localparam int HOST_ENTRIES = 15;
+  localparam int HOST_LOG     = 14;
+
+  localparam logic [2:0] SCRUB_IDLE = 3'd0;
+  localparam logic [2:0] SCRUB_READ = 3'd2;
+  localparam logic [2:0] SCRUB_PUSH = 3'd3;
+
+  int slot_low  = HOST_SLOTS;
+  int entry_low = HOST_ENTRIES;
+  int log_low   = HOST_LOG;
+  int busy_high = 0;
+  int arrivals [4];
+
+  // Every command that reaches a slice must find its slot, entry and log
+  // places free. The RTL asserts the same, and this copy keeps the check in
+  // a simulator without assertions.
+  always @(negedge clk_core) begin
+    if (rst_core_n) begin
+      for (int p = 0; p < 4; p++) begin
+        if (slice_accept[p]) begin
+          arrivals[p]++;
+          if (!slice_fits[p]) begin
+            fail($sformatf("port %0d: %s reached the slice without room", p,
+                           !slice_write[p] ? "a read" : slice_partial[p] ? "a partial write" : "a write"));
+          end
+        end
+      end
+      if (dut.u_host_cmd.slot_credits[0] < slot_low) slot_low = dut.u_host_cmd.slot_credits[0];
+      if (dut.u_host_cmd.entry_credits[0] < entry_low) entry_low = dut.u_host_cmd.entry_credits[0];
+      if (dut.u_host_cmd.log_credits[0] < log_low) log_low = dut.u_host_cmd.log_credits[0];
+      if ($countones(dut.g_slice[0].u_order.busy[23:16]) > busy_high) busy_high = $countones(dut.g_slice[0].u_order.busy[23:16]);
+    end
+  end
+
+  task automatic expect_credits(int slots, int entries, int log_places, string what);
+    if (dut.u_host_cmd.slot_credits[0] != slots || dut.u_host_cmd.entry_credits[0] != entries ||
+        dut.u_host_cmd.log_credits[0] != log_places) begin
+      fail($sformatf("%s: port 0 credits %0d slots, %0d entries, %0d log places, expected %0d, %0d, %0d", what,
+                     dut.u_host_cmd.slot_credits[0], dut.u_host_cmd.entry_credits[0], dut.u_host_cmd.log_credits[0],
+                     slots, entries, log_places));
+    end
+  endtask
+
+  task automatic wait_scrub(logic [2:0] state, string what);
+    longint start;
+    start = cycle;
+    while (dut.g_slice[0].u_order.scrub_state != state && cycle - start < 20000) begin
+      @(negedge clk_core);
+    end
+    if (dut.g_slice[0].u_order.scrub_state != state) begin
+      fail($sformatf("the scrub never reached %s", what));
+    end
+  endtask
+
+  // Scrub off and every table of port 0 empty
+  task automatic scrub_off();
+    longint start;
+    register_write(8'h08, 32'h0);
+    ready_percent = 80;
+    start = cycle;
+    while ((dut.g_slice[0].u_order.busy != '0 || dut.g_slice[0].u_order.scrub_state != SCRUB_IDLE) &&
+           cycle - start < 20000) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Port 0 idle, its scrub repeating on one corrected line, and the link
+  // stopped so that whatever the scrub or the host sends stays in flight
+  task automatic test_credits();
+    line_key_t scrub_line;
+    int        taken;
+    scrub_line = port_line(0, 0);
+    read_corr[scrub_line] = 1'b1;
+    register_write(8'h09, 32'd0);
+
+    // Eight reads on consecutive cycles while the scrub holds a slot
+    ready_percent = 0;
+    register_write(8'h08, 32'h0000_0401);
+    wait_scrub(SCRUB_READ, "its read");
+    expect_credits(HOST_SLOTS, HOST_ENTRIES, HOST_LOG, "scrub read out");
+    taken = arrivals[0];
+    fork
+      begin
+        command(1'b0, 1'b0, port_line(0, 'h10), '0, '0);
+        for (int i = 1; i < 12; i++) begin
+          command(1'b0, 1'b0, port_line(0, 'h10 + i), '0, '0, 1'b1);
+        end
+      end
+      begin
+        repeat (200) @(negedge clk_core);
+        expect_count(arrivals[0] - taken, HOST_SLOTS, "reads taken by the slice beside the scrub read");
+        expect_credits(0, HOST_ENTRIES, HOST_LOG - HOST_SLOTS, "seven reads out");
+        expect_count($countones(dut.g_slice[0].u_order.busy[23:16]), 8, "busy read slots");
+        expect_count(host_cmd_ready, 0, "host_cmd_ready with the eighth read waiting");
+        ready_percent = 80;
+      end
+    join
+    wait_quiet();
+
+    // Writes while a scrub write-back waits on the link. Every host write
+    // holds a log place as long as its entry, so the log places run out
+    // at 14 writes, one entry before the entries do.
+    wait_scrub(SCRUB_PUSH, "its write-back");
+    ready_percent = 0;
+    repeat (40) @(negedge clk_core);
+    if ((dut.g_slice[0].u_order.busy[15:0] & dut.g_slice[0].u_order.entry_scrub) == '0) begin
+      fail("the scrub write-back holds no entry");
+    end
+    taken = arrivals[0];
+    fork
+      begin
+        command(1'b1, 1'b0, port_line(0, 'h20), random_line(), '0);
+        for (int i = 1; i < 20; i++) begin
+          command(1'b1, 1'b0, port_line(0, 'h20 + i), random_line(), '0, 1'b1);
+        end
+      end
+      begin
+        repeat (800) @(negedge clk_core);
+        expect_count(arrivals[0] - taken, HOST_LOG, "writes taken by the slice beside the write-back");
+        expect_credits(HOST_SLOTS, HOST_ENTRIES - HOST_LOG, 0, "fourteen writes out");
+        ready_percent = 80;
+      end
+    join
+    wait_complete();
+
+    // Partial writes and reads while the scrub read holds a slot. Four
+    // partial writes fill the write-data queue, so reads take the rest.
+    scrub_off();
+    ready_percent = 0;
+    register_write(8'h08, 32'h0000_0401);
+    wait_scrub(SCRUB_READ, "its read");
+    taken = arrivals[0];
+    fork
+      begin
+        command(1'b1, 1'b1, port_line(0, 'h40), random_line(), random_enables());
+        for (int i = 1; i < 4; i++) begin
+          command(1'b1, 1'b1, port_line(0, 'h40 + i), random_line(), random_enables(), 1'b1);
+        end
+        for (int i = 4; i < 9; i++) begin
+          command(1'b0, 1'b0, port_line(0, 'h40 + i), '0, '0, 1'b1);
+        end
+        command(1'b1, 1'b1, port_line(0, 'h49), random_line(), random_enables(), 1'b1);
+      end
+      begin
+        repeat (400) @(negedge clk_core);
+        expect_count(arrivals[0] - taken, HOST_SLOTS, "partial writes and reads taken by the slice");
+        expect_credits(0, HOST_ENTRIES - 4, HOST_LOG - 11, "four partial writes and three reads out");
+        expect_count($countones(dut.g_slice[0].u_order.busy[23:16]), 8, "busy read slots");
+        ready_percent = 80;
+      end
+    join
+    wait_complete();
+    for (int i = 0; i < 10; i++) begin
+      command(1'b0, 1'b0, port_line(0, 'h40 + i), '0, '0);
+    end
+    wait_quiet();
+
+    // Mixed commands to port 0 while the link stops and starts
+    stop_traffic = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 400; i++) begin
+          line_key_t line;
+          int kind;
+          line = port_line(0, $urandom_range(8, 0));
+          kind = $urandom_range(3, 0);
+          command(kind < 3 ? 1'b1 : 1'b0, kind == 2, line, random_line(), random_enables(), i > 0);
+          if (kind == 0) begin
+            command(1'b0, 1'b0, line, '0, '0, 1'b1);
+          end
+        end
+        stop_traffic = 1'b1;
+      end
+      begin
+        while (!stop_traffic) begin
+          ready_percent = (ready_percent == 0) ? 80 : 0;
+          repeat ($urandom_range(300, 50)) @(negedge clk_core);
+        end
+        ready_percent = 80;
+      end
+    join
+    stop_traffic = 1'b0;
+    wait_complete();
+    read_back(0, 9);
+
+    // Every count back at its full pool
+    scrub_off();
+    repeat (50) @(negedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      if (dut.u_host_cmd.slot_credits[p] != HOST_SLOTS || dut.u_host_cmd.entry_credits[p] != HOST_ENTRIES ||
+          dut.u_host_cmd.log_credits[p] != HOST_LOG) begin
+        fail($sformatf("port %0d credits end at %0d slots, %0d entries, %0d log places", p,
+                       dut.u_host_cmd.slot_credits[p], dut.u_host_cmd.entry_credits[p], dut.u_host_cmd.log_credits[p]));
+      end
+    end
+    if (!writes_seen.exists(scrub_line)) begin
+      fail("the scrub never wrote its corrected line back");
+    end
+    read_corr.delete();
+    $display("FIGURE port 0 credits fell to %0d slots, %0d entries, %0d log places; %0d read slots busy at most",
+             slot_low, entry_low, log_low, busy_high);
+    $display("FIGURE port 0 scrub write-backs stored %0d, commands taken by the slice %0d", writes_seen[scrub_line],
+             arrivals[0]);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -1410,6 +1643,7 @@ module raim_top_unit_tb;
       "p02":        test_p02();
       "p03":        test_p03();
       "p05":        test_p05();
+      "credits":    test_credits();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 
@@ -1417,9 +1651,9 @@ module raim_top_unit_tb;
     $display("FIGURE line_drain_cycles %0d", drain_max);
     $display("%0d lines returned, %0d requests sent again in order", returned, replays_checked);
     if (errors == 0) begin
-      $display("BENCH PASS");
+      $display("BENCH PASS: test %s, %0d lines returned", test, returned);
     end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      $display("BENCH FAIL: test %s, %0d errors", test, errors);
     end
     $finish;
   end

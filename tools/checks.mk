@@ -2,7 +2,8 @@
 # checks.mk : simulator runs of the project's own checks
 # ============================================================================
 
-.PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift
+.PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift \
+        check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-review
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -25,6 +26,13 @@ CHECK_BENCH   = tb/cells/kit_cells.sv tests/rate_switch/check_far_end.sv tests/r
 RATE_SWITCH_FILES  = $(CHECK_RTL) $(CHECK_BENCH) tests/rate_switch/check_pulse_monitor.sv tests/rate_switch/rate_switch_tb.sv
 RESET_XSTATE_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/reset_xstate/reset_xstate_tb.sv
 READ_LATENCY_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/read_latency/read_latency_monitor.sv tests/read_latency/read_latency_tb.sv
+CORE_RESET_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/core_reset/core_reset_tb.sv
+READBACK_FILES     = $(CHECK_RTL) $(CHECK_BENCH) tests/register_readback/register_readback_tb.sv
+
+# The unit testbench of the top has its own list, with a stand-in for the
+# partition. Comment lines of the list are dropped.
+UNIT_TOP_LIST  = tests/unit/top/files.f
+UNIT_TOP_FILES = $(shell sed -e '/^[[:space:]]*\/\//d' $(UNIT_TOP_LIST) 2> /dev/null)
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -72,6 +80,34 @@ check-read-latency:
 
 check-read-latency-slow:
 	$(call check_sim,check-read-latency-slow,read_latency_tb,$(READ_LATENCY_FILES),READ LATENCY,+rate=slow,test -n "$(CHECK_RTL)" || { echo "no RTL list from $(CHECK_DESIGN)"; false; })
+
+# ----------------------------------------------------------------------------
+# Core reset, register read-back and credit pools
+# ----------------------------------------------------------------------------
+
+# $(call check_case,name,top,files,verdict,options)
+check_case = $(call check_sim,$(1),$(2),$(3),$(4),$(5),test -n "$(CHECK_RTL)" || { echo "no RTL list from $(CHECK_DESIGN)"; false; })
+
+check-core-reset:
+	$(call check_case,check-core-reset,core_reset_tb,$(CORE_RESET_FILES),CORE RESET,+case=traffic)
+
+check-core-reset-slow:
+	$(call check_case,check-core-reset-slow,core_reset_tb,$(CORE_RESET_FILES),CORE RESET,+case=slow_port)
+
+check-core-reset-write-ack:
+	$(call check_case,check-core-reset-write-ack,core_reset_tb,$(CORE_RESET_FILES),CORE RESET,+case=write_ack)
+
+check-register-readback:
+	$(call check_case,check-register-readback,register_readback_tb,$(READBACK_FILES),REGISTER READBACK)
+
+# One test of the unit testbench, chosen by TEST
+TEST ?= credits
+
+check-unit-top:
+	$(call check_sim,check-unit-top-$(TEST),raim_top_unit_tb,$(UNIT_TOP_FILES),BENCH,+test=$(TEST),test -n "$(UNIT_TOP_FILES)" || { echo "no sources in $(UNIT_TOP_LIST)"; false; })
+
+# Tests of the release 1.3 review findings
+check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback
 
 # ----------------------------------------------------------------------------
 # Netlist models

@@ -59,6 +59,19 @@ Pin                        Dir    Width  Description
 ``host_cmd_tag``           in     8      Returned with the read data of a read
 =========================  =====  =====  =================================================
 
+The block holds the commands that it takes in a buffer of two places and
+passes each to its port in order. ``host_cmd_ready`` is low only while both
+places are full, so a command can be taken in every cycle as long as each
+finds credits for its port (section 3.4). A command whose port lacks credits
+waits at the head of the buffer and holds every later command, whatever its
+port.
+
+A command to the same port right behind a partial write waits one cycle in
+the buffer, because the port stores the partial write's two requests in
+consecutive cycles. This shows at the pins only when commands are offered in
+every cycle. ``host_cmd_ready`` is then low for one cycle, so that no command
+is taken at the third edge after the partial write.
+
 3.2 Write-data channel
 ----------------------
 
@@ -76,8 +89,18 @@ other bytes keep the line's current value, corrected by the decoder.
 
 The data of a partial write is taken only once the old line has been read and
 corrected into a read-return slot. ``host_wr_ready`` stays low until then,
-and the data of every later write waits behind it. The write-data pins are
-listed below.
+and the data of every later write waits behind it. The Cardwell-RAIM
+specification, section 6.2, gives the length of that wait.
+
+``host_wr_ready`` rises for the oldest write whose data has not been taken
+once its port can take the whole line, and then stays high until its 16 beats
+have been taken. For a full-line write with no other write waiting, it rises
+at the earliest at the sixth edge after the command is taken. Between two
+lines it is low for at least one cycle, and for five cycles when both are
+full-line writes to the same port. Four writes can wait for
+``host_wr_ready`` to rise for them. A further write waits at the head of the
+command buffer until it rises for the oldest of them. The write-data pins
+are listed below.
 
 =========================  =====  =====  =================================================
 Pin                        Dir    Width  Description
@@ -110,6 +133,41 @@ Pin                        Dir    Width  Description
 The status is the same on all 16 beats of a line. An uncorrectable line
 carries undefined data.
 
+3.4 Command credits
+-------------------
+
+Every port has three pools of credits, listed below with the credits that
+each kind of command takes from its port. A command leaves the command
+buffer only when its port's free credits cover it, and it holds them until
+the event in the last column. A core reset fills every pool.
+
+================  ========  ====  ==========  =======  ==================================
+Pool              Per port  Read  Full-line   Partial  Held until
+                                  write       write
+================  ========  ====  ==========  =======  ==================================
+Read slots        7         1     0           1        a read's last beat has been read
+                                                       out for ``host_rdp_*``, a partial
+                                                       write's merged line is stored
+Write entries     15        0     1           1        the write's final acknowledge
+Log places        14        1     1           2        the final answer to the command and
+                                                       to every older request of the port
+================  ========  ====  ==========  =======  ==================================
+
+A port therefore holds at most 7 reads and partial writes, and at most 14
+commands in all, since a write holds its log place at least as long as its
+entry. A final answer is the line that a read returns, complete in its slot,
+or a write's acknowledge that passes or uses up ``RETRY_LIMIT``. The block
+also keeps one read slot, one write entry and two log places of each port for
+its scrub, and never credits them to the host.
+
+A credit is counted again 2 cycles after the port frees it, and a command
+that waits for it leaves the buffer at the third edge, where
+``host_cmd_ready`` rises if both places were full. That is two cycles later
+than in release 1.2. A read's slot is freed one edge before ``host_rdp_last``
+of its line is on the pins, so a command that waits for that slot leaves the
+buffer at the end of the cycle after the last beat. A partial write's slot
+is freed at the third edge after its last data beat is taken.
+
 4. Ordering rules
 =================
 
@@ -136,6 +194,13 @@ ports are independent.
   channel marks that channel and is sent again. A write whose unmarked
   channels all pass is complete. After ``RETRY_LIMIT`` failed repeats the
   write is dropped, ``STATUS.write_lost`` is set and the address logged.
+
+Acceptance order is the order in which the command pins take the commands. A
+port's commands reach it two cycles after the pins, in that order, and the
+rules are applied there. A scrub read is therefore ordered against a host
+write by the write's arrival at the port. A write taken at the pins up to two
+cycles before the scrub read is queued still drops the write-back, so the
+line holds the write's data in either case.
 
 5. Memory-link interface
 ========================
@@ -304,6 +369,34 @@ leave that channel holding old data, so software must clear a mark only after
 the channel is repaired and a full scrub pass with the mark still set has
 rewritten every line of the range.
 
+6.3 Access timing
+-----------------
+
+The block performs an access at the edge of ``clk_core`` before the one at
+which ``reg_ack`` rises, and a read samples the registers at that edge. From
+one access to the next the handshake takes at least 7 core cycles, however
+fast the host answers. The effect of a write is listed below.
+
+=====================================  =================================================
+Register written                       Effect
+=====================================  =================================================
+``RETRY_LIMIT``, ``SCRUB_CTRL``,       used by the ports from the edge at which
+``SCRUB_LIMIT``                        ``reg_ack`` rises
+``MARK_p``                             the port's mark changes at the edge after
+                                       ``reg_ack`` rises, and a read performed 3 or
+                                       more edges after that returns it
+``RATE``                               a switch to a new rate starts 2 edges after
+                                       ``reg_ack`` rises, and a read performed 3 or
+                                       more edges after that returns its busy bit in
+                                       ``RATE_STATUS``
+=====================================  =================================================
+
+A read that follows a write therefore returns the write's effect on
+``MARK_p`` and on the busy bits of ``RATE_STATUS``. The counters, ``STATUS``
+and ``ERROR_ADDR`` change for a read line at the latest at the edge that puts
+its first beat on ``host_rdp_*``, so a read whose request rises after that
+beat returns them.
+
 7. Scan
 =======
 
@@ -343,14 +436,21 @@ cut off in mid-transmission is completed with a failing CRC. ``host_cmd_ready``
 rises only when every port whose link is out of reset has dropped all such
 answers.
 
+Count the first rising edge of ``clk_core`` at which ``rst_core_n`` is high as
+edge 1. ``host_cmd_ready`` rises at edge 14 at the earliest, so the first
+command can be taken at edge 15. A register request that is already waiting
+is performed at edge 14, and its ``reg_ack`` rises at edge 15. These edges
+hold when no port has answers to drop, and come later otherwise. Every port
+has its full credits after the reset (section 3.4).
+
 8.2 Link reset
 --------------
 
 While ``rst_memp_n`` is low, port p drops every receive beat and write
 acknowledge, sends nothing (after power-up, from the edge given in section
 8.3), and its crossings are flushed on both sides.
-Host commands to port p are still taken, up to the capacity of the port's
-tables. After ``rst_memp_n`` rises, port p waits 256 port-clock cycles, longer
+Host commands to port p are still taken, up to the port's credits (section
+3.4). After ``rst_memp_n`` rises, port p waits 256 port-clock cycles, longer
 than the far end's response time, and drops anything it receives meanwhile.
 It then sends again, in their original order, every read and write that was
 sent before the reset and not answered, under the ordering rules of section 4.
@@ -392,5 +492,9 @@ port. The block stops sending commands to the port, waits until every sent
 command is answered, holds CRC marking, drives ``memp_rate`` to the new value,
 switches the port clock through the glitch-free clock multiplexer, waits until
 the new clock runs the port, and then resumes. ``RATE_STATUS`` shows the switch
-as busy meanwhile. Host commands to the port are taken and wait. No clock
-pulse shorter than 625 ps reaches the port's logic during the switch.
+as busy meanwhile. Host commands to the port are taken and wait, up to its
+credits. The switch starts 2 edges after ``reg_ack`` rises for the write.
+Commands that the block has taken but not yet sent on the link at that
+point wait as well, those still on their way to the port included, and are
+sent after the switch. No clock pulse shorter than 625 ps reaches the port's
+logic during the switch.

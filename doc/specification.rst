@@ -36,7 +36,7 @@ Level      Module          Instances               Planned cells (estimate)
 =========  ==============  ======================  ===========================
 Partition  ``raim_port``   ``u_port0`` to          27,000 each
                            ``u_port3``
-Top        ``raim_top``    the block               14,000 plus 12 SRAMs; 32,343
+Top        ``raim_top``    the block               14,000 plus 12 SRAMs; 35,594
                                                    at synthesis (section 6.1.1)
 =========  ==============  ======================  ===========================
 
@@ -394,6 +394,36 @@ a failing CRC, so that the far end discards it. A partition shows this on
 out of reset has dropped all such answers. The register map returns to its
 reset values, except the rate in use, which the link domain keeps.
 
+The reset also empties every table and pipeline of the top and loads each
+port's credit counts with its full pool (section 6.4), so the first commands
+never wait for a credit. ``RATE`` reads as the rate in use until it is
+written, and a rate request reaches a port's rate switch only as the strobe
+of a write, so a core reset never starts a switch.
+
+The partitions raise ``flush_busy`` a few cycles after their own reset
+synchronizers release, and it passes two registers on its way to the top, so
+the top reads it only after a settle count of 10 cycles. The edges after the
+release are listed below, counting the first rising edge of ``clk_core`` at
+which ``rst_core_n`` is high as edge 1. They hold when no port has answers to
+drop, and a port that still drops answers moves the last three rows later.
+
+=========  ==============================================================
+Edge       Event
+=========  ==============================================================
+1          first flop of the reset synchronizer high
+2          the top's synchronized reset released
+3 to 12    settle count 1 to 10
+13         every port's ``flush_busy`` seen low, handshakes enabled
+14         ``host_cmd_ready`` high, and a register request that is already
+           waiting is performed
+15         first command taken, and ``reg_ack`` of that request high
+=========  ==============================================================
+
+The edges are derived from the RTL. Release 1.2 settled for 7 cycles and
+took its first command at edge 12. The core reset check
+(``make check-core-reset``) takes the first command at edge 15 after a
+quiet core reset.
+
 4.3 Link reset alone
 --------------------
 
@@ -598,35 +628,84 @@ The top contains the units below.
 ==========================  ===================================================
 Unit                        Function
 ==========================  ===================================================
-Host command interface      command channel with the port taken from address
-                            bits [1:0], ``host_cmd_ready`` and
-                            ``host_wr_ready`` driven from flops, the command
-                            registered at the pins and checked against its
-                            port's tables in the next cycle
+Host command unit           two-place command buffer at the pins with
+                            ``host_cmd_ready`` from a flop, the port taken
+                            from address bits [1:0], credit counts of each
+                            port (section 6.4) and a distribution register
+                            to the slices
+Write-data unit             queue of the ports of accepted writes, line offers
+                            from the slices, ``host_wr_ready`` from a flop
+                            and a pipelined beat bus to the slices
 Write-merge buffer (x4)     one ``fakeram_256x128`` per port, 16 pending line
-                            writes of 16 x 128 bits
-Ordering unit (x4)          16-entry pending-write table with a one-cycle
-                            address match, outstanding-read table, retry
-                            queue and scrub engine, which set the issue order
+                            writes of 16 x 128 bits, with control that offers
+                            a line when it can take all 16 beats
+Ordering unit (x4)          arrival registers for commands and configuration,
+                            16-entry pending-write table with a one-cycle
+                            address match, outstanding-read table, issue log,
+                            retry queue, scrub engine with its own reserve,
+                            and credit returns
 Read-return buffer (x4)     two ``fakeregfile_128x64`` per port side by side,
                             128 bits wide with 8 line slots, draining a line
                             in 16 core cycles
-Rate switch (x4)            stops issue, drains reads, writes and
+Rate switch (x4)            takes a rate request as a write strobe with its
+                            value, stops issue, drains reads, writes and
                             acknowledges, holds marking, drives ``memp_rate``,
                             switches the mux, waits for the new clock, resumes
 Register block              four-phase register port with ``reg_req``
-                            synchronized, rate, marks, retry limit, scrub,
-                            counters and status
-Clock and scan control      core-clock scan mux, reset synchronizers and
-                            scan-enable buffering
+                            synchronized, arrival registers on every port
+                            input, rate, marks, retry limit, scrub, counters
+                            and status
+Clock and scan control      core-clock scan mux, reset synchronizers, the
+                            clean-up wait after a core reset and scan-enable
+                            buffering
 ==========================  ===================================================
+
+A port's ordering unit, read-return and write-merge control and rate switch
+form its slice (``g_slice[p]`` in ``raim_top``). Every signal between a slice
+and a shared unit leaves a flop and arrives at a flop, so no combinational
+path and no same-cycle handshake crosses between them, and each such route
+has a whole cycle. The crossings are listed below.
+
+===============================  ==========  ===================================
+Signals                          Direction   Registers
+===============================  ==========  ===================================
+Command (``cmd_valid``, write,   to slice    distribution register, then the
+partial, address, tag)                       ordering unit's arrival register
+Credits (``credit_slot``,        to shared   ordering unit, then the host
+``credit_entry``,                            command unit's arrival register
+``credit_log``)
+Line offer (``line_offer``)      to shared   write-merge control, then the
+                                             write-data unit's arrival register
+Write beats (``beat_early``,     to slice    pin and bus registers, then the
+index, ``beat_data``,                        write-merge control's arrival
+``beat_be``)                                 registers
+Retry limit and scrub            to slice    register block, then the ordering
+configuration                                unit's arrival registers
+Mark write and value             to slice    register block, then one register
+                                             a port before the partition
+Rate request (``rate_write``,    to slice    register block, then the rate
+value)                                       switch's arrival registers
+Events and error address         to shared   ordering unit, then the register
+                                             block's arrival registers
+Rate in use, switch busy, mark,  to shared   one register a port, then the
+CRC events, ``flush_busy``                   register block's arrival registers
+                                             or the clean-up's register
+===============================  ==========  ===================================
 
 6.1.1 Size by unit
 ------------------
 
-The top's own logic is 32,343 cells at synthesis, 7,064 of them registers,
-against the estimate of 14,000. The cells of each unit are counted below on the netlist after the
-scan flops are swapped in (run top-11). Registers are counted by their
+Synthesis of release 1.3 (commit d28ee07) gives the top's own logic 35,594
+cells, 8,762 of them registers, against 32,380 cells for release 1.2
+(so-top-6) and the estimate of 14,000. Most of the added registers are the
+two ends of the slice crossings above, the largest of them the write beat's
+arrival registers in each write-merge control (144 data and byte-enable
+bits), and the rest are the second place of the command buffer and the
+credit counts.
+
+The cells of each unit are counted below on an earlier netlist (run top-11,
+32,343 cells and 7,064 registers) after the scan flops were swapped in. The
+count has not been repeated on release 1.3. Registers are counted by their
 names. A gate has no unit in its name and is counted with the unit of the
 cells that read its output, where two thirds of them agree, so the counts of
 gates are an estimate.
@@ -672,24 +751,32 @@ its full response limit and no channel skew.
 ==================================================  ==========  ==========
 Step (core cycles at 1 ns)                          Fast        Slow
 ==================================================  ==========  ==========
-Command at the pins to request at the partition     4           4
-(4 core cycles)
+Command at the pins to request at the partition     5           5
+(5 core cycles)
 Transmit crossing and link command (4 port cycles)  5.0         6.7
 Far end to the first beat (192 port cycles)         240.0       320.0
 16 beats of the line                                20.0        26.7
 Receive register and CRC check (2 port cycles)      2.5         3.3
 Pointer synchronizer and pop (3 core cycles)        3           3
 Decoder to the read-return SRAM                     11          11
-Line verdict to ``host_wr_ready`` (2 core cycles)   2           2
-Total                                               288         377
-Without the far end                                 48          57
+Line verdict to ``host_wr_ready`` (7 core cycles)   7           7
+Total                                               294         383
+Without the far end                                 54          63
 ==================================================  ==========  ==========
 
-A partial write thus stops the write-data channel for about 48 + 1.25 L core
-cycles at the fast rate and 57 + 1.67 L at the slow rate, where L is the far
+A partial write thus stops the write-data channel for about 54 + 1.25 L core
+cycles at the fast rate and 63 + 1.67 L at the slow rate, where L is the far
 end's response in port cycles. At the response limit that is the time of 18
 and 24 full-line writes. Every retry of the merge read adds one more round
-trip. These figures are estimates until the RTL fixes its pipeline depths.
+trip. The two rows of the top are derived from its RTL. The first counts the
+distribution register, the ordering unit's arrival register, the issue log,
+the candidate register and the request register. The last counts the
+ordering unit's arrival register for the answer, the slot turning final, the
+write-merge control asking for the read-return port and being granted it, the
+line offer, its arrival at the write-data unit and the ready register. A
+line draining on the same port delays the grant until the drain ends. An old
+line that is uncorrectable needs no grant, so its poison write is offered 2
+cycles sooner. The rows of the link and the partition are estimates.
 
 6.3 Ordering rules
 ------------------
@@ -707,8 +794,180 @@ acceptance order, so younger partial writes cannot take every slot from an
 older read. The one-cycle match of a scrub or retry address against the 16
 pending writes of its port is fixed by the architecture.
 
+The ordering point of a port is the arrival register of its ordering unit.
+The command buffer passes a port's commands on in the order in which the pins
+took them, and they reach the slice two cycles later in that order, so every
+rule counts acceptance where a command arrives at the slice. A write that the
+pins have taken but that is still on its way when a scrub read is queued
+therefore counts as accepted after that read, and the write-back is dropped.
+The scrub queues nothing in a cycle in which a host command arrives. A rate
+switch stops the issue of every command that has not yet been sent to the
+partition, those still on their way to the slice included, and its drain
+waits for what was sent.
+
 The full rules, with table sizes, stalls and bypasses, the results of the two
 models and what they leave out, are in the Cardwell-RAIM ordering rules.
+
+6.4 Command acceptance and credits
+----------------------------------
+
+The host command unit takes a command at the pins into a buffer of two
+places, and ``host_cmd_ready`` falls only when both places are full, so a
+command can be taken in every cycle. The command at the head leaves the
+buffer for its port's slice when the port has the credits that it needs. The
+slice must take every command that arrives, so the unit keeps a count of each
+port's free read slots, pending-write entries and issue-log places, and
+decrements them as the command leaves. The needs of each kind of command are
+listed below.
+
+=================  =========  =====  ==========  ===========
+Command            Read slot  Entry  Log places  Write queue
+=================  =========  =====  ==========  ===========
+Read               1          0      1           0
+Full-line write    0          1      1           1
+Partial write      1          1      2           1
+=================  =========  =====  ==========  ===========
+
+The write queue is the write-data unit's queue of the writes whose data has
+not started, 4 places (``WDQ_DEPTH``) shared by the four ports. A partial
+write pushes its merge read and its write into the issue log in consecutive
+cycles, so no command leaves for the same port in the cycle after a partial
+write. A command that finds no credit holds every command behind it in the
+buffer, whatever their ports.
+
+The scrub engine takes a read slot for its read, an entry for its write-back
+and a log place for each of them. It queues a read only when all of these
+are free, so each port keeps a reserve of one slot, one entry and two log
+places that is never credited to the host. The pools are listed below, and a
+core reset loads each count with the host's pool.
+
+======================  ========  =============  ====================
+Resource                Per port  Scrub reserve  Host pool (package)
+======================  ========  =============  ====================
+Read slots              8         1              7 (``HOST_SLOTS``)
+Pending-write entries   16        1              15 (``HOST_ENTRIES``)
+Issue-log places        16        2              14
+                                                 (``HOST_LOG_PLACES``)
+======================  ========  =============  ====================
+
+A log place frees only when its command and every older command of the port
+are complete, and a write holds its log place at least as long as its entry,
+so the log pool limits a port to 14 commands in flight and the host never
+uses its fifteenth entry. A command that reaches its slice always finds its
+slot, entry and log places free, which the ordering unit's assertion
+``credited_command_fits`` checks.
+
+A credit returns from the slice through two registers, as listed below. F is
+the edge at which the slice frees the resource: a host read's slot when the
+last beat of its line is read from the read-return SRAM, a partial write's
+slot when its merged line is complete in the write-merge buffer, an entry at
+its write's final acknowledge, and a log place when the head of the issue
+log passes it.
+
+=====  ===========================================================
+Edge   Event
+=====  ===========================================================
+F      resource free in the slice, credit register of the slice set
+F + 1  credit in the host command unit's arrival register
+F + 2  count incremented
+F + 3  a command waiting for the credit leaves the buffer, and
+       ``host_cmd_ready`` rises if both places were full
+=====  ===========================================================
+
+A command taken at the pins at F + 2 or later finds the credit without
+waiting. Release 1.2 checked the port's tables directly, and the waiting
+command left at F + 1. The path of a command from the pins to the partition is listed
+below, for an idle port whose issue log is empty and whose line is not
+pending.
+
+=====  ===========================================================
+Edge   Event
+=====  ===========================================================
+E      command taken at the pins into the buffer
+E + 1  credits checked, command in the distribution register
+E + 2  command in the ordering unit's arrival register
+E + 3  tables and issue log written
+E + 4  candidate register loaded from the issue log
+E + 5  request to the partition (``req_valid``)
+=====  ===========================================================
+
+Both tables are derived from the RTL.
+
+6.5 Configuration and status pipelines
+--------------------------------------
+
+The register block performs an access at one edge of ``clk_core`` (the access
+edge), and ``reg_ack`` rises at the next. A write takes effect in the slice or
+the partition after the cycles listed below, counted from its access edge.
+
+==========================================  ===============================  ======
+Register                                    Takes effect in                  Cycles
+==========================================  ===============================  ======
+``RETRY_LIMIT``, ``SCRUB_CTRL``,            the ordering unit's copy         1
+``SCRUB_LIMIT``
+``MARK_p``                                  the partition's mark             2
+``RATE``                                    the rate switch, which leaves    3
+                                            idle and stops issue when the
+                                            rate differs from the one in
+                                            use
+==========================================  ===============================  ======
+
+This is one cycle later than in release 1.2 for the retry limit, the scrub
+and the marks, and two cycles later for the rate. State reaches the register
+block's readable copy after the cycles below, counted from the edge at which
+it changes in the partition or the slice.
+
+==========================================  ===============================  ======
+Field                                       Source                           Cycles
+==========================================  ===============================  ======
+``MARK_p``                                  the partition's mark             2
+``RATE_STATUS``                             the rate switch's busy flag and  2
+                                            the partition's rate in use
+``CRC_COUNT_p``                             the partition's CRC event        3
+``CE_COUNT_p``, ``UE_COUNT_p``,             the partition's line verdict or  5
+``RETRY_COUNT_p``, ``STATUS``,              write acknowledge
+``ERROR_ADDR``
+==========================================  ===============================  ======
+
+The shortest turnaround of the handshake, from one access edge to the next,
+is 7 cycles: ``reg_ack`` rises 1 cycle after the access, the fall of
+``reg_req`` takes 2 through its synchronizer, ``reg_ack`` falls 1 cycle later,
+and the next rise of ``reg_req`` takes 2 more and the access 1. A read that
+follows a write returns the write's effect when the two pipelines together
+take at most 6 cycles. They take 4 for ``MARK_p`` and 5 for the busy bit of
+``RATE_STATUS``, so the read returns the effect however fast the host turns
+the handshake. The figures are derived from the RTL. The register read-back
+check (``make check-register-readback``) writes and reads back ``MARK_0`` to
+``MARK_3`` at the shortest handshake and reads the new value every time. The
+busy bit of ``RATE_STATUS`` is not checked in that way.
+
+6.6 Throughput
+--------------
+
+Release 1.3 takes a command in every cycle where release 1.2 took one in
+every two, because its command buffer has two places. It adds latency
+instead, as listed below in core cycles (derived from the RTL of both).
+
+==============================================  ===========  ===========
+Path                                            Release 1.2  Release 1.3
+==============================================  ===========  ===========
+Command taken at the pins to the port's tables  1            3
+Resource freed in the slice to the waiting      1            3
+command leaving the buffer
+Release of ``rst_core_n`` to the first command  edge 12      edge 15
+taken (section 4.2)
+Register write to its effect in the slice or    0 to 1       1 to 3
+partition (section 6.5)
+==============================================  ===========  ===========
+
+The sustained workload of the sign-off testbench took 7,401 cycles at commit
+a6acdde against 7,239 in release 1.2 (so-top-6), 2.2% more. The workload is
+bound by latency. In both releases the command channel waits, with
+``host_cmd_valid`` high and ``host_cmd_ready`` low, in about 87% of the
+run's cycles, mostly because the command at the head waits for its port's
+credits or for room in the write queue. The higher acceptance rate therefore
+does not show, and the added cycles of latency do. A line still drains in 16
+cycles in that run, and the read latency of section 5.4 is unchanged.
 
 7. Sizes and floorplan
 ======================
@@ -810,12 +1069,13 @@ pin edges face port p's top logic, which lies between the write-merge SRAM
 and the read-return stack. The write data bus spans the width of the block,
 so it is registered at the pins and pipelined toward the ports.
 
-Placement is not held to regions. In run top-11 each port's own logic
-(ordering unit, read-return and write-merge control, rate switch) was held
-in a region over its partition, which set the logic of each port beside its
-SRAMs. The top's RTL has one-cycle paths between every port's ordering unit
-and the units that serve all four ports (the register block's error log and
-configuration, and the command and write-data distribution), and over the
+In release 1.2, placement is not held to regions. In run top-11 each port's own
+logic (ordering unit, read-return and write-merge control, rate switch) was
+held in a region over its partition, which set the logic of each port beside
+its SRAMs. The RTL of release 1.2 has one-cycle paths between every port's
+ordering unit and the units that serve all four ports (the register block's
+error log and configuration, and the command and write-data distribution),
+which release 1.3 registers at both ends (section 6.1), and over the
 partitions these became wires of up to 300 um, which missed setup by up to
 145 ps in flat timing. The register block first stood in a region at the west
 end, next to its pins, where those paths missed by up to 1.05 ns at
@@ -1052,6 +1312,41 @@ covers.
 Built with the mutations of 5, 16, 22, 28 and 94 together, the testbench gives
 the same outputs as the unchanged RTL in every cycle of all twelve runs, also
 with far ends that send acknowledges for no write.
+
+The sign-off run of the bench and mutant checks on the release 1.3 RTL drew
+a new sample. The top caught 28 of 30 mutants over all modules and 19 of 20
+in control logic. Its three survivors are listed below, and none of them
+changes an output.
+
+=============  ============================================  ======================
+Mutant         Change                                        Answer
+=============  ============================================  ======================
+Top 23         ``cfg_hold_mark`` of ``g_slice[2]`` low in    equivalent, as Top 22
+               ``RATE_SET``                                  above
+Top 29         ``test_enable`` of the Forney stage's clock   equivalent
+               gate in ``u_port1.u_decoder`` stuck at 1
+Top 95         ``entry_free_any`` of ``g_slice[2].u_order``  equivalent
+               stuck at 1 in ``reserve_free`` (control
+               logic)
+=============  ============================================  ======================
+
+Top 23. Release 1.3 adds arrival registers for the rate request inside the
+rate switch, but its drain, hold and set states are unchanged, and so is the
+answer for Top 22.
+
+Top 29. With its test enable at 1 the gate passes every clock edge, so the
+Forney stage also loads its data registers in cycles without a codeword. Its
+valid flag is an ungated register, and the one-error locator behind it loads
+only with that flag, so the extra loads reach no output and cost only clock
+power.
+
+Top 95. The scrub queues a read only when ``reserve_free`` is high, and the
+other terms of that condition say that the scrub holds no slot, no entry and
+no log place. Every busy entry is then a host write's. The host holds at most
+15 entries, because its count starts at ``HOST_ENTRIES`` and returns only
+freed entries (section 6.4), so one of the 16 entries is always free when
+the other terms hold, and the term changes nothing. ``slot_free_any`` in the
+same condition is redundant for the same reason, with 7 of 8 slots.
 
 10.3 Project checks
 -------------------

@@ -16,13 +16,18 @@ DEADLOCK_raim_messages       := stuck
 DEADLOCK_raim_order_pipeline := stuttering
 
 # Each model runs in cut-down configurations, since the full size takes far longer than the time limit.
+# The collide run has no scrub, so it keeps no reserve, and takes two slots and
+# seven log places so that three partial writes behind a read can meet. The
+# scrubs run needs a second scrub to start while the first write-back still
+# holds its entry.
 CONFIG_messages_resets  := raim_messages SCRUBS=0
 CONFIG_messages_scrub   := raim_messages LINK_RESETS=0 CORE_RESETS=0
 CONFIG_messages_small   := raim_messages COMMANDS=2
 CONFIG_pipeline_faults  := raim_order_pipeline COMMANDS=3
-CONFIG_pipeline_collide := raim_order_pipeline COMMANDS=4 FAULTS=0 SCRUBS=0
+CONFIG_pipeline_collide := raim_order_pipeline COMMANDS=4 FAULTS=0 SCRUBS=0 SLOTS=2 LOG_DEPTH=7 RESERVE_SLOTS=0 RESERVE_ENTRIES=0 RESERVE_ITEMS=0
+CONFIG_pipeline_scrubs  := raim_order_pipeline COMMANDS=3 FAULTS=0 SCRUBS=2
 
-RUNS := messages_resets messages_scrub messages_small pipeline_faults pipeline_collide
+RUNS := messages_resets messages_scrub messages_small pipeline_faults pipeline_collide pipeline_scrubs
 
 .PHONY: all counterexamples clean
 all: $(addprefix $(BUILD)/,$(addsuffix .pass,$(RUNS)))

@@ -7,15 +7,27 @@
 -- ----------------------------------------------------------------------------
 
 const
-  LINES        : 3;
-  READS        : 2;
-  WRITES       : 3;
-  SLOTS        : 2;
-  LINK_DEPTH   : 2;
-  RETRY_LIMIT  : 1;
-  COMMANDS     : 4;
-  SCRUBS       : 1;
-  FAULTS       : 1;
+  LINES           : 3;
+  WRITES          : 3;
+  SLOTS           : 3;
+  LOG_DEPTH       : 5;
+  LINK_DEPTH      : 2;
+  RETRY_LIMIT     : 1;
+  COMMANDS        : 3;
+  SCRUBS          : 1;
+  FAULTS          : 1;
+
+-- A host read is held in its slot, so the read table is as large as the slots
+  READS           : SLOTS;
+
+-- Scrub reserve, never credited to the host
+  RESERVE_SLOTS   : 1;
+  RESERVE_ENTRIES : 1;
+  RESERVE_ITEMS   : 2;
+
+  HOST_SLOTS      : SLOTS - RESERVE_SLOTS;
+  HOST_ENTRIES    : WRITES - RESERVE_ENTRIES;
+  HOST_ITEMS      : LOG_DEPTH - RESERVE_ITEMS;
 
 -- ----------------------------------------------------------------------------
 -- Stalls and bypasses
@@ -27,6 +39,8 @@ const
   RULE_MASK_BYPASS     : true;
   RULE_RETRY_OWN_ORDER : true;
   RULE_ACK_UNMARKED    : true;
+  RULE_SCRUB_RESERVE   : true;
+  RULE_RESERVE_FREE    : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -38,21 +52,22 @@ type
   WriteIndex : 0..WRITES-1;
   SlotIndex  : 0..SLOTS-1;
   Depth      : 0..LINK_DEPTH-1;
+  LogIndex   : 0..LOG_DEPTH-1;
   Sequence   : 0..COMMANDS-1;
   Applied    : -1..COMMANDS-1;
   Tries      : 0..RETRY_LIMIT;
-  Index      : 0..2;
+  Index      : 0..WRITES-1;
 
   HostInput  : 0..3*LINES;
-  Choice     : 0..READS+2*WRITES+2;
+  Choice     : 0..READS+2*WRITES+1;
 
   Kind       : enum { HostRead, FullWrite, PartialWrite };
-  Source     : enum { NoIssue, ReadSource, MergeSource, WriteSource, ScrubReadSource, ScrubWriteSource };
+  Source     : enum { NoIssue, ReadSource, MergeSource, WriteSource, ScrubReadSource };
   AnswerKind : enum { NoAnswer, AnswerGood, AnswerFault };
 
   ReadStage  : enum { ReadWait, ReadIssued, ReadFilled };
-  WriteStage : enum { MergeWait, MergeIssued, DataWait, WriteReady, WriteIssued };
-  ScrubStage : enum { ScrubIdle, ScrubMatch, ScrubIssued, WriteBackReady, WriteBackIssued };
+  WriteStage : enum { Reserved, MergeWait, MergeIssued, DataWait, WriteReady, WriteIssued };
+  ScrubStage : enum { ScrubIdle, ScrubMatch, ScrubQueued, ScrubIssued, WriteBackReady, ScrubCopy };
 
   ReadEntry : record
     valid       : boolean;
@@ -66,10 +81,13 @@ type
     wait_writes : array [WriteIndex] of boolean;
   end;
 
+  -- A scrub write-back holds an entry of its own (scrub), first as Reserved
   WriteEntry : record
     valid       : boolean;
+    scrub       : boolean;
     line        : Line;
     sequence    : Sequence;
+    seen        : Applied;
     partial     : boolean;
     stage       : WriteStage;
     slot        : SlotIndex;
@@ -81,15 +99,22 @@ type
   end;
 
   Scrub : record
-    stage    : ScrubStage;
-    line     : Line;
-    slot     : SlotIndex;
-    drop     : boolean;
-    tries    : Tries;
-    seen     : Applied;
+    stage : ScrubStage;
+    line  : Line;
+    slot  : SlotIndex;
+    entry : WriteIndex;
+    dirty : boolean;
+    tries : Tries;
   end;
 
   LinkCommand : record
+    source : Source;
+    index  : Index;
+  end;
+
+  LogItem : record
+    live   : boolean;
+    scrub  : boolean;
     source : Source;
     index  : Index;
   end;
@@ -106,33 +131,45 @@ type
 -- ----------------------------------------------------------------------------
 
 var
-  command_register : CommandRegister;
-  ready            : boolean;
+  -- host side: credits and the distribution register
+  slot_credits   : 0..SLOTS;
+  entry_credits  : 0..WRITES;
+  log_credits    : 0..LOG_DEPTH;
+  distribution   : CommandRegister;
 
-  reads            : array [ReadIndex] of ReadEntry;
-  writes           : array [WriteIndex] of WriteEntry;
-  slot_busy        : array [SlotIndex] of boolean;
-  slot_filled      : array [SlotIndex] of boolean;
-  data_queue       : array [WriteIndex] of WriteIndex;
-  data_count       : 0..WRITES;
+  -- slice
+  arrival        : CommandRegister;
+  second         : boolean;
+  second_entry   : WriteIndex;
 
-  scrub            : Scrub;
-  scrub_match      : boolean;
-  next_scrub       : Line;
+  reads          : array [ReadIndex] of ReadEntry;
+  writes         : array [WriteIndex] of WriteEntry;
+  slot_busy      : array [SlotIndex] of boolean;
+  slot_filled    : array [SlotIndex] of boolean;
+  data_queue     : array [WriteIndex] of WriteIndex;
+  data_count     : 0..WRITES;
 
-  link             : array [Depth] of LinkCommand;
-  link_count       : 0..LINK_DEPTH;
+  log            : array [LogIndex] of LogItem;
+  log_count      : 0..LOG_DEPTH;
 
-  dead             : boolean;
-  marked           : boolean;
+  scrub          : Scrub;
+  scrub_match    : boolean;
+  next_scrub     : Line;
 
-  next_sequence    : 0..COMMANDS;
-  applied          : array [Line] of Applied;
-  finished         : boolean;
+  link           : array [Depth] of LinkCommand;
+  link_count     : 0..LINK_DEPTH;
 
-  commands_left    : 0..COMMANDS;
-  scrubs_left      : 0..SCRUBS;
-  faults_left      : 0..FAULTS;
+  dead           : boolean;
+  marked         : boolean;
+
+  -- checks and budgets
+  next_sequence  : 0..COMMANDS;
+  applied        : array [Line] of Applied;
+  finished       : boolean;
+
+  commands_left  : 0..COMMANDS;
+  scrubs_left    : 0..SCRUBS;
+  faults_left    : 0..FAULTS;
 
 -- ----------------------------------------------------------------------------
 -- Common functions
@@ -148,12 +185,117 @@ begin
   return exists s : SlotIndex do !slot_busy[s] end;
 end;
 
-function WriteMatches(l : Line) : boolean;
+-- A reserved write-back is not a pending write until it is queued
+function Pushed(k : WriteIndex) : boolean;
 begin
-  return exists k : WriteIndex do writes[k].valid & writes[k].line = l end;
+  return writes[k].valid & writes[k].stage != Reserved;
 end;
 
--- No live command to the same line is older than the one completing
+function WriteMatches(l : Line) : boolean;
+begin
+  return exists k : WriteIndex do Pushed(k) & writes[k].line = l end;
+end;
+
+-- A read always takes a slot credit, a partial write only while slots are
+-- taken at arrival
+function NeedsSlot(kind : Kind) : boolean;
+begin
+  return kind = HostRead | (RULE_SLOT_IN_ORDER & kind = PartialWrite);
+end;
+
+-- Credited pools. Without the reserve the host is credited every slot, entry
+-- and log place, and the scrub takes what is free. Without slots taken at
+-- arrival the slot count covers the read table only.
+function SlotPool() : 0..SLOTS;
+begin
+  if !RULE_SLOT_IN_ORDER then
+    return READS;
+  elsif RULE_SCRUB_RESERVE then
+    return HOST_SLOTS;
+  end;
+  return SLOTS;
+end;
+
+function EntryPool() : 0..WRITES;
+begin
+  if RULE_SCRUB_RESERVE then
+    return HOST_ENTRIES;
+  end;
+  return WRITES;
+end;
+
+function ItemPool() : 0..LOG_DEPTH;
+begin
+  if RULE_SCRUB_RESERVE then
+    return HOST_ITEMS;
+  end;
+  return LOG_DEPTH;
+end;
+
+function Items(kind : Kind) : 1..2;
+begin
+  if kind = PartialWrite then
+    return 2;
+  end;
+  return 1;
+end;
+
+-- Acceptance by credits. The port that was sent a partial write takes nothing
+-- in the next cycle, which leaves the slice a cycle for the second log item.
+function CanAccept(kind : Kind) : boolean;
+begin
+  if distribution.valid then
+    if distribution.kind = PartialWrite then
+      return false;
+    end;
+  end;
+  if NeedsSlot(kind) & slot_credits = 0 then
+    return false;
+  end;
+  if kind != HostRead & entry_credits = 0 then
+    return false;
+  end;
+  return log_credits >= Items(kind);
+end;
+
+function ScrubItems() : 0..LOG_DEPTH;
+var
+  count : 0..LOG_DEPTH;
+begin
+  count := 0;
+  for k : LogIndex do
+    if k < log_count then
+      if log[k].scrub then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function ScrubEntryHeld() : boolean;
+begin
+  return exists k : WriteIndex do writes[k].valid & writes[k].scrub end;
+end;
+
+function ScrubHoldsSlot() : boolean;
+begin
+  return scrub.stage = ScrubQueued | scrub.stage = ScrubIssued | scrub.stage = WriteBackReady | scrub.stage = ScrubCopy;
+end;
+
+-- A log item not yet sent for the first time, so the walk has not reached the tail
+function Unsent() : boolean;
+begin
+  return exists k : ReadIndex do reads[k].valid & reads[k].stage = ReadWait & reads[k].tries = 0 end
+       | exists k : WriteIndex do
+           writes[k].valid
+         & (writes[k].stage = MergeWait | writes[k].stage = MergeIssued | writes[k].stage = DataWait
+            | (writes[k].stage = WriteReady & writes[k].tries = 0))
+         end
+       | scrub.stage = ScrubQueued & scrub.tries = 0;
+end;
+
+-- No live host command to the same line is older than the one completing
 procedure CheckOrder(l : Line; s : Sequence);
 begin
   for k : ReadIndex do
@@ -162,7 +304,7 @@ begin
     end;
   end;
   for k : WriteIndex do
-    if writes[k].valid then
+    if writes[k].valid & !writes[k].scrub then
       assert !(writes[k].line = l & writes[k].sequence < s) "same-line commands completed out of acceptance order";
     end;
   end;
@@ -179,7 +321,7 @@ begin
   return PartialWrite;
 end;
 
--- Arbiter choice 0 is no issue; then read entries, merge reads, writes, scrub read, scrub write-back
+-- Arbiter choice 0 is no issue; then read entries, merge reads, writes and the scrub read
 function ChoiceSource(c : Choice) : Source;
 begin
   if c = 0 then
@@ -190,10 +332,8 @@ begin
     return MergeSource;
   elsif c <= READS + 2*WRITES then
     return WriteSource;
-  elsif c = READS + 2*WRITES + 1 then
-    return ScrubReadSource;
   end;
-  return ScrubWriteSource;
+  return ScrubReadSource;
 end;
 
 function ChoiceIndex(c : Choice) : Index;
@@ -224,20 +364,17 @@ begin
     if !RULE_RETRY_OWN_ORDER & reads[index].tries > 0 & WriteMatches(reads[index].line) then return false; end;
     return reads[index].has_slot | FreeSlot();
   case MergeSource:
-    if index >= WRITES then return false; end;
     if !writes[index].valid then return false; end;
     if writes[index].stage != MergeWait then return false; end;
     if !MasksClear(writes[index].wait_reads, writes[index].wait_writes) then return false; end;
     return writes[index].has_slot | FreeSlot();
   case WriteSource:
-    if index >= WRITES then return false; end;
     if !writes[index].valid then return false; end;
     if writes[index].stage != WriteReady then return false; end;
     return MasksClear(writes[index].wait_reads, writes[index].wait_writes);
   case ScrubReadSource:
-    return index = 0 & scrub.stage = ScrubMatch & !scrub_match & FreeSlot();
-  case ScrubWriteSource:
-    return index = 0 & scrub.stage = WriteBackReady & !scrub.drop;
+    -- a repeat waits for the scrub match, the first send does not
+    return index = 0 & scrub.stage = ScrubQueued & (scrub.tries = 0 | !scrub_match);
   end;
 end;
 
@@ -262,7 +399,7 @@ begin
   undefine reads[i];
   reads[i].valid := false;
   for k : WriteIndex do
-    if writes[k].valid then
+    if writes[k].valid & writes[k].stage != Reserved then
       writes[k].wait_reads[i] := false;
     end;
   end;
@@ -278,7 +415,7 @@ begin
   undefine writes[i];
   writes[i].valid := false;
   for k : WriteIndex do
-    if writes[k].valid then
+    if writes[k].valid & writes[k].stage != Reserved then
       writes[k].wait_writes[i] := false;
     end;
   end;
@@ -295,13 +432,82 @@ begin
   scrub.stage := ScrubIdle;
 end;
 
+-- ----------------------------------------------------------------------------
+-- Issue log
+-- ----------------------------------------------------------------------------
+
+procedure PushItem(source : Source; index : Index; scrub_item : boolean);
+begin
+  assert log_count < LOG_DEPTH "issue log overrun";
+  log[log_count].live := true;
+  log[log_count].scrub := scrub_item;
+  log[log_count].source := source;
+  log[log_count].index := index;
+  log_count := log_count + 1;
+end;
+
+-- A final answer retires its item, which the head passes later
+procedure RetireItem(source : Source; index : Index);
+var
+  found : boolean;
+begin
+  found := false;
+  for k : LogIndex do
+    if !found & k < log_count then
+      if log[k].live then
+        if log[k].source = source & log[k].index = index then
+          found := true;
+          log[k].live := false;
+          undefine log[k].source;
+          undefine log[k].index;
+        end;
+      end;
+    end;
+  end;
+  assert found "final answer to a command without a live log item";
+end;
+
 function Quiescent() : boolean;
 begin
-  return !command_register.valid
+  return !distribution.valid
+       & !arrival.valid
+       & !second
        & forall k : ReadIndex do !reads[k].valid end
        & forall k : WriteIndex do !writes[k].valid end
        & link_count = 0
+       & log_count = 0
        & scrub.stage = ScrubIdle;
+end;
+
+function SlotOwners(s : SlotIndex) : 0..READS+WRITES+1;
+var
+  count : 0..READS+WRITES+1;
+begin
+  count := 0;
+  for k : ReadIndex do
+    if reads[k].valid then
+      if reads[k].has_slot then
+        if reads[k].slot = s then
+          count := count + 1;
+        end;
+      end;
+    end;
+  end;
+  for k : WriteIndex do
+    if writes[k].valid then
+      if writes[k].has_slot then
+        if writes[k].slot = s then
+          count := count + 1;
+        end;
+      end;
+    end;
+  end;
+  if ScrubHoldsSlot() then
+    if scrub.slot = s then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -311,9 +517,17 @@ end;
 ruleset broken : boolean do
   startstate "start"
   begin
-    undefine command_register;
-    command_register.valid := false;
-    ready := true;
+    slot_credits := SlotPool();
+    entry_credits := EntryPool();
+    log_credits := ItemPool();
+    undefine distribution;
+    distribution.valid := false;
+
+    undefine arrival;
+    arrival.valid := false;
+    second := false;
+    undefine second_entry;
+
     for k : ReadIndex do
       undefine reads[k];
       reads[k].valid := false;
@@ -328,6 +542,9 @@ ruleset broken : boolean do
     end;
     undefine data_queue;
     data_count := 0;
+    undefine log;
+    log_count := 0;
+
     ScrubToIdle();
     scrub_match := false;
     next_scrub := 0;
@@ -335,6 +552,7 @@ ruleset broken : boolean do
     link_count := 0;
     dead := broken;
     marked := false;
+
     next_sequence := 0;
     for l : Line do
       applied[l] := -1;
@@ -356,34 +574,46 @@ begin
   return exists c : Choice do c > 0 & Eligible(ChoiceSource(c), ChoiceIndex(c)) end;
 end;
 
-ruleset host : HostInput; answer : AnswerKind; choice : Choice do
+ruleset host : HostInput; answer : AnswerKind; choice : Choice; start : boolean do
   rule "cycle"
-    (host = 0 | (commands_left > 0 & ready))
+    (host = 0 | (commands_left > 0 & CanAccept(HostKind(host))))
+  & (!start | (scrub.stage = ScrubIdle & scrubs_left > 0 & !arrival.valid & !Unsent()))
   & (answer = NoAnswer | link_count > 0)
   & (answer != AnswerFault | faults_left > 0)
   & (choice = 0 | Eligible(ChoiceSource(choice), ChoiceIndex(choice)))
   & (choice != 0 | !AnyEligible())
   ==>
   var
-    offer       : boolean;
-    kind        : Kind;
-    line        : Line;
-    source      : Source;
-    index       : Index;
-    head        : LinkCommand;
-    failed      : boolean;
-    snap_read   : array [ReadIndex] of boolean;
-    snap_write  : array [WriteIndex] of boolean;
-    line_read   : array [ReadIndex] of Line;
-    line_write  : array [WriteIndex] of Line;
-    filled_read : array [ReadIndex] of boolean;
-    filled_slot : array [SlotIndex] of boolean;
-    free_read   : ReadIndex;
-    free_write  : WriteIndex;
-    found       : boolean;
-    drained     : boolean;
-    slot        : SlotIndex;
-    entry_line  : Line;
+    offer        : boolean;
+    kind         : Kind;
+    line         : Line;
+    source       : Source;
+    index        : Index;
+    head         : LinkCommand;
+    failed       : boolean;
+    arrived      : boolean;
+    was_second   : boolean;
+    stage_before : ScrubStage;
+    log_used     : 0..LOG_DEPTH;
+    scrub_items  : 0..LOG_DEPTH;
+    entry_held   : boolean;
+    snap_read    : array [ReadIndex] of boolean;
+    snap_write   : array [WriteIndex] of boolean;
+    snap_pushed  : array [WriteIndex] of boolean;
+    snap_slot    : array [SlotIndex] of boolean;
+    line_read    : array [ReadIndex] of Line;
+    line_write   : array [WriteIndex] of Line;
+    filled_read  : array [ReadIndex] of boolean;
+    filled_slot  : array [SlotIndex] of boolean;
+    free_read    : ReadIndex;
+    free_write   : WriteIndex;
+    oldest       : ReadIndex;
+    found        : boolean;
+    slot         : SlotIndex;
+    entry_line   : Line;
+    slot_event   : 0..2;
+    entry_event  : boolean;
+    log_event    : boolean;
   begin
     offer := host > 0;
     if offer then
@@ -392,6 +622,12 @@ ruleset host : HostInput; answer : AnswerKind; choice : Choice do
     end;
     source := ChoiceSource(choice);
     index := ChoiceIndex(choice);
+    arrived := arrival.valid;
+    was_second := second;
+    stage_before := scrub.stage;
+    slot_event := 0;
+    entry_event := false;
+    log_event := false;
 
     -- registered view at the start of the cycle
     for k : ReadIndex do
@@ -403,12 +639,31 @@ ruleset host : HostInput; answer : AnswerKind; choice : Choice do
     end;
     for k : WriteIndex do
       snap_write[k] := writes[k].valid;
+      snap_pushed[k] := Pushed(k);
       if writes[k].valid then
         line_write[k] := writes[k].line;
       end;
     end;
     for s : SlotIndex do
+      snap_slot[s] := slot_busy[s];
       filled_slot[s] := slot_filled[s];
+    end;
+    log_used := log_count;
+    scrub_items := ScrubItems();
+    entry_held := ScrubEntryHeld();
+
+    -- log head passes one retired item
+    if log_count > 0 then
+      if !log[0].live then
+        log_event := !log[0].scrub;
+        for k : LogIndex do
+          if k + 1 < log_count then
+            log[k] := log[k + 1];
+          end;
+        end;
+        undefine log[log_count - 1];
+        log_count := log_count - 1;
+      end;
     end;
 
     -- link answer, oldest command first
@@ -438,6 +693,7 @@ ruleset host : HostInput; answer : AnswerKind; choice : Choice do
         else
           reads[head.index].stage := ReadFilled;
           slot_filled[reads[head.index].slot] := true;
+          RetireItem(ReadSource, head.index);
         end;
       case MergeSource:
         failed := answer = AnswerFault | (dead & !marked);
@@ -452,6 +708,7 @@ ruleset host : HostInput; answer : AnswerKind; choice : Choice do
           writes[head.index].stage := DataWait;
           writes[head.index].tries := 0;
           slot_filled[writes[head.index].slot] := true;
+          RetireItem(MergeSource, head.index);
         end;
       case WriteSource:
         if RULE_ACK_UNMARKED then
@@ -466,17 +723,23 @@ ruleset host : HostInput; answer : AnswerKind; choice : Choice do
         if answer = AnswerFault then
           writes[head.index].faulted := true;
         end;
-        if !failed then
-          assert writes[head.index].sequence >= applied[writes[head.index].line] "writes to one line applied out of acceptance order";
-          applied[writes[head.index].line] := writes[head.index].sequence;
-          CheckOrder(writes[head.index].line, writes[head.index].sequence);
-          ClearWrite(head.index);
-        elsif writes[head.index].tries < RETRY_LIMIT then
+        if failed & writes[head.index].tries < RETRY_LIMIT then
           writes[head.index].tries := writes[head.index].tries + 1;
           writes[head.index].stage := WriteReady;
         else
-          assert writes[head.index].faulted "write lost although only the marked channel failed";
-          CheckOrder(writes[head.index].line, writes[head.index].sequence);
+          if !failed & writes[head.index].scrub then
+            assert applied[writes[head.index].line] = writes[head.index].seen "scrub write-back over a newer write";
+          elsif !failed then
+            assert writes[head.index].sequence >= applied[writes[head.index].line] "writes to one line applied out of acceptance order";
+            applied[writes[head.index].line] := writes[head.index].sequence;
+          else
+            assert writes[head.index].faulted "write lost although only the marked channel failed";
+          end;
+          if !writes[head.index].scrub then
+            CheckOrder(writes[head.index].line, writes[head.index].sequence);
+            entry_event := true;
+          end;
+          RetireItem(WriteSource, head.index);
           ClearWrite(head.index);
         end;
       case ScrubReadSource:
@@ -487,33 +750,17 @@ ruleset host : HostInput; answer : AnswerKind; choice : Choice do
         end;
         if failed & scrub.tries < RETRY_LIMIT then
           scrub.tries := scrub.tries + 1;
-          scrub.stage := ScrubMatch;
+          scrub.stage := ScrubQueued;
+        elsif failed | scrub.dirty then
+          RetireItem(ScrubReadSource, 0);
           FreeSlotIndex(scrub.slot);
-          undefine scrub.slot;
-        elsif failed | scrub.drop then
-          FreeSlotIndex(scrub.slot);
+          ClearWrite(scrub.entry);
           ScrubToIdle();
         else
-          scrub.seen := applied[scrub.line];
-          scrub.tries := 0;
+          RetireItem(ScrubReadSource, 0);
+          writes[scrub.entry].seen := applied[scrub.line];
           scrub.stage := WriteBackReady;
           slot_filled[scrub.slot] := true;
-        end;
-      case ScrubWriteSource:
-        failed := answer = AnswerFault | (dead & !marked);
-        if dead then marked := true; end;
-        if scrub.stage != WriteBackIssued then
-          error "unexpected scrub write acknowledge";
-        end;
-        if !failed then
-          assert applied[scrub.line] = scrub.seen "scrub write-back over a newer write";
-        end;
-        if failed & !scrub.drop & scrub.tries < RETRY_LIMIT then
-          scrub.tries := scrub.tries + 1;
-          scrub.stage := WriteBackReady;
-        else
-          FreeSlotIndex(scrub.slot);
-          ScrubToIdle();
         end;
       else
         error "answer with no command outstanding";
@@ -543,29 +790,37 @@ ruleset host : HostInput; answer : AnswerKind; choice : Choice do
       case WriteSource:
         writes[index].stage := WriteIssued;
       case ScrubReadSource:
-        scrub.slot := TakeSlot();
-        slot_busy[scrub.slot] := true;
         scrub.stage := ScrubIssued;
-      case ScrubWriteSource:
-        scrub.stage := WriteBackIssued;
       end;
     end;
 
-    -- read return, one line at a time
-    drained := false;
+    -- read return, in acceptance order
+    found := false;
     for k : ReadIndex do
-      if !drained & filled_read[k] then
-        if reads[k].valid then
-          drained := true;
-          CheckOrder(reads[k].line, reads[k].sequence);
-          FreeSlotIndex(reads[k].slot);
-          ClearRead(k);
+      if snap_read[k] then
+        if !found then
+          found := true;
+          oldest := k;
+        elsif reads[k].sequence < reads[oldest].sequence then
+          oldest := k;
         end;
       end;
     end;
+    if found then
+      if filled_read[oldest] then
+        CheckOrder(reads[oldest].line, reads[oldest].sequence);
+        FreeSlotIndex(reads[oldest].slot);
+        ClearRead(oldest);
+        slot_event := slot_event + 1;
+      end;
+    end;
 
-    -- shared write-data channel, in acceptance order
-    if data_count > 0 then
+    -- write-merge buffer: the scrub copy first, then host data in arrival order
+    if scrub.stage = ScrubCopy then
+      FreeSlotIndex(scrub.slot);
+      writes[scrub.entry].stage := WriteReady;
+      ScrubToIdle();
+    elsif data_count > 0 then
       free_write := data_queue[0];
       if !writes[free_write].partial
        | (writes[free_write].stage = DataWait & filled_slot[writes[free_write].slot]) then
@@ -574,6 +829,9 @@ ruleset host : HostInput; answer : AnswerKind; choice : Choice do
           FreeSlotIndex(writes[free_write].slot);
           undefine writes[free_write].slot;
           writes[free_write].has_slot := false;
+          if RULE_SLOT_IN_ORDER then
+            slot_event := slot_event + 1;
+          end;
         end;
         for k : WriteIndex do
           if k + 1 < data_count then
@@ -585,17 +843,26 @@ ruleset host : HostInput; answer : AnswerKind; choice : Choice do
       end;
     end;
 
-    -- table entry from the command register
-    if command_register.valid then
-      entry_line := command_register.line;
+    -- second log item of a partial write that arrived in the last cycle
+    assert !(was_second & arrived) "two log pushes in one cycle";
+    if was_second then
+      PushItem(WriteSource, second_entry, false);
+      second := false;
+      undefine second_entry;
+    end;
+
+    -- the slice takes an arriving command in the same cycle
+    if arrived then
+      entry_line := arrival.line;
       found := false;
-      if command_register.kind = HostRead then
+      if arrival.kind = HostRead then
         for k : ReadIndex do
           if !found & !snap_read[k] & !reads[k].valid then
             found := true;
             free_read := k;
           end;
         end;
+        assert found "command arrived without a free read entry";
       else
         for k : WriteIndex do
           if !found & !snap_write[k] & !writes[k].valid then
@@ -603,119 +870,209 @@ ruleset host : HostInput; answer : AnswerKind; choice : Choice do
             free_write := k;
           end;
         end;
+        assert found "command arrived without a free pending-write entry";
       end;
-      if found & RULE_SLOT_IN_ORDER & command_register.kind != FullWrite then
-        found := FreeSlot();
-      end;
-
-      if found then
-        if RULE_SLOT_IN_ORDER & command_register.kind != FullWrite then
-          slot := TakeSlot();
-          slot_busy[slot] := true;
+      if RULE_SLOT_IN_ORDER & arrival.kind != FullWrite then
+        found := false;
+        for s : SlotIndex do
+          if !found & !snap_slot[s] & !slot_busy[s] then
+            found := true;
+            slot := s;
+          end;
         end;
-        if command_register.kind = HostRead then
-          reads[free_read].valid := true;
-          reads[free_read].line := entry_line;
-          reads[free_read].sequence := command_register.sequence;
-          reads[free_read].stage := ReadWait;
-          reads[free_read].tries := 0;
-          reads[free_read].has_slot := RULE_SLOT_IN_ORDER;
+        assert found "command arrived without a free slot";
+        slot_busy[slot] := true;
+      end;
+      assert log_used + Items(arrival.kind) <= LOG_DEPTH "command arrived without a free log place";
+
+      if arrival.kind = HostRead then
+        reads[free_read].valid := true;
+        reads[free_read].line := entry_line;
+        reads[free_read].sequence := arrival.sequence;
+        reads[free_read].stage := ReadWait;
+        reads[free_read].tries := 0;
+        reads[free_read].has_slot := RULE_SLOT_IN_ORDER;
+        if RULE_SLOT_IN_ORDER then
+          reads[free_read].slot := slot;
+        end;
+        for k : ReadIndex do
+          if RULE_MASK_BYPASS then
+            reads[free_read].wait_reads[k] := k != free_read & reads[k].valid & reads[k].line = entry_line;
+          else
+            reads[free_read].wait_reads[k] := snap_read[k] & line_read[k] = entry_line;
+          end;
+        end;
+        for k : WriteIndex do
+          if RULE_MASK_BYPASS then
+            reads[free_read].wait_writes[k] := Pushed(k) & writes[k].line = entry_line;
+          else
+            reads[free_read].wait_writes[k] := snap_pushed[k] & line_write[k] = entry_line;
+          end;
+        end;
+        PushItem(ReadSource, free_read, false);
+      else
+        writes[free_write].valid := true;
+        writes[free_write].scrub := false;
+        writes[free_write].line := entry_line;
+        writes[free_write].sequence := arrival.sequence;
+        writes[free_write].partial := arrival.kind = PartialWrite;
+        writes[free_write].tries := 0;
+        writes[free_write].faulted := false;
+        if arrival.kind = PartialWrite then
+          writes[free_write].stage := MergeWait;
+          writes[free_write].has_slot := RULE_SLOT_IN_ORDER;
           if RULE_SLOT_IN_ORDER then
-            reads[free_read].slot := slot;
-          end;
-          for k : ReadIndex do
-            if RULE_MASK_BYPASS then
-              reads[free_read].wait_reads[k] := k != free_read & reads[k].valid & reads[k].line = entry_line;
-            else
-              reads[free_read].wait_reads[k] := snap_read[k] & line_read[k] = entry_line;
-            end;
-          end;
-          for k : WriteIndex do
-            if RULE_MASK_BYPASS then
-              reads[free_read].wait_writes[k] := writes[k].valid & writes[k].line = entry_line;
-            else
-              reads[free_read].wait_writes[k] := snap_write[k] & line_write[k] = entry_line;
-            end;
+            writes[free_write].slot := slot;
           end;
         else
-          writes[free_write].valid := true;
-          writes[free_write].line := entry_line;
-          writes[free_write].sequence := command_register.sequence;
-          writes[free_write].partial := command_register.kind = PartialWrite;
-          writes[free_write].tries := 0;
-          writes[free_write].faulted := false;
-          if command_register.kind = PartialWrite then
-            writes[free_write].stage := MergeWait;
-            writes[free_write].has_slot := RULE_SLOT_IN_ORDER;
-            if RULE_SLOT_IN_ORDER then
-              writes[free_write].slot := slot;
-            end;
+          writes[free_write].stage := DataWait;
+          writes[free_write].has_slot := false;
+        end;
+        for k : ReadIndex do
+          if RULE_MASK_BYPASS then
+            writes[free_write].wait_reads[k] := reads[k].valid & reads[k].line = entry_line;
           else
-            writes[free_write].stage := DataWait;
-            writes[free_write].has_slot := false;
-          end;
-          for k : ReadIndex do
-            if RULE_MASK_BYPASS then
-              writes[free_write].wait_reads[k] := reads[k].valid & reads[k].line = entry_line;
-            else
-              writes[free_write].wait_reads[k] := snap_read[k] & line_read[k] = entry_line;
-            end;
-          end;
-          for k : WriteIndex do
-            if RULE_MASK_BYPASS then
-              writes[free_write].wait_writes[k] := k != free_write & writes[k].valid & writes[k].line = entry_line;
-            else
-              writes[free_write].wait_writes[k] := snap_write[k] & line_write[k] = entry_line;
-            end;
-          end;
-          data_queue[data_count] := free_write;
-          data_count := data_count + 1;
-
-          -- scrub write-back loses to a write that enters after the scrub read
-          if scrub.stage != ScrubIdle & scrub.stage != ScrubMatch then
-            if scrub.line = entry_line then
-              if scrub.stage = WriteBackReady then
-                FreeSlotIndex(scrub.slot);
-                ScrubToIdle();
-              else
-                scrub.drop := true;
-              end;
-            end;
+            writes[free_write].wait_reads[k] := snap_read[k] & line_read[k] = entry_line;
           end;
         end;
-        undefine command_register;
-        command_register.valid := false;
+        for k : WriteIndex do
+          if RULE_MASK_BYPASS then
+            writes[free_write].wait_writes[k] := k != free_write & Pushed(k) & writes[k].line = entry_line;
+          else
+            writes[free_write].wait_writes[k] := snap_pushed[k] & line_write[k] = entry_line;
+          end;
+        end;
+        data_queue[data_count] := free_write;
+        data_count := data_count + 1;
+        if arrival.kind = PartialWrite then
+          PushItem(MergeSource, free_write, false);
+          second := true;
+          second_entry := free_write;
+        else
+          PushItem(WriteSource, free_write, false);
+        end;
+
+        -- a write that arrives after the scrub read was queued ends its write-back
+        if scrub.stage = ScrubQueued | scrub.stage = ScrubIssued then
+          if scrub.line = entry_line then
+            scrub.dirty := true;
+          end;
+        elsif scrub.stage = WriteBackReady then
+          if scrub.line = entry_line then
+            FreeSlotIndex(scrub.slot);
+            ClearWrite(scrub.entry);
+            ScrubToIdle();
+          end;
+        end;
       end;
     end;
 
-    -- host command into the pin register
-    if offer then
-      command_register.valid := true;
-      command_register.kind := kind;
-      command_register.line := line;
-      command_register.sequence := next_sequence;
-      next_sequence := next_sequence + 1;
-      commands_left := commands_left - 1;
+    -- A scrub read takes its slot and write-back entry only with the whole
+    -- reserve free, because the last write-back can hold its entry and log
+    -- items long after the scrub has gone idle.
+    if stage_before = ScrubMatch & scrub.stage = ScrubMatch & !scrub_match & !arrived & !was_second
+     & log_used < LOG_DEPTH
+     & (!RULE_RESERVE_FREE | (!entry_held & scrub_items = 0)) then
+      found := false;
+      for s : SlotIndex do
+        if !found & !snap_slot[s] & !slot_busy[s] then
+          found := true;
+          slot := s;
+        end;
+      end;
+      if found then
+        found := false;
+        for k : WriteIndex do
+          if !found & !snap_write[k] & !writes[k].valid then
+            found := true;
+            free_write := k;
+          end;
+        end;
+      end;
+      if found then
+        slot_busy[slot] := true;
+        scrub.slot := slot;
+        scrub.entry := free_write;
+        scrub.stage := ScrubQueued;
+        writes[free_write].valid := true;
+        writes[free_write].scrub := true;
+        writes[free_write].line := scrub.line;
+        writes[free_write].partial := false;
+        writes[free_write].stage := Reserved;
+        writes[free_write].has_slot := false;
+        writes[free_write].tries := 0;
+        writes[free_write].faulted := false;
+        PushItem(ScrubReadSource, 0, true);
+      end;
     end;
-    ready := !command_register.valid;
 
-    -- scrub start and its one-cycle match
-    if scrub.stage = ScrubIdle & scrubs_left > 0 & !command_register.valid then
+    -- write-back queued behind every live command to its line
+    if stage_before = WriteBackReady & scrub.stage = WriteBackReady & !arrived & !was_second
+     & log_used < LOG_DEPTH then
+      writes[scrub.entry].stage := DataWait;
+      for k : ReadIndex do
+        writes[scrub.entry].wait_reads[k] := reads[k].valid & reads[k].line = scrub.line;
+      end;
+      for k : WriteIndex do
+        writes[scrub.entry].wait_writes[k] := k != scrub.entry & Pushed(k) & writes[k].line = scrub.line;
+      end;
+      PushItem(WriteSource, scrub.entry, true);
+      scrub.stage := ScrubCopy;
+    end;
+
+    -- scrub start, after any interval, in a cycle without an arriving command
+    if start & scrub.stage = ScrubIdle then
       scrub.stage := ScrubMatch;
       scrub.line := next_scrub;
-      scrub.drop := false;
+      scrub.dirty := false;
       scrub.tries := 0;
       next_scrub := (next_scrub + 1) % LINES;
       scrubs_left := scrubs_left - 1;
     end;
-    if scrub.stage = ScrubMatch then
-      if RULE_MATCH_BYPASS then
-        scrub_match := WriteMatches(scrub.line);
-      else
-        scrub_match := exists k : WriteIndex do snap_write[k] & line_write[k] = scrub.line end;
+
+    -- registered scrub match against the pending writes, with the arriving one
+    if scrub.stage = ScrubMatch | (scrub.stage = ScrubQueued & scrub.tries > 0) then
+      scrub_match := exists k : WriteIndex do snap_pushed[k] & line_write[k] = scrub.line end;
+      if RULE_MATCH_BYPASS & arrived then
+        if arrival.kind != HostRead & arrival.line = scrub.line then
+          scrub_match := true;
+        end;
       end;
     else
       scrub_match := false;
+    end;
+
+    -- credits taken by the command offered, returned for what freed
+    if offer & NeedsSlot(kind) then
+      slot_credits := slot_credits + slot_event - 1;
+    else
+      slot_credits := slot_credits + slot_event;
+    end;
+    if offer & kind != HostRead then
+      entry_credits := entry_credits - 1;
+    end;
+    if entry_event then
+      entry_credits := entry_credits + 1;
+    end;
+    if offer then
+      log_credits := log_credits - Items(kind);
+    end;
+    if log_event then
+      log_credits := log_credits + 1;
+    end;
+
+    -- distribution register, then the slice arrival register
+    arrival := distribution;
+    if offer then
+      distribution.valid := true;
+      distribution.kind := kind;
+      distribution.line := line;
+      distribution.sequence := next_sequence;
+      next_sequence := next_sequence + 1;
+      commands_left := commands_left - 1;
+    else
+      undefine distribution;
+      distribution.valid := false;
     end;
   end;
 end;
@@ -727,5 +1084,32 @@ rule "finished"
 & scrubs_left = 0
 ==>
 begin
+  assert slot_credits = SlotPool() & entry_credits = EntryPool() & log_credits = ItemPool()
+    "credits not returned after every command completed";
   finished := !finished;
 end;
+
+invariant "a busy slot has exactly one owner, a free slot none"
+  forall s : SlotIndex do
+    (slot_busy[s] -> SlotOwners(s) = 1) & (!slot_busy[s] -> SlotOwners(s) = 0)
+  end;
+
+-- ----------------------------------------------------------------------------
+-- Not modeled
+-- ----------------------------------------------------------------------------
+
+-- The host pin buffer. The host may offer a command in any cycle that the
+-- credits allow, which covers every wait in the buffer.
+-- The two-cycle return of a credit. A credit is given back in the cycle that
+-- frees its slot, entry or log place, which only lets the host send sooner.
+-- The write-data queue of four lines. The model queues every write of the
+-- table, so queue space never stops acceptance.
+-- The log walk and the candidate register. The arbiter sends any eligible
+-- command, and the masks stand for the walk's address match.
+-- The scrub interval, the cycle after a scrub end (scrub_advance), the
+-- read-return lock of the copy, issue_hold and the rate switch.
+-- A line drain, a line of write data and the scrub copy each take one cycle.
+-- In the RTL the scrub goes idle when the copy starts and its slot frees at
+-- the last beat, but the write-back entry is held until its acknowledge, so
+-- the entry check of the reserve also covers the slot.
+-- Resets, data and poison, which the message model covers.

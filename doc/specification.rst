@@ -806,7 +806,7 @@ partition, those still on their way to the slice included, and its drain
 waits for what was sent.
 
 The full rules, with table sizes, stalls and bypasses, the results of the two
-models and what they leave out, are in the Cardwell-RAIM ordering rules.
+models and what they leave out, are in the Cardwell-RAIM port ordering document.
 
 6.4 Command acceptance and credits
 ----------------------------------

@@ -97,7 +97,7 @@ ci-early: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-early EARLY_INPUT=8_scan_stitch.def
 	$(MAKE) --no-print-directory LEVEL=raim_top level-synth level-early EARLY_INPUT=synth.v
 
-ci-checks: check-reset-xstate check-rate-switch check-read-latency check-read-latency-slow
+ci-checks: check-reset-xstate check-rate-switch check-read-latency check-read-latency-slow check-review
 	python3 scripts/gen_code_masks.py --check
 
 ci-floorplan: ci-flow
@@ -188,16 +188,16 @@ export PORT_BUFFER PLACE_SITE ROW_PAIR TRACK_STEP_X MACRO_GRID MACRO_HALO TAP_CE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PIN_NORTH_KEEPOUT
 export PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_MIN_DISTANCE
 export MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
-export SCAN_CHAINS SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_BAND SCAN_TREE_PORTS SCAN_TREE_BUFFER SCAN_TREE_TRUNK_BUFFER SCAN_TREE_INVERTER SCAN_TREE_FANOUT SCAN_TREE_SPAN MAX_TRANSITION PLACE_KEEP_RESIZE
+export SCAN_CHAINS SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_BAND SCAN_TREE_PORTS SCAN_TREE_BUFFER SCAN_TREE_TRUNK_BUFFER SCAN_TREE_INVERTER SCAN_TREE_FANOUT SCAN_TREE_SPAN MAX_TRANSITION PLACE_KEEP_RESIZE PLACE_REPAIR_SETUP NOISE_REPAIR
 export PARTITION_SHARES PNR_FAST_LIBS MODES MODE_SDC_STEM CLOCK_BUFFERS CLOCK_ROOT CLOCK_MAX_SLEW CLOCK_MAX_SKEW CLOCK_PAD_CELL CLOCK_PAD_INVERTER CLOCK_PAIR_CHAINS CLOCK_MUX_CELLS
 export SLEW_MARGIN CAP_MARGIN PORT_HOLD_MARGIN PORT_HOLD_SETUP_ROOM HOLD_PAD_CELL HOLD_MARGIN SETUP_MARGIN FILL_CELLS RCX_RULES PHYSICAL_ONLY_CELLS
-export REGISTER_BLOCK VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL PIN_STRIP SRAM_NAMES SRAM_PORT_PATTERN SCAN_FIRST_CHAIN
+export VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL PIN_STRIP SRAM_NAMES SRAM_PORT_PATTERN SCAN_FIRST_CHAIN
 
 # A stage is redone only when the content of its inputs changes: each stage
 # keeps a stamp of their checksums and settings, rewritten only on a change.
 # Settings given on the command line count too, but for those that only
 # choose what to run.
-RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS SIGNOFF_FLAGS CENSUS_BUILD CENSUS_DIR
+RUN_CHOICES   = LEVEL CHECK_STAGE REGION_STAGE EARLY_INPUT BENCH_CHECKS SIGNOFF_FLAGS CENSUS_BUILD CENSUS_DIR
 SETTINGS_TEXT = $(foreach name,$(filter-out $(RUN_CHOICES),$(sort $(.VARIABLES))),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 SETTINGS_INPUTS = tools/tools.mk flow/kit.mk flow/$(LEVEL)/config.mk
 # A level's constraints: its mode files and the files that they source
@@ -230,7 +230,7 @@ $(eval $(call stage,3_pins,$(L)/2_floorplan.odb,flow/pins.tcl,$(addprefix flow/$
 $(eval $(call stage,4_macros,$(L)/3_pins.odb,flow/macros.tcl,$(addprefix flow/$(LEVEL)/,macros.tcl plan.tcl)))
 $(eval $(call stage,5_power,$(L)/4_macros.odb,flow/power.tcl,flow/$(LEVEL)/grid.tcl))
 $(eval $(call stage,6_scan_swap,$(L)/5_power.odb,flow/scan_swap.tcl))
-$(eval $(call stage,7_place_global,$(L)/6_scan_swap.odb,flow/global_place.tcl,flow/$(LEVEL)/units.tcl))
+$(eval $(call stage,7_place_global,$(L)/6_scan_swap.odb,flow/global_place.tcl,$(addprefix flow/$(LEVEL)/,units.tcl regions.tcl plan.tcl)))
 $(eval $(call stage,8_scan_stitch,$(L)/7_place_global.odb,flow/scan_stitch.tcl,flow/scan_tree.tcl))
 $(eval $(call stage,9_place_detail,$(L)/8_scan_stitch.odb,flow/detail_place.tcl,flow/timing_report.tcl))
 $(eval $(call stage,10_clock_tree,$(L)/9_place_detail.odb,flow/clock_tree.tcl,flow/$(LEVEL)/clock_plan.tcl flow/$(LEVEL)/clock_pads.tcl))
@@ -330,7 +330,18 @@ level-unit-picture: $(L)/units.png
 
 $(L)/units.png: $(L)/9_place_detail.odb scripts/unit_picture.py
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(L)/9_place_detail.def --units $(L)/units.txt \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+	  $(if $(wildcard flow/$(LEVEL)/regions.tcl),--regions $(L)/regions.txt) --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
+# Every cell that the unit script gave to a held unit inside that unit's
+# region, on the placed or any later layout
+REGION_UNITS_raim_top = port0 port1 port2 port3 distribution registers
+REGION_STAGE ?= final
+
+.PHONY: level-check-regions
+level-check-regions: $(L)/$(REGION_STAGE).odb
+	python3 scripts/check_regions.py --def $(L)/$(REGION_STAGE).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --regions $(L)/regions.txt --units $(L)/units.txt --held $(REGION_UNITS_$(LEVEL)) \
+	  --report $(L)/regions.$(REGION_STAGE).txt
 
 # The top's census: cells by unit placed and routed, repeaters and hold
 # cells by cause, power by group in each mode and clock gating by unit. It

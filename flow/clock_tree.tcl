@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/setup.tcl
 
 load_stage 9_place_detail
 load_scenes 0
+release_regions
 
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -51,11 +51,27 @@ step repair_design {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 
+# Setup repair on the placement estimates, where a level keeps none of the
+# global placement's own
+if {$::env(PLACE_REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
+
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
 
+adopt_region_cells
 detailed_placement
+
+# Legal placement takes each unit's cells back into its region, also those
+# that setup repair moved out toward the far end of a crossing, which leaves
+# long wires behind. They are repaired once more.
+if {$::env(PLACE_REPAIR_SETUP)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  adopt_region_cells
+  detailed_placement
+}
 improve_placement
 optimize_mirroring
 check_placement -verbose

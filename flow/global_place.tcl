@@ -17,6 +17,12 @@ if {[file exists $unit_script]} {
   source $unit_script
 }
 
+# Regions that hold units, where the level has them
+set region_script $::env(FLOW_DIR)/$level/regions.tcl
+if {[file exists $region_script]} {
+  source $region_script
+}
+
 global_placement \
   -timing_driven \
   -routability_driven \

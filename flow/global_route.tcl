@@ -31,6 +31,12 @@ if {[file exists $::env(FLOW_DIR)/$level/repair_scope.tcl]} {
   source $::env(FLOW_DIR)/$level/repair_scope.tcl
 }
 
+# Repair of wires that their neighbours may disturb ends here where a level
+# turns it off, and later stages keep the setting from the database.
+if {!$::env(NOISE_REPAIR)} {
+  step noise_repair_off {}
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)

@@ -73,7 +73,12 @@ PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # Timing-driven global placement may keep the buffers that its own repair
 # passes add; 1 keeps them all, 0 none.
-PLACE_KEEP_RESIZE = 1
+PLACE_KEEP_RESIZE  = 1
+PLACE_REPAIR_SETUP = 0
+
+# Repair of wires that switching neighbours may disturb, which no sign-off
+# limit asks for: 1 on, 0 off
+NOISE_REPAIR = 1
 
 # Scan enable and scan mode trees, built by location after stitching. A
 # first-level buffer drives 16 pins, about 12 fF with their wire, and no

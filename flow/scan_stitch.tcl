@@ -119,8 +119,39 @@ proc single_reader {inst members} {
 }
 
 # Flops are ordered in a snake over bands of rows, each band as tall as the
-# chain pitch, then cut into equal chains at group boundaries.
+# chain pitch, then cut into equal chains at group boundaries. Where the
+# level holds units in regions, the snake covers one region's span at a
+# time, west to east, rising in one and falling in the next, so that a
+# chain crosses between regions once and not in every band.
 set band [dbu $::env(SCAN_BAND)]
+
+set zones {}
+foreach region [$block getRegions] {
+  set west {}
+  set east {}
+  foreach box [$region getBoundaries] {
+    lappend west [$box xMin]
+    lappend east [$box xMax]
+  }
+  lappend zones [list [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$east]]
+}
+set zones [lsort -integer -index 0 $zones]
+
+proc zone_of {x} {
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach zone $::zones {
+    lassign $zone west east
+    set distance [expr {$x < $west ? $west - $x : ($x > $east ? $x - $east : 0)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
 
 set ordered_chains {}
 dict for {root members} $flops {
@@ -131,8 +162,13 @@ dict for {root members} $flops {
 
   set follows [dict create]
   set followed [dict create]
+  # A flop whose only reader is another flop keeps that flop next in its
+  # chain, on the same wire, unless the two lie in different regions.
   foreach inst $members {
     set next [single_reader $inst $by_name]
+    if {$next ne "" && [zone_of [lindex [$inst getLocation] 0]] != [zone_of [lindex [$next getLocation] 0]]} {
+      set next ""
+    }
     if {$next ne "" && ![dict exists $followed [$next getName]]} {
       dict set follows [$inst getName] $next
       dict set followed [$next getName] 1
@@ -157,10 +193,12 @@ dict for {root members} $flops {
       lappend group $next
     }
     lassign [[lindex $group 0] getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend groups [list $row $key $group]
+    set zone [zone_of $x]
+    set row  [expr {$y / $band}]
+    set key  [expr {$row % 2 ? -$x : $x}]
+    lappend groups [list $zone [expr {$zone % 2 ? -$row : $row}] $key $group]
   }
+  set groups [lsort -integer -index 2 $groups]
   set groups [lsort -integer -index 1 $groups]
   set groups [lsort -integer -index 0 $groups]
 
@@ -169,7 +207,7 @@ dict for {root members} $flops {
   set chain {}
   set done 0
   foreach entry $groups {
-    set group [lindex $entry 2]
+    set group [lindex $entry 3]
     if {[llength $chain] >= $target && $done < $count - 1} {
       lappend ordered_chains [list $root $chain]
       set chain {}

@@ -109,8 +109,10 @@ proc build_tree {net name} {
         lappend pins $pin
       }
       set buffer_name ${name}_tree_${level}_${index}
-      lappend buffers [insert_buffer -load_pins $pins -buffer_cell $cell \
+      set buffer [insert_buffer -load_pins $pins -buffer_cell $cell \
         -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net]
+      hold_in_region $buffer $x $y
+      lappend buffers $buffer
       incr index
     }
     incr total [llength $buffers]
@@ -161,9 +163,11 @@ proc repeat_long_wires {root name} {
       for {set stage $stages} {$stage >= 1} {incr stage -1} {
         set share [expr {double($stage) / ($stages + 1)}]
         set buffer_name ${name}_tree_repeat_$count
+        set x [expr {$x0 + $share * ($x1 - $x0)}]
+        set y [expr {$y0 + $share * ($y1 - $y0)}]
         set repeater [insert_buffer -load_pins [list $target] -buffer_cell $::env(SCAN_TREE_BUFFER) \
-          -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
-          -buffer_name $buffer_name -net_name ${buffer_name}_net]
+          -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net]
+        hold_in_region $repeater $x $y
         set target [get_pins -of_objects $repeater -filter "direction == input"]
         incr count
       }
@@ -310,9 +314,11 @@ proc repeat_port_route {port name} {
       set target $load
       for {set stage $stages} {$stage >= 1} {incr stage -1} {
         set share [expr {double($stage) / ($stages + 1)}]
+        set x [expr {$port_x + $share * ($x1 - $port_x)}]
+        set y [expr {$port_y + $share * ($y1 - $port_y)}]
         set repeater [insert_buffer -load_pins [list $target] -buffer_cell $::env(SCAN_TREE_BUFFER) \
-          -location [list [expr {$port_x + $share * ($x1 - $port_x)}] [expr {$port_y + $share * ($y1 - $port_y)}]] \
-          -buffer_name ${name}_repeat_$count -net_name ${name}_repeat_${count}_net]
+          -location [list $x $y] -buffer_name ${name}_repeat_$count -net_name ${name}_repeat_${count}_net]
+        hold_in_region $repeater $x $y
         set target [get_pins -of_objects $repeater -filter "direction == input"]
         lappend held [get_nets -of_objects $target]
         lappend repeaters $repeater
@@ -325,9 +331,11 @@ proc repeat_port_route {port name} {
     set current $net
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set share [expr {double($stage) / ($stages + 1)}]
+      set x [expr {$x0 + $share * ($port_x - $x0)}]
+      set y [expr {$y0 + $share * ($port_y - $y0)}]
       set repeater [insert_buffer -net $current -buffer_cell $::env(SCAN_TREE_BUFFER) \
-        -location [list [expr {$x0 + $share * ($port_x - $x0)}] [expr {$y0 + $share * ($port_y - $y0)}]] \
-        -buffer_name ${name}_repeat_$count -net_name ${name}_repeat_${count}_net]
+        -location [list $x $y] -buffer_name ${name}_repeat_$count -net_name ${name}_repeat_${count}_net]
+      hold_in_region $repeater $x $y
       set current [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
       lappend held $current
       lappend repeaters $repeater

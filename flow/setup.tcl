@@ -240,6 +240,85 @@ proc sinks_of {clock {step 7}} {
   return $sinks
 }
 
+# The legalizer keeps every cell of no group out of every region, inclusive
+# ones too. A cell that a step puts at a point inside a region is therefore
+# set there again and joins that region's group, and so does every cell
+# that repair left inside a region, before each legal placement.
+proc region_group_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return ""
+}
+
+# A point within a few microns of a region, in the halo between a region
+# and a block for example, where no row lies, is taken into the region.
+proc hold_in_region {cell x y} {
+  set inst   [[ord::get_db_block] findInst [get_full_name $cell]]
+  set master [$inst getMaster]
+  set x [dbu $x]
+  set y [dbu $y]
+  set reach [dbu 5.0]
+  set best ""
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      set inside_x [expr {min(max($x, [$box xMin] + [$master getWidth]), [$box xMax] - [$master getWidth])}]
+      set inside_y [expr {min(max($y, [$box yMin] + [$master getHeight]), [$box yMax] - [$master getHeight])}]
+      set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+      if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $inside_x $inside_y [lindex [$region getGroups] 0]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return
+  }
+  lassign $best distance x y group
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $group addInst $inst
+}
+
+proc adopt_region_cells {} {
+  set adopted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set group [region_group_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$group ne ""} {
+      $group addInst $inst
+      incr adopted
+    }
+  }
+  if {[llength [[ord::get_db_block] getRegions]] > 0} {
+    puts "Regions: $adopted cells placed inside a region joined its group"
+  }
+}
+
+# Regions hold the logic through its legal placement. The clock tree builder
+# puts its buffers only where no region lies, which would draw every leaf
+# buffer out of the regions, so the regions and groups are taken away
+# before the trees. Later steps move a placed cell only a little.
+proc release_regions {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+    incr count
+  }
+  if {$count > 0} {
+    puts "Regions: $count released"
+  }
+}
+
 proc save_stage {name} {
   write_db $::level_dir/$name.odb
   write_def $::level_dir/$name.def

@@ -16,6 +16,7 @@ parser = argparse.ArgumentParser(description="Draw a placed DEF with each unit's
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--units", required=True, help="lines of 'instance unit'")
 parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the masters' sizes")
+parser.add_argument("--regions", help="lines of 'unit west south east north' in microns, drawn as outlines")
 parser.add_argument("--width", type=int, default=1600)
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
@@ -102,6 +103,19 @@ for entry in section.group(1).split(";"):
     left, bottom = int(x), int(y)
     top.shapes(layers[unit]).insert(db.Box(left, bottom, left + int(width * per_micron), bottom + int(height * per_micron)))
 
+# Region outlines in the colour of their unit
+frames = {}
+if arguments.regions:
+    for number, line in enumerate(read_text(arguments.regions).splitlines(), start=1):
+        fields = line.split()
+        if len(fields) != 5 or fields[0] not in layers:
+            fail("%s:%d: unparsed line: %s" % (arguments.regions, number, line))
+        west, south, east, north = (int(round(float(value) * per_micron)) for value in fields[1:])
+        frame = frames.setdefault(fields[0], layout.layer(200 + len(frames), 0))
+        width = int(0.6 * per_micron)
+        region = db.Region(db.Box(west, south, east, north)) - db.Region(db.Box(west + width, south + width, east - width, north - width))
+        top.shapes(frame).insert(region)
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
@@ -117,6 +131,16 @@ for unit, colour in UNITS + [("outline", 0x000000)]:
     properties.frame_color = colour
     properties.dither_pattern = 1 if unit == "outline" else 0
     properties.name = unit
+    view.insert_layer(view.end_layers(), properties)
+colours = dict(UNITS)
+for index, unit in enumerate(frames):
+    properties = lay.LayerPropertiesNode()
+    properties.source_layer = 200 + index
+    properties.source_datatype = 0
+    properties.fill_color = colours[unit]
+    properties.frame_color = colours[unit]
+    properties.dither_pattern = 0
+    properties.name = unit + " region"
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

@@ -48,9 +48,6 @@ PIN_STRIP  = 5.40
 # room for hold buffers in front of the SRAM pins.
 MACRO_HALO = 2.592 2.16
 
-# The register block stays at the west end, next to the reg_ pins.
-REGISTER_BLOCK = u_regs
-
 # The port digit of an SRAM is the first number in its instance name.
 SRAM_PORT_PATTERN = {^[^.]*?([0-3])}
 
@@ -60,6 +57,18 @@ SRAM_PORT_PATTERN = {^[^.]*?([0-3])}
 
 MAX_ROUTING_LAYER = M7
 PLACE_DENSITY     = 0.60
+
+# Buffers that timing-driven global placement adds belong to no region, and
+# the legalizer then puts them outside every region, far from the logic
+# that they serve, so none are kept. The repair after placement adds what
+# the regions' logic needs, and those cells join their region.
+PLACE_KEEP_RESIZE  = 0
+PLACE_REPAIR_SETUP = 1
+
+# Noise repair on global routes took 8,171 buffers on 10,200 nets into or
+# over the partitions (run top-18), for no sign-off limit. It stays on in
+# placement, where it also cuts the long crossings to the register block.
+NOISE_REPAIR = 0
 
 # The routed top lost up to 26 ps of setup between global route and the
 # routed repair (top-13), which its rounds could not win back, so repair

@@ -62,27 +62,3 @@ foreach inst [$block getInsts] {
   set pin_x [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
   odb::dbObstruction_create $block $m5 [expr {$pin_x - [dbu 0.1]}] [$box yMin] [expr {$pin_x + [dbu 0.1]}] [$box yMax]
 }
-
-# ----------------------------------------------------------------------------
-# Register block
-# ----------------------------------------------------------------------------
-
-# The register block's cells are held to the west end, between the core's
-# west edge and the first partition's halo, next to their pins.
-set row_x  [lindex [partition_origin 0 $die_width] 0]
-set core   [$block getCoreArea]
-set region [odb::dbRegion_create $block register_block]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] [dbu [expr {$row_x - $halo_x}]] [$core yMax]
-set group [odb::dbGroup_create $region register_block]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match "$::env(REGISTER_BLOCK).*" [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "Register block: $members cells held west of x = [format %.3f [expr {$row_x - $halo_x}]] um"
-if {$members == 0} {
-  fail "no cell of $::env(REGISTER_BLOCK) was found"
-}

@@ -4,10 +4,7 @@
 
 # Each port's own logic (ordering unit, read-return and write-merge control,
 # rate switch), the command and write-data distribution and the register
-# block get a unit, which the placed picture colours. Placement itself is
-# not held to regions: held over their partitions, the ports' logic missed
-# setup by up to 145 ps on the paths that it shares in one cycle with the
-# register block and the distribution at the centre (run top-11).
+# block get a unit, which the placed picture colours and the regions hold.
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -25,6 +22,15 @@ proc unit_of_name {name} {
   set name [string map {\\ {}} $name]
   if {[regexp {^g_slice\[(\d)\]\.} $name -> port]} {
     return port$port
+  }
+
+  # The slices' own registers toward the partition and the register block
+  # are declared at the top, one bit a port, or three for a mark.
+  if {[regexp {^(cfg_mark_write|rate_now_slice|rate_busy_slice|flush_busy_slice|crc_event_slice)\[(\d)\]} $name -> - port]} {
+    return port$port
+  }
+  if {[regexp {^(cfg_mark|mark_slice)\[(\d+)\]} $name -> - bit]} {
+    return port[expr {$bit / 3}]
   }
   if {[string match u_regs.* $name]} {
     return registers

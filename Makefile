@@ -193,12 +193,15 @@ export PARTITION_SHARES PNR_FAST_LIBS MODES MODE_SDC_STEM CLOCK_BUFFERS CLOCK_RO
 export SLEW_MARGIN CAP_MARGIN PORT_HOLD_MARGIN PORT_HOLD_SETUP_ROOM HOLD_PAD_CELL HOLD_MARGIN SETUP_MARGIN FILL_CELLS RCX_RULES PHYSICAL_ONLY_CELLS
 export REGISTER_BLOCK VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL PIN_STRIP SRAM_NAMES SRAM_PORT_PATTERN SCAN_FIRST_CHAIN
 
-# A stage is redone only when the content of its inputs changes: each stage
-# keeps a stamp of their checksums and settings, rewritten only on a change.
-# Settings given on the command line count too, but for those that only
-# choose what to run.
+# A step is redone only when the content of its inputs changes, never for a
+# newer date alone. Each step keeps a stamp of its inputs' checksums and of
+# the settings given on the command line, but for those that only choose
+# what to run. The stamp is rewritten only when that text changes, and the
+# step's output depends on the stamp alone. The settings are stripped,
+# because the loop leaves a space for every variable that make knows, those
+# of the environment included.
 RUN_CHOICES   = LEVEL CHECK_STAGE EARLY_INPUT BENCH_CHECKS SIGNOFF_FLAGS CENSUS_BUILD CENSUS_DIR
-SETTINGS_TEXT = $(foreach name,$(filter-out $(RUN_CHOICES),$(sort $(.VARIABLES))),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
+SETTINGS_TEXT = $(strip $(foreach name,$(filter-out $(RUN_CHOICES),$(sort $(.VARIABLES))),$(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
 SETTINGS_INPUTS = tools/tools.mk flow/kit.mk flow/$(LEVEL)/config.mk
 # A level's constraints: its mode files and the files that they source
 SDC_SOURCES_raim_port = raim_port.*.sdc port_*.sdc clocks.sdc drivers.sdc
@@ -206,17 +209,28 @@ SDC_SOURCES_raim_top  = raim_top.*.sdc top_*.sdc clocks.sdc drivers.sdc
 SDC_INPUTS      = $(filter-out %.views.sdc,$(SDC_FILE) $(wildcard $(addprefix $(dir $(SDC_FILE)),$(SDC_SOURCES_$(LEVEL)))))
 COMMON_INPUTS   = $(SETTINGS_INPUTS) $(SDC_INPUTS) $(wildcard tools/hooks/*.tcl) flow/setup.tcl flow/checks.tcl
 
+# Macro views that every layout session reads, the fast ones that a stage
+# reads to time every mode at both corners, and with those the partition's
+# clock shares, which the top's clock and repair scripts read
+SESSION_VIEWS = $(MACRO_LEFS) $(MACRO_LIBS)
+SCENE_VIEWS   = $(MACRO_FAST_LIBS)
+CLOCK_VIEWS   = $(MACRO_FAST_LIBS) $(PARTITION_SHARES)
+
+# The stamp's lines also run under make -n and make -q, so that these list
+# the steps whose inputs have changed. The steps after one of them are
+# decided once it has written its output. A missing input leaves no line.
+# $(call stamp,name,inputs,other_inputs)
 define stamp
 $(L)/$(1).stamp: FORCE $(2)
-	@mkdir -p $(L)/logs
-	@{ sha256sum $(or $(3),$(COMMON_INPUTS)) $(2); echo '$(SETTINGS_TEXT)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	+@mkdir -p $(L)/logs
+	+@{ sha256sum $(or $(3),$(COMMON_INPUTS)) $(2) 2> /dev/null; echo '$(SETTINGS_TEXT)'; } > $$@.new
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(call stage,number_name,previous,script,level_scripts)
+# $(call stage,number_name,previous,script,level_scripts,views)
 define stage
-$(call stamp,$(1),$(2) $(3) $(wildcard $(4)))
-$(L)/$(1).odb: $(L)/$(1).stamp $(2)
+$(call stamp,$(1),$(2) $(3) $(wildcard $(4)) $(SESSION_VIEWS) $(5))
+$(L)/$(1).odb: $(L)/$(1).stamp
 	$$(call layout,$(3),$(L)/logs/$(1).log) > /dev/null || { tail -30 $(L)/logs/$(1).log; exit 1; }
 endef
 
@@ -225,22 +239,22 @@ $(L)/synth.v: $(L)/synth.stamp
 	$(SYNTHESIZE) > $(L)/logs/synth.log 2>&1 || { tail -20 $(L)/logs/synth.log; exit 1; }
 	@$(call synthesis_summary,$(L)/logs/synth.log)
 
-$(eval $(call stage,2_floorplan,$(L)/synth.v $(TOP_INPUTS),flow/floorplan.tcl,$(addprefix flow/$(LEVEL)/,outline.tcl plan.tcl partitions.tcl)))
+$(eval $(call stage,2_floorplan,$(L)/synth.v,flow/floorplan.tcl,$(addprefix flow/$(LEVEL)/,outline.tcl plan.tcl partitions.tcl)))
 $(eval $(call stage,3_pins,$(L)/2_floorplan.odb,flow/pins.tcl,$(addprefix flow/$(LEVEL)/,pins.tcl plan.tcl)))
 $(eval $(call stage,4_macros,$(L)/3_pins.odb,flow/macros.tcl,$(addprefix flow/$(LEVEL)/,macros.tcl plan.tcl)))
-$(eval $(call stage,5_power,$(L)/4_macros.odb,flow/power.tcl,flow/$(LEVEL)/grid.tcl))
+$(eval $(call stage,5_power,$(L)/4_macros.odb,flow/power.tcl,$(addprefix flow/$(LEVEL)/,grid.tcl plan.tcl)))
 $(eval $(call stage,6_scan_swap,$(L)/5_power.odb,flow/scan_swap.tcl))
 $(eval $(call stage,7_place_global,$(L)/6_scan_swap.odb,flow/global_place.tcl,flow/$(LEVEL)/units.tcl))
 $(eval $(call stage,8_scan_stitch,$(L)/7_place_global.odb,flow/scan_stitch.tcl,flow/scan_tree.tcl))
-$(eval $(call stage,9_place_detail,$(L)/8_scan_stitch.odb,flow/detail_place.tcl,flow/timing_report.tcl))
-$(eval $(call stage,10_clock_tree,$(L)/9_place_detail.odb,flow/clock_tree.tcl,flow/$(LEVEL)/clock_plan.tcl flow/$(LEVEL)/clock_pads.tcl))
-$(eval $(call stage,11_clock_repair,$(L)/10_clock_tree.odb,flow/clock_repair.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
-$(eval $(call stage,12_global_route,$(L)/11_clock_repair.odb,flow/global_route.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
+$(eval $(call stage,9_place_detail,$(L)/8_scan_stitch.odb,flow/detail_place.tcl,flow/timing_report.tcl flow/area_report.tcl))
+$(eval $(call stage,10_clock_tree,$(L)/9_place_detail.odb,flow/clock_tree.tcl,flow/$(LEVEL)/clock_plan.tcl flow/$(LEVEL)/clock_pads.tcl,$(CLOCK_VIEWS)))
+$(eval $(call stage,11_clock_repair,$(L)/10_clock_tree.odb,flow/clock_repair.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl,$(CLOCK_VIEWS)))
+$(eval $(call stage,12_global_route,$(L)/11_clock_repair.odb,flow/global_route.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl,$(CLOCK_VIEWS)))
 $(eval $(call stage,13_detail_route,$(L)/12_global_route.odb,flow/detail_route.tcl))
-$(eval $(call stage,14_clock_trim,$(L)/13_detail_route.odb,flow/clock_trim.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/clock_trim.tcl flow/$(LEVEL)/clock_shares.tcl))
-$(eval $(call stage,15_eco,$(L)/14_clock_trim.odb,flow/eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
-$(eval $(call stage,16_input_hold,$(L)/15_eco.odb,flow/input_hold.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl))
-$(eval $(call stage,final,$(L)/16_input_hold.odb,flow/finish.tcl,flow/timing_scenes.tcl flow/area_report.tcl flow/scan_tree.tcl flow/$(LEVEL)/clock_shares.tcl))
+$(eval $(call stage,14_clock_trim,$(L)/13_detail_route.odb,flow/clock_trim.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/clock_trim.tcl flow/$(LEVEL)/clock_shares.tcl,$(CLOCK_VIEWS)))
+$(eval $(call stage,15_eco,$(L)/14_clock_trim.odb,flow/eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl,$(CLOCK_VIEWS)))
+$(eval $(call stage,16_input_hold,$(L)/15_eco.odb,flow/input_hold.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl flow/$(LEVEL)/port_hold.tcl,$(CLOCK_VIEWS)))
+$(eval $(call stage,final,$(L)/16_input_hold.odb,flow/finish.tcl,flow/timing_scenes.tcl flow/area_report.tcl flow/scan_tree.tcl flow/$(LEVEL)/clock_shares.tcl,$(SCENE_VIEWS)))
 
 .PHONY: $(addprefix level-,$(STAGES)) level-abstract level-views level-picture level-placed-picture level-unit-picture level-equivalence \
         level-early level-floorplan-check
@@ -268,8 +282,8 @@ level-abstract:     $(L)/$(DESIGN).lef
 # Views and pictures
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,abstract,$(L)/final.odb flow/abstract.tcl))
-$(L)/$(DESIGN).lef: $(L)/abstract.stamp $(L)/final.odb
+$(eval $(call stamp,abstract,$(L)/final.odb flow/abstract.tcl $(SESSION_VIEWS)))
+$(L)/$(DESIGN).lef: $(L)/abstract.stamp
 	$(call layout,flow/abstract.tcl,$(L)/logs/abstract.log) > /dev/null || { tail -30 $(L)/logs/abstract.log; exit 1; }
 
 # Cells and macro views of each corner. Every timing view and every mode's
@@ -285,8 +299,8 @@ view_macros_ff = $(MACRO_FAST_LIBS)
 
 # $(call view,session,mode,corner,file)
 define view
-$(call stamp,$(1),$(L)/final.odb flow/views.tcl $(VIEW_SDC_FILE) $(MACRO_LEFS) $(view_macros_$(3)))
-$(4): $(L)/$(1).stamp $(L)/final.odb
+$(call stamp,$(1),$(L)/final.odb flow/views.tcl $(VIEW_SDC_FILE) $(MACRO_LEFS) $(view_macros_$(3)),$(COMMON_INPUTS) $(L)/final.spef)
+$(4): $(L)/$(1).stamp
 	@mkdir -p $$(@D)
 	PNR_LIBS="$$(view_cells_$(3)) $$(view_macros_$(3))" VIEW_MODE=$(2) VIEW_FILE=$$@ \
 	  $$(call layout,flow/views.tcl,$(L)/logs/$(1).log) > /dev/null || { tail -30 $(L)/logs/$(1).log; exit 1; }
@@ -317,7 +331,8 @@ level-picture: $(L)/final.png
 # one by KLayout from the GDS, with the signal layers M3 to the level's top.
 level-placed-picture: $(L)/placed.png
 
-$(L)/placed.png: $(L)/9_place_detail.odb flow/picture.tcl
+$(eval $(call stamp,placed_picture,$(L)/9_place_detail.odb flow/picture.tcl $(MACRO_LEFS),$(SETTINGS_INPUTS) $(L)/9_place_detail.def))
+$(L)/placed.png: $(L)/placed_picture.stamp
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -log $(L)/logs/picture.log flow/picture.tcl > /dev/null \
 	  || { tail -20 $(L)/logs/picture.log; exit 1; }
 
@@ -328,7 +343,8 @@ PICTURE_LAYERS_raim_top  = 30,40,50,60,70
 # and the register block.
 level-unit-picture: $(L)/units.png
 
-$(L)/units.png: $(L)/9_place_detail.odb scripts/unit_picture.py
+$(eval $(call stamp,unit_picture,$(L)/9_place_detail.odb scripts/unit_picture.py $(MACRO_LEFS),$(SETTINGS_INPUTS) $(L)/9_place_detail.def $(L)/units.txt))
+$(L)/units.png: $(L)/unit_picture.stamp
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(L)/9_place_detail.def --units $(L)/units.txt \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
 
@@ -356,11 +372,18 @@ census:
 	  --modes $(firstword $(MODES)) $(POWER_MODES) --physical $(foreach pattern,$(PHYSICAL_ONLY_CELLS),'$(pattern)') \
 	  --out $(CENSUS_DIR)/census.txt
 
-$(L)/final.png: $(L)/final.gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(KLAYOUT_LAYERS) \
+$(eval $(call stamp,routed_picture,$(L)/final.gds scripts/layout_picture.py,$(SETTINGS_INPUTS)))
+$(L)/final.png: $(L)/routed_picture.stamp
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(L)/final.gds --layers $(KLAYOUT_LAYERS) \
 	  --show $(PICTURE_LAYERS_$(LEVEL)) --width 1600 --out $@
 
 include flow/gds.mk
+
+# The partition's views and layout come from its own level, which make
+# raim_top builds first. A missing one stops the top's run, while make -n
+# goes on to list the top's steps.
+$(TOP_INPUTS) $(BLOCK_GDS):
+	@[ -f $@ ] || { echo "$@ is missing, make raim_port writes it"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -408,11 +431,12 @@ EQUIV_DIR = $(shell realpath -m build)/$(LEVEL)/equivalence
 
 level-equivalence: $(L)/equivalence/passed
 
-$(eval $(call stamp,netlist,$(L)/8_scan_stitch.odb flow/netlist.tcl))
-$(L)/8_scan_stitch.v: $(L)/netlist.stamp $(L)/8_scan_stitch.odb
+$(eval $(call stamp,netlist,$(L)/8_scan_stitch.odb flow/netlist.tcl $(SESSION_VIEWS)))
+$(L)/8_scan_stitch.v: $(L)/netlist.stamp
 	$(call layout,flow/netlist.tcl,$(L)/logs/netlist.log) > /dev/null || { tail -30 $(L)/logs/netlist.log; exit 1; }
 
-$(L)/equivalence/passed: $(L)/8_scan_stitch.v $(L)/synth.v $(EQUIV_JOB_TEMPLATE) $(RTL_FILES)
+$(eval $(call stamp,equivalence,$(L)/8_scan_stitch.v $(L)/synth.v $(EQUIV_JOB_TEMPLATE) $(RTL_FILES),$(SETTINGS_INPUTS) $(L)/8_scan_stitch_functional.v))
+$(L)/equivalence/passed: $(L)/equivalence.stamp
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	$(call equiv_reference,$(DESIGN),$(EQUIV_DIR)/inputs/reference.v,$(RTL_FILES)) > $(L)/logs/reference.log 2>&1
 	cp $(L)/8_scan_stitch_functional.v $(EQUIV_DIR)/inputs/netlist.v

@@ -28,9 +28,11 @@ GDS_LEFS  = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 .PHONY: level-gds
 level-gds: $(L)/final.gds
 
-$(L)/final.gds: $(L)/final.def scripts/def_to_gds.py flow/gds.mk $(GDS_FILES) $(GDS_LEFS)
-	@mkdir -p $(L)/logs
-	$(PYTHON_EXE) scripts/def_to_gds.py --def $< \
+# The merge reads the DEF, which is written with the routed database and has
+# no rule of its own. The database puts the merge after the last stage.
+$(eval $(call stamp,gds,$(L)/final.odb scripts/def_to_gds.py flow/gds.mk $(GDS_FILES) $(GDS_LEFS),$(SETTINGS_INPUTS) $(L)/final.def))
+$(L)/final.gds: $(L)/gds.stamp
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(L)/final.def \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_FILES)) \
 	  --tech $(KLAYOUT_TECH) --top $(DESIGN) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --out $@ > $(L)/logs/gds.log 2>&1 || { tail -20 $(L)/logs/gds.log; exit 1; }

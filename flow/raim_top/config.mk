@@ -28,7 +28,7 @@ MACRO_LEFS       = $(foreach name,$(SRAM_NAMES),$(KIT_LEF_DIR)/$(name).lef) $(PA
 MACRO_LIBS       = $(SRAM_LIBS) $(PARTITION_LIB)
 MACRO_FAST_LIBS  = $(SRAM_LIBS) $(PARTITION_FAST_LIB)
 SYNTH_MACRO_LIBS = $(SRAM_LIBS)
-TOP_INPUTS       = $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB) $(PARTITION_SHARES)
+TOP_INPUTS       = $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_TYPICAL_LIB) $(PARTITION_FAST_LIB) $(PARTITION_SHARES)
 
 # ----------------------------------------------------------------------------
 # Floorplan

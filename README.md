@@ -139,12 +139,15 @@ Other targets:
 | `make model` | The two Murphi models of the ordering rules (outside CI) |
 | `make bench` | The testbench under the sign-off command |
 
-Results go under `build/`. The project needs the ASAP7 platform of
-OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout with its Python
-module, Verilator, rumur for the models, the machine's `signoff` command,
-and the synthesis, layout, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst), which also says which tool runs each
-step.
+Results go under `build/`. A step is redone when the content of one of its
+inputs changes, and never for a newer date alone, because each step keeps
+the checksums of its inputs in a stamp beside its output. Note that
+`make -n` and `make -q` bring these stamps up to date. The project needs
+the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
+KLayout with its Python module, Verilator, rumur for the models, the
+machine's `signoff` command, and the synthesis, layout, simulation and
+equivalence tools listed in [tools/README.rst](tools/README.rst), which also
+says which tool runs each step.
 
 ## Layout of the repository
 

@@ -69,6 +69,13 @@ bench:
 
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
+# The flow's decisions on a copy of the sources with stand-in outputs: no
+# step is redone for a newer date alone, and a changed view, script or RTL
+# file redoes the steps from the first one that reads it.
+.PHONY: check-make-deps
+check-make-deps:
+	scripts/check_make_deps.sh
+
 # CI: the bench with mutants and coverage, the partition through global
 # placement and scan stitching, its equivalence with the RTL, both levels'
 # early sign-off, the floorplan and scan check, and the rate-switch, reset

@@ -54,3 +54,19 @@ pin held constant by case analysis is not counted as unclocked.
 The equivalence check gave no answer on the faulty netlist rather than a
 counterexample, which the flow takes as a failure all the same. It costs
 the whole budget of 15 minutes, where a good netlist passes in 13 s.
+
+The check of the flow's step decisions (``make check-make-deps``) works on
+stand-in files in a copy of the sources rather than on real layouts. With
+each stage's database made to depend on its views by date as well, as in
+release 1.2, it failed where that release rebuilt the top::
+
+    FAIL  views rewritten with equal content: make -q finds work to do
+    FAIL  views rewritten with equal content: remade raim_top 2_floorplan.odb .. final.odb (16), expected nothing
+    check-make-deps: 13 of 15 passed
+
+With the settings line of the stamps unstripped, as it was, one more
+variable in the shell's environment made make -q find work at both levels.
+That line held a space for every variable that make knew, so a stamp
+changed with the environment. On the Makefile of commit a6acdde the check
+passed 3 of its 15 cases. That Makefile could not plan an empty build, and
+make -q always found work to do.

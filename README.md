@@ -138,6 +138,7 @@ Other targets:
 | `make check-reset-xstate`, `make check-read-latency`, `make check-read-latency-slow` | Control outputs known after reset (four-state), and the 14-cycle read latency with every port fast or slow |
 | `make model` | The two Murphi models of the ordering rules (outside CI) |
 | `make bench` | The testbench under the sign-off command |
+| `make check-make-deps` | The flow's decisions on stand-in outputs in a copy of the sources: nothing redone for a newer date alone, and a changed view, script or RTL file redoes the steps from the first one that reads it (about 35 s) |
 
 Results go under `build/`. A step is redone when the content of one of its
 inputs changes, and never for a newer date alone, because each step keeps
@@ -160,7 +161,7 @@ says which tool runs each step.
 | `constraints/` | SDC per mode (fast, slow, shift) at both levels, views and flat timing |
 | `flow/` | Layout scripts, one per stage, and per-level settings |
 | `tools/` | Everything that names a particular tool |
-| `scripts/` | GDS merge, floorplan and scan check, flat timing and insertion, chain lists |
+| `scripts/` | GDS merge, floorplan and scan check, flat timing and insertion, chain lists, check of the flow's step decisions |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `designs/` | Design descriptions read by the sign-off command |
 | `doc/` | Specification, interface, ordering rules, review table, integration notes |

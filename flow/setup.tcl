@@ -255,14 +255,17 @@ proc region_group_at {x y} {
   return ""
 }
 
-# A point within a few microns of a region, in the halo between a region
-# and a block for example, where no row lies, is taken into the region.
+# A point up to 20 um from a region, in the halos and SRAM columns between
+# the regions, where no row lies, is taken into the nearest region. The
+# legalizer would else put the cell in the nearest free row, which for a
+# scan route along the partitions' north edge was the pin strip under them,
+# 70 um away (run top-23).
 proc hold_in_region {cell x y} {
   set inst   [[ord::get_db_block] findInst [get_full_name $cell]]
   set master [$inst getMaster]
   set x [dbu $x]
   set y [dbu $y]
-  set reach [dbu 5.0]
+  set reach [dbu 20.0]
   set best ""
   foreach region [[ord::get_db_block] getRegions] {
     foreach box [$region getBoundaries] {

@@ -30,9 +30,14 @@ proc cluster_by_location {pins fanout} {
   return $clusters
 }
 
+# A cell's centre, or on a hardened block the pin's own shape, since a
+# block's centre lies far from its pins
 proc pin_location {pin} {
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
   set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  }
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 

@@ -9,17 +9,25 @@
 # into strips by x and runs by y, and every run of SCAN_TREE_FANOUT pins
 # gets one buffer at its centre.
 
+# A hardened block's pin gets a buffer of its own beside it. In a run of
+# registers its buffer stood at their centre, in another region 61 um from
+# the pin, and broke the slew limit there (run top-25).
 proc cluster_by_location {pins fanout} {
   set located {}
+  set clusters {}
   foreach pin $pins {
     lassign [pin_location $pin] x y
-    lappend located [list $x $y $pin]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend clusters [list [list $x $y $pin]]
+    } else {
+      lappend located [list $x $y $pin]
+    }
   }
   set strips [expr {max(1, int(ceil(sqrt(double([llength $located]) / $fanout))))}]
   set per_strip [expr {int(ceil(double([llength $located]) / $strips))}]
   set by_x [lsort -real -index 0 $located]
 
-  set clusters {}
   for {set strip 0} {$strip < $strips} {incr strip} {
     set members [lrange $by_x [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]
     set by_y [lsort -real -index 1 $members]

@@ -9,22 +9,12 @@ source $::env(PARTITION_SHARES)
 set core_total 595.0
 set port_total 714.0
 
-# The partitions' core-side registers launch ahead of their tree's mean, so
-# with equal means their paths into the slices missed hold at FF by up to
-# 48 ps on about 1,400 ends, where every path the other way but five kept
-# over 20 ps of hold and both ways kept over 150 ps of setup at SS (run
-# top-18). Their clock pins therefore take 20 ps more than the even share,
-# which keeps the partitions' insertion within 5% of the target. At global
-# route that took the hold cells of those paths from 3,428 to 2,855, and
-# those of the top from 10,998 to 8,879 (runs top-23 and top-22).
-set core_partition [expr {$core_total + 20.0}]
-
 set pin_scene(clk_core)     fast_ss
 set pin_scene(clk_mem_fast) fast_ss
 set pin_scene(clk_mem_slow) slow_ss
 set pin_scene(clk_scan)     shift_ss
 
-set pin_target(clk_core)     [expr {$core_partition - $partition_share(clk_core)}]
+set pin_target(clk_core)     [expr {$core_total - $partition_share(clk_core)}]
 set pin_target(clk_mem_fast) [expr {$port_total - $partition_share(clk_mem_fast)}]
 set pin_target(clk_mem_slow) [expr {$port_total - $partition_share(clk_mem_slow)}]
 

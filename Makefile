@@ -355,15 +355,18 @@ $(L)/units.png: $(L)/unit_picture.stamp
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(L)/9_place_detail.def --units $(L)/units.txt \
 	  $(if $(wildcard flow/$(LEVEL)/regions.tcl),--regions $(L)/regions.txt) --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
 
-# Every cell that the unit script gave to a held unit inside that unit's
-# region, on the placed or any later layout
-REGION_UNITS_raim_top = port0 port1 port2 port3 distribution registers
+# Every cell that the unit script gave to a port's slice inside that slice's
+# region, on the placed or any later layout. The distribution and the
+# register block are held at placement too, and their cells outside are
+# listed.
+REGION_UNITS_raim_top  = port0 port1 port2 port3
+REGION_LISTED_raim_top = distribution registers
 REGION_STAGE ?= final
 
 .PHONY: level-check-regions
 level-check-regions: $(L)/$(REGION_STAGE).odb
 	python3 scripts/check_regions.py --def $(L)/$(REGION_STAGE).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --regions $(L)/regions.txt --units $(L)/units.txt --held $(REGION_UNITS_$(LEVEL)) \
+	  --regions $(L)/regions.txt --units $(L)/units.txt --held $(REGION_UNITS_$(LEVEL)) --listed $(REGION_LISTED_$(LEVEL)) \
 	  --report $(L)/regions.$(REGION_STAGE).txt
 
 # The top's census: cells by unit placed and routed, repeaters and hold

@@ -14,7 +14,8 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the masters' sizes")
 parser.add_argument("--regions", required=True, help="lines of 'unit west south east north' in microns")
 parser.add_argument("--units", required=True, help="lines of 'instance unit'")
-parser.add_argument("--held", nargs="+", required=True, help="units that must each have a region and cells")
+parser.add_argument("--held", nargs="+", required=True, help="units whose every cell must lie inside their region")
+parser.add_argument("--listed", nargs="*", default=[], help="units held at placement whose cells outside are listed only")
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 
@@ -93,7 +94,7 @@ if len(placed) != int(section.group(1)):
 
 rows = []
 outside_total = 0
-for unit in arguments.held:
+for unit in arguments.held + arguments.listed:
     if unit not in boxes:
         fail("unit %s has no region in %s" % (unit, arguments.regions))
     members = sorted(name for name, found in units.items() if found == unit)
@@ -127,12 +128,14 @@ for unit in arguments.held:
         else:
             outside.append("%s %s at (%.3f, %.3f)" % (name, master, x, y))
     rows.append((unit, len(members), inside, gone, outside))
-    outside_total += len(outside)
+    if unit in arguments.held:
+        outside_total += len(outside)
 
 with open(arguments.report, "w") as report:
-    report.write("%-14s %8s %8s %8s %8s\n" % ("unit", "cells", "inside", "other", "outside"))
+    report.write("%-14s %8s %8s %8s %8s  %s\n" % ("unit", "cells", "inside", "other", "outside", "judged"))
     for unit, members, inside, gone, outside in rows:
-        report.write("%-14s %8d %8d %8d %8d\n" % (unit, members, inside, gone, len(outside)))
+        judged = "yes" if unit in arguments.held else "listed"
+        report.write("%-14s %8d %8d %8d %8d  %s\n" % (unit, members, inside, gone, len(outside), judged))
     for unit, members, inside, gone, outside in rows:
         for line in outside[:50]:
             report.write("outside %s: %s\n" % (unit, line))

@@ -274,15 +274,21 @@ module raim_regs
       .gated_clk   (counter_clk)
     );
 
+    // One register a counter, since an array written on several gated
+    // clocks reads as a memory of several write clocks
+    logic [15:0] count;
+
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
-        counter[i] <= '0;
+        count <= '0;
       end else if (write_select[ADDR_COUNTERS[4:0] + 5'(i)]) begin
-        counter[i] <= '0;
-      end else if (count_event[i] && counter[i] != 16'hFFFF) begin
-        counter[i] <= counter[i] + 1'b1;
+        count <= '0;
+      end else if (count_event[i] && count != 16'hFFFF) begin
+        count <= count + 1'b1;
       end
     end
+
+    assign counter[i] = count;
   end
 
   // --------------------------------------------------------------------------

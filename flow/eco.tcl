@@ -62,6 +62,11 @@ foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10
       continue
     }
     dict set seen $cell 1
+    # A cell that drives a pin stays, because taking it out would delete
+    # the pin with its net.
+    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $cell/Y]]]] > 0} {
+      continue
+    }
     if {$budget eq ""} {
       set budget [expr {[get_property $pin slack_min] - $margin}]
     }

@@ -443,7 +443,11 @@ SRAM pin columns        an M5 blockage 0.2 um wide over the pin edge of each of 
 SRAM bodies             M1 to M4, from the kit's abstracts
 Halos                   no cell rows within 2.592 um east and west and 2.16 um north and
                         south of every partition and SRAM
-Register block          placed west of x = 53.136 um, next to the ``reg_*`` pins
+Slice regions           each port's slice above its partition between its write-merge
+                        SRAM and its read-return pair, the distribution under the host
+                        pins at the centre of the north edge, and the register block west
+                        of x = 53.136 um, next to the ``reg_*`` pins; held through legal
+                        placement and released before the clock tree
 ======================  ==================================================================
 
 The SRAM pins are small M4 squares 0.144 um apart on M5 tracks, so the
@@ -567,6 +571,17 @@ both routed netlists with their parasitics, and rest on no abstract.
 
 11. Status
 ==========
+
+Release 1.3 changes the top's RTL and placement: every path between a
+port's slice and the shared units is registered at both ends, commands are
+accepted by credits, and each slice is held in a region over its partition
+(Cardwell-RAIM specification, sections 6 and 7.4). The host sees the new
+cycles that the interface specification states (sections 3.1, 3.4, 6.3 and
+8.1): one command per cycle, credits counted again two cycles after they
+free, and the first command at the 15th core edge after a core reset.
+Release 1.3 is not recorded yet, and the figures of these notes are those
+of release 1.2 unless a row names another run. The regions in section 8
+are release 1.3's.
 
 Release 1.2 is one ``make signoff`` from a clean checkout of commit
 ``b558b6f``. The partition is signed off: so-port-8 ends in SIGNOFF PASS in

@@ -1069,20 +1069,25 @@ pin edges face port p's top logic, which lies between the write-merge SRAM
 and the read-return stack. The write data bus spans the width of the block,
 so it is registered at the pins and pipelined toward the ports.
 
-In release 1.2, placement is not held to regions. In run top-11 each port's own
-logic (ordering unit, read-return and write-merge control, rate switch) was
-held in a region over its partition, which set the logic of each port beside
-its SRAMs. The RTL of release 1.2 has one-cycle paths between every port's
-ordering unit and the units that serve all four ports (the register block's
-error log and configuration, and the command and write-data distribution),
-which release 1.3 registers at both ends (section 6.1), and over the
-partitions these became wires of up to 300 um, which missed setup by up to
-145 ps in flat timing. The register block first stood in a region at the west
-end, next to its pins, where those paths missed by up to 1.05 ns at
-placement. Placed freely, every unit settles toward the centre, between the
-ports that it serves. The unit of each cell is still recorded for the placed
-picture: a register's unit follows from its name, and a gate takes the unit
-of the cells that read its output where two thirds of them agree.
+Each port's slice (its ordering unit, read-return and write-merge control
+and rate switch) is held in a region over its partition, in the room between
+the write-merge SRAM and the read-return pair. The command and write-data
+distribution has a region of its own under the host command and write-data
+pins, cut from the inner corners of the regions of ports 1 and 2, and the
+register block takes the room west of the partition row, next to its pins.
+Every path between a slice and these units is registered at both ends
+(section 6.1), so the longest crossing, about 480 um from port 3 to the
+register block, has a whole cycle and is repeated. The regions hold the
+logic through legal placement and are released before the clock tree. A
+register's unit follows from its name, and a gate takes the unit of the
+cells that read its output where two thirds of them agree. The boxes and
+the runs that set them are in the run record of the regions (runs top-17 to
+top-27).
+
+In release 1.2 the RTL had one-cycle paths between every slice and the
+shared units, placement was free, and every unit settled toward the centre,
+between the ports that it serves. Its register block region held no cell,
+because the scan swap replaced the flops after the region took them.
 
 The pins of each edge are listed below.
 

@@ -40,7 +40,12 @@ partition and the top of the third release run, from a clean checkout of
 commit b558b6f, with the partition's slacks from so-port-8. Run census-1.2
 reads the top of that run without building anything, and counts its cells,
 repeaters, hold cells and power, so its timing, routing and area columns
-read n/a.
+read n/a. Runs top-17 to top-28 hold the release 1.3 top's units in regions,
+each on the partition of this release, and most stopped at the stage named
+once its fault was found. Run port-15 and release-1.3-a are the partition
+and the top of a release run from a clean checkout of commit 5ef80fc, whose
+top failed sign-off on pins that its ECO stage had deleted; release-1.3-a
+has the layout of top-27.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -80,6 +85,20 @@ duty-3           GDS                +1.8 (flat)     0 (flat)        +8.3       n
 port-14          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.2.rst``
 release-1.2      GDS                +4.9 (flat)     0 (flat)        +7.5       n/a        8      7,354       ``release_1.2.rst``
 census-1.2       GDS (read only)    n/a             n/a             n/a        n/a        n/a    n/a         ``census_1.2.rst``
+top-17           global route       n/a             n/a             n/a        n/a        n/a    n/a         ``regions_01.rst``
+top-18           input hold         n/a             n/a             n/a        n/a        n/a    n/a         ``regions_01.rst``
+top-19           detailed place     n/a             n/a             n/a        n/a        n/a    n/a         ``regions_01.rst``
+top-20           clock repair       -727 (flow)     n/a             n/a        n/a        n/a    n/a         ``regions_01.rst``
+top-21           detailed place     -586 (placed)   n/a             n/a        n/a        n/a    n/a         ``regions_01.rst``
+top-22           input hold         n/a             n/a             n/a        n/a        n/a    n/a         ``regions_01.rst``
+top-23           GDS                -93.1 (flat)    -250 (flat)     +5.2       n/a        8      n/a         ``regions_01.rst``
+top-24           clock repair       n/a             n/a             n/a        n/a        n/a    n/a         ``regions_01.rst``
+top-25           input hold         n/a             n/a             n/a        n/a        n/a    n/a         ``regions_01.rst``
+top-26           GDS                -10.2 (flat)    -162 (flat)     +8.3       n/a        8      n/a         ``regions_01.rst``
+top-27           GDS                +13.4 (flat)    0 (flat)        +7.8       n/a        8      8,498       ``regions_01.rst``
+port-15          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.3a.rst``
+release-1.3-a    GDS                +13.4 (flat)    0 (flat)        +7.8       n/a        8      8,498       ``release_1.3a.rst``
+top-28           GDS                -12.4 (flat)    -20 (flat)      -1.2       n/a        8      8,477       ``regions_01.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

@@ -10,75 +10,93 @@ reads, writes, retries and scrubs, and an asynchronous register port.
 
 ![Routed top: four partitions on the south edge, each port's three SRAMs behind the north host pins](doc/images/raim_top_routed.png)
 
-The picture shows the routed top (layers M3 to M7) of release 1.2, drawn by
+The picture shows the routed top (layers M3 to M7) of run top-28, a
+working-tree build of commit `783d3c2`, drawn by
 `make LEVEL=raim_top level-picture`. The SRAMs have no layout in the kit, so
 their sites are empty. The placed top with each unit's cells in their own
-colours is in `doc/images/raim_top_units.png` (ports 0 to 3 red, green, blue
-and orange; command and write-data distribution violet; register block
-brown; buffers and shared logic grey).
+colours and each region outlined is in `doc/images/raim_top_units.png`
+(ports 0 to 3 red, green, blue and orange; command and write-data
+distribution violet; register block brown; buffers and shared logic grey).
 
 ## Status
 
-Release 1.2 is **not signed off at the top**. It is one `make signoff` run
-from a clean checkout at commit `b558b6f` (sign-off runs so-port-8 and
-so-top-6, with the figures recorded), described in `runs/release_1.2.rst`.
-Every figure below comes from that run unless its row says otherwise.
+The last recorded release is **release 1.2**, one `make signoff` run from a
+clean checkout of commit `b558b6f` (`runs/release_1.2.rst`), which stays
+buildable from that commit. Its partition is signed off (so-port-8) and its
+top ends in SIGNOFF OPEN on the `tool:` rows and two `host_wr_data` inputs.
 
-- The partition `raim_port` is signed off: so-port-8 ends in SIGNOFF PASS in
-  every mode at SS, TT and FF.
-- The top `raim_top` ends in SIGNOFF OPEN in so-top-6: 28 checks pass, and
-  slack is open. Its link-pin items are the `tool:` rows as before, and two
-  `host_wr_data` inputs also miss setup at SS by up to 0.6 ps in this run.
-- Flat timing of the block, which stands in for the tool row, passes in
-  every mode and corner on the same layout (setup +4.9 ps at SS, hold
-  +7.5 ps at FF). Insertion delay and skew of every clock, mode and
-  partition, scan shift through all 40 chains, the floorplan and scan
-  checks, the rate switch on the RTL and on the routed netlists, the
-  four-state reset run, the read latency and the hand-off view check pass
-  too.
-- The clock paths were rebuilt to keep the memory clocks' duty cycle (NAND2
-  pairs in both clock muxes, inverter pairs on the top's memory-clock
-  routes, no pad between a partition's memory clock pins and its port-clock
-  mux). The rate switch with SDF delays still misses requirement 9: the
-  shortest phase at the mux outputs is 623 ps at SS and 620 ps at FF
-  (550 and 613 ps in release 1.1), after three recorded attempts
-  (`runs/clock_duty.rst`). The switch adds no shorter pulse, and the timed
-  runs show no data, register or link error.
-- The interface specification now states when a port's link outputs are
-  defined after power-up (the seventh rising edge of `clk_mem_fast`), and
-  the far ends of the checks follow it.
-- The input hold stage of this release put a delay cell on the top's net to
-  the scan clock pin of `u_port0`, because a path from a hardened block
-  starts at its clock pin. In `shift` that partition's scan flops are
-  clocked about 55 ps after the others (skew 88.1 ps of the 100 ps
-  allowed), and flat timing still passes.
-- Commit `e9f4dbd`, after the release, ends that stage's walk at a path's
-  startpoint. Checked on a working-tree build of the top, not in a release
-  run: the scan clock's skew is 37.1 ps, flat timing passes, and the top's
-  sign-off slack (`signoff run --only slack,electrical`) is open on the
-  link pins alone, without the `host_wr_data` misses. The later commits
-  change only documents (`runs/release_1.2.rst`).
+**Release 1.3 is not recorded yet.** It pipelines every path between a
+port's slice and the shared units and holds each slice in a region over its
+partition (architecture plan, section 9; specification, sections 6 and 7.4).
+What stands on main:
+
+- RTL of the top: every slice crossing registered at both ends, command
+  acceptance by per-port credits with the scrub's reserve kept back, write
+  data on a pipelined bus with line offers, the register block registered at
+  both ends, the rate request as a strobe, and clock gates on the rarely
+  loaded tables. The partition is unchanged. The locked testbench passes
+  unchanged (18 runs), with mutants (top 29 of 30 and 19 of 20 control
+  mutants; survivors 23 and 95, specification section 10.2) and coverage
+  (lines 99.9%, branches 99.5%), in a sign-off run of the bench on commit
+  `f1e7b13`.
+- The tests of the review findings (`make check-review`, design review rows
+  R18 to R22), the specification, interface and ordering documents of the
+  new cycles, and the ordering pipeline model following the RTL (six runs of
+  `make model` pass).
+- The layout in regions (`runs/regions_01.rst`, runs top-17 to top-28) and
+  a flow that redoes a step on changed input content alone
+  (`make check-make-deps`).
+
+A release run from a clean checkout of commit `5ef80fc` (run table,
+release-1.3-a) ended with the partition signed off (so-port-9, SIGNOFF PASS,
+27 checks) and the top failing. Its ECO stage took out spare hold cells that
+drove output pins, which deleted seven `mem3_*` output pins and the drivers
+of 93 more, and the sign-off RTL check could not read the event counters,
+one array written on four gated clocks. Commits `f1e7b13` and `783d3c2`
+mend both. On the working-tree build of `783d3c2` (run top-28), the top's
+structure, equivalence, RTL and gate-simulation checks pass in a sign-off
+run of those items, its electrical check fails on two pins over the slew
+limit at SS (0.336 and 0.332 ns of 0.32), and flat timing misses on three
+ends: two host read-return outputs by up to 12.4 ps of setup at SS, and
+`host_wr_valid` by 1.2 ps of hold at FF. The release run is to be repeated
+once those are closed.
 
 Open, each with its figure in `signoff/pending`:
 
 - `raim_top:slack:output_setup/*` and `raim_top:slack:hold/*` (rows
   starting `tool:`): the sign-off command times the link pins against the
   ideal edge of the memory clocks, because their registers lie inside the
-  partitions, which the timing views hide. Flat timing stands in.
-- `rate-switch-sdf`: the phases above.
+  partitions, which the timing views hide. Flat timing stands in. The
+  release run at `5ef80fc` found the rows as before (936 link outputs miss
+  setup by up to 0.65 ns, 948 link inputs miss hold by up to 0.58 ns).
+- `rate-switch-sdf`: the phases of release 1.2 (623 ps at SS, 620 ps at
+  FF), not yet measured on the new layout.
 
-RTL freeze stands since `ac82e34`, changed three times since with a reason
-from a report or a failing check: the chain-end gates (commit `2fba048`),
-the register acknowledge one cycle after the read data (commit `c077d96`,
-from the timed rate-switch run) and the cells of both clock muxes (commit
-`dcbe9e3`, from the duty-cycle report). See `runs/runs.rst` and its records
-for what each run found and changed.
+The aims of release 1.3 and where they stand are listed below. Counts are
+by the census's name rules on each run's final DEF (the full census needs
+the sign-off power runs of a release).
+
+| Aim | Release 1.2 (census-1.2) | Release 1.3 work | Run |
+|---|---|---|---|
+| Repeaters at the top | 17,307 | 7,853, under the aim of at most 8,653; 13,673 in top-27, so the count moves with the repair behind the tree | top-28 |
+| Hold cells at the top | 8,377 | 10,013, over the aim of at most 4,188 (`runs/regions_01.rst`, section 3: link outputs in shift, partition to slice and host inputs at FF, SRAM inputs) | top-28 |
+| Cells of each slice inside its region | not held (21% to 99% of each port's cells over its partition) | every one at placement; 4 of 29,746 moved out by the repair on global routes | top-28, `level-check-regions` |
+| Block power, fast workload | 124.96 mW (top's own cells 10.69 mW) | top's own cells 11.99 mW and SRAMs 55.53 mW in the sign-off power run of the top; with the partitions at so-port-9's 6.50 mW each and the 32 mW SRAM allowance, about 125.5 mW, over the aim; slow and shift not run | top-28 |
+| Top's own logic at synthesis | 32,380 cells | 35,594 cells, 8,762 registers | `d28ee07` |
+| Routed cells of the top | 62,870 | 58,883 | top-28 |
+
+RTL freeze stands since `ac82e34`, changed three times before release 1.2
+with a reason from a report or a failing check (commits `2fba048`,
+`c077d96`, `dcbe9e3`), and for release 1.3 by the slice pipeline, whose
+reason is the placement review of release 1.2 (commits `3ac1cdb`, `a6acdde`,
+`d28ee07`, `f1e7b13`). See `runs/runs.rst` and its records for what each
+run found and changed.
 
 ## Targets and results
 
-The targets against the measured results are listed below, from the run of
-release 1.2 at commit `b558b6f`; "sign-off" means the installed sign-off
-command.
+The targets against the measured results of release 1.2 are listed below,
+from its run at commit `b558b6f`; "sign-off" means the installed sign-off
+command. They stand until release 1.3 is recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -119,8 +137,10 @@ The test command, which CI runs, is:
 It runs the sign-off command's function checks on the RTL and testbench
 (lock, design, bench, mutants and coverage), the partition's flow through
 scan stitching with an equivalence proof against the RTL, early sign-off of
-both levels, the floorplan and scan check, the rate-switch and reset
-simulations, and the check that the generated code masks are current.
+both levels, the floorplan and scan check, the rate-switch, reset and
+read-latency simulations, the tests of the release 1.3 review findings, the
+check of the flow's step decisions, and the check that the generated code
+masks are current.
 Other targets:
 
 | Target | What it does |
@@ -130,13 +150,16 @@ Other targets:
 | `make handoff`, `make check-views` | GDS, LEF, timing views for each mode and corner, netlists, SPEF and mode constraints of both levels in `build/handoff`, and the check of each LEF and view against its layout and mode |
 | `make raim_port-STAGE` | One level up to one stage: synth, floorplan, pins, macros, power, scan_swap, place_global, scan_stitch, place_detail, clock_tree, clock_repair, global_route, detail_route, clock_trim, eco, input_hold, finish |
 | `make LEVEL=raim_port level-views level-gds` | A level's LEF, its timing views, and its GDS |
-| `make LEVEL=raim_top level-unit-picture` | The placed top with each unit's cells in a colour of its own |
+| `make LEVEL=raim_top level-unit-picture` | The placed top with each unit's cells in a colour of its own and the regions outlined |
+| `make LEVEL=raim_top level-check-regions [REGION_STAGE=9_place_detail]` | Every cell of each port's slice inside its region on the routed (or placed) top; cells of the distribution and register block outside their boxes are listed |
+| `make LEVEL=raim_top census [CENSUS_BUILD=... CENSUS_DIR=...]` | The routed top's cells by unit, repeaters and hold cells by cause, power by group in each mode and clock gating by unit, from a build with its sign-off power runs |
 | `make signoff-power-modes` | Power of both levels in the slow and shift modes, each partition's figure counted at the top |
 | `make check-flat-timing`, `make check-clock-insertion`, `make report-clock-duty` | Both levels timed flat, insertion delay and skew per clock, mode and partition, and the duty-cycle distortion of every clock path at SS, TT and FF |
 | `make check-scan-shift LEVEL=... SHIFT_STAGE=final` | A pattern through every scan chain of a routed netlist |
 | `make check-rate-switch`, `make check-rate-switch-netlist`, `make check-rate-switch-sdf` | Requirement 9 on the RTL, on the routed netlists at zero delay, and on the routed netlists with SDF delays at SS and FF |
 | `make check-reset-xstate`, `make check-read-latency`, `make check-read-latency-slow` | Control outputs known after reset (four-state), and the 14-cycle read latency with every port fast or slow |
-| `make model` | The two Murphi models of the ordering rules (outside CI) |
+| `make check-review` | The tests of design review rows R18 to R22: credit pools (`check-unit-top`), core reset alone in mid-traffic (`check-core-reset`), a slow port through a core reset (`check-core-reset-slow`), register read-back at the shortest handshake (`check-register-readback`) and a write acknowledge in flight at a core reset (`check-core-reset-write-ack`) |
+| `make model` | The two Murphi models of the ordering rules, six runs (outside CI) |
 | `make bench` | The testbench under the sign-off command |
 | `make check-make-deps` | The flow's decisions on stand-in outputs in a copy of the sources: nothing redone for a newer date alone, and a changed view, script or RTL file redoes the steps from the first one that reads it (about 35 s) |
 

@@ -72,7 +72,7 @@ top-17   regions through every stage                         global       5,909 
 top-18   regions released before the clock tree              input hold   9,637      22,449      skew 31 ps; noise repair added 8,171
                                                                                                  buffers on global routes; scan-enable
                                                                                                  tree over the slew limit (412 ps)
-top-19   regions released before the scan trees             placement    n/a        5,101       168 unit cells outside their regions after
+top-19   regions released before the scan trees              placement    n/a        5,101       168 unit cells outside their regions after
                                                                                                  setup repair; stopped
 top-20   setup repair on failing paths alone                 clock        n/a        n/a         that repair changed nothing at placement
                                                              repair                              (-474 ps) and behind the tree (-727 ps);

@@ -54,8 +54,8 @@ drove output pins, which deleted seven `mem3_*` output pins and the drivers
 of 93 more, and the sign-off RTL check could not read the event counters,
 one array written on four gated clocks. Commits `f1e7b13` and `783d3c2`
 mend both. On the working-tree build of `783d3c2` (run top-28), the top's
-structure, equivalence, RTL and gate-simulation checks pass in a sign-off
-run of those items, its electrical check fails on two pins over the slew
+structure, equivalence, RTL, gate-simulation, power and IR-drop checks pass
+in a sign-off run of those items, its electrical check fails on two pins over the slew
 limit at SS (0.336 and 0.332 ns of 0.32), and flat timing misses on three
 ends: two host read-return outputs by up to 12.4 ps of setup at SS, and
 `host_wr_valid` by 1.2 ps of hold at FF. The release run is to be repeated

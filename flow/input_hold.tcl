@@ -68,16 +68,36 @@ proc pad_pin {end} {
 }
 
 # Pins to pad on the paths from input pins and to output pins whose hold
-# slack is under the margin. A level may give paths to its output pins a
-# margin of their own (port_hold.tcl).
-set output_margin $::env(PORT_HOLD_MARGIN)
+# slack is under the margin. A level may give paths to its output pins, and
+# paths from input pins by the clock that captures them, margins of their
+# own, and may ask for the output and slew checks further down
+# (port_hold.tcl).
+set output_margin      $::env(PORT_HOLD_MARGIN)
+set output_setup_plain 0
+set slew_share         1.0
+array set input_clock_margin {}
 if {[file exists $::env(FLOW_DIR)/$level/port_hold.tcl]} {
   source $::env(FLOW_DIR)/$level/port_hold.tcl
+}
+
+proc input_margin {end margin} {
+  set clock [$end target_clk]
+  if {$clock eq "NULL" || $clock eq ""} {
+    return $margin
+  }
+  set clock [get_name $clock]
+  if {[info exists ::input_clock_margin($clock)]} {
+    return [expr {max($margin, $::input_clock_margin($clock))}]
+  }
+  return $margin
 }
 
 proc short_port_paths {margin} {
   set pins {}
   set query [expr {max($margin, $::output_margin)}]
+  foreach clock [array names ::input_clock_margin] {
+    set query [expr {max($query, $::input_clock_margin($clock))}]
+  }
   foreach scene [lmap s [sta::scenes] {$s name}] {
     foreach end [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max $query] {
@@ -87,7 +107,7 @@ proc short_port_paths {margin} {
       if {[llength [get_ports -quiet $start]] == 0 && !$to_output} {
         continue
       }
-      if {[sta::time_sta_ui [$end slack]] >= ($to_output ? $::output_margin : $margin)} {
+      if {[sta::time_sta_ui [$end slack]] >= ($to_output ? $::output_margin : [input_margin $end $margin])} {
         continue
       }
       set pin [pad_pin $end]
@@ -98,6 +118,41 @@ proc short_port_paths {margin} {
     }
   }
   return $pins
+}
+
+# Next stronger cell of a repeater, flavour kept; a delay cell becomes a
+# buffer
+set stronger {
+  HB1xp67 BUFx2  HB2xp67 BUFx2  HB3xp67 BUFx3  HB4xp67 BUFx3
+  BUFx2 BUFx3  BUFx3 BUFx4f  BUFx4 BUFx6f  BUFx4f BUFx6f  BUFx5 BUFx6f  BUFx6f BUFx8
+  INVxp33 INVx1  INVxp67 INVx1  INVx1 INVx2  INVx2 INVx3  INVx3 INVx4  INVx4 INVx5
+}
+
+# Gives a repeater the next stronger cell, or returns 0
+proc strengthen {cell} {
+  set inst [[ord::get_db_block] findInst $cell]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_.*)$} $master -> kind flavour] || ![dict exists $::stronger $kind]} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $::stronger $kind]$flavour]
+  return 1
+}
+
+proc set_master {cell master} {
+  [[ord::get_db_block] findInst $cell] swapMaster [[ord::get_db] findMaster $master]
+}
+
+proc master_of {cell} {
+  [[[ord::get_db_block] findInst $cell] getMaster] getName
+}
+
+# Hold slack of one end in one scene
+proc end_hold {scene pin} {
+  sta::time_sta_ui [[lindex [find_timing_paths -scenes $scene -path_delay min -to [get_pins $pin]] 0] slack]
 }
 
 # A register that is still short after one cell gets another, up to three.
@@ -115,6 +170,52 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   puts "Input hold pads, round $round: [llength $pins]"
 }
+
+# A path captured by a clock with a margin of its own that is still short
+# for want of setup room gets larger hold cells instead, each kept while the
+# setup slack through it stays above the setup margin.
+set larger {HB1xp67 HB2xp67 HB2xp67 HB3xp67 HB3xp67 HB4xp67}
+set grown 0
+set query 0.0
+foreach clock [array names input_clock_margin] {
+  set query [expr {max($query, $input_clock_margin($clock))}]
+}
+foreach scene [lmap s [sta::scenes] {$s name}] {
+  foreach end [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $query] {
+    set start [get_full_name [[$end startpoint] pin]]
+    set stop  [get_full_name [lindex [[$end path] pins] 0]]
+    if {[llength [get_ports -quiet $start]] == 0 || [llength [get_ports -quiet $stop]] > 0} {
+      continue
+    }
+    set clock [$end target_clk]
+    if {$clock eq "NULL" || ![info exists input_clock_margin([get_name $clock])]} {
+      continue
+    }
+    set margin [input_margin $end $::env(PORT_HOLD_MARGIN)]
+    if {[sta::time_sta_ui [$end slack]] >= $margin} {
+      continue
+    }
+    foreach pin [[$end path] pins] {
+      if {![regexp {^((hold|input_hold_pad_)[0-9]+)/Y$} [get_full_name $pin] -> cell]} {
+        continue
+      }
+      while {[end_hold $scene $stop] < $margin} {
+        set master [master_of $cell]
+        if {![regexp {^(HB[0-9]xp67)(_ASAP7_75t_.*)$} $master -> kind flavour] || ![dict exists $larger $kind]} {
+          break
+        }
+        set_master $cell [dict get $larger $kind]$flavour
+        if {[get_property $pin slack_max] < $::env(SETUP_MARGIN)} {
+          set_master $cell $master
+          break
+        }
+        incr grown
+      }
+    }
+  }
+}
+puts "Hold cells made larger on input paths still short of the margin: $grown"
 
 # ----------------------------------------------------------------------------
 # Setup margin on paths with hold cells
@@ -158,6 +259,90 @@ foreach end [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN) -
   }
 }
 puts "Hold cells made smaller on paths short of the setup margin: $resized"
+
+# ----------------------------------------------------------------------------
+# Repeaters on short paths and weak drivers
+# ----------------------------------------------------------------------------
+
+# The top's own timing credits an output path with the clock tree that its
+# register shares with the reference register of the port budget. Flat
+# timing takes that reference among the partitions' registers, which share
+# only the root, so a level can have paths to output pins judged without
+# that credit. A delay cell on such a path becomes a buffer, and other
+# repeaters get one size up, each kept only while the hold slack through it
+# stays above the port hold margin.
+if {$output_setup_plain} {
+  set ::sta_crpr_enabled 0
+  set changed 0
+  set seen [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN) -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pins [[$end path] pins]
+    set stop [get_full_name [lindex $pins 0]]
+    if {[llength [get_ports -quiet $stop]] == 0} {
+      continue
+    }
+    foreach pin $pins {
+      if {![regexp {^((load_slew|max_length|wire|rebuffer|split|gain)[0-9]+)/Y$} [get_full_name $pin] -> cell] || \
+          [dict exists $seen $cell]} {
+        continue
+      }
+      dict set seen $cell 1
+      set master [master_of $cell]
+      if {![strengthen $cell]} {
+        continue
+      }
+      if {[get_property $pin slack_min] < $output_margin} {
+        set_master $cell $master
+        continue
+      }
+      incr changed
+    }
+    puts [format "Output path to %s: setup slack %.1f ps without the credit, %.1f ps after" $stop \
+      [sta::time_sta_ui [$end slack]] [get_property [get_ports $stop] slack_max]]
+  }
+  set ::sta_crpr_enabled 1
+  puts "Repeaters made stronger on output paths: $changed"
+}
+
+# Sign-off's extraction has read slews some 8% above the layout tool's on
+# long nets, so a level can have the drivers of pins over a share of the
+# limit made stronger.
+if {$slew_share < 1.0} {
+  set bound [expr {$slew_share * $::env(MAX_TRANSITION)}]
+  set changed 0
+  set seen [dict create]
+  set left {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $bound} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      lappend left [get_full_name $pin]
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {[dict exists $seen $cell]} {
+      continue
+    }
+    dict set seen $cell 1
+    set master [master_of $cell]
+    set hold [get_property $driver slack_min]
+    if {[strengthen $cell] && $hold ne "" && [get_property $driver slack_min] < $::env(HOLD_MARGIN)} {
+      set_master $cell $master
+    }
+    if {[master_of $cell] eq $master} {
+      lappend left [get_full_name $pin]
+      continue
+    }
+    incr changed
+    puts [format "Slew at %s: %.1f ps, driver %s now %s" [get_full_name $pin] $slew $cell [master_of $cell]]
+  }
+  puts "Drivers made stronger for slew over [format %.0f $bound] ps: $changed, left: [llength $left] $left"
+}
 
 detailed_placement
 global_route -end_incremental

@@ -1,5 +1,5 @@
 # ============================================================================
-# port_hold.tcl : hold margin of the top's output pins
+# port_hold.tcl : port margins and limits of the top's last repair
 # ============================================================================
 
 # Flat timing takes its reference register anywhere in the block, and in
@@ -8,3 +8,20 @@
 # can miss by 10 ps flat (host read-return data, layout duty-3 with the hold
 # cells of its input paths made smaller). Outputs keep 70 ps here.
 set output_margin 70.0
+
+# The partitions' core-clock registers are clocked ahead of the top's, so
+# flat timing puts the core clock's reference some 27 ps earlier at FF
+# (316.6 against 343.8 ps in top-28), and an input that the top alone
+# passes with 26 ps of hold missed by 1.2 ps flat. Core-clock inputs keep
+# 40 ps.
+set input_clock_margin(clk_core) 40.0
+
+# The same reference shares only the clock root with the top's registers,
+# so output paths are judged without the top's reconvergence credit (up to
+# 63 ps on the host read-return data, which missed flat setup by 12.4 ps in
+# top-28).
+set output_setup_plain 1
+
+# Sign-off read 336 ps where the layout tool read 310 on a 75 um net of
+# top-28, against a 320 ps limit.
+set slew_share 0.9

@@ -45,7 +45,8 @@ each on the partition of this release, and most stopped at the stage named
 once its fault was found. Run port-15 and release-1.3-a are the partition
 and the top of a release run from a clean checkout of commit 5ef80fc, whose
 top failed sign-off on pins that its ECO stage had deleted; release-1.3-a
-has the layout of top-27.
+has the layout of top-27. Runs top-29 and top-30 redo top-28's input hold
+stage and finish with the port margins of commit 4bb2a9e.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -99,6 +100,8 @@ top-27           GDS                +13.4 (flat)    0 (flat)        +7.8       n
 port-15          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.3a.rst``
 release-1.3-a    GDS                +13.4 (flat)    0 (flat)        +7.8       n/a        8      8,498       ``release_1.3a.rst``
 top-28           GDS                -12.4 (flat)    -20 (flat)      -1.2       n/a        8      8,477       ``regions_01.rst``
+top-29           GDS                +25.0 (flat)    0 (flat)        -1.2       n/a        8      8,477       ``port_margins_01.rst``
+top-30           GDS                +25.0 (flat)    0 (flat)        +5.1       n/a        8      8,477       ``port_margins_01.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

@@ -70,11 +70,12 @@ proc pad_pin {end} {
 # Pins to pad on the paths from input pins and to output pins whose hold
 # slack is under the margin. A level may give paths to its output pins, and
 # paths from input pins by the clock that captures them, margins of their
-# own, and may ask for the output and slew checks further down
+# own, and may ask for the repeater, output and slew steps further down
 # (port_hold.tcl).
 set output_margin      $::env(PORT_HOLD_MARGIN)
 set output_setup_plain 0
 set slew_share         1.0
+set repeater_power     0
 array set input_clock_margin {}
 if {[file exists $::env(FLOW_DIR)/$level/port_hold.tcl]} {
   source $::env(FLOW_DIR)/$level/port_hold.tcl
@@ -131,7 +132,7 @@ set stronger {
 # Gives a repeater the next stronger cell, or returns 0
 proc strengthen {cell} {
   set inst [[ord::get_db_block] findInst $cell]
-  if {$inst eq "NULL"} {
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
     return 0
   }
   set master [[$inst getMaster] getName]
@@ -197,7 +198,8 @@ foreach scene [lmap s [sta::scenes] {$s name}] {
       continue
     }
     foreach pin [[$end path] pins] {
-      if {![regexp {^((hold|input_hold_pad_)[0-9]+)/Y$} [get_full_name $pin] -> cell]} {
+      if {![regexp {^((hold|input_hold_pad_)[0-9]+)/Y$} [get_full_name $pin] -> cell] || \
+          [[[ord::get_db_block] findInst $cell] isDoNotTouch]} {
         continue
       }
       while {[end_hold $scene $stop] < $margin} {
@@ -259,6 +261,64 @@ foreach end [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN) -
   }
 }
 puts "Hold cells made smaller on paths short of the setup margin: $resized"
+
+# ----------------------------------------------------------------------------
+# Repeaters sized for power
+# ----------------------------------------------------------------------------
+
+# Setup repair on placement estimates leaves many repeaters at the largest
+# sizes, on nets that a smaller one drives well inside the slew limit. A
+# level can have each of those sized down one step at a time, for as long as
+# the setup slack through it stays above the setup margin, the slew at its
+# loads under the repair's slew margin, and the hold slack at its driver
+# where it was.
+set size_down {
+  BUFx24 BUFx16f  BUFx16f BUFx12f  BUFx12f BUFx10  BUFx12 BUFx10  BUFx10 BUFx8  BUFx8 BUFx6f
+  BUFx6f BUFx5  BUFx5 BUFx4f  BUFx4f BUFx4  BUFx4 BUFx3  BUFx3 BUFx2
+}
+if {$repeater_power} {
+  set slew_bound [expr {(1.0 - $::env(SLEW_MARGIN) / 100.0) * $::env(MAX_TRANSITION)}]
+  set steps 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [$inst getName]
+    if {![regexp {^(load_slew|max_length|wire|rebuffer|split|gain)[0-9]+$} $cell] || [$inst isDoNotTouch] ||
+        ![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> kind flavour] ||
+        ![dict exists $size_down $kind]} {
+      continue
+    }
+    set output [get_pins $cell/Y]
+    set input  [get_pins $cell/A]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    set loads  [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set driver_hold [expr {[llength $driver] == 1 ? [get_property $driver slack_min] : ""}]
+    set first $steps
+    while {[dict exists $size_down $kind]} {
+      set master [[$inst getMaster] getName]
+      set kind [dict get $size_down $kind]
+      $inst swapMaster [[ord::get_db] findMaster $kind$flavour]
+      set slew 0.0
+      foreach load $loads {
+        set load_slew [get_property $load slew_max]
+        if {$load_slew ne ""} {
+          set slew [expr {max($slew, $load_slew)}]
+        }
+      }
+      set setup [get_property $output slack_max]
+      set hold  [expr {$driver_hold eq "" ? "" : [get_property $driver slack_min]}]
+      if {$setup eq "" || $setup < $::env(SETUP_MARGIN) || $slew > $slew_bound ||
+          ($hold ne "" && $hold < min($driver_hold, $::env(HOLD_MARGIN)))} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      incr steps
+    }
+    if {$steps > $first} {
+      incr cells
+    }
+  }
+  puts "Repeaters sized down: $cells, by $steps steps"
+}
 
 # ----------------------------------------------------------------------------
 # Repeaters on short paths and weak drivers

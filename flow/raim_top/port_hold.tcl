@@ -25,3 +25,7 @@ set output_setup_plain 1
 # Sign-off read 336 ps where the layout tool read 310 on a 75 um net of
 # top-28, against a 320 ps limit.
 set slew_share 0.9
+
+# Repeaters that the repair on placement estimates left at the largest
+# sizes held 1.07 mW of the top's 11.99 mW in top-28.
+set repeater_power 1

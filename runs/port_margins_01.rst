@@ -93,3 +93,79 @@ only. On top-30 the structure and equivalence checks passed as well. The
 cell counts do not move, because the steps change cells' sizes and add
 none. The release run from a clean checkout is the sign-off of top-30's
 flow.
+
+4. Power recovery at global route (top-31)
+==========================================
+
+The sign-off power run of top-28 puts 1.07 mW of the top's 11.99 mW in
+3,214 repeaters of the two largest buffer sizes (``BUFx16f`` and
+``BUFx12f``), most of them driving nets of 12 to 25 fF. The setup repair on
+placement estimates sized them up (25,535 cells up at placement), and the
+later repairs kept them. Run top-31 added the layout tool's power recovery
+after the repair on global routes, with the setup margin of 30 ps, and
+redid the top from that stage.
+
+The tool took the recovery back itself::
+
+  [INFO RSZ-9930] The repair is taken back (WNS 14.589, TNS -1104.9, area -12.5%): it saved no area, or it cost slack.
+
+The recovered design read a worst slack of 14.6 ps and a total of
+-1,104.9 ps under the margin, against 16.7 ps and none before, so the tool
+restored the database, and the step was not kept in the flow. Giving power
+the slack of the slice crossings needs a margin that the link-output budgets
+of the repair do not take up, which is left open. The input hold stage of
+top-31 then stopped on a repeater with a don't-touch mark
+(``ODB-0368``, ``wire138714``) on an output path, which the output step had
+tried to resize; the step now passes over such cells. Runs top-28 and
+top-30 had no such cell on a short output path.
+
+5. Repeaters sized for power (top-32, top-33)
+=============================================
+
+The repeaters that the repair on placement estimates made large stay large
+to the end, although most of them drive nets of 12 to 25 fF with output
+slews under 35 ps. The input hold stage now sizes each repeater of
+``BUFx6f`` or larger down one step at a time, and keeps a step while the
+setup slack through the cell stays above the setup margin (30 ps at the
+top), the slew at its loads under the repair's slew margin (256 ps) and the
+hold slack at its driver where it was. The cells keep their places, since
+every smaller buffer fits in the larger one's sites, and only the nets at
+their pins are routed again. Run top-32 went down to ``BUFx4f``, and run
+top-33 down to ``BUFx2``. Both redo top-30's input hold stage and finish.
+
+The figures are from the sign-off power run of the fast workload, the flat
+timing check and the stage's log, and are listed below.
+
+=====================================  ==========  ==========  ==========
+Figure                                 top-28      top-32      top-33
+=====================================  ==========  ==========  ==========
+Repeaters sized down                   none        3,919       5,417
+Cell area with taps (um2)              8,477.2     7,868.0     7,665.8
+Repeaters' power (mW)                  1.710       1.227       n/a
+Top's own cells (mW)                   11.997      11.491      11.344
+Top with SRAMs, sign-off (mW)          67.530      67.024      66.877
+Block, fast workload (mW)              125.53      125.02      124.88
+Flat setup, SS (ps)                    -12.4       +23.7       +20.0
+Flat hold, FF (ps)                     -1.2        +5.1        +5.1
+=====================================  ==========  ==========  ==========
+
+The block figure adds the SRAM allowance of 32 mW and the partition of
+so-port-9 (6.50 mW) four times to the sign-off run's total, as the census
+does. The repeaters' power of top-33 was not split out. The sign-off
+electrical, equivalence and power checks pass on both runs, and slack stays
+open on the ``tool:`` rows only.
+
+6. Cell moves of the repair on global routes (top-34)
+=====================================================
+
+Four slice cells lie outside their regions from the global-route stage on
+(``_53604_``, ``_47391_``, ``_50363_`` and ``_47708_``, at y = 2 to 4 um in
+the channels between the partitions). Run top-34 rebuilt the top with the
+repair's cell moves off at that stage. The same four cells stood at the
+same places, so the moves are not the cause. In the clock-repair database
+the cells lie inside their regions at y = 76 to 84 um, and the repair on
+global routes gave each a larger size (``INVx3`` to ``INVx6``, for
+example), after which the legalizer put it 70 to 80 um south. The regions
+are released before the clock tree, so nothing holds a resized cell in its
+box. The change was not kept, and the four cells stay listed against the
+aim.

@@ -45,8 +45,10 @@ each on the partition of this release, and most stopped at the stage named
 once its fault was found. Run port-15 and release-1.3-a are the partition
 and the top of a release run from a clean checkout of commit 5ef80fc, whose
 top failed sign-off on pins that its ECO stage had deleted; release-1.3-a
-has the layout of top-27. Runs top-29 and top-30 redo top-28's input hold
-stage and finish with the port margins of commit 4bb2a9e.
+has the layout of top-27. Runs top-29 to top-33 redo top-28's input hold
+stage and finish with the port margins of commit 4bb2a9e and the repeater
+sizing of commit 67b7a78 (top-31 from global routing), and top-34 rebuilds
+the top with the global-route repair's cell moves off.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -102,6 +104,10 @@ release-1.3-a    GDS                +13.4 (flat)    0 (flat)        +7.8       n
 top-28           GDS                -12.4 (flat)    -20 (flat)      -1.2       n/a        8      8,477       ``regions_01.rst``
 top-29           GDS                +25.0 (flat)    0 (flat)        -1.2       n/a        8      8,477       ``port_margins_01.rst``
 top-30           GDS                +25.0 (flat)    0 (flat)        +5.1       n/a        8      8,477       ``port_margins_01.rst``
+top-31           input hold         n/a             n/a             n/a        n/a        n/a    n/a         ``port_margins_01.rst``
+top-32           GDS                +23.7 (flat)    0 (flat)        +5.1       n/a        8      7,868       ``port_margins_01.rst``
+top-33           GDS                +20.0 (flat)    0 (flat)        +5.1       n/a        8      7,666       ``port_margins_01.rst``
+top-34           finish             n/a             n/a             n/a        n/a        n/a    7,894       ``port_margins_01.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

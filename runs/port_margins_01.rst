@@ -169,3 +169,40 @@ example), after which the legalizer put it 70 to 80 um south. The regions
 are released before the clock tree, so nothing holds a resized cell in its
 box. The change was not kept, and the four cells stay listed against the
 aim.
+
+7. Regions held again at global route (top-35 to top-37)
+========================================================
+
+The four cells of section 6 are moved by the setup repair on global routes,
+which legalizes each cell that it sizes up at once. Three runs held the
+regions of placement again at that stage (the boxes that global placement
+wrote in ``regions.txt``, each placed cell inside a box in that box's
+group), and released them before the next stage. The figures are listed
+below.
+
+======================================  ==========  ==========  ==========  ==========
+Figure                                  top-33      top-35      top-36      top-37
+======================================  ==========  ==========  ==========  ==========
+Slice cells outside their regions       4           4           0           0
+Repeaters                               7,853       n/a         8,303       8,900
+Hold cells                              10,013      n/a         10,575      10,017
+Block, fast workload (mW)               124.88      n/a         125.07      124.97
+Flat setup, SS (ps)                     +20.0       n/a         +24.8       +13.5
+Flat hold, FF (ps)                      +5.1        n/a         +6.7        +0.8
+======================================  ==========  ==========  ==========  ==========
+
+Top-35 held the regions only for the legal placement after the repair. The
+four cells had already left their boxes during the repair, so none joined a
+group, and nothing changed for them. Top-36 held the regions through the
+repair. Every slice cell stayed in its region, but the repair, confined to
+the boxes, added 450 repeaters and 560 hold cells more, and the block power
+rose above the aim. Top-37 ran the repair without regions and then gave
+each cell that had stood in a region before it back to that region's group
+for the legal placement. Every slice cell ends inside its region, but the
+cells taken back lengthen the wires that the later repairs buffer again, and
+the repeater count rises above its aim of 8,653. Flat hold in shift fell to
++0.8 ps at FF.
+
+None of the three meets more aims than top-33, which keeps the repeater and
+power aims and misses the region aim by four cells, so the flow stays as in
+top-33 (commit 67b7a78). The release run at commit 7264740 builds that flow.

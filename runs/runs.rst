@@ -47,8 +47,9 @@ and the top of a release run from a clean checkout of commit 5ef80fc, whose
 top failed sign-off on pins that its ECO stage had deleted; release-1.3-a
 has the layout of top-27. Runs top-29 to top-33 redo top-28's input hold
 stage and finish with the port margins of commit 4bb2a9e and the repeater
-sizing of commit 67b7a78 (top-31 from global routing), and top-34 rebuilds
-the top with the global-route repair's cell moves off.
+sizing of commit 67b7a78 (top-31 from global routing), top-34 rebuilds
+the top with the global-route repair's cell moves off, and top-35 to top-37
+hold the regions again at global route.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -108,6 +109,9 @@ top-31           input hold         n/a             n/a             n/a        n
 top-32           GDS                +23.7 (flat)    0 (flat)        +5.1       n/a        8      7,868       ``port_margins_01.rst``
 top-33           GDS                +20.0 (flat)    0 (flat)        +5.1       n/a        8      7,666       ``port_margins_01.rst``
 top-34           finish             n/a             n/a             n/a        n/a        n/a    7,894       ``port_margins_01.rst``
+top-35           finish             n/a             n/a             n/a        n/a        n/a    n/a         ``port_margins_01.rst``
+top-36           GDS                +24.8 (flat)    0 (flat)        +6.7       n/a        8      7,695       ``port_margins_01.rst``
+top-37           finish             +13.5 (flat)    0 (flat)        +0.8       n/a        8      n/a         ``port_margins_01.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

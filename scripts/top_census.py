@@ -156,10 +156,10 @@ ADDED_KINDS = [
     ("clock tree",    r"^(clkbuf|clkload|clkinv|cts)|_(pad|trunk|driver)(_|\d|$)|^top_mux_"),
     ("scan tree",     r"_tree_|_route_repeat_|^scan_(en|mode)_inverter"),
     ("port buffer",   r"^(input|output)\d+$|_port_buffer\d*$"),
-    ("repeater",      r"^(load_slew|max_length|wire|rebuffer|split|buffer|gain|fanout)\d+$"),
+    ("repeater",      r"^(load_slew|max_cap|max_length|wire|rebuffer|split|buffer|gain|fanout)\d+$"),
     ("restructured",  r"^remap\d+$"),
 ]
-REPAIR_KINDS = {"load_slew": "electrical", "max_length": "electrical", "wire": "electrical",
+REPAIR_KINDS = {"load_slew": "electrical", "max_cap": "electrical", "max_length": "electrical", "wire": "electrical",
                 "rebuffer": "setup", "split": "setup", "buffer": "setup", "gain": "setup", "fanout": "setup"}
 
 
@@ -486,7 +486,7 @@ if sum(area.values()) != sum(mine[kind] for kind in COUNT_KINDS + ["clock tree"]
 section("Repeaters and hold cells by stage")
 text("A repeater or hold cell is a cell that the synthesized netlist does not hold, with a",
      "buffer, inverter or delay master (BUF, INV, HB). The step that added it is read from",
-     "its name: hold and input_hold_pad_ for hold cells; load_slew, max_length and wire for",
+     "its name: hold and input_hold_pad_ for hold cells; load_slew, max_cap, max_length and wire for",
      "electrical repair (slew, capacitance, wire length); rebuffer, split, gain and fanout for",
      "setup repair; input, output and _port_buffer for port buffers; _tree_ and",
      "_route_repeat_ for the scan trees; clkbuf, _pad, _driver, _trunk and the cells that",

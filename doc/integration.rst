@@ -11,7 +11,7 @@ ASAP7 for a 1.0 GHz core clock at SS (0.63 V, 100 C). The block
 and the processor chip places two copies of it. Each copy contains four
 copies of the hardened port partition ``raim_port``, in a row along its
 south edge, and twelve SRAMs behind its north edge. The die is 652.320 x
-163.080 um (release 1.2) and is routed on M1 to M7, with its supply on M7.
+163.080 um (releases 1.2 and 1.3) and is routed on M1 to M7, with its supply on M7.
 The link PHYs abut the south edge, the host connects on the north edge, and
 the register and scan pins are on the west edge. The east edge has no pins.
 Each copy has its own pins for every clock, reset and interface. Function,
@@ -151,7 +151,7 @@ shortest port-clock phase is one phase of the fast clock, 625 ps, less the
 duty-cycle distortion listed below.
 
 The measured insertion delay and skew are listed below, from the flat check
-of release 1.2 (commit b558b6f) at SS on extracted
+of release 1.3 (commit 7264740) at SS on extracted
 wires. Insertion runs from the block's clock pin to the registers, and skew
 is the spread over all registers of one clock in one mode. The port clock
 comes from ``clk_mem_fast`` in ``fast`` and from ``clk_mem_slow`` in
@@ -162,16 +162,16 @@ specification, section 3.4.1.
 ============  =====  ===============  ============================  ============  =========
 Clock         Mode   Target (ps)      Insertion (ps)                Skew (ps)     Run
 ============  =====  ===============  ============================  ============  =========
-``clk_core``  fast   595 +/- 29.75,   580.5 to 591.6 (partition     31.2          rel. 1.2
-                     skew 100         means), 587.8 (top's own
+``clk_core``  fast   595 +/- 29.75,   573.5 to 593.9 (partition     46.2          rel. 1.3
+                     skew 100         means), 597.4 (top's own
                                       registers)
-``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       31.2          rel. 1.2
+``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       46.2          rel. 1.3
                      skew 100
-``clk_port``  fast   714 +/- 35.7,    691.7 to 706.0 (partition     15.3 in each  rel. 1.2
+``clk_port``  fast   714 +/- 35.7,    697.8 to 713.4 (partition     15.3 in each  rel. 1.3
                      skew 100         means)                        partition
-``clk_port``  slow   714 +/- 35.7,    701.1 to 715.5 (partition     15.3 in each  rel. 1.2
+``clk_port``  slow   714 +/- 35.7,    698.6 to 707.6 (partition     15.3 in each  rel. 1.3
                      skew 100         means)                        partition
-``clk_scan``  shift  skew 100         799.5 to 887.6 (mean 830.6)   88.1          rel. 1.2
+``clk_scan``  shift  skew 100         868.6 to 897.2 (mean 881.2)   28.5          rel. 1.3
 Mux enables   fast,  none             not measured                  not measured
               slow
 ============  =====  ===============  ============================  ============  =========
@@ -188,24 +188,24 @@ that requirement 9 bounds.
 ============================  =====  ======  =====================  ==============
 Clock, point                  Mode   Corner  Distortion (ps)        Shortest phase
 ============================  =====  ======  =====================  ==============
-``clk_core``, registers       fast,  SS      +4.9 to +46.0          454.0 ps
-                              slow   TT      +9.3 to +23.7          476.3 ps
-                                     FF      +5.3 to +17.1          482.9 ps
-Port clock, mux outputs       fast   SS      -1.0 to -0.7           624.0 ps
-                                     TT      +2.0 to +3.9           621.1 ps
-                                     FF      +2.6 to +5.0           620.0 ps
-Port clock, registers         fast   SS      +39.3 to +44.9         580.1 ps
-                                     TT      +16.8 to +21.6         603.4 ps
-                                     FF      +7.7 to +12.4          612.6 ps
-Port clock, mux outputs       slow   SS      +0.7 to +0.9           832.6 ps
-                                     TT      +3.5 to +5.4           828.1 ps
-                                     FF      +3.9 to +6.2           827.3 ps
-Port clock, registers         slow   SS      +41.0 to +46.5         787.0 ps
-                                     TT      +18.3 to +23.0         810.5 ps
-                                     FF      +9.1 to +13.6          819.9 ps
-``clk_scan``, registers       shift  SS      +47.0 to +98.4         4,901.6 ps
-                                     TT      +29.2 to +40.8         4,959.2 ps
-                                     FF      +13.9 to +24.7         4,975.3 ps
+``clk_core``, registers       fast,  SS      +2.1 to +40.9          459.1 ps
+                              slow   TT      +9.1 to +23.8          476.2 ps
+                                     FF      +5.8 to +21.7          478.3 ps
+Port clock, mux outputs       fast   SS      -2.4 to -1.6           622.6 ps
+                                     TT      +1.6 to +5.5           619.5 ps
+                                     FF      +2.6 to +7.7           617.3 ps
+Port clock, registers         fast   SS      +37.9 to +43.9         581.1 ps
+                                     TT      +16.4 to +23.2         601.8 ps
+                                     FF      +7.7 to +15.1          609.9 ps
+Port clock, mux outputs       slow   SS      +0.6 to +1.3           832.2 ps
+                                     TT      +3.8 to +8.5           825.0 ps
+                                     FF      +4.4 to +10.2          823.3 ps
+Port clock, registers         slow   SS      +40.9 to +46.9         786.6 ps
+                                     TT      +18.6 to +26.1         807.4 ps
+                                     FF      +9.5 to +17.6          815.9 ps
+``clk_scan``, registers       shift  SS      +49.8 to +112.6        4,887.4 ps
+                                     TT      +35.9 to +47.2         4,952.8 ps
+                                     FF      +17.7 to +31.7         4,968.3 ps
 ============================  =====  ======  =====================  ==============
 
 The memory clocks reach the port-clock muxes through inverter pairs and
@@ -225,9 +225,9 @@ read-return channel, first and last beat included.
 Figure                         Limit  ``fast``        ``slow``        Run
 =============================  =====  ==============  ==============  ===================================
 Pop to read-return SRAM write  14     9, in all       9, in all       read-latency checks on the RTL,
-                                      13,264          10,912          release 1.2 (commit b558b6f)
+                                      13,184          10,512          release 1.3 (commit 7264740)
                                       codewords       codewords
-Line drain                     16     16              not measured    so-port-8 and so-top-6, workload
+Line drain                     16     16              not measured    so-port-11 and so-top-9, workload
 =============================  =====  ==============  ==============  ===================================
 
 The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), and the
@@ -318,9 +318,9 @@ eight times under traffic on all four ports.
 Figure             Result                           Run
 =================  ===============================  ===================================
 Shortest phase     625 ps, and no data error in     RTL and routed netlists in zero
-                   1,688 lines                      delay, commit b558b6f
-Phase with delays  623 to 627 ps at SS and 620 to   routed netlists with SDF delays
-                   630 ps at FF on every fast-      at SS and FF, commit b558b6f
+                   1,629 lines                      delay, commit 7264740
+Phase with delays  622 to 628 ps at SS and 619 to   routed netlists with SDF delays
+                   631 ps at FF on every fast-      at SS and FF, commit 7264740
                    clock cycle, switch or not; no
                    data, register or link error
 Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds 1 to 8
@@ -332,7 +332,7 @@ Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds
 =======
 
 The block has 40 scan chains, listed below with the flop counts of
-release 1.2 (commit b558b6f). Every partition has
+release 1.3 (commit 7264740). Every partition has
 the same chains, and p runs from 0 to 3. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``, and all scan pins are on M4 on the west edge.
 
@@ -340,14 +340,13 @@ to ``scan_out[k]``, and all scan pins are on M4 on the west edge.
 Chains        Instance      Clock tree                             Flops per chain
 ============  ============  =====================================  ======================================
 8p to 8p+2    ``u_portp``   port clock (``u_port_clock_mux``)      1,003, 1,005 and 1,000
-8p+3 to 8p+7  ``u_portp``   partition core clock                   1,142, 1,141, 1,143, 1,141 and 1,138
+8p+3 to 8p+7  ``u_portp``   partition core clock                   1,142, 1,141, 1,141, 1,141 and 1,140
                             (``u_core_clock_mux``)
-32            top           top core clock (``u_core_clock_mux``)  882
-33 to 39      top           top core clock (``u_core_clock_mux``)  883 each
+32 to 39      top           top core clock (``u_core_clock_mux``)  1,095 each
 ============  ============  =====================================  ======================================
 
-The chains hold 41,915 flops, 8,713 in each partition and 7,063 in the
-top's own logic. The longest chain needs 1,143 shift cycles, 11.43 us at
+The chains hold 43,612 flops, 8,713 in each partition and 8,760 in the
+top's own logic. The longest chain needs 1,142 shift cycles, 11.42 us at
 100 MHz. No chain crosses from one clock tree to another. The port-clock mux
 enable flops and the two flops of each reset synchronizer are the only flops
 left off the chains.
@@ -403,8 +402,8 @@ shares and the measured drops are listed below.
 =========  =====  =================  ====================
 Level      Share  Measured           Run
 =========  =====  =================  ====================
-Partition  1%     0.21%              so-port-8
-Top        2%     1.91% (estimate)   so-top-6
+Partition  1%     0.21%              so-port-11
+Top        2%     1.91% (estimate)   so-top-9
 =========  =====  =================  ====================
 
 The supply assumptions are listed below.
@@ -420,7 +419,7 @@ SRAM power for IR        2 mW for each ``fakeregfile_128x64`` and 4 mW for
                          block
 =======================  ====================================================
 
-The IR analysis of so-top-6 fed each supply net over all of its M7 strap
+The IR analysis of so-top-9 fed each supply net over all of its M7 strap
 pins. The chip's bump sites were not modelled, so the chip's own analysis
 must confirm the top's 2% share with its bump pattern.
 
@@ -454,7 +453,7 @@ The SRAM pins are small M4 squares 0.144 um apart on M5 tracks, so the
 router reached each from M5 and the vias of neighbouring pins collided (runs
 top-05 and top-06). The blockage makes it enter every pin on M4.
 
-The macros are placed as listed below, in release 1.2, as in every
+The macros are placed as listed below, in releases 1.2 and 1.3, as in every
 layout since top-10.
 
 ==============================================  ======================  ========================  ===========
@@ -551,19 +550,19 @@ side.
 =================  ==================================================  ==================
 Figure             Rests on                                            Run
 =================  ==================================================  ==================
-SRAM paths         the typical SRAM view, for the slack of every path  so-top-6 and the
+SRAM paths         the typical SRAM view, for the slack of every path  so-top-9 and the
                    into or out of an SRAM in sign-off, in the flow's   flat check of
-                   reports and in flat timing                          release 1.2
+                   reports and in flat timing                          release 1.3
 Top views          the typical SRAM view, for arcs through an SRAM in  hand-off of
-                   the top's ``ss`` and ``ff`` timing views            release 1.2
-Top slack          the partition's abstract and timing views, for the  so-top-6
+                   the top's ``ss`` and ``ff`` timing views            release 1.3
+Top slack          the partition's abstract and timing views, for the  so-top-9
                    top's sign-off slack and electrical figures
 Block power        the assumed SRAM power and the partitions at their  so-top-6 and the
                    own run's figure, for the 125.0, 118.8 and 56.6 mW  mode power runs
-Top IR drop        the assumed SRAM power, the partitions as           so-top-6
+Top IR drop        the assumed SRAM power, the partitions as           so-top-9
                    abstracts and the supply fed over every M7 strap,
                    for the 1.91%
-Top DRC and LVS    the SRAMs, which have no layout                     so-top-6
+Top DRC and LVS    the SRAMs, which have no layout                     so-top-9
 =================  ==================================================  ==================
 
 The insertion delays, skews and flat timing of paths without an SRAM read
@@ -579,19 +578,17 @@ accepted by credits, and each slice is held in a region over its partition
 cycles that the interface specification states (sections 3.1, 3.4, 6.3 and
 8.1): one command per cycle, credits counted again two cycles after they
 free, and the first command at the 15th core edge after a core reset.
-Release 1.3 is not recorded yet, and the figures of these notes are those
-of release 1.2 unless a row names another run. The regions in section 8
-are release 1.3's.
+The figures of these notes are those of release 1.3 unless a row names
+another run.
 
-Release 1.2 is one ``make signoff`` from a clean checkout of commit
-``b558b6f``. The partition is signed off: so-port-8 ends in SIGNOFF PASS in
-every mode at SS, TT and FF. The top is not signed off: so-top-6 ends in
-SIGNOFF OPEN, with slack open on the link pins and on two ``host_wr_data``
-inputs (0.6 ps at SS, cleared by commit ``e9f4dbd`` on a working-tree build),
-and flat timing, which stands in for the link pins, passes in every mode and
-corner. The release record
-(``runs/release_1.2.rst``) and the README give every verdict and figure,
-and the pending list (``signoff/pending``) holds the open rows below.
+Release 1.3 is one ``make signoff`` from a clean checkout of commit
+``7264740``. The partition is signed off: so-port-11 ends in SIGNOFF PASS in
+every mode at SS, TT and FF. The top is not signed off: so-top-9 ends in
+SIGNOFF OPEN, with slack open on the link pins alone, and flat timing,
+which stands in for the link pins, passes in every mode and corner. The
+release record in the runs folder and the README give every verdict and
+figure, and the pending list of the sign-off configuration holds the open
+rows below.
 
 =================================  ================================================
 Pending row                        Subject
@@ -599,12 +596,12 @@ Pending row                        Subject
 ``raim_top:slack:output_setup/*``  the sign-off command times the link pins
 ``raim_top:slack:hold/*``          against the ideal clock edge, and flat timing
                                    stands in for it
-``rate-switch-sdf``                phases of 623 ps (SS) and 620 ps (FF) at the mux
+``rate-switch-sdf``                phases of 622 ps (SS) and 619 ps (FF) at the mux
                                    outputs with SDF delays, from what remains of
                                    the clock path's duty-cycle distortion
 =================================  ================================================
 
 Since commit ``c077d96`` the read data leave their registers one core cycle
 before ``reg_ack`` rises, and every register port output is bounded to
-1 ns, so ``reg_rdata`` is settled at the pins when ``reg_ack`` rises. In the timed rate-switch runs of release 1.2 every register read
+1 ns, so ``reg_rdata`` is settled at the pins when ``reg_ack`` rises. In the timed rate-switch runs of releases 1.2 and 1.3 every register read
 returned its expected value at SS and at FF.

@@ -105,17 +105,14 @@ later repairs kept them. Run top-31 added the layout tool's power recovery
 after the repair on global routes, with the setup margin of 30 ps, and
 redid the top from that stage.
 
-The tool took the recovery back itself::
-
-  [INFO RSZ-9930] The repair is taken back (WNS 14.589, TNS -1104.9, area -12.5%): it saved no area, or it cost slack.
-
-The recovered design read a worst slack of 14.6 ps and a total of
--1,104.9 ps under the margin, against 16.7 ps and none before, so the tool
-restored the database, and the step was not kept in the flow. Giving power
+The layout tool took the recovery back itself (its message is quoted in
+the tool notes). The recovered design read a worst slack of 14.6 ps and a
+total of -1,104.9 ps under the margin, against 16.7 ps and none before, so
+the tool restored the database, and the step was not kept in the flow. Giving power
 the slack of the slice crossings needs a margin that the link-output budgets
 of the repair do not take up, which is left open. The input hold stage of
 top-31 then stopped on a repeater with a don't-touch mark
-(``ODB-0368``, ``wire138714``) on an output path, which the output step had
+(``wire138714``) on an output path, which the output step had
 tried to resize; the step now passes over such cells. Runs top-28 and
 top-30 had no such cell on a short output path.
 

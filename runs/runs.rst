@@ -49,7 +49,11 @@ has the layout of top-27. Runs top-29 to top-33 redo top-28's input hold
 stage and finish with the port margins of commit 4bb2a9e and the repeater
 sizing of commit 67b7a78 (top-31 from global routing), top-34 rebuilds
 the top with the global-route repair's cell moves off, and top-35 to top-37
-hold the regions again at global route.
+hold the regions again at global route. Runs port-16 with release-1.3-b
+and port-17 with release-1.3 are the two release runs of release 1.3, from
+clean checkouts of commits a45ed7b and 7264740; every partition from port-15
+on has the same layout, release-1.3-b that of top-30 and release-1.3 that
+of top-33.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -112,6 +116,10 @@ top-34           finish             n/a             n/a             n/a        n
 top-35           finish             n/a             n/a             n/a        n/a        n/a    n/a         ``port_margins_01.rst``
 top-36           GDS                +24.8 (flat)    0 (flat)        +6.7       n/a        8      7,695       ``port_margins_01.rst``
 top-37           finish             +13.5 (flat)    0 (flat)        +0.8       n/a        8      n/a         ``port_margins_01.rst``
+port-16          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.3.rst``
+release-1.3-b    GDS                +25.0 (flat)    0 (flat)        +5.1       n/a        8      8,477       ``release_1.3.rst``
+port-17          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.3.rst``
+release-1.3      GDS                +20.0 (flat)    0 (flat)        +5.1       n/a        8      7,666       ``release_1.3.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

@@ -62,8 +62,9 @@ because the top's configuration still counted the partition at release
 The run at commit ``7264740`` (port-17, release-1.3; so-port-11 and so-top-9)
 is the release. It adds the repeater sizing of commit ``67b7a78`` and the
 slow-mode figure. Its partition's ``final.def`` equals that of the earlier
-run and of release-1.3-a byte for byte, and its top's equals that of the
-working-tree run top-33. It took about 110 minutes on 8 threads. The
+run and of release-1.3-a byte for byte, and its top has the cell counts,
+cell area and sign-off power of the working-tree run top-33. It took about
+120 minutes on 8 threads. The
 verdicts are listed below.
 
 =====================  ================================================================  =========

@@ -52,8 +52,8 @@ the top with the global-route repair's cell moves off, and top-35 to top-37
 hold the regions again at global route. Runs port-16 with release-1.3-b
 and port-17 with release-1.3 are the two release runs of release 1.3, from
 clean checkouts of commits a45ed7b and 7264740; every partition from port-15
-on has the same layout, release-1.3-b that of top-30 and release-1.3 that
-of top-33.
+on has the same layout, and release-1.3-b and release-1.3 are built by the
+flows of top-30 and top-33.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record

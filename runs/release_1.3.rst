@@ -169,8 +169,27 @@ outputs 47910 (phases under 625 ps 47910, others 0)" at SS, 56,788 at FF).
 The shortest phases are 1 ps shorter than in release 1.2 at both corners,
 on port 3 at each. The clock routes to the partitions are built by the same
 script as in release 1.2, and the distortion that grew is on the outer
-ports, whose routes take the far ends of the trunk wire. This was found in
-the release run and not worked on. It is listed with the pending row.
+ports, whose routes take the far ends of the trunk wire. Arrivals read on
+the release's top at FF (mean of early and late, falling minus rising edge,
+less half the period) locate it in the first inverter of each route's
+driver pair, as listed below, in ps.
+
+=====  =====================  ================  ===================  =============
+Port   Rising arrival at the  Distortion at     Distortion at its    Distortion at
+       first inverter         its input         output               the pin
+=====  =====================  ================  ===================  =============
+0      85.4                   +0.9              +7.2                 +5.7
+1      36.9                   +0.0              +2.5                 +1.5
+2      36.7                   -0.1              +2.3                 +1.4
+3      90.5                   +0.7              +8.2                 +6.6
+=====  =====================  ================  ===================  =============
+
+The outer ports' first inverters take an edge that has come over some
+50 ps of trunk wire, and turn its slow slope into about 7 ps of distortion,
+against 2.5 ps on the inner ports. A repeater on the trunk ahead of them, or
+the first inverter placed at the trunk driver, would give them the inner
+ports' edge. This was found after the release run and not tried. It is
+listed with the pending row.
 
 4. Power in each mode and hand-off
 ==================================

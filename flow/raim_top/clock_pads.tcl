@@ -48,6 +48,41 @@ proc inside_core {x y} {
   list [expr {min(max($x, $x0 + 2.0), $x1 - 2.0)}] [expr {min(max($y, $y0 + 1.0), $y1 - 1.0)}]
 }
 
+# A route of inverter pairs is repeated by inverter pairs too, evenly, so
+# that no wire between two of its stages is longer than trunk_segment. The
+# first inverter of each driver pair then takes an edge as sharp as the
+# nearest partitions' do. A long wire's slow edge would otherwise reach it
+# (some 50 ps of wire ahead of the two outer partitions' drivers in
+# release 1.3), and an inverter turns a slow input edge into an unequal
+# delay of its two output edges, which shortens one phase of the clock.
+# The repeaters of a pair cancel each other's inequality, and no buffer of
+# repair_clock_nets is needed on the route. The inner partitions' drivers
+# sit some 70 um from the trunk driver, the outer ones some 206 um.
+set trunk_segment 75.0
+proc repeat_route {trunk load prefix} {
+  set block [ord::get_db_block]
+  lassign [[$block findInst $trunk] getLocation] x0 y0
+  lassign [[$block findInst [lindex [split $load /] 0]] getLocation] x1 y1
+  set length [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set count [expr {int(ceil($length / $::trunk_segment)) - 1}]
+  if {$count % 2} {
+    incr count
+  }
+  set net ${trunk}_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set repeater ${prefix}_$i
+    make_instance $repeater $::env(CLOCK_PAD_INVERTER)
+    make_net ${repeater}_net
+    connect_pin $net $repeater/A
+    connect_pin ${repeater}_net $repeater/Y
+    set fraction [expr {double($i) / ($count + 1)}]
+    place_beside $repeater [microns [expr {round($x0 + ($x1 - $x0) * $fraction)}]] [microns [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    set net ${repeater}_net
+  }
+  connect_pin $net $load
+  puts [format "Route %s: %.0f um, %d repeaters" $prefix $length $count]
+}
+
 foreach clock $partition_clocks {
   set trunk ${clock}_partition_trunk
   make_instance $trunk $::env(CLOCK_ROOT)
@@ -65,7 +100,6 @@ foreach clock $partition_clocks {
       make_instance ${driver}_input $::env(CLOCK_PAD_INVERTER)
       make_instance $driver $::env(CLOCK_PAD_INVERTER)
       make_net ${driver}_input_net
-      connect_pin ${trunk}_net ${driver}_input/A
       connect_pin ${driver}_input_net ${driver}_input/Y
       connect_pin ${driver}_input_net $driver/A
     } else {
@@ -86,6 +120,7 @@ foreach clock $partition_clocks {
     place_beside $driver {*}[inside_core $x $y]
     if {[llength [get_cells -quiet ${driver}_input]] > 0} {
       place_beside ${driver}_input {*}[inside_core $x $y]
+      repeat_route $trunk ${driver}_input/A ${clock}_trunk_${partition}
     }
   }
 }

@@ -41,6 +41,11 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 detailed_placement
+
+# A level with regions takes back the cells that repair moved out of them.
+if {[file exists $::env(FLOW_DIR)/$level/region_return.tcl]} {
+  source $::env(FLOW_DIR)/$level/region_return.tcl
+}
 check_placement -verbose
 
 # Repair moves cells, so the routes are brought up to date.

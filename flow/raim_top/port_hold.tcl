@@ -16,6 +16,14 @@ set output_margin 70.0
 # 40 ps.
 set input_clock_margin(clk_core) 40.0
 
+# In shift the top's host-input registers are clocked up to 65 ps after the
+# scan clock's mean arrival, and a host input whose path has no setup room
+# for another cell in fast is left short: host_wr_valid kept +5.3 ps of
+# hold at FF alone and missed by 3.0 ps flat in top-39. A margin for the
+# scan clock lets the hold cells already on such paths grow, as for the
+# core clock, while their setup room lasts. It is the ports' usual margin.
+set input_clock_margin(clk_scan) 25.0
+
 # The same reference shares only the clock root with the top's registers,
 # so output paths are judged without the top's reconvergence credit (up to
 # 63 ps on the host read-return data, which missed flat setup by 12.4 ps in

@@ -256,7 +256,7 @@ $(eval $(call stage,8_scan_stitch,$(L)/7_place_global.odb,flow/scan_stitch.tcl,f
 $(eval $(call stage,9_place_detail,$(L)/8_scan_stitch.odb,flow/detail_place.tcl,flow/timing_report.tcl flow/area_report.tcl))
 $(eval $(call stage,10_clock_tree,$(L)/9_place_detail.odb,flow/clock_tree.tcl,flow/$(LEVEL)/clock_plan.tcl flow/$(LEVEL)/clock_pads.tcl,$(CLOCK_VIEWS)))
 $(eval $(call stage,11_clock_repair,$(L)/10_clock_tree.odb,flow/clock_repair.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl,$(CLOCK_VIEWS)))
-$(eval $(call stage,12_global_route,$(L)/11_clock_repair.odb,flow/global_route.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl flow/$(LEVEL)/region_return.tcl,$(CLOCK_VIEWS)))
+$(eval $(call stage,12_global_route,$(L)/11_clock_repair.odb,flow/global_route.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl flow/$(LEVEL)/region_return.tcl flow/$(LEVEL)/route_repair.tcl,$(CLOCK_VIEWS)))
 $(eval $(call stage,13_detail_route,$(L)/12_global_route.odb,flow/detail_route.tcl))
 $(eval $(call stage,14_clock_trim,$(L)/13_detail_route.odb,flow/clock_trim.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/clock_trim.tcl flow/$(LEVEL)/clock_shares.tcl,$(CLOCK_VIEWS)))
 $(eval $(call stage,15_eco,$(L)/14_clock_trim.odb,flow/eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl,$(CLOCK_VIEWS)))

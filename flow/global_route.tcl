@@ -37,8 +37,14 @@ if {!$::env(NOISE_REPAIR)} {
   step noise_repair_off {}
 }
 
+# A level may give the setup repair here options of its own.
+set route_setup_options {}
+if {[file exists $::env(FLOW_DIR)/$level/route_repair.tcl]} {
+  source $::env(FLOW_DIR)/$level/route_repair.tcl
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$route_setup_options
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 detailed_placement
 

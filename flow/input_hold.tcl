@@ -76,6 +76,7 @@ set output_margin      $::env(PORT_HOLD_MARGIN)
 set output_setup_plain 0
 set slew_share         1.0
 set repeater_power     0
+set register_power     0
 array set input_clock_margin {}
 if {[file exists $::env(FLOW_DIR)/$level/port_hold.tcl]} {
   source $::env(FLOW_DIR)/$level/port_hold.tcl
@@ -318,6 +319,70 @@ if {$repeater_power} {
     }
   }
   puts "Repeaters sized down: $cells, by $steps steps"
+}
+
+# ----------------------------------------------------------------------------
+# Registers sized for power
+# ----------------------------------------------------------------------------
+
+# The setup repair sizes registers up on paths that later stages shorten
+# again, and a larger scan flop draws more clock power at every edge. A
+# level can have each register sized down one step at a time, for as long
+# as the setup slack at its data input and its output stays above the
+# setup margin, the slew at its loads under the repair's slew margin, and
+# the hold slack at both where it was or above the hold margin.
+set register_down {SDFHx4 SDFHx3  SDFHx3 SDFHx2  SDFHx2 SDFHx1}
+if {$register_power} {
+  set slew_bound [expr {(1.0 - $::env(SLEW_MARGIN) / 100.0) * $::env(MAX_TRANSITION)}]
+  set steps 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] ||
+        ![regexp {^(SDFHx[0-9])(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> kind flavour] ||
+        ![dict exists $register_down $kind]} {
+      continue
+    }
+    set cell   [$inst getName]
+    set output [get_pins -quiet $cell/QN]
+    set input  [get_pins -quiet $cell/D]
+    if {[llength $output] != 1 || [llength $input] != 1} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set input_hold  [get_property $input slack_min]
+    set output_hold [get_property $output slack_min]
+    set first $steps
+    while {[dict exists $register_down $kind]} {
+      set master [[$inst getMaster] getName]
+      set kind [dict get $register_down $kind]
+      $inst swapMaster [[ord::get_db] findMaster $kind$flavour]
+      set slew 0.0
+      foreach load $loads {
+        set load_slew [get_property $load slew_max]
+        if {$load_slew ne ""} {
+          set slew [expr {max($slew, $load_slew)}]
+        }
+      }
+      set ok 1
+      foreach {pin was} [list $input $input_hold $output $output_hold] {
+        set setup [get_property $pin slack_max]
+        set hold  [get_property $pin slack_min]
+        if {$setup eq "" || $setup < $::env(SETUP_MARGIN) ||
+            ($was ne "" && $hold ne "" && $hold < min($was, $::env(HOLD_MARGIN)))} {
+          set ok 0
+        }
+      }
+      if {!$ok || $slew > $slew_bound} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      incr steps
+    }
+    if {$steps > $first} {
+      incr cells
+    }
+  }
+  puts "Registers sized down: $cells, by $steps steps"
 }
 
 # ----------------------------------------------------------------------------

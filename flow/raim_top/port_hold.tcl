@@ -37,3 +37,8 @@ set slew_share 0.9
 # Repeaters that the repair on placement estimates left at the largest
 # sizes held 1.07 mW of the top's 11.99 mW in top-28.
 set repeater_power 1
+
+# The setup repair on global routes gave 1,242 of the top's scan flops
+# another size or threshold than in release 1.3 (top-41), most of them a
+# larger one, and the same registers drew 0.15 mW more.
+set register_power 1

@@ -53,7 +53,11 @@ hold the regions again at global route. Runs port-16 with release-1.3-b
 and port-17 with release-1.3 are the two release runs of release 1.3, from
 clean checkouts of commits a45ed7b and 7264740; every partition from port-15
 on has the same layout, and release-1.3-b and release-1.3 are built by the
-flows of top-30 and top-33.
+flows of top-30 and top-33. Runs top-38 to top-42 rebuild the top of
+release 1.3 over its partition, each from the stage that it changed, and
+gr-1 to gr-5 redo only top-40's global-route stage, so their slacks are
+the last row of that stage's setup repair, on routed estimates and against
+the setup margin.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -120,6 +124,16 @@ port-16          GDS                +23.1           0               +7.8       n
 release-1.3-b    GDS                +25.0 (flat)    0 (flat)        +5.1       n/a        8      8,477       ``release_1.3.rst``
 port-17          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.3.rst``
 release-1.3      GDS                +20.0 (flat)    0 (flat)        +5.1       n/a        8      7,666       ``release_1.3.rst``
+top-38           GDS                +9.1 (flat)     0 (flat)        +7.5       n/a        n/a    n/a         ``clock_routes_01.rst``
+top-39           GDS                +20.9 (flat)    0 (flat)        -3.0       n/a        n/a    n/a         ``clock_routes_01.rst``
+top-40           GDS                +9.1 (flat)     0 (flat)        +7.5       n/a        n/a    7,978       ``clock_routes_01.rst``
+gr-1             global route       -8.3            -125.6          n/a        n/a        n/a    n/a         ``clock_routes_01.rst``
+gr-2             global route       -8.3            -125.6          n/a        n/a        n/a    n/a         ``clock_routes_01.rst``
+gr-3             global route       -35.1           -35.1           n/a        n/a        n/a    n/a         ``clock_routes_01.rst``
+gr-4             global route       +17.1           0               n/a        n/a        n/a    n/a         ``clock_routes_01.rst``
+gr-5             global route       +17.4           0               n/a        n/a        n/a    n/a         ``clock_routes_01.rst``
+top-41           GDS                +19.0 (flat)    0 (flat)        +3.2       n/a        n/a    7,801       ``clock_routes_01.rst``
+top-42           GDS                +19.1 (flat)    0 (flat)        +4.9       n/a        8      7,693       ``clock_routes_01.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

@@ -277,8 +277,39 @@ set size_down {
   BUFx24 BUFx16f  BUFx16f BUFx12f  BUFx12f BUFx10  BUFx12 BUFx10  BUFx10 BUFx8  BUFx8 BUFx6f
   BUFx6f BUFx5  BUFx5 BUFx4f  BUFx4f BUFx4  BUFx4 BUFx3  BUFx3 BUFx2
 }
+
+# Largest slew at the load pins given
+proc worst_slew {loads} {
+  set slew 0.0
+  foreach load $loads {
+    set load_slew [get_property $load slew_max]
+    if {$load_slew ne ""} {
+      set slew [expr {max($slew, $load_slew)}]
+    }
+  }
+  return $slew
+}
+
+# Sizes a cell down along a chain of masters one step at a time, for as
+# long as the check, run in the caller's scope after each step, returns 1.
+# The step that fails is taken back. Returns the steps kept.
+proc size_down_while {inst kind flavour chain check} {
+  set kept 0
+  while {[dict exists $chain $kind]} {
+    set master [[$inst getMaster] getName]
+    set kind [dict get $chain $kind]
+    $inst swapMaster [[ord::get_db] findMaster $kind$flavour]
+    if {![uplevel 1 $check]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      break
+    }
+    incr kept
+  }
+  return $kept
+}
+
+set slew_bound [expr {(1.0 - $::env(SLEW_MARGIN) / 100.0) * $::env(MAX_TRANSITION)}]
 if {$repeater_power} {
-  set slew_bound [expr {(1.0 - $::env(SLEW_MARGIN) / 100.0) * $::env(MAX_TRANSITION)}]
   set steps 0
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -293,28 +324,14 @@ if {$repeater_power} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
     set loads  [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
     set driver_hold [expr {[llength $driver] == 1 ? [get_property $driver slack_min] : ""}]
-    set first $steps
-    while {[dict exists $size_down $kind]} {
-      set master [[$inst getMaster] getName]
-      set kind [dict get $size_down $kind]
-      $inst swapMaster [[ord::get_db] findMaster $kind$flavour]
-      set slew 0.0
-      foreach load $loads {
-        set load_slew [get_property $load slew_max]
-        if {$load_slew ne ""} {
-          set slew [expr {max($slew, $load_slew)}]
-        }
-      }
+    set kept [size_down_while $inst $kind $flavour $size_down {
       set setup [get_property $output slack_max]
       set hold  [expr {$driver_hold eq "" ? "" : [get_property $driver slack_min]}]
-      if {$setup eq "" || $setup < $::env(SETUP_MARGIN) || $slew > $slew_bound ||
-          ($hold ne "" && $hold < min($driver_hold, $::env(HOLD_MARGIN)))} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        break
-      }
-      incr steps
-    }
-    if {$steps > $first} {
+      expr {$setup ne "" && $setup >= $::env(SETUP_MARGIN) && [worst_slew $loads] <= $slew_bound &&
+            ($hold eq "" || $hold >= min($driver_hold, $::env(HOLD_MARGIN)))}
+    }]
+    if {$kept > 0} {
+      incr steps $kept
       incr cells
     }
   }
@@ -333,7 +350,6 @@ if {$repeater_power} {
 # the hold slack at both where it was or above the hold margin.
 set register_down {SDFHx4 SDFHx3  SDFHx3 SDFHx2  SDFHx2 SDFHx1}
 if {$register_power} {
-  set slew_bound [expr {(1.0 - $::env(SLEW_MARGIN) / 100.0) * $::env(MAX_TRANSITION)}]
   set steps 0
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -351,19 +367,8 @@ if {$register_power} {
     set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
     set input_hold  [get_property $input slack_min]
     set output_hold [get_property $output slack_min]
-    set first $steps
-    while {[dict exists $register_down $kind]} {
-      set master [[$inst getMaster] getName]
-      set kind [dict get $register_down $kind]
-      $inst swapMaster [[ord::get_db] findMaster $kind$flavour]
-      set slew 0.0
-      foreach load $loads {
-        set load_slew [get_property $load slew_max]
-        if {$load_slew ne ""} {
-          set slew [expr {max($slew, $load_slew)}]
-        }
-      }
-      set ok 1
+    set kept [size_down_while $inst $kind $flavour $register_down {
+      set ok [expr {[worst_slew $loads] <= $slew_bound}]
       foreach {pin was} [list $input $input_hold $output $output_hold] {
         set setup [get_property $pin slack_max]
         set hold  [get_property $pin slack_min]
@@ -372,13 +377,10 @@ if {$register_power} {
           set ok 0
         }
       }
-      if {!$ok || $slew > $slew_bound} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        break
-      }
-      incr steps
-    }
-    if {$steps > $first} {
+      set ok
+    }]
+    if {$kept > 0} {
+      incr steps $kept
       incr cells
     }
   }

@@ -151,7 +151,7 @@ shortest port-clock phase is one phase of the fast clock, 625 ps, less the
 duty-cycle distortion listed below.
 
 The measured insertion delay and skew are listed below, from the flat check
-of release 1.3 (commit 7264740) at SS on extracted
+of release 1.3.1 (commit 72ae4c1) at SS on extracted
 wires. Insertion runs from the block's clock pin to the registers, and skew
 is the spread over all registers of one clock in one mode. The port clock
 comes from ``clk_mem_fast`` in ``fast`` and from ``clk_mem_slow`` in
@@ -162,16 +162,16 @@ specification, section 3.4.1.
 ============  =====  ===============  ============================  ============  =========
 Clock         Mode   Target (ps)      Insertion (ps)                Skew (ps)     Run
 ============  =====  ===============  ============================  ============  =========
-``clk_core``  fast   595 +/- 29.75,   573.5 to 593.9 (partition     46.2          rel. 1.3
-                     skew 100         means), 597.4 (top's own
+``clk_core``  fast   595 +/- 29.75,   575.7 to 599.6 (partition     52.4          rel. 1.3.1
+                     skew 100         means), 602.2 (top's own
                                       registers)
-``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       46.2          rel. 1.3
+``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       52.4          rel. 1.3.1
                      skew 100
-``clk_port``  fast   714 +/- 35.7,    697.8 to 713.4 (partition     15.3 in each  rel. 1.3
+``clk_port``  fast   714 +/- 35.7,    703.4 to 715.7 (partition     15.3 in each  rel. 1.3.1
                      skew 100         means)                        partition
-``clk_port``  slow   714 +/- 35.7,    698.6 to 707.6 (partition     15.3 in each  rel. 1.3
+``clk_port``  slow   714 +/- 35.7,    707.0 to 715.5 (partition     15.3 in each  rel. 1.3.1
                      skew 100         means)                        partition
-``clk_scan``  shift  skew 100         868.6 to 897.2 (mean 881.2)   28.5          rel. 1.3
+``clk_scan``  shift  skew 100         901.6 to 950.5 (mean 919.4)   48.9          rel. 1.3.1
 Mux enables   fast,  none             not measured                  not measured
               slow
 ============  =====  ===============  ============================  ============  =========
@@ -188,28 +188,30 @@ that requirement 9 bounds.
 ============================  =====  ======  =====================  ==============
 Clock, point                  Mode   Corner  Distortion (ps)        Shortest phase
 ============================  =====  ======  =====================  ==============
-``clk_core``, registers       fast,  SS      +2.1 to +40.9          459.1 ps
-                              slow   TT      +9.1 to +23.8          476.2 ps
-                                     FF      +5.8 to +21.7          478.3 ps
-Port clock, mux outputs       fast   SS      -2.4 to -1.6           622.6 ps
-                                     TT      +1.6 to +5.5           619.5 ps
-                                     FF      +2.6 to +7.7           617.3 ps
-Port clock, registers         fast   SS      +37.9 to +43.9         581.1 ps
-                                     TT      +16.4 to +23.2         601.8 ps
-                                     FF      +7.7 to +15.1          609.9 ps
-Port clock, mux outputs       slow   SS      +0.6 to +1.3           832.2 ps
-                                     TT      +3.8 to +8.5           825.0 ps
-                                     FF      +4.4 to +10.2          823.3 ps
-Port clock, registers         slow   SS      +40.9 to +46.9         786.6 ps
-                                     TT      +18.6 to +26.1         807.4 ps
-                                     FF      +9.5 to +17.6          815.9 ps
-``clk_scan``, registers       shift  SS      +49.8 to +112.6        4,887.4 ps
-                                     TT      +35.9 to +47.2         4,952.8 ps
-                                     FF      +17.7 to +31.7         4,968.3 ps
+``clk_core``, registers       fast,  SS      +5.5 to +41.1          458.9 ps
+                              slow   TT      +10.0 to +24.3         475.7 ps
+                                     FF      +6.4 to +22.9          477.1 ps
+Port clock, mux outputs       fast   SS      -1.6 to -0.8           623.4 ps
+                                     TT      +1.6 to +2.3           622.7 ps
+                                     FF      +2.3 to +3.2           621.8 ps
+Port clock, registers         fast   SS      +38.7 to +44.7         580.3 ps
+                                     TT      +16.4 to +20.0         605.0 ps
+                                     FF      +7.4 to +10.6          614.4 ps
+Port clock, mux outputs       slow   SS      +0.4 to +2.2           831.3 ps
+                                     TT      +3.6 to +4.7           828.8 ps
+                                     FF      +4.2 to +5.3           828.2 ps
+Port clock, registers         slow   SS      +40.7 to +47.7         785.8 ps
+                                     TT      +18.3 to +22.4         811.1 ps
+                                     FF      +9.3 to +12.7          820.8 ps
+``clk_scan``, registers       shift  SS      +51.0 to +117.4        4,882.6 ps
+                                     TT      +38.1 to +49.8         4,950.2 ps
+                                     FF      +18.7 to +34.2         4,965.8 ps
 ============================  =====  ======  =====================  ==============
 
 The memory clocks reach the port-clock muxes through inverter pairs and
 NAND2 pairs, which keep their duty cycle to within the figures above. The
+long routes to the two outer partitions are repeated by inverter pairs too,
+so that no wire between two stages is longer than 75 um. The
 trees behind the muxes and the core and scan clock paths are built of
 buffers, which pass a rising edge faster than a falling one, so the
 registers see a longer high phase. The clock pins should be driven with a
@@ -225,9 +227,9 @@ read-return channel, first and last beat included.
 Figure                         Limit  ``fast``        ``slow``        Run
 =============================  =====  ==============  ==============  ===================================
 Pop to read-return SRAM write  14     9, in all       9, in all       read-latency checks on the RTL,
-                                      13,184          10,512          release 1.3 (commit 7264740)
+                                      13,184          10,512          release 1.3.1 (commit 72ae4c1)
                                       codewords       codewords
-Line drain                     16     16              not measured    so-port-11 and so-top-9, workload
+Line drain                     16     16              not measured    so-port-12 and so-top-10, workload
 =============================  =====  ==============  ==============  ===================================
 
 The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), and the
@@ -318,9 +320,9 @@ eight times under traffic on all four ports.
 Figure             Result                           Run
 =================  ===============================  ===================================
 Shortest phase     625 ps, and no data error in     RTL and routed netlists in zero
-                   1,629 lines                      delay, commit 7264740
-Phase with delays  622 to 628 ps at SS and 619 to   routed netlists with SDF delays
-                   631 ps at FF on every fast-      at SS and FF, commit 7264740
+                   1,629 lines                      delay, commit 72ae4c1
+Phase with delays  623 to 627 ps at SS and 622 to   routed netlists with SDF delays
+                   628 ps at FF on every fast-      at SS and FF, commit 72ae4c1
                    clock cycle, switch or not; no
                    data, register or link error
 Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds 1 to 8
@@ -332,7 +334,7 @@ Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds
 =======
 
 The block has 40 scan chains, listed below with the flop counts of
-release 1.3 (commit 7264740). Every partition has
+release 1.3.1 (commit 72ae4c1), as in release 1.3. Every partition has
 the same chains, and p runs from 0 to 3. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``, and all scan pins are on M4 on the west edge.
 
@@ -380,12 +382,12 @@ use the activity of ``u_port0``. The results are listed below.
 =========  ============  ============  ============  ================================
 Level      ``fast``      ``slow``      ``shift``     Run
 =========  ============  ============  ============  ================================
-Block      125.0 mW      118.8 mW      56.6 mW       so-top-6 (fast), power runs of
+Block      124.8 mW      119.4 mW      57.8 mW       so-top-10 (fast), power runs of
            (estimate)    (estimate)    (estimate)    the mode configurations (slow,
-                                                     shift), release 1.2
-Partition  6.7 mW        5.4 mW        3.4 mW        so-port-8 (fast), power runs of
+                                                     shift), release 1.3.1
+Partition  6.5 mW        5.3 mW        3.4 mW        so-port-12 (fast), power runs of
                                                      the mode configurations (slow,
-                                                     shift), release 1.2
+                                                     shift), release 1.3.1
 =========  ============  ============  ============  ================================
 
 The block figures count each SRAM at the power that its view and the
@@ -402,8 +404,8 @@ shares and the measured drops are listed below.
 =========  =====  =================  ====================
 Level      Share  Measured           Run
 =========  =====  =================  ====================
-Partition  1%     0.21%              so-port-11
-Top        2%     1.91% (estimate)   so-top-9
+Partition  1%     0.21%              so-port-12
+Top        2%     1.91% (estimate)   so-top-10
 =========  =====  =================  ====================
 
 The supply assumptions are listed below.
@@ -419,7 +421,7 @@ SRAM power for IR        2 mW for each ``fakeregfile_128x64`` and 4 mW for
                          block
 =======================  ====================================================
 
-The IR analysis of so-top-9 fed each supply net over all of its M7 strap
+The IR analysis of so-top-10 fed each supply net over all of its M7 strap
 pins. The chip's bump sites were not modelled, so the chip's own analysis
 must confirm the top's 2% share with its bump pattern.
 
@@ -550,19 +552,19 @@ side.
 =================  ==================================================  ==================
 Figure             Rests on                                            Run
 =================  ==================================================  ==================
-SRAM paths         the typical SRAM view, for the slack of every path  so-top-9 and the
+SRAM paths         the typical SRAM view, for the slack of every path  so-top-10 and the
                    into or out of an SRAM in sign-off, in the flow's   flat check of
-                   reports and in flat timing                          release 1.3
+                   reports and in flat timing                          release 1.3.1
 Top views          the typical SRAM view, for arcs through an SRAM in  hand-off of
-                   the top's ``ss`` and ``ff`` timing views            release 1.3
-Top slack          the partition's abstract and timing views, for the  so-top-9
+                   the top's ``ss`` and ``ff`` timing views            release 1.3.1
+Top slack          the partition's abstract and timing views, for the  so-top-10
                    top's sign-off slack and electrical figures
-Block power        the assumed SRAM power and the partitions at their  so-top-6 and the
-                   own run's figure, for the 125.0, 118.8 and 56.6 mW  mode power runs
-Top IR drop        the assumed SRAM power, the partitions as           so-top-9
+Block power        the assumed SRAM power and the partitions at their  so-top-10 and the
+                   own run's figure, for the 124.8, 119.4 and 57.8 mW  mode power runs
+Top IR drop        the assumed SRAM power, the partitions as           so-top-10
                    abstracts and the supply fed over every M7 strap,
                    for the 1.91%
-Top DRC and LVS    the SRAMs, which have no layout                     so-top-9
+Top DRC and LVS    the SRAMs, which have no layout                     so-top-10
 =================  ==================================================  ==================
 
 The insertion delays, skews and flat timing of paths without an SRAM read
@@ -578,12 +580,15 @@ accepted by credits, and each slice is held in a region over its partition
 cycles that the interface specification states (sections 3.1, 3.4, 6.3 and
 8.1): one command per cycle, credits counted again two cycles after they
 free, and the first command at the 15th core edge after a core reset.
-The figures of these notes are those of release 1.3 unless a row names
-another run.
+Release 1.3.1 keeps that RTL and the partition's layout; it changes the
+top's layout flow (clock routes to the outer partitions, slice cells kept
+in their regions, scan flops sized for power), which the host does not
+see. The figures of these notes are those of release 1.3.1 unless a row
+names another run.
 
-Release 1.3 is one ``make signoff`` from a clean checkout of commit
-``7264740``. The partition is signed off: so-port-11 ends in SIGNOFF PASS in
-every mode at SS, TT and FF. The top is not signed off: so-top-9 ends in
+Release 1.3.1 is one ``make signoff`` from a clean checkout of commit
+``72ae4c1``. The partition is signed off: so-port-12 ends in SIGNOFF PASS in
+every mode at SS, TT and FF. The top is not signed off: so-top-10 ends in
 SIGNOFF OPEN, with slack open on the link pins alone, and flat timing,
 which stands in for the link pins, passes in every mode and corner. The
 release record in the runs folder and the README give every verdict and
@@ -596,12 +601,12 @@ Pending row                        Subject
 ``raim_top:slack:output_setup/*``  the sign-off command times the link pins
 ``raim_top:slack:hold/*``          against the ideal clock edge, and flat timing
                                    stands in for it
-``rate-switch-sdf``                phases of 622 ps (SS) and 619 ps (FF) at the mux
+``rate-switch-sdf``                phases of 623 ps (SS) and 622 ps (FF) at the mux
                                    outputs with SDF delays, from what remains of
                                    the clock path's duty-cycle distortion
 =================================  ================================================
 
 Since commit ``c077d96`` the read data leave their registers one core cycle
 before ``reg_ack`` rises, and every register port output is bounded to
-1 ns, so ``reg_rdata`` is settled at the pins when ``reg_ack`` rises. In the timed rate-switch runs of releases 1.2 and 1.3 every register read
+1 ns, so ``reg_rdata`` is settled at the pins when ``reg_ack`` rises. In the timed rate-switch runs of releases 1.2, 1.3 and 1.3.1 every register read
 returned its expected value at SS and at FF.

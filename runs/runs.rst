@@ -57,7 +57,9 @@ flows of top-30 and top-33. Runs top-38 to top-42 rebuild the top of
 release 1.3 over its partition, each from the stage that it changed, and
 gr-1 to gr-5 redo only top-40's global-route stage, so their slacks are
 the last row of that stage's setup repair, on routed estimates and against
-the setup margin.
+the setup margin. Run port-18 with release-1.3.1 is the release run of
+release 1.3.1, from a clean checkout of commit 72ae4c1, with the
+partition's slacks from so-port-12; its top has top-42's figures.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -134,6 +136,8 @@ gr-4             global route       +17.1           0               n/a        n
 gr-5             global route       +17.4           0               n/a        n/a        n/a    n/a         ``clock_routes_01.rst``
 top-41           GDS                +19.0 (flat)    0 (flat)        +3.2       n/a        n/a    7,801       ``clock_routes_01.rst``
 top-42           GDS                +19.1 (flat)    0 (flat)        +4.9       n/a        8      7,693       ``clock_routes_01.rst``
+port-18          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.3.1.rst``
+release-1.3.1    GDS                +19.1 (flat)    0 (flat)        +4.9       n/a        8      7,693       ``release_1.3.1.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

@@ -40,14 +40,16 @@ and changes the top's layout flow: the long memory-clock routes to the
 outer partitions are repeated by inverter pairs, which brings the timed
 rate switch back to release 1.2's figures or better; slice cells that the
 repair on global routes moves out of their regions are set back; that
-repair takes out no buffers, which it otherwise took back whole; and scan
-flops are sized down where slack allows (`runs/clock_routes_01.rst`).
+repair no longer takes buffers out, since with them out it took all of its
+work back; and scan flops are sized down where slack allows
+(`runs/clock_routes_01.rst`).
 
-Releases, each rebuilt by `make signoff` from a clean checkout of its
-commit: 1.0 at `7f504a9`, 1.1 at `263fc8b`, 1.2 at `b558b6f`, 1.3 at
-`7264740` and 1.3.1 at `72ae4c1` (records in `runs/release_*.rst`).
+Releases, each recorded by `make signoff` from a clean checkout of its
+commit, which rebuilds it: 1.0 at `7f504a9`, 1.1 at `263fc8b`, 1.2 at
+`b558b6f`, 1.3 at `7264740` and 1.3.1 at `72ae4c1` (records in
+`runs/release_*.rst`).
 
-Open, each with its figure in `signoff/pending`:
+Open (the first two with their figures in `signoff/pending`):
 
 - `raim_top:slack:output_setup/*` and `raim_top:slack:hold/*` (rows
   starting `tool:`): the sign-off command times the link pins against the
@@ -59,6 +61,11 @@ Open, each with its figure in `signoff/pending`:
   mux outputs is 623 ps at SS and 622 ps at FF (release 1.2: 623 and 620
   ps; release 1.3: 622 and 619 ps), under the 625 ps of requirement 9, with
   no data, register or link error.
+- The hold-cell aim of release 1.3 (below): 10,027 hold cells at the top
+  against at most 4,188. One attempt, a later clock at the partitions'
+  pins (runs top-22 and top-26, `runs/regions_01.rst`, section 3), cut them
+  from 10,998 to 8,879 at global route but only from 10,814 to 10,441 in
+  the routed top, and cost host-input setup; it was taken back. Further attempts are still to be made.
 
 The aims of release 1.3 are listed below, measured on the routed top of
 each release by the census (`runs/census_1.2.rst`, `runs/census_1.3.rst`,

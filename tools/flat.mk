@@ -27,6 +27,9 @@ report-clock-duty:
 FLAT_TIMER   = laypnr -exit -no_init -threads $(THREADS)
 FLAT_SECONDS = 1200
 
+# The top's last repair runs the same timer on its own stage.
+export FLAT_TIMER FLAT_SECONDS FLAT_UNANNOTATED_LIMIT FLAT_LIBS_slow FLAT_LIBS_fast
+
 ifdef LEVEL
 
 # ----------------------------------------------------------------------------

@@ -198,6 +198,7 @@ export MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
 export SCAN_CHAINS SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_BAND SCAN_TREE_PORTS SCAN_TREE_BUFFER SCAN_TREE_TRUNK_BUFFER SCAN_TREE_INVERTER SCAN_TREE_FANOUT SCAN_TREE_SPAN MAX_TRANSITION PLACE_KEEP_RESIZE PLACE_REPAIR_SETUP NOISE_REPAIR
 export PARTITION_SHARES PNR_FAST_LIBS MODES MODE_SDC_STEM CLOCK_BUFFERS CLOCK_ROOT CLOCK_MAX_SLEW CLOCK_MAX_SKEW CLOCK_PAD_CELL CLOCK_PAD_INVERTER CLOCK_PAIR_CHAINS CLOCK_MUX_CELLS
 export SLEW_MARGIN CAP_MARGIN PORT_HOLD_MARGIN PORT_HOLD_SETUP_ROOM HOLD_PAD_CELL HOLD_MARGIN SETUP_MARGIN FILL_CELLS RCX_RULES PHYSICAL_ONLY_CELLS
+export FLAT_HOLD_NETLISTS FLAT_HOLD_SPEF FLAT_HOLD_SDC FLAT_HOLD_SCRIPT
 export VIEW_SDC_FILE LAYOUT_HOOKS CLOCK_PORTS PARTITIONS CHANNEL PIN_STRIP SRAM_NAMES SRAM_PORT_PATTERN SCAN_FIRST_CHAIN
 
 # A step is redone only when the content of its inputs changes, never for a
@@ -260,7 +261,7 @@ $(eval $(call stage,12_global_route,$(L)/11_clock_repair.odb,flow/global_route.t
 $(eval $(call stage,13_detail_route,$(L)/12_global_route.odb,flow/detail_route.tcl))
 $(eval $(call stage,14_clock_trim,$(L)/13_detail_route.odb,flow/clock_trim.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/clock_trim.tcl flow/$(LEVEL)/clock_shares.tcl,$(CLOCK_VIEWS)))
 $(eval $(call stage,15_eco,$(L)/14_clock_trim.odb,flow/eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl,$(CLOCK_VIEWS)))
-$(eval $(call stage,16_input_hold,$(L)/15_eco.odb,flow/input_hold.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl flow/$(LEVEL)/port_hold.tcl,$(CLOCK_VIEWS)))
+$(eval $(call stage,16_input_hold,$(L)/15_eco.odb,flow/input_hold.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl flow/$(LEVEL)/port_hold.tcl,$(CLOCK_VIEWS) $(FLAT_HOLD_INPUTS)))
 $(eval $(call stage,final,$(L)/16_input_hold.odb,flow/finish.tcl,flow/timing_scenes.tcl flow/area_report.tcl flow/scan_tree.tcl flow/$(LEVEL)/clock_shares.tcl,$(SCENE_VIEWS)))
 
 .PHONY: $(addprefix level-,$(STAGES)) level-abstract level-views level-picture level-placed-picture level-unit-picture level-equivalence \

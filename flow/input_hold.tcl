@@ -77,9 +77,71 @@ set output_setup_plain 0
 set slew_share         1.0
 set repeater_power     0
 set register_power     0
+set spare_hold_margin  0
+set spare_hold_flat_margin ""
 array set input_clock_margin {}
 if {[file exists $::env(FLOW_DIR)/$level/port_hold.tcl]} {
   source $::env(FLOW_DIR)/$level/port_hold.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Flat reading of the hold cells
+# ----------------------------------------------------------------------------
+
+# The block with its partitions is timed flat on this stage's netlist and
+# parasitics, each mode and corner in a session of the flat timer of its
+# own, and each hold cell keeps the worst of the flat readings at its
+# output less the worst of the level's own.
+if {$spare_hold_margin > 0 && $spare_hold_flat_margin ne ""} {
+  set flat_dir $level_dir/16_input_hold.flat
+  file mkdir $flat_dir
+  write_verilog $flat_dir/netlist.v
+  file copy -force $level_dir/extracted.spef $flat_dir/parasitics.spef
+  set ::env(FLAT_TOP)        $::env(DESIGN)
+  set ::env(FLAT_PARTITIONS) $::env(PARTITIONS)
+  set ::env(FLAT_NETLISTS)   [concat $flat_dir/netlist.v $::env(FLAT_HOLD_NETLISTS)]
+  set ::env(FLAT_SPEFS)      [concat $flat_dir/parasitics.spef \
+                                [lmap partition $::env(PARTITIONS) {string cat $partition = $::env(FLAT_HOLD_SPEF)}]]
+  set ::env(FLAT_EXTRA_SDC)     $::env(FLAT_HOLD_SDC)
+  set ::env(FLAT_PHYSICAL_ONLY) $::env(PHYSICAL_ONLY_CELLS)
+  array set flat_slack {}
+  foreach mode $::env(MODES) {
+    foreach corner {slow fast} {
+      set stem $flat_dir/${mode}_$corner
+      set ::env(FLAT_MODE)   $mode
+      set ::env(FLAT_CORNER) $corner
+      set ::env(FLAT_LIBS)   $::env(FLAT_LIBS_$corner)
+      set ::env(FLAT_SDC)    $::env(MODE_SDC_STEM).$mode.sdc
+      set ::env(FLAT_REPORT) $stem
+      file delete $stem.txt
+      if {[catch {exec timeout $::env(FLAT_SECONDS) {*}$::env(FLAT_TIMER) $::env(FLAT_HOLD_SCRIPT) >& $stem.log} message]} {
+        fail "flat reading of the hold cells in $mode at $corner: $message, see $stem.log"
+      }
+      set file [open $stem.txt]
+      set lines [split [string trim [read $file]] "\n"]
+      close $file
+      foreach line $lines {
+        if {![regexp {^(\S+) (none|-?[0-9.]+)$} $line -> name slack]} {
+          fail "unparsed line in $stem.txt: $line"
+        }
+        if {$slack ne "none" && (![info exists flat_slack($name)] || $slack < $flat_slack($name))} {
+          set flat_slack($name) $slack
+        }
+      }
+    }
+  }
+  array set flat_offset {}
+  foreach name [array names flat_slack] {
+    set pin [get_pins -quiet $name/Y]
+    if {[llength $pin] != 1} {
+      fail "hold cell $name of the flat reading is not in the layout"
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne ""} {
+      set flat_offset($name) [expr {$flat_slack($name) - $slack}]
+    }
+  }
+  puts "Flat reading of the hold cells: [array size flat_slack] read, [array size flat_offset] with an offset"
 }
 
 proc input_margin {end margin} {
@@ -262,6 +324,88 @@ foreach end [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN) -
   }
 }
 puts "Hold cells made smaller on paths short of the setup margin: $resized"
+
+# ----------------------------------------------------------------------------
+# Spare hold cells
+# ----------------------------------------------------------------------------
+
+# The hold repairs of several stages each pad a path that looks short at
+# that stage, and a path can end with far more hold than it needs. A level
+# can have each hold cell taken out while the worst hold slack through it,
+# less the cell's own shortest delay, stays at or above a margin. Cells
+# that drive or are driven by a block pin stay, and setup only gains.
+#
+# With a flat reading, the hold slack of the block with its partitions at
+# each cell is known at the start of the stage, and its difference from the
+# level's own reading then follows the cell through the step. A cell is
+# then taken out only while both readings keep their margins, and a cell
+# without a flat reading stays. Without one, paths that end at a block pin
+# keep the output margin.
+proc spare_hold_candidate {inst} {
+  if {![regexp {^(hold|input_hold_pad_)[0-9]+$} [$inst getName]] || [$inst isDoNotTouch] ||
+      ![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ([llength [$net getBTerms]] > 0 || [$net isDoNotTouch])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc spare_hold_fits {name slack delay} {
+  global spare_hold_margin spare_hold_flat_margin output_margin flat_offset
+  set room [expr {$slack - $delay}]
+  if {$spare_hold_flat_margin ne ""} {
+    if {![info exists flat_offset($name)]} {
+      return 0
+    }
+    return [expr {$room >= $spare_hold_margin && $room + $flat_offset($name) >= $spare_hold_flat_margin}]
+  }
+  if {$room < min($spare_hold_margin, $output_margin)} {
+    return 0
+  }
+  if {$room >= max($spare_hold_margin, $output_margin)} {
+    return 1
+  }
+  set worst [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min] 0]
+  set end [get_full_name [lindex [[$worst path] pins] 0]]
+  set margin [expr {[llength [get_ports -quiet $end]] > 0 ? $output_margin : $spare_hold_margin}]
+  return [expr {$room >= $margin}]
+}
+
+if {$spare_hold_margin > 0} {
+  set removed 0
+  set refused 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![spare_hold_candidate $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set slack [get_property [get_pins $name/Y] slack_min]
+    set edge  [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
+    if {$slack eq "" || [llength $edge] != 1} {
+      continue
+    }
+    set delay [expr {max([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+    if {![spare_hold_fits $name $slack $delay]} {
+      continue
+    }
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      fail "hold cell $name not found by name"
+    }
+    remove_buffers $cell
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      incr removed
+    } else {
+      incr refused
+    }
+  }
+  puts "Spare hold cells taken out: $removed, refused by the tool: $refused"
+}
 
 # ----------------------------------------------------------------------------
 # Repeaters sized for power

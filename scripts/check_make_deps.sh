@@ -161,7 +161,7 @@ else
 fi
 
 # Files that the last stage writes beside its database
-for file in raim_port/final.def raim_port/final.spef raim_port/clock_shares.tcl raim_top/final.def raim_top/final.spef; do
+for file in raim_port/final.def raim_port/final.spef raim_port/final.v raim_port/clock_shares.tcl raim_top/final.def raim_top/final.spef; do
   mkdir -p "$(dirname "$work/build/$file")"
   echo "stand-in $file" > "$work/build/$file"
 done

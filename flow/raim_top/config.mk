@@ -28,7 +28,10 @@ MACRO_LEFS       = $(foreach name,$(SRAM_NAMES),$(KIT_LEF_DIR)/$(name).lef) $(PA
 MACRO_LIBS       = $(SRAM_LIBS) $(PARTITION_LIB)
 MACRO_FAST_LIBS  = $(SRAM_LIBS) $(PARTITION_FAST_LIB)
 SYNTH_MACRO_LIBS = $(SRAM_LIBS)
-TOP_INPUTS       = $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_TYPICAL_LIB) $(PARTITION_FAST_LIB) $(PARTITION_SHARES)
+PARTITION_NETLIST = build/raim_port/final.v
+PARTITION_SPEF    = build/raim_port/final.spef
+TOP_INPUTS       = $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_TYPICAL_LIB) $(PARTITION_FAST_LIB) $(PARTITION_SHARES) \
+                   $(PARTITION_NETLIST) $(PARTITION_SPEF)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -74,6 +77,14 @@ NOISE_REPAIR = 0
 # routed repair (top-13), which its rounds could not win back, so repair
 # before routing keeps 30 ps in hand.
 SETUP_MARGIN = 30
+
+# The last repair takes spare hold cells out by the flat timing of the block
+# with its routed partitions.
+FLAT_HOLD_NETLISTS = $(PARTITION_NETLIST)
+FLAT_HOLD_SPEF     = $(PARTITION_SPEF)
+FLAT_HOLD_SDC      = constraints/raim_top.flat.sdc
+FLAT_HOLD_SCRIPT   = scripts/hold_room.tcl
+FLAT_HOLD_INPUTS   = $(FLAT_HOLD_NETLISTS) $(FLAT_HOLD_SPEF) $(FLAT_HOLD_SDC) $(FLAT_HOLD_SCRIPT) scripts/flat_load.tcl
 
 # ----------------------------------------------------------------------------
 # Scan

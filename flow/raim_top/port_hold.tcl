@@ -42,3 +42,14 @@ set repeater_power 1
 # another size or threshold than in release 1.3 (top-41), most of them a
 # larger one, and the same registers drew 0.15 mW more.
 set register_power 1
+
+# The hold repairs of the earlier stages left ten hold cells (237 ps) on
+# u_port3/rd_data[53] into its slice in release 1.3.1, where the path keeps
+# 209 ps of hold at FF in fast and 233 ps in shift. Hold cells are taken
+# out while the top's own reading and the flat reading of the block each
+# keep 10 ps, twice the repairs' hold margin. Fixed margins in the top's
+# reading alone (70 ps to the block pins, 40 ps between registers) left
+# 7,057 hold cells in top-44, because flat timing reads most paths within
+# 10 ps of the top and only the link outputs in shift some 50 ps worse.
+set spare_hold_margin      10.0
+set spare_hold_flat_margin 10.0

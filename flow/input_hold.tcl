@@ -79,6 +79,7 @@ set repeater_power     0
 set register_power     0
 set spare_hold_margin  0
 set spare_hold_flat_margin ""
+set spare_hold_partition_margin ""
 array set input_clock_margin {}
 if {[file exists $::env(FLOW_DIR)/$level/port_hold.tcl]} {
   source $::env(FLOW_DIR)/$level/port_hold.tcl
@@ -339,8 +340,9 @@ puts "Hold cells made smaller on paths short of the setup margin: $resized"
 # each cell is known at the start of the stage, and its difference from the
 # level's own reading then follows the cell through the step. A cell is
 # then taken out only while both readings keep their margins, and a cell
-# without a flat reading stays. Without one, paths that end at a block pin
-# keep the output margin.
+# without a flat reading stays. A level can give paths that start at a
+# partition's pins a wider margin in its own reading. Without a flat
+# reading, paths that end at a block pin keep the output margin.
 proc spare_hold_candidate {inst} {
   if {![regexp {^(hold|input_hold_pad_)[0-9]+$} [$inst getName]] || [$inst isDoNotTouch] ||
       ![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
@@ -355,14 +357,36 @@ proc spare_hold_candidate {inst} {
   return 1
 }
 
+# Worst hold slack of the paths through a pin from the given startpoints,
+# over every scene, or "" where none passes
+proc worst_hold_through {pin from} {
+  set worst ""
+  foreach end [find_timing_paths -from $from -through $pin -path_delay min] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc spare_hold_fits {name slack delay} {
-  global spare_hold_margin spare_hold_flat_margin output_margin flat_offset
+  global spare_hold_margin spare_hold_flat_margin spare_hold_partition_margin output_margin flat_offset
   set room [expr {$slack - $delay}]
   if {$spare_hold_flat_margin ne ""} {
-    if {![info exists flat_offset($name)]} {
+    if {![info exists flat_offset($name)] || $room < $spare_hold_margin ||
+        $room + $flat_offset($name) < $spare_hold_flat_margin} {
       return 0
     }
-    return [expr {$room >= $spare_hold_margin && $room + $flat_offset($name) >= $spare_hold_flat_margin}]
+    if {$spare_hold_partition_margin eq "" || $room >= $spare_hold_partition_margin} {
+      return 1
+    }
+    set partitions [get_cells -quiet $::env(PARTITIONS)]
+    if {[llength $partitions] == 0} {
+      return 1
+    }
+    set from_partitions [worst_hold_through [get_pins $name/Y] $partitions]
+    return [expr {$from_partitions eq "" || $from_partitions - $delay >= $spare_hold_partition_margin}]
   }
   if {$room < min($spare_hold_margin, $output_margin)} {
     return 0

@@ -47,9 +47,17 @@ set register_power 1
 # u_port3/rd_data[53] into its slice in release 1.3.1, where the path keeps
 # 209 ps of hold at FF in fast and 233 ps in shift. Hold cells are taken
 # out while the top's own reading and the flat reading of the block each
-# keep 10 ps, twice the repairs' hold margin. Fixed margins in the top's
-# reading alone (70 ps to the block pins, 40 ps between registers) left
-# 7,057 hold cells in top-44, because flat timing reads most paths within
-# 10 ps of the top and only the link outputs in shift some 50 ps worse.
+# keep 10 ps, twice the repairs' hold margin; the routing after the step
+# took up to 7 ps of it (top-45). Flat timing reads most paths within 10 ps
+# of the top, and only the link outputs in shift some 50 ps worse.
 set spare_hold_margin      10.0
 set spare_hold_flat_margin 10.0
+
+# Sign-off reads the core clock's tree behind its mux up to 15 ps later at
+# FF than the layout tool does (606.0 against 591.3 ps at a slice register
+# in shift, top-45), and the partitions' clock routes do not share that
+# tree. On paths from the partitions' pins into the slices sign-off read
+# up to 22.8 ps less hold than the top's own reading (median 16.6 ps), and
+# 116 such ends missed by up to 13.9 ps with the 10 ps margin. Those paths
+# keep 35 ps in the top's own reading.
+set spare_hold_partition_margin 35.0

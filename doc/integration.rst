@@ -151,7 +151,7 @@ shortest port-clock phase is one phase of the fast clock, 625 ps, less the
 duty-cycle distortion listed below.
 
 The measured insertion delay and skew are listed below, from the flat check
-of release 1.3.1 (commit 72ae4c1) at SS on extracted
+of release 1.3.2 (commit 337e9de) at SS on extracted
 wires. Insertion runs from the block's clock pin to the registers, and skew
 is the spread over all registers of one clock in one mode. The port clock
 comes from ``clk_mem_fast`` in ``fast`` and from ``clk_mem_slow`` in
@@ -162,16 +162,16 @@ specification, section 3.4.1.
 ============  =====  ===============  ============================  ============  =========
 Clock         Mode   Target (ps)      Insertion (ps)                Skew (ps)     Run
 ============  =====  ===============  ============================  ============  =========
-``clk_core``  fast   595 +/- 29.75,   575.7 to 599.6 (partition     52.4          rel. 1.3.1
+``clk_core``  fast   595 +/- 29.75,   575.7 to 599.7 (partition     52.2          rel. 1.3.2
                      skew 100         means), 602.2 (top's own
                                       registers)
-``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       52.4          rel. 1.3.1
+``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       52.2          rel. 1.3.2
                      skew 100
-``clk_port``  fast   714 +/- 35.7,    703.4 to 715.7 (partition     15.3 in each  rel. 1.3.1
+``clk_port``  fast   714 +/- 35.7,    703.1 to 715.6 (partition     15.3 in each  rel. 1.3.2
                      skew 100         means)                        partition
-``clk_port``  slow   714 +/- 35.7,    707.0 to 715.5 (partition     15.3 in each  rel. 1.3.1
+``clk_port``  slow   714 +/- 35.7,    706.9 to 715.4 (partition     15.3 in each  rel. 1.3.2
                      skew 100         means)                        partition
-``clk_scan``  shift  skew 100         901.6 to 950.5 (mean 919.4)   48.9          rel. 1.3.1
+``clk_scan``  shift  skew 100         901.6 to 950.4 (mean 919.4)   48.8          rel. 1.3.2
 Mux enables   fast,  none             not measured                  not measured
               slow
 ============  =====  ===============  ============================  ============  =========
@@ -227,9 +227,9 @@ read-return channel, first and last beat included.
 Figure                         Limit  ``fast``        ``slow``        Run
 =============================  =====  ==============  ==============  ===================================
 Pop to read-return SRAM write  14     9, in all       9, in all       read-latency checks on the RTL,
-                                      13,184          10,512          release 1.3.1 (commit 72ae4c1)
+                                      13,184          10,512          release 1.3.2 (commit 337e9de)
                                       codewords       codewords
-Line drain                     16     16              not measured    so-port-12 and so-top-10, workload
+Line drain                     16     16              not measured    so-port-13 and so-top-11, workload
 =============================  =====  ==============  ==============  ===================================
 
 The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), and the
@@ -320,9 +320,9 @@ eight times under traffic on all four ports.
 Figure             Result                           Run
 =================  ===============================  ===================================
 Shortest phase     625 ps, and no data error in     RTL and routed netlists in zero
-                   1,629 lines                      delay, commit 72ae4c1
+                   1,629 lines                      delay, commit 337e9de
 Phase with delays  623 to 627 ps at SS and 622 to   routed netlists with SDF delays
-                   628 ps at FF on every fast-      at SS and FF, commit 72ae4c1
+                   628 ps at FF on every fast-      at SS and FF, commit 337e9de
                    clock cycle, switch or not; no
                    data, register or link error
 Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds 1 to 8
@@ -334,7 +334,7 @@ Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds
 =======
 
 The block has 40 scan chains, listed below with the flop counts of
-release 1.3.1 (commit 72ae4c1), as in release 1.3. Every partition has
+release 1.3.2 (commit 337e9de), as in release 1.3. Every partition has
 the same chains, and p runs from 0 to 3. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``, and all scan pins are on M4 on the west edge.
 
@@ -382,12 +382,12 @@ use the activity of ``u_port0``. The results are listed below.
 =========  ============  ============  ============  ================================
 Level      ``fast``      ``slow``      ``shift``     Run
 =========  ============  ============  ============  ================================
-Block      124.8 mW      119.4 mW      57.8 mW       so-top-10 (fast), power runs of
+Block      124.7 mW      119.3 mW      57.7 mW       so-top-11 (fast), power runs of
            (estimate)    (estimate)    (estimate)    the mode configurations (slow,
-                                                     shift), release 1.3.1
-Partition  6.5 mW        5.3 mW        3.4 mW        so-port-12 (fast), power runs of
+                                                     shift), release 1.3.2
+Partition  6.5 mW        5.3 mW        3.4 mW        so-port-13 (fast), power runs of
                                                      the mode configurations (slow,
-                                                     shift), release 1.3.1
+                                                     shift), release 1.3.2
 =========  ============  ============  ============  ================================
 
 The block figures count each SRAM at the power that its view and the
@@ -404,8 +404,8 @@ shares and the measured drops are listed below.
 =========  =====  =================  ====================
 Level      Share  Measured           Run
 =========  =====  =================  ====================
-Partition  1%     0.21%              so-port-12
-Top        2%     1.91% (estimate)   so-top-10
+Partition  1%     0.21%              so-port-13
+Top        2%     1.91% (estimate)   so-top-11
 =========  =====  =================  ====================
 
 The supply assumptions are listed below.
@@ -421,7 +421,7 @@ SRAM power for IR        2 mW for each ``fakeregfile_128x64`` and 4 mW for
                          block
 =======================  ====================================================
 
-The IR analysis of so-top-10 fed each supply net over all of its M7 strap
+The IR analysis of so-top-11 fed each supply net over all of its M7 strap
 pins. The chip's bump sites were not modelled, so the chip's own analysis
 must confirm the top's 2% share with its bump pattern.
 
@@ -552,19 +552,19 @@ side.
 =================  ==================================================  ==================
 Figure             Rests on                                            Run
 =================  ==================================================  ==================
-SRAM paths         the typical SRAM view, for the slack of every path  so-top-10 and the
+SRAM paths         the typical SRAM view, for the slack of every path  so-top-11 and the
                    into or out of an SRAM in sign-off, in the flow's   flat check of
-                   reports and in flat timing                          release 1.3.1
+                   reports and in flat timing                          release 1.3.2
 Top views          the typical SRAM view, for arcs through an SRAM in  hand-off of
-                   the top's ``ss`` and ``ff`` timing views            release 1.3.1
-Top slack          the partition's abstract and timing views, for the  so-top-10
+                   the top's ``ss`` and ``ff`` timing views            release 1.3.2
+Top slack          the partition's abstract and timing views, for the  so-top-11
                    top's sign-off slack and electrical figures
-Block power        the assumed SRAM power and the partitions at their  so-top-10 and the
-                   own run's figure, for the 124.8, 119.4 and 57.8 mW  mode power runs
-Top IR drop        the assumed SRAM power, the partitions as           so-top-10
+Block power        the assumed SRAM power and the partitions at their  so-top-11 and the
+                   own run's figure, for the 124.7, 119.3 and 57.7 mW  mode power runs
+Top IR drop        the assumed SRAM power, the partitions as           so-top-11
                    abstracts and the supply fed over every M7 strap,
                    for the 1.91%
-Top DRC and LVS    the SRAMs, which have no layout                     so-top-10
+Top DRC and LVS    the SRAMs, which have no layout                     so-top-11
 =================  ==================================================  ==================
 
 The insertion delays, skews and flat timing of paths without an SRAM read
@@ -583,12 +583,14 @@ free, and the first command at the 15th core edge after a core reset.
 Release 1.3.1 keeps that RTL and the partition's layout; it changes the
 top's layout flow (clock routes to the outer partitions, slice cells kept
 in their regions, scan flops sized for power), which the host does not
-see. The figures of these notes are those of release 1.3.1 unless a row
-names another run.
+see. Release 1.3.2 changes only the top's last hold stage, which takes
+out the hold cells that the earlier repairs left where a path keeps its
+margin without them; the host does not see it either. The figures of these
+notes are those of release 1.3.2 unless a row names another run.
 
-Release 1.3.1 is one ``make signoff`` from a clean checkout of commit
-``72ae4c1``. The partition is signed off: so-port-12 ends in SIGNOFF PASS in
-every mode at SS, TT and FF. The top is not signed off: so-top-10 ends in
+Release 1.3.2 is one ``make signoff`` from a clean checkout of commit
+``337e9de``. The partition is signed off: so-port-13 ends in SIGNOFF PASS in
+every mode at SS, TT and FF. The top is not signed off: so-top-11 ends in
 SIGNOFF OPEN, with slack open on the link pins alone, and flat timing,
 which stands in for the link pins, passes in every mode and corner. The
 release record in the runs folder and the README give every verdict and

@@ -59,7 +59,12 @@ gr-1 to gr-5 redo only top-40's global-route stage, so their slacks are
 the last row of that stage's setup repair, on routed estimates and against
 the setup margin. Run port-18 with release-1.3.1 is the release run of
 release 1.3.1, from a clean checkout of commit 72ae4c1, with the
-partition's slacks from so-port-12; its top has top-42's figures.
+partition's slacks from so-port-12; its top has top-42's figures. Runs
+top-43 to top-46 redo the release's top from its input hold stage with
+spare hold cells taken out; top-44 and later were built from empty on a
+new machine. Run port-19 with release-1.3.2 is the release run of release
+1.3.2, from a clean checkout of commit 337e9de on another new machine, with
+the partition's slacks from so-port-13; its top has top-46's figures.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -138,6 +143,12 @@ top-41           GDS                +19.0 (flat)    0 (flat)        +3.2       n
 top-42           GDS                +19.1 (flat)    0 (flat)        +4.9       n/a        8      7,693       ``clock_routes_01.rst``
 port-18          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.3.1.rst``
 release-1.3.1    GDS                +19.1 (flat)    0 (flat)        +4.9       n/a        8      7,693       ``release_1.3.1.rst``
+top-43           GDS                +19.2 (flat)    0 (flat)        +4.0       n/a        8      7,518       ``hold_cells_01.rst``
+top-44           GDS                +19.1 (flat)    0 (flat)        +4.8       n/a        8      7,448       ``hold_cells_01.rst``
+top-45           GDS                +17.5 (flat)    0 (flat)        +3.4       n/a        8      7,262       ``hold_cells_01.rst``
+top-46           GDS                +17.7 (flat)    0 (flat)        +4.2       n/a        8      7,321       ``hold_cells_01.rst``
+port-19          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.3.2.rst``
+release-1.3.2    GDS                +17.7 (flat)    0 (flat)        +4.2       n/a        8      7,321       ``release_1.3.2.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

@@ -16,16 +16,16 @@ raim_port,timed_endpoints,53784
 raim_port,wire_length_um,195566
 raim_top,bench_cycles,7401
 raim_top,bench_line_drain_cycles,16
-raim_top,cell_area_um2,7438.15
+raim_top,cell_area_um2,7066.37
 raim_top,core_area_um2,104624
 raim_top,die_area_um2,106380
 raim_top,excepted_endpoints,2640
 raim_top,exceptions,20
-raim_top,hold_slack_ns,-0.586456
+raim_top,hold_slack_ns,-0.586302
 raim_top,max_delays_ns,1
 raim_top,period_ns,1
-raim_top,power_mw,124.839
-raim_top,setup_slack_ns,-0.622064
+raim_top,power_mw,124.687
+raim_top,setup_slack_ns,-0.60157
 raim_top,synth_cells,35578
 raim_top,timed_endpoints,65564
-raim_top,wire_length_um,925216
+raim_top,wire_length_um,921469

@@ -10,8 +10,8 @@ reads, writes, retries and scrubs, and an asynchronous register port.
 
 ![Routed top: four partitions on the south edge, each port's three SRAMs behind the north host pins](doc/images/raim_top_routed.png)
 
-The picture shows the routed top (layers M3 to M7) of release 1.3.1, a
-clean checkout of commit `72ae4c1`, drawn by
+The picture shows the routed top (layers M3 to M7) of release 1.3.2, a
+clean checkout of commit `337e9de`, drawn by
 `make LEVEL=raim_top level-picture`. The SRAMs have no layout in the kit, so
 their sites are empty. The placed top with each unit's cells in their own
 colours and each region outlined is in `doc/images/raim_top_units.png`
@@ -20,10 +20,10 @@ distribution violet; register block brown; buffers and shared logic grey).
 
 ## Status
 
-The last recorded release is **release 1.3.1**, one `make signoff` run from
-a clean checkout of commit `72ae4c1` (`runs/release_1.3.1.rst`). It is not
-signed off at the top. The partition ends in SIGNOFF PASS (so-port-12). The
-top ends in SIGNOFF OPEN (so-top-10): 28 checks pass, and slack is open on
+The last recorded release is **release 1.3.2**, one `make signoff` run from
+a clean checkout of commit `337e9de` (`runs/release_1.3.2.rst`). It is not
+signed off at the top. The partition ends in SIGNOFF PASS (so-port-13). The
+top ends in SIGNOFF OPEN (so-top-11): 28 checks pass, and slack is open on
 the link pins alone, the rows below that start with `tool:`. Flat timing,
 which stands in for those rows, passes on the same layout in every mode
 and corner.
@@ -42,12 +42,16 @@ rate switch back to release 1.2's figures or better; slice cells that the
 repair on global routes moves out of their regions are set back; that
 repair no longer takes buffers out, since with them out it took all of its
 work back; and scan flops are sized down where slack allows
-(`runs/clock_routes_01.rst`).
+(`runs/clock_routes_01.rst`). Release 1.3.2 changes only the top's
+input hold stage: it takes out each hold cell that the earlier repairs
+left where the path keeps its margin without it, read by the layout tool
+and by flat timing of the block with its routed partitions, which takes
+the top from 10,027 to 5,313 hold cells (`runs/hold_cells_01.rst`).
 
 Releases, each recorded by `make signoff` from a clean checkout of its
 commit, which rebuilds it: 1.0 at `7f504a9`, 1.1 at `263fc8b`, 1.2 at
-`b558b6f`, 1.3 at `7264740` and 1.3.1 at `72ae4c1` (records in
-`runs/release_*.rst`).
+`b558b6f`, 1.3 at `7264740`, 1.3.1 at `72ae4c1` and 1.3.2 at `337e9de`
+(records in `runs/release_*.rst`).
 
 Open (the first two with their figures in `signoff/pending`):
 
@@ -55,30 +59,38 @@ Open (the first two with their figures in `signoff/pending`):
   starting `tool:`): the sign-off command times the link pins against the
   ideal edge of the memory clocks, because their registers lie inside the
   partitions, which the timing views hide. Tried again in the release run,
-  the rows stand as before (1,036 link outputs miss setup by up to 0.62 ns,
+  the rows stand as before (1,036 link outputs miss setup by up to 0.60 ns,
   948 link inputs miss hold by up to 0.59 ns). Flat timing stands in.
 - `rate-switch-sdf`: with SDF delays the shortest phase at the port-clock
-  mux outputs is 623 ps at SS and 622 ps at FF (release 1.2: 623 and 620
-  ps; release 1.3: 622 and 619 ps), under the 625 ps of requirement 9, with
-  no data, register or link error.
-- The hold-cell aim of release 1.3 (below): 10,027 hold cells at the top
-  against at most 4,188. One attempt, a later clock at the partitions'
-  pins (runs top-22 and top-26, `runs/regions_01.rst`, section 3), cut them
-  from 10,998 to 8,879 at global route but only from 10,814 to 10,441 in
-  the routed top, and cost host-input setup; it was taken back. Further attempts are still to be made.
+  mux outputs is 623 ps at SS and 622 ps at FF in releases 1.3.1 and 1.3.2
+  (release 1.2: 623 and 620 ps; release 1.3: 622 and 619 ps), under the
+  625 ps of requirement 9, with no data, register or link error.
+- The hold-cell aim of release 1.3 (below): 5,313 hold cells at the top
+  against at most 4,188, missed after three recorded attempts. A later
+  clock at the partitions' pins (runs top-22 and top-26,
+  `runs/regions_01.rst`, section 3) cut them only from 10,814 to 10,441 in
+  the routed top and cost host-input setup, and was taken back. Spare hold
+  cells taken out at fixed margins in the layout tool's reading (top-43
+  and top-44) left 7,057. Taken out with a flat reading as well (top-45
+  and top-46, `runs/hold_cells_01.rst`), they fall to 5,313, the best that
+  holds every other target, which release 1.3.2 keeps. The margins limit
+  it: paths from the partitions' pins keep 35 ps in the layout tool's
+  reading, since sign-off reads them up to 22.8 ps worse, for a cause not
+  found; every other path keeps 10 ps. With 10 ps on every path (top-45),
+  4,599 remained and sign-off's hold missed by 13.9 ps.
 
 The aims of release 1.3 are listed below, measured on the routed top of
 each release by the census (`runs/census_1.2.rst`, `runs/census_1.3.rst`,
-`runs/census_1.3.1.rst`).
+`runs/census_1.3.1.rst`, `runs/census_1.3.2.rst`).
 
-| Aim | Release 1.2 | Release 1.3 | Release 1.3.1 | Met |
-|---|---|---|---|---|
-| Repeaters at the top, at most half of 1.2's | 17,307 | 7,845 | 8,360 | yes |
-| Hold cells at the top, at most half of 1.2's | 8,377 | 10,013 | 10,027 (partition pins 3,400, block pins 3,163 mostly link outputs in shift, SRAM pins 1,210; causes in `runs/regions_01.rst`, section 3) | no |
-| Cells of each slice inside its region | not held | 29,742 of 29,746 | every one (`runs/clock_routes_01.rst`, section 2) | yes |
-| Block power, fast workload, below 1.2's | 124.96 mW | 124.87 mW | 124.84 mW (estimate) | yes |
-| Read latency and line drain | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | yes |
-| Timed rate switch no worse than 1.2's | 623 / 620 ps | 622 / 619 ps | 623 / 622 ps | yes |
+| Aim | Release 1.2 | Release 1.3 | Release 1.3.1 | Release 1.3.2 | Met |
+|---|---|---|---|---|---|
+| Repeaters at the top, at most half of 1.2's | 17,307 | 7,845 | 8,360 | 8,360 | yes |
+| Hold cells at the top, at most half of 1.2's | 8,377 | 10,013 | 10,027 | 5,313 (block pins 1,922 mostly link outputs in shift, partition pins 1,450, SRAM pins 763; `runs/census_1.3.2.rst`, section 2) | no |
+| Cells of each slice inside its region | not held | 29,742 of 29,746 | every one (`runs/clock_routes_01.rst`, section 2) | every one (region check on the release's routed top) | yes |
+| Block power, fast workload, below 1.2's | 124.96 mW | 124.87 mW | 124.84 mW | 124.69 mW (estimate) | yes |
+| Read latency and line drain | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | yes |
+| Timed rate switch no worse than 1.2's | 623 / 620 ps | 622 / 619 ps | 623 / 622 ps | 623 / 622 ps | yes |
 
 RTL freeze stands since `ac82e34`, changed three times before release 1.2
 with a reason from a report or a failing check (commits `2fba048`,
@@ -89,39 +101,39 @@ run found and changed.
 
 ## Targets and results
 
-The targets against the measured results of release 1.3.1 are listed below,
-from its run at commit `72ae4c1`; "sign-off" means the installed sign-off
+The targets against the measured results of release 1.3.2 are listed below,
+from its run at commit `337e9de`; "sign-off" means the installed sign-off
 command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-12 |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on the link pins (the `tool:` rows) | so-top-10 |
-| Setup and hold, partition (sign-off) | >= 0 | setup +23.1 ps, hold +7.8 ps | so-port-12 |
-| Setup and hold, flat (own check) | >= 0 | setup +19.1 ps at SS in the functional modes, +142.9 ps in shift; hold +5.9 ps at FF in the functional modes, +4.9 ps in shift | flat check |
-| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-12, so-top-10 |
-| Cells per partition (estimate) | about 27,000 | 30,083 at synthesis, 37,201 routed | so-port-12 |
-| Cells of the top's own logic (estimate) | about 14,000 | 35,578 at synthesis, 59,496 routed | so-top-10 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-13 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on the link pins (the `tool:` rows) | so-top-11 |
+| Setup and hold, partition (sign-off) | >= 0 | setup +23.1 ps, hold +7.8 ps | so-port-13 |
+| Setup and hold, flat (own check) | >= 0 | setup +17.7 ps at SS in the functional modes, +142.9 ps in shift; hold +6.1 ps at FF in the functional modes, +4.2 ps in shift | flat check |
+| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-13, so-top-11 |
+| Cells per partition (estimate) | about 27,000 | 30,083 at synthesis, 37,201 routed | so-port-13 |
+| Cells of the top's own logic (estimate) | about 14,000 | 35,578 at synthesis, 54,782 routed | so-top-11 |
 | `ALIGN_DEPTH` | 4 to 8, planned 6 | 4, nearest the estimate | align-4, `d811954` |
-| Insertion, `clk_core` | 595 ps within 5% | means 575.7 to 599.6 ps at the partitions, 602.2 ps at the top's registers | insertion check |
-| Insertion, port clock | 714 ps within 5% | means fast 703.4 to 715.7 ps, slow 707.0 to 715.5 ps | insertion check |
-| Skew per domain | at most 100 ps | `clk_core` 52.4 ps, port clock 15.3 ps, `clk_scan` in shift 48.9 ps | insertion check |
+| Insertion, `clk_core` | 595 ps within 5% | means 575.7 to 599.7 ps at the partitions, 602.2 ps at the top's registers | insertion check |
+| Insertion, port clock | 714 ps within 5% | means fast 703.1 to 715.6 ps, slow 706.9 to 715.4 ps | insertion check |
+| Skew per domain | at most 100 ps | `clk_core` 52.2 ps, port clock 15.3 ps, `clk_scan` in shift 48.8 ps | insertion check |
 | Duty cycle at the port-clock mux outputs | (requirement 9, below) | falling minus rising arrival -1.6 to -0.8 ps at SS, +2.3 to +3.2 ps at FF (fast); +0.4 to +2.2 ps and +4.2 to +5.3 ps (slow); every clock, mode and corner in the integration notes, section 4 | clock-duty report |
 | Pop to read-return SRAM write | at most 14 core cycles | 9 cycles for every codeword, with every port fast and with every port slow | check-read-latency(-slow) |
-| Line drain on a read-return channel | 16 cycles | 16 | so-port-12, so-top-10 |
+| Line drain on a read-return channel | 16 cycles | 16 | so-port-13, so-top-11 |
 | Rate switch, RTL and netlists at zero delay | no phase under 625 ps, no data error | 625 ps at every mux output, 1,629 lines without error, on the RTL and on the routed netlists | check-rate-switch(-netlist) |
 | Rate switch with SDF delays | no phase under 625 ps, no data error | fail: shortest phase 623 ps at SS and 622 ps at FF at the mux outputs, on steady cycles and switches alike; no data, register or link error at either corner | check-rate-switch-sdf |
 | Control outputs known after reset | all | 43 of 43 (RTL, four-state) | check-reset-xstate |
 | Scan shift | every chain | 40 chains, 43,612 flops, routed netlists | check-scan-shift |
-| Mutants caught | 85% of all | partition 27 of 30 (90%), top 29 of 30 (96.7%); the survivors are answered in the specification, section 10.2 | so-port-12, so-top-10 |
-| Coverage of lines and branches | at least 90% | partition 99.7% and 99.6%, top 99.9% and 99.5% | so-port-12, so-top-10 |
-| Partition utilization | 62% | 62.0% at the floorplan, 70.5% routed | so-port-12 |
+| Mutants caught | 85% of all | partition 27 of 30 (90%), top 29 of 30 (96.7%); the survivors are answered in the specification, section 10.2 | so-port-13, so-top-11 |
+| Coverage of lines and branches | at least 90% | partition 99.7% and 99.6%, top 99.9% and 99.5% | so-port-13, so-top-11 |
+| Partition utilization | 62% | 62.0% at the floorplan, 70.5% routed | so-port-13 |
 | Channels between partitions | at most 8 um | 5.184 um | floorplan |
 | Block outline | about 4:1 | 652.3 x 163.1 um (4.00:1) | floorplan |
-| SLVT share | at most 35% | partition 0.4%, top's own cells 15.5% | floorplan check |
-| Static IR drop | 1% partition, 2% top | partition 0.21%, top 1.91% (estimate) | so-port-12, so-top-10 |
-| Power, sustained workload | none | fast: partition 6.5 mW, block 124.8 mW; slow: 5.3 mW, 119.4 mW; shift: 3.4 mW, 57.8 mW (block figures estimates; by group in `runs/census_1.3.1.rst`) | so-port-12, so-top-10, signoff-power-modes |
-| DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-12, so-top-10 |
+| SLVT share | at most 35% | partition 0.4%, top's own cells 16.8% | floorplan check |
+| Static IR drop | 1% partition, 2% top | partition 0.21%, top 1.91% (estimate) | so-port-13, so-top-11 |
+| Power, sustained workload | none | fast: partition 6.5 mW, block 124.7 mW; slow: 5.3 mW, 119.3 mW; shift: 3.4 mW, 57.7 mW (block figures estimates; by group in `runs/census_1.3.2.rst`) | so-port-13, so-top-11, signoff-power-modes |
+| DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-13, so-top-11 |
 
 ## Building and testing
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift \
-        check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-review
+        check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -105,6 +105,13 @@ TEST ?= credits
 
 check-unit-top:
 	$(call check_sim,check-unit-top-$(TEST),raim_top_unit_tb,$(UNIT_TOP_FILES),BENCH,+test=$(TEST),test -n "$(UNIT_TOP_FILES)" || { echo "no sources in $(UNIT_TOP_LIST)"; false; })
+
+# One test of the partition's unit testbench, chosen by TEST
+UNIT_PORT_LIST  = tests/unit/port/raim_port_tb.f
+UNIT_PORT_FILES = $(shell sed -e '/^[[:space:]]*\/\//d' $(UNIT_PORT_LIST) 2> /dev/null)
+
+check-unit-port:
+	$(call check_sim,check-unit-port-$(TEST),raim_port_tb,$(UNIT_PORT_FILES),BENCH,+test=$(TEST),test -n "$(UNIT_PORT_FILES)" || { echo "no sources in $(UNIT_PORT_LIST)"; false; })
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

@@ -104,8 +104,16 @@ ci-early: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-early EARLY_INPUT=8_scan_stitch.def
 	$(MAKE) --no-print-directory LEVEL=raim_top level-synth level-early EARLY_INPUT=synth.v
 
-ci-checks: check-reset-xstate check-rate-switch check-read-latency check-read-latency-slow check-review check-make-deps
+ci-checks: check-reset-xstate check-rate-switch check-read-latency check-read-latency-slow check-review check-repairs check-make-deps
 	python3 scripts/gen_code_masks.py --check
+
+# Tests of the repairs made after release 1.3.2, each of which fails on the
+# RTL before its repair. Each adds its targets to the list.
+REPAIR_CHECKS =
+.PHONY: check-repairs
+
+check-repairs: $(REPAIR_CHECKS)
+	@test -n "$(REPAIR_CHECKS)" || { echo "check-repairs: FAIL (no tests listed)"; exit 1; }
 
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-floorplan-check CHECK_STAGE=8_scan_stitch

@@ -437,7 +437,9 @@ to the first beat of every channel plus the 16 beats of a line (208 cycles). Onl
 ``link_up`` rise. The top keeps every command for the port, and sends the
 reads and writes that were not answered again, in their original order and
 under the ordering rules, the first of them within 288 port cycles of the
-release. The other ports carry on.
+release. When the first is a write, it is sent later by the cycles in which
+host data is written into the port's write-merge buffer while the write reads
+its line. The other ports carry on.
 
 4.4 Port clock at power-up
 --------------------------
@@ -514,10 +516,11 @@ Port-clock mux        all three sources    section 3.1
 A pop takes one beat of every channel together, with its line framing from the
 unmarked channels. It happens as soon as every unmarked channel holds the
 beat. A marked channel's entry is popped if present, and its symbols are fed
-as erasures either way. An unmarked channel that has not delivered the beat
-within the skew window, or whose buffer would overflow, counts as a CRC
-failure on that channel. It is marked and the line is retried, so a dead or
-late channel never stalls the port.
+as erasures either way. A channel that delivers no beat enters the decoder as
+zeros. An unmarked channel that has not delivered the beat within the skew
+window, or whose buffer would overflow, counts as a CRC failure on that
+channel. It is marked and the line is retried, so a dead or late channel never
+stalls the port.
 
 The alignment buffer of each channel is written at the port clock and read at
 the core clock. Its write pointer reaches the core side through a two-flop
@@ -565,10 +568,11 @@ a stale start cannot make a line out of nothing.
 
 A CRC failure on an unmarked channel marks that channel for the port, unless a
 mark is already set or marking is held during a rate switch, and asks for a
-retry of the line. A failure on the marked channel needs no retry, since the
-decoder rebuilds it. The mark in use is carried with each codeword, and a
-retry is waived only if the failing channel was erased in all four beats of
-the failing frame. A failure on a second channel while one is marked is
+retry of the line. When several unmarked channels fail in the same cycle, the
+lowest-numbered one is marked. A failure on the marked channel needs no retry,
+since the decoder rebuilds it. The mark in use is carried with each codeword,
+and a retry is waived only if the failing channel was erased in all four beats
+of the failing frame. A failure on a second channel while one is marked is
 retried, and when ``RETRY_LIMIT`` repeats have failed the line is returned as
 uncorrectable. A line is released to the host only after all its frames have
 passed CRC or have been rebuilt. After software clears a mark, the channel

@@ -179,11 +179,13 @@ ports are independent.
 * Reads to different lines may return in any order.
 * A read whose line fails CRC on a channel that was not decoded as erased is
   read again. After ``RETRY_LIMIT`` repeated reads that still fail, the line is
-  returned with status uncorrectable.
-* A partial write whose old line is uncorrectable writes the line with a
-  poison pattern. Every later read of the line returns status uncorrectable
-  until the line is written in full. ``STATUS.poison`` is set and the address
+  returned with status uncorrectable, ``STATUS.uncorr`` is set and the address
   is logged in ``ERROR_ADDR``.
+* A partial write whose old line is uncorrectable writes the line with a
+  poison pattern. A poisoned line is sent with good frame CRCs and codewords
+  that the decoder reports uncorrectable under every mark. Every later read of
+  the line returns status uncorrectable until the line is written in full.
+  ``STATUS.poison`` is set and the address is logged in ``ERROR_ADDR``.
 * A scrub reads each line of its range in turn when the port has no host
   command waiting. A corrected line is written back. A scrub read is not
   issued while a pending write matches its line, and its write-back is dropped
@@ -342,8 +344,10 @@ Address    Name               Type  Reset       Fields
                                                 uncorrectable, [p+8] poison written, [p+12] write lost
 0x0B       ``ERROR_ADDR``     RO    0x0         [27:0] host line address of the last logged error
 0x0C+p     ``CRC_COUNT_p``    RC    0x0         [15:0] frames that failed CRC on port p
-0x10+p     ``CE_COUNT_p``     RC    0x0         [15:0] lines returned corrected on port p
-0x14+p     ``UE_COUNT_p``     RC    0x0         [15:0] lines returned uncorrectable on port p
+0x10+p     ``CE_COUNT_p``     RC    0x0         [15:0] lines that host reads, merge reads and
+                                                scrub reads of port p found corrected
+0x14+p     ``UE_COUNT_p``     RC    0x0         [15:0] lines that host reads, merge reads and
+                                                scrub reads of port p found uncorrectable
 0x18+p     ``RETRY_COUNT_p``  RC    0x0         [15:0] repeated reads on port p
 =========  =================  ====  ==========  ======================================================
 
@@ -392,8 +396,10 @@ Register written                       Effect
 =====================================  =================================================
 
 A read that follows a write therefore returns the write's effect on
-``MARK_p`` and on the busy bits of ``RATE_STATUS``. The counters, ``STATUS``
-and ``ERROR_ADDR`` change for a read line at the latest at the edge that puts
+``MARK_p`` and on the busy bits of ``RATE_STATUS``. A line that arrives while
+``MARK_p`` changes may be read again. That repeat counts in ``RETRY_COUNT_p``
+and does not use up ``RETRY_LIMIT``. The counters, ``STATUS`` and
+``ERROR_ADDR`` change for a read line at the latest at the edge that puts
 its first beat on ``host_rdp_*``, so a read whose request rises after that
 beat returns them.
 
@@ -432,9 +438,11 @@ lives in the link domain.
 
 Each port's link side counts the reads and writes it has sent and not yet
 seen answered. After a core reset it drops that many answers, and a write line
-cut off in mid-transmission is completed with a failing CRC. ``host_cmd_ready``
-rises only when every port whose link is out of reset has dropped all such
-answers.
+cut off in mid-transmission is completed with a failing CRC. A command that
+waits at the link pins when the reset begins is still sent, also after
+``host_cmd_ready`` rises. A write is then sent with a failing CRC on every
+channel, and the answer is dropped. ``host_cmd_ready`` rises only when every
+port whose link is out of reset has dropped all such answers.
 
 Count the first rising edge of ``clk_core`` at which ``rst_core_n`` is high as
 edge 1. ``host_cmd_ready`` rises at edge 14 at the earliest, so the first
@@ -448,7 +456,8 @@ has its full credits after the reset (section 3.4).
 
 While ``rst_memp_n`` is low, port p drops every receive beat and write
 acknowledge, sends nothing (after power-up, from the edge given in section
-8.3), and its crossings are flushed on both sides.
+8.3), and its crossings are flushed on both sides. A failing frame that a link
+reset cuts before it is checked may go uncounted and sets no mark.
 Host commands to port p are still taken, up to the port's credits (section
 3.4). After ``rst_memp_n`` rises, port p waits 256 port-clock cycles, longer
 than the far end's response time, and drops anything it receives meanwhile.
@@ -487,14 +496,18 @@ Pin                                         Value
 9. Rate switch
 ==============
 
-A write of ``RATE`` that changes port p's bit starts a rate switch on that
-port. The block stops sending commands to the port, waits until every sent
-command is answered, holds CRC marking, drives ``memp_rate`` to the new value,
-switches the port clock through the glitch-free clock multiplexer, waits until
-the new clock runs the port, and then resumes. ``RATE_STATUS`` shows the switch
-as busy meanwhile. Host commands to the port are taken and wait, up to its
-credits. The switch starts 2 edges after ``reg_ack`` rises for the write.
-Commands that the block has taken but not yet sent on the link at that
-point wait as well, those still on their way to the port included, and are
-sent after the switch. No clock pulse shorter than 625 ps reaches the port's
-logic during the switch.
+A write of ``RATE`` whose bit p differs from the rate that port p uses starts
+a rate switch on that port. The block stops sending commands to the port,
+waits until every sent command is answered, holds CRC marking, drives
+``memp_rate`` to the new value, switches the port clock through the
+glitch-free clock multiplexer, waits until the new clock runs the port, and
+then resumes. ``RATE_STATUS`` shows the switch as busy meanwhile. Host
+commands to the port are taken and wait, up to its credits. The switch starts
+2 edges after ``reg_ack`` rises for the write. Commands that have not reached
+the port's partition at that point wait as well, those still on their way to
+the port included, and are sent after the switch. Those already in it are sent
+and answered in the drain. No clock pulse shorter than 625 ps reaches the
+port's logic during the switch.
+
+A link reset of port p during its switch ends the switch. The busy bit
+clears, and ``RATE_STATUS`` shows the rate in use.

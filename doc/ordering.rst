@@ -51,7 +51,9 @@ O2     O1 is kept by dependency masks. When a command enters a table it records
        every live entry of either table with the same line, and it is eligible
        once all of those entries have been freed. An entry freed in the cycle in
        which another command enters is left out of that command's mask. A freed
-       entry can be allocated again from the next cycle on.
+       entry can be allocated again from the next cycle on. A scrub read holds
+       back no host command, and a write that arrives after it drops its
+       write-back (S3).
 O3     A command leaves the command buffer only when its port's credits cover
        the read slot, pending-write entry and log places that it needs (the
        Cardwell-RAIM interface specification, section 3.4). It takes them

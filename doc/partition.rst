@@ -33,25 +33,25 @@ order.
 ===============
 
 Every decoded codeword leaves on ``rd_valid`` with ``rd_tag``, ``rd_beat``
-(0 to 15), ``rd_data`` and ``rd_status`` (clean, corrected, uncorrectable).
-``rd_valid`` follows the pop of the codeword's beat from the alignment buffers
-by exactly ``raim_code_pkg::DECODER_LATENCY`` + 1 core cycles. There is no
-back-pressure. The 16 beats of a line leave in order, and lines never
-interleave.
+(0 to 15), ``rd_data`` and ``rd_status`` (0 clean, 1 corrected,
+2 uncorrectable). ``rd_valid`` follows the pop of the codeword's beat from the
+alignment buffers by exactly ``raim_code_pkg::DECODER_LATENCY`` + 1 core
+cycles. There is no back-pressure. The 16 beats of a line leave in order, and
+lines never interleave.
 
 After beat 15 of a line, and no earlier than its ``rd_valid``, the partition
 gives the line's verdict on ``line_valid``, ``line_tag`` and
 ``line_status``:
 
-==============  =================================================================
-Verdict         Meaning
-==============  =================================================================
-good            every frame passed CRC or was rebuilt, every codeword clean
-corrected       as good, but at least one codeword was corrected
-uncorrectable   at least one codeword uncorrectable, and no retry is needed
-retry           a frame failed CRC on a channel not erased in all four of its
-                beats, or an unmarked channel was late; the data is not valid
-==============  =================================================================
+=================  =================================================================
+Verdict            Meaning
+=================  =================================================================
+0 good             every frame passed CRC or was rebuilt, every codeword clean
+1 corrected        as good, but at least one codeword was corrected
+2 uncorrectable    at least one codeword uncorrectable, and no retry is needed
+3 retry            a frame failed CRC on a channel not erased in all four of its
+                   beats, or an unmarked channel was late; the data is not valid
+=================  =================================================================
 
 4. Write acknowledges
 =====================
@@ -64,8 +64,9 @@ the acknowledge arrived passed CRC.
 ===================
 
 ``mark`` is the channel in use as erased (0 to 4, 7 none). The partition sets
-the mark itself on a CRC failure of an unmarked channel, or on a failing
-write acknowledge, while no mark is set and ``cfg_hold_mark`` is low. A
+the mark itself on a CRC failure of an unmarked channel, or on a failing write
+acknowledge, while no mark is set and ``cfg_hold_mark`` is low. When several
+unmarked channels fail in the same cycle, the lowest-numbered one is marked. A
 one-cycle ``cfg_mark_write`` sets ``mark`` to ``cfg_mark`` (7 clears it).
 After a mark is cleared the channel stays erased until its alignment buffer
 has been realigned on a line start. ``crc_event`` pulses once for each frame

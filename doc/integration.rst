@@ -107,8 +107,8 @@ Register      ``reg_*``                     path delay 1,000   path delay 1,000 
 Resets        ``rst_*``                     path delay 1,000   path delay 1,000   held at 1
 Scan inputs   ``scan_in``                   path delay 1,000   path delay 1,000   input 4,000 on
                                                                                   ``clk_scan``
-Scan outputs  ``scan_out``                  path delay         path delay         output 4,000 on
-                                            1,000, held low    1,000, held low    ``clk_scan``
+Scan outputs  ``scan_out``                  held low           held low           output 4,000 on
+                                                                                  ``clk_scan``
 Scan control  ``scan_mode``, ``scan_en``    held at 0          held at 0          held at 1
 ============  ============================  =================  =================  =================
 
@@ -267,8 +267,10 @@ Reset               During reset                       After release
 ``rst_memp_n``      Port p drops every receive beat    Port p stays quiet for 256 port cycles, then
                     and acknowledge and sends          sends its unanswered commands again in their
                     nothing. Host commands to it are   original order, the first within 288 port
-                    still taken up to the capacity     cycles. It runs at the fast rate. The other
-                    of its tables.                     ports are not affected.
+                    still taken up to the capacity     cycles, or later when it is a write and host
+                    of its tables.                     data is written into the port's write-merge
+                                                       buffer while it reads its line. It runs at the
+                                                       fast rate. The other ports are not affected.
 ==================  =================================  =================================================
 
 The power-up sequence is listed below.
@@ -285,9 +287,9 @@ Step  Action
       registers.
 ====  ========================================================================
 
-A link reset returns its port to the fast rate, so software reads
-``RATE_STATUS`` before it relies on the rate of a port that has been
-through a link reset.
+A link reset returns its port to the fast rate and leaves ``RATE``
+unchanged, so software reads ``RATE_STATUS`` before it relies on the rate
+of a port that has been through a link reset.
 
 5.2 Rate switch
 ---------------

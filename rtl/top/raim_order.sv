@@ -497,10 +497,14 @@ module raim_order
   assign send_entry = cand_tag[ENTRY_BITS-1:0];
 
   // Walk pointer and head
-  logic head_pass;
+  logic              head_pass;
+  logic [LOG_BITS:0] head_next;
 
   assign head_pass = (log_head != log_walk) && !log_live[log_head[LOG_BITS-1:0]];
+  assign head_next = head_pass ? log_head + 1'b1 : log_head;
 
+  // A link that goes down sends the walk back to the head as it stands
+  // after this cycle's pass, so the walk never falls behind the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       log_head <= '0;
@@ -511,10 +515,10 @@ module raim_order
         log_tail <= log_tail + 1'b1;
       end
       if (head_pass) begin
-        log_head <= log_head + 1'b1;
+        log_head <= head_next;
       end
       if (link_down) begin
-        log_walk <= log_head;
+        log_walk <= head_next;
       end else if (cand_skip || (cand_issue && cand_from_log)) begin
         log_walk <= log_walk + 1'b1;
       end

@@ -188,8 +188,15 @@ module raim_port
         request.due   = now + longint'($urandom_range(latency_max, latency_min));
         request.beats = 0;
         request.data  = '0;
-        queue.push_back(request);
-        if (lost.size() > 0) begin
+
+        // A request taken by the edge at which the link goes down is lost
+        // behind those already in flight.
+        if (!rst_mem_n) begin
+          lost.push_back('{req_write, req_addr, req_tag});
+        end else begin
+          queue.push_back(request);
+        end
+        if (lost.size() > 0 && rst_mem_n) begin
           sent_t expected;
           expected = lost.pop_front();
           if (expected.write != req_write || expected.addr != req_addr || expected.tag != req_tag) begin

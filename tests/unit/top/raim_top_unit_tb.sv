@@ -1589,6 +1589,120 @@ module raim_top_unit_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Link reset as the log head moves
+  // --------------------------------------------------------------------------
+
+  bit watch_log;
+  int scrub_items_high;
+
+  // The walk of port 0's log stays between its head and its tail, and the
+  // scrub holds no more than its two log places.
+  always @(negedge clk_core) begin
+    if (watch_log && rst_core_n) begin
+      logic [4:0] used;
+      logic [4:0] walked;
+      used   = dut.g_slice[0].u_order.log_tail - dut.g_slice[0].u_order.log_head;
+      walked = dut.g_slice[0].u_order.log_walk - dut.g_slice[0].u_order.log_head;
+      if (used > 5'd16 || walked > used) begin
+        fail($sformatf("port 0 log: head %0d, walk %0d, tail %0d", dut.g_slice[0].u_order.log_head,
+                       dut.g_slice[0].u_order.log_walk, dut.g_slice[0].u_order.log_tail));
+        watch_log = 1'b0;
+      end
+      if (dut.g_slice[0].u_order.scrub_items > scrub_items_high) begin
+        scrub_items_high = dut.g_slice[0].u_order.scrub_items;
+      end
+    end
+  end
+
+  // The item at the head gets its final answer in this cycle and the walk
+  // is past it, so the head passes it in the next cycle.
+  function automatic bit head_retires(bit scrub_only);
+    logic [3:0] head;
+    logic [4:0] tag;
+    bit         killed;
+    head = dut.g_slice[0].u_order.log_head[3:0];
+    tag  = dut.g_slice[0].u_order.log_tag[head];
+    killed = (dut.g_slice[0].u_order.kill_line && dut.g_slice[0].u_order.kill_line_tag == tag) ||
+             (dut.g_slice[0].u_order.kill_wack && dut.g_slice[0].u_order.kill_wack_tag == tag);
+    return killed && dut.g_slice[0].u_order.log_live[head] &&
+           dut.g_slice[0].u_order.log_head != dut.g_slice[0].u_order.log_walk &&
+           (!scrub_only || dut.g_slice[0].u_order.log_scrub[head]);
+  endfunction
+
+  // Port 0 scrubs lines 0 to 7 among host reads and writes, and rst_mem0_n
+  // falls so that link_up is low in the cycle in which the head passes an
+  // item. Every other reset waits for a scrub read at the head. The scrub
+  // starts only while no host command waits, so the host pauses when the
+  // scrub has not come to the head for a while.
+  task automatic test_head_reset();
+    int resets;
+    int scrub_resets;
+    bit pause;
+    resets       = 0;
+    scrub_resets = 0;
+    pause        = 1'b0;
+    watch_log    = 1'b1;
+    read_corr[port_line(0, 2)] = 1'b1;
+    read_corr[port_line(0, 5)] = 1'b1;
+    register_write(8'h09, 32'd7);
+    register_write(8'h08, 32'h0000_0001);
+    fork
+      begin
+        while (!stop_traffic) begin
+          line_key_t line;
+          int kind;
+          while (pause && !stop_traffic) begin
+            @(negedge clk_core);
+          end
+          line = port_line(0, $urandom_range(15, 0));
+          kind = $urandom_range(3, 0);
+          command(kind != 0, kind == 3, line, random_line(), random_enables());
+          repeat ($urandom_range(80, 0)) @(negedge clk_core);
+        end
+      end
+      begin
+        for (int i = 0; i < 12; i++) begin
+          longint start;
+          bit     found;
+          register_write(8'h08, {16'd0, 8'($urandom_range(39, 0)), 8'h01});
+          start = cycle;
+          found = 1'b0;
+          while (!found && cycle - start < 20000) begin
+            @(negedge clk_core);
+            found = head_retires(i % 2 == 0);
+            pause = (cycle - start > 2000);
+          end
+          pause = 1'b0;
+          if (!found) begin
+            fail($sformatf("link reset %0d: the head never passed a retired item", i));
+            continue;
+          end
+          rst_mem_n[0] = 1'b0;
+          resets++;
+          if (dut.g_slice[0].u_order.log_scrub[dut.g_slice[0].u_order.log_head[3:0]]) begin
+            scrub_resets++;
+          end
+          repeat ($urandom_range(40, 10)) @(negedge clk_core);
+          rst_mem_n[0] = 1'b1;
+          repeat ($urandom_range(200, 60)) @(negedge clk_core);
+        end
+        stop_traffic = 1'b1;
+      end
+    join
+    stop_traffic = 1'b0;
+    scrub_off();
+    wait_complete();
+    read_back(0, 8);
+    read_corr.delete();
+    repeat (50) @(negedge clk_core);
+    expect_credits(HOST_SLOTS, HOST_ENTRIES, HOST_LOG, "after the link resets");
+    expect_count(dut.g_slice[0].u_order.scrub_items, 0, "scrub log items held after the scrub");
+    watch_log = 1'b0;
+    $display("FIGURE port 0: %0d link resets as the head passed an item, %0d of them a scrub read; scrub log items at most %0d",
+             resets, scrub_resets, scrub_items_high);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -1601,6 +1715,7 @@ module raim_top_unit_tb;
     write_abort  = 1'b0;
     write_hold   = 1'b0;
     stop_traffic = 1'b0;
+    watch_log    = 1'b0;
     repeat (20) @(negedge clk_core);
     rst_mem_n <= '1;
     repeat (5) @(negedge clk_core);
@@ -1644,6 +1759,7 @@ module raim_top_unit_tb;
       "p03":        test_p03();
       "p05":        test_p05();
       "credits":    test_credits();
+      "head_reset": test_head_reset();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

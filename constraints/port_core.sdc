@@ -8,7 +8,7 @@
 # at its host pins: the top owns 550 ps ahead of an input and 500 ps after an
 # output. In shift the scan clock runs both levels, and every budget is the
 # top's 40% of the scan period.
-set core_inputs  [get_ports {req_valid req_write req_addr* req_tag* wr_valid wr_data* cfg_* rate_set rate_value}]
+set core_inputs  [get_ports {req_valid req_write req_addr* req_tag* wr_valid wr_data* wr_poison cfg_* rate_set rate_value}]
 set core_outputs [get_ports {req_ready wr_ready rd_* line_* wack_* mark* crc_event rate_now link_up link_idle flush_busy}]
 
 if {$mode eq "shift"} {

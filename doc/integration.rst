@@ -56,7 +56,7 @@ each net every 10.8 um.
 2.2 Partition
 -------------
 
-The partition is 131.328 x 66.960 um and has 854 signal pins on M3 and M5,
+The partition is 131.328 x 66.960 um and has 855 signal pins on M3 and M5,
 placed by its pin plan as listed below. Its supply pins are M6 straps.
 
 =====  ================================================  ==================================  =====
@@ -67,7 +67,7 @@ South  ``mem_rx_*``, ``mem_tx_*`` and ``mem_wack_ok``    channel c in the c-th f
        ``mem_wack_valid``, ``mem_rate``,                 fifth, the clocks 1.728 um either
        ``rst_mem_n``, ``clk_mem_fast``,                  side of the centre
        ``clk_mem_slow``
-North  ``req_*`` and ``wr_*`` in the west third,         between 22.0 um from the west edge  355
+North  ``req_*`` and ``wr_*`` in the west third,         between 22.0 um from the west edge  356
        ``cfg_*``, ``rate_*``, ``mark*``,                 and 14.0 um from the east edge,
        ``crc_event``, ``link_*``, ``flush_busy``,        clear of the SRAMs above it,
        ``scan_*``, ``clk_scan`` and ``rst_core_n`` in    ``clk_core`` at x = 69.66 um

@@ -183,7 +183,9 @@ ports are independent.
 * A partial write whose old line is uncorrectable writes the line with a
   poison pattern. Every later read of the line returns status uncorrectable
   until the line is written in full. ``STATUS.poison`` is set and the address
-  is logged in ``ERROR_ADDR``.
+  is logged in ``ERROR_ADDR``. The poison pattern is not a data value. The
+  line is sent on ``memp_tx_*`` with good frame CRCs and with check symbols
+  0, 1 and 2 of every codeword inverted, which no write of data produces.
 * A scrub reads each line of its range in turn when the port has no host
   command waiting. A corrected line is written back. A scrub read is not
   issued while a pending write matches its line, and its write-back is dropped

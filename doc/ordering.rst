@@ -495,8 +495,9 @@ S6     ``scrub_issue`` needs ``reserve_free``, which is high when no busy slot
        ``scrub_items`` is zero and a slot and an entry are free.
        ``scrub_within_reserve`` asserts that the scrub never holds more than
        two log items.
-E1     ``merge_poison`` of ``raim_write_merge`` makes ``raim_host_wr`` store
-       ``POISON_BEAT``, and ``poison_written`` is raised.
+E1     ``poison`` of ``raim_write_merge`` sets the entry's flag in
+       ``entry_poison``, which goes to the partition with the line on
+       ``wr_poison``, and ``poison_written`` is raised.
 E2     The far end.
 E3     The quiet time is kept by the partition (``raim_link_state``). When
        ``link_up`` falls, every request in flight (``fly``) returns to ``pend``

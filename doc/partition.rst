@@ -20,9 +20,12 @@ The top sends reads and writes with ``req_valid``, ``req_write``,
 the link in the order taken.
 
 Each write request is followed on ``wr_valid``, ``wr_data`` (16 data symbols,
-byte d in bits [8d+7:8d]) by exactly 16 beats, beat 0 first, taken when
-``wr_valid`` and ``wr_ready`` are both high. The top may present a write's
-beats from the cycle in which the request is taken.
+byte d in bits [8d+7:8d]) and ``wr_poison`` by exactly 16 beats, beat 0
+first, taken when ``wr_valid`` and ``wr_ready`` are both high. The top may
+present a write's beats from the cycle in which the request is taken.
+
+``wr_poison`` is high on every beat of a poisoned line, which the partition
+then encodes as the Cardwell-RAIM specification, section 6.2, describes.
 
 The tag is returned unchanged with the answer: with every read beat, with the
 read's line verdict and with a write's acknowledge. The partition keeps the

@@ -743,6 +743,18 @@ from such a slot too. A line that was read as uncorrectable is never encoded
 again as good data. A scrub then drops its write-back, and a partial write
 writes the poison pattern instead. Both set a status bit and log the address.
 
+Poison is carried by a flag, never by the data, so that a full-line write of
+any value reads back good. The write-merge control keeps one flag for each
+pending-write entry and sends it with the line on ``wr_poison``. After the
+encoder the partition inverts check symbols 0, 1 and 2, one on each of
+channels 0 to 2, and the frame CRCs are generated over the result. With no
+mark the decoder sees three symbol errors, and with any channel marked at
+least two remain outside the five erasures. Both exceed its one correctable
+error. No other codeword is within reach either, since it would differ from
+the encoded word in at most 5 + 1 + 3 = 9 symbols, below the distance of 10.
+Every codeword of the line is therefore reported uncorrectable. A full-line
+write carries no flag and so heals the line.
+
 Until the old line is in its slot, the shared write-data channel waits, for
 all four ports. The stall on an otherwise idle port is derived below, from the
 command's arrival to the rise of ``host_wr_ready``, with the far end taking

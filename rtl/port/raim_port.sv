@@ -49,6 +49,7 @@ module raim_port
   input  logic                      wr_valid,
   output logic                      wr_ready,
   input  logic [DATA_BITS-1:0]      wr_data,
+  input  logic                      wr_poison,
 
   // Decoded read data
   output logic                      rd_valid,
@@ -502,9 +503,12 @@ module raim_port
   logic                                encode_valid;
   logic [DATA_BITS-1:0]                encode_data;
   logic                                encode_last;
+  logic                                encode_poison;
   logic                                encoded_valid;
   logic [WORD_BITS-1:0]                encoded_word;
   logic                                encoded_last;
+  logic                                encoded_poison;
+  logic [WORD_BITS-1:0]                sent_word;
   logic                                command_write;
   logic [COMMAND_BITS-1:0]             command_in;
   logic [$clog2(COMMAND_DEPTH):0]      command_fill;
@@ -528,9 +532,11 @@ module raim_port
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
     .wr_data        (wr_data),
+    .wr_poison      (wr_poison),
     .encode_valid   (encode_valid),
     .encode_data    (encode_data),
     .encode_last    (encode_last),
+    .encode_poison  (encode_poison),
     .encoded_valid  (encoded_valid),
     .encoded_last   (encoded_last),
     .command_fill   (command_fill),
@@ -546,18 +552,26 @@ module raim_port
   );
 
   raim_encoder #(
-    .SIDE_BITS (1)
+    .SIDE_BITS (2)
   ) u_encoder (
     .clk         (clk),
     .rst_n       (core_cross_rst_n),
     .test_enable (scan_en),
     .in_valid    (encode_valid),
     .in_data     (encode_data),
-    .in_side     (encode_last),
+    .in_side     ({encode_poison, encode_last}),
     .out_valid   (encoded_valid),
     .out_word    (encoded_word),
-    .out_side    (encoded_last)
+    .out_side    ({encoded_poison, encoded_last})
   );
+
+  // A poisoned line leaves with check symbols 0, 1 and 2 inverted, one on
+  // each of channels 0 to 2, ahead of the frame CRCs. Under any mark at
+  // least two of them stay outside the erasure, beyond the decoder's one
+  // error, so every codeword reads back uncorrectable.
+  localparam logic [WORD_BITS-1:0] POISON_FLIPS = {{2{PAYLOAD_BITS'(0)}}, {3{8'hFF, 32'h0}}};
+
+  assign sent_word = encoded_poison ? (encoded_word ^ POISON_FLIPS) : encoded_word;
 
   // ==========================================================================
   // Transmit crossings
@@ -595,7 +609,7 @@ module raim_port
     .write_rst_n (core_cross_rst_n),
     .test_enable (scan_en),
     .write       (encoded_valid),
-    .write_data  (encoded_word),
+    .write_data  (sent_word),
     .write_fill  (beat_fill),
     .clk_read    (clk_port),
     .read_rst_n  (port_cross_rst_n),

@@ -24,11 +24,13 @@ module raim_transmit_control
   input  logic                              wr_valid,
   output logic                              wr_ready,
   input  logic [DATA_BITS-1:0]              wr_data,
+  input  logic                              wr_poison,
 
   // Encoder
   output logic                              encode_valid,
   output logic [DATA_BITS-1:0]              encode_data,
   output logic                              encode_last,
+  output logic                              encode_poison,
   input  logic                              encoded_valid,
   input  logic                              encoded_last,
 
@@ -175,7 +177,8 @@ module raim_transmit_control
   );
 
   always_ff @(posedge data_clk) begin
-    encode_data <= wr_data;
+    encode_data   <= wr_data;
+    encode_poison <= wr_poison;
   end
 
   // ==========================================================================

@@ -46,7 +46,6 @@ module raim_order
   input  logic                      link_up,
 
   // Read-return buffer
-  input  logic [SLOTS-1:0]          slot_poison,
   output logic                      drain_start,
   output logic [SLOT_BITS-1:0]      drain_slot,
   output logic [TAG_BITS-1:0]       drain_tag,
@@ -336,10 +335,9 @@ module raim_order
   assign line_retry = line_hit && (answer_line_status == LINE_RETRY) && (line_tries < retry_limit);
   assign line_final = line_hit && !line_retry;
 
-  // A retry past the limit is uncorrectable, and so is a good line that
-  // carries the poison pattern.
+  // A retry past the limit is uncorrectable
   always_comb begin
-    if (answer_line_status == LINE_RETRY || answer_line_status == LINE_UNCORR || slot_poison[line_slot]) begin
+    if (answer_line_status == LINE_RETRY || answer_line_status == LINE_UNCORR) begin
       line_result = RD_UNCORR;
     end else begin
       line_result = answer_line_status;

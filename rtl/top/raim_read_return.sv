@@ -15,7 +15,6 @@ module raim_read_return
   input  logic [REQ_TAG_BITS-1:0] rd_tag,
   input  logic [BEAT_INDEX-1:0]   rd_beat,
   input  logic [DATA_BITS-1:0]    rd_data,
-  output logic [SLOTS-1:0]        slot_poison,
 
   // Drain requests from the ordering unit
   input  logic                    drain_start,
@@ -77,24 +76,6 @@ module raim_read_return
 
   always_ff @(posedge write_clk) begin
     sram_write_data <= rd_data;
-  end
-
-  // Poisoned-line detection, on the partition's outputs so that the flag is
-  // ready for a line verdict given with the last beat
-  logic beat_is_poison;
-
-  assign beat_is_poison = (rd_data == POISON_BEAT);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_poison <= '0;
-    end else if (rd_valid && rd_tag[REQ_TAG_BITS-1]) begin
-      if (rd_beat == '0) begin
-        slot_poison[rd_tag[SLOT_BITS-1:0]] <= beat_is_poison;
-      end else begin
-        slot_poison[rd_tag[SLOT_BITS-1:0]] <= slot_poison[rd_tag[SLOT_BITS-1:0]] && beat_is_poison;
-      end
-    end
   end
 
   // --------------------------------------------------------------------------

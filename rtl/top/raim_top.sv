@@ -242,6 +242,7 @@ module raim_top
   logic [PORTS-1:0]                     wr_valid;
   logic [PORTS-1:0]                     wr_ready;
   logic [PORTS-1:0][DATA_BITS-1:0]      wr_data;
+  logic [PORTS-1:0]                     wr_poison;
   logic [PORTS-1:0]                     rd_valid;
   logic [PORTS-1:0][REQ_TAG_BITS-1:0]   rd_tag;
   logic [PORTS-1:0][3:0]                rd_beat;
@@ -394,6 +395,7 @@ module raim_top
     .wr_valid       (wr_valid[0]),
     .wr_ready       (wr_ready[0]),
     .wr_data        (wr_data[0]),
+    .wr_poison      (wr_poison[0]),
     .rd_valid       (rd_valid[0]),
     .rd_tag         (rd_tag[0]),
     .rd_beat        (rd_beat[0]),
@@ -450,6 +452,7 @@ module raim_top
     .wr_valid       (wr_valid[1]),
     .wr_ready       (wr_ready[1]),
     .wr_data        (wr_data[1]),
+    .wr_poison      (wr_poison[1]),
     .rd_valid       (rd_valid[1]),
     .rd_tag         (rd_tag[1]),
     .rd_beat        (rd_beat[1]),
@@ -506,6 +509,7 @@ module raim_top
     .wr_valid       (wr_valid[2]),
     .wr_ready       (wr_ready[2]),
     .wr_data        (wr_data[2]),
+    .wr_poison      (wr_poison[2]),
     .rd_valid       (rd_valid[2]),
     .rd_tag         (rd_tag[2]),
     .rd_beat        (rd_beat[2]),
@@ -562,6 +566,7 @@ module raim_top
     .wr_valid       (wr_valid[3]),
     .wr_ready       (wr_ready[3]),
     .wr_data        (wr_data[3]),
+    .wr_poison      (wr_poison[3]),
     .rd_valid       (rd_valid[3]),
     .rd_tag         (rd_tag[3]),
     .rd_beat        (rd_beat[3]),
@@ -659,7 +664,6 @@ module raim_top
 
     // Ordering unit
     logic                      issue_hold;
-    logic [SLOTS-1:0]          slot_poison;
     logic                      drain_start;
     logic [SLOT_BITS-1:0]      drain_slot;
     logic [TAG_BITS-1:0]       drain_tag;
@@ -715,7 +719,6 @@ module raim_top
       .wack_tag        (wack_tag[p]),
       .wack_ok         (wack_ok[p]),
       .link_up         (link_up[p]),
-      .slot_poison     (slot_poison),
       .drain_start     (drain_start),
       .drain_slot      (drain_slot),
       .drain_tag       (drain_tag),
@@ -765,7 +768,6 @@ module raim_top
       .rd_tag          (rd_tag[p]),
       .rd_beat         (rd_beat[p]),
       .rd_data         (rd_data[p]),
-      .slot_poison     (slot_poison),
       .drain_start     (drain_start),
       .drain_slot      (drain_slot),
       .drain_tag       (drain_tag),
@@ -821,7 +823,8 @@ module raim_top
       .send_idle       (send_idle),
       .wr_valid        (wr_valid[p]),
       .wr_ready        (wr_ready[p]),
-      .wr_data         (wr_data[p])
+      .wr_data         (wr_data[p]),
+      .wr_poison       (wr_poison[p])
     );
 
     // Rate switch

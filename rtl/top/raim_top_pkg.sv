@@ -1,5 +1,5 @@
 // ============================================================================
-// raim_top_pkg.sv : sizes, tags and poison pattern of the top
+// raim_top_pkg.sv : sizes and tags of the top
 // ============================================================================
 
 package raim_top_pkg;
@@ -37,10 +37,5 @@ package raim_top_pkg;
   function automatic logic [REQ_TAG_BITS-1:0] slot_tag(input logic [SLOT_BITS-1:0] slot);
     return {2'b10, slot};
   endfunction
-
-  // Every beat of a poisoned line holds this value. A line read back as good
-  // or corrected with all 16 beats equal to it is returned as uncorrectable,
-  // so a full-line write of exactly this pattern also reads as uncorrectable.
-  localparam logic [DATA_BITS-1:0] POISON_BEAT = 128'hB7E1_5163_9E37_79B9_7F4A_7C15_F39C_C060;
 
 endpackage

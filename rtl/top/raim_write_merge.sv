@@ -53,7 +53,8 @@ module raim_write_merge
   output logic                  send_idle,
   output logic                  wr_valid,
   input  logic                  wr_ready,
-  output logic [DATA_BITS-1:0]  wr_data
+  output logic [DATA_BITS-1:0]  wr_data,
+  output logic                  wr_poison
 );
 
   // --------------------------------------------------------------------------
@@ -284,22 +285,20 @@ module raim_write_merge
   logic                  buffer_write;
   logic [BEAT_INDEX-1:0] write_beat;
   logic [DATA_BITS-1:0]  write_data;
-  logic [DATA_BITS-1:0]  host_data;
   logic [15:0]           host_be;
 
   assign host_write   = (state == FILL_HOST) && arrived;
   assign buffer_write = host_write || copy_stage;
   assign write_beat   = copy_stage ? copy_stage_beat : arrived_index;
 
-  // A poisoned write keeps taking its 16 host beats but stores the poison
-  // pattern in every byte.
-  assign host_data = poison ? POISON_BEAT : arrived_data;
-  assign host_be   = (partial && !poison) ? arrived_be : 16'hFFFF;
+  // A poisoned write keeps taking its 16 host beats and stores them whole,
+  // because its old line is never read.
+  assign host_be = (partial && !poison) ? arrived_be : 16'hFFFF;
 
   // Byte merge: a copy keeps every old byte
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      write_data[8*i +: 8] = (host_write && host_be[i]) ? host_data[8*i +: 8] : old_data[8*i +: 8];
+      write_data[8*i +: 8] = (host_write && host_be[i]) ? arrived_data[8*i +: 8] : old_data[8*i +: 8];
     end
   end
 
@@ -308,6 +307,16 @@ module raim_write_merge
   assign fill_entry      = entry;
   assign fill_frees_slot = partial || copy_stage;
   assign fill_slot       = slot;
+
+  // Poison flags by entry. A poisoned line is known by its flag, never by
+  // its data, which can be any value.
+  logic [ENTRIES-1:0] entry_poison;
+
+  always_ff @(posedge clk) begin
+    if (fill_done) begin
+      entry_poison[entry] <= poison;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Sender
@@ -346,6 +355,7 @@ module raim_write_merge
   always_ff @(posedge clk) begin
     if (send_start) begin
       sending_entry <= send_entry;
+      wr_poison     <= entry_poison[send_entry];
     end
   end
 

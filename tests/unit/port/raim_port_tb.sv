@@ -55,6 +55,7 @@ module raim_port_tb;
   logic                      wr_valid;
   logic                      wr_ready;
   logic [DATA_BITS-1:0]      wr_data;
+  logic                      wr_poison;
   logic                      rd_valid;
   logic [REQ_TAG_BITS-1:0]   rd_tag;
   logic [3:0]                rd_beat;
@@ -112,6 +113,7 @@ module raim_port_tb;
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
     .wr_data        (wr_data),
+    .wr_poison      (wr_poison),
     .rd_valid       (rd_valid),
     .rd_tag         (rd_tag),
     .rd_beat        (rd_beat),
@@ -449,6 +451,7 @@ module raim_port_tb;
 
   request_t             requests [32];
   int                   verdicts [32];
+  int                   uncorr_beats [32];
   int                   wack_results [32];
   logic [LINE_BEATS-1:0][DATA_BITS-1:0] host_memory [int];
   int                   count_status [4] = '{0, 0, 0, 0};
@@ -456,6 +459,7 @@ module raim_port_tb;
   int                   rd_beat_next = 0;
   int                   rd_line_tag = -1;
   logic [DATA_BITS-1:0] rd_line [LINE_BEATS];
+  int                   rd_line_uncorr = 0;
   bit                   check_outputs_in_reset = 1'b1;
   bit                   core_reset_held = 1'b0;
   bit                   reset_done = 1'b0;
@@ -496,6 +500,7 @@ module raim_port_tb;
         fail("read tag changes within a line");
       end
       rd_line[rd_beat] = rd_data;
+      rd_line_uncorr = (rd_beat == 4'd0 ? 0 : rd_line_uncorr) + int'(rd_status == CW_UNCORR);
       rd_beat_next = (rd_beat_next + 1) % LINE_BEATS;
     end
 
@@ -510,6 +515,7 @@ module raim_port_tb;
         fail($sformatf("line verdict for tag %0d, which has no read waiting", tag));
       end else begin
         verdicts[tag] = int'(line_status);
+        uncorr_beats[tag] = rd_line_uncorr;
         if (line_status == LINE_GOOD || line_status == LINE_CORRECTED) begin
           for (int beat = 0; beat < LINE_BEATS; beat++) begin
             if (rd_line[beat] !== requests[tag].data[beat]) begin
@@ -595,20 +601,22 @@ module raim_port_tb;
     req_valid = 1'b0;
   endtask
 
-  task automatic write_line(input int addr, output int tag);
+  task automatic write_line(input int addr, output int tag, input bit poisoned = 1'b0);
     tag = take_tag();
     for (int beat = 0; beat < LINE_BEATS; beat++) begin
       requests[tag].data[beat] = {$urandom, $urandom, $urandom, $urandom};
     end
     request(1'b1, addr, tag);
     for (int beat = 0; beat < LINE_BEATS; beat++) begin
-      wr_valid = 1'b1;
-      wr_data  = requests[tag].data[beat];
+      wr_valid  = 1'b1;
+      wr_data   = requests[tag].data[beat];
+      wr_poison = poisoned;
       while (!wr_ready) begin
         core_cycles(1);
       end
       core_cycles(1);
-      wr_valid = 1'b0;
+      wr_valid  = 1'b0;
+      wr_poison = 1'b0;
       if ($urandom_range(3) == 0) begin
         core_cycles(1);
       end
@@ -937,6 +945,45 @@ module raim_port_tb;
     expect_all(results, GOOD_ONLY, "reads after the mark is cleared");
   endtask
 
+  // Poisoned lines are stored by the far end, whose CRC check they pass,
+  // and every codeword of them reads uncorrectable under every mark until
+  // a plain write
+  task automatic test_poison();
+    int marks [6] = '{7, 0, 1, 2, 3, 4};
+    int tags [2];
+    int results [];
+    store_all();
+    for (int line = 0; line < 2; line++) begin
+      write_line(addrs[line], tags[line], 1'b1);
+      wait_idle("a poisoned write");
+      if (wack_results[tags[line]] != 1) begin
+        fail($sformatf("poisoned write of address %0d: acknowledge %0d", addrs[line], wack_results[tags[line]]));
+      end
+      host_memory.delete(addrs[line]);
+    end
+    foreach (marks[m]) begin
+      write_mark(marks[m]);
+      for (int line = 0; line < 2; line++) begin
+        read_line(addrs[line], tags[line]);
+      end
+      wait_idle("reads of poisoned lines");
+      for (int line = 0; line < 2; line++) begin
+        if (verdicts[tags[line]] != int'(LINE_UNCORR) || uncorr_beats[tags[line]] != LINE_BEATS) begin
+          fail($sformatf("poisoned address %0d with mark %0d: verdict %0d, %0d codewords uncorrectable", addrs[line],
+                         marks[m], verdicts[tags[line]], uncorr_beats[tags[line]]));
+        end
+      end
+    end
+    write_mark(MARK_NONE);
+    store(addrs[0]);
+    store(addrs[1]);
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after plain writes");
+    if (crc_events != 0 || mark != MARK_NONE) begin
+      fail("CRC events or a mark from poisoned lines");
+    end
+  endtask
+
   task automatic test_slow();
     int results [];
     int result;
@@ -1079,6 +1126,7 @@ module raim_port_tb;
     req_tag        = '0;
     wr_valid       = 1'b0;
     wr_data        = '0;
+    wr_poison      = 1'b0;
     cfg_mark_write = 1'b0;
     cfg_mark       = 3'd7;
     cfg_hold_mark  = 1'b0;
@@ -1107,6 +1155,7 @@ module raim_port_tb;
       "slow":        test_slow();
       "core_reset":  test_core_reset();
       "link_reset":  test_link_reset();
+      "poison":      test_poison();
       default:       fail({"unknown test ", test});
     endcase
 

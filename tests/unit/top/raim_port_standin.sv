@@ -39,6 +39,7 @@ module raim_port
   input  logic                      wr_valid,
   output logic                      wr_ready,
   input  logic [DATA_BITS-1:0]      wr_data,
+  input  logic                      wr_poison,
   output logic                      rd_valid,
   output logic [REQ_TAG_BITS-1:0]   rd_tag,
   output logic [3:0]                rd_beat,
@@ -70,6 +71,7 @@ module raim_port
     longint     due;
     int         beats;
     line_data_t data;
+    bit         poison;
   } request_t;
 
   typedef struct {
@@ -182,12 +184,13 @@ module raim_port
       // Requests taken
       if (req_valid && req_ready) begin
         request_t request;
-        request.write = req_write;
-        request.addr  = req_addr;
-        request.tag   = req_tag;
-        request.due   = now + longint'($urandom_range(latency_max, latency_min));
-        request.beats = 0;
-        request.data  = '0;
+        request.write  = req_write;
+        request.addr   = req_addr;
+        request.tag    = req_tag;
+        request.due    = now + longint'($urandom_range(latency_max, latency_min));
+        request.beats  = 0;
+        request.data   = '0;
+        request.poison = 1'b0;
 
         // A request taken by the edge at which the link goes down is lost
         // behind those already in flight.
@@ -221,6 +224,7 @@ module raim_port
           fail("write data with no write request waiting for it");
         end else begin
           queue[owner].data[128*queue[owner].beats +: 128] = wr_data;
+          queue[owner].poison |= wr_poison;
           queue[owner].beats++;
         end
       end
@@ -238,6 +242,7 @@ module raim_port
           end
           if (ok) begin
             memory[key] = queue[0].data;
+            memory_poison[key] = queue[0].poison;
             if (writes_seen.exists(key)) begin
               writes_seen[key]++;
             end else begin
@@ -260,7 +265,8 @@ module raim_port
             for (int i = 0; i < 64; i++) begin
               answer_data[32*i +: 32] = $urandom;
             end
-          end else if (read_uncorr.exists(key) && read_uncorr[key]) begin
+          end else if ((read_uncorr.exists(key) && read_uncorr[key]) ||
+                       (memory_poison.exists(key) && memory_poison[key])) begin
             verdict = LINE_UNCORR;
             for (int i = 0; i < 64; i++) begin
               answer_data[32*i +: 32] = $urandom;

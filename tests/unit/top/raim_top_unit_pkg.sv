@@ -7,8 +7,10 @@ package raim_top_unit_pkg;
   typedef bit [27:0]   line_key_t;
   typedef bit [2047:0] line_data_t;
 
-  // Far-end memory, by host line address
+  // Far-end memory, by host line address, and the lines stored from a
+  // poisoned write, which the partition reads back uncorrectable
   line_data_t memory [line_key_t];
+  bit         memory_poison [line_key_t];
 
   // Error injection, by host line address
   int         read_fail   [line_key_t];
@@ -47,6 +49,7 @@ package raim_top_unit_pkg;
 
   function automatic void clear_settings();
     memory.delete();
+    memory_poison.delete();
     read_fail.delete();
     read_uncorr.delete();
     read_corr.delete();

@@ -288,10 +288,6 @@ module raim_top_unit_tb;
     write_queue.push_back(beats);
     if (partial && expected_status(key) == RD_UNCORR) begin
       poisoned[key] = 1'b1;
-      reference[key] = '0;
-      for (int i = 0; i < 16; i++) begin
-        reference[key][128*i +: 128] = raim_top_pkg::POISON_BEAT;
-      end
     end else begin
       line_data_t line;
       line = reference_line(key);

@@ -3,7 +3,8 @@
 # ============================================================================
 
 .PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift \
-        check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review
+        check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review \
+        check-order-head-reset check-poison check-port-poison
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -28,6 +29,7 @@ RESET_XSTATE_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/reset_xstate/reset_xstate
 READ_LATENCY_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/read_latency/read_latency_monitor.sv tests/read_latency/read_latency_tb.sv
 CORE_RESET_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/core_reset/core_reset_tb.sv
 READBACK_FILES     = $(CHECK_RTL) $(CHECK_BENCH) tests/register_readback/register_readback_tb.sv
+POISON_FILES       = $(CHECK_RTL) $(CHECK_BENCH) tests/poison/poison_tb.sv
 
 # The unit testbench of the top has its own list, with a stand-in for the
 # partition. Comment lines of the list are dropped.
@@ -112,6 +114,21 @@ UNIT_PORT_FILES = $(shell sed -e '/^[[:space:]]*\/\//d' $(UNIT_PORT_LIST) 2> /de
 
 check-unit-port:
 	$(call check_sim,check-unit-port-$(TEST),raim_port_tb,$(UNIT_PORT_FILES),BENCH,+test=$(TEST),test -n "$(UNIT_PORT_FILES)" || { echo "no sources in $(UNIT_PORT_LIST)"; false; })
+
+# ----------------------------------------------------------------------------
+# Repairs after release 1.3.2
+# ----------------------------------------------------------------------------
+
+# A link reset in the cycle in which the issue log's head passes an item
+check-order-head-reset:
+	$(MAKE) --no-print-directory check-unit-top TEST=head_reset
+
+# Poisoned lines under every mark, and full-line writes of any value
+check-poison:
+	$(call check_case,check-poison,poison_tb,$(POISON_FILES),POISON)
+
+check-port-poison:
+	$(MAKE) --no-print-directory check-unit-port TEST=poison
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

@@ -182,10 +182,12 @@ ports are independent.
   returned with status uncorrectable, ``STATUS.uncorr`` is set and the address
   is logged in ``ERROR_ADDR``.
 * A partial write whose old line is uncorrectable writes the line with a
-  poison pattern. A poisoned line is sent with good frame CRCs and codewords
-  that the decoder reports uncorrectable under every mark. Every later read of
-  the line returns status uncorrectable until the line is written in full.
-  ``STATUS.poison`` is set and the address is logged in ``ERROR_ADDR``.
+  poison pattern. A poisoned line is sent with good frame CRCs and with check
+  symbols 0, 1 and 2 of every codeword inverted, so that the decoder reports
+  every codeword uncorrectable under every mark. No write of data produces it.
+  Every later read of the line returns status uncorrectable until the line is
+  written in full. ``STATUS.poison`` is set and the address is logged in
+  ``ERROR_ADDR``.
 * A scrub reads each line of its range in turn when the port has no host
   command waiting. A corrected line is written back. A scrub read is not
   issued while a pending write matches its line, and its write-back is dropped

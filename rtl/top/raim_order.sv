@@ -46,7 +46,6 @@ module raim_order
   input  logic                      link_up,
 
   // Read-return buffer
-  input  logic [SLOTS-1:0]          slot_poison,
   output logic                      drain_start,
   output logic [SLOT_BITS-1:0]      drain_slot,
   output logic [TAG_BITS-1:0]       drain_tag,
@@ -336,10 +335,9 @@ module raim_order
   assign line_retry = line_hit && (answer_line_status == LINE_RETRY) && (line_tries < retry_limit);
   assign line_final = line_hit && !line_retry;
 
-  // A retry past the limit is uncorrectable, and so is a good line that
-  // carries the poison pattern.
+  // A retry past the limit is uncorrectable
   always_comb begin
-    if (answer_line_status == LINE_RETRY || answer_line_status == LINE_UNCORR || slot_poison[line_slot]) begin
+    if (answer_line_status == LINE_RETRY || answer_line_status == LINE_UNCORR) begin
       line_result = RD_UNCORR;
     end else begin
       line_result = answer_line_status;
@@ -497,10 +495,14 @@ module raim_order
   assign send_entry = cand_tag[ENTRY_BITS-1:0];
 
   // Walk pointer and head
-  logic head_pass;
+  logic              head_pass;
+  logic [LOG_BITS:0] head_next;
 
   assign head_pass = (log_head != log_walk) && !log_live[log_head[LOG_BITS-1:0]];
+  assign head_next = head_pass ? log_head + 1'b1 : log_head;
 
+  // A link that goes down sends the walk back to the head as it stands
+  // after this cycle's pass, so the walk never falls behind the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       log_head <= '0;
@@ -511,10 +513,10 @@ module raim_order
         log_tail <= log_tail + 1'b1;
       end
       if (head_pass) begin
-        log_head <= log_head + 1'b1;
+        log_head <= head_next;
       end
       if (link_down) begin
-        log_walk <= log_head;
+        log_walk <= head_next;
       end else if (cand_skip || (cand_issue && cand_from_log)) begin
         log_walk <= log_walk + 1'b1;
       end

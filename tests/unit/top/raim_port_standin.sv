@@ -39,6 +39,7 @@ module raim_port
   input  logic                      wr_valid,
   output logic                      wr_ready,
   input  logic [DATA_BITS-1:0]      wr_data,
+  input  logic                      wr_poison,
   output logic                      rd_valid,
   output logic [REQ_TAG_BITS-1:0]   rd_tag,
   output logic [3:0]                rd_beat,
@@ -70,6 +71,7 @@ module raim_port
     longint     due;
     int         beats;
     line_data_t data;
+    bit         poison;
   } request_t;
 
   typedef struct {
@@ -182,14 +184,22 @@ module raim_port
       // Requests taken
       if (req_valid && req_ready) begin
         request_t request;
-        request.write = req_write;
-        request.addr  = req_addr;
-        request.tag   = req_tag;
-        request.due   = now + longint'($urandom_range(latency_max, latency_min));
-        request.beats = 0;
-        request.data  = '0;
-        queue.push_back(request);
-        if (lost.size() > 0) begin
+        request.write  = req_write;
+        request.addr   = req_addr;
+        request.tag    = req_tag;
+        request.due    = now + longint'($urandom_range(latency_max, latency_min));
+        request.beats  = 0;
+        request.data   = '0;
+        request.poison = 1'b0;
+
+        // A request taken by the edge at which the link goes down is lost
+        // behind those already in flight.
+        if (!rst_mem_n) begin
+          lost.push_back('{req_write, req_addr, req_tag});
+        end else begin
+          queue.push_back(request);
+        end
+        if (lost.size() > 0 && rst_mem_n) begin
           sent_t expected;
           expected = lost.pop_front();
           if (expected.write != req_write || expected.addr != req_addr || expected.tag != req_tag) begin
@@ -214,6 +224,7 @@ module raim_port
           fail("write data with no write request waiting for it");
         end else begin
           queue[owner].data[128*queue[owner].beats +: 128] = wr_data;
+          queue[owner].poison |= wr_poison;
           queue[owner].beats++;
         end
       end
@@ -231,6 +242,7 @@ module raim_port
           end
           if (ok) begin
             memory[key] = queue[0].data;
+            memory_poison[key] = queue[0].poison;
             if (writes_seen.exists(key)) begin
               writes_seen[key]++;
             end else begin
@@ -253,7 +265,8 @@ module raim_port
             for (int i = 0; i < 64; i++) begin
               answer_data[32*i +: 32] = $urandom;
             end
-          end else if (read_uncorr.exists(key) && read_uncorr[key]) begin
+          end else if ((read_uncorr.exists(key) && read_uncorr[key]) ||
+                       (memory_poison.exists(key) && memory_poison[key])) begin
             verdict = LINE_UNCORR;
             for (int i = 0; i < 64; i++) begin
               answer_data[32*i +: 32] = $urandom;

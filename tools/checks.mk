@@ -3,7 +3,8 @@
 # ============================================================================
 
 .PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift \
-        check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review
+        check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review \
+        check-rate-link-reset-request check-rate-link-reset-mux
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -28,6 +29,8 @@ RESET_XSTATE_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/reset_xstate/reset_xstate
 READ_LATENCY_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/read_latency/read_latency_monitor.sv tests/read_latency/read_latency_tb.sv
 CORE_RESET_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/core_reset/core_reset_tb.sv
 READBACK_FILES     = $(CHECK_RTL) $(CHECK_BENCH) tests/register_readback/register_readback_tb.sv
+LINK_RESET_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/rate_switch/check_pulse_monitor.sv \
+                     tests/rate_link_reset/rate_link_reset_tb.sv
 
 # The unit testbench of the top has its own list, with a stand-in for the
 # partition. Comment lines of the list are dropped.
@@ -112,6 +115,14 @@ UNIT_PORT_FILES = $(shell sed -e '/^[[:space:]]*\/\//d' $(UNIT_PORT_LIST) 2> /de
 
 check-unit-port:
 	$(call check_sim,check-unit-port-$(TEST),raim_port_tb,$(UNIT_PORT_FILES),BENCH,+test=$(TEST),test -n "$(UNIT_PORT_FILES)" || { echo "no sources in $(UNIT_PORT_LIST)"; false; })
+
+# Link reset of port 0 in mid rate switch: one core cycle after rate_set,
+# and just after the mux select has moved
+check-rate-link-reset-request:
+	$(call check_case,check-rate-link-reset-request,rate_link_reset_tb,$(LINK_RESET_FILES),RATE LINK RESET,+case=request)
+
+check-rate-link-reset-mux:
+	$(call check_case,check-rate-link-reset-mux,rate_link_reset_tb,$(LINK_RESET_FILES),RATE LINK RESET,+case=mux)
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

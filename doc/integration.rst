@@ -311,7 +311,9 @@ host command channel is shared, so once port p's tables are full
 ``host_cmd_ready`` falls and commands to the other ports wait as well. The
 Cardwell-RAIM interface specification does not define a second change of
 bit p while its switch is busy, so software must finish step 3 first. Both
-memory clocks must run during a switch.
+memory clocks must run during a switch. A link reset of port p during the
+switch ends it at the fast rate, so bit p then never shows the new rate, and
+software writes ``RATE`` again once the link is back.
 
 The rate-switch simulation gave the results below. Port 1 was switched
 eight times under traffic on all four ports.

@@ -461,10 +461,11 @@ The other ports are not affected.
 
 The enable flops of port p's clock multiplexer have no reset, so at
 power-up its port clock does not run until they have settled. A low
-``rst_memp_n`` selects the fast clock, and both memory clocks must run while
-it is low, because the slow clock clears its own enable before the fast
-clock's enable can be set. Counted from the time at which ``rst_memp_n`` is
-low and both memory clocks run, the first rising edge of port p's clock
+``rst_memp_n`` together with a low ``rst_core_n`` selects the fast clock, and
+both memory clocks must run while they are low, because the slow clock
+clears its own enable before the fast clock's enable can be set. Counted
+from the time at which both resets are low and both memory clocks run, the
+first rising edge of port p's clock
 comes at the latest with the seventh rising edge of ``clk_mem_fast``
 (8.75 ns). The link registers take their reset values at that edge.
 
@@ -498,3 +499,8 @@ Commands that the block has taken but not yet sent on the link at that
 point wait as well, those still on their way to the port included, and are
 sent after the switch. No clock pulse shorter than 625 ps reaches the port's
 logic during the switch.
+
+A switch asked while port p's link is in reset, or in the quiet time after
+its reset (section 8.2), starts once that time is over. A link reset during
+the switch ends it at the fast rate, which the reset leaves, and
+``RATE_STATUS`` then shows the switch as not busy.

@@ -429,9 +429,12 @@ quiet core reset.
 
 The interface specification, section 8.2, gives what the host sees. While
 ``rst_memp_n`` is low, port p drops every receive beat and acknowledge, sends
-nothing, and its crossings are flushed on both sides. The rate select resets
-with the link domain, so the port returns to its reset rate (fast) and
-``RATE_STATUS`` shows it. After release the port drops all it receives for 256
+nothing, and its crossings are flushed on both sides. The rate select returns
+to the fast clock with the link domain, so the port returns to its reset rate
+(fast) and ``RATE_STATUS`` shows it. A select that has just moved is held
+until the second port-clock edge after the move, which comes from the new
+source, so that a reset in the middle of a switch lets the mux finish it
+first. After release the port drops all it receives for 256
 port cycles, which is longer than the far end's response limit of 192 cycles
 to the first beat of every channel plus the 16 beats of a line (208 cycles). Only then does
 ``link_up`` rise. The top keeps every command for the port, and sends the
@@ -439,17 +442,24 @@ reads and writes that were not answered again, in their original order and
 under the ordering rules, the first of them within 288 port cycles of the
 release. The other ports carry on.
 
+A rate switch of the port that is under way when the reset comes ends at the
+fast rate with its busy bit clear, because the reset clears the rate request
+on both sides of its crossing. A switch asked during the reset or the quiet
+time after it starts once ``link_up`` rises.
+
 4.4 Port clock at power-up
 --------------------------
 
 The four enable flops of the port-clock mux have no reset, and the link
 registers reset only on an edge of the port clock, so at power-up the link
-outputs stay undefined until the enables have settled. A low ``rst_memp_n``
-clears the port's reset synchronizer at once, and ``raim_port`` gates the
-rate select with the synchronizer's output, so the mux is asked for the
-fast clock before any clock edge. The enables then settle in the order
-listed below. Each step is counted from the time at which ``rst_memp_n`` is
-low and both memory clocks run, and the last column gives its latest edge.
+outputs stay undefined until the enables have settled. Low resets clear the
+port's link-domain reset synchronizers at once. While both ``rst_memp_n`` and
+``rst_core_n`` are low, as the power-up sequence of the integration notes
+(section 5.1) requires, ``raim_port`` gates the rate select with their
+outputs, so the mux is asked for the fast clock before any clock edge. The
+enables then settle in the order listed below. Each step is counted from the
+time at which both resets are low and both memory clocks run, and the last
+column gives its latest edge.
 
 ====  ==========================================  ===================================
 Step  Event                                       Latest edge

@@ -128,12 +128,13 @@ from   = ["g_channel[*].u_align_buffer.write_gray", "u_beat_crossing.read_gray",
           "u_rate_control.request_toggle", "u_rate_control.settle"]
 reason = "Gray-coded FIFO pointers and level flags, each through a two-stage synchronizer"
 
-# The link reset only gates the rate select on its way into the mux
+# The link and core resets together only gate the rate select on its way
+# into the mux
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_rate_control.select_slow", "u_port_reset.stage2"]
+from     = ["u_rate_control.select_slow", "u_port_reset.stage2", "u_port_core_reset.stage2"]
 to       = ["u_port_clock_mux.u_fast_sync", "u_port_clock_mux.u_slow_sync"]
-gated_by = ["u_port_reset.stage2"]
+gated_by = ["u_port_reset.stage2", "u_port_core_reset.stage2"]
 reason   = "glitch-free clock mux: the rate select is synchronized on the falling edge of each source, behind the other source's enable"
 
 [[crossing]]

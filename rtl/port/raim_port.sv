@@ -104,6 +104,7 @@ module raim_port
   logic core_cross_rst_n;
   logic port_rst_n;
   logic port_cross_rst_n;
+  logic port_core_rst_n;
 
   raim_core_clock_mux u_core_clock_mux (
     .clk_core  (clk_core),
@@ -112,9 +113,11 @@ module raim_port
     .clk_out   (clk)
   );
 
-  // The select falls to the fast clock while the link is in reset, so the
-  // port clock runs before the select register has been reset.
-  assign port_select = select_slow && port_rst_n;
+  // The select falls to the fast clock at once while both resets are low,
+  // as at power-up, so the port clock runs before the select register has
+  // been reset. In a link reset alone the rate control moves the select
+  // once a switch in progress has finished.
+  assign port_select = select_slow && (port_rst_n || port_core_rst_n);
 
   raim_port_clock_mux u_port_clock_mux (
     .clk_mem_fast (clk_mem_fast),
@@ -154,6 +157,13 @@ module raim_port
     .rst_in_n  (both_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (port_cross_rst_n)
+  );
+
+  raim_reset_sync u_port_core_reset (
+    .clk       (clk_port),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (port_core_rst_n)
   );
 
   raim_scan_ends #(
@@ -665,6 +675,7 @@ module raim_port
     .clk_port         (clk_port),
     .port_rst_n       (port_rst_n),
     .port_cross_rst_n (port_cross_rst_n),
+    .port_core_rst_n  (port_core_rst_n),
     .mem_rate         (mem_rate),
     .select_slow      (select_slow)
   );

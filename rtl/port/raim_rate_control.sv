@@ -14,6 +14,7 @@ module raim_rate_control (
   input  logic clk_port,
   input  logic port_rst_n,
   input  logic port_cross_rst_n,
+  input  logic port_core_rst_n,
   output logic mem_rate,
   output logic select_slow
 );
@@ -51,8 +52,8 @@ module raim_rate_control (
   // moves. The select register keeps its value through a core reset.
   logic       toggle_seen;
   logic       toggle_done;
-  logic       switching;
   logic [1:0] settle;
+  logic       select_moving;
 
   raim_sync u_toggle_sync (
     .clk   (clk_port),
@@ -71,24 +72,33 @@ module raim_rate_control (
 
   always_ff @(posedge clk_port) begin
     if (!port_rst_n) begin
-      mem_rate    <= 1'b0;
-      switching   <= 1'b0;
+      mem_rate <= 1'b0;
+    end else if (toggle_seen != toggle_done) begin
+      mem_rate <= request_value;
+    end
+  end
+
+  // The select follows mem_rate, and falls in a link reset, only once the
+  // previous switch has settled. A link reset alone therefore lets a switch
+  // in progress finish on the new clock first. With both resets low, as at
+  // power-up, it falls at the first edge.
+  assign select_moving = settle[1] != select_slow;
+
+  always_ff @(posedge clk_port) begin
+    if (!port_rst_n && !port_core_rst_n) begin
       select_slow <= 1'b0;
-      settle      <= '0;
-    end else begin
-      if (toggle_seen != toggle_done) begin
-        mem_rate <= request_value;
-      end
-      switching <= toggle_seen != toggle_done;
-      if (switching) begin
-        select_slow <= mem_rate;
-      end
-      settle <= {settle[0], select_slow};
+    end else if (!select_moving) begin
+      select_slow <= mem_rate && port_rst_n;
     end
   end
 
   // The old clock gives at most one more edge after the select moves, so
-  // the second stage of settle is clocked by the new source.
+  // the second stage of settle is clocked by the new source. The stages
+  // follow the select in a reset too.
+  always_ff @(posedge clk_port) begin
+    settle <= {settle[0], select_slow};
+  end
+
   assign settled = settle[1];
 
 endmodule

@@ -12,6 +12,7 @@ module raim_rate_switch (
   input  logic rate_now,
 
   // Port state
+  input  logic link_up,
   input  logic link_idle,
   input  logic request_pending,
 
@@ -60,6 +61,8 @@ module raim_rate_switch (
     end else if (request_write) begin
       target_valid <= 1'b1;
       target       <= request_rate;
+    end else if (state == RATE_WAIT && !link_up) begin
+      target_valid <= 1'b0;
     end else if (state == RATE_IDLE && target_valid && target == rate_now) begin
       target_valid <= 1'b0;
     end
@@ -67,6 +70,10 @@ module raim_rate_switch (
 
   // link_idle comes from partition registers and can lag a request that was
   // just taken, so it must hold for four cycles with nothing waiting.
+  // A link reset resets the rate request on both sides of its crossing and
+  // returns the port to the fast rate, so a fall of link_up in RATE_WAIT ends
+  // the switch there. The drain waits for link_up, so that only such a reset
+  // can lower it after RATE_DRAIN.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= RATE_IDLE;
@@ -82,7 +89,7 @@ module raim_rate_switch (
           end
         end
         RATE_DRAIN: begin
-          if (request_pending || !link_idle) begin
+          if (request_pending || !link_idle || !link_up) begin
             quiet_cycles <= '0;
           end else if (quiet_cycles == 2'd3) begin
             state <= RATE_HOLD;
@@ -97,7 +104,7 @@ module raim_rate_switch (
           state <= RATE_WAIT;
         end
         RATE_WAIT: begin
-          if (rate_now == rate_value) begin
+          if (rate_now == rate_value || !link_up) begin
             state <= RATE_IDLE;
           end
         end

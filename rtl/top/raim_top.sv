@@ -831,6 +831,7 @@ module raim_top
       .cfg_rate_write  (rate_write),
       .cfg_rate        (rate_request[p]),
       .rate_now        (rate_now[p]),
+      .link_up         (link_up[p]),
       .link_idle       (link_idle[p]),
       .request_pending (req_valid[p]),
       .issue_hold      (issue_hold),

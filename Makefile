@@ -112,7 +112,9 @@ ci-checks: check-reset-xstate check-rate-switch check-read-latency check-read-la
 REPAIR_CHECKS = \
   check-order-head-reset \
   check-poison \
-  check-port-poison
+  check-port-poison \
+  check-rate-link-reset-request \
+  check-rate-link-reset-mux
 .PHONY: check-repairs
 
 check-repairs: $(REPAIR_CHECKS)

@@ -472,10 +472,11 @@ The other ports are not affected.
 
 The enable flops of port p's clock multiplexer have no reset, so at
 power-up its port clock does not run until they have settled. A low
-``rst_memp_n`` selects the fast clock, and both memory clocks must run while
-it is low, because the slow clock clears its own enable before the fast
-clock's enable can be set. Counted from the time at which ``rst_memp_n`` is
-low and both memory clocks run, the first rising edge of port p's clock
+``rst_memp_n`` together with a low ``rst_core_n`` selects the fast clock, and
+both memory clocks must run while they are low, because the slow clock
+clears its own enable before the fast clock's enable can be set. Counted
+from the time at which both resets are low and both memory clocks run, the
+first rising edge of port p's clock
 comes at the latest with the seventh rising edge of ``clk_mem_fast``
 (8.75 ns). The link registers take their reset values at that edge.
 
@@ -511,5 +512,7 @@ the port included, and are sent after the switch. Those already in it are sent
 and answered in the drain. No clock pulse shorter than 625 ps reaches the
 port's logic during the switch.
 
-A link reset of port p during its switch ends the switch. The busy bit
-clears, and ``RATE_STATUS`` shows the rate in use.
+A switch asked while port p's link is in reset, or in the quiet time after
+its reset (section 8.2), starts once that time is over. A link reset of port
+p during its switch ends the switch at the fast rate, which the reset leaves.
+The busy bit clears, and ``RATE_STATUS`` shows the rate in use.

@@ -4,7 +4,8 @@
 
 .PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift \
         check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review \
-        check-order-head-reset check-poison check-port-poison
+        check-order-head-reset check-poison check-port-poison \
+        check-rate-link-reset-request check-rate-link-reset-mux
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -30,6 +31,8 @@ READ_LATENCY_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/read_latency/read_latency
 CORE_RESET_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/core_reset/core_reset_tb.sv
 READBACK_FILES     = $(CHECK_RTL) $(CHECK_BENCH) tests/register_readback/register_readback_tb.sv
 POISON_FILES       = $(CHECK_RTL) $(CHECK_BENCH) tests/poison/poison_tb.sv
+LINK_RESET_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/rate_switch/check_pulse_monitor.sv \
+                     tests/rate_link_reset/rate_link_reset_tb.sv
 
 # The unit testbench of the top has its own list, with a stand-in for the
 # partition. Comment lines of the list are dropped.
@@ -129,6 +132,14 @@ check-poison:
 
 check-port-poison:
 	$(MAKE) --no-print-directory check-unit-port TEST=poison
+
+# Link reset of port 0 in mid rate switch: one core cycle after rate_set,
+# and just after the mux select has moved
+check-rate-link-reset-request:
+	$(call check_case,check-rate-link-reset-request,rate_link_reset_tb,$(LINK_RESET_FILES),RATE LINK RESET,+case=request)
+
+check-rate-link-reset-mux:
+	$(call check_case,check-rate-link-reset-mux,rate_link_reset_tb,$(LINK_RESET_FILES),RATE LINK RESET,+case=mux)
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

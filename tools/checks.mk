@@ -3,7 +3,8 @@
 # ============================================================================
 
 .PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift \
-        check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review
+        check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review \
+        check-core-reset-short check-link-reset-short check-write-ack-burst
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -100,6 +101,12 @@ check-core-reset-write-ack:
 check-register-readback:
 	$(call check_case,check-register-readback,register_readback_tb,$(READBACK_FILES),REGISTER READBACK)
 
+check-core-reset-short:
+	$(call check_case,check-core-reset-short,core_reset_tb,$(CORE_RESET_FILES),CORE RESET,+case=short_core)
+
+check-link-reset-short:
+	$(call check_case,check-link-reset-short,core_reset_tb,$(CORE_RESET_FILES),CORE RESET,+case=short_link)
+
 # One test of the unit testbench, chosen by TEST
 TEST ?= credits
 
@@ -112,6 +119,10 @@ UNIT_PORT_FILES = $(shell sed -e '/^[[:space:]]*\/\//d' $(UNIT_PORT_LIST) 2> /de
 
 check-unit-port:
 	$(call check_sim,check-unit-port-$(TEST),raim_port_tb,$(UNIT_PORT_FILES),BENCH,+test=$(TEST),test -n "$(UNIT_PORT_FILES)" || { echo "no sources in $(UNIT_PORT_LIST)"; false; })
+
+# Acknowledges of consecutive port cycles
+check-write-ack-burst:
+	@$(MAKE) --no-print-directory check-unit-port TEST=wack_burst
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

@@ -109,7 +109,10 @@ ci-checks: check-reset-xstate check-rate-switch check-read-latency check-read-la
 
 # Tests of the repairs made after release 1.3.2, each of which fails on the
 # RTL before its repair. Each adds its targets to the list.
-REPAIR_CHECKS =
+REPAIR_CHECKS = \
+  check-write-ack-burst \
+  check-core-reset-short \
+  check-link-reset-short
 .PHONY: check-repairs
 
 check-repairs: $(REPAIR_CHECKS)

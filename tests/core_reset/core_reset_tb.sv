@@ -1,5 +1,5 @@
 // ============================================================================
-// core_reset_tb.sv : core reset alone under traffic
+// core_reset_tb.sv : core resets and short link resets under traffic
 // ============================================================================
 
 module core_reset_tb;
@@ -532,6 +532,76 @@ module core_reset_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Resets shorter than the read pipeline
+  // --------------------------------------------------------------------------
+
+  // Waits for a decoded beat on any partition's outputs, so that the
+  // decoders hold pops when the reset comes
+  task automatic wait_decoded_beat(int port);
+    real started;
+    started = $realtime;
+    while ((port < 0 ? u_harness.dut.rd_valid === '0 : u_harness.dut.rd_valid[port] !== 1'b1)
+           && $realtime - started < 5000.0) begin
+      @(negedge u_harness.clk_core);
+    end
+    if (port < 0 ? u_harness.dut.rd_valid === '0 : u_harness.dut.rd_valid[port] !== 1'b1) begin
+      fail("no decoded beat to cut with the reset");
+    end
+  endtask
+
+  // Core resets of 1 to 5 cycles in mid-traffic, each with a command offered
+  // in the first cycle after it
+  task automatic case_short_core();
+    u_harness.u_host.issue = 1'b1;
+    for (int cycles = 1; cycles <= 5; cycles++) begin
+      #1000.0;
+      wait_mid_traffic();
+      wait_decoded_beat(-1);
+      reset_and_first_command(cycles, 8 + cycles, 1'b1);
+      $display("FIGURE core reset of %0d cycles at %0.3f ns with %0d reads waiting: first command taken at edge %0d",
+               cycles, reset_at, reads_at_reset.sum(), taken_edge);
+    end
+    #3000.0;
+    u_harness.drain(20000.0);
+    wait_pools_full("after the short core resets");
+    read_back_all("after the short core resets");
+  endtask
+
+  // Link resets of one port while its six reads are outstanding and their
+  // lines are in the decoder. The reset starts just before a falling edge of
+  // the fast clock, at which the far end samples it.
+  localparam int LINK_PORT = 1;
+
+  task automatic case_short_link();
+    int  widths [] = '{1, 2, 3, 5};
+    int  compared;
+    real started;
+    foreach (widths[index]) begin
+      compared = u_harness.u_host.lines_compared[LINK_PORT];
+      for (int line = 0; line < 6; line++) u_harness.u_host.queue_read(LINK_PORT, 16 * index + line);
+      wait (u_harness.u_host.directed.size() == 0 && !u_harness.u_host.cmd_pending);
+      if (u_harness.u_host.reads_outstanding(LINK_PORT) != 6) begin
+        fail($sformatf("%0d reads outstanding on port %0d, not 6", u_harness.u_host.reads_outstanding(LINK_PORT), LINK_PORT));
+      end
+      wait_decoded_beat(LINK_PORT);
+      @(posedge u_harness.clk_mem_fast);
+      #0.575;
+      u_harness.rst_mem_n[LINK_PORT] = 1'b0;
+      repeat (widths[index]) @(posedge u_harness.clk_core);
+      #0.25;
+      u_harness.rst_mem_n[LINK_PORT] = 1'b1;
+      $display("FIGURE link reset of port %0d for %0d core cycles at %0.3f ns", LINK_PORT, widths[index], $realtime);
+      started = $realtime;
+      while (u_harness.u_host.reads_outstanding(LINK_PORT) > 0 && $realtime - started < 5000.0) #100.0;
+      if (u_harness.u_host.lines_compared[LINK_PORT] - compared != 6) begin
+        fail($sformatf("link reset of %0d cycles: %0d of 6 lines read back and compared", widths[index],
+                       u_harness.u_host.lines_compared[LINK_PORT] - compared));
+      end
+    end
+    wait_pools_full("after the short link resets");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Result
   // --------------------------------------------------------------------------
 
@@ -585,10 +655,12 @@ module core_reset_tb;
     wait (u_harness.host_cmd_ready === 1'b1);
 
     case (case_name)
-      "traffic":   case_traffic();
-      "slow_port": case_slow_port();
-      "write_ack": case_write_ack();
-      default:     fail($sformatf("unknown case %s", case_name));
+      "traffic":    case_traffic();
+      "slow_port":  case_slow_port();
+      "write_ack":  case_write_ack();
+      "short_core": case_short_core();
+      "short_link": case_short_link();
+      default:      fail($sformatf("unknown case %s", case_name));
     endcase
     if (!(fault inside {"none", "zero_credits", "rate_strobe", "keep_ack"})) fail($sformatf("unknown fault %s", fault));
     finish();

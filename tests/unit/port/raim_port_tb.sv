@@ -200,6 +200,14 @@ module raim_port_tb;
   int         wack_due = -1;
   bit [CHANNELS-1:0] wack_bits;
 
+  // With wack_together set, the first acknowledge waits wack_hold port
+  // cycles after its command was taken, and the ones behind it follow at once
+  bit         wack_together = 1'b0;
+  int         wack_hold = 0;
+  bit [CHANNELS-1:0] wack_queue [$];
+  int         wack_run = 0;
+  int         wack_run_longest = 0;
+
   fault_t     read_fault = FAULT_NONE;
   int         fault_channel = 0;
   int         fault_channel_2 = 1;
@@ -301,6 +309,7 @@ module raim_port_tb;
     far_schedule.delete();
     tx_beat = -1;
     wack_due = -1;
+    wack_queue.delete();
   endtask
 
   task automatic phy_step();
@@ -375,7 +384,7 @@ module raim_port_tb;
       if (!head.write && phy_cycle >= head.taken + answer_delay) begin
         schedule_read(head.addr);
         void'(far_answers.pop_front());
-      end else if (head.write && far_lines.size() != 0 && wack_due < 0) begin
+      end else if (head.write && far_lines.size() != 0 && (wack_together ? phy_cycle >= head.taken + wack_hold : wack_due < 0)) begin
         line_t line;
         bit [CHANNELS-1:0] ok;
         int started;
@@ -389,8 +398,13 @@ module raim_port_tb;
           far_memory[head.addr] = line;
           writes_stored++;
         end
-        wack_due  = phy_cycle + 3;
-        wack_bits = ok;
+        if (wack_together) begin
+          wack_queue.push_back(ok);
+          wack_hold = 0;
+        end else begin
+          wack_due  = phy_cycle + 3;
+          wack_bits = ok;
+        end
         void'(far_answers.pop_front());
         void'(far_writes.pop_front());
       end
@@ -414,10 +428,19 @@ module raim_port_tb;
       end
     end
 
-    mem_wack_valid = phy_cycle + 1 == wack_due;
-    mem_wack_ok    = wack_bits;
-    if (phy_cycle + 1 == wack_due) begin
-      wack_due = -1;
+    if (wack_queue.size() != 0) begin
+      mem_wack_valid = 1'b1;
+      mem_wack_ok    = wack_queue.pop_front();
+    end else begin
+      mem_wack_valid = phy_cycle + 1 == wack_due;
+      mem_wack_ok    = wack_bits;
+      if (phy_cycle + 1 == wack_due) begin
+        wack_due = -1;
+      end
+    end
+    wack_run = mem_wack_valid ? wack_run + 1 : 0;
+    if (wack_run > wack_run_longest) begin
+      wack_run_longest = wack_run;
     end
 
     phy_rate = mem_rate;
@@ -1048,6 +1071,33 @@ module raim_port_tb;
     expect_all(results, GOOD_ONLY, "reads after the link reset");
   endtask
 
+  // Acknowledges in consecutive port cycles, as many as the far end's
+  // response limit leaves room for
+  task automatic test_wack_burst();
+    int burst_addrs [] = '{200, 201, 202, 203, 204, 205, 206, 207, 208, 209};
+    int tags [];
+    int results [];
+    tags = new[burst_addrs.size()];
+    wack_together = 1'b1;
+    wack_hold = 175;
+    foreach (burst_addrs[index]) begin
+      write_line(burst_addrs[index], tags[index]);
+    end
+    wait_idle("acknowledges in consecutive cycles");
+    wack_together = 1'b0;
+    foreach (tags[index]) begin
+      if (wack_results[tags[index]] != 1) begin
+        fail($sformatf("write of address %0d: acknowledge %0d", burst_addrs[index], wack_results[tags[index]]));
+      end
+    end
+    if (wack_run_longest < 6) begin
+      fail($sformatf("at most %0d acknowledges in consecutive cycles", wack_run_longest));
+    end
+    fetch(burst_addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after acknowledges in consecutive cycles");
+    $display("wack_burst: %0d acknowledges in consecutive port cycles", wack_run_longest);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1107,6 +1157,7 @@ module raim_port_tb;
       "slow":        test_slow();
       "core_reset":  test_core_reset();
       "link_reset":  test_link_reset();
+      "wack_burst":  test_wack_burst();
       default:       fail({"unknown test ", test});
     endcase
 

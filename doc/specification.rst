@@ -582,6 +582,30 @@ After that the entry is freed, ``STATUS.write_lost`` is set and the address
 is logged. A write stays in its pending-write entry until its good acknowledge
 has crossed back to the core.
 
+The acknowledges cross to the core in a FIFO of ``WACK_DEPTH`` entries with
+Gray pointers. It has no back-pressure, because the far end may send an
+acknowledge in every port cycle (interface specification, section 5.4), and
+the core side takes each entry in the cycle after it sees it. The link side
+counts an entry as full until the core side's read pointer has come back
+through its two-flop synchronizer, so the depth must cover that round trip.
+An entry is seen on the core side within two core edges of its write, taken
+at the third, and seen free on the link side two port edges later, 5.0 ns
+after its write at either rate. The fill that the link side sees at a write,
+with an acknowledge in every port cycle, is listed below, once with every
+synchronizer settling at its first edge and once with each of the two one
+cycle late.
+
+=====  ==========  =============  ========================
+Rate   Port cycle  Fill seen      Synchronizers late
+=====  ==========  =============  ========================
+Fast   1.25 ns     4              6
+Slow   1.67 ns     3              5
+=====  ==========  =============  ========================
+
+The fill seen must stay below the depth, which the Gray pointers need as a
+power of two, so ``WACK_DEPTH`` is 8. The assertion ``write_needs_room``
+checks the fill at every write.
+
 5.4 Decoder pipeline and latency
 --------------------------------
 

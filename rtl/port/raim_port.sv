@@ -85,7 +85,7 @@ module raim_port
 
   localparam int COMMAND_DEPTH = 4;
   localparam int BEAT_DEPTH    = 16;
-  localparam int WACK_DEPTH    = 4;
+  localparam int WACK_DEPTH    = 8;
   localparam int READ_TAGS     = 16;
   localparam int WRITE_TAGS    = 16;
   localparam int WORD_BITS     = CHANNELS * PAYLOAD_BITS;

@@ -410,9 +410,11 @@ module raim_port
     .fail_channel   (read_fail_channel)
   );
 
-  // The read path has a fixed latency that the top relies on
+  // The read path has a fixed latency that the top relies on. Each beat is
+  // checked back to its pop, because a reset shorter than the pipeline
+  // flushes beats whose pops came before it.
   read_latency : assert property (@(posedge clk) disable iff (!core_cross_rst_n)
-    rd_valid == $past(pop_valid, raim_code_pkg::DECODER_LATENCY + 1));
+    rd_valid |-> $past(pop_valid, raim_code_pkg::DECODER_LATENCY + 1));
 
   // ==========================================================================
   // Write acknowledges

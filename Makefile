@@ -114,7 +114,10 @@ REPAIR_CHECKS = \
   check-poison \
   check-port-poison \
   check-rate-link-reset-request \
-  check-rate-link-reset-mux
+  check-rate-link-reset-mux \
+  check-write-ack-burst \
+  check-core-reset-short \
+  check-link-reset-short
 .PHONY: check-repairs
 
 check-repairs: $(REPAIR_CHECKS)

@@ -5,7 +5,8 @@
 .PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift \
         check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review \
         check-order-head-reset check-poison check-port-poison \
-        check-rate-link-reset-request check-rate-link-reset-mux
+        check-rate-link-reset-request check-rate-link-reset-mux \
+        check-core-reset-short check-link-reset-short check-write-ack-burst
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -105,6 +106,12 @@ check-core-reset-write-ack:
 check-register-readback:
 	$(call check_case,check-register-readback,register_readback_tb,$(READBACK_FILES),REGISTER READBACK)
 
+check-core-reset-short:
+	$(call check_case,check-core-reset-short,core_reset_tb,$(CORE_RESET_FILES),CORE RESET,+case=short_core)
+
+check-link-reset-short:
+	$(call check_case,check-link-reset-short,core_reset_tb,$(CORE_RESET_FILES),CORE RESET,+case=short_link)
+
 # One test of the unit testbench, chosen by TEST
 TEST ?= credits
 
@@ -140,6 +147,10 @@ check-rate-link-reset-request:
 
 check-rate-link-reset-mux:
 	$(call check_case,check-rate-link-reset-mux,rate_link_reset_tb,$(LINK_RESET_FILES),RATE LINK RESET,+case=mux)
+
+# Acknowledges of consecutive port cycles
+check-write-ack-burst:
+	@$(MAKE) --no-print-directory check-unit-port TEST=wack_burst
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

@@ -134,7 +134,7 @@ ci-floorplan: ci-flow
 # command on each, and the project's own checks on the routed design. Every
 # part runs even when an earlier one fails. The target passes only when
 # every part passes and the command says SIGNOFF PASS at both levels.
-SIGNOFF_PARTS = signoff-raim_port signoff-raim_top check-flat-timing check-clock-insertion report-clock-duty \
+SIGNOFF_PARTS = signoff-raim_port signoff-raim_top check-top-slack check-link-timing check-flat-timing check-clock-insertion report-clock-duty \
                 signoff-scan-shift signoff-floorplan check-rate-switch check-rate-switch-netlist \
                 check-rate-switch-sdf check-reset-xstate check-read-latency check-read-latency-slow \
                 signoff-power-modes handoff
@@ -153,6 +153,16 @@ signoff: raim_top
 signoff-raim_port signoff-raim_top: signoff-%:
 	$(SIGNOFF) signoff/$*.toml --out build/signoff/$* $(SIGNOFF_FLAGS) > build/signoff_$*.log 2>&1; \
 	  tail -1 build/signoff_$*.log; grep -q '^SIGNOFF PASS' build/signoff_$*.log
+
+# The top's slack outside the link pins, from the sign-off run's own paths:
+# any failing endpoint that is not a link pin fails it, in every mode and
+# corner, so that the pending rows of the link pins waive nothing else.
+check-top-slack:
+	python3 scripts/check_top_slack.py build/signoff/raim_top
+
+# The link pins, timed flat in the sign-off timer
+check-link-timing:
+	@$(MAKE) --no-print-directory LEVEL=raim_top level-link-timing
 
 # Power in the slow and shift modes, from the workload with every port slow
 # and from random data shifted through the chains. Each partition run comes
@@ -506,6 +516,56 @@ level-floorplan-check: $(L)/$(CHECK_STAGE).odb
 	  -log $(L)/logs/floorplan_check.log scripts/check_floorplan.tcl > /dev/null \
 	  || { grep -E "^(Error|FAIL)" $(L)/logs/floorplan_check.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $(L)/logs/floorplan_check.log
+
+# ----------------------------------------------------------------------------
+# Link pins in the sign-off timer
+# ----------------------------------------------------------------------------
+
+# The sign-off command times the top's link pins against the ideal edge of
+# the memory clocks, because the partitions' views hide the link registers.
+# Here the block is timed flat in the command's own timer, on the netlists
+# and parasitics of its runs of both levels, so that every link pin counts
+# from the mean clock arrival at the link registers, in every mode at the
+# slow and fast corners, setup and hold alike.
+LINK_TIMER    = sta -exit -no_init -no_splash -threads 4
+LINK_SECONDS  = 1800
+LINK_SIGNOFF  = build/signoff
+LINK_DIR      = build/link_timing
+LINK_NETLISTS = $(LINK_SIGNOFF)/raim_top/layout/final.v $(LINK_SIGNOFF)/raim_port/layout/final.v
+LINK_SPEF_slow = SS
+LINK_SPEF_fast = FF
+link_spefs    = $(LINK_SIGNOFF)/raim_top/parasitics/$(LINK_SPEF_$(1)).spef \
+                $(foreach partition,$(PARTITIONS),$(partition)=$(LINK_SIGNOFF)/raim_port/parasitics/$(LINK_SPEF_$(1)).spef)
+LINK_RUNS     = $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
+
+# Sides of the link whose paths each mode times
+LINK_SIDES_fast  = input output
+LINK_SIDES_slow  = input output
+LINK_SIDES_shift = output
+
+# $(call link_run,mode,corner)
+define link_run
+$(LINK_DIR)/runs/link_timing_$(1)_$(2).row:
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@FLAT_TOP=$$(DESIGN) FLAT_PARTITIONS="$$(PARTITIONS)" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$(FLAT_LIBS_$(2))" \
+	  FLAT_NETLISTS="$$(LINK_NETLISTS)" FLAT_SPEFS="$$(call link_spefs,$(2))" \
+	  FLAT_SDC=constraints/$$(DESIGN).$(1).sdc FLAT_EXTRA_SDC="$$(FLAT_EXTRA_SDC_$$(LEVEL))" \
+	  FLAT_UNANNOTATED_LIMIT=$$(FLAT_UNANNOTATED_LIMIT) FLAT_PHYSICAL_ONLY="$$(PHYSICAL_ONLY_CELLS)" \
+	  LINK_TIMED_SIDES="$$(LINK_SIDES_$(1))" FLAT_REPORT=$$(basename $$@) \
+	  timeout $$(LINK_SECONDS) $$(LINK_TIMER) scripts/link_timing.tcl > $$(basename $$@).log 2>&1; \
+	  echo $$$$? > $$(basename $$@).rc
+endef
+
+$(foreach run,$(LINK_RUNS),$(eval $(call link_run,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run))))))
+
+LINK_ROWS  = $(foreach run,$(LINK_RUNS),$(LINK_DIR)/runs/link_timing_$(run).row)
+LINK_TITLE = Link pins of $(DESIGN), flat in the sign-off timer on the sign-off runs' parasitics: worst slack and failing endpoints (ps)
+.PHONY: level-link-timing $(LINK_ROWS)
+
+level-link-timing: FLAT_DIR = $(LINK_DIR)
+level-link-timing: $(LINK_ROWS)
+	$(call flat_table,link_timing,$(LINK_RUNS),mode|corner|input setup|failing|input hold|failing|output setup|failing|output hold|failing|result,$$mode|$$corner|-|-|-|-|-|-|-|-,3-10,$(LINK_DIR)/summary.txt,$(LINK_TITLE))
 
 endif
 

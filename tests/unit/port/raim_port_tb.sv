@@ -210,6 +210,14 @@ module raim_port_tb;
   int         wack_run = 0;
   int         wack_run_longest = 0;
 
+  // late_channel is late by late_min to late_max beats in each of the next
+  // late_answers answers, within the response limit
+  int         late_channel = 2;
+  int         late_min = 0;
+  int         late_max = 0;
+  int         late_answers = 0;
+  int         channel_free [CHANNELS] = '{0, 0, 0, 0, 0};
+
   fault_t     read_fault = FAULT_NONE;
   int         fault_channel = 0;
   int         fault_channel_2 = 1;
@@ -222,9 +230,10 @@ module raim_port_tb;
   int         tx_started = 0;
 
   // Sends one read answer with the configured skew and faults
-  task automatic schedule_read(input int addr);
+  task automatic schedule_read(input int addr, input int taken);
     line_t    line;
     int       base;
+    int       first [CHANNELS];
     logic [15:0] crc;
     logic [CHANNELS-1:0][FRAME_BEATS-1:0][15:0] frame_crc;
     int       symbol_beat;
@@ -255,9 +264,27 @@ module raim_port_tb;
       end
     end
 
+    // Each channel sends its lines in command order
     base = phy_cycle + 1;
     for (int channel = 0; channel < CHANNELS; channel++) begin
+      first[channel] = base + channel_skew[channel];
+      if (late_answers > 0 && channel == late_channel) begin
+        first[channel] = base + $urandom_range(late_max, late_min);
+      end
+      if (first[channel] < channel_free[channel]) begin
+        first[channel] = channel_free[channel];
+      end
+      if (late_answers > 0 && first[channel] >= taken + LINK_RESPONSE_MAX) begin
+        fail($sformatf("channel %0d answers %0d port cycles after its command", channel, first[channel] - taken));
+      end
+    end
+    if (late_answers > 0) begin
+      late_answers--;
+    end
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       if (!dead_channels[channel]) begin
+        channel_free[channel] = first[channel] + LINE_BEATS;
         for (int beat = 0; beat < LINE_BEATS; beat++) begin
           scheduled_t entry;
           logic [3:0] share;
@@ -270,7 +297,7 @@ module raim_port_tb;
           if (read_fault == FAULT_NO_START && channel == fault_channel && beat == 0) begin
             entry.start = 1'b0;
           end
-          far_schedule[CHANNELS * (base + channel_skew[channel] + beat) + channel] = entry;
+          far_schedule[CHANNELS * (first[channel] + beat) + channel] = entry;
         end
       end
     end
@@ -312,6 +339,7 @@ module raim_port_tb;
     tx_beat = -1;
     wack_due = -1;
     wack_queue.delete();
+    channel_free = '{0, 0, 0, 0, 0};
   endtask
 
   task automatic phy_step();
@@ -384,7 +412,7 @@ module raim_port_tb;
       command_t head;
       head = far_answers[0];
       if (!head.write && phy_cycle >= head.taken + answer_delay) begin
-        schedule_read(head.addr);
+        schedule_read(head.addr, head.taken);
         void'(far_answers.pop_front());
       end else if (head.write && far_lines.size() != 0 && (wack_together ? phy_cycle >= head.taken + wack_hold : wack_due < 0)) begin
         line_t line;
@@ -1145,6 +1173,113 @@ module raim_port_tb;
     $display("wack_burst: %0d acknowledges in consecutive port cycles", wack_run_longest);
   endtask
 
+  // Channel 2 is marked for one late answer, and after its mark is cleared it
+  // is more than a line late in every answer, so each of its line starts
+  // reaches the pop after the other channels have started later lines. Reads
+  // are spaced so that every first beat stays within the response limit.
+  task automatic test_late_rejoin();
+    int results [];
+    int result;
+    int retries;
+    int tags [6];
+    store_all();
+    late_channel = 2;
+    late_min = 40;
+    late_max = 100;
+    late_answers = 1;
+    fetch_until_done(addrs[0], result, retries);
+    if (retries != 1 || !CLEAN[result] || mark != 3'd2) begin
+      fail($sformatf("late answer: %0d retries, verdict %0d, mark %0d", retries, result, mark));
+    end
+    fetch('{addrs[1], addrs[2], addrs[3]}, results);
+    expect_all(results, CLEAN, "reads on time with channel 2 marked");
+    write_mark(7);
+
+    late_min = 60;
+    late_max = 120;
+    late_answers = 6;
+    foreach (tags[index]) begin
+      read_line(addrs[(index + 4) % 8], tags[index]);
+      core_cycles($urandom_range(30, 20));
+    end
+    wait_idle("reads with channel 2 late");
+    foreach (tags[index]) begin
+      if (!CLEAN[verdicts[tags[index]]] || uncorr_beats[tags[index]] != 0) begin
+        fail($sformatf("read %0d with channel 2 late: verdict %0d, %0d codewords uncorrectable", index,
+                       verdicts[tags[index]], uncorr_beats[tags[index]]));
+      end
+    end
+    if (mark != MARK_NONE) begin
+      fail($sformatf("channel %0d marked while channel 2 was late", mark));
+    end
+
+    // The late beats drain, and channel 2 rejoins in step
+    port_cycles(2 * LINK_RESPONSE_MAX);
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads with channel 2 in step again");
+    if (mark != MARK_NONE) begin
+      fail($sformatf("channel %0d marked after channel 2 rejoined", mark));
+    end
+  endtask
+
+  // Waits until channel 0 puts a line start on the receive pins
+  task automatic wait_rx_start();
+    int limit;
+    limit = 0;
+    do begin
+      @(posedge clk_mem_fast);
+      #0.2;
+      limit++;
+    end while (!(mem_rx_valid[0] && mem_rx_start[0]) && limit < 2000);
+    if (limit >= 2000) begin
+      fail("no line start on the receive pins");
+    end
+  endtask
+
+  // MARK moves from 1 to 2 while a clean line arrives, either directly or
+  // through 7 with the writes 7 core cycles apart. The last group has the
+  // marked channels at the edge of the skew window.
+  task automatic test_mark_move();
+    int groups [3] = '{36, 26, 16};
+    string names [3] = '{"direct", "through 7", "direct with skew"};
+    int tag;
+    int misses;
+    store_all();
+    foreach (groups[group]) begin
+      misses = 0;
+      if (group == 2) begin
+        channel_skew = '{0, SKEW_WINDOW, SKEW_WINDOW, 0, 0};
+      end
+      for (int line = 0; line < groups[group]; line++) begin
+        write_mark(1);
+        read_line(addrs[line % 8], tag);
+        wait_rx_start();
+        if (group == 1) begin
+          repeat ($urandom_range(6, 1)) @(posedge clk_mem_fast);
+          core_cycles(1);
+          write_mark(7);
+          core_cycles(4);
+        end else begin
+          repeat ($urandom_range(14, 1)) @(posedge clk_mem_fast);
+          core_cycles(1);
+        end
+        write_mark(2);
+        wait_idle("a read with the mark moving");
+        if (!CLEAN[verdicts[tag]] || uncorr_beats[tag] != 0) begin
+          misses++;
+        end
+      end
+      $display("mark_move: %s, %0d of %0d lines not clean", names[group], misses, groups[group]);
+      if (misses != 0) begin
+        fail($sformatf("mark moved %s: %0d of %0d lines not clean", names[group], misses, groups[group]));
+      end
+    end
+    channel_skew = '{0, 0, 0, 0, 0};
+    if (crc_events != 0) begin
+      fail($sformatf("%0d CRC events on a clean link", crc_events));
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1207,6 +1342,8 @@ module raim_port_tb;
       "link_reset":  test_link_reset();
       "poison":      test_poison();
       "wack_burst":  test_wack_burst();
+      "late_rejoin": test_late_rejoin();
+      "mark_move":   test_mark_move();
       default:       fail({"unknown test ", test});
     endcase
 

@@ -6,7 +6,8 @@
         check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review \
         check-order-head-reset check-poison check-port-poison \
         check-rate-link-reset-request check-rate-link-reset-mux \
-        check-core-reset-short check-link-reset-short check-write-ack-burst
+        check-core-reset-short check-link-reset-short check-write-ack-burst \
+        check-late-rejoin check-mark-move
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -118,12 +119,14 @@ TEST ?= credits
 check-unit-top:
 	$(call check_sim,check-unit-top-$(TEST),raim_top_unit_tb,$(UNIT_TOP_FILES),BENCH,+test=$(TEST),test -n "$(UNIT_TOP_FILES)" || { echo "no sources in $(UNIT_TOP_LIST)"; false; })
 
-# One test of the partition's unit testbench, chosen by TEST
+# One test of the partition's unit testbench, chosen by TEST. UNIT_PORT_DEPTH
+# sets the bench's ALIGN_DEPTH, and its default stands when it is empty.
 UNIT_PORT_LIST  = tests/unit/port/raim_port_tb.f
 UNIT_PORT_FILES = $(shell sed -e '/^[[:space:]]*\/\//d' $(UNIT_PORT_LIST) 2> /dev/null)
+UNIT_PORT_DEPTH ?=
 
 check-unit-port:
-	$(call check_sim,check-unit-port-$(TEST),raim_port_tb,$(UNIT_PORT_FILES),BENCH,+test=$(TEST),test -n "$(UNIT_PORT_FILES)" || { echo "no sources in $(UNIT_PORT_LIST)"; false; })
+	$(call check_sim,check-unit-port-$(TEST),raim_port_tb,$(UNIT_PORT_FILES),BENCH,+test=$(TEST) $(if $(UNIT_PORT_DEPTH),-GALIGN_DEPTH=$(UNIT_PORT_DEPTH)),test -n "$(UNIT_PORT_FILES)" || { echo "no sources in $(UNIT_PORT_LIST)"; false; })
 
 # ----------------------------------------------------------------------------
 # Repairs after release 1.3.2
@@ -151,6 +154,14 @@ check-rate-link-reset-mux:
 # Acknowledges of consecutive port cycles
 check-write-ack-burst:
 	@$(MAKE) --no-print-directory check-unit-port TEST=wack_burst
+
+# A late channel rejoining after its mark is cleared, at depth 8
+check-late-rejoin:
+	@$(MAKE) --no-print-directory check-unit-port TEST=late_rejoin UNIT_PORT_DEPTH=8
+
+# The mark moving from channel 1 to 2 while a line arrives
+check-mark-move:
+	@$(MAKE) --no-print-directory check-unit-port TEST=mark_move
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

@@ -1053,6 +1053,10 @@ module raim_port_tb;
     if (retries != 1 || !CLEAN[result] || mark != 3'd0) begin
       fail($sformatf("slow rate, dead channel: %0d retries, verdict %0d, mark %0d", retries, result, mark));
     end
+
+    // A channel that comes back within the response limit of the answers it
+    // skipped is taken for a late one, so it stays dead past that limit
+    port_cycles(LINK_RESPONSE_MAX);
     dead_channels = '0;
     channel_skew = '{0, 0, 0, 0, 0};
     write_mark(7);

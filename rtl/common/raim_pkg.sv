@@ -60,4 +60,9 @@ package raim_pkg;
   localparam int LINK_RESPONSE_MAX = 192;
   localparam int LINK_QUIET_CYCLES = 256;
 
+  // Answer number of a line start, counted modulo 16 on the link side. A
+  // channel's lag stays below 16, so a start is never an even 16 answers
+  // away from the line it is compared with.
+  localparam int ANSWER_BITS = 4;
+
 endpackage

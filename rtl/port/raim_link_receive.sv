@@ -23,6 +23,7 @@ module raim_link_receive
   output logic [CHANNELS-1:0]          beat_seen,
   output logic [CHANNELS-1:0]          beat_valid,
   output logic [CHANNELS-1:0]          beat_leading,
+  output logic [CHANNELS-1:0][ANSWER_BITS-1:0] beat_answer,
   output logic [CHANNELS-1:0][3:0]     beat_position,
   output logic [CHANNELS-1:0][BEAT_BITS-1:0] beat_data,
 
@@ -86,24 +87,33 @@ module raim_link_receive
   logic [CHANNELS-1:0]               owes_dropped_next;
   logic [IDLE_BITS-1:0]              idle_cycles;
   logic                              lags_stale;
+  logic [ANSWER_BITS-1:0]            answers_begun;
+  logic [CHANNELS-1:0][IDLE_BITS-1:0] silent_cycles;
+  logic [CHANNELS-1:0]               lost;
+  logic [CHANNELS-1:0]               stray;
+  logic [CHANNELS-1:0]               straying;
+  logic [CHANNELS-1:0]               skipped;
 
   assign answer_start = |leading;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_answer
     assign line_start[channel]    = rx_valid[channel] && rx_start[channel];
-    assign owing[channel]         = owes_answer[channel] && !lags_stale;
-    assign leading[channel]       = line_start[channel] && !owing[channel];
+    assign owing[channel]         = owes_answer[channel] && !lags_stale && !lost[channel];
+    assign leading[channel]       = line_start[channel] && !owing[channel] && !lost[channel];
     assign start_dropped[channel] = owing[channel] ? owes_dropped[channel] : drop_new_line;
   end
 
   // A channel that owes a dropped answer drops every line it owes, which at
   // worst drops a line that was kept on the others. The channel then counts
-  // as late and the line is retried.
+  // as late and the line is retried. A run of beats outside a line is a line
+  // whose start was lost, so it pays a lag like a start.
+  assign skipped = stray & ~straying;
+
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       lag_kept[channel] = owing[channel] ? lag[channel] : '0;
-      paid[channel]     = line_start[channel] && owing[channel];
-      counted[channel]  = answer_start && !leading[channel];
+      counted[channel]  = answer_start && !leading[channel] && !lost[channel];
+      paid[channel]     = (line_start[channel] && owing[channel]) || (skipped[channel] && (owing[channel] || counted[channel]));
 
       case ({paid[channel], counted[channel]})
         2'b10: begin
@@ -117,7 +127,7 @@ module raim_link_receive
         end
       endcase
 
-      owes_answer_next[channel]  = counted[channel] || (paid[channel] ? lag_kept[channel] > LAG_BITS'(1) : lag_kept[channel] != '0);
+      owes_answer_next[channel]  = lag_next[channel] != '0;
       owes_dropped_next[channel] = owes_answer_next[channel]
                                 && (drop_all || (counted[channel] && drop_new_line) || (owing[channel] && owes_dropped[channel]));
     end
@@ -135,6 +145,45 @@ module raim_link_receive
       owes_dropped <= owes_dropped_next;
       owes_answer  <= owes_answer_next;
     end
+  end
+
+  // Lost channels
+  // A channel that owes answers and starts no line for the response limit
+  // has skipped them, so its debts are dropped and it owes nothing new. Its
+  // next start joins the newest answer and opens none.
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_lost
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        silent_cycles[channel] <= '0;
+        lost[channel]          <= 1'b0;
+      end else begin
+        if (!owing[channel] || line_start[channel] || skipped[channel]) begin
+          silent_cycles[channel] <= '0;
+        end else begin
+          silent_cycles[channel] <= silent_cycles[channel] + 1'b1;
+        end
+        if (lost[channel]) begin
+          lost[channel] <= !line_start[channel] && !lags_stale;
+        end else begin
+          lost[channel] <= owing[channel] && !line_start[channel] && silent_cycles[channel] == IDLE_BITS'(LINK_RESPONSE_MAX);
+        end
+      end
+    end
+  end
+
+  // Answer numbers
+  // A leading start opens the answer after the last one begun, and a start
+  // that pays a lag belongs to the oldest answer that its channel owes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answers_begun <= '0;
+    end else if (answer_start) begin
+      answers_begun <= answers_begun + 1'b1;
+    end
+  end
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_number
+    assign beat_answer[channel] = answers_begun + ANSWER_BITS'(!lost[channel] || answer_start) - ANSWER_BITS'(lag_kept[channel]);
   end
 
   // Every channel delivers its line within the far end's response limit, so
@@ -165,6 +214,7 @@ module raim_link_receive
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     assign line_beat[channel]     = rx_valid[channel] && (rx_start[channel] || in_line[channel]);
+    assign stray[channel]         = rx_valid[channel] && !rx_start[channel] && !in_line[channel];
     assign beat_dropped[channel]  = drop_all || (rx_start[channel] ? start_dropped[channel] : dropping[channel]);
     assign beat_valid[channel]    = line_beat[channel] && !beat_dropped[channel];
     assign beat_leading[channel]  = leading[channel];
@@ -184,6 +234,15 @@ module raim_link_receive
         dropping[channel] <= beat_dropped[channel];
       end else if (drop_all) begin
         dropping[channel] <= 1'b1;
+      end
+    end
+
+    // Runs of beats outside a line
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        straying[channel] <= 1'b0;
+      end else if (rx_valid[channel]) begin
+        straying[channel] <= stray[channel];
       end
     end
   end

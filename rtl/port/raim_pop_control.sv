@@ -15,6 +15,7 @@ module raim_pop_control
   input  logic [CHANNELS-1:0]                     near_full,
   input  logic [CHANNELS-1:0]                     head_start,
   input  logic [CHANNELS-1:0]                     head_leading,
+  input  logic [CHANNELS-1:0][ANSWER_BITS-1:0]    head_answer,
   input  logic [CHANNELS-1:0]                     head_fail,
   input  logic [CHANNELS-1:0][PAYLOAD_BITS-1:0]   head_payload,
   output logic [CHANNELS-1:0]                     take,
@@ -49,7 +50,10 @@ module raim_pop_control
   logic [CHANNELS-1:0] ready;
   logic [CHANNELS-1:0] misframed;
   logic [CHANNELS-1:0] missing;
+  logic [CHANNELS-1:0] starting;
+  logic [CHANNELS-1:0] same_answer;
   logic [CHANNELS-1:0] joining;
+  logic [CHANNELS-1:0] stale;
   logic [CHANNELS-1:0] awaited;
 
   assign expect_start = beat == 4'd0;
@@ -62,8 +66,22 @@ module raim_pop_control
     assign ready[channel]     = required[channel] && avail[channel] && head_start[channel] == expect_start;
     assign misframed[channel] = required[channel] && avail[channel] && head_start[channel] != expect_start;
     assign missing[channel]   = required[channel] && !avail[channel];
-    assign joining[channel]   = realign[channel] && avail[channel] && head_start[channel] && expect_start;
+    assign starting[channel]  = realign[channel] && avail[channel] && head_start[channel] && expect_start;
+    assign joining[channel]   = starting[channel] && (same_answer[channel] || (head_leading[channel] && !(|ready)));
+    assign stale[channel]     = starting[channel] && |ready && !same_answer[channel] && !head_leading[channel];
     assign awaited[channel]   = realign[channel] && expect_start && !joining[channel];
+  end
+
+  // Answer of each head against the ready channels
+  always_comb begin
+    same_answer = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int other = 0; other < CHANNELS; other++) begin
+        if (ready[other] && head_answer[other] == head_answer[channel]) begin
+          same_answer[channel] = 1'b1;
+        end
+      end
+    end
   end
 
   // ==========================================================================
@@ -74,10 +92,12 @@ module raim_pop_control
   // nears overflow. Then the missing channels are late, and the beat pops
   // without them. A channel being realigned is waited for at a line start in
   // the same way, but is never late.
-  // A channel being realigned frames a line only with a start that began an
-  // answer on the link. A channel whose mark was just cleared can hold the
-  // start of a late line whose codewords have already popped, and that line
-  // must not pop a second time on its own.
+  // A channel being realigned joins a pop only with a start of the answer
+  // that the ready channels pop, and frames one alone only with a start that
+  // began an answer on the link. A channel more than a line late holds starts
+  // of answers whose lines have already popped without it. Such a start is
+  // dropped, because it would pair its beats with a later line or pop its
+  // own line a second time.
   logic [CHANNELS-1:0] framing;
   logic                pressure;
   logic                fire;
@@ -85,7 +105,7 @@ module raim_pop_control
   logic [CHANNELS-1:0] deliver;
   logic [CHANNELS-1:0] discard;
 
-  assign framing  = ready | (joining & head_leading);
+  assign framing  = ready | joining;
   assign pressure = |(framing & near_full);
   assign fire     = |framing && (!(|missing) || pressure) && (!(|awaited) || pressure);
   assign late_now = misframed | (missing & {CHANNELS{pressure}});
@@ -93,9 +113,10 @@ module raim_pop_control
 
   // A marked channel is popped with each codeword if it has a beat. A
   // channel being realigned drops all but a line start, and holds that
-  // start for the next line unless it would overflow.
+  // start for the next line unless it is stale or would overflow.
   assign discard = (marked & avail & near_full)
-                 | (realign & avail & (~head_start | near_full));
+                 | (realign & avail & (~head_start | near_full))
+                 | stale;
   assign take    = deliver | (marked & avail & {CHANNELS{fire}}) | discard;
 
   // ==========================================================================

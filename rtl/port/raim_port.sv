@@ -230,11 +230,13 @@ module raim_port
   logic [CHANNELS-1:0]                 beat_seen;
   logic [CHANNELS-1:0]                 beat_valid;
   logic [CHANNELS-1:0]                 beat_leading;
+  logic [CHANNELS-1:0][ANSWER_BITS-1:0] beat_answer;
   logic [CHANNELS-1:0][3:0]            beat_position;
   logic [CHANNELS-1:0][BEAT_BITS-1:0]  beat_data;
   logic [CHANNELS-1:0]                 checked_valid;
   logic [CHANNELS-1:0]                 checked_start;
   logic [CHANNELS-1:0]                 checked_leading;
+  logic [CHANNELS-1:0][ANSWER_BITS-1:0] checked_answer;
   logic [CHANNELS-1:0]                 checked_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] checked_payload;
 
@@ -251,6 +253,7 @@ module raim_port
     .beat_seen      (beat_seen),
     .beat_valid     (beat_valid),
     .beat_leading   (beat_leading),
+    .beat_answer    (beat_answer),
     .beat_position  (beat_position),
     .beat_data      (beat_data),
     .answer_start   (answer_start),
@@ -268,6 +271,7 @@ module raim_port
   logic [CHANNELS-1:0]                   head_near_full;
   logic [CHANNELS-1:0]                   head_start;
   logic [CHANNELS-1:0]                   head_leading;
+  logic [CHANNELS-1:0][ANSWER_BITS-1:0]  head_answer;
   logic [CHANNELS-1:0]                   head_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] head_payload;
   logic [CHANNELS-1:0]                   head_take;
@@ -281,10 +285,12 @@ module raim_port
       .in_valid      (beat_valid[channel]),
       .in_position   (beat_position[channel]),
       .in_leading    (beat_leading[channel]),
+      .in_answer     (beat_answer[channel]),
       .in_beat       (beat_data[channel]),
       .out_valid     (checked_valid[channel]),
       .out_start     (checked_start[channel]),
       .out_leading   (checked_leading[channel]),
+      .out_answer    (checked_answer[channel]),
       .out_fail      (checked_fail[channel]),
       .out_payload   (checked_payload[channel])
     );
@@ -298,6 +304,7 @@ module raim_port
       .write         (checked_valid[channel]),
       .write_start   (checked_start[channel]),
       .write_leading (checked_leading[channel]),
+      .write_answer  (checked_answer[channel]),
       .write_fail    (checked_fail[channel]),
       .write_payload (checked_payload[channel]),
       .clk           (clk),
@@ -307,6 +314,7 @@ module raim_port
       .near_full     (head_near_full[channel]),
       .head_start    (head_start[channel]),
       .head_leading  (head_leading[channel]),
+      .head_answer   (head_answer[channel]),
       .head_fail     (head_fail[channel]),
       .head_payload  (head_payload[channel])
     );
@@ -339,6 +347,7 @@ module raim_port
     .near_full    (head_near_full),
     .head_start   (head_start),
     .head_leading (head_leading),
+    .head_answer  (head_answer),
     .head_fail    (head_fail),
     .head_payload (head_payload),
     .take         (head_take),

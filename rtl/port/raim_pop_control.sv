@@ -63,9 +63,9 @@ module raim_pop_control
     assign marked[channel]    = mark == 3'(channel);
     assign required[channel]  = aligned[channel] && !marked[channel];
     assign realign[channel]   = !aligned[channel] && !marked[channel];
-    assign ready[channel]     = required[channel] && avail[channel] && head_start[channel] == expect_start;
+    assign ready[channel]     = aligned[channel] && avail[channel] && head_start[channel] == expect_start;
     assign misframed[channel] = required[channel] && avail[channel] && head_start[channel] != expect_start;
-    assign missing[channel]   = required[channel] && !avail[channel];
+    assign missing[channel]   = aligned[channel] && !avail[channel];
     assign starting[channel]  = realign[channel] && avail[channel] && head_start[channel] && expect_start;
     assign joining[channel]   = starting[channel] && (same_answer[channel] || (head_leading[channel] && !(|ready)));
     assign stale[channel]     = starting[channel] && |ready && !same_answer[channel] && !head_leading[channel];
@@ -90,8 +90,10 @@ module raim_pop_control
 
   // A missing channel is waited for until a channel that holds the beat
   // nears overflow. Then the missing channels are late, and the beat pops
-  // without them. A channel being realigned is waited for at a line start in
-  // the same way, but is never late.
+  // without them. A marked channel that is still aligned is waited for in
+  // the same way, so that it stays in step for the moment its mark moves,
+  // and it leaves alignment instead of being late. A channel being realigned
+  // is waited for at a line start, but is never late.
   // A channel being realigned joins a pop only with a start of the answer
   // that the ready channels pop, and frames one alone only with a start that
   // began an answer on the link. A channel more than a line late holds starts
@@ -104,11 +106,12 @@ module raim_pop_control
   logic [CHANNELS-1:0] late_now;
   logic [CHANNELS-1:0] deliver;
   logic [CHANNELS-1:0] discard;
+  logic [CHANNELS-1:0] slipped;
 
-  assign framing  = ready | joining;
+  assign framing  = (ready & ~marked) | joining;
   assign pressure = |(framing & near_full);
   assign fire     = |framing && (!(|missing) || pressure) && (!(|awaited) || pressure);
-  assign late_now = misframed | (missing & {CHANNELS{pressure}});
+  assign late_now = misframed | (missing & ~marked & {CHANNELS{pressure}});
   assign deliver  = (ready | joining) & {CHANNELS{fire}};
 
   // A marked channel is popped with each codeword if it has a beat. A
@@ -119,6 +122,10 @@ module raim_pop_control
                  | stale;
   assign take    = deliver | (marked & avail & {CHANNELS{fire}}) | discard;
 
+  // A marked channel falls out of step when a codeword pops without its beat
+  // or its head is dropped
+  assign slipped = marked & aligned & ((~ready & {CHANNELS{fire}}) | (avail & near_full & ~{CHANNELS{fire}}));
+
   // ==========================================================================
   // Erasure of the popped codeword
   // ==========================================================================
@@ -127,7 +134,7 @@ module raim_pop_control
   logic [2:0]          erased;
   logic [2:0]          absent_count;
 
-  assign absent = ~deliver;
+  assign absent = ~deliver | marked;
 
   always_comb begin
     erased = MARK_NONE;
@@ -161,7 +168,7 @@ module raim_pop_control
       if (fire) begin
         beat <= beat + 1'b1;
       end
-      aligned      <= (aligned | (deliver & joining)) & ~late_now & ~marked;
+      aligned      <= (aligned | (deliver & joining)) & ~late_now & ~slipped;
       late_pending <= (late_pending || |late_now) && !fire;
     end
   end

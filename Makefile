@@ -117,7 +117,9 @@ REPAIR_CHECKS = \
   check-rate-link-reset-mux \
   check-write-ack-burst \
   check-core-reset-short \
-  check-link-reset-short
+  check-link-reset-short \
+  check-late-rejoin \
+  check-mark-move
 .PHONY: check-repairs
 
 check-repairs: $(REPAIR_CHECKS)

@@ -173,9 +173,13 @@ The faults, their fixes and the runs that cover them are listed below.
      - high
      - A late channel stayed misaligned after software cleared its mark, and
        every later line failed to decode.
-     - After a mark is cleared the channel stays erased until its alignment
-       buffer has been realigned on a line start.
-     - Testbench run ``channels``
+     - A marked channel stays in use while it stays in step. One that falls
+       out of step stays erased after its mark is cleared until it realigns
+       on a line start. Every line start carries the number of its answer,
+       and a realigning channel joins only the answer that its start belongs
+       to. Starts of older answers are dropped.
+     - Testbench run ``channels``, ``make check-late-rejoin`` and ``make
+       check-mark-move``
 
 3. Release 1.3 change
 =====================

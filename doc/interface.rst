@@ -399,11 +399,13 @@ Register written                       Effect
 
 A read that follows a write therefore returns the write's effect on
 ``MARK_p`` and on the busy bits of ``RATE_STATUS``. A line that arrives while
-``MARK_p`` changes may be read again. That repeat counts in ``RETRY_COUNT_p``
-and does not use up ``RETRY_LIMIT``. The counters, ``STATUS`` and
-``ERROR_ADDR`` change for a read line at the latest at the edge that puts
-its first beat on ``host_rdp_*``, so a read whose request rises after that
-beat returns them.
+``MARK_p`` changes is decoded with the mark in use for each codeword. It is
+read again only when the mark moves to another channel from one that has
+stopped sending in step (dead, or late beyond the skew window), and that
+repeat counts against ``RETRY_LIMIT`` like any other. The counters,
+``STATUS`` and ``ERROR_ADDR`` change for a read line at the latest at the
+edge that puts its first beat on ``host_rdp_*``, so a read whose request
+rises after that beat returns them.
 
 7. Scan
 =======

@@ -71,9 +71,11 @@ the mark itself on a CRC failure of an unmarked channel, or on a failing write
 acknowledge, while no mark is set and ``cfg_hold_mark`` is low. When several
 unmarked channels fail in the same cycle, the lowest-numbered one is marked. A
 one-cycle ``cfg_mark_write`` sets ``mark`` to ``cfg_mark`` (7 clears it).
-After a mark is cleared the channel stays erased until its alignment buffer
-has been realigned on a line start. ``crc_event`` pulses once for each frame
-that fails CRC on any channel.
+A marked channel stays in use while its beats arrive in step. After the mark
+of a channel that has fallen out of step is cleared, the channel stays erased
+until its alignment buffer has been realigned on a line start of its own
+answer. ``crc_event`` pulses once for each frame that fails CRC on any
+channel.
 
 6. Link state
 =============

@@ -525,8 +525,10 @@ Port-clock mux        all three sources    section 3.1
 
 A pop takes one beat of every channel together, with its line framing from the
 unmarked channels. It happens as soon as every unmarked channel holds the
-beat. A marked channel's entry is popped if present, and its symbols are fed
-as erasures either way. A channel that delivers no beat enters the decoder as
+beat. The marked channel is waited for in the same way while it is in step,
+and it leaves step, without counting as late, when a beat pops without it. A
+marked channel's entry is popped if present, and its symbols are fed as
+erasures either way. A channel that delivers no beat enters the decoder as
 zeros. An unmarked channel that has not delivered the beat within the skew
 window, or whose buffer would overflow, counts as a CRC failure on that
 channel. It is marked and the line is retried, so a dead or late channel never
@@ -561,17 +563,23 @@ five beats of a codeword in the same port cycle, and a channel that is one
 beat late is marked and the line retried. A design that must absorb skew is
 built with depth 6 or 8, at about 500 more cells for each step of two.
 
-The link side pairs answers with reads by counting line starts per channel.
-Each channel keeps the number of answers that it has not started yet. A line
-start on a channel that owes no answer begins a new answer, and a start on a
-channel that owes answers belongs to the oldest of them, so a channel that is
-late by more than a line still joins the right answer. A count left by a
-channel that stopped clears after 192 port cycles without a line start.
+The link side pairs answers with reads by counting line starts per channel,
+and each line start carries the number of its answer, modulo 16, into the
+alignment buffer. Each channel keeps the number of answers that it has not
+started yet. A line start on a channel that owes no answer begins a new
+answer, and a start on a channel that owes answers belongs to the oldest of
+them, so a channel that is late by more than a line still joins the right
+answer. A run of beats outside a line counts as the start that it lost. A
+channel that owes answers and starts no line for 192 port cycles has skipped
+them, so its count clears and its next start belongs to the newest answer.
 
-A channel whose mark is cleared while it is misaligned is fed as erasures
-until it rejoins on a line start. It joins pops that the aligned channels
-start, and it may lead a pop only with a line start that began an answer, so
-a stale start cannot make a line out of nothing.
+A channel whose mark is cleared while it is out of step is fed as erasures
+until it rejoins on a line start. It joins a pop only with a start of the
+answer that the aligned channels pop, and a start of an older answer is
+dropped. It may lead a pop only with a line start that began an answer, so a
+stale start cannot make a line out of nothing. A channel that resumes within
+192 port cycles of the answers that it skipped looks the same as one that is
+late by as many lines, so it stays erased until its count clears.
 
 5.3 Marks and retries
 ---------------------
@@ -585,8 +593,9 @@ and a retry is waived only if the failing channel was erased in all four beats
 of the failing frame. A failure on a second channel while one is marked is
 retried, and when ``RETRY_LIMIT`` repeats have failed the line is returned as
 uncorrectable. A line is released to the host only after all its frames have
-passed CRC or have been rebuilt. After software clears a mark, the channel
-stays erased until its alignment buffer has been realigned on a line start.
+passed CRC or have been rebuilt. After software clears the mark of a channel
+that has fallen out of step, the channel stays erased until its alignment
+buffer has been realigned on a line start.
 
 Writes are checked by the far end, which returns one acknowledge per write
 line in order, with a CRC verdict for each channel. An acknowledge counts as

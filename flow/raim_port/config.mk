@@ -26,6 +26,10 @@ CORE_ASPECT      = 2.0
 CORE_MARGIN      = 1.08
 MACRO_HALO       = 2.16 2.16
 
+# Die width and height fixed at RTL freeze, from the core at 62% of the
+# cells then measured (4,551 um2 and the scan flops' 635 um2)
+FROZEN_DIE       = 131.328 66.960
+
 # North pins keep clear of the SRAMs that stand over the partition at the
 # top: the write-merge SRAM (16.72 um) at the west end and the read-return
 # pair (8.36 um) at the east end, each with its halo and buffer room.

@@ -42,6 +42,13 @@ set core_width  [expr {$core_area / $core_height}]
 # copy of the partition sits on the top's tracks.
 set die_width  [snap_up [expr {$core_width + 2 * $margin}] $::env(TRACK_STEP_X)]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# Once the outline is frozen, the die keeps its size and later RTL changes
+# fill the core further, because the top's floorplan is built around it.
+if {$::env(FROZEN_DIE) ne ""} {
+  lassign $::env(FROZEN_DIE) die_width die_height
+  set core_height [expr {$die_height - 2 * $margin}]
+}
 set core_width [expr {$die_width - 2 * $margin}]
 
 set die  [list 0 0 $die_width $die_height]
@@ -58,6 +65,7 @@ puts $report [format "%-34s %12d"   "flops swapped for scan flops"  $flops]
 puts $report [format "%-34s %12.1f" "scan flop area added (um2)"    $scan_area]
 puts $report [format "%-34s %12.1f" "utilization target (%)"        $utilization]
 puts $report [format "%-34s %12.1f" "core area needed (um2)"        $core_area]
+puts $report [format "%-34s %12s"   "die frozen at (um)"            [expr {$::env(FROZEN_DIE) eq "" ? "-" : [join $::env(FROZEN_DIE) " x "]}]]
 puts $report [format "%-34s %12.3f" "core width (um)"               $core_width]
 puts $report [format "%-34s %12.3f" "core height (um)"              $core_height]
 puts $report [format "%-34s %12.3f" "die width (um)"                $die_width]

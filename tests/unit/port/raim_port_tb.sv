@@ -1284,6 +1284,117 @@ module raim_port_tb;
     end
   endtask
 
+  // Channel c arrives beyond the window, which marks it and takes it out of
+  // step, and is back in step with its mark still set
+  task automatic take_out_of_step(input int channel, input int addr);
+    int result;
+    int retries;
+    channel_skew[channel] = SKEW_WINDOW + 4;
+    fetch_until_done(addr, result, retries);
+    if (retries != 1 || !CLEAN[result] || mark != 3'(channel)) begin
+      fail($sformatf("channel %0d beyond the window, so in step before: %0d retries, verdict %0d, mark %0d", channel,
+                     retries, result, mark));
+    end
+    channel_skew[channel] = 0;
+  endtask
+
+  task automatic expect_rejoin(input int tag, input string what);
+    if (verdicts[tag] != int'(LINE_GOOD) || uncorr_beats[tag] != 0 || mark != MARK_NONE) begin
+      fail($sformatf("%s: verdict %0d, %0d codewords uncorrectable, mark %0d", what, verdicts[tag], uncorr_beats[tag],
+                     mark));
+    end
+  endtask
+
+  // Each channel rejoins with its line start one beat behind the channels
+  // that began the answer, while the next channel is still two beats out.
+  // The start waits for the pop and must not be dropped as stale.
+  task automatic test_rejoin_skew();
+    int results [];
+    int tag;
+    store_all();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      take_out_of_step(channel, addrs[channel]);
+      channel_skew[channel] = 1;
+      channel_skew[(channel + 1) % CHANNELS] = SKEW_WINDOW;
+      write_mark(7);
+      read_line(addrs[channel + 1], tag);
+      wait_idle("a read with a channel rejoining");
+      expect_rejoin(tag, $sformatf("channel %0d rejoining one beat behind", channel));
+      channel_skew = '{0, 0, 0, 0, 0};
+    end
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after the channels rejoined");
+  endtask
+
+  // Each channel rejoins six times, three answers apart, so that every bit
+  // of the answer number is seen both low and high at a rejoin
+  task automatic test_rejoin_number();
+    int results [];
+    int tag;
+    store_all();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int round = 0; round < 6; round++) begin
+        take_out_of_step(channel, addrs[round]);
+        write_mark(7);
+        read_line(addrs[round + 1], tag);
+        wait_idle("a read with a channel rejoining");
+        expect_rejoin(tag, $sformatf("channel %0d rejoining, round %0d", channel, round));
+      end
+      take_out_of_step(channel, addrs[7]);
+      write_mark(7);
+    end
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after the channels rejoined");
+  endtask
+
+  // A three-cycle link reset 0.3 ns after the mux select has moved to the
+  // slow clock. The select must stay there until the slow enable is up, and
+  // the port must come back at the fast rate with its traffic intact.
+  task automatic test_switch_reset();
+    int results [];
+    int limit;
+    realtime reset_at;
+    realtime select_back;
+    store_all();
+    rate_set = 1'b1;
+    rate_value = 1'b1;
+    core_cycles(1);
+    rate_set = 1'b0;
+    wait (dut.u_port_clock_mux.select_slow === 1'b1);
+    #0.3;
+    if (dut.u_port_clock_mux.u_slow_gate.B !== 1'b0) begin
+      fail("slow enable already up when the link reset came");
+    end
+    rst_mem_n = 1'b0;
+    reset_at = $realtime;
+
+    // Select held through the switch
+    fork
+      begin
+        wait (dut.u_port_clock_mux.select_slow === 1'b0);
+        select_back = $realtime - reset_at;
+        if (dut.u_port_clock_mux.u_slow_gate.B !== 1'b1 || dut.u_port_clock_mux.u_fast_gate.B !== 1'b0) begin
+          fail($sformatf("mux select left the slow clock %0.3f ns into the reset, before the switch had finished",
+                         select_back));
+        end
+      end
+    join_none
+    core_cycles(3);
+    rst_mem_n = 1'b1;
+    limit = 0;
+    while (!req_ready && limit < 5000) begin
+      core_cycles(1);
+      limit++;
+    end
+    $display("switch_reset: select back to fast %0.3f ns after the reset, port ready %0d core cycles after release",
+             select_back, limit);
+    if (rate_now || mem_rate) begin
+      fail($sformatf("port back at rate %0d, mem_rate %0d, after a reset in mid-switch", rate_now, mem_rate));
+    end
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after a link reset in mid-switch");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1334,21 +1445,24 @@ module raim_port_tb;
     reset_done = 1'b1;
 
     case (test)
-      "basic":       test_basic();
-      "skew":        test_skew();
-      "symbol":      test_symbol();
-      "crc":         test_crc();
-      "dead":        test_dead();
-      "late_line":   test_late_line();
-      "write_fault": test_write_fault();
-      "slow":        test_slow();
-      "core_reset":  test_core_reset();
-      "link_reset":  test_link_reset();
-      "poison":      test_poison();
-      "wack_burst":  test_wack_burst();
-      "late_rejoin": test_late_rejoin();
-      "mark_move":   test_mark_move();
-      default:       fail({"unknown test ", test});
+      "basic":         test_basic();
+      "skew":          test_skew();
+      "symbol":        test_symbol();
+      "crc":           test_crc();
+      "dead":          test_dead();
+      "late_line":     test_late_line();
+      "write_fault":   test_write_fault();
+      "slow":          test_slow();
+      "core_reset":    test_core_reset();
+      "link_reset":    test_link_reset();
+      "poison":        test_poison();
+      "wack_burst":    test_wack_burst();
+      "late_rejoin":   test_late_rejoin();
+      "mark_move":     test_mark_move();
+      "rejoin_skew":   test_rejoin_skew();
+      "rejoin_number": test_rejoin_number();
+      "switch_reset":  test_switch_reset();
+      default:         fail({"unknown test ", test});
     endcase
 
     $display("%s: %0d good, %0d corrected, %0d uncorrectable, %0d retry, %0d CRC events, %0d reads answered",

@@ -7,7 +7,8 @@
         check-order-head-reset check-poison check-port-poison \
         check-rate-link-reset-request check-rate-link-reset-mux \
         check-core-reset-short check-link-reset-short check-write-ack-burst \
-        check-late-rejoin check-mark-move
+        check-late-rejoin check-mark-move \
+        check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -165,6 +166,26 @@ check-mark-move:
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback
+
+# ----------------------------------------------------------------------------
+# Mutants left by the sign-off check
+# ----------------------------------------------------------------------------
+
+# Link reset of three cycles just after the mux select has moved to slow
+check-switch-reset:
+	@$(MAKE) --no-print-directory check-unit-port TEST=switch_reset
+
+# A channel rejoining one beat behind the channels that began the answer
+check-rejoin-skew:
+	@$(MAKE) --no-print-directory check-unit-port TEST=rejoin_skew
+
+# Every channel rejoining at answer numbers with each bit low and high
+check-rejoin-number:
+	@$(MAKE) --no-print-directory check-unit-port TEST=rejoin_number
+
+# Skew within the window, channel 2 among the late ones
+check-port-skew:
+	@$(MAKE) --no-print-directory check-unit-port TEST=skew
 
 # ----------------------------------------------------------------------------
 # Netlist models

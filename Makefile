@@ -79,7 +79,8 @@ check-make-deps:
 # CI: the bench with mutants and coverage, the partition through global
 # placement and scan stitching, its equivalence with the RTL, both levels'
 # early sign-off, the floorplan and scan check, the rate-switch, reset and
-# read-latency simulations, the review tests and the flow's make decisions.
+# read-latency simulations, the review, repair and mutant tests and the flow's
+# make decisions.
 # Every part runs even when an earlier one fails, and any failure fails CI.
 CI_PARTS = ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-checks
 .PHONY: $(CI_PARTS)
@@ -104,7 +105,7 @@ ci-early: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-early EARLY_INPUT=8_scan_stitch.def
 	$(MAKE) --no-print-directory LEVEL=raim_top level-synth level-early EARLY_INPUT=synth.v
 
-ci-checks: check-reset-xstate check-rate-switch check-read-latency check-read-latency-slow check-review check-repairs check-make-deps
+ci-checks: check-reset-xstate check-rate-switch check-read-latency check-read-latency-slow check-review check-repairs check-mutants check-make-deps
 	python3 scripts/gen_code_masks.py --check
 
 # Tests of the repairs made after release 1.3.2, each of which fails on the
@@ -124,6 +125,19 @@ REPAIR_CHECKS = \
 
 check-repairs: $(REPAIR_CHECKS)
 	@test -n "$(REPAIR_CHECKS)" || { echo "check-repairs: FAIL (no tests listed)"; exit 1; }
+
+# Tests that catch the mutants left by the sign-off check. Each fails on its
+# mutant, applied by hand to a copy of the RTL, and passes on the RTL.
+MUTANT_CHECKS = \
+  check-switch-reset \
+  check-rejoin-skew \
+  check-rejoin-number \
+  check-port-skew \
+  check-write-ack-burst
+.PHONY: check-mutants
+
+check-mutants: $(MUTANT_CHECKS)
+	@test -n "$(MUTANT_CHECKS)" || { echo "check-mutants: FAIL (no tests listed)"; exit 1; }
 
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-floorplan-check CHECK_STAGE=8_scan_stitch

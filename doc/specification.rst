@@ -1412,6 +1412,99 @@ freed entries (section 6.4), so one of the 16 entries is always free when
 the other terms hold, and the term changes nothing. ``slot_free_any`` in the
 same condition is redundant for the same reason, with 7 of 8 slots.
 
+The sign-off run of the bench and mutant checks on the RTL of the link-reset
+and pop-control repairs drew a new sample at both levels. Four mutants
+survived in the partition and five in the top. Four of them were answered
+before (Partition 6 is the earlier Partition 5), and each of the five new
+ones is caught by a test of the partition's unit testbench, run by ``make
+check-mutants``. The top's
+mutants of partition logic act on one instance (``u_port0`` or
+``u_port3``), so each was applied by hand to that channel in a copy of the
+partition RTL. Every test fails on its copy and passes on the unchanged RTL
+with seeds 1 to 4. The tests run at the testbench's ``ALIGN_DEPTH`` of 6,
+because ``rejoin_skew`` needs skew that the built depth of 4 does not absorb.
+The survivors are listed below.
+
+=============  ============================================  ==========================
+Mutant         Change                                        Answer
+=============  ============================================  ==========================
+Partition 6    ``pop_taken`` of ``u_write_tags`` ignores     equivalent while each
+               ``count``, as Partition 5 above               reset acts on both sides
+                                                             of the crossing
+Partition 18   ``u_port_clock_mux.u_fast_hold`` clocked on   caught by
+               the rising edge of ``clk_mem_fast``           ``check-rate-switch``
+Partition 26   core-reset term of the mux select inverted,   caught by
+               so a link reset alone moves the select at     ``check-switch-reset``
+               once
+Partition 28   ``scan_mode`` held low at ``u_out_gate`` of   equivalent
+               chain 2 in ``u_scan_ends``
+Top 17         ``stale`` in ``u_port0.u_pop_control`` set    caught by
+               for a start of the answer being popped, not   ``check-rejoin-skew``
+               for an older one
+Top 27         bit 2 of the answer number of channel 0 in    caught by
+               ``u_port3`` stuck at 1 after the CRC check    ``check-rejoin-number``
+Top 95         ``entry_free_any`` of ``g_slice[2].u_order``  equivalent, as Top 95
+               stuck at 1 in ``reserve_free`` (control       above
+               logic)
+Top 96         ``lost[2]`` of ``u_port0.u_link_receive``     caught by
+               stuck at 1 in ``owing``, so channel 2 never   ``check-port-skew``
+               owes an answer (control logic)
+Top 98         ``write_ptr[3]`` of                           caught by
+               ``u_port0.u_wack_crossing`` held at 0 in its  ``check-write-ack-burst``
+               increment (control logic)
+=============  ============================================  ==========================
+
+Partition 26. The term keeps the select at slow through a link reset alone
+until the rate control moves it (section 4.3). Inverted, it gives
+``select_slow && port_rst_n`` while the core is out of reset, which is the
+gate that the link-reset repair replaced, so the select falls as soon as the
+reset is asserted, in whatever phase the mux is. The mux stays glitch-free,
+and with a reset of 40 core cycles no output of the partition changes. With
+a reset of three cycles the port is ready again 326 core cycles after the
+release in place of 329. The ``switch_reset`` test asserts such a reset
+0.3 ns after the select moves to slow. On the mutant it fails with the
+select back at fast 0.000 ns into the reset, before the slow enable is up.
+``check-rate-link-reset-mux`` also fails on it, on the assertion
+``switch_finished``.
+
+Top 17. The term drops a rejoining channel's line start that belongs to an
+older answer than the one the aligned channels pop. Inverted, it drops a
+start of that same answer unless the start began it, so a start that waits
+for the pop is lost and the line pops with the channel erased. This needs a
+start one or more beats behind the leading channels while an aligned channel
+is still missing, which no earlier test made. ``rejoin_skew`` has each
+channel rejoin one beat behind the leaders, with the next channel two beats
+out. On the mutant every one of these reads is reported corrected instead of
+good ("channel 0 rejoining one beat behind: verdict 1"). ``check-late-rejoin``,
+which makes stale starts, passes on the mutant.
+
+Top 27. Answer numbers matter only to a channel that rejoins. With bit 2
+stuck at 1, channel 0 never matches an answer whose bit 2 is 0, so it does
+not rejoin on such a line. The ``slow`` test rejoins channel 0 once and
+passes on the mutant. ``rejoin_number`` has each channel rejoin six times,
+three answers apart, so that every bit of the number is seen both low and
+high at a rejoin, and then makes the channel late to show that it is in
+step. On the mutant channel 0 is out of step after a rejoin, so its late
+answer is neither retried nor marked ("channel 0 beyond the window, so in
+step before: 0 retries, verdict 1, mark 7"). ``rejoin_skew`` also fails on
+it.
+
+Top 96. Channel 2 never owes an answer, so its line start behind the other
+channels opens an answer of its own. Each extra answer counts a read as
+answered, so the count of open reads runs out early and a later line start
+is dropped. The partition's existing ``skew`` test, with channels 0 and 2
+two beats late, fails on it ("skew at the window: read 7 has verdict 3"),
+and so do ``slow``, ``late_line``, ``mark_move`` and ``late_rejoin``.
+
+Top 98. The write pointer of the 8-entry acknowledge crossing drops back
+after the ninth write, while its Gray copy takes the right value once more
+and then follows the wrong one. From the tenth acknowledge after a reset the
+core side sees entries that were never written and forwards acknowledges for
+no write. Ten acknowledges without a reset between them are enough:
+``wack_burst`` (``check-write-ack-burst``), ``write_fault`` and ``poison``
+fail with "write acknowledge for tag 0, which has no write waiting" and on
+the crossing's assertion ``write_needs_room``.
+
 10.3 Project checks
 -------------------
 

@@ -1284,8 +1284,9 @@ module raim_port_tb;
     end
   endtask
 
-  // Channel c arrives beyond the window, which marks it and takes it out of
-  // step, and is back in step with its mark still set
+  // The channel arrives beyond the window, which marks it and takes it out
+  // of step, and its skew then returns to zero with the mark still set. Only
+  // a channel in step is retried and marked, so this also shows that it was.
   task automatic take_out_of_step(input int channel, input int addr);
     int result;
     int retries;

@@ -528,7 +528,7 @@ level-early:
 	$(SIGNOFF) signoff/$(LEVEL).toml --early $(L)/$(EARLY_INPUT)
 
 level-floorplan-check: $(L)/$(CHECK_STAGE).odb
-	CHECK_DEF=$(L)/$(CHECK_STAGE).def openroad -exit -no_init -no_splash \
+	CHECK_DEF=$(L)/$(CHECK_STAGE).def CHECK_OUTLINE=$(L)/outline.txt openroad -exit -no_init -no_splash \
 	  -log $(L)/logs/floorplan_check.log scripts/check_floorplan.tcl > /dev/null \
 	  || { grep -E "^(Error|FAIL)" $(L)/logs/floorplan_check.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $(L)/logs/floorplan_check.log

@@ -101,9 +101,27 @@ if {$fillers > 0} {
   report outline:utilization 1 [format "%.1f%% of the standard-cell area with trees and repair, fillers aside" $utilization]
 } elseif {[dict get $target utilization] ne ""} {
   # Repair and port buffers may add a few points on top of the sized core.
+  # A die frozen at RTL freeze holds the cells added since then as well, so
+  # the window then starts from the floorplan's own figure.
   set goal [dict get $target utilization]
-  report outline:utilization [expr {$utilization >= $goal - 1.0 && $utilization <= $goal + 4.0}] \
-    [format "%.1f%% of the standard-cell area, %.0f%% planned (-1 to +4)" $utilization $goal]
+  set sized $goal
+  if {[info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne ""} {
+    lassign $::env(FROZEN_DIE) frozen_width frozen_height
+    report outline:frozen [expr {abs([um [$die dx]] - $frozen_width) < 0.001 && abs([um [$die dy]] - $frozen_height) < 0.001}] \
+      [format "%.3f x %.3f um, %s frozen" [um [$die dx]] [um [$die dy]] [join $::env(FROZEN_DIE) " x "]]
+    set sized ""
+    if {[file readable $::env(CHECK_OUTLINE)]} {
+      set outline [open $::env(CHECK_OUTLINE)]
+      regexp -line {^utilization as built \(%\)\s+([0-9.]+)$} [read $outline] -> sized
+      close $outline
+    }
+    if {$sized eq ""} {
+      report outline:utilization 0 "no floorplan utilization in $::env(CHECK_OUTLINE)"
+      set sized $goal
+    }
+  }
+  report outline:utilization [expr {$sized >= $goal && $utilization >= $sized - 1.0 && $utilization <= $sized + 4.0}] \
+    [format "%.1f%% of the standard-cell area, %.1f%% at the floorplan (-1 to +4), %.0f%% planned" $utilization $sized $goal]
 } else {
   report outline:utilization 1 [format "%.1f%% of the standard-cell area, no target" $utilization]
 }

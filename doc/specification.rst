@@ -1097,8 +1097,10 @@ the partition's average cell area) fill about a sixth of it. The low use is a
 cost of the SRAM's height and the 4:1 outline, not of the logic.
 
 The outline is fixed at RTL freeze from the measured shapes, listed below.
-The floorplan scripts derive it from the synthesized netlist and the SRAM
-views, so the figures are those of the routed levels.
+The partition's die is held at that size since, and the cells that later
+RTL changes added (30,497 cells and 4,637 um2 at synthesis) fill its core to
+63.1% at the floorplan. The top's floorplan scripts derive the rest from the
+partition and the SRAM views.
 
 ==============================================  ===============
 Measured item                                   Size

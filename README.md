@@ -146,8 +146,9 @@ It runs the sign-off command's function checks on the RTL and testbench
 scan stitching with an equivalence proof against the RTL, early sign-off of
 both levels, the floorplan and scan check, the rate-switch, reset and
 read-latency simulations, the tests of the release 1.3 review findings, the
-check of the flow's step decisions, and the check that the generated code
-masks are current.
+tests of the repairs made after release 1.3.2 and of the mutants that the
+sign-off bench leaves, the check of the flow's step decisions, and the
+check that the generated code masks are current.
 Other targets:
 
 | Target | What it does |
@@ -161,11 +162,13 @@ Other targets:
 | `make LEVEL=raim_top level-check-regions [REGION_STAGE=9_place_detail]` | Every cell of each port's slice inside its region on the routed (or placed) top; cells of the distribution and register block outside their boxes are listed |
 | `make LEVEL=raim_top census [CENSUS_BUILD=... CENSUS_DIR=...]` | The routed top's cells by unit, repeaters and hold cells by cause, power by group in each mode and clock gating by unit, from a build with its sign-off power runs |
 | `make signoff-power-modes` | Power of both levels in the slow and shift modes, each partition's figure counted at the top |
+| `make check-top-slack`, `make check-link-timing` | The top's sign-off slack outside the link pins (every failing endpoint that is not a link pin fails it), and the link pins timed flat in the sign-off timer on both levels' sign-off netlists and parasitics, in every mode at SS and FF |
 | `make check-flat-timing`, `make check-clock-insertion`, `make report-clock-duty` | Both levels timed flat, insertion delay and skew per clock, mode and partition, and the duty-cycle distortion of every clock path at SS, TT and FF |
 | `make check-scan-shift LEVEL=... SHIFT_STAGE=final` | A pattern through every scan chain of a routed netlist |
 | `make check-rate-switch`, `make check-rate-switch-netlist`, `make check-rate-switch-sdf` | Requirement 9 on the RTL, on the routed netlists at zero delay, and on the routed netlists with SDF delays at SS and FF |
 | `make check-reset-xstate`, `make check-read-latency`, `make check-read-latency-slow` | Control outputs known after reset (four-state), and the 14-cycle read latency with every port fast or slow |
 | `make check-review` | The tests of design review rows R18 to R22: credit pools (`check-unit-top`), core reset alone in mid-traffic (`check-core-reset`), a slow port through a core reset (`check-core-reset-slow`), register read-back at the shortest handshake (`check-register-readback`) and a write acknowledge in flight at a core reset (`check-core-reset-write-ack`) |
+| `make check-repairs`, `make check-mutants` | The tests of the repairs made after release 1.3.2, each of which fails on the RTL before its repair, and the tests that catch the mutants the sign-off bench leaves (specification, section 10.2) |
 | `make model` | The two Murphi models of the ordering rules, six runs (outside CI) |
 | `make bench` | The testbench under the sign-off command |
 | `make check-make-deps` | The flow's decisions on stand-in outputs in a copy of the sources: nothing redone for a newer date alone, and a changed view, script or RTL file redoes the steps from the first one that reads it (about 35 s) |
@@ -175,7 +178,8 @@ inputs changes, and never for a newer date alone, because each step keeps
 the checksums of its inputs in a stamp beside its output. Note that
 `make -n` and `make -q` bring these stamps up to date. The project needs
 the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
-KLayout with its Python module, Verilator, rumur for the models, the
+OpenSTA (`sta`, for the link pins), KLayout with its Python module,
+Verilator, rumur for the models, the
 machine's `signoff` command, and the synthesis, layout, simulation and
 equivalence tools listed in [tools/README.rst](tools/README.rst), which also
 says which tool runs each step.

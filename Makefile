@@ -576,7 +576,7 @@ endef
 $(foreach run,$(LINK_RUNS),$(eval $(call link_run,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run))))))
 
 LINK_ROWS  = $(foreach run,$(LINK_RUNS),$(LINK_DIR)/runs/link_timing_$(run).row)
-LINK_TITLE = Link pins of $(DESIGN), flat in the sign-off timer on the sign-off runs' parasitics: worst slack and failing endpoints (ps)
+LINK_TITLE = Link pins of $(DESIGN), flat in the sign-off timer on the parasitics of the sign-off runs: worst slack and failing endpoints (ps)
 .PHONY: level-link-timing $(LINK_ROWS)
 
 level-link-timing: FLAT_DIR = $(LINK_DIR)

@@ -151,7 +151,7 @@ shortest port-clock phase is one phase of the fast clock, 625 ps, less the
 duty-cycle distortion listed below.
 
 The measured insertion delay and skew are listed below, from the flat check
-of release 1.3.2 (commit 337e9de) at SS on extracted
+of release 1.4 (commit d80bddb) at SS on extracted
 wires. Insertion runs from the block's clock pin to the registers, and skew
 is the spread over all registers of one clock in one mode. The port clock
 comes from ``clk_mem_fast`` in ``fast`` and from ``clk_mem_slow`` in
@@ -162,16 +162,16 @@ specification, section 3.4.1.
 ============  =====  ===============  ============================  ============  =========
 Clock         Mode   Target (ps)      Insertion (ps)                Skew (ps)     Run
 ============  =====  ===============  ============================  ============  =========
-``clk_core``  fast   595 +/- 29.75,   575.7 to 599.7 (partition     52.2          rel. 1.3.2
-                     skew 100         means), 602.2 (top's own
+``clk_core``  fast   595 +/- 29.75,   579.0 to 585.1 (partition     37.5          rel. 1.4
+                     skew 100         means), 589.0 (top's own
                                       registers)
-``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       52.2          rel. 1.3.2
+``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       37.5          rel. 1.4
                      skew 100
-``clk_port``  fast   714 +/- 35.7,    703.1 to 715.6 (partition     15.3 in each  rel. 1.3.2
+``clk_port``  fast   714 +/- 35.7,    699.3 to 713.9 (partition     14.2 in each  rel. 1.4
                      skew 100         means)                        partition
-``clk_port``  slow   714 +/- 35.7,    706.9 to 715.4 (partition     15.3 in each  rel. 1.3.2
+``clk_port``  slow   714 +/- 35.7,    707.8 to 715.7 (partition     14.2 in each  rel. 1.4
                      skew 100         means)                        partition
-``clk_scan``  shift  skew 100         901.6 to 950.4 (mean 919.4)   48.8          rel. 1.3.2
+``clk_scan``  shift  skew 100         837.5 to 876.7 (mean 856.6)   39.2          rel. 1.4
 Mux enables   fast,  none             not measured                  not measured
               slow
 ============  =====  ===============  ============================  ============  =========
@@ -188,24 +188,24 @@ that requirement 9 bounds.
 ============================  =====  ======  =====================  ==============
 Clock, point                  Mode   Corner  Distortion (ps)        Shortest phase
 ============================  =====  ======  =====================  ==============
-``clk_core``, registers       fast,  SS      +5.5 to +41.1          458.9 ps
-                              slow   TT      +10.0 to +24.3         475.7 ps
-                                     FF      +6.4 to +22.9          477.1 ps
-Port clock, mux outputs       fast   SS      -1.6 to -0.8           623.4 ps
-                                     TT      +1.6 to +2.3           622.7 ps
-                                     FF      +2.3 to +3.2           621.8 ps
-Port clock, registers         fast   SS      +38.7 to +44.7         580.3 ps
-                                     TT      +16.4 to +20.0         605.0 ps
-                                     FF      +7.4 to +10.6          614.4 ps
-Port clock, mux outputs       slow   SS      +0.4 to +2.2           831.3 ps
-                                     TT      +3.6 to +4.7           828.8 ps
-                                     FF      +4.2 to +5.3           828.2 ps
-Port clock, registers         slow   SS      +40.7 to +47.7         785.8 ps
-                                     TT      +18.3 to +22.4         811.1 ps
-                                     FF      +9.3 to +12.7          820.8 ps
-``clk_scan``, registers       shift  SS      +51.0 to +117.4        4,882.6 ps
-                                     TT      +38.1 to +49.8         4,950.2 ps
-                                     FF      +18.7 to +34.2         4,965.8 ps
+``clk_core``, registers       fast,  SS      +9.6 to +43.0          457.0 ps
+                              slow   TT      +12.8 to +27.4         472.6 ps
+                                     FF      +7.5 to +23.6          476.4 ps
+Port clock, mux outputs       fast   SS      -3.1 to -1.8           621.9 ps
+                                     TT      +1.0 to +2.2           622.8 ps
+                                     FF      +2.1 to +3.5           621.5 ps
+Port clock, registers         fast   SS      +33.8 to +43.3         581.7 ps
+                                     TT      +14.3 to +19.5         605.5 ps
+                                     FF      +6.3 to +10.2          614.8 ps
+Port clock, mux outputs       slow   SS      -0.6 to +0.2           832.9 ps
+                                     TT      +3.0 to +3.8           829.7 ps
+                                     FF      +3.9 to +4.9           828.6 ps
+Port clock, registers         slow   SS      +36.2 to +45.3         788.2 ps
+                                     TT      +16.3 to +21.2         812.3 ps
+                                     FF      +8.1 to +11.6          821.9 ps
+``clk_scan``, registers       shift  SS      +50.6 to +110.5        4,889.5 ps
+                                     TT      +36.1 to +47.8         4,952.2 ps
+                                     FF      +18.9 to +30.4         4,969.6 ps
 ============================  =====  ======  =====================  ==============
 
 The memory clocks reach the port-clock muxes through inverter pairs and
@@ -227,9 +227,9 @@ read-return channel, first and last beat included.
 Figure                         Limit  ``fast``        ``slow``        Run
 =============================  =====  ==============  ==============  ===================================
 Pop to read-return SRAM write  14     9, in all       9, in all       read-latency checks on the RTL,
-                                      13,184          10,512          release 1.3.2 (commit 337e9de)
+                                      13,184          11,360          release 1.4 (commit d80bddb)
                                       codewords       codewords
-Line drain                     16     16              not measured    so-port-13 and so-top-11, workload
+Line drain                     16     16              not measured    so-port-14 and so-top-12, workload
 =============================  =====  ==============  ==============  ===================================
 
 The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), and the
@@ -338,21 +338,21 @@ Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds
 =======
 
 The block has 40 scan chains, listed below with the flop counts of
-release 1.3.2 (commit 337e9de), as in release 1.3. Every partition has
+release 1.4 (commit d80bddb). Every partition has
 the same chains, and p runs from 0 to 3. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``, and all scan pins are on M4 on the west edge.
 
 ============  ============  =====================================  ======================================
 Chains        Instance      Clock tree                             Flops per chain
 ============  ============  =====================================  ======================================
-8p to 8p+2    ``u_portp``   port clock (``u_port_clock_mux``)      1,003, 1,005 and 1,000
-8p+3 to 8p+7  ``u_portp``   partition core clock                   1,142, 1,141, 1,141, 1,141 and 1,140
+8p to 8p+2    ``u_portp``   port clock (``u_port_clock_mux``)      1,061 each
+8p+3 to 8p+7  ``u_portp``   partition core clock                   1,139, 1,143, 1,143, 1,143 and 1,143
                             (``u_core_clock_mux``)
-32 to 39      top           top core clock (``u_core_clock_mux``)  1,095 each
+32 to 39      top           top core clock (``u_core_clock_mux``)  1,096, then 1,100 each
 ============  ============  =====================================  ======================================
 
-The chains hold 43,612 flops, 8,713 in each partition and 8,760 in the
-top's own logic. The longest chain needs 1,142 shift cycles, 11.42 us at
+The chains hold 44,372 flops, 8,894 in each partition and 8,796 in the
+top's own logic. The longest chain needs 1,143 shift cycles, 11.43 us at
 100 MHz. No chain crosses from one clock tree to another. The port-clock mux
 enable flops and the two flops of each reset synchronizer are the only flops
 left off the chains.
@@ -386,12 +386,12 @@ use the activity of ``u_port0``. The results are listed below.
 =========  ============  ============  ============  ================================
 Level      ``fast``      ``slow``      ``shift``     Run
 =========  ============  ============  ============  ================================
-Block      124.7 mW      119.3 mW      57.7 mW       so-top-11 (fast), power runs of
+Block      125.2 mW      118.9 mW      57.9 mW       so-top-12 (fast), power runs of
            (estimate)    (estimate)    (estimate)    the mode configurations (slow,
-                                                     shift), release 1.3.2
-Partition  6.5 mW        5.3 mW        3.4 mW        so-port-13 (fast), power runs of
+                                                     shift), release 1.4
+Partition  6.7 mW        5.3 mW        3.4 mW        so-port-14 (fast), power runs of
                                                      the mode configurations (slow,
-                                                     shift), release 1.3.2
+                                                     shift), release 1.4
 =========  ============  ============  ============  ================================
 
 The block figures count each SRAM at the power that its view and the
@@ -408,8 +408,8 @@ shares and the measured drops are listed below.
 =========  =====  =================  ====================
 Level      Share  Measured           Run
 =========  =====  =================  ====================
-Partition  1%     0.21%              so-port-13
-Top        2%     1.91% (estimate)   so-top-11
+Partition  1%     0.18%              so-port-14
+Top        2%     1.91% (estimate)   so-top-12
 =========  =====  =================  ====================
 
 The supply assumptions are listed below.
@@ -425,7 +425,7 @@ SRAM power for IR        2 mW for each ``fakeregfile_128x64`` and 4 mW for
                          block
 =======================  ====================================================
 
-The IR analysis of so-top-11 fed each supply net over all of its M7 strap
+The IR analysis of so-top-12 fed each supply net over all of its M7 strap
 pins. The chip's bump sites were not modelled, so the chip's own analysis
 must confirm the top's 2% share with its bump pattern.
 
@@ -556,19 +556,19 @@ side.
 =================  ==================================================  ==================
 Figure             Rests on                                            Run
 =================  ==================================================  ==================
-SRAM paths         the typical SRAM view, for the slack of every path  so-top-11 and the
+SRAM paths         the typical SRAM view, for the slack of every path  so-top-12 and the
                    into or out of an SRAM in sign-off, in the flow's   flat check of
-                   reports and in flat timing                          release 1.3.2
+                   reports and in flat timing                          release 1.4
 Top views          the typical SRAM view, for arcs through an SRAM in  hand-off of
-                   the top's ``ss`` and ``ff`` timing views            release 1.3.2
-Top slack          the partition's abstract and timing views, for the  so-top-11
+                   the top's ``ss`` and ``ff`` timing views            release 1.4
+Top slack          the partition's abstract and timing views, for the  so-top-12
                    top's sign-off slack and electrical figures
-Block power        the assumed SRAM power and the partitions at their  so-top-11 and the
-                   own run's figure, for the 124.7, 119.3 and 57.7 mW  mode power runs
-Top IR drop        the assumed SRAM power, the partitions as           so-top-11
+Block power        the assumed SRAM power and the partitions at their  so-top-12 and the
+                   own run's figure, for the 125.2, 118.9 and 57.9 mW  mode power runs
+Top IR drop        the assumed SRAM power, the partitions as           so-top-12
                    abstracts and the supply fed over every M7 strap,
                    for the 1.91%
-Top DRC and LVS    the SRAMs, which have no layout                     so-top-11
+Top DRC and LVS    the SRAMs, which have no layout                     so-top-12
 =================  ==================================================  ==================
 
 The insertion delays, skews and flat timing of paths without an SRAM read
@@ -577,40 +577,39 @@ both routed netlists with their parasitics, and rest on no abstract.
 11. Status
 ==========
 
-Release 1.3 changes the top's RTL and placement: every path between a
-port's slice and the shared units is registered at both ends, commands are
-accepted by credits, and each slice is held in a region over its partition
-(Cardwell-RAIM specification, sections 6 and 7.4). The host sees the new
-cycles that the interface specification states (sections 3.1, 3.4, 6.3 and
-8.1): one command per cycle, credits counted again two cycles after they
-free, and the first command at the 15th core edge after a core reset.
-Release 1.3.1 keeps that RTL and the partition's layout; it changes the
-top's layout flow (clock routes to the outer partitions, slice cells kept
-in their regions, scan flops sized for power), which the host does not
-see. Release 1.3.2 changes only the top's last hold stage, which takes
-out the hold cells that the earlier repairs left where a path keeps its
-margin without them; the host does not see it either. The figures of these
-notes are those of release 1.3.2 unless a row names another run.
+Release 1.4 repairs the RTL of both levels and lays the block out anew. A
+link reset in the cycle in which the issue log's head passes an item, or
+during a rate switch, no longer disturbs the credits, the scrub's reserve or
+the switch. A late channel rejoins only the answer that its line start
+belongs to, a marked channel stays in step while its mark moves, poison is a
+flag beside the data, and the write-acknowledge crossing has 8 entries. The
+host sees these as the interface specification states them (sections 4, 6.3,
+8 and 9), and the partition has one pin more (``wr_poison``). The
+partition's die keeps its size, so its core is 63.1% full at the
+floorplan. The figures of these notes are those of release 1.4 unless a row
+names another run.
 
-Release 1.3.2 is one ``make signoff`` from a clean checkout of commit
-``337e9de``. The partition is signed off: so-port-13 ends in SIGNOFF PASS in
-every mode at SS, TT and FF. The top is not signed off: so-top-11 ends in
-SIGNOFF OPEN, with slack open on the link pins alone, and flat timing,
-which stands in for the link pins, passes in every mode and corner. The
-release record in the runs folder and the README give every verdict and
-figure, and the pending list of the sign-off configuration holds the open
-rows below.
+Release 1.4 is the sign-off of one layout of commit ``d80bddb``, from a
+clean checkout. The partition is signed off: so-port-14 ends in SIGNOFF
+PASS in every mode at SS, TT and FF. The top is not signed off: so-top-12
+ends in SIGNOFF OPEN, with slack open on the link pins alone. The top's
+sign-off reports no other failing endpoint in any mode or corner, and the
+link pins, timed flat in the sign-off timer on both levels, pass in every
+mode at SS and FF (input hold +3.6 ps at FF at worst). The release record
+in the runs folder and the README give every verdict and figure, and the
+pending list of the sign-off configuration holds the open rows below.
 
-=================================  ================================================
-Pending row                        Subject
-=================================  ================================================
-``raim_top:slack:output_setup/*``  the sign-off command times the link pins
-``raim_top:slack:hold/*``          against the ideal clock edge, and flat timing
-                                   stands in for it
-``rate-switch-sdf``                phases of 623 ps (SS) and 622 ps (FF) at the mux
-                                   outputs with SDF delays, from what remains of
-                                   the clock path's duty-cycle distortion
-=================================  ================================================
+==========================================  ================================================
+Pending row                                 Subject
+==========================================  ================================================
+``raim_top:slack:output_setup/fast/SS``,    the sign-off command times the link pins
+``fast/TT`` and ``slow/SS``, and            against the ideal clock edge, and the link
+``raim_top:slack:hold/fast/*`` and          pins timed flat stand in for it
+``slow/*``
+``rate-switch-sdf``                         phases of 622 ps (SS) and 623 ps (FF) at the mux
+                                            outputs with SDF delays, from what remains of
+                                            the clock path's duty-cycle distortion
+==========================================  ================================================
 
 Since commit ``c077d96`` the read data leave their registers one core cycle
 before ``reg_ack`` rises, and every register port output is bounded to

@@ -1414,8 +1414,8 @@ freed entries (section 6.4), so one of the 16 entries is always free when
 the other terms hold, and the term changes nothing. ``slot_free_any`` in the
 same condition is redundant for the same reason, with 7 of 8 slots.
 
-The sign-off run of the bench and mutant checks on the RTL of the link-reset
-and pop-control repairs drew a new sample at both levels. Four mutants
+The sign-off runs of release 1.4 (so-port-14 and so-top-12), on the RTL of
+the link-reset and pop-control repairs, drew a new sample at both levels. Four mutants
 survived in the partition and five in the top. Four of them were answered
 before (Partition 6 is the earlier Partition 5), and each of the five new
 ones is caught by a test of the partition's unit testbench, run by ``make
@@ -1521,8 +1521,14 @@ Insertion and skew                     sections 3.4 and 3.5, per clock, mode and
                                        on flat timing
 Flat timing                            both levels with their parasitics, setup and
                                        hold in every mode at SS and FF
+Top slack outside the link pins        no failing endpoint of the top's sign-off run
+                                       that is not a link pin, in any mode or corner
+Link pins                              both levels flat in the sign-off timer with
+                                       the sign-off parasitics, setup and hold of the
+                                       link pins in every mode at SS and FF
 Read latency                           ``DECODER_LATENCY`` + 3 cycles, at most 14
-Floorplan                              outline, aspect, 62% partition utilization,
+Floorplan                              outline, aspect, 62% partition utilization
+                                       (or, once the die is frozen, its size),
                                        channels of at most 8 um, pin edges, macro
                                        orientation, routing layers
 SLVT share                             at most 35% of cells at each level

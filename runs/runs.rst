@@ -64,7 +64,11 @@ top-43 to top-46 redo the release's top from its input hold stage with
 spare hold cells taken out; top-44 and later were built from empty on a
 new machine. Run port-19 with release-1.3.2 is the release run of release
 1.3.2, from a clean checkout of commit 337e9de on another new machine, with
-the partition's slacks from so-port-13; its top has top-46's figures.
+the partition's slacks from so-port-13; its top has top-46's figures. Run
+port-20 is the partition of the repaired RTL with its outline derived anew,
+whose 8,981.3 um2 die failed the area goal. Runs port-21 and release-1.4
+are the layout of release 1.4, with the partition's slacks from so-port-14
+and the top's flat slacks.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -149,6 +153,9 @@ top-45           GDS                +17.5 (flat)    0 (flat)        +3.4       n
 top-46           GDS                +17.7 (flat)    0 (flat)        +4.2       n/a        8      7,321       ``hold_cells_01.rst``
 port-19          GDS                +23.1           0               +7.8       n/a        0      5,901       ``release_1.3.2.rst``
 release-1.3.2    GDS                +17.7 (flat)    0 (flat)        +4.2       n/a        8      7,321       ``release_1.3.2.rst``
+port-20          GDS                +27.1           0               +5.2       n/a        0      5,844       ``release_1.4.rst``
+port-21          GDS                +11.0           0               +8.1       n/a        0      5,886       ``release_1.4.rst``
+release-1.4      GDS                +15.9 (flat)    0 (flat)        +4.4       n/a        8      7,355       ``release_1.4.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

@@ -10,8 +10,8 @@ reads, writes, retries and scrubs, and an asynchronous register port.
 
 ![Routed top: four partitions on the south edge, each port's three SRAMs behind the north host pins](doc/images/raim_top_routed.png)
 
-The picture shows the routed top (layers M3 to M7) of release 1.3.2, a
-clean checkout of commit `337e9de`, drawn by
+The picture shows the routed top (layers M3 to M7) of release 1.4, the
+layout of commit `d80bddb` from a clean checkout, drawn by
 `make LEVEL=raim_top level-picture`. The SRAMs have no layout in the kit, so
 their sites are empty. The placed top with each unit's cells in their own
 colours and each region outlined is in `doc/images/raim_top_units.png`
@@ -20,120 +20,123 @@ distribution violet; register block brown; buffers and shared logic grey).
 
 ## Status
 
-The last recorded release is **release 1.3.2**, one `make signoff` run from
-a clean checkout of commit `337e9de` (`runs/release_1.3.2.rst`). It is not
-signed off at the top. The partition ends in SIGNOFF PASS (so-port-13). The
-top ends in SIGNOFF OPEN (so-top-11): 28 checks pass, and slack is open on
-the link pins alone, the rows below that start with `tool:`. Flat timing,
-which stands in for those rows, passes on the same layout in every mode
-and corner.
+The last recorded release is **release 1.4**, the layout of commit
+`d80bddb` built from empty in a clean checkout, with the parts of
+`make signoff` run on it (`runs/release_1.4.rst`, which lists the commit
+at which each part ran). It is not signed off at the top. The partition
+ends in SIGNOFF PASS (so-port-14). The top ends in SIGNOFF OPEN (so-top-12):
+28 checks pass, and slack is open on five items of the link pins alone, the
+rows below that start with `tool:`.
 
-Release 1.3 pipelines every path between a port's slice (ordering unit,
-read-return and write-merge control, rate switch) and the units that the
-four ports share, accepts commands by per-port credits with the scrub's
-reserve kept back, and holds each slice in a region over its partition
-(specification, sections 6 and 7.4). The interface specification states
-every cycle that moved. The locked testbench passes unchanged, and the
-tests of the review findings run with `make check-review` (design review
-rows R18 to R22). Release 1.3.1 keeps that RTL and the partition's layout
-and changes the top's layout flow: the long memory-clock routes to the
-outer partitions are repeated by inverter pairs, which brings the timed
-rate switch back to release 1.2's figures or better; slice cells that the
-repair on global routes moves out of their regions are set back; that
-repair no longer takes buffers out, since with them out it took all of its
-work back; and scan flops are sized down where slack allows
-(`runs/clock_routes_01.rst`). Release 1.3.2 changes only the top's
-input hold stage: it takes out each hold cell that the earlier repairs
-left where the path keeps its margin without it, read by the layout tool
-and by flat timing of the block with its routed partitions, which takes
-the top from 10,027 to 5,313 hold cells (`runs/hold_cells_01.rst`).
+What those rows waive is held by two checks of `make signoff` on the same
+run. `make check-top-slack` finds no failing endpoint of the top outside
+the link pins in any mode or corner (worst other endpoint +2.6 ps at FF).
+`make check-link-timing` times the link pins flat in the sign-off timer, on
+both levels' sign-off netlists and parasitics, and they pass in every mode
+at SS and FF: input setup +70.7 ps, input hold +3.6 ps at FF, output setup
++165.5 ps, output hold +95.6 ps. The link pins are therefore met in the
+sign-off timer, but not signed off by the sign-off command.
 
-Releases, each recorded by `make signoff` from a clean checkout of its
-commit, which rebuilds it: 1.0 at `7f504a9`, 1.1 at `263fc8b`, 1.2 at
-`b558b6f`, 1.3 at `7264740`, 1.3.1 at `72ae4c1` and 1.3.2 at `337e9de`
-(records in `runs/release_*.rst`).
+Release 1.4 repairs seven faults of the RTL, each with a test in
+`make check-repairs` that fails on the RTL before its repair: the issue
+log's head at a link reset, a rate switch against a link reset, a late
+channel rejoining after its mark was cleared, a mark moved in mid-line,
+poison stored as data, the write-acknowledge crossing's depth, and the
+read-latency assertion after short resets. The interface specification
+states the behaviour that the host sees (sections 4, 6.3, 8 and 9), and
+design review row R17 its repaired fix. The tests that catch the new
+mutants that the sign-off bench leaves run in `make check-mutants`
+(specification, section 10.2). The partition's die keeps its size of RTL
+freeze, so the added cells fill its core to 63.1% at the floorplan.
+
+Releases, each recorded from a clean checkout of its commit: 1.0 at
+`7f504a9`, 1.1 at `263fc8b`, 1.2 at `b558b6f`, 1.3 at `7264740`, 1.3.1 at
+`72ae4c1`, 1.3.2 at `337e9de` and 1.4 at `d80bddb` (records in
+`runs/release_*.rst`). The layout of release 1.4 is a new run of the flow,
+so no ECO or metal-change script stands outside it.
 
 Open (the first two with their figures in `signoff/pending`):
 
-- `raim_top:slack:output_setup/*` and `raim_top:slack:hold/*` (rows
-  starting `tool:`): the sign-off command times the link pins against the
-  ideal edge of the memory clocks, because their registers lie inside the
-  partitions, which the timing views hide. Tried again in the release run,
-  the rows stand as before (1,036 link outputs miss setup by up to 0.60 ns,
-  948 link inputs miss hold by up to 0.59 ns). Flat timing stands in.
+- `raim_top:slack:output_setup/fast/SS`, `fast/TT` and `slow/SS`, and
+  `raim_top:slack:hold/fast/*` and `slow/*` (rows starting `tool:`): the
+  sign-off command times the link pins against the ideal edge of the
+  memory clocks, because their registers lie inside the partitions, which
+  the timing views hide. Tried again in the release run, the rows stand
+  (1,036 link outputs miss setup by up to 0.62 ns, 948 link inputs miss
+  hold by up to 0.59 ns). The two checks above stand in.
 - `rate-switch-sdf`: with SDF delays the shortest phase at the port-clock
-  mux outputs is 623 ps at SS and 622 ps at FF in releases 1.3.1 and 1.3.2
-  (release 1.2: 623 and 620 ps; release 1.3: 622 and 619 ps), under the
-  625 ps of requirement 9, with no data, register or link error.
-- The hold-cell aim of release 1.3 (below): 5,313 hold cells at the top
-  against at most 4,188, missed after three recorded attempts. A later
-  clock at the partitions' pins (runs top-22 and top-26,
-  `runs/regions_01.rst`, section 3) cut them only from 10,814 to 10,441 in
-  the routed top and cost host-input setup, and was taken back. Spare hold
-  cells taken out at fixed margins in the layout tool's reading (top-43
-  and top-44) left 7,057. Taken out with a flat reading as well (top-45
-  and top-46, `runs/hold_cells_01.rst`), they fall to 5,313, the best that
-  holds every other target, which release 1.3.2 keeps. The margins limit
-  it: paths from the partitions' pins keep 35 ps in the layout tool's
-  reading, since sign-off reads them up to 22.8 ps worse, for a cause not
-  found; every other path keeps 10 ps. With 10 ps on every path (top-45),
-  4,599 remained and sign-off's hold missed by 13.9 ps.
+  mux outputs is 622 ps at SS and 623 ps at FF in release 1.4 (release
+  1.3.2: 623 and 622 ps), under the 625 ps of requirement 9, with no data,
+  register or link error.
+- Partition utilization: 63.1% at the floorplan against the 62% of the
+  requirements, because the die is held at its size of RTL freeze (the
+  8,800 um2 goal) and the repairs added 72 um2 of cells.
+- The repeaters at the top rose to 15,848 (release 1.3.2: 8,360), 6,551 of
+  them from setup repair at placement within the ports' slices, where the
+  placed top missed setup by up to 439.5 ps; the cause was not traced
+  (`runs/census_1.4.rst`). The hold cells, 4,567, still miss their aim.
+- The block's power in the fast workload, 125.18 mW (estimate), is above
+  release 1.2's 124.96 mW, mostly through the partitions' own figure
+  (6.65 mW each, against 6.50 mW).
 
 The aims of release 1.3 are listed below, measured on the routed top of
 each release by the census (`runs/census_1.2.rst`, `runs/census_1.3.rst`,
-`runs/census_1.3.1.rst`, `runs/census_1.3.2.rst`).
+`runs/census_1.3.1.rst`, `runs/census_1.3.2.rst`, `runs/census_1.4.rst`).
 
-| Aim | Release 1.2 | Release 1.3 | Release 1.3.1 | Release 1.3.2 | Met |
-|---|---|---|---|---|---|
-| Repeaters at the top, at most half of 1.2's | 17,307 | 7,845 | 8,360 | 8,360 | yes |
-| Hold cells at the top, at most half of 1.2's | 8,377 | 10,013 | 10,027 | 5,313 (block pins 1,922 mostly link outputs in shift, partition pins 1,450, SRAM pins 763; `runs/census_1.3.2.rst`, section 2) | no |
-| Cells of each slice inside its region | not held | 29,742 of 29,746 | every one (`runs/clock_routes_01.rst`, section 2) | every one (region check on the release's routed top) | yes |
-| Block power, fast workload, below 1.2's | 124.96 mW | 124.87 mW | 124.84 mW | 124.69 mW (estimate) | yes |
-| Read latency and line drain | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | yes |
-| Timed rate switch no worse than 1.2's | 623 / 620 ps | 622 / 619 ps | 623 / 622 ps | 623 / 622 ps | yes |
+| Aim | Release 1.2 | Release 1.3 | Release 1.3.1 | Release 1.3.2 | Release 1.4 | Met in 1.4 |
+|---|---|---|---|---|---|---|
+| Repeaters at the top, at most half of 1.2's | 17,307 | 7,845 | 8,360 | 8,360 | 15,848 | no |
+| Hold cells at the top, at most half of 1.2's | 8,377 | 10,013 | 10,027 | 5,313 | 4,567 (partition pins 1,189, block pins 1,135, scan chains 1,066, SRAM pins 682) | no |
+| Cells of each slice inside its region | not held | 29,742 of 29,746 | every one | every one | every one (region check on the routed top) | yes |
+| Block power, fast workload, below 1.2's | 124.96 mW | 124.87 mW | 124.84 mW | 124.69 mW | 125.18 mW (estimate) | no |
+| Read latency and line drain | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | yes |
+| Timed rate switch no worse than 1.2's | 623 / 620 ps | 622 / 619 ps | 623 / 622 ps | 623 / 622 ps | 622 / 623 ps | no (SS) |
 
 RTL freeze stands since `ac82e34`, changed three times before release 1.2
 with a reason from a report or a failing check (commits `2fba048`,
 `c077d96`, `dcbe9e3`), and for release 1.3 by the slice pipeline, whose
 reason is the placement review of release 1.2 (commits `3ac1cdb`, `a6acdde`,
-`d28ee07`, `f1e7b13`). See `runs/runs.rst` and its records for what each
+`d28ee07`, `f1e7b13`), and for release 1.4 by the seven repairs, each with
+its failing input (`runs/release_1.4.rst`, section 1). See `runs/runs.rst` and its records for what each
 run found and changed.
 
 ## Targets and results
 
-The targets against the measured results of release 1.3.2 are listed below,
-from its run at commit `337e9de`; "sign-off" means the installed sign-off
-command.
+The targets against the measured results of release 1.4 are listed below,
+from its runs on the layout of commit `d80bddb`; "sign-off" means the
+installed sign-off command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-13 |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on the link pins (the `tool:` rows) | so-top-11 |
-| Setup and hold, partition (sign-off) | >= 0 | setup +23.1 ps, hold +7.8 ps | so-port-13 |
-| Setup and hold, flat (own check) | >= 0 | setup +17.7 ps at SS in the functional modes, +142.9 ps in shift; hold +6.1 ps at FF in the functional modes, +4.2 ps in shift | flat check |
-| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-13, so-top-11 |
-| Cells per partition (estimate) | about 27,000 | 30,083 at synthesis, 37,201 routed | so-port-13 |
-| Cells of the top's own logic (estimate) | about 14,000 | 35,578 at synthesis, 54,782 routed | so-top-11 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-14 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on five items of the link pins (the `tool:` rows) | so-top-12 |
+| Setup and hold, partition (sign-off) | >= 0 | setup +11.0 ps (shift), +63.4 ps (functional); hold +8.1 ps | so-port-14 |
+| Setup and hold, top outside the link pins (sign-off) | >= 0 | no failing endpoint; worst other hold +2.6 ps at FF | check-top-slack on so-top-12 |
+| Link pins, 40% of the port period outside (sign-off timer, flat) | >= 0 in every mode at SS and FF | input setup +70.7 ps, input hold +3.6 ps, output setup +165.5 ps, output hold +95.6 ps | check-link-timing |
+| Setup and hold, flat in the layout tool (own check) | >= 0 | setup +15.9 ps at SS in the functional modes, +124.4 ps in shift; hold +4.4 ps at FF in every mode | flat check |
+| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-14, so-top-12 |
+| Cells per partition (estimate) | about 27,000 | 30,497 at synthesis, 37,548 routed | so-port-14 |
+| Cells of the top's own logic (estimate) | about 14,000 | 35,446 at synthesis, 61,051 routed | so-top-12 |
 | `ALIGN_DEPTH` | 4 to 8, planned 6 | 4, nearest the estimate | align-4, `d811954` |
-| Insertion, `clk_core` | 595 ps within 5% | means 575.7 to 599.7 ps at the partitions, 602.2 ps at the top's registers | insertion check |
-| Insertion, port clock | 714 ps within 5% | means fast 703.1 to 715.6 ps, slow 706.9 to 715.4 ps | insertion check |
-| Skew per domain | at most 100 ps | `clk_core` 52.2 ps, port clock 15.3 ps, `clk_scan` in shift 48.8 ps | insertion check |
-| Duty cycle at the port-clock mux outputs | (requirement 9, below) | falling minus rising arrival -1.6 to -0.8 ps at SS, +2.3 to +3.2 ps at FF (fast); +0.4 to +2.2 ps and +4.2 to +5.3 ps (slow); every clock, mode and corner in the integration notes, section 4 | clock-duty report |
+| Insertion, `clk_core` | 595 ps within 5% | means 579.0 to 585.1 ps at the partitions, 589.0 ps at the top's registers | insertion check |
+| Insertion, port clock | 714 ps within 5% | means fast 699.3 to 713.9 ps, slow 707.8 to 715.7 ps | insertion check |
+| Skew per domain | at most 100 ps | `clk_core` 37.5 ps, port clock 14.2 ps, `clk_scan` in shift 39.2 ps | insertion check |
+| Duty cycle at the port-clock mux outputs | (requirement 9, below) | falling minus rising arrival -3.1 to -1.8 ps at SS, +2.1 to +3.5 ps at FF (fast); -0.6 to +0.2 ps and +3.9 to +4.9 ps (slow); every clock, mode and corner in the integration notes, section 4 | clock-duty report |
 | Pop to read-return SRAM write | at most 14 core cycles | 9 cycles for every codeword, with every port fast and with every port slow | check-read-latency(-slow) |
-| Line drain on a read-return channel | 16 cycles | 16 | so-port-13, so-top-11 |
+| Line drain on a read-return channel | 16 cycles | 16 | so-port-14, so-top-12 |
 | Rate switch, RTL and netlists at zero delay | no phase under 625 ps, no data error | 625 ps at every mux output, 1,629 lines without error, on the RTL and on the routed netlists | check-rate-switch(-netlist) |
-| Rate switch with SDF delays | no phase under 625 ps, no data error | fail: shortest phase 623 ps at SS and 622 ps at FF at the mux outputs, on steady cycles and switches alike; no data, register or link error at either corner | check-rate-switch-sdf |
+| Rate switch with SDF delays | no phase under 625 ps, no data error | fail: shortest phase 622 ps at SS and 623 ps at FF at the mux outputs; no data, register or link error at either corner | check-rate-switch-sdf |
 | Control outputs known after reset | all | 43 of 43 (RTL, four-state) | check-reset-xstate |
-| Scan shift | every chain | 40 chains, 43,612 flops, routed netlists | check-scan-shift |
-| Mutants caught | 85% of all | partition 27 of 30 (90%), top 29 of 30 (96.7%); the survivors are answered in the specification, section 10.2 | so-port-13, so-top-11 |
-| Coverage of lines and branches | at least 90% | partition 99.7% and 99.6%, top 99.9% and 99.5% | so-port-13, so-top-11 |
-| Partition utilization | 62% | 62.0% at the floorplan, 70.5% routed | so-port-13 |
+| Scan shift | every chain | 40 chains, 44,372 flops, routed netlists | check-scan-shift |
+| Mutants caught | 85% of all | partition 26 of 30 (86.7%), top 28 of 30 (93.3%); the survivors are answered in the specification, section 10.2 | so-port-14, so-top-12 |
+| Coverage of lines and branches | at least 90% | partition 99.7% and 99.2%, top 99.7% and 99.2% | so-port-14, so-top-12 |
+| Partition utilization | 62% | missed: 63.1% at the floorplan in the die held at its RTL-freeze size, 70.7% routed | floorplan check |
 | Channels between partitions | at most 8 um | 5.184 um | floorplan |
 | Block outline | about 4:1 | 652.3 x 163.1 um (4.00:1) | floorplan |
-| SLVT share | at most 35% | partition 0.4%, top's own cells 16.8% | floorplan check |
-| Static IR drop | 1% partition, 2% top | partition 0.21%, top 1.91% (estimate) | so-port-13, so-top-11 |
-| Power, sustained workload | none | fast: partition 6.5 mW, block 124.7 mW; slow: 5.3 mW, 119.3 mW; shift: 3.4 mW, 57.7 mW (block figures estimates; by group in `runs/census_1.3.2.rst`) | so-port-13, so-top-11, signoff-power-modes |
-| DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-13, so-top-11 |
+| SLVT share | at most 35% | partition 2.6%, top 17.4% of all its cells | floorplan check |
+| Static IR drop | 1% partition, 2% top | partition 0.18%, top 1.91% (estimate) | so-port-14, so-top-12 |
+| Power, sustained workload | none | fast: partition 6.7 mW, block 125.2 mW; slow: 5.3 mW, 118.9 mW; shift: 3.4 mW, 57.9 mW (block figures estimates; by group in `runs/census_1.4.rst`) | so-port-14, so-top-12, signoff-power-modes |
+| DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-14, so-top-12 |
 
 ## Building and testing
 

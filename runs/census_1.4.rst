@@ -77,8 +77,10 @@ Against release 1.3.2 (8,360 repeaters, 5,313 hold cells), the repeaters
 almost double and the hold cells fall by 746. Most of the new repeaters are
 setup repeaters of the placement stage on paths within one port's slice
 (6,476 against 2,106), where the placed top misses setup on ``clk_core`` by
-up to 439.5 ps at placement before repair. The cause in the repaired RTL or
-in the placement was not traced in this release. Every slice cell still
+up to 439.5 ps at placement before repair. The worst placed path runs from
+``u_host_cmd.place_addr[1][1]`` to ``u_host_cmd.log_credits[11]``, with
+about 600 ps of it in electrical-repair buffers on long wires. The cause in
+the repaired RTL or in the placement was not traced in this release. Every slice cell still
 lies in its region (region check on the routed top).
 
 3. Power

@@ -191,3 +191,25 @@ the fast workload, 125.18 mW, is above release 1.2's 124.96 mW, mostly
 through the partitions' own runs. The hold cells, 4,567, still miss the
 aim of at most 4,188. A full ``make signoff`` as one command was not run
 for this release; its parts were run as listed in section 2.
+
+The weaknesses below were found while the repairs were made and are not
+mended in this release:
+
+- ``check-late-rejoin`` meets the fault of a late channel rejoining the
+  wrong answer at its seed 1, but at only 2 of 6 other seeds, since a stale
+  start lands in the joining window by timing.
+- A channel that loses a line start while it runs ahead of the others is
+  not paid off; its answer numbers stay wrong, with the channel erased and
+  every line still corrected, until the link is quiet for 192 port cycles.
+  A channel that comes back within 192 port cycles of its last start stays
+  erased until then, so the partition unit test ``slow`` now keeps its dead
+  channel silent past that time.
+- A far end that breaks the 192-cycle response limit and then sends an
+  older answer could be joined to the newest line.
+- With the core reset and a port's link reset both low in mid-switch, the
+  port-clock mux select still falls at once.
+- ``read_latency`` no longer catches a lost beat; the testbenches do.
+  ``write_latency`` of the read-return unit never fired in the short-reset
+  runs and is unchanged.
+- The tests of the new mutants run at the partition testbench's
+  ``ALIGN_DEPTH`` of 6, not the built depth of 4.

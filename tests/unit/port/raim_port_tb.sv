@@ -218,6 +218,16 @@ module raim_port_tb;
   int         late_answers = 0;
   int         channel_free [CHANNELS] = '{0, 0, 0, 0, 0};
 
+  // skip_channel sends no beat at all in the next skip_answers answers, and
+  // skipped_at keeps the port cycle at which the last of them began
+  int         skip_channel = 0;
+  int         skip_answers = 0;
+  int         skipped_at = -1;
+
+  // Longest time between the first beats of two answers, in port cycles
+  int         answer_last = -1;
+  int         answer_gap_longest = 0;
+
   fault_t     read_fault = FAULT_NONE;
   int         fault_channel = 0;
   int         fault_channel_2 = 1;
@@ -237,6 +247,7 @@ module raim_port_tb;
     logic [15:0] crc;
     logic [CHANNELS-1:0][FRAME_BEATS-1:0][15:0] frame_crc;
     int       symbol_beat;
+    bit       skipped;
     if (far_memory.exists(addr)) begin
       line = far_memory[addr];
     end else begin
@@ -281,9 +292,14 @@ module raim_port_tb;
     if (late_answers > 0) begin
       late_answers--;
     end
+    if (answer_last >= 0 && base - answer_last > answer_gap_longest) begin
+      answer_gap_longest = base - answer_last;
+    end
+    answer_last = base;
 
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (!dead_channels[channel]) begin
+      skipped = skip_answers > 0 && channel == skip_channel;
+      if (!dead_channels[channel] && !skipped) begin
         channel_free[channel] = first[channel] + LINE_BEATS;
         for (int beat = 0; beat < LINE_BEATS; beat++) begin
           scheduled_t entry;
@@ -300,6 +316,10 @@ module raim_port_tb;
           far_schedule[CHANNELS * (first[channel] + beat) + channel] = entry;
         end
       end
+    end
+    if (skip_answers > 0) begin
+      skip_answers--;
+      skipped_at = base;
     end
     rx_free = base + LINE_BEATS;
     read_fault = FAULT_NONE;
@@ -1397,6 +1417,286 @@ module raim_port_tb;
   endtask
 
   // ==========================================================================
+  // Skipped answers
+  // ==========================================================================
+
+  // Repeats of a read after a retry verdict, the register's reset value
+  localparam int RETRY_LIMIT = 2;
+
+  typedef struct {
+    int addr;
+    int phase;
+    int reads;
+    int result;
+    int uncorr;
+  } streamed_t;
+
+  // stream_phase is set by the test and kept with each line at its first read
+  streamed_t streamed [$];
+  bit        stream_stop = 1'b0;
+  int        stream_phase = 0;
+
+  // Reads a line as the top does, again after each retry verdict. A line
+  // whose RETRY_LIMIT repeats have all failed counts as uncorrectable.
+  task automatic read_as_top(input int addr, output int result, output int reads, output int uncorr);
+    int tag;
+    int limit;
+    reads = 0;
+    do begin
+      read_line(addr, tag);
+      reads++;
+      limit = 0;
+      while (verdicts[tag] < 0 && limit < 2000) begin
+        core_cycles(1);
+        limit++;
+      end
+      result = verdicts[tag];
+    end while (result == int'(LINE_RETRY) && reads <= RETRY_LIMIT);
+    if (result < 0) begin
+      fail($sformatf("read of address %0d got no verdict", addr));
+    end else if (result == int'(LINE_RETRY)) begin
+      result = int'(LINE_UNCORR);
+    end
+    uncorr = uncorr_beats[tag];
+  endtask
+
+  // Issues reads gap_min to gap_max core cycles apart until stream_stop is
+  // set, each line read again after a retry verdict as in read_as_top. A
+  // repeat goes ahead of the next new line.
+  task automatic read_stream(input int gap_min, input int gap_max);
+    int        waiting [$];
+    int        tags [$];
+    int        repeats [$];
+    int        line;
+    int        tag;
+    int        drain;
+    streamed_t entry;
+    streamed.delete();
+    drain = 0;
+    while (!stream_stop || waiting.size() != 0 || repeats.size() != 0) begin
+      // Verdicts
+      for (int index = 0; index < waiting.size(); index++) begin
+        line = waiting[index];
+        tag  = tags[index];
+        if (verdicts[tag] >= 0) begin
+          streamed[line].result = verdicts[tag];
+          streamed[line].uncorr = uncorr_beats[tag];
+          if (verdicts[tag] == int'(LINE_RETRY)) begin
+            if (streamed[line].reads <= RETRY_LIMIT) begin
+              repeats.push_back(line);
+            end else begin
+              streamed[line].result = int'(LINE_UNCORR);
+            end
+          end
+          waiting.delete(index);
+          tags.delete(index);
+          index--;
+        end
+      end
+
+      // Next read
+      if (repeats.size() != 0) begin
+        line = repeats.pop_front();
+      end else if (!stream_stop) begin
+        entry.addr   = addrs[streamed.size() % addrs.size()];
+        entry.phase  = stream_phase;
+        entry.reads  = 0;
+        entry.result = -1;
+        entry.uncorr = 0;
+        streamed.push_back(entry);
+        line = streamed.size() - 1;
+      end else begin
+        core_cycles(1);
+        drain++;
+        if (drain > 20000) begin
+          fail($sformatf("%0d reads of the stream got no verdict", waiting.size()));
+          return;
+        end
+        continue;
+      end
+      read_line(streamed[line].addr, tag);
+      streamed[line].reads++;
+      waiting.push_back(line);
+      tags.push_back(tag);
+      core_cycles($urandom_range(gap_max, gap_min));
+    end
+  endtask
+
+  task automatic wait_mark(input int channel, input string what);
+    int limit;
+    limit = 0;
+    while (mark != 3'(channel) && limit < 5000) begin
+      core_cycles(1);
+      limit++;
+    end
+    if (mark != 3'(channel)) begin
+      fail($sformatf("channel %0d not marked after %s: mark %0d", channel, what, mark));
+    end
+  endtask
+
+  // Channel 3 sends nothing in one answer under steady reads, which keep the
+  // link busy within every response limit. It is marked and the line read
+  // again, software clears the mark, and 3.4 us later a frame of channel 0
+  // fails CRC. Every line must come back clean, each with at most the one
+  // repeat that its marking needs. Lines read from 500 ns after the mark is
+  // cleared until 200 ns before the CRC failure have channel 3 in step again
+  // and come back good.
+  task automatic test_skip_steady();
+    int results [];
+    int retried;
+    int uncorrectable;
+    int read_often;
+    int not_good;
+    int first_bad;
+    store_all();
+    stream_stop = 1'b0;
+    stream_phase = 0;
+    answer_last = -1;
+    answer_gap_longest = 0;
+    fork
+      read_stream(20, 120);
+      begin
+        core_cycles(1000);
+        skip_channel = 3;
+        skip_answers = 1;
+        wait_mark(3, "its skipped answer");
+        core_cycles(1000);
+        write_mark(7);
+        core_cycles(500);
+        stream_phase = 1;
+        core_cycles(2700);
+        stream_phase = 2;
+        core_cycles(200);
+        read_fault = FAULT_CRC;
+        fault_channel = 0;
+        wait_mark(0, "its CRC failure");
+        core_cycles(3000);
+        stream_stop = 1'b1;
+      end
+    join
+    wait_idle("the read stream");
+
+    // Lines of the stream
+    retried = 0;
+    uncorrectable = 0;
+    read_often = 0;
+    not_good = 0;
+    first_bad = -1;
+    foreach (streamed[line]) begin
+      if (streamed[line].reads > 1) begin
+        retried++;
+      end
+      if (streamed[line].reads > 2) begin
+        read_often++;
+      end
+      if (streamed[line].phase == 1 && (streamed[line].result != int'(LINE_GOOD) || streamed[line].reads != 1)) begin
+        not_good++;
+      end
+      if (!CLEAN[streamed[line].result] || streamed[line].uncorr != 0) begin
+        uncorrectable++;
+        if (first_bad < 0) begin
+          first_bad = line;
+        end
+      end
+    end
+    $display("skip_steady: %0d lines, %0d read again, %0d returned uncorrectable, answers at most %0d port cycles apart",
+             streamed.size(), retried, uncorrectable, answer_gap_longest);
+    if (answer_gap_longest >= LINK_RESPONSE_MAX) begin
+      fail($sformatf("answers %0d port cycles apart, so the link was quiet for a response limit", answer_gap_longest));
+    end
+    if (uncorrectable != 0) begin
+      fail($sformatf("%0d of %0d clean lines returned uncorrectable, the first line %0d (address %0d, %0d reads, verdict %0d)",
+                     uncorrectable, streamed.size(), first_bad, streamed[first_bad].addr, streamed[first_bad].reads,
+                     streamed[first_bad].result));
+    end
+    if (read_often != 0) begin
+      fail($sformatf("%0d lines read more than twice", read_often));
+    end
+    if (not_good != 0) begin
+      fail($sformatf("%0d lines not good in one read with no mark, so channel 3 was not taken back", not_good));
+    end
+    if (mark != 3'd0) begin
+      fail($sformatf("mark %0d after the CRC failure on channel 0", mark));
+    end
+
+    // The link goes quiet, and reads go on with channel 0 marked
+    port_cycles(2 * LINK_RESPONSE_MAX);
+    fetch(addrs, results);
+    expect_all(results, CLEAN, "reads after the stream");
+  endtask
+
+  // Channel 0 sends nothing in one answer and is marked, and software then
+  // moves the mark to channel 1. Clean lines are read one at a time, their
+  // answers closer than a response limit. Lines read within the response
+  // limit of the skipped answer may be read again, but no line comes back
+  // uncorrectable, and later lines need no repeat.
+  task automatic test_skip_marked();
+    int results [];
+    int result;
+    int reads;
+    int uncorr;
+    int issued;
+    int retried;
+    int uncorrectable;
+    int late_repeats;
+    int first_bad;
+    string first_text;
+    store_all();
+    skip_channel = 0;
+    skip_answers = 1;
+    read_as_top(addrs[0], result, reads, uncorr);
+    if (reads > 2 || !CLEAN[result] || uncorr != 0 || mark != 3'd0) begin
+      fail($sformatf("answer without channel 0: %0d reads, verdict %0d, %0d codewords uncorrectable, mark %0d", reads,
+                     result, uncorr, mark));
+    end
+    write_mark(1);
+
+    answer_gap_longest = 0;
+    retried = 0;
+    uncorrectable = 0;
+    late_repeats = 0;
+    first_bad = -1;
+    for (int line = 0; line < 20; line++) begin
+      issued = phy_cycle;
+      read_as_top(addrs[(line + 1) % 8], result, reads, uncorr);
+      if (reads > 1) begin
+        retried++;
+        if (issued >= skipped_at + 2 * LINK_RESPONSE_MAX) begin
+          late_repeats++;
+        end
+      end
+      if (!CLEAN[result] || uncorr != 0) begin
+        uncorrectable++;
+        if (first_bad < 0) begin
+          first_bad = line;
+          first_text = $sformatf("%0d reads, verdict %0d, %0d codewords uncorrectable, %0d port cycles after the skipped answer",
+                                 reads, result, uncorr, issued - skipped_at);
+        end
+      end
+      core_cycles($urandom_range(90, 0));
+    end
+    $display("skip_marked: 20 lines, %0d read again, %0d returned uncorrectable, answers at most %0d port cycles apart",
+             retried, uncorrectable, answer_gap_longest);
+    if (answer_gap_longest >= LINK_RESPONSE_MAX) begin
+      fail($sformatf("answers %0d port cycles apart, so the link was quiet for a response limit", answer_gap_longest));
+    end
+    if (uncorrectable != 0) begin
+      fail($sformatf("%0d of 20 clean lines returned uncorrectable, the first line %0d (%s)", uncorrectable, first_bad,
+                     first_text));
+    end
+    if (late_repeats != 0) begin
+      fail($sformatf("%0d lines read again although read two response limits after the skipped answer", late_repeats));
+    end
+    if (mark != 3'd1) begin
+      fail($sformatf("mark %0d after it was written 1", mark));
+    end
+
+    port_cycles(2 * LINK_RESPONSE_MAX);
+    fetch(addrs, results);
+    expect_all(results, CLEAN, "reads after the link went quiet");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1463,6 +1763,8 @@ module raim_port_tb;
       "rejoin_skew":   test_rejoin_skew();
       "rejoin_number": test_rejoin_number();
       "switch_reset":  test_switch_reset();
+      "skip_steady":   test_skip_steady();
+      "skip_marked":   test_skip_marked();
       default:         fail({"unknown test ", test});
     endcase
 

@@ -7,7 +7,7 @@
         check-order-head-reset check-poison check-port-poison \
         check-rate-link-reset-request check-rate-link-reset-mux \
         check-core-reset-short check-link-reset-short check-write-ack-burst \
-        check-late-rejoin check-mark-move \
+        check-late-rejoin check-mark-move check-skip-steady check-skip-marked \
         check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew
 
 CHECK_DIR      ?= build/checks
@@ -163,6 +163,16 @@ check-late-rejoin:
 # The mark moving from channel 1 to 2 while a line arrives
 check-mark-move:
 	@$(MAKE) --no-print-directory check-unit-port TEST=mark_move
+
+# A channel silent for one answer under reads that never leave the link
+# quiet for the response limit, then a CRC failure on another channel
+check-skip-steady:
+	@$(MAKE) --no-print-directory check-unit-port TEST=skip_steady
+
+# A channel silent for one answer, then the mark moved to another channel
+# and clean lines read one at a time
+check-skip-marked:
+	@$(MAKE) --no-print-directory check-unit-port TEST=skip_marked
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

@@ -120,7 +120,9 @@ REPAIR_CHECKS = \
   check-core-reset-short \
   check-link-reset-short \
   check-late-rejoin \
-  check-mark-move
+  check-mark-move \
+  check-skip-steady \
+  check-skip-marked
 .PHONY: check-repairs
 
 check-repairs: $(REPAIR_CHECKS)

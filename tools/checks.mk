@@ -5,7 +5,7 @@
 .PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift \
         check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review \
         check-order-head-reset check-poison check-port-poison \
-        check-rate-link-reset-request check-rate-link-reset-mux \
+        check-rate-link-reset-request check-rate-link-reset-mux check-rate-both-resets \
         check-core-reset-short check-link-reset-short check-write-ack-burst \
         check-late-rejoin check-mark-move \
         check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew
@@ -151,6 +151,11 @@ check-rate-link-reset-request:
 
 check-rate-link-reset-mux:
 	$(call check_case,check-rate-link-reset-mux,rate_link_reset_tb,$(LINK_RESET_FILES),RATE LINK RESET,+case=mux)
+
+# Core and link reset together while the mux switches to slow, on every
+# port, for a sweep of fall offsets, widths and release gaps
+check-rate-both-resets:
+	$(call check_case,check-rate-both-resets,rate_link_reset_tb,$(LINK_RESET_FILES),RATE LINK RESET,+case=both_resets)
 
 # Acknowledges of consecutive port cycles
 check-write-ack-burst:

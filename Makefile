@@ -116,6 +116,7 @@ REPAIR_CHECKS = \
   check-port-poison \
   check-rate-link-reset-request \
   check-rate-link-reset-mux \
+  check-rate-both-resets \
   check-write-ack-burst \
   check-core-reset-short \
   check-link-reset-short \

@@ -121,6 +121,57 @@ module read_latency_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Faults between the decoder and rd_valid of port 1
+  // --------------------------------------------------------------------------
+
+  localparam int DECODER_LATENCY = raim_code_pkg::DECODER_LATENCY;
+
+  logic [raim_pkg::DATA_BITS-1:0] held_data;
+  logic [1:0]                     held_status;
+  logic [3:0]                     held_beat;
+
+  // Beat 7 of a line is dropped at the output register's input
+  task automatic lose_beat();
+    @(negedge u_harness.clk_core iff u_harness.dut.u_port1.decoded_valid === 1'b1 &&
+                                     u_harness.dut.u_port1.decoded_beat === 4'd7);
+    force u_harness.dut.u_port1.decoded_valid = 1'b0;
+    @(negedge u_harness.clk_core);
+    release u_harness.dut.u_port1.decoded_valid;
+    $display("NOTE %0.3f ns: fault lost_beat, beat 7 of a port 1 line dropped before rd_valid", $realtime);
+  endtask
+
+  // A decoded beat reaches the output register one cycle late, with its
+  // data, status and beat number held. Only a beat that the decoder follows
+  // with an empty cycle is taken, so the pop DECODER_LATENCY - 1 cycles back
+  // must be empty.
+  task automatic delay_beat();
+    logic [15:0] pops;
+    pops = '0;
+    forever begin
+      @(negedge u_harness.clk_core);
+      pops = {pops[14:0], u_harness.dut.u_port1.pop_valid === 1'b1};
+      if (u_harness.dut.u_port1.decoded_valid === 1'b1 && pops[DECODER_LATENCY - 1] == 1'b0) break;
+    end
+    held_data = u_harness.dut.u_port1.decoded_data;
+    held_status = u_harness.dut.u_port1.decoded_status;
+    held_beat = u_harness.dut.u_port1.decoded_beat;
+    force u_harness.dut.u_port1.decoded_valid = 1'b0;
+
+    @(negedge u_harness.clk_core);
+    force u_harness.dut.u_port1.decoded_valid = 1'b1;
+    force u_harness.dut.u_port1.decoded_data = held_data;
+    force u_harness.dut.u_port1.decoded_status = held_status;
+    force u_harness.dut.u_port1.decoded_beat = held_beat;
+
+    @(negedge u_harness.clk_core);
+    release u_harness.dut.u_port1.decoded_valid;
+    release u_harness.dut.u_port1.decoded_data;
+    release u_harness.dut.u_port1.decoded_status;
+    release u_harness.dut.u_port1.decoded_beat;
+    $display("NOTE %0.3f ns: fault late_beat, beat %0d of a port 1 line one cycle late at rd_valid", $realtime, held_beat);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -180,6 +231,11 @@ module read_latency_tb;
       @(negedge u_harness.clk_core);
       release u_harness.dut.g_slice[1].u_read_return.u_sram.write;
       $display("NOTE %0.3f ns: fault lost_write, one SRAM write of port 1 suppressed", $realtime);
+      #(traffic_ns - 1000.0);
+    end else if (fault inside {"lost_beat", "late_beat"}) begin
+      #1000.0;
+      if (fault == "lost_beat") lose_beat();
+      else delay_beat();
       #(traffic_ns - 1000.0);
     end else begin
       if (fault != "none") u_harness.fail($sformatf("unknown fault %s", fault));

@@ -3,6 +3,7 @@
 # ============================================================================
 
 .PHONY: check-rate-switch check-rate-switch-netlist check-reset-xstate check-read-latency check-read-latency-slow check-scan-shift \
+        check-read-latency-lost check-read-latency-late \
         check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback check-unit-top check-unit-port check-review \
         check-order-head-reset check-poison check-port-poison \
         check-rate-link-reset-request check-rate-link-reset-mux check-rate-both-resets \
@@ -88,6 +89,52 @@ check-read-latency:
 
 check-read-latency-slow:
 	$(call check_sim,check-read-latency-slow,read_latency_tb,$(READ_LATENCY_FILES),READ LATENCY,+rate=slow,test -n "$(CHECK_RTL)" || { echo "no RTL list from $(CHECK_DESIGN)"; false; })
+
+# ----------------------------------------------------------------------------
+# Faults that an RTL assertion must catch
+# ----------------------------------------------------------------------------
+
+# The bench applies a fault and notes it, and the simulator exits 1 on a
+# failed assertion. A run passes only with exit code 1, the bench's note and
+# a failure that the simulator reports in the scope of the assertion, or of
+# one whose name extends it. Exit code 0, other failures alone, a time-out or
+# a missing tool or input each fail.
+# $(call check_fault,name,top,files,assertion,fault)
+define check_fault
+	@mkdir -p $(CHECK_DIR)
+	@log=$(CHECK_DIR)/$(1).log; rc=0; : > $$log; \
+	for file in $(3); do [ -f $$file ] || { echo "missing $$file" >> $$log; rc=2; }; done; \
+	for tool in poppy taskset timeout awk; do command -v $$tool > /dev/null || { echo "$$tool not found" >> $$log; rc=2; }; done; \
+	[ -n "$(CHECK_RTL)" ] || { echo "no RTL list from $(CHECK_DESIGN)" >> $$log; rc=2; }; \
+	if [ $$rc -eq 0 ]; then \
+	  printf '%s\n' $(3) > $(CHECK_DIR)/$(1).f; \
+	  taskset -c $(CHECK_CPUS) timeout $(CHECK_SECONDS) poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps \
+	    -f $(CHECK_DIR)/$(1).f --top $(2) --seed $(CHECK_SEED) +fault=$(5) $(CHECK_PLUSARGS) >> $$log 2>&1; rc=$$?; \
+	fi; \
+	applied=$$(grep -c -E '^NOTE [0-9.]+ ns: fault $(5),' $$log); \
+	failure=$$(awk 'previous ~ /^ERROR: / && /Scope: [^ ]*\.$(4)[a-z_]*$$/ { print previous; exit } { previous = $$0 }' $$log); \
+	if [ $$rc -eq 1 ] && [ $$applied -gt 0 ] && [ -n "$$failure" ]; then \
+	  echo "$(1): PASS (fault $(5) caught: $${failure#ERROR: })"; \
+	else \
+	  reason="exit code $$rc"; \
+	  [ $$rc -eq 124 ] && reason="time-out after $(CHECK_SECONDS) s"; \
+	  [ $$rc -eq 2 ] && [ $$applied -eq 0 ] && reason=$$(head -n 1 $$log); \
+	  [ $$applied -eq 0 ] && reason="$$reason, fault $(5) not applied"; \
+	  [ -z "$$failure" ] && reason="$$reason, no failure of $(4)"; \
+	  echo "$(1): FAIL ($$reason, log $$log)"; \
+	  exit 1; \
+	fi
+endef
+
+# A beat of port 1 lost, or one cycle late, between its decoder and
+# rd_valid. The partition's read_latency assertion must report both.
+READ_LATENCY_ASSERTION = u_port1.read_latency
+
+check-read-latency-lost:
+	$(call check_fault,check-read-latency-lost,read_latency_tb,$(READ_LATENCY_FILES),$(READ_LATENCY_ASSERTION),lost_beat)
+
+check-read-latency-late:
+	$(call check_fault,check-read-latency-late,read_latency_tb,$(READ_LATENCY_FILES),$(READ_LATENCY_ASSERTION),late_beat)
 
 # ----------------------------------------------------------------------------
 # Core reset, register read-back and credit pools

@@ -121,7 +121,9 @@ REPAIR_CHECKS = \
   check-core-reset-short \
   check-link-reset-short \
   check-late-rejoin \
-  check-mark-move
+  check-mark-move \
+  check-read-latency-lost \
+  check-read-latency-late
 .PHONY: check-repairs
 
 check-repairs: $(REPAIR_CHECKS)

@@ -116,13 +116,17 @@ REPAIR_CHECKS = \
   check-port-poison \
   check-rate-link-reset-request \
   check-rate-link-reset-mux \
+  check-rate-both-resets \
   check-write-ack-burst \
   check-core-reset-short \
   check-link-reset-short \
   check-late-rejoin \
   check-mark-move \
   check-skip-steady \
-  check-skip-marked
+  check-skip-twice \
+  check-skip-marked \
+  check-read-latency-lost \
+  check-read-latency-late
 .PHONY: check-repairs
 
 check-repairs: $(REPAIR_CHECKS)

@@ -430,11 +430,23 @@ module raim_port
     .fail_channel   (read_fail_channel)
   );
 
-  // The read path has a fixed latency that the top relies on. Each beat is
-  // checked back to its pop, because a reset shorter than the pipeline
-  // flushes beats whose pops came before it.
+  // Read latency
+  // The read path has a fixed latency that the top relies on. A reset
+  // flushes the beats of pops made before it, so a pop is followed forward
+  // only while the reset stays high. The forward terms are written out for
+  // a delay of seven cycles.
+  localparam int READ_DELAY = raim_code_pkg::DECODER_LATENCY + 1;
+
   read_latency : assert property (@(posedge clk) disable iff (!core_cross_rst_n)
-    rd_valid |-> $past(pop_valid, raim_code_pkg::DECODER_LATENCY + 1));
+    rd_valid |-> $past(pop_valid, READ_DELAY));
+
+  read_latency_pop : assert property (@(posedge clk) disable iff (!core_cross_rst_n)
+    $past(pop_valid, 7) && $past(core_cross_rst_n, 7) && $past(core_cross_rst_n, 6) && $past(core_cross_rst_n, 5)
+    && $past(core_cross_rst_n, 4) && $past(core_cross_rst_n, 3) && $past(core_cross_rst_n, 2) && $past(core_cross_rst_n, 1)
+    |-> rd_valid);
+
+  initial read_latency_terms : assert (READ_DELAY == 7)
+    else $error("read_latency_pop is written for a delay of 7 cycles, not %0d", READ_DELAY);
 
   // ==========================================================================
   // Write acknowledges

@@ -4,7 +4,9 @@
 
 module raim_link_receive
   import raim_pkg::*;
-(
+#(
+  parameter int SKEW_WINDOW = 0
+) (
   input  logic                         clk,
   input  logic                         rst_n,
 
@@ -69,8 +71,9 @@ module raim_link_receive
   // of them. A dead, misframed or late channel therefore never opens an
   // answer of its own, even when it is more than a line behind. A lag holds
   // up to 15, above the 12 answers that can begin within the response limit.
-  localparam int LAG_BITS  = 4;
-  localparam int IDLE_BITS = $clog2(LINK_RESPONSE_MAX + 1);
+  localparam int LAG_BITS    = 4;
+  localparam int IDLE_BITS   = $clog2(LINK_RESPONSE_MAX + 1);
+  localparam int WINDOW_BITS = $clog2(SKEW_WINDOW + 2);
 
   logic [CHANNELS-1:0]               line_start;
   logic [CHANNELS-1:0]               owing;
@@ -93,6 +96,11 @@ module raim_link_receive
   logic [CHANNELS-1:0]               stray;
   logic [CHANNELS-1:0]               straying;
   logic [CHANNELS-1:0]               skipped;
+  logic [CHANNELS-1:0]               owes_newest;
+  logic [CHANNELS-1:0]               with_newest;
+  logic [CHANNELS-1:0]               in_step;
+  logic [WINDOW_BITS-1:0]            newest_age;
+  logic                              newest_near;
 
   assign answer_start = |leading;
 
@@ -147,17 +155,48 @@ module raim_link_receive
     end
   end
 
+  // Starts in step
+  // A channel that skipped an answer and then starts in step with the others
+  // owes that answer for good while reads keep coming, and each of its starts
+  // would belong to the answer before its own. So a start within the skew
+  // window of the newest answer's leading start, on a channel that owes one
+  // answer besides the newest, belongs to the newest answer. Its count is
+  // paid as for any start. A channel that owes more and starts only in step
+  // for the response limit is lost.
+  assign newest_near = newest_age <= WINDOW_BITS'(SKEW_WINDOW);
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_in_step
+    assign with_newest[channel] = counted[channel] || (owes_newest[channel] && newest_near);
+    assign in_step[channel]     = line_start[channel] && owing[channel] && with_newest[channel]
+                               && lag[channel] == (counted[channel] ? LAG_BITS'(1) : LAG_BITS'(2));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owes_newest <= '0;
+      newest_age  <= '1;
+    end else begin
+      owes_newest <= answer_start ? counted & ~paid : owes_newest & ~paid;
+      if (answer_start) begin
+        newest_age <= WINDOW_BITS'(1);
+      end else if (newest_near) begin
+        newest_age <= newest_age + 1'b1;
+      end
+    end
+  end
+
   // Lost channels
-  // A channel that owes answers and starts no line for the response limit
-  // has skipped them, so its debts are dropped and it owes nothing new. Its
-  // next start joins the newest answer and opens none.
+  // A channel that owes answers and starts no line out of step with the
+  // newest answer for the response limit has skipped them, so its debts are
+  // dropped and it owes nothing new. Its next start joins the newest answer
+  // and opens none.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_lost
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         silent_cycles[channel] <= '0;
         lost[channel]          <= 1'b0;
       end else begin
-        if (!owing[channel] || line_start[channel] || skipped[channel]) begin
+        if (!owing[channel] || (line_start[channel] && !with_newest[channel]) || skipped[channel]) begin
           silent_cycles[channel] <= '0;
         end else begin
           silent_cycles[channel] <= silent_cycles[channel] + 1'b1;
@@ -183,7 +222,8 @@ module raim_link_receive
   end
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_number
-    assign beat_answer[channel] = answers_begun + ANSWER_BITS'(!lost[channel] || answer_start) - ANSWER_BITS'(lag_kept[channel]);
+    assign beat_answer[channel] = in_step[channel] ? answers_begun + ANSWER_BITS'(answer_start)
+                                : answers_begun + ANSWER_BITS'(!lost[channel] || answer_start) - ANSWER_BITS'(lag_kept[channel]);
   end
 
   // Every channel delivers its line within the far end's response limit, so

@@ -240,7 +240,9 @@ module raim_port
   logic [CHANNELS-1:0]                 checked_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] checked_payload;
 
-  raim_link_receive u_link_receive (
+  raim_link_receive #(
+    .SKEW_WINDOW (ALIGN_DEPTH - 4)
+  ) u_link_receive (
     .clk            (clk_port),
     .rst_n          (port_rst_n),
     .mem_rx_data    (mem_rx_data),

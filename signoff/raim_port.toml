@@ -112,7 +112,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["u_rate_control.select_slow", "u_port_clock_mux.u_fast_hold", "u_port_clock_mux.u_slow_hold"]
+from   = ["u_rate_control.select_slow", "u_rate_control.both_held", "u_port_clock_mux.u_fast_hold", "u_port_clock_mux.u_slow_hold"]
 reason = "in shift the tester holds the rate select still, and the mux enable flops clock nothing that shifts"
 
 [[crossing]]
@@ -128,14 +128,18 @@ from   = ["g_channel[*].u_align_buffer.write_gray", "u_beat_crossing.read_gray",
           "u_rate_control.request_toggle", "u_rate_control.settle"]
 reason = "Gray-coded FIFO pointers and level flags, each through a two-stage synchronizer"
 
-# The link and core resets together only gate the rate select on its way
-# into the mux
+# Both resets held gate the rate select on its way into the mux
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_rate_control.select_slow", "u_port_reset.stage2", "u_port_core_reset.stage2"]
+from     = ["u_rate_control.select_slow", "u_rate_control.both_held"]
 to       = ["u_port_clock_mux.u_fast_sync", "u_port_clock_mux.u_slow_sync"]
-gated_by = ["u_port_reset.stage2", "u_port_core_reset.stage2"]
+gated_by = ["u_rate_control.select_slow", "u_rate_control.both_held"]
 reason   = "glitch-free clock mux: the rate select is synchronized on the falling edge of each source, behind the other source's enable"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rate_control.both_held"]
+reason = "level flag of both resets held, through a two-stage synchronizer into the link domain"
 
 [[crossing]]
 scheme = "qualified"

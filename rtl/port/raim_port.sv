@@ -99,13 +99,14 @@ module raim_port
   logic clk;
   logic clk_port;
   logic select_slow;
+  logic select_hold;
   logic port_select;
   logic both_rst_n;
   logic core_rst_sync_n;
   logic core_cross_rst_n;
+  logic core_link_rst_n;
   logic port_rst_n;
   logic port_cross_rst_n;
-  logic port_core_rst_n;
 
   raim_core_clock_mux u_core_clock_mux (
     .clk_core  (clk_core),
@@ -114,11 +115,15 @@ module raim_port
     .clk_out   (clk)
   );
 
-  // The select falls to the fast clock at once while both resets are low,
-  // as at power-up, so the port clock runs before the select register has
-  // been reset. In a link reset alone the rate control moves the select
-  // once a switch in progress has finished.
-  assign port_select = select_slow && (port_rst_n || port_core_rst_n);
+  // Once both resets have been low for a while, as at power-up, the select
+  // is held at the fast clock, so the port clock runs before the select
+  // register has been reset. The rate control lowers the select first
+  // whenever it can move.
+  assign port_select = select_slow && !select_hold;
+
+  // The hold rests on the rate control's select having fallen first
+  select_held_low : assert property (@(posedge clk) disable iff (scan_mode)
+    $rose(select_hold) |-> select_slow !== 1'b1);
 
   raim_port_clock_mux u_port_clock_mux (
     .clk_mem_fast (clk_mem_fast),
@@ -160,11 +165,11 @@ module raim_port
     .rst_out_n (port_cross_rst_n)
   );
 
-  raim_reset_sync u_port_core_reset (
-    .clk       (clk_port),
-    .rst_in_n  (rst_core_n),
+  raim_reset_sync u_core_link_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_mem_n),
     .scan_mode (scan_mode),
-    .rst_out_n (port_core_rst_n)
+    .rst_out_n (core_link_rst_n)
   );
 
   raim_scan_ends #(
@@ -708,15 +713,16 @@ module raim_port
   raim_rate_control u_rate_control (
     .clk              (clk),
     .core_rst_n       (core_cross_rst_n),
+    .both_rst_n       (core_rst_sync_n || core_link_rst_n),
     .rate_set         (rate_set),
     .rate_value       (rate_value),
     .rate_now         (rate_now),
     .clk_port         (clk_port),
     .port_rst_n       (port_rst_n),
     .port_cross_rst_n (port_cross_rst_n),
-    .port_core_rst_n  (port_core_rst_n),
     .mem_rate         (mem_rate),
-    .select_slow      (select_slow)
+    .select_slow      (select_slow),
+    .select_hold      (select_hold)
   );
 
 endmodule

@@ -6,6 +6,7 @@ module raim_rate_control (
   // Core side
   input  logic clk,
   input  logic core_rst_n,
+  input  logic both_rst_n,
   input  logic rate_set,
   input  logic rate_value,
   output logic rate_now,
@@ -14,9 +15,9 @@ module raim_rate_control (
   input  logic clk_port,
   input  logic port_rst_n,
   input  logic port_cross_rst_n,
-  input  logic port_core_rst_n,
   output logic mem_rate,
-  output logic select_slow
+  output logic select_slow,
+  output logic select_hold
 );
 
   // ==========================================================================
@@ -44,6 +45,26 @@ module raim_rate_control (
     .q     (rate_now)
   );
 
+  // Both resets held
+  // A switch in progress when both resets fall has finished, and the select
+  // has fallen behind it, within 11 ns at either rate. Only after HOLD_CYCLES
+  // core cycles of both resets is the select held low, which at power-up gets
+  // the port clock running before the select register has been reset. The
+  // chain fills with ones from any start state.
+  localparam int HOLD_CYCLES = 16;
+
+  logic [HOLD_CYCLES-1:0] both_held;
+
+  always_ff @(posedge clk) begin
+    if (both_rst_n) begin
+      both_held <= '0;
+    end else begin
+      both_held <= {both_held[HOLD_CYCLES-2:0], 1'b1};
+    end
+  end
+
+  assign select_hold = both_held[HOLD_CYCLES-1];
+
   // ==========================================================================
   // Link side
   // ==========================================================================
@@ -54,6 +75,7 @@ module raim_rate_control (
   logic       toggle_done;
   logic [1:0] settle;
   logic       select_moving;
+  logic       hold_seen;
 
   raim_sync u_toggle_sync (
     .clk   (clk_port),
@@ -79,13 +101,19 @@ module raim_rate_control (
   end
 
   // The select follows mem_rate, and falls in a link reset, only once the
-  // previous switch has settled. A link reset alone therefore lets a switch
-  // in progress finish on the new clock first. With both resets low, as at
-  // power-up, it falls at the first edge.
+  // previous switch has settled. The held select resets the register, which
+  // by then has fallen already in every case but power-up.
+  raim_sync u_hold_sync (
+    .clk   (clk_port),
+    .rst_n (1'b1),
+    .d     (select_hold),
+    .q     (hold_seen)
+  );
+
   assign select_moving = settle[1] != select_slow;
 
   always_ff @(posedge clk_port) begin
-    if (!port_rst_n && !port_core_rst_n) begin
+    if (hold_seen) begin
       select_slow <= 1'b0;
     end else if (!select_moving) begin
       select_slow <= mem_rate && port_rst_n;

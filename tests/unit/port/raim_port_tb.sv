@@ -1734,7 +1734,7 @@ module raim_port_tb;
     rate_set       = 1'b0;
     rate_value     = 1'b0;
 
-    core_cycles(10);
+    core_cycles(40);
     rst_core_n = 1'b1;
     rst_mem_n  = 1'b1;
     while (!req_ready) begin

@@ -1541,7 +1541,7 @@ module raim_port_tb;
   // repeat that its marking needs. Lines read from 500 ns after the mark is
   // cleared until 200 ns before the CRC failure have channel 3 in step again
   // and come back good.
-  task automatic test_skip_steady();
+  task automatic test_skip_steady(int skips = 1);
     int results [];
     int retried;
     int uncorrectable;
@@ -1558,7 +1558,7 @@ module raim_port_tb;
       begin
         core_cycles(1000);
         skip_channel = 3;
-        skip_answers = 1;
+        skip_answers = skips;
         wait_mark(3, "its skipped answer");
         core_cycles(1000);
         write_mark(7);
@@ -1764,6 +1764,7 @@ module raim_port_tb;
       "rejoin_number": test_rejoin_number();
       "switch_reset":  test_switch_reset();
       "skip_steady":   test_skip_steady();
+      "skip_twice":    test_skip_steady(2);
       "skip_marked":   test_skip_marked();
       default:         fail({"unknown test ", test});
     endcase

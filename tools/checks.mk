@@ -8,7 +8,7 @@
         check-order-head-reset check-poison check-port-poison \
         check-rate-link-reset-request check-rate-link-reset-mux check-rate-both-resets \
         check-core-reset-short check-link-reset-short check-write-ack-burst \
-        check-late-rejoin check-mark-move check-skip-steady check-skip-marked \
+        check-late-rejoin check-mark-move check-skip-steady check-skip-twice check-skip-marked \
         check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew
 
 CHECK_DIR      ?= build/checks
@@ -217,14 +217,20 @@ check-mark-move:
 	@$(MAKE) --no-print-directory check-unit-port TEST=mark_move
 
 # A channel silent for one answer under reads that never leave the link
-# quiet for the response limit, then a CRC failure on another channel
+# quiet for the response limit, then a CRC failure on another channel, at
+# the built depth
 check-skip-steady:
-	@$(MAKE) --no-print-directory check-unit-port TEST=skip_steady
+	@$(MAKE) --no-print-directory check-unit-port TEST=skip_steady UNIT_PORT_DEPTH=4
+
+# The same with two answers skipped, at depth 6, whose skew window is two
+# beats
+check-skip-twice:
+	@$(MAKE) --no-print-directory check-unit-port TEST=skip_twice UNIT_PORT_DEPTH=6
 
 # A channel silent for one answer, then the mark moved to another channel
-# and clean lines read one at a time
+# and clean lines read one at a time, at the built depth
 check-skip-marked:
-	@$(MAKE) --no-print-directory check-unit-port TEST=skip_marked
+	@$(MAKE) --no-print-directory check-unit-port TEST=skip_marked UNIT_PORT_DEPTH=4
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

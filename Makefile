@@ -109,7 +109,8 @@ ci-checks: check-reset-xstate check-rate-switch check-read-latency check-read-la
 	python3 scripts/gen_code_masks.py --check
 
 # Tests of the repairs made after release 1.3.2, each of which fails on the
-# RTL before its repair. Each adds its targets to the list.
+# RTL before its repair. check-read-latency-late passed before, and keeps
+# the late beat in view beside the lost one.
 REPAIR_CHECKS = \
   check-order-head-reset \
   check-poison \

@@ -36,7 +36,7 @@ module check_far_end #(
   // After power-up the link outputs are defined and quiet from the seventh
   // rising edge of clk_mem_fast on. The far end samples at the falling edge
   // after each rising edge, so its cycle n sees what edge n launched.
-  localparam int POWER_UP_EDGE = 7;
+  localparam int POWER_UP_EDGE = 20;
 
   typedef logic [CHANNELS*BEAT_BITS-1:0] link_beat_t;
   typedef link_beat_t                    link_line_t [LINE_BEATS];

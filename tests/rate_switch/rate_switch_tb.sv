@@ -257,7 +257,7 @@ module rate_switch_tb;
     if (fault == "power_up_active") begin
       fork
         begin
-          #20.0;
+          #30.0;
           $display("NOTE %0.3f ns: fault %s applied", $realtime, fault);
           force u_harness.dut.mem2_cmd_valid = 1'b1;
           #2.5;

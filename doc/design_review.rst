@@ -177,9 +177,12 @@ The faults, their fixes and the runs that cover them are listed below.
        out of step stays erased after its mark is cleared until it realigns
        on a line start. Every line start carries the number of its answer,
        and a realigning channel joins only the answer that its start belongs
-       to. Starts of older answers are dropped.
-     - Testbench run ``channels``, ``make check-late-rejoin`` and ``make
-       check-mark-move``
+       to. Starts of older answers are dropped. A start in step with the
+       newest answer, on a channel that owes one answer besides, belongs to
+       the newest answer, so a channel that skipped an answer rejoins at once.
+     - Testbench run ``channels``, ``make check-late-rejoin``, ``make
+       check-mark-move``, ``make check-skip-steady``, ``make
+       check-skip-twice`` and ``make check-skip-marked``
 
 3. Release 1.3 change
 =====================

@@ -279,9 +279,12 @@ The power-up sequence is listed below.
 Step  Action
 ====  ========================================================================
 1     Hold every reset low, keep ``scan_mode`` and ``scan_en`` low, and start
-      ``clk_core`` and both memory clocks. A port's clock starts only once
-      both memory clocks have run (interface specification, section 8.3).
-2     Once the clocks are stable, release the resets in any order.
+      ``clk_core`` and both memory clocks. A port's clock starts on the fast
+      clock by 25 ns, once both memory clocks have run and its link reset
+      and the core reset have been low for 16 core cycles (interface
+      specification, section 8.3).
+2     Once the clocks are stable, and no earlier than 25 ns after step 1,
+      release the resets in any order.
 3     Wait for ``host_cmd_ready``. Every port starts at the fast rate.
 4     Switch the ports that run slow (section 5.2), then program the other
       registers.

@@ -473,20 +473,21 @@ The other ports are not affected.
 -----------------
 
 The enable flops of port p's clock multiplexer have no reset, so at
-power-up its port clock does not run until they have settled. A low
-``rst_memp_n`` together with a low ``rst_core_n`` selects the fast clock, and
-both memory clocks must run while they are low, because the slow clock
-clears its own enable before the fast clock's enable can be set. Counted
-from the time at which both resets are low and both memory clocks run, the
-first rising edge of port p's clock
-comes at the latest with the seventh rising edge of ``clk_mem_fast``
-(8.75 ns). The link registers take their reset values at that edge.
+power-up its port clock does not run until they have settled. Once
+``rst_memp_n`` and ``rst_core_n`` have both been low for 16 cycles of
+``clk_core``, the port selects the fast clock. Both memory clocks must run
+while they are low, because the slow clock clears its own enable before the
+fast clock's enable can be set. Counted from the time at which both resets
+are low and all three clocks run, the first rising edge of port p's clock
+comes at the latest with the 20th rising edge of ``clk_mem_fast`` (25.0 ns).
+It may come earlier from either memory clock. The link registers take their
+reset values at the first edge.
 
 Before that edge the link outputs of port p are undefined and may toggle.
 From it on they hold the values listed below, with the pin timing of section
 2, until the port sends again after the reset (section 8.2). A far end that
 counts the rising edges of ``clk_mem_fast`` from power-up sees a quiet link
-in the cycle that starts with the seventh and in every later one.
+in the cycle that starts with the 20th and in every later one.
 
 ==========================================  ======================================
 Pin                                         Value

@@ -144,7 +144,8 @@ This is safe because of three properties, which assertions bound to every mux
 (``tb/raim_clock_mux_checks.sv``) check in the rate-switch, reset and
 read-latency simulations. The rate select does not move again until the
 previous switch has finished, with the new source's enable high and the old
-one's low. Each clock gate takes its enable from the second flop of its
+one's low, also when a reset comes in the middle of a switch (sections 4.3
+and 4.4). Each clock gate takes its enable from the second flop of its
 source, one cycle behind the first. The two enables are never high together.
 A late or early sample of the select, or of the other source's enable, at a
 first flop therefore only moves the switch by one cycle of that source's
@@ -433,8 +434,8 @@ nothing, and its crossings are flushed on both sides. The rate select returns
 to the fast clock with the link domain, so the port returns to its reset rate
 (fast) and ``RATE_STATUS`` shows it. A select that has just moved is held
 until the second port-clock edge after the move, which comes from the new
-source, so that a reset in the middle of a switch lets the mux finish it
-first. After release the port drops all it receives for 256
+source, so that a reset in the middle of a switch, of the link alone or
+together with the core, lets the mux finish it first. After release the port drops all it receives for 256
 port cycles, which is longer than the far end's response limit of 192 cycles
 to the first beat of every channel plus the 16 beats of a line (208 cycles). Only then does
 ``link_up`` rise. The top keeps every command for the port, and sends the
@@ -452,45 +453,69 @@ time after it starts once ``link_up`` rises.
 4.4 Port clock at power-up
 --------------------------
 
-The four enable flops of the port-clock mux have no reset, and the link
-registers reset only on an edge of the port clock, so at power-up the link
-outputs stay undefined until the enables have settled. Low resets clear the
-port's link-domain reset synchronizers at once. While both ``rst_memp_n`` and
-``rst_core_n`` are low, as the power-up sequence of the integration notes
-(section 5.1) requires, ``raim_port`` gates the rate select with their
-outputs, so the mux is asked for the fast clock before any clock edge. The
-enables then settle in the order listed below. Each step is counted from the
-time at which both resets are low and both memory clocks run, and the last
-column gives its latest edge.
+The four enable flops of the port-clock mux and the select register have no
+reset that acts without a clock edge, so at power-up they hold any value.
+With a steady select the mux settles by itself, because a source's enable
+sets only once the other's has cleared, within two falling edges of each
+source. The select register then falls in the link reset once ``settle``
+shows the switch finished, as in section 4.3.
+
+A simulation keeps the select register unknown until an edge resets it, and
+the port clock with it. ``raim_rate_control`` therefore holds the select at
+the fast clock once both ``rst_memp_n`` and ``rst_core_n`` have been low for
+16 core cycles, as the power-up sequence of the integration notes (section
+5.1) has them. A core-side shift register (``both_held``) fills with ones
+while both synchronized resets are low, from any start state, and clears
+when either is high. Its last stage gates the select into the mux and,
+through a two-stage synchronizer, resets the select register.
+
+A switch in progress when both resets fall finishes before the hold acts.
+The worst case is a switch to the slow clock that has just begun. The fast
+enable clears at the second falling edge of ``clk_mem_fast``, the slow enable
+sets at the second falling edge of ``clk_mem_slow`` after that, ``settle``
+sees two slow edges, and the select falls at the next one, 7.7 ns after the
+resets, or 10.6 ns with one more cycle of each clock for a metastable
+sample. The hold therefore moves nothing except at power-up. The assertion
+``select_held_low`` checks that the select is low whenever the hold rises.
+In the sweep of ``make check-rate-both-resets`` it fails with a hold of 6
+core cycles and passes with 8.
+
+The steps at power-up are listed below. Each is counted from the time at
+which both resets are low and all three clocks run, and the last column
+gives its latest edge.
 
 ====  ==========================================  ===================================
 Step  Event                                       Latest edge
 ====  ==========================================  ===================================
-1     The select holds the slow request low, and  second falling edge of
-      two falling edges of ``clk_mem_slow``       ``clk_mem_slow``, 3.33 ns
+1     ``both_held`` fills, and the mux is asked   16th rising edge of ``clk_core``,
+      for the fast clock.                         16 ns
+2     Two falling edges of ``clk_mem_slow``       19.33 ns
       clear the slow enable.
-2     The fast request rises, and the first fast  fifth falling edge of
+3     The fast request rises, and the first fast  18th falling edge of
       flop takes it.                              ``clk_mem_fast``
-3     The second fast flop sets the fast enable.  sixth falling edge of
+4     The second fast flop sets the fast enable.  19th falling edge of
                                                   ``clk_mem_fast``
-4     The fast gate opens, and the port clock's   seventh rising edge of
-      first rising edge resets the link           ``clk_mem_fast``, 8.75 ns
-      registers.
+5     The fast gate opens, and the port clock's   20th rising edge of
+      rising edge resets the link registers.      ``clk_mem_fast``, 25.0 ns
 ====  ==========================================  ===================================
 
-Step 2 rests on the 1 ns bound of the path from the slow enable flop to the
-first fast flop (section 3.1). The request is therefore up by 4.33 ns, and
-at most four falling edges of ``clk_mem_fast`` fall in any 4.33 ns, so the
-fifth is the first that is sure to see it. The bound ignores clock latency,
+Step 3 rests on the 1 ns bound of the path from the slow enable flop to the
+first fast flop (section 3.1). The request is therefore up by 20.33 ns, and
+at most 17 falling edges of ``clk_mem_fast`` fall in any 20.33 ns, so the
+18th is the first that is sure to see it. The bound ignores clock latency,
 which leaves 0.67 ns for the difference between the two memory clocks'
 arrivals at the enable flops. On the release layout that difference is
-under 10 ps. The interface specification, section 8.3, gives the result to
-the far end.
+under 10 ps. Before step 1 the port clock may already run from either
+memory clock, and the link registers take their reset values at its first
+edge. The interface specification, section 8.3, gives the result to the
+far end.
 
 A zero-delay simulation of the RTL shows the link outputs low from the
 first edge of ``clk_mem_fast``, because an RTL flop takes its synchronous
 reset on an edge of an unknown clock. Gate-level flops stay unknown until
-the first clean edge, so only the netlist runs show the real start.
+the first clean edge, so only the netlist runs show the real start. On the
+synthesized netlists of the release the link is quiet from the far end's
+16th cycle on every port.
 
 5. Port partition
 =================
@@ -570,16 +595,28 @@ started yet. A line start on a channel that owes no answer begins a new
 answer, and a start on a channel that owes answers belongs to the oldest of
 them, so a channel that is late by more than a line still joins the right
 answer. A run of beats outside a line counts as the start that it lost. A
-channel that owes answers and starts no line for 192 port cycles has skipped
-them, so its count clears and its next start belongs to the newest answer.
+channel that owes answers and starts no line for 192 port cycles, other than
+starts in step with the newest answer, has skipped them, so its count clears
+and its next start belongs to the newest answer.
 
 A channel whose mark is cleared while it is out of step is fed as erasures
 until it rejoins on a line start. It joins a pop only with a start of the
 answer that the aligned channels pop, and a start of an older answer is
 dropped. It may lead a pop only with a line start that began an answer, so a
-stale start cannot make a line out of nothing. A channel that resumes within
-192 port cycles of the answers that it skipped looks the same as one that is
-late by as many lines, so it stays erased until its count clears.
+stale start cannot make a line out of nothing.
+
+A channel that skips an answer and then starts in step with the others
+still owes that answer while reads keep coming, since each new answer adds
+one to its count and each of its starts pays one. A start within the skew
+window of the newest answer's leading start, on a channel that owes one
+answer besides the newest, therefore belongs to the newest answer, and the
+channel rejoins at that start. A channel that owes two or more older
+answers keeps the oldest-first rule, because a channel several lines late
+meets a new answer's leading start only by chance. If it starts only in
+step for 192 port cycles, its count clears as above. A far end whose
+channel is late by exactly one answer and starts in step with the next is
+taken as having skipped, so that line decodes uncorrectable and is
+retried.
 
 5.3 Marks and retries
 ---------------------
@@ -662,7 +699,11 @@ Limit                                          14
 =============================================  ==================
 
 The count is exact, not a bound, because the cache reserves its return slot
-at a fixed delay. An assertion in the top's RTL checks it.
+at a fixed delay. An assertion in the top's RTL checks it. In the partition,
+``read_latency`` checks that every beat on ``rd_valid`` had its pop
+``DECODER_LATENCY`` + 1 cycles before, and ``read_latency_pop`` that every pop
+gives its beat then. A pop made before a reset is left out, because the reset
+flushes the pipeline.
 
 6. Top
 ======

@@ -1074,8 +1074,9 @@ module raim_port_tb;
       fail($sformatf("slow rate, dead channel: %0d retries, verdict %0d, mark %0d", retries, result, mark));
     end
 
-    // A channel that comes back within the response limit of the answers it
-    // skipped is taken for a late one, so it stays dead past that limit
+    // A channel that comes back within the response limit of two or more
+    // answers it skipped is taken for a late one, so it stays dead past that
+    // limit
     port_cycles(LINK_RESPONSE_MAX);
     dead_channels = '0;
     channel_skew = '{0, 0, 0, 0, 0};
@@ -1534,8 +1535,8 @@ module raim_port_tb;
     end
   endtask
 
-  // Channel 3 sends nothing in one answer under steady reads, which keep the
-  // link busy within every response limit. It is marked and the line read
+  // Channel 3 sends nothing in one answer, or in skips answers, under steady
+  // reads, which keep the link busy within every response limit. It is marked and the line read
   // again, software clears the mark, and 3.4 us later a frame of channel 0
   // fails CRC. Every line must come back clean, each with at most the one
   // repeat that its marking needs. Lines read from 500 ns after the mark is

@@ -1247,6 +1247,56 @@ module raim_port_tb;
     end
   endtask
 
+  // Channel 2, out of step after its mark is cleared, is late by one answer
+  // and one beat past the skew window in back-to-back answers, which start
+  // 17 port cycles apart. Each of its starts comes one cycle after the
+  // window of the next answer's leading start, while it owes that answer and
+  // its own. The start belongs to its own, older answer and is dropped, so
+  // every line decodes with channel 2 erased and none is read again.
+  task automatic test_late_one();
+    int results [];
+    int result;
+    int retries;
+    int tags [8];
+    store_all();
+    late_channel = 2;
+    late_min = 40;
+    late_max = 100;
+    late_answers = 1;
+    fetch_until_done(addrs[0], result, retries);
+    if (retries != 1 || !CLEAN[result] || mark != 3'd2) begin
+      fail($sformatf("late answer: %0d retries, verdict %0d, mark %0d", retries, result, mark));
+    end
+    write_mark(7);
+
+    late_min = LINE_BEATS + 1 + SKEW_WINDOW + 1;
+    late_max = LINE_BEATS + 1 + SKEW_WINDOW + 1;
+    late_answers = 8;
+    answer_last = -1;
+    answer_gap_longest = 0;
+    foreach (tags[index]) begin
+      read_line(addrs[index], tags[index]);
+    end
+    wait_idle("reads with channel 2 a line late");
+    if (answer_gap_longest != LINE_BEATS + 1) begin
+      fail($sformatf("answers up to %0d port cycles apart, not back to back", answer_gap_longest));
+    end
+    foreach (tags[index]) begin
+      if (verdicts[tags[index]] != int'(LINE_CORRECTED) || uncorr_beats[tags[index]] != 0) begin
+        fail($sformatf("read %0d with channel 2 a line late: verdict %0d, %0d codewords uncorrectable", index,
+                       verdicts[tags[index]], uncorr_beats[tags[index]]));
+      end
+    end
+    if (mark != MARK_NONE) begin
+      fail($sformatf("channel %0d marked while channel 2 was a line late", mark));
+    end
+
+    // Channel 2 rejoins in step
+    port_cycles(2 * LINK_RESPONSE_MAX);
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads with channel 2 in step again");
+  endtask
+
   // Waits until channel 0 puts a line start on the receive pins
   task automatic wait_rx_start();
     int limit;
@@ -1767,6 +1817,7 @@ module raim_port_tb;
       "skip_steady":   test_skip_steady();
       "skip_twice":    test_skip_steady(2);
       "skip_marked":   test_skip_marked();
+      "late_one":      test_late_one();
       default:         fail({"unknown test ", test});
     endcase
 

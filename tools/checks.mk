@@ -9,7 +9,7 @@
         check-rate-link-reset-request check-rate-link-reset-mux check-rate-both-resets \
         check-core-reset-short check-link-reset-short check-write-ack-burst \
         check-late-rejoin check-mark-move check-skip-steady check-skip-twice check-skip-marked \
-        check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew
+        check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew check-late-one
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -254,6 +254,10 @@ check-rejoin-number:
 # Skew within the window, channel 2 among the late ones
 check-port-skew:
 	@$(MAKE) --no-print-directory check-unit-port TEST=skew
+
+# A realigning channel one answer and one beat late, at the built depth
+check-late-one:
+	@$(MAKE) --no-print-directory check-unit-port TEST=late_one UNIT_PORT_DEPTH=4
 
 # ----------------------------------------------------------------------------
 # Netlist models

@@ -140,7 +140,8 @@ MUTANT_CHECKS = \
   check-rejoin-skew \
   check-rejoin-number \
   check-port-skew \
-  check-write-ack-burst
+  check-write-ack-burst \
+  check-late-one
 .PHONY: check-mutants
 
 check-mutants: $(MUTANT_CHECKS)

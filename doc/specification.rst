@@ -1548,6 +1548,54 @@ no write. Ten acknowledges without a reset between them are enough:
 fail with "write acknowledge for tag 0, which has no write waiting" and on
 the crossing's assertion ``write_needs_room``.
 
+The sign-off run of release 1.4.1 (so-port-15), on the RTL of the second
+round of repairs, drew a new sample in the partition. It caught 26 of 30
+mutants over all modules and 19 of 20 in control logic. Three of its five
+survivors were answered before (Partition 7 is the earlier Partition 5),
+and each of the two new ones is caught by a test that runs in CI. Each new
+one was applied by hand to a copy of the RTL, and each test fails on its
+copy and passes on the unchanged RTL. The survivors are listed below.
+
+=============  ============================================  ==========================
+Mutant         Change                                        Answer
+=============  ============================================  ==========================
+Partition 3    ``with_newest`` of ``u_link_receive`` stuck   caught by
+               at 1, so a start counts as in step at any     ``check-late-one``
+               distance from the newest answer's leading
+               start
+Partition 7    ``pop_taken`` of ``u_write_tags`` ignores     equivalent while each
+               ``count``, as Partition 5 above               reset acts on both sides
+                                                             of the crossing
+Partition 18   ``u_port_clock_mux.u_fast_hold`` clocked on   caught by
+               the rising edge of ``clk_mem_fast``           ``check-rate-switch``
+Partition 28   ``scan_mode`` held low at ``u_out_gate`` of   equivalent
+               chain 2 in ``u_scan_ends``
+Partition 107  ``stage1`` of ``u_core_link_reset``           caught by
+               inverted, so the core side sees the link      ``check-core-reset-slow``
+               reset as held (control logic)                 and
+                                                             ``check-rate-both-resets``
+=============  ============================================  ==========================
+
+Partition 3. At the built depth the skew window is empty, so only a start
+in the cycle of a new answer's leading start is in step. Stuck at 1, the
+term takes a start of a channel that owes the newest answer and one older
+one for the newest answer whenever it comes, and no start of a channel that
+owes answers keeps it from being lost. ``late_one`` makes channel 2 late by
+one answer and one beat past the window in back-to-back answers, after its
+mark is cleared. On the RTL each of its starts is numbered with its own
+answer and dropped, and every line decodes with channel 2 erased. On the
+mutant its starts join the next answer's line, and reads 1 to 7 come back
+with all 16 codewords uncorrectable.
+
+Partition 107. Once ``rst_memp_n`` is released, the synchronizer's output
+stays low, so the rate control takes a core reset alone for both resets
+held. After 16 core cycles it holds the select at the fast clock and moves
+the port clock of a slow port, which a core reset must never do (design
+review R14). ``check-core-reset-slow`` holds the core reset with port 2
+slow. On the mutant ``select_held_low`` fires and port 2's clock has a
+phase of 2,876 ps. ``check-rate-both-resets`` fails on ``select_held_low``
+as well.
+
 10.3 Project checks
 -------------------
 

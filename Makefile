@@ -9,7 +9,7 @@ include tools/flat.mk
 include flow/kit.mk
 
 LEVELS  = raim_port raim_top
-STAGES  = synth floorplan pins macros power scan_swap place_global scan_stitch place_detail clock_tree clock_repair global_route detail_route clock_trim eco input_hold finish
+STAGES  = synth floorplan pins macros power scan_swap place_global scan_stitch place_detail clock_tree clock_repair global_route detail_route clock_trim eco input_hold output_eco finish
 SIGNOFF = signoff run
 
 .PHONY: all model bench ci pictures handoff check-views versions clean FORCE $(LEVELS)
@@ -312,7 +312,8 @@ $(eval $(call stage,13_detail_route,$(L)/12_global_route.odb,flow/detail_route.t
 $(eval $(call stage,14_clock_trim,$(L)/13_detail_route.odb,flow/clock_trim.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/clock_trim.tcl flow/$(LEVEL)/clock_shares.tcl,$(CLOCK_VIEWS)))
 $(eval $(call stage,15_eco,$(L)/14_clock_trim.odb,flow/eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl,$(CLOCK_VIEWS)))
 $(eval $(call stage,16_input_hold,$(L)/15_eco.odb,flow/input_hold.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl flow/$(LEVEL)/port_hold.tcl,$(CLOCK_VIEWS) $(FLAT_HOLD_INPUTS)))
-$(eval $(call stage,final,$(L)/16_input_hold.odb,flow/finish.tcl,flow/timing_scenes.tcl flow/area_report.tcl flow/scan_tree.tcl flow/$(LEVEL)/clock_shares.tcl,$(SCENE_VIEWS)))
+$(eval $(call stage,17_output_eco,$(L)/16_input_hold.odb,flow/output_eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/output_eco.tcl,$(CLOCK_VIEWS)))
+$(eval $(call stage,final,$(L)/17_output_eco.odb,flow/finish.tcl,flow/timing_scenes.tcl flow/area_report.tcl flow/scan_tree.tcl flow/$(LEVEL)/clock_shares.tcl,$(SCENE_VIEWS)))
 
 .PHONY: $(addprefix level-,$(STAGES)) level-abstract level-views level-picture level-placed-picture level-unit-picture level-equivalence \
         level-early level-floorplan-check
@@ -333,6 +334,7 @@ level-detail_route: $(L)/13_detail_route.odb
 level-clock_trim:   $(L)/14_clock_trim.odb
 level-eco:          $(L)/15_eco.odb
 level-input_hold:   $(L)/16_input_hold.odb
+level-output_eco:   $(L)/17_output_eco.odb
 level-finish:       $(L)/final.odb
 level-abstract:     $(L)/$(DESIGN).lef
 

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-load_stage 16_input_hold
+load_stage 17_output_eco
 load_scenes 1 extract
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ levels="raim_port raim_top"
 goals="level-finish level-views level-gds"
 stages="synth.v 2_floorplan.odb 3_pins.odb 4_macros.odb 5_power.odb 6_scan_swap.odb 7_place_global.odb
         8_scan_stitch.odb 9_place_detail.odb 10_clock_tree.odb 11_clock_repair.odb 12_global_route.odb
-        13_detail_route.odb 14_clock_trim.odb 15_eco.odb 16_input_hold.odb final.odb"
+        13_detail_route.odb 14_clock_trim.odb 15_eco.odb 16_input_hold.odb 17_output_eco.odb final.odb"
 modes="fast slow shift"
 corners="ss tt ff"
 

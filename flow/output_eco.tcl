@@ -71,7 +71,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] {
     set pins [[$end path] pins]
     set port [get_full_name [lindex $pins 0]]
-    if {[llength [get_ports -quiet $port]] > 0} {
+    if {[llength [get_ports -quiet $port]] > 0 && [string match $output_ports $port]} {
       lappend short $port $pins
     }
   }

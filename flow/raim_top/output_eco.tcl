@@ -11,6 +11,11 @@
 # every repeater on a path short of the margin is tried here.
 set setup_margin 15.0
 
+# The link pins are left out: their registers lie inside the partitions,
+# so the top's own timing has no reference for them (check-link-timing
+# times them flat).
+set output_ports host_*
+
 # As for the last repair's strengthening (port_hold.tcl)
 set output_hold_margin 70.0
 

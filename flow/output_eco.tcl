@@ -67,18 +67,18 @@ set ::sta_crpr_enabled 0
 set block [ord::get_db_block]
 set sized [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
-  set short {}
+  set short [dict create]
   foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] {
     set pins [[$end path] pins]
     set port [get_full_name [lindex $pins 0]]
-    if {[llength [get_ports -quiet $port]] > 0 && [string match $output_ports $port]} {
-      lappend short $port $pins
+    if {[llength [get_ports -quiet $port]] > 0 && [string match $output_ports $port] && ![dict exists $short $port]} {
+      dict set short $port $pins
     }
   }
-  if {[llength $short] == 0} {
+  if {[dict size $short] == 0} {
     break
   }
-  foreach {port pins} $short {
+  dict for {port pins} $short {
     set before [end_setup $port]
     foreach pin $pins {
       if {[llength [get_ports -quiet [get_full_name $pin]]] > 0 || [get_property $pin direction] ne "output"} {

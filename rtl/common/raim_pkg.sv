@@ -65,4 +65,8 @@ package raim_pkg;
   // away from the line it is compared with.
   localparam int ANSWER_BITS = 4;
 
+  // Core cycles of both resets after which the rate select is held at the
+  // fast clock
+  localparam int SELECT_HOLD_CYCLES = 16;
+
 endpackage

@@ -121,9 +121,10 @@ module raim_port
   // whenever it can move.
   assign port_select = select_slow && !select_hold;
 
-  // The hold rests on the rate control's select having fallen first
+  // The hold rests on the rate control's select having fallen first. A rise
+  // of a chain that no reset has cleared since power-up is left out.
   select_held_low : assert property (@(posedge clk) disable iff (scan_mode)
-    $rose(select_hold) |-> select_slow !== 1'b1);
+    $rose(select_hold) && $past(core_rst_sync_n || core_link_rst_n, SELECT_HOLD_CYCLES + 1) |-> select_slow !== 1'b1);
 
   raim_port_clock_mux u_port_clock_mux (
     .clk_mem_fast (clk_mem_fast),

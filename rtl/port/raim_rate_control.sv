@@ -51,7 +51,7 @@ module raim_rate_control (
   // core cycles of both resets is the select held low, which at power-up gets
   // the port clock running before the select register has been reset. The
   // chain fills with ones from any start state.
-  localparam int HOLD_CYCLES = 16;
+  localparam int HOLD_CYCLES = raim_pkg::SELECT_HOLD_CYCLES;
 
   logic [HOLD_CYCLES-1:0] both_held;
 

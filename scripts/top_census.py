@@ -284,12 +284,14 @@ def power_run(mode):
     config_name = f"{arguments.design}.toml" if mode == arguments.modes[0] else f"{arguments.design}.{mode}_power.toml"
     config = read_config(Path(arguments.configs) / config_name)
     added_mw = dict(config.get("power", {}).get("macro_mw", {}))
+    own_runs = set()
     for note in check.get("notes", []):
         match = re.match(r"^each (\S+) counts with the ([\d.]+) mW of its own run$", note)
         if match:
             added_mw[match[1]] = float(match[2])
+            own_runs.add(match[1])
     return {"folder": folder, "figures": figures, "groups": groups, "rows": rows, "added": added_mw,
-            "corner": corner[1] if corner else "?"}
+            "own_runs": own_runs, "corner": corner[1] if corner else "?"}
 
 
 def power_label(name, group):
@@ -331,12 +333,16 @@ for mode in arguments.modes:
         extra = run["added"].get(cells[name]["master"], 0.0) if group == "macro" else 0.0
         sign_off[group] += extra
         added["SRAM allowance" if label == "SRAMs" else label] += extra
+    # A figure of a partition's own run comes rounded to 1 uW, so each
+    # instance counted at it widens the margin by half of that.
+    noted = sum(1 for name in run["rows"] if kinds[name] == "macro" and cells[name]["master"] in run["own_runs"])
+    margin = 1e-3 + 5e-4 * noted
     for group in ("clock", "sequential", "combinational", "macro"):
         figure = run["figures"].get(f"{group}_power_mw")
-        if figure is None or abs(figure - sign_off[group]) > 1e-3:
+        if figure is None or abs(figure - sign_off[group]) > margin:
             fail(f"{mode}: the {group} group sums to {sign_off[group]:.4f} mW, sign-off reports {figure}")
     total = sum(sign_off.values())
-    if abs(total - run["figures"]["power_mw"]) > 1e-3:
+    if abs(total - run["figures"]["power_mw"]) > margin:
         fail(f"{mode}: the groups sum to {total:.4f} mW, sign-off reports {run['figures']['power_mw']}")
     power[mode] = {"sums": sums, "added": added, "total": total, "run": run}
 first_power = power[arguments.modes[0]]["run"]["rows"]

@@ -868,7 +868,8 @@ text(f"Units of the routed top against the build's units.txt (global placement):
      f"{len(common)} cells in both agree ({share(agree, len(common))}%).",
      f"Power runs read: {', '.join(str(power[mode]['run']['folder']) for mode in arguments.modes)}.",
      "Each run's groups sum to its clock, sequential, combinational and macro figures and to",
-     "its block power within 1 uW, and each run lists the routed top's instances.")
+     "its block power within 1 uW, and 0.5 uW more for each partition counted at its own",
+     "run's figure, and each run lists the routed top's instances.")
 
 expected = ["Build", "Cells by unit", "Repeaters and hold cells by stage",
             "Repeaters and hold cells by the units at their ends", "Power by group in each mode",

@@ -151,7 +151,7 @@ shortest port-clock phase is one phase of the fast clock, 625 ps, less the
 duty-cycle distortion listed below.
 
 The measured insertion delay and skew are listed below, from the flat check
-of release 1.4 (commit d80bddb) at SS on extracted
+of release 1.4.1 (commit 38c8c75) at SS on extracted
 wires. Insertion runs from the block's clock pin to the registers, and skew
 is the spread over all registers of one clock in one mode. The port clock
 comes from ``clk_mem_fast`` in ``fast`` and from ``clk_mem_slow`` in
@@ -162,16 +162,16 @@ specification, section 3.4.1.
 ============  =====  ===============  ============================  ============  =========
 Clock         Mode   Target (ps)      Insertion (ps)                Skew (ps)     Run
 ============  =====  ===============  ============================  ============  =========
-``clk_core``  fast   595 +/- 29.75,   579.0 to 585.1 (partition     37.5          rel. 1.4
-                     skew 100         means), 589.0 (top's own
+``clk_core``  fast   595 +/- 29.75,   583.3 to 595.9 (partition     30.9          rel. 1.4.1
+                     skew 100         means), 595.0 (top's own
                                       registers)
-``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       37.5          rel. 1.4
+``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       30.9          rel. 1.4.1
                      skew 100
-``clk_port``  fast   714 +/- 35.7,    699.3 to 713.9 (partition     14.2 in each  rel. 1.4
+``clk_port``  fast   714 +/- 35.7,    704.1 to 710.2 (partition     16.7 in each  rel. 1.4.1
                      skew 100         means)                        partition
-``clk_port``  slow   714 +/- 35.7,    707.8 to 715.7 (partition     14.2 in each  rel. 1.4
+``clk_port``  slow   714 +/- 35.7,    705.9 to 717.6 (partition     16.7 in each  rel. 1.4.1
                      skew 100         means)                        partition
-``clk_scan``  shift  skew 100         837.5 to 876.7 (mean 856.6)   39.2          rel. 1.4
+``clk_scan``  shift  skew 100         847.6 to 900.6 (mean 868.0)   53.0          rel. 1.4.1
 Mux enables   fast,  none             not measured                  not measured
               slow
 ============  =====  ===============  ============================  ============  =========
@@ -188,24 +188,24 @@ that requirement 9 bounds.
 ============================  =====  ======  =====================  ==============
 Clock, point                  Mode   Corner  Distortion (ps)        Shortest phase
 ============================  =====  ======  =====================  ==============
-``clk_core``, registers       fast,  SS      +9.6 to +43.0          457.0 ps
-                              slow   TT      +12.8 to +27.4         472.6 ps
-                                     FF      +7.5 to +23.6          476.4 ps
-Port clock, mux outputs       fast   SS      -3.1 to -1.8           621.9 ps
-                                     TT      +1.0 to +2.2           622.8 ps
-                                     FF      +2.1 to +3.5           621.5 ps
-Port clock, registers         fast   SS      +33.8 to +43.3         581.7 ps
-                                     TT      +14.3 to +19.5         605.5 ps
-                                     FF      +6.3 to +10.2          614.8 ps
-Port clock, mux outputs       slow   SS      -0.6 to +0.2           832.9 ps
-                                     TT      +3.0 to +3.8           829.7 ps
-                                     FF      +3.9 to +4.9           828.6 ps
-Port clock, registers         slow   SS      +36.2 to +45.3         788.2 ps
-                                     TT      +16.3 to +21.2         812.3 ps
-                                     FF      +8.1 to +11.6          821.9 ps
-``clk_scan``, registers       shift  SS      +50.6 to +110.5        4,889.5 ps
-                                     TT      +36.1 to +47.8         4,952.2 ps
-                                     FF      +18.9 to +30.4         4,969.6 ps
+``clk_core``, registers       fast,  SS      +6.1 to +51.6          448.4 ps
+                              slow   TT      +10.7 to +22.3         477.7 ps
+                                     FF      +7.0 to +19.7          480.3 ps
+Port clock, mux outputs       fast   SS      -0.9 to +0.8           624.1 ps
+                                     TT      +2.6 to +4.0           621.0 ps
+                                     FF      +3.2 to +4.8           620.2 ps
+Port clock, registers         fast   SS      +37.5 to +46.0         579.0 ps
+                                     TT      +16.6 to +20.9         604.1 ps
+                                     FF      +8.2 to +12.0          613.0 ps
+Port clock, mux outputs       slow   SS      +1.8 to +2.8           830.7 ps
+                                     TT      +4.5 to +4.9           828.6 ps
+                                     FF      +4.8 to +5.2           828.3 ps
+Port clock, registers         slow   SS      +40.2 to +48.0         785.5 ps
+                                     TT      +18.5 to +21.8         811.7 ps
+                                     FF      +9.8 to +12.4          821.1 ps
+``clk_scan``, registers       shift  SS      +59.4 to +114.8        4,885.2 ps
+                                     TT      +39.2 to +46.8         4,953.2 ps
+                                     FF      +19.3 to +31.5         4,968.5 ps
 ============================  =====  ======  =====================  ==============
 
 The memory clocks reach the port-clock muxes through inverter pairs and
@@ -227,9 +227,9 @@ read-return channel, first and last beat included.
 Figure                         Limit  ``fast``        ``slow``        Run
 =============================  =====  ==============  ==============  ===================================
 Pop to read-return SRAM write  14     9, in all       9, in all       read-latency checks on the RTL,
-                                      13,184          11,360          release 1.4 (commit d80bddb)
+                                      13,184          11,360          release 1.4.1 (commit 38c8c75)
                                       codewords       codewords
-Line drain                     16     16              not measured    so-port-14 and so-top-12, workload
+Line drain                     16     16              not measured    so-port-15 and so-top-13, workload
 =============================  =====  ==============  ==============  ===================================
 
 The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), and the
@@ -341,21 +341,21 @@ Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds
 =======
 
 The block has 40 scan chains, listed below with the flop counts of
-release 1.4 (commit d80bddb). Every partition has
+release 1.4.1 (commit 38c8c75). Every partition has
 the same chains, and p runs from 0 to 3. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``, and all scan pins are on M4 on the west edge.
 
 ============  ============  =====================================  ======================================
 Chains        Instance      Clock tree                             Flops per chain
 ============  ============  =====================================  ======================================
-8p to 8p+2    ``u_portp``   port clock (``u_port_clock_mux``)      1,061 each
-8p+3 to 8p+7  ``u_portp``   partition core clock                   1,139, 1,143, 1,143, 1,143 and 1,143
+8p to 8p+2    ``u_portp``   port clock (``u_port_clock_mux``)      1,063, 1,064 and 1,064
+8p+3 to 8p+7  ``u_portp``   partition core clock                   1,143, 1,146, 1,146, 1,146 and 1,146
                             (``u_core_clock_mux``)
 32 to 39      top           top core clock (``u_core_clock_mux``)  1,096, then 1,100 each
 ============  ============  =====================================  ======================================
 
-The chains hold 44,372 flops, 8,894 in each partition and 8,796 in the
-top's own logic. The longest chain needs 1,143 shift cycles, 11.43 us at
+The chains hold 44,468 flops, 8,918 in each partition and 8,796 in the
+top's own logic. The longest chain needs 1,146 shift cycles, 11.46 us at
 100 MHz. No chain crosses from one clock tree to another. The port-clock mux
 enable flops and the two flops of each reset synchronizer are the only flops
 left off the chains.
@@ -389,12 +389,12 @@ use the activity of ``u_port0``. The results are listed below.
 =========  ============  ============  ============  ================================
 Level      ``fast``      ``slow``      ``shift``     Run
 =========  ============  ============  ============  ================================
-Block      125.2 mW      118.9 mW      57.9 mW       so-top-12 (fast), power runs of
+Block      126.2 mW      119.9 mW      58.0 mW       so-top-13 (fast), power runs of
            (estimate)    (estimate)    (estimate)    the mode configurations (slow,
-                                                     shift), release 1.4
-Partition  6.7 mW        5.3 mW        3.4 mW        so-port-14 (fast), power runs of
+                                                     shift), release 1.4.1
+Partition  6.8 mW        5.5 mW        3.4 mW        so-port-15 (fast), power runs of
                                                      the mode configurations (slow,
-                                                     shift), release 1.4
+                                                     shift), release 1.4.1
 =========  ============  ============  ============  ================================
 
 The block figures count each SRAM at the power that its view and the
@@ -411,8 +411,8 @@ shares and the measured drops are listed below.
 =========  =====  =================  ====================
 Level      Share  Measured           Run
 =========  =====  =================  ====================
-Partition  1%     0.18%              so-port-14
-Top        2%     1.91% (estimate)   so-top-12
+Partition  1%     0.21%              so-port-15
+Top        2%     1.91% (estimate)   so-top-13
 =========  =====  =================  ====================
 
 The supply assumptions are listed below.
@@ -428,7 +428,7 @@ SRAM power for IR        2 mW for each ``fakeregfile_128x64`` and 4 mW for
                          block
 =======================  ====================================================
 
-The IR analysis of so-top-12 fed each supply net over all of its M7 strap
+The IR analysis of so-top-13 fed each supply net over all of its M7 strap
 pins. The chip's bump sites were not modelled, so the chip's own analysis
 must confirm the top's 2% share with its bump pattern.
 
@@ -559,11 +559,11 @@ side.
 =================  ==================================================  ==================
 Figure             Rests on                                            Run
 =================  ==================================================  ==================
-SRAM paths         the typical SRAM view, for the slack of every path  so-top-12 and the
+SRAM paths         the typical SRAM view, for the slack of every path  so-top-13 and the
                    into or out of an SRAM in sign-off, in the flow's   flat check of
-                   reports and in flat timing                          release 1.4
+                   reports and in flat timing                          release 1.4.1
 Top views          the typical SRAM view, for arcs through an SRAM in  hand-off of
-                   the top's ``ss`` and ``ff`` timing views            release 1.4
+                   the top's ``ss`` and ``ff`` timing views            release 1.4.1
 Top slack          the partition's abstract and timing views, for the  so-top-12
                    top's sign-off slack and electrical figures
 Block power        the assumed SRAM power and the partitions at their  so-top-12 and the

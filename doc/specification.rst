@@ -1596,6 +1596,14 @@ slow. On the mutant ``select_held_low`` fires and port 2's clock has a
 phase of 2,876 ps. ``check-rate-both-resets`` fails on ``select_held_low``
 as well.
 
+The top's run of release 1.4.1 (so-top-13) left the same five survivors
+as so-top-12: Top 17, 27, 95, 96 and 98. The tests that catch Top 17, 27
+and 96 (``check-rejoin-skew``, ``check-rejoin-number`` and
+``check-port-skew``) were run again on each mutant, applied by hand to a
+copy of the release's RTL, and fail on it. Top 98 lies in the
+acknowledge crossing and Top 95 in the ordering unit, which the release
+does not change.
+
 10.3 Project checks
 -------------------
 

@@ -68,7 +68,9 @@ the partition's slacks from so-port-13; its top has top-46's figures. Run
 port-20 is the partition of the repaired RTL with its outline derived anew,
 whose 8,981.3 um2 die failed the area goal. Runs port-21 and release-1.4
 are the layout of release 1.4, with the partition's slacks from so-port-14
-and the top's flat slacks.
+and the top's flat slacks. Runs port-22 and release-1.4.1 are the layout of
+release 1.4.1, with the partition's slacks from so-port-15 and the top's
+flat slacks after its output sizing stage.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -156,6 +158,8 @@ release-1.3.2    GDS                +17.7 (flat)    0 (flat)        +4.2       n
 port-20          GDS                +27.1           0               +5.2       n/a        0      5,844       ``release_1.4.rst``
 port-21          GDS                +11.0           0               +8.1       n/a        0      5,886       ``release_1.4.rst``
 release-1.4      GDS                +15.9 (flat)    0 (flat)        +4.4       n/a        8      7,355       ``release_1.4.rst``
+port-22          GDS                +18.0           0               +7.4       n/a        0      5,888       ``release_1.4.1.rst``
+release-1.4.1    GDS                +12.3 (flat)    0 (flat)        +0.6       n/a        8      7,423       ``release_1.4.1.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

@@ -10,8 +10,8 @@ reads, writes, retries and scrubs, and an asynchronous register port.
 
 ![Routed top: four partitions on the south edge, each port's three SRAMs behind the north host pins](doc/images/raim_top_routed.png)
 
-The picture shows the routed top (layers M3 to M7) of release 1.4, the
-layout of commit `d80bddb` from a clean checkout, drawn by
+The picture shows the routed top (layers M3 to M7) of release 1.4.1, the
+layout of commit `38c8c75`, drawn by
 `make LEVEL=raim_top level-picture`. The SRAMs have no layout in the kit, so
 their sites are empty. The placed top with each unit's cells in their own
 colours and each region outlined is in `doc/images/raim_top_units.png`
@@ -20,40 +20,42 @@ distribution violet; register block brown; buffers and shared logic grey).
 
 ## Status
 
-The last recorded release is **release 1.4**, the layout of commit
-`d80bddb` built from empty in a clean checkout, with the parts of
-`make signoff` run on it (`runs/release_1.4.rst`, which lists the commit
-at which each part ran). It is not signed off at the top. The partition
-ends in SIGNOFF PASS (so-port-14). The top ends in SIGNOFF OPEN (so-top-12):
-28 checks pass, and slack is open on five items of the link pins alone, the
-rows below that start with `tool:`.
+The last recorded release is **release 1.4.1**, the layout of commit
+`38c8c75`, with the parts of `make signoff` run on it
+(`runs/release_1.4.1.rst`, which lists the commit at which each part ran).
+Both levels were built from empty in a clean checkout of `6f90a7c`, and the
+new output sizing stage and the finish then ran at `38ea5c6`. It is not
+signed off at the top. The partition ends in SIGNOFF PASS (so-port-15). The
+top ends in SIGNOFF OPEN (so-top-13): 28 checks pass, and slack is open on
+five items of the link pins alone, the rows below that start with `tool:`.
 
 What those rows waive is held by two checks of `make signoff` on the same
-run. `make check-top-slack` finds no failing endpoint of the top outside
-the link pins in any mode or corner (worst other endpoint +2.6 ps at FF).
+layout. `make check-top-slack` finds no failing endpoint of the top outside
+the link pins in any mode or corner (worst other endpoint +4.0 ps at FF).
 `make check-link-timing` times the link pins flat in the sign-off timer, on
 both levels' sign-off netlists and parasitics, and they pass in every mode
-at SS and FF: input setup +70.7 ps, input hold +3.6 ps at FF, output setup
-+165.5 ps, output hold +95.6 ps. The link pins are therefore met in the
+at SS and FF: input setup +97.0 ps, input hold +7.3 ps at FF, output setup
++168.8 ps, output hold +108.3 ps. The link pins are therefore met in the
 sign-off timer, but not signed off by the sign-off command.
 
-Release 1.4 repairs seven faults of the RTL, each with a test in
-`make check-repairs` that fails on the RTL before its repair: the issue
-log's head at a link reset, a rate switch against a link reset, a late
-channel rejoining after its mark was cleared, a mark moved in mid-line,
-poison stored as data, the write-acknowledge crossing's depth, and the
-read-latency assertion after short resets. The interface specification
-states the behaviour that the host sees (sections 4, 6.3, 8 and 9), and
-design review row R17 its repaired fix. The tests that catch the new
-mutants that the sign-off bench leaves run in `make check-mutants`
-(specification, section 10.2). The partition's die keeps its size of RTL
-freeze, so the added cells fill its core to 63.1% at the floorplan.
+Release 1.4.1 repairs three more faults of the RTL, each with a test in
+`make check-repairs` that fails on the RTL before its repair: the rate
+select moved by a core and a link reset together in mid-switch, a channel
+that skipped one answer never taken back while reads keep coming, and the
+read-latency assertion that no longer caught a lost beat. The rate select
+is now held at the fast clock only after both resets have been low for 16
+core cycles, so a port's clock starts at power-up by the 20th rising edge
+of `clk_mem_fast` (interface specification, section 8.3). The top's flow
+has a new stage, `17_output_eco`, that sizes the repeaters of host output
+paths short of flat timing's setup. Release 1.4 repaired seven faults
+(`runs/release_1.4.rst`). The partition's die keeps its size of RTL freeze,
+so its core is 63.4% full at the floorplan.
 
 Releases, each recorded from a clean checkout of its commit: 1.0 at
 `7f504a9`, 1.1 at `263fc8b`, 1.2 at `b558b6f`, 1.3 at `7264740`, 1.3.1 at
-`72ae4c1`, 1.3.2 at `337e9de` and 1.4 at `d80bddb` (records in
-`runs/release_*.rst`). The layout of release 1.4 is a new run of the flow,
-so no ECO or metal-change script stands outside it.
+`72ae4c1`, 1.3.2 at `337e9de`, 1.4 at `d80bddb` and 1.4.1 at `38c8c75`
+(records in `runs/release_*.rst`). The layout of release 1.4.1 is a new run
+of the flow, so no ECO or metal-change script stands outside it.
 
 Open (the first two with their figures in `signoff/pending`):
 
@@ -62,81 +64,83 @@ Open (the first two with their figures in `signoff/pending`):
   sign-off command times the link pins against the ideal edge of the
   memory clocks, because their registers lie inside the partitions, which
   the timing views hide. Tried again in the release run, the rows stand
-  (1,036 link outputs miss setup by up to 0.62 ns, 948 link inputs miss
-  hold by up to 0.59 ns). The two checks above stand in.
+  (1,036 link outputs miss setup by up to 0.61 ns, 948 link inputs miss hold by up to 0.59 ns). The two checks above stand in.
 - `rate-switch-sdf`: with SDF delays the shortest phase at the port-clock
-  mux outputs is 622 ps at SS and 623 ps at FF in release 1.4 (release
-  1.3.2: 623 and 622 ps), under the 625 ps of requirement 9, with no data,
+  mux outputs is 623 ps at SS and 621 ps at FF in release 1.4.1 (release
+  1.4: 622 and 623 ps), under the 625 ps of requirement 9, with no data,
   register or link error.
-- Partition utilization: 63.1% at the floorplan against the 62% of the
+- Partition utilization: 63.4% at the floorplan against the 62% of the
   requirements, because the die is held at its size of RTL freeze (the
-  8,800 um2 goal) and the repairs added 72 um2 of cells.
-- The repeaters at the top rose to 15,848 (release 1.3.2: 8,360), 6,551 of
-  them from setup repair at placement within the ports' slices, where the
-  placed top missed setup by up to 439.5 ps; the cause was not traced
-  (`runs/census_1.4.rst`). The hold cells, 4,567, still miss their aim.
-- The block's power in the fast workload, 125.18 mW (estimate), is above
+  8,800 um2 goal) and the repairs of releases 1.4 and 1.4.1 added 90 um2 of
+  cells.
+- The repeaters and hold cells at the top, 16,909 and 4,344, miss their aims
+  (`runs/census_1.4.1.rst`). The rise of the repeaters since release 1.3.2
+  (8,360) comes from setup repair at placement within the ports' slices; its
+  cause was not traced.
+- The block's power in the fast workload, 126.19 mW (estimate), is above
   release 1.2's 124.96 mW, mostly through the partitions' own figure
-  (6.65 mW each, against 6.50 mW).
+  (6.85 mW each, against 6.50 mW in release 1.2).
 
 The aims of release 1.3 are listed below, measured on the routed top of
 each release by the census (`runs/census_1.2.rst`, `runs/census_1.3.rst`,
-`runs/census_1.3.1.rst`, `runs/census_1.3.2.rst`, `runs/census_1.4.rst`).
+`runs/census_1.3.1.rst`, `runs/census_1.3.2.rst`, `runs/census_1.4.rst`,
+`runs/census_1.4.1.rst`).
 
-| Aim | Release 1.2 | Release 1.3 | Release 1.3.1 | Release 1.3.2 | Release 1.4 | Met in 1.4 |
-|---|---|---|---|---|---|---|
-| Repeaters at the top, at most half of 1.2's | 17,307 | 7,845 | 8,360 | 8,360 | 15,848 | no |
-| Hold cells at the top, at most half of 1.2's | 8,377 | 10,013 | 10,027 | 5,313 | 4,567 (partition pins 1,189, block pins 1,135, scan chains 1,066, SRAM pins 682) | no |
-| Cells of each slice inside its region | not held | 29,742 of 29,746 | every one | every one | every one (region check on the routed top) | yes |
-| Block power, fast workload, below 1.2's | 124.96 mW | 124.87 mW | 124.84 mW | 124.69 mW | 125.18 mW (estimate) | no |
-| Read latency and line drain | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | yes |
-| Timed rate switch no worse than 1.2's | 623 / 620 ps | 622 / 619 ps | 623 / 622 ps | 623 / 622 ps | 622 / 623 ps | no (SS) |
+| Aim | Release 1.2 | Release 1.3 | Release 1.3.1 | Release 1.3.2 | Release 1.4 | Release 1.4.1 | Met in 1.4.1 |
+|---|---|---|---|---|---|---|---|
+| Repeaters at the top, at most half of 1.2's | 17,307 | 7,845 | 8,360 | 8,360 | 15,848 | 16,909 | no |
+| Hold cells at the top, at most half of 1.2's | 8,377 | 10,013 | 10,027 | 5,313 | 4,567 | 4,344 (block pins 1,429, partition pins 1,198, scan chains 761, SRAM pins 516) | no |
+| Cells of each slice inside its region | not held | 29,742 of 29,746 | every one | every one | every one | every one (region check on the routed top) | yes |
+| Block power, fast workload, below 1.2's | 124.96 mW | 124.87 mW | 124.84 mW | 124.69 mW | 125.18 mW | 126.19 mW (estimate) | no |
+| Read latency and line drain | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | yes |
+| Timed rate switch no worse than 1.2's | 623 / 620 ps | 622 / 619 ps | 623 / 622 ps | 623 / 622 ps | 622 / 623 ps | 623 / 621 ps | yes |
 
 RTL freeze stands since `ac82e34`, changed three times before release 1.2
 with a reason from a report or a failing check (commits `2fba048`,
 `c077d96`, `dcbe9e3`), and for release 1.3 by the slice pipeline, whose
 reason is the placement review of release 1.2 (commits `3ac1cdb`, `a6acdde`,
-`d28ee07`, `f1e7b13`), and for release 1.4 by the seven repairs, each with
-its failing input (`runs/release_1.4.rst`, section 1). See `runs/runs.rst` and its records for what each
+`d28ee07`, `f1e7b13`), and for releases 1.4 and 1.4.1 by the repairs, each
+with its failing input (`runs/release_1.4.rst` and `runs/release_1.4.1.rst`,
+section 1). See `runs/runs.rst` and its records for what each
 run found and changed.
 
 ## Targets and results
 
-The targets against the measured results of release 1.4 are listed below,
-from its runs on the layout of commit `d80bddb`; "sign-off" means the
+The targets against the measured results of release 1.4.1 are listed below,
+from its runs on the layout of commit `38c8c75`; "sign-off" means the
 installed sign-off command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-14 |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on five items of the link pins (the `tool:` rows) | so-top-12 |
-| Setup and hold, partition (sign-off) | >= 0 | setup +11.0 ps (shift), +63.4 ps (functional); hold +8.1 ps | so-port-14 |
-| Setup and hold, top outside the link pins (sign-off) | >= 0 | no failing endpoint; worst other hold +2.6 ps at FF | check-top-slack on so-top-12 |
-| Link pins, 40% of the port period outside (sign-off timer, flat) | >= 0 in every mode at SS and FF | input setup +70.7 ps, input hold +3.6 ps, output setup +165.5 ps, output hold +95.6 ps | check-link-timing |
-| Setup and hold, flat in the layout tool (own check) | >= 0 | setup +15.9 ps at SS in the functional modes, +124.4 ps in shift; hold +4.4 ps at FF in every mode | flat check |
-| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-14, so-top-12 |
-| Cells per partition (estimate) | about 27,000 | 30,497 at synthesis, 37,548 routed | so-port-14 |
-| Cells of the top's own logic (estimate) | about 14,000 | 35,446 at synthesis, 61,051 routed | so-top-12 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-15 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on five items of the link pins (the `tool:` rows) | so-top-13 |
+| Setup and hold, partition (sign-off) | >= 0 | setup +18.0 ps (clock gate in shift), +57.7 ps (functional); hold +7.4 ps | so-port-15 |
+| Setup and hold, top outside the link pins (sign-off) | >= 0 | no failing endpoint; worst other hold +4.0 ps at FF | check-top-slack on so-top-13 |
+| Link pins, 40% of the port period outside (sign-off timer, flat) | >= 0 in every mode at SS and FF | input setup +97.0 ps, input hold +7.3 ps, output setup +168.8 ps, output hold +108.3 ps | check-link-timing |
+| Setup and hold, flat in the layout tool (own check) | >= 0 | setup +12.3 ps at SS in the functional modes, +93.8 ps in shift; hold +5.2 ps at FF in the functional modes, +0.6 ps in shift | flat check |
+| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-15, so-top-13 |
+| Cells per partition (estimate) | about 27,000 | 30,691 at synthesis, 37,642 routed | so-port-15 |
+| Cells of the top's own logic (estimate) | about 14,000 | 35,446 at synthesis, 62,157 routed | so-top-13 |
 | `ALIGN_DEPTH` | 4 to 8, planned 6 | 4, nearest the estimate | align-4, `d811954` |
-| Insertion, `clk_core` | 595 ps within 5% | means 579.0 to 585.1 ps at the partitions, 589.0 ps at the top's registers | insertion check |
-| Insertion, port clock | 714 ps within 5% | means fast 699.3 to 713.9 ps, slow 707.8 to 715.7 ps | insertion check |
-| Skew per domain | at most 100 ps | `clk_core` 37.5 ps, port clock 14.2 ps, `clk_scan` in shift 39.2 ps | insertion check |
-| Duty cycle at the port-clock mux outputs | (requirement 9, below) | falling minus rising arrival -3.1 to -1.8 ps at SS, +2.1 to +3.5 ps at FF (fast); -0.6 to +0.2 ps and +3.9 to +4.9 ps (slow); every clock, mode and corner in the integration notes, section 4 | clock-duty report |
+| Insertion, `clk_core` | 595 ps within 5% | means 583.3 to 595.9 ps at the partitions, 595.0 ps at the top's registers | insertion check |
+| Insertion, port clock | 714 ps within 5% | means fast 704.1 to 710.2 ps, slow 705.9 to 717.6 ps | insertion check |
+| Skew per domain | at most 100 ps | `clk_core` 30.9 ps, port clock 16.7 ps, `clk_scan` in shift 53.0 ps | insertion check |
+| Duty cycle at the port-clock mux outputs | (requirement 9, below) | falling minus rising arrival -0.9 to +0.8 ps at SS, +3.2 to +4.8 ps at FF (fast); +1.8 to +2.8 ps and +4.8 to +5.2 ps (slow); every clock, mode and corner in the integration notes, section 4 | clock-duty report |
 | Pop to read-return SRAM write | at most 14 core cycles | 9 cycles for every codeword, with every port fast and with every port slow | check-read-latency(-slow) |
-| Line drain on a read-return channel | 16 cycles | 16 | so-port-14, so-top-12 |
+| Line drain on a read-return channel | 16 cycles | 16 | so-port-15, so-top-13 |
 | Rate switch, RTL and netlists at zero delay | no phase under 625 ps, no data error | 625 ps at every mux output, 1,629 lines without error, on the RTL and on the routed netlists | check-rate-switch(-netlist) |
-| Rate switch with SDF delays | no phase under 625 ps, no data error | fail: shortest phase 622 ps at SS and 623 ps at FF at the mux outputs; no data, register or link error at either corner | check-rate-switch-sdf |
+| Rate switch with SDF delays | no phase under 625 ps, no data error | fail: shortest phase 623 ps at SS and 621 ps at FF at the mux outputs; no data, register or link error at either corner | check-rate-switch-sdf |
 | Control outputs known after reset | all | 43 of 43 (RTL, four-state) | check-reset-xstate |
-| Scan shift | every chain | 40 chains, 44,372 flops, routed netlists | check-scan-shift |
-| Mutants caught | 85% of all | partition 26 of 30 (86.7%), top 28 of 30 (93.3%); the survivors are answered in the specification, section 10.2 | so-port-14, so-top-12 |
-| Coverage of lines and branches | at least 90% | partition 99.7% and 99.2%, top 99.7% and 99.2% | so-port-14, so-top-12 |
-| Partition utilization | 62% | missed: 63.1% at the floorplan in the die held at its RTL-freeze size, 70.7% routed | floorplan check |
+| Scan shift | every chain | 40 chains, 44,468 flops, routed netlists | check-scan-shift |
+| Mutants caught | 85% of all | partition 26 of 30 (86.7%), top 28 of 30 (93.3%); the survivors are answered in the specification, section 10.2 | so-port-15, so-top-13 |
+| Coverage of lines and branches | at least 90% | partition 99.3% and 98.4%, top 99.5% and 98.9% | so-port-15, so-top-13 |
+| Partition utilization | 62% | missed: 63.4% at the floorplan in the die held at its RTL-freeze size, 70.7% routed | floorplan check |
 | Channels between partitions | at most 8 um | 5.184 um | floorplan |
 | Block outline | about 4:1 | 652.3 x 163.1 um (4.00:1) | floorplan |
-| SLVT share | at most 35% | partition 2.6%, top 17.4% of all its cells | floorplan check |
-| Static IR drop | 1% partition, 2% top | partition 0.18%, top 1.91% (estimate) | so-port-14, so-top-12 |
-| Power, sustained workload | none | fast: partition 6.7 mW, block 125.2 mW; slow: 5.3 mW, 118.9 mW; shift: 3.4 mW, 57.9 mW (block figures estimates; by group in `runs/census_1.4.rst`) | so-port-14, so-top-12, signoff-power-modes |
-| DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-14, so-top-12 |
+| SLVT share | at most 35% | partition 3.1%, top 16.8% of all its cells | floorplan check |
+| Static IR drop | 1% partition, 2% top | partition 0.21%, top 1.91% (estimate) | so-port-15, so-top-13 |
+| Power, sustained workload | none | fast: partition 6.8 mW, block 126.2 mW; slow: 5.5 mW, 119.9 mW; shift: 3.4 mW, 58.0 mW (block figures estimates; by group in `runs/census_1.4.1.rst`) | so-port-15, so-top-13, signoff-power-modes |
+| DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-15, so-top-13 |
 
 ## Building and testing
 
@@ -159,7 +163,7 @@ Other targets:
 | `make` | Both levels to routed GDS, the pictures, and the hand-off views of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks on the routed design, and the hand-off; `SIGNOFF_FLAGS=--record` renews the recorded figures |
 | `make handoff`, `make check-views` | GDS, LEF, timing views for each mode and corner, netlists, SPEF and mode constraints of both levels in `build/handoff`, and the check of each LEF and view against its layout and mode |
-| `make raim_port-STAGE` | One level up to one stage: synth, floorplan, pins, macros, power, scan_swap, place_global, scan_stitch, place_detail, clock_tree, clock_repair, global_route, detail_route, clock_trim, eco, input_hold, finish |
+| `make raim_port-STAGE` | One level up to one stage: synth, floorplan, pins, macros, power, scan_swap, place_global, scan_stitch, place_detail, clock_tree, clock_repair, global_route, detail_route, clock_trim, eco, input_hold, output_eco, finish |
 | `make LEVEL=raim_port level-views level-gds` | A level's LEF, its timing views, and its GDS |
 | `make LEVEL=raim_top level-unit-picture` | The placed top with each unit's cells in a colour of its own and the regions outlined |
 | `make LEVEL=raim_top level-check-regions [REGION_STAGE=9_place_detail]` | Every cell of each port's slice inside its region on the routed (or placed) top; cells of the distribution and register block outside their boxes are listed |

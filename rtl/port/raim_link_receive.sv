@@ -26,6 +26,7 @@ module raim_link_receive
   output logic [CHANNELS-1:0]          beat_valid,
   output logic [CHANNELS-1:0]          beat_leading,
   output logic [CHANNELS-1:0][ANSWER_BITS-1:0] beat_answer,
+  output logic [CHANNELS-1:0]          beat_step,
   output logic [CHANNELS-1:0][3:0]     beat_position,
   output logic [CHANNELS-1:0][BEAT_BITS-1:0] beat_data,
 
@@ -156,20 +157,22 @@ module raim_link_receive
   end
 
   // Starts in step
-  // A channel that skipped an answer and then starts in step with the others
-  // owes that answer for good while reads keep coming, and each of its starts
-  // would belong to the answer before its own. So a start within the skew
-  // window of the newest answer's leading start, on a channel that owes one
-  // answer besides the newest, belongs to the newest answer. Its count is
-  // paid as for any start. A channel that owes more and starts only in step
-  // for the response limit is lost.
+  // A start within the skew window of the newest answer's leading start, on
+  // a channel that owes older answers besides the newest, comes from a
+  // channel that skipped those answers or from one that is late by as many
+  // lines, and the pins do not tell which. Such a start is numbered as the
+  // newest answer and marked in step. The pop tries it against that
+  // answer's data and never aligns the channel on it. Its count is paid as
+  // for any start.
   assign newest_near = newest_age <= WINDOW_BITS'(SKEW_WINDOW);
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_in_step
     assign with_newest[channel] = counted[channel] || (owes_newest[channel] && newest_near);
     assign in_step[channel]     = line_start[channel] && owing[channel] && with_newest[channel]
-                               && lag[channel] == (counted[channel] ? LAG_BITS'(1) : LAG_BITS'(2));
+                               && lag[channel] > (counted[channel] ? LAG_BITS'(0) : LAG_BITS'(1));
   end
+
+  assign beat_step = in_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,17 +189,16 @@ module raim_link_receive
   end
 
   // Lost channels
-  // A channel that owes answers and starts no line out of step with the
-  // newest answer for the response limit has skipped them, so its debts are
-  // dropped and it owes nothing new. Its next start joins the newest answer
-  // and opens none.
+  // A channel that owes answers and starts no line for the response limit
+  // has skipped them, so its debts are dropped and it owes nothing new. Its
+  // next start joins the newest answer and opens none.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_lost
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         silent_cycles[channel] <= '0;
         lost[channel]          <= 1'b0;
       end else begin
-        if (!owing[channel] || (line_start[channel] && !with_newest[channel]) || skipped[channel]) begin
+        if (!owing[channel] || line_start[channel] || skipped[channel]) begin
           silent_cycles[channel] <= '0;
         end else begin
           silent_cycles[channel] <= silent_cycles[channel] + 1'b1;

@@ -16,6 +16,7 @@ module raim_pop_control
   input  logic [CHANNELS-1:0]                     head_start,
   input  logic [CHANNELS-1:0]                     head_leading,
   input  logic [CHANNELS-1:0][ANSWER_BITS-1:0]    head_answer,
+  input  logic [CHANNELS-1:0]                     head_step,
   input  logic [CHANNELS-1:0]                     head_fail,
   input  logic [CHANNELS-1:0][PAYLOAD_BITS-1:0]   head_payload,
   output logic [CHANNELS-1:0]                     take,
@@ -28,6 +29,7 @@ module raim_pop_control
   output logic [CHANNELS-1:0]                     pop_fail,
   output logic                                    pop_missing,
   output logic                                    pop_late,
+  output logic                                    pop_trial,
 
   // Failing frames and late channels, for marking and counting
   output logic [CHANNELS-1:0]                     event_fail,
@@ -36,6 +38,7 @@ module raim_pop_control
 
   logic [3:0]          beat;
   logic [CHANNELS-1:0] aligned;
+  logic [CHANNELS-1:0] on_trial;
   logic                late_pending;
 
   // ==========================================================================
@@ -100,6 +103,9 @@ module raim_pop_control
   // of answers whose lines have already popped without it. Such a start is
   // dropped, because it would pair its beats with a later line or pop its
   // own line a second time.
+  // A start marked in step may come from a channel that is late by whole
+  // lines, so it joins for its line only, on trial, and the channel realigns
+  // at the next line start.
   logic [CHANNELS-1:0] framing;
   logic                pressure;
   logic                fire;
@@ -107,12 +113,16 @@ module raim_pop_control
   logic [CHANNELS-1:0] deliver;
   logic [CHANNELS-1:0] discard;
   logic [CHANNELS-1:0] slipped;
+  logic [CHANNELS-1:0] trying;
+  logic                line_popped;
 
   assign framing  = (ready & ~marked) | joining;
   assign pressure = |(framing & near_full);
   assign fire     = |framing && (!(|missing) || pressure) && (!(|awaited) || pressure);
   assign late_now = misframed | (missing & ~marked & {CHANNELS{pressure}});
   assign deliver  = (ready | joining) & {CHANNELS{fire}};
+  assign trying   = (on_trial | (joining & head_step)) & deliver;
+  assign line_popped = fire && beat == 4'(LINE_BEATS - 1);
 
   // A marked channel is popped with each codeword if it has a beat. A
   // channel being realigned drops all but a line start, and holds that
@@ -130,14 +140,23 @@ module raim_pop_control
   // Erasure of the popped codeword
   // ==========================================================================
 
+  // A channel on trial is erased when no other channel is, so that its line
+  // decodes right whichever answer it carries. Otherwise its symbols are
+  // used, and the line verdict retries a line that then fails to decode.
   logic [CHANNELS-1:0] absent;
   logic [2:0]          erased;
   logic [2:0]          absent_count;
+  logic [CHANNELS-1:0] trial_used;
 
   assign absent = ~deliver | marked;
 
   always_comb begin
     erased = MARK_NONE;
+    for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
+      if (trying[channel]) begin
+        erased = 3'(channel);
+      end
+    end
     for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
       if (absent[channel]) begin
         erased = 3'(channel);
@@ -146,6 +165,10 @@ module raim_pop_control
     if (mark_valid) begin
       erased = mark;
     end
+  end
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_trial
+    assign trial_used[channel] = trying[channel] && erased != 3'(channel);
   end
 
   always_comb begin
@@ -163,12 +186,14 @@ module raim_pop_control
     if (!rst_n) begin
       beat         <= '0;
       aligned      <= '1;
+      on_trial     <= '0;
       late_pending <= 1'b0;
     end else begin
       if (fire) begin
         beat <= beat + 1'b1;
       end
-      aligned      <= (aligned | (deliver & joining)) & ~late_now & ~slipped;
+      aligned      <= (aligned | (deliver & joining)) & ~late_now & ~slipped & ~(on_trial & {CHANNELS{line_popped}});
+      on_trial     <= (on_trial | (deliver & joining & head_step)) & ~late_now & ~slipped & ~{CHANNELS{line_popped}};
       late_pending <= (late_pending || |late_now) && !fire;
     end
   end
@@ -197,6 +222,7 @@ module raim_pop_control
       pop_beat    <= beat;
       pop_fail    <= (deliver | (marked & avail)) & head_fail;
       pop_missing <= absent_count > 3'd1;
+      pop_trial   <= |trial_used;
       pop_late    <= late_pending || |late_now;
     end
   end

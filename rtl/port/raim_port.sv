@@ -237,12 +237,14 @@ module raim_port
   logic [CHANNELS-1:0]                 beat_valid;
   logic [CHANNELS-1:0]                 beat_leading;
   logic [CHANNELS-1:0][ANSWER_BITS-1:0] beat_answer;
+  logic [CHANNELS-1:0]                 beat_step;
   logic [CHANNELS-1:0][3:0]            beat_position;
   logic [CHANNELS-1:0][BEAT_BITS-1:0]  beat_data;
   logic [CHANNELS-1:0]                 checked_valid;
   logic [CHANNELS-1:0]                 checked_start;
   logic [CHANNELS-1:0]                 checked_leading;
   logic [CHANNELS-1:0][ANSWER_BITS-1:0] checked_answer;
+  logic [CHANNELS-1:0]                 checked_step;
   logic [CHANNELS-1:0]                 checked_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] checked_payload;
 
@@ -262,6 +264,7 @@ module raim_port
     .beat_valid     (beat_valid),
     .beat_leading   (beat_leading),
     .beat_answer    (beat_answer),
+    .beat_step      (beat_step),
     .beat_position  (beat_position),
     .beat_data      (beat_data),
     .answer_start   (answer_start),
@@ -280,6 +283,7 @@ module raim_port
   logic [CHANNELS-1:0]                   head_start;
   logic [CHANNELS-1:0]                   head_leading;
   logic [CHANNELS-1:0][ANSWER_BITS-1:0]  head_answer;
+  logic [CHANNELS-1:0]                   head_step;
   logic [CHANNELS-1:0]                   head_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] head_payload;
   logic [CHANNELS-1:0]                   head_take;
@@ -294,11 +298,13 @@ module raim_port
       .in_position   (beat_position[channel]),
       .in_leading    (beat_leading[channel]),
       .in_answer     (beat_answer[channel]),
+      .in_step       (beat_step[channel]),
       .in_beat       (beat_data[channel]),
       .out_valid     (checked_valid[channel]),
       .out_start     (checked_start[channel]),
       .out_leading   (checked_leading[channel]),
       .out_answer    (checked_answer[channel]),
+      .out_step      (checked_step[channel]),
       .out_fail      (checked_fail[channel]),
       .out_payload   (checked_payload[channel])
     );
@@ -313,6 +319,7 @@ module raim_port
       .write_start   (checked_start[channel]),
       .write_leading (checked_leading[channel]),
       .write_answer  (checked_answer[channel]),
+      .write_step    (checked_step[channel]),
       .write_fail    (checked_fail[channel]),
       .write_payload (checked_payload[channel]),
       .clk           (clk),
@@ -323,6 +330,7 @@ module raim_port
       .head_start    (head_start[channel]),
       .head_leading  (head_leading[channel]),
       .head_answer   (head_answer[channel]),
+      .head_step     (head_step[channel]),
       .head_fail     (head_fail[channel]),
       .head_payload  (head_payload[channel])
     );
@@ -339,6 +347,7 @@ module raim_port
   logic [CHANNELS-1:0]   pop_fail;
   logic                  pop_missing;
   logic                  pop_late;
+  logic                  pop_trial;
   logic [CHANNELS-1:0]   event_fail;
   logic [CHANNELS-1:0]   event_late;
   logic                  decoded_valid;
@@ -356,6 +365,7 @@ module raim_port
     .head_start   (head_start),
     .head_leading (head_leading),
     .head_answer  (head_answer),
+    .head_step    (head_step),
     .head_fail    (head_fail),
     .head_payload (head_payload),
     .take         (head_take),
@@ -366,6 +376,7 @@ module raim_port
     .pop_fail     (pop_fail),
     .pop_missing  (pop_missing),
     .pop_late     (pop_late),
+    .pop_trial    (pop_trial),
     .event_fail   (event_fail),
     .event_late   (event_late)
   );
@@ -420,6 +431,7 @@ module raim_port
     .pop_fail       (pop_fail),
     .pop_missing    (pop_missing),
     .pop_late       (pop_late),
+    .pop_trial      (pop_trial),
     .decoded_valid  (decoded_valid),
     .decoded_data   (decoded_data),
     .decoded_status (decoded_status),

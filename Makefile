@@ -126,6 +126,7 @@ REPAIR_CHECKS = \
   check-skip-steady \
   check-skip-twice \
   check-skip-marked \
+  check-late-burst-port \
   check-read-latency-lost \
   check-read-latency-late
 .PHONY: check-repairs

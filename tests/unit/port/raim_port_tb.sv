@@ -218,6 +218,10 @@ module raim_port_tb;
   int         late_answers = 0;
   int         channel_free [CHANNELS] = '{0, 0, 0, 0, 0};
 
+  // With back_to_back set, an answer may begin in the cycle after the last
+  // beat of the one before it
+  bit         back_to_back = 1'b0;
+
   // skip_channel sends no beat at all in the next skip_answers answers, and
   // skipped_at keeps the port cycle at which the last of them began
   int         skip_channel = 0;
@@ -428,7 +432,7 @@ module raim_port_tb;
     end
 
     // Answers in command order
-    if (far_answers.size() != 0 && phy_cycle >= rx_free) begin
+    if (far_answers.size() != 0 && phy_cycle + int'(back_to_back) >= rx_free) begin
       command_t head;
       head = far_answers[0];
       if (!head.write && phy_cycle >= head.taken + answer_delay) begin
@@ -619,6 +623,17 @@ module raim_port_tb;
   always @(posedge clk_core) begin
     if (flush_busy) begin
       flush_seen = 1'b1;
+    end
+  end
+
+  // Line starts that the link side numbers in step with a newer answer
+  int step_starts [CHANNELS] = '{0, 0, 0, 0, 0};
+
+  always @(posedge dut.clk_port) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (dut.port_rst_n && dut.beat_step[channel]) begin
+        step_starts[channel]++;
+      end
     end
   end
 
@@ -1252,7 +1267,8 @@ module raim_port_tb;
   // 17 port cycles apart. Each of its starts comes one cycle after the
   // window of the next answer's leading start, while it owes that answer and
   // its own. The start belongs to its own, older answer and is dropped, so
-  // every line decodes with channel 2 erased and none is read again.
+  // every line decodes with channel 2 erased and none is read again. None of
+  // its starts is numbered in step, so none joins a later answer on trial.
   task automatic test_late_one();
     int results [];
     int result;
@@ -1274,10 +1290,14 @@ module raim_port_tb;
     late_answers = 8;
     answer_last = -1;
     answer_gap_longest = 0;
+    step_starts = '{0, 0, 0, 0, 0};
     foreach (tags[index]) begin
       read_line(addrs[index], tags[index]);
     end
     wait_idle("reads with channel 2 a line late");
+    if (step_starts[2] != 0) begin
+      fail($sformatf("%0d starts of channel 2 numbered in step, one beat past the window", step_starts[2]));
+    end
     if (answer_gap_longest != LINE_BEATS + 1) begin
       fail($sformatf("answers up to %0d port cycles apart, not back to back", answer_gap_longest));
     end
@@ -1295,6 +1315,71 @@ module raim_port_tb;
     port_cycles(2 * LINK_RESPONSE_MAX);
     fetch(addrs, results);
     expect_all(results, GOOD_ONLY, "reads with channel 2 in step again");
+  endtask
+
+  // A channel one line late in every answer is marked, and its mark is
+  // cleared while it stays late. Two bursts of seven reads are then answered
+  // back to back, so that each of its starts comes in the cycle of the next
+  // answer's first beat. Its lines belong to older answers and are dropped:
+  // every line decodes with the channel erased, and no other channel is
+  // marked. Channels 0 and 4 take turns.
+  task automatic test_late_burst();
+    int results [];
+    int result;
+    int retries;
+    int tags [7];
+    int channels [2] = '{0, 4};
+    store_all();
+    foreach (channels[turn]) begin
+      late_channel = channels[turn];
+      late_min = LINE_BEATS;
+      late_max = LINE_BEATS;
+      late_answers = 1000;
+      fetch_until_done(addrs[0], result, retries);
+      if (retries != 1 || !CLEAN[result] || mark != 3'(late_channel)) begin
+        fail($sformatf("channel %0d a line late: %0d retries, verdict %0d, mark %0d", late_channel, retries, result,
+                       mark));
+      end
+      write_mark(7);
+
+      // Bursts
+      back_to_back = 1'b1;
+      for (int burst = 0; burst < 2; burst++) begin
+        answer_last = -1;
+        answer_gap_longest = 0;
+        step_starts = '{0, 0, 0, 0, 0};
+        foreach (tags[index]) begin
+          read_line(addrs[(index + burst) % 8], tags[index]);
+        end
+        wait_idle("a burst with a channel a line late");
+        if (step_starts[late_channel] != tags.size() - 1) begin
+          fail($sformatf("%0d starts of channel %0d numbered in step, not %0d", step_starts[late_channel],
+                         late_channel, tags.size() - 1));
+        end
+        if (answer_gap_longest != LINE_BEATS) begin
+          fail($sformatf("answers up to %0d port cycles apart, not back to back", answer_gap_longest));
+        end
+        foreach (tags[index]) begin
+          if (verdicts[tags[index]] != int'(LINE_CORRECTED) || uncorr_beats[tags[index]] != 0) begin
+            fail($sformatf("channel %0d a line late, burst %0d, read %0d: verdict %0d, %0d codewords uncorrectable",
+                           late_channel, burst, index, verdicts[tags[index]], uncorr_beats[tags[index]]));
+          end
+        end
+        if (mark != MARK_NONE && mark != 3'(late_channel)) begin
+          fail($sformatf("channel %0d marked while channel %0d was a line late", mark, late_channel));
+        end
+        core_cycles(100);
+      end
+      back_to_back = 1'b0;
+      $display("late_burst: channel %0d a line late, mark %0d after two bursts", late_channel, mark);
+
+      // The channel rejoins in step
+      late_answers = 0;
+      port_cycles(2 * LINK_RESPONSE_MAX);
+      write_mark(7);
+      fetch(addrs, results);
+      expect_all(results, GOOD_ONLY, "reads with the channel in step again");
+    end
   endtask
 
   // Waits until channel 0 puts a line start on the receive pins
@@ -1818,6 +1903,7 @@ module raim_port_tb;
       "skip_twice":    test_skip_steady(2);
       "skip_marked":   test_skip_marked();
       "late_one":      test_late_one();
+      "late_burst":    test_late_burst();
       default:         fail({"unknown test ", test});
     endcase
 

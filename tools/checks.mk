@@ -9,7 +9,8 @@
         check-rate-link-reset-request check-rate-link-reset-mux check-rate-both-resets \
         check-core-reset-short check-link-reset-short check-write-ack-burst \
         check-late-rejoin check-mark-move check-skip-steady check-skip-twice check-skip-marked \
-        check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew check-late-one
+        check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew check-late-one \
+        check-late-burst-port
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -231,6 +232,11 @@ check-skip-twice:
 # and clean lines read one at a time, at the built depth
 check-skip-marked:
 	@$(MAKE) --no-print-directory check-unit-port TEST=skip_marked UNIT_PORT_DEPTH=4
+
+# A channel one line late, its mark cleared, in bursts of answers back to
+# back, channels 0 and 4 in turn, at depth 8
+check-late-burst-port:
+	@$(MAKE) --no-print-directory check-unit-port TEST=late_burst UNIT_PORT_DEPTH=8
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

@@ -68,6 +68,11 @@ module check_far_end #(
   int      corrupt_channel = 0;
   longint  corrupt_from = 0;
 
+  // Every beat of channel late_channel leaves late_cycles cycles after the
+  // other channels' beats of the same line. Set only while the link is idle.
+  int      late_channel = -1;
+  int      late_cycles = 0;
+
   int      errors = 0;
   int      crc_failures = 0;
   int      reads_answered = 0;
@@ -100,6 +105,8 @@ module check_far_end #(
   bit         assembling = 1'b0;
   int         assembled = 0;
   link_line_t incoming;
+
+  logic [BEAT_BITS+1:0] late_beats [$];
 
   initial begin
     rx_data = '0;
@@ -191,6 +198,7 @@ module check_far_end #(
     unpaired.delete();
     sending = 1'b0;
     assembling = 1'b0;
+    late_beats.delete();
     cmd_ready = 1'b0;
     wack_valid = 1'b0;
     rx_valid = '0;
@@ -320,18 +328,25 @@ module check_far_end #(
     end
   endfunction
 
+  function automatic void delay_late_channel();
+    late_beats.push_back({rx_valid[late_channel], rx_start[late_channel], rx_data[BEAT_BITS*late_channel +: BEAT_BITS]});
+    while (late_beats.size() <= late_cycles) late_beats.push_front('0);
+    {rx_valid[late_channel], rx_start[late_channel], rx_data[BEAT_BITS*late_channel +: BEAT_BITS]} = late_beats.pop_front();
+  endfunction
+
   function automatic void emit();
     if (!sending) begin
       rx_valid = '0;
       rx_start = '0;
       rx_data = '0;
-      return;
+    end else begin
+      rx_data = outgoing[sent];
+      rx_valid = '1;
+      rx_start = (sent == 0) ? '1 : '0;
+      sent++;
+      if (sent == LINE_BEATS) sending = 1'b0;
     end
-    rx_data = outgoing[sent];
-    rx_valid = '1;
-    rx_start = (sent == 0) ? '1 : '0;
-    sent++;
-    if (sent == LINE_BEATS) sending = 1'b0;
+    if (late_channel >= 0 && late_channel < CHANNELS) delay_late_channel();
   endfunction
 
   // --------------------------------------------------------------------------

@@ -10,7 +10,7 @@
         check-core-reset-short check-link-reset-short check-write-ack-burst \
         check-late-rejoin check-mark-move check-skip-steady check-skip-twice check-skip-marked \
         check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew check-late-one \
-        check-late-burst-port
+        check-late-burst check-late-two check-late-burst-port
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -36,6 +36,7 @@ READ_LATENCY_FILES = $(CHECK_RTL) $(CHECK_BENCH) tests/read_latency/read_latency
 CORE_RESET_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/core_reset/core_reset_tb.sv
 READBACK_FILES     = $(CHECK_RTL) $(CHECK_BENCH) tests/register_readback/register_readback_tb.sv
 POISON_FILES       = $(CHECK_RTL) $(CHECK_BENCH) tests/poison/poison_tb.sv
+LATE_BURST_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/late_burst/late_burst_tb.sv
 LINK_RESET_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/rate_switch/check_pulse_monitor.sv \
                      tests/rate_link_reset/rate_link_reset_tb.sv
 
@@ -237,6 +238,16 @@ check-skip-marked:
 # back, channels 0 and 4 in turn, at depth 8
 check-late-burst-port:
 	@$(MAKE) --no-print-directory check-unit-port TEST=late_burst UNIT_PORT_DEPTH=8
+
+# A channel one line late in four bursts of seven back-to-back answers,
+# after its mark is cleared, on channel 4 of port 0 and channel 1 of port 2
+check-late-burst:
+	$(call check_case,check-late-burst,late_burst_tb,$(LATE_BURST_FILES),LATE BURST,+case=burst)
+
+# Channel 3 of port 1 two lines late, after its mark is cleared, in 28
+# back-to-back answers
+check-late-two:
+	$(call check_case,check-late-two,late_burst_tb,$(LATE_BURST_FILES),LATE BURST,+case=two)
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

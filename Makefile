@@ -126,6 +126,8 @@ REPAIR_CHECKS = \
   check-skip-steady \
   check-skip-twice \
   check-skip-marked \
+  check-late-burst \
+  check-late-two \
   check-late-burst-port \
   check-read-latency-lost \
   check-read-latency-late

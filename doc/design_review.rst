@@ -178,11 +178,16 @@ The faults, their fixes and the runs that cover them are listed below.
        on a line start. Every line start carries the number of its answer,
        and a realigning channel joins only the answer that its start belongs
        to. Starts of older answers are dropped. A start in step with the
-       newest answer, on a channel that owes one answer besides, belongs to
-       the newest answer, so a channel that skipped an answer rejoins at once.
+       newest answer, on a channel that owes older ones, may come from a
+       channel that skipped them or from one late by whole lines. It joins
+       the newest answer's pop on trial for that line only, erased unless
+       another channel is, and a line that uses it and fails to decode is
+       read again.
      - Testbench run ``channels``, ``make check-late-rejoin``, ``make
        check-mark-move``, ``make check-skip-steady``, ``make
-       check-skip-twice`` and ``make check-skip-marked``
+       check-skip-twice``, ``make check-skip-marked``, ``make
+       check-late-burst``, ``make check-late-two`` and ``make
+       check-late-burst-port``
 
 3. Release 1.3 change
 =====================

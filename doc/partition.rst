@@ -53,7 +53,9 @@ Verdict            Meaning
 1 corrected        as good, but at least one codeword was corrected
 2 uncorrectable    at least one codeword uncorrectable, and no retry is needed
 3 retry            a frame failed CRC on a channel not erased in all four of its
-                   beats, or an unmarked channel was late; the data is not valid
+                   beats, an unmarked channel was late, more than one channel
+                   was missing or marked, or a codeword that used a channel on
+                   trial was uncorrectable; the data is not valid
 =================  =================================================================
 
 4. Write acknowledges
@@ -74,8 +76,9 @@ one-cycle ``cfg_mark_write`` sets ``mark`` to ``cfg_mark`` (7 clears it).
 A marked channel stays in use while its beats arrive in step. After the mark
 of a channel that has fallen out of step is cleared, the channel stays erased
 until its alignment buffer has been realigned on a line start of its own
-answer. ``crc_event`` pulses once for each frame that fails CRC on any
-channel.
+answer. A line start in step with the others on a channel that still owes
+older answers is used for its line only, on trial (specification, section
+5.2). ``crc_event`` pulses once for each frame that fails CRC on any channel.
 
 6. Link state
 =============

@@ -595,9 +595,8 @@ started yet. A line start on a channel that owes no answer begins a new
 answer, and a start on a channel that owes answers belongs to the oldest of
 them, so a channel that is late by more than a line still joins the right
 answer. A run of beats outside a line counts as the start that it lost. A
-channel that owes answers and starts no line for 192 port cycles, other than
-starts in step with the newest answer, has skipped them, so its count clears
-and its next start belongs to the newest answer.
+channel that owes answers and starts no line for 192 port cycles has skipped
+them, so its count clears and its next start belongs to the newest answer.
 
 A channel whose mark is cleared while it is out of step is fed as erasures
 until it rejoins on a line start. It joins a pop only with a start of the
@@ -605,18 +604,36 @@ answer that the aligned channels pop, and a start of an older answer is
 dropped. It may lead a pop only with a line start that began an answer, so a
 stale start cannot make a line out of nothing.
 
-A channel that skips an answer and then starts in step with the others
-still owes that answer while reads keep coming, since each new answer adds
-one to its count and each of its starts pays one. A start within the skew
-window of the newest answer's leading start, on a channel that owes one
-answer besides the newest, therefore belongs to the newest answer, and the
-channel rejoins at that start. A channel that owes two or more older
-answers keeps the oldest-first rule, because a channel several lines late
-meets a new answer's leading start only by chance. If it starts only in
-step for 192 port cycles, its count clears as above. A far end whose
-channel is late by exactly one answer and starts in step with the next is
-taken as having skipped, so that line decodes uncorrectable and is
-retried.
+A line start within the skew window of the newest answer's leading start,
+on a channel that still owes older answers, comes either from a channel
+that skipped those answers or from one that is late by as many lines. While
+reads keep coming the two give the same starts and counts, and differ only
+in the data of their lines and in the extra lines that a late channel sends
+after the last answer. Such a start is therefore numbered as the newest
+answer and marked in step. The channel joins that answer's pop with it on
+trial, for that line only, and realigns at the next line start. The table
+below gives the use of a channel on trial.
+
+=================================  ===========================================
+Other channels in the pop          Channel on trial
+=================================  ===========================================
+none erased                        erased, so the line decodes right whichever
+                                   answer the channel carries
+one marked or missing              its symbols are used, and a line that then
+                                   decodes uncorrectable is read again
+=================================  ===========================================
+
+A channel that skipped answers thus supplies its symbols to every line
+that needs them. A channel that is late by whole lines is never aligned on
+another answer's line, its lines are erased or read again, and its extra
+lines after the last answer are dropped as stale. Its count is paid as for
+any start and clears once the link has been quiet for 192 port cycles.
+When a late channel's line is used beside a marked channel, the decoder
+corrects it if it differs from the right line in one symbol of a codeword,
+and reports the codeword uncorrectable if it differs in two or three. A
+difference in four or five symbols can decode to a wrong codeword, with a
+chance of about 10^-6 for each such codeword. The line is returned only if
+every codeword in which it differs decodes in that way.
 
 5.3 Marks and retries
 ---------------------

@@ -1595,14 +1595,16 @@ Partition 107  ``stage1`` of ``u_core_link_reset``           caught by
 
 Partition 3. At the built depth the skew window is empty, so only a start
 in the cycle of a new answer's leading start is in step. Stuck at 1, the
-term takes a start of a channel that owes the newest answer and one older
-one for the newest answer whenever it comes, and no start of a channel that
-owes answers keeps it from being lost. ``late_one`` makes channel 2 late by
-one answer and one beat past the window in back-to-back answers, after its
-mark is cleared. On the RTL each of its starts is numbered with its own
-answer and dropped, and every line decodes with channel 2 erased. On the
-mutant its starts join the next answer's line, and reads 1 to 7 come back
-with all 16 codewords uncorrectable.
+term marks in step every start of a channel that owes older answers besides
+the newest, whenever it comes. ``late_one`` makes channel 2 late by one
+answer and one beat past the window in back-to-back answers, after its mark
+is cleared. On the RTL each of its starts is numbered with its own answer
+and dropped, and every line decodes with channel 2 erased. On the mutant
+its starts are numbered in step and join the next answer's line on trial.
+With no other channel erased the trial channel is erased as well, so the
+verdicts are the same, and ``late_one`` counts the starts numbered in step
+at the link side instead: on the mutant it fails with "7 starts of channel
+2 numbered in step, one beat past the window".
 
 Partition 107. Once ``rst_memp_n`` is released, the synchronizer's output
 stays low, so the rate control takes a core reset alone for both resets

@@ -1566,12 +1566,13 @@ fail with "write acknowledge for tag 0, which has no write waiting" and on
 the crossing's assertion ``write_needs_room``.
 
 The sign-off run of release 1.4.1 (so-port-15), on the RTL of the second
-round of repairs, drew a new sample in the partition. It caught 26 of 30
-mutants over all modules and 19 of 20 in control logic. Three of its five
-survivors were answered before (Partition 7 is the earlier Partition 5),
-and each of the two new ones is caught by a test that runs in CI. Each new
-one was applied by hand to a copy of the RTL, and each test fails on its
-copy and passes on the unchanged RTL. The survivors are listed below.
+round of repairs, drew a new sample in the partition, and the run of
+release 1.4.2 (so-port-16) drew the same one. Each caught 26 of 30 mutants
+over all modules and 19 of 20 in control logic, with the five survivors
+below. Three of them were answered before (Partition 7 is the earlier
+Partition 5), and each of the other two is caught by a test that runs in
+CI. Each of those was applied by hand to a copy of the RTL of release
+1.4.2, and each test fails on its copy and passes on the unchanged RTL.
 
 =============  ============================================  ==========================
 Mutant         Change                                        Answer
@@ -1615,11 +1616,12 @@ slow. On the mutant ``select_held_low`` fires and port 2's clock has a
 phase of 2,876 ps. ``check-rate-both-resets`` fails on ``select_held_low``
 as well.
 
-The top's run of release 1.4.1 (so-top-13) left the same five survivors
-as so-top-12: Top 17, 27, 95, 96 and 98. The tests that catch Top 17, 27
-and 96 (``check-rejoin-skew``, ``check-rejoin-number`` and
-``check-port-skew``) were run again on each mutant, applied by hand to a
-copy of the release's RTL, and fail on it. Top 98 lies in the
+The top's runs of release 1.4.1 (so-top-13) and release 1.4.2 (so-top-14)
+left the same five survivors as so-top-12: Top 17 (numbered 18 in
+so-top-14), 27, 95, 96 and 98. The tests that catch Top 17, 27 and 96
+(``check-rejoin-skew``, ``check-rejoin-number`` and ``check-port-skew``)
+were run again on each mutant, applied by hand to a copy of the RTL of
+release 1.4.2, and fail on it. Top 98 lies in the
 acknowledge crossing and Top 95 in the ordering unit, which the release
 does not change.
 

@@ -70,7 +70,10 @@ whose 8,981.3 um2 die failed the area goal. Runs port-21 and release-1.4
 are the layout of release 1.4, with the partition's slacks from so-port-14
 and the top's flat slacks. Runs port-22 and release-1.4.1 are the layout of
 release 1.4.1, with the partition's slacks from so-port-15 and the top's
-flat slacks after its output sizing stage.
+flat slacks after its output sizing stage. Runs port-23 and top-47 are
+the layout of the repaired RTL of release 1.4.2, with the partition's
+slacks from so-port-16 and the top's flat slacks; release-1.4.2 is top-47
+after the output sizing stage with its wider margin.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -160,6 +163,9 @@ port-21          GDS                +11.0           0               +8.1       n
 release-1.4      GDS                +15.9 (flat)    0 (flat)        +4.4       n/a        8      7,355       ``release_1.4.rst``
 port-22          GDS                +18.0           0               +7.4       n/a        0      5,888       ``release_1.4.1.rst``
 release-1.4.1    GDS                +12.3 (flat)    0 (flat)        +0.6       n/a        8      7,423       ``release_1.4.1.rst``
+port-23          GDS                +39.5           0               +7.6       n/a        0      5,886       ``release_1.4.2.rst``
+top-47           GDS                -11.0 (flat)    -43.5 (flat)    +2.7       n/a        8      7,410       ``release_1.4.2.rst``
+release-1.4.2    GDS                +10.3 (flat)    0 (flat)        +2.7       n/a        8      7,452       ``release_1.4.2.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes

@@ -10,8 +10,8 @@ reads, writes, retries and scrubs, and an asynchronous register port.
 
 ![Routed top: four partitions on the south edge, each port's three SRAMs behind the north host pins](doc/images/raim_top_routed.png)
 
-The picture shows the routed top (layers M3 to M7) of release 1.4.1, the
-layout of commit `38c8c75`, drawn by
+The picture shows the routed top (layers M3 to M7) of release 1.4.2, the
+layout of commit `1ccf771`, drawn by
 `make LEVEL=raim_top level-picture`. The SRAMs have no layout in the kit, so
 their sites are empty. The placed top with each unit's cells in their own
 colours and each region outlined is in `doc/images/raim_top_units.png`
@@ -20,42 +20,46 @@ distribution violet; register block brown; buffers and shared logic grey).
 
 ## Status
 
-The last recorded release is **release 1.4.1**, the layout of commit
-`38c8c75`, with the parts of `make signoff` run on it
-(`runs/release_1.4.1.rst`, which lists the commit at which each part ran).
-Both levels were built from empty in a clean checkout of `6f90a7c`, and the
-new output sizing stage and the finish then ran at `38ea5c6`. It is not
-signed off at the top. The partition ends in SIGNOFF PASS (so-port-15). The
-top ends in SIGNOFF OPEN (so-top-13): 28 checks pass, and slack is open on
-five items of the link pins alone, the rows below that start with `tool:`.
+The last recorded release is **release 1.4.2**, the layout of commit
+`1ccf771`, with the parts of `make signoff` run on it
+(`runs/release_1.4.2.rst`, which lists the commit at which each part ran).
+Both levels were built from empty in a clean checkout of `0008be3`, and the
+output sizing stage, with its wider margin, and the finish then ran at
+`1ccf771`. It is not signed off at the top. The partition ends in SIGNOFF
+PASS (so-port-16). The top ends in SIGNOFF OPEN (so-top-14): 28 checks
+pass, and slack is open on five items of the link pins alone, the rows
+below that start with `tool:`.
 
 What those rows waive is held by two checks of `make signoff` on the same
 layout. `make check-top-slack` finds no failing endpoint of the top outside
-the link pins in any mode or corner (worst other endpoint +4.0 ps at FF).
+the link pins in any mode or corner (worst other endpoint +1.7 ps at FF).
 `make check-link-timing` times the link pins flat in the sign-off timer, on
 both levels' sign-off netlists and parasitics, and they pass in every mode
-at SS and FF: input setup +97.0 ps, input hold +7.3 ps at FF, output setup
-+168.8 ps, output hold +108.3 ps. The link pins are therefore met in the
+at SS and FF: input setup +53.8 ps, input hold +5.8 ps at FF, output setup
++224.4 ps, output hold +92.3 ps. The link pins are therefore met in the
 sign-off timer, but not signed off by the sign-off command.
 
-Release 1.4.1 repairs three more faults of the RTL, each with a test in
-`make check-repairs` that fails on the RTL before its repair: the rate
-select moved by a core and a link reset together in mid-switch, a channel
-that skipped one answer never taken back while reads keep coming, and the
-read-latency assertion that no longer caught a lost beat. The rate select
-is now held at the fast clock only after both resets have been low for 16
-core cycles, so a port's clock starts at power-up by the 20th rising edge
-of `clk_mem_fast` (interface specification, section 8.3). The top's flow
-has a new stage, `17_output_eco`, that sizes the repeaters of host output
-paths short of flat timing's setup. Release 1.4 repaired seven faults
-(`runs/release_1.4.rst`). The partition's die keeps its size of RTL freeze,
-so its core is 63.4% full at the floorplan.
+Release 1.4.2 repairs the rule of release 1.4.1 that took back a channel
+that skipped an answer: a channel one or two lines late in back-to-back
+answers was aligned on the next answer's line, so clean lines came back
+uncorrectable and a healthy channel was marked. A line start in step with
+a newer answer, on a channel that still owes older ones, now joins that
+answer's pop on trial for its line only, erased unless another channel is
+erased (specification, section 5.2). The tests `check-late-burst`,
+`check-late-two` and `check-late-burst-port` in `make check-repairs` fail
+on the RTL before the repair. The top's output sizing stage now takes host
+output paths within 45 ps of setup, as flat timing read ten of them below
+the stage's own timing by up to 27 ps. Releases 1.4 and 1.4.1 repaired ten
+faults (`runs/release_1.4.rst`, `runs/release_1.4.1.rst`). The
+partition's die keeps its size of RTL freeze, so its core is 63.5% full at
+the floorplan.
 
 Releases, each recorded from a clean checkout of its commit: 1.0 at
 `7f504a9`, 1.1 at `263fc8b`, 1.2 at `b558b6f`, 1.3 at `7264740`, 1.3.1 at
-`72ae4c1`, 1.3.2 at `337e9de`, 1.4 at `d80bddb` and 1.4.1 at `38c8c75`
-(records in `runs/release_*.rst`). The layout of release 1.4.1 is a new run
-of the flow, so no ECO or metal-change script stands outside it.
+`72ae4c1`, 1.3.2 at `337e9de`, 1.4 at `d80bddb`, 1.4.1 at `38c8c75` and
+1.4.2 at `1ccf771` (records in `runs/release_*.rst`). The layout of release
+1.4.2 is a new run of the flow, so no ECO or metal-change script stands
+outside it.
 
 Open (the first two with their figures in `signoff/pending`):
 
@@ -64,83 +68,83 @@ Open (the first two with their figures in `signoff/pending`):
   sign-off command times the link pins against the ideal edge of the
   memory clocks, because their registers lie inside the partitions, which
   the timing views hide. Tried again in the release run, the rows stand
-  (1,036 link outputs miss setup by up to 0.61 ns, 948 link inputs miss hold by up to 0.59 ns). The two checks above stand in.
+  (1,036 link outputs miss setup by up to 0.56 ns, 948 link inputs miss
+  hold by up to 0.58 ns). The two checks above stand in.
 - `rate-switch-sdf`: with SDF delays the shortest phase at the port-clock
-  mux outputs is 623 ps at SS and 621 ps at FF in release 1.4.1 (release
-  1.4: 622 and 623 ps), under the 625 ps of requirement 9, with no data,
+  mux outputs is 622 ps at SS and 621 ps at FF in release 1.4.2 (release
+  1.4.1: 623 and 621 ps), under the 625 ps of requirement 9, with no data,
   register or link error.
-- Partition utilization: 63.4% at the floorplan against the 62% of the
+- Partition utilization: 63.5% at the floorplan against the 62% of the
   requirements, because the die is held at its size of RTL freeze (the
-  8,800 um2 goal) and the repairs of releases 1.4 and 1.4.1 added 90 um2 of
+  8,800 um2 goal) and the repairs of releases 1.4 to 1.4.2 added 100 um2 of
   cells.
-- The repeaters and hold cells at the top, 16,909 and 4,344, miss their aims
-  (`runs/census_1.4.1.rst`). The rise of the repeaters since release 1.3.2
+- The repeaters and hold cells at the top, 16,069 and 4,421, miss their aims
+  (`runs/census_1.4.2.rst`). The rise of the repeaters since release 1.3.2
   (8,360) comes from setup repair at placement within the ports' slices; its
   cause was not traced.
-- The block's power in the fast workload, 126.19 mW (estimate), is above
-  release 1.2's 124.96 mW, mostly through the partitions' own figure
-  (6.85 mW each, against 6.50 mW in release 1.2).
+- The block's power in the fast workload, 125.75 mW (estimate), is above
+  release 1.2's 124.96 mW.
 
 The aims of release 1.3 are listed below, measured on the routed top of
 each release by the census (`runs/census_1.2.rst`, `runs/census_1.3.rst`,
 `runs/census_1.3.1.rst`, `runs/census_1.3.2.rst`, `runs/census_1.4.rst`,
-`runs/census_1.4.1.rst`).
+`runs/census_1.4.1.rst`, `runs/census_1.4.2.rst`).
 
-| Aim | Release 1.2 | Release 1.3 | Release 1.3.1 | Release 1.3.2 | Release 1.4 | Release 1.4.1 | Met in 1.4.1 |
-|---|---|---|---|---|---|---|---|
-| Repeaters at the top, at most half of 1.2's | 17,307 | 7,845 | 8,360 | 8,360 | 15,848 | 16,909 | no |
-| Hold cells at the top, at most half of 1.2's | 8,377 | 10,013 | 10,027 | 5,313 | 4,567 | 4,344 (block pins 1,429, partition pins 1,198, scan chains 761, SRAM pins 516) | no |
-| Cells of each slice inside its region | not held | 29,742 of 29,746 | every one | every one | every one | every one (region check on the routed top) | yes |
-| Block power, fast workload, below 1.2's | 124.96 mW | 124.87 mW | 124.84 mW | 124.69 mW | 125.18 mW | 126.19 mW (estimate) | no |
-| Read latency and line drain | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | yes |
-| Timed rate switch no worse than 1.2's | 623 / 620 ps | 622 / 619 ps | 623 / 622 ps | 623 / 622 ps | 622 / 623 ps | 623 / 621 ps | yes |
+| Aim | Release 1.2 | Release 1.3 | Release 1.3.1 | Release 1.3.2 | Release 1.4 | Release 1.4.1 | Release 1.4.2 | Met in 1.4.2 |
+|---|---|---|---|---|---|---|---|---|
+| Repeaters at the top, at most half of 1.2's | 17,307 | 7,845 | 8,360 | 8,360 | 15,848 | 16,909 | 16,069 | no |
+| Hold cells at the top, at most half of 1.2's | 8,377 | 10,013 | 10,027 | 5,313 | 4,567 | 4,344 | 4,421 (block pins 1,651, partition pins 1,144, scan chains 653, SRAM pins 498) | no |
+| Cells of each slice inside its region | not held | 29,742 of 29,746 | every one | every one | every one | every one | every one (region check on the routed top) | yes |
+| Block power, fast workload, below 1.2's | 124.96 mW | 124.87 mW | 124.84 mW | 124.69 mW | 125.18 mW | 126.19 mW | 125.75 mW (estimate) | no |
+| Read latency and line drain | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | 9 and 16 cycles | yes |
+| Timed rate switch no worse than 1.2's | 623 / 620 ps | 622 / 619 ps | 623 / 622 ps | 623 / 622 ps | 622 / 623 ps | 623 / 621 ps | 622 / 621 ps | no (1 ps short at SS) |
 
 RTL freeze stands since `ac82e34`, changed three times before release 1.2
 with a reason from a report or a failing check (commits `2fba048`,
 `c077d96`, `dcbe9e3`), and for release 1.3 by the slice pipeline, whose
 reason is the placement review of release 1.2 (commits `3ac1cdb`, `a6acdde`,
-`d28ee07`, `f1e7b13`), and for releases 1.4 and 1.4.1 by the repairs, each
-with its failing input (`runs/release_1.4.rst` and `runs/release_1.4.1.rst`,
-section 1). See `runs/runs.rst` and its records for what each
+`d28ee07`, `f1e7b13`), and for releases 1.4, 1.4.1 and 1.4.2 by the repairs,
+each with its failing input (`runs/release_1.4.rst`, `runs/release_1.4.1.rst`
+and `runs/release_1.4.2.rst`, section 1). See `runs/runs.rst` and its records for what each
 run found and changed.
 
 ## Targets and results
 
-The targets against the measured results of release 1.4.1 are listed below,
-from its runs on the layout of commit `38c8c75`; "sign-off" means the
+The targets against the measured results of release 1.4.2 are listed below,
+from its runs on the layout of commit `1ccf771`; "sign-off" means the
 installed sign-off command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-15 |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on five items of the link pins (the `tool:` rows) | so-top-13 |
-| Setup and hold, partition (sign-off) | >= 0 | setup +18.0 ps (clock gate in shift), +57.7 ps (functional); hold +7.4 ps | so-port-15 |
-| Setup and hold, top outside the link pins (sign-off) | >= 0 | no failing endpoint; worst other hold +4.0 ps at FF | check-top-slack on so-top-13 |
-| Link pins, 40% of the port period outside (sign-off timer, flat) | >= 0 in every mode at SS and FF | input setup +97.0 ps, input hold +7.3 ps, output setup +168.8 ps, output hold +108.3 ps | check-link-timing |
-| Setup and hold, flat in the layout tool (own check) | >= 0 | setup +12.3 ps at SS in the functional modes, +93.8 ps in shift; hold +5.2 ps at FF in the functional modes, +0.6 ps in shift | flat check |
-| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-15, so-top-13 |
-| Cells per partition (estimate) | about 27,000 | 30,691 at synthesis, 37,642 routed | so-port-15 |
-| Cells of the top's own logic (estimate) | about 14,000 | 35,446 at synthesis, 62,157 routed | so-top-13 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | so-port-16 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on five items of the link pins (the `tool:` rows) | so-top-14 |
+| Setup and hold, partition (sign-off) | >= 0 | setup +39.5 ps (clock gate in shift), +58.6 ps (functional); hold +7.6 ps | so-port-16 |
+| Setup and hold, top outside the link pins (sign-off) | >= 0 | no failing endpoint; worst other hold +1.7 ps at FF | check-top-slack on so-top-14 |
+| Link pins, 40% of the port period outside (sign-off timer, flat) | >= 0 in every mode at SS and FF | input setup +53.8 ps, input hold +5.8 ps, output setup +224.4 ps, output hold +92.3 ps | check-link-timing |
+| Setup and hold, flat in the layout tool (own check) | >= 0 | setup +10.3 ps at SS in the functional modes, +135.9 ps in shift; hold +2.7 ps at FF in every mode | flat check |
+| Die area | at most 8,800 um2 (partition), 106,400 um2 (top) | 8,793.7 um2, 106,380 um2 | so-port-16, so-top-14 |
+| Cells per partition (estimate) | about 27,000 | 31,014 at synthesis, 37,631 routed | so-port-16 |
+| Cells of the top's own logic (estimate) | about 14,000 | 35,446 at synthesis, 61,493 routed | so-top-14 |
 | `ALIGN_DEPTH` | 4 to 8, planned 6 | 4, nearest the estimate | align-4, `d811954` |
-| Insertion, `clk_core` | 595 ps within 5% | means 583.3 to 595.9 ps at the partitions, 595.0 ps at the top's registers | insertion check |
-| Insertion, port clock | 714 ps within 5% | means fast 704.1 to 710.2 ps, slow 705.9 to 717.6 ps | insertion check |
-| Skew per domain | at most 100 ps | `clk_core` 30.9 ps, port clock 16.7 ps, `clk_scan` in shift 53.0 ps | insertion check |
-| Duty cycle at the port-clock mux outputs | (requirement 9, below) | falling minus rising arrival -0.9 to +0.8 ps at SS, +3.2 to +4.8 ps at FF (fast); +1.8 to +2.8 ps and +4.8 to +5.2 ps (slow); every clock, mode and corner in the integration notes, section 4 | clock-duty report |
+| Insertion, `clk_core` | 595 ps within 5% | means 577.2 to 590.5 ps at the partitions, 619.0 ps at the top's registers | insertion check |
+| Insertion, port clock | 714 ps within 5% | means fast 703.6 to 710.8 ps, slow 707.5 to 714.2 ps | insertion check |
+| Skew per domain | at most 100 ps | `clk_core` 55.6 ps, port clock 13.6 ps, `clk_scan` in shift 27.7 ps | insertion check |
+| Duty cycle at the port-clock mux outputs | (requirement 9, below) | falling minus rising arrival -1.7 to -0.6 ps at SS, +2.8 to +3.9 ps at FF (fast); +0.9 to +1.3 ps and +4.4 to +5.8 ps (slow); every clock, mode and corner in the integration notes, section 4 | clock-duty report |
 | Pop to read-return SRAM write | at most 14 core cycles | 9 cycles for every codeword, with every port fast and with every port slow | check-read-latency(-slow) |
-| Line drain on a read-return channel | 16 cycles | 16 | so-port-15, so-top-13 |
+| Line drain on a read-return channel | 16 cycles | 16 | so-port-16, so-top-14 |
 | Rate switch, RTL and netlists at zero delay | no phase under 625 ps, no data error | 625 ps at every mux output, 1,629 lines without error, on the RTL and on the routed netlists | check-rate-switch(-netlist) |
-| Rate switch with SDF delays | no phase under 625 ps, no data error | fail: shortest phase 623 ps at SS and 621 ps at FF at the mux outputs; no data, register or link error at either corner | check-rate-switch-sdf |
+| Rate switch with SDF delays | no phase under 625 ps, no data error | fail: shortest phase 622 ps at SS and 621 ps at FF at the mux outputs; no data, register or link error at either corner | check-rate-switch-sdf |
 | Control outputs known after reset | all | 43 of 43 (RTL, four-state) | check-reset-xstate |
-| Scan shift | every chain | 40 chains, 44,468 flops, routed netlists | check-scan-shift |
-| Mutants caught | 85% of all | partition 26 of 30 (86.7%), top 28 of 30 (93.3%); the survivors are answered in the specification, section 10.2 | so-port-15, so-top-13 |
-| Coverage of lines and branches | at least 90% | partition 99.3% and 98.4%, top 99.5% and 98.9% | so-port-15, so-top-13 |
-| Partition utilization | 62% | missed: 63.4% at the floorplan in the die held at its RTL-freeze size, 70.7% routed | floorplan check |
+| Scan shift | every chain | 40 chains, 44,600 flops, routed netlists | check-scan-shift |
+| Mutants caught | 85% of all | partition 26 of 30 (86.7%), top 28 of 30 (93.3%); the survivors are answered in the specification, section 10.2 | so-port-16, so-top-14 |
+| Coverage of lines and branches | at least 90% | partition 99.0% and 98.0%, top 99.4% and 98.7% | so-port-16, so-top-14 |
+| Partition utilization | 62% | missed: 63.5% at the floorplan in the die held at its RTL-freeze size, 70.7% routed | floorplan check |
 | Channels between partitions | at most 8 um | 5.184 um | floorplan |
 | Block outline | about 4:1 | 652.3 x 163.1 um (4.00:1) | floorplan |
-| SLVT share | at most 35% | partition 3.1%, top 16.8% of all its cells | floorplan check |
-| Static IR drop | 1% partition, 2% top | partition 0.21%, top 1.91% (estimate) | so-port-15, so-top-13 |
-| Power, sustained workload | none | fast: partition 6.8 mW, block 126.2 mW; slow: 5.5 mW, 119.9 mW; shift: 3.4 mW, 58.0 mW (block figures estimates; by group in `runs/census_1.4.1.rst`) | so-port-15, so-top-13, signoff-power-modes |
-| DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-15, so-top-13 |
+| SLVT share | at most 35% | partition 2.2%, top 16.5% of all its cells | floorplan check |
+| Static IR drop | 1% partition, 2% top | partition 0.19%, top 1.91% (estimate) | so-port-16, so-top-14 |
+| Power, sustained workload | none | fast: partition 6.6 mW, block 125.7 mW; slow: 5.3 mW, 119.5 mW; shift: 3.4 mW, 58.2 mW (block figures estimates; by group in `runs/census_1.4.2.rst`) | so-port-16, so-top-14, signoff-power-modes |
+| DRC, LVS | no class beyond a stock block's | partition clean on 36 of 98 windows, top clean on 225 of 1,122 windows that the deck drew; LVS traced (the kit has no deck, the SRAMs no layout) | so-port-16, so-top-14 |
 
 ## Building and testing
 

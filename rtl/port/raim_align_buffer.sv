@@ -5,7 +5,8 @@
 module raim_align_buffer
   import raim_pkg::*;
 #(
-  parameter int DEPTH = 6
+  parameter int DEPTH      = 6,
+  parameter bit KEEP_JOINS = 1'b0
 ) (
   // Write side, port clock
   input  logic                    clk_port,
@@ -15,7 +16,7 @@ module raim_align_buffer
   input  logic                    write_start,
   input  logic                    write_leading,
   input  logic [ANSWER_BITS-1:0]  write_answer,
-  input  logic                    write_step,
+  input  logic [CHANNELS-1:0]     write_joins,
   input  logic                    write_fail,
   input  logic [PAYLOAD_BITS-1:0] write_payload,
 
@@ -25,10 +26,11 @@ module raim_align_buffer
   input  logic                    take,
   output logic                    avail,
   output logic                    near_full,
+  output logic                    backlog,
   output logic                    head_start,
   output logic                    head_leading,
   output logic [ANSWER_BITS-1:0]  head_answer,
-  output logic                    head_step,
+  output logic [CHANNELS-1:0]     head_joins,
   output logic                    head_fail,
   output logic [PAYLOAD_BITS-1:0] head_payload
 );
@@ -39,7 +41,7 @@ module raim_align_buffer
   localparam int STATES     = 2 * DEPTH;
   localparam int PTR_BITS   = $clog2(STATES);
   localparam int OFFSET     = ((1 << PTR_BITS) - STATES) / 2;
-  localparam int ENTRY_BITS = PAYLOAD_BITS + ANSWER_BITS + 4;
+  localparam int ENTRY_BITS = PAYLOAD_BITS + ANSWER_BITS + 3;
   localparam int NEAR_FULL  = DEPTH - 2;
 
   localparam logic [PTR_BITS-1:0] FIRST_CODE = PTR_BITS'(OFFSET);
@@ -96,10 +98,27 @@ module raim_align_buffer
     );
 
     always_ff @(posedge entry_clk[slot]) begin
-      value <= {write_answer, write_step, write_fail, write_leading, write_start, write_payload};
+      value <= {write_answer, write_fail, write_leading, write_start, write_payload};
     end
 
     assign entry[slot] = value;
+  end
+
+  // Join masks, kept only where the partition has a skew window
+  logic [CHANNELS-1:0] joins [DEPTH];
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_joins
+    if (KEEP_JOINS) begin : g_kept
+      logic [CHANNELS-1:0] value;
+
+      always_ff @(posedge entry_clk[slot]) begin
+        value <= write_joins;
+      end
+
+      assign joins[slot] = value;
+    end else begin : g_none
+      assign joins[slot] = '0;
+    end
   end
 
   // ==========================================================================
@@ -151,13 +170,16 @@ module raim_align_buffer
 
   assign avail     = seen_gray != window[0];
   assign near_full = !inside_window;
+  assign backlog   = avail && seen_gray != window[1];
 
   // Head entry
   always_comb begin
-    {head_answer, head_step, head_fail, head_leading, head_start, head_payload} = '0;
+    {head_answer, head_fail, head_leading, head_start, head_payload} = '0;
+    head_joins = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (read_slot[slot]) begin
-        {head_answer, head_step, head_fail, head_leading, head_start, head_payload} = {head_answer, head_step, head_fail, head_leading, head_start, head_payload} | entry[slot];
+        {head_answer, head_fail, head_leading, head_start, head_payload} = {head_answer, head_fail, head_leading, head_start, head_payload} | entry[slot];
+        head_joins = head_joins | joins[slot];
       end
     end
   end

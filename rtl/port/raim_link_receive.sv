@@ -27,6 +27,7 @@ module raim_link_receive
   output logic [CHANNELS-1:0]          beat_leading,
   output logic [CHANNELS-1:0][ANSWER_BITS-1:0] beat_answer,
   output logic [CHANNELS-1:0]          beat_step,
+  output logic [CHANNELS-1:0][CHANNELS-1:0] beat_joins,
   output logic [CHANNELS-1:0][3:0]     beat_position,
   output logic [CHANNELS-1:0][BEAT_BITS-1:0] beat_data,
 
@@ -102,6 +103,12 @@ module raim_link_receive
   logic [CHANNELS-1:0]               in_step;
   logic [WINDOW_BITS-1:0]            newest_age;
   logic                              newest_near;
+  logic [CHANNELS-1:0]               late_seen;
+  logic [CHANNELS-1:0]               late_found;
+  logic [CHANNELS-1:0]               on_time;
+  logic [CHANNELS-1:0]               late_start;
+  logic [CHANNELS-1:0]               taken_back;
+  logic [CHANNELS-1:0]               joined_early;
 
   assign answer_start = |leading;
 
@@ -136,6 +143,10 @@ module raim_link_receive
         end
       endcase
 
+      if (taken_back[channel] || joined_early[channel]) begin
+        lag_next[channel] = '0;
+      end
+
       owes_answer_next[channel]  = lag_next[channel] != '0;
       owes_dropped_next[channel] = owes_answer_next[channel]
                                 && (drop_all || (counted[channel] && drop_new_line) || (owing[channel] && owes_dropped[channel]));
@@ -160,16 +171,21 @@ module raim_link_receive
   // A start within the skew window of the newest answer's leading start, on
   // a channel that owes older answers besides the newest, comes from a
   // channel that skipped those answers or from one that is late by as many
-  // lines, and the pins do not tell which. Such a start is numbered as the
-  // newest answer and marked in step. The pop tries it against that
-  // answer's data and never aligns the channel on it. Its count is paid as
-  // for any start.
+  // lines. A late channel shows itself by a start that comes outside the
+  // window of every answer, and such a channel is held as late until it
+  // starts a line on time again. A start in step on a channel not held late
+  // is numbered as the newest answer and takes the channel back, so that
+  // it owes nothing older. On a channel held late it belongs to the oldest
+  // answer owed and is dropped at the pop.
   assign newest_near = newest_age <= WINDOW_BITS'(SKEW_WINDOW);
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_in_step
     assign with_newest[channel] = counted[channel] || (owes_newest[channel] && newest_near);
     assign in_step[channel]     = line_start[channel] && owing[channel] && with_newest[channel]
                                && lag[channel] > (counted[channel] ? LAG_BITS'(0) : LAG_BITS'(1));
+    assign taken_back[channel]  = in_step[channel] && !late_seen[channel];
+    assign on_time[channel]     = line_start[channel] && (leading[channel] || (owing[channel] && with_newest[channel] && !in_step[channel]));
+    assign late_start[channel]  = line_start[channel] && owing[channel] && !with_newest[channel];
   end
 
   assign beat_step = in_step;
@@ -178,14 +194,67 @@ module raim_link_receive
     if (!rst_n) begin
       owes_newest <= '0;
       newest_age  <= '1;
+      late_seen   <= '0;
     end else begin
-      owes_newest <= answer_start ? counted & ~paid : owes_newest & ~paid;
+      owes_newest <= answer_start ? counted & ~paid & ~joined_early : owes_newest & ~paid;
+      late_seen   <= (late_seen | late_found) & ~on_time;
       if (answer_start) begin
         newest_age <= WINDOW_BITS'(1);
       end else if (newest_near) begin
         newest_age <= newest_age + 1'b1;
       end
     end
+  end
+
+  // Starts ahead of an answer
+  // With a skew window, a start outside the window of the newest answer may
+  // lead the next answer's leading start by up to the window. It is numbered
+  // as the oldest answer owed, and if the next answer begins within the
+  // window on a channel not held late, that answer's starts carry the
+  // channel in their join mask, so that the pop aligns it there. Otherwise
+  // the channel is held late once the window has passed.
+  if (SKEW_WINDOW > 0) begin : g_ahead
+    logic [CHANNELS-1:0][WINDOW_BITS-1:0] ahead_left;
+    logic [CHANNELS-1:0]                  ahead;
+    logic [CHANNELS-1:0]                  joins_kept;
+    logic [CHANNELS-1:0]                  joins_now;
+
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+      assign ahead[channel]        = ahead_left[channel] != '0;
+      assign joined_early[channel] = answer_start && ahead[channel];
+      assign late_found[channel]   = (late_start[channel] && late_seen[channel])
+                                  || (ahead_left[channel] == WINDOW_BITS'(1) && !answer_start);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          ahead_left[channel] <= '0;
+        end else if (late_start[channel] && !late_seen[channel]) begin
+          ahead_left[channel] <= WINDOW_BITS'(SKEW_WINDOW);
+        end else if (answer_start) begin
+          ahead_left[channel] <= '0;
+        end else if (ahead[channel]) begin
+          ahead_left[channel] <= ahead_left[channel] - 1'b1;
+        end
+      end
+    end
+
+    assign joins_now = answer_start ? joined_early : joins_kept;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        joins_kept <= '0;
+      end else if (answer_start) begin
+        joins_kept <= joined_early;
+      end
+    end
+
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_joins
+      assign beat_joins[channel] = (leading[channel] || with_newest[channel]) ? joins_now : '0;
+    end
+  end else begin : g_no_ahead
+    assign joined_early = '0;
+    assign late_found   = late_start;
+    assign beat_joins   = '0;
   end
 
   // Lost channels
@@ -224,7 +293,7 @@ module raim_link_receive
   end
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_number
-    assign beat_answer[channel] = in_step[channel] ? answers_begun + ANSWER_BITS'(answer_start)
+    assign beat_answer[channel] = taken_back[channel] ? answers_begun + ANSWER_BITS'(answer_start)
                                 : answers_begun + ANSWER_BITS'(!lost[channel] || answer_start) - ANSWER_BITS'(lag_kept[channel]);
   end
 

@@ -13,10 +13,11 @@ module raim_pop_control
   // Alignment buffer heads
   input  logic [CHANNELS-1:0]                     avail,
   input  logic [CHANNELS-1:0]                     near_full,
+  input  logic [CHANNELS-1:0]                     backlog,
   input  logic [CHANNELS-1:0]                     head_start,
   input  logic [CHANNELS-1:0]                     head_leading,
   input  logic [CHANNELS-1:0][ANSWER_BITS-1:0]    head_answer,
-  input  logic [CHANNELS-1:0]                     head_step,
+  input  logic [CHANNELS-1:0][CHANNELS-1:0]       head_joins,
   input  logic [CHANNELS-1:0]                     head_fail,
   input  logic [CHANNELS-1:0][PAYLOAD_BITS-1:0]   head_payload,
   output logic [CHANNELS-1:0]                     take,
@@ -29,7 +30,6 @@ module raim_pop_control
   output logic [CHANNELS-1:0]                     pop_fail,
   output logic                                    pop_missing,
   output logic                                    pop_late,
-  output logic                                    pop_trial,
 
   // Failing frames and late channels, for marking and counting
   output logic [CHANNELS-1:0]                     event_fail,
@@ -38,7 +38,6 @@ module raim_pop_control
 
   logic [3:0]          beat;
   logic [CHANNELS-1:0] aligned;
-  logic [CHANNELS-1:0] on_trial;
   logic                late_pending;
 
   // ==========================================================================
@@ -55,6 +54,8 @@ module raim_pop_control
   logic [CHANNELS-1:0] missing;
   logic [CHANNELS-1:0] starting;
   logic [CHANNELS-1:0] same_answer;
+  logic [CHANNELS-1:0] framers;
+  logic [CHANNELS-1:0] announced;
   logic [CHANNELS-1:0] joining;
   logic [CHANNELS-1:0] stale;
   logic [CHANNELS-1:0] awaited;
@@ -70,9 +71,24 @@ module raim_pop_control
     assign misframed[channel] = required[channel] && avail[channel] && head_start[channel] != expect_start;
     assign missing[channel]   = aligned[channel] && !avail[channel];
     assign starting[channel]  = realign[channel] && avail[channel] && head_start[channel] && expect_start;
-    assign joining[channel]   = starting[channel] && (same_answer[channel] || (head_leading[channel] && !(|ready)));
-    assign stale[channel]     = starting[channel] && |ready && !same_answer[channel] && !head_leading[channel];
-    assign awaited[channel]   = realign[channel] && expect_start && !joining[channel];
+    assign joining[channel]   = starting[channel] && (same_answer[channel] || announced[channel] || (head_leading[channel] && !(|ready)));
+    assign stale[channel]     = starting[channel] && |ready && !same_answer[channel] && !announced[channel] && !head_leading[channel];
+    assign awaited[channel]   = realign[channel] && expect_start && !joining[channel] && !(backlog[channel] && !head_start[channel]);
+  end
+
+  // A start that led the answer's leading start within the skew window is
+  // named in the join mask of that answer's starts.
+  assign framers = |ready ? ready : starting & head_leading;
+
+  always_comb begin
+    announced = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int other = 0; other < CHANNELS; other++) begin
+        if (framers[other] && head_joins[other][channel]) begin
+          announced[channel] = 1'b1;
+        end
+      end
+    end
   end
 
   // Answer of each head against the ready channels
@@ -96,16 +112,15 @@ module raim_pop_control
   // without them. A marked channel that is still aligned is waited for in
   // the same way, so that it stays in step for the moment its mark moves,
   // and it leaves alignment instead of being late. A channel being realigned
-  // is waited for at a line start, but is never late.
+  // is waited for at a line start, but is never late. It is not waited for
+  // while it drops two or more beats of an earlier line, since its next start
+  // comes after them and the wait would only fill the other buffers.
   // A channel being realigned joins a pop only with a start of the answer
   // that the ready channels pop, and frames one alone only with a start that
   // began an answer on the link. A channel more than a line late holds starts
   // of answers whose lines have already popped without it. Such a start is
   // dropped, because it would pair its beats with a later line or pop its
   // own line a second time.
-  // A start marked in step may come from a channel that is late by whole
-  // lines, so it joins for its line only, on trial, and the channel realigns
-  // at the next line start.
   logic [CHANNELS-1:0] framing;
   logic                pressure;
   logic                fire;
@@ -113,16 +128,12 @@ module raim_pop_control
   logic [CHANNELS-1:0] deliver;
   logic [CHANNELS-1:0] discard;
   logic [CHANNELS-1:0] slipped;
-  logic [CHANNELS-1:0] trying;
-  logic                line_popped;
 
   assign framing  = (ready & ~marked) | joining;
   assign pressure = |(framing & near_full);
   assign fire     = |framing && (!(|missing) || pressure) && (!(|awaited) || pressure);
   assign late_now = misframed | (missing & ~marked & {CHANNELS{pressure}});
   assign deliver  = (ready | joining) & {CHANNELS{fire}};
-  assign trying   = (on_trial | (joining & head_step)) & deliver;
-  assign line_popped = fire && beat == 4'(LINE_BEATS - 1);
 
   // A marked channel is popped with each codeword if it has a beat. A
   // channel being realigned drops all but a line start, and holds that
@@ -140,23 +151,14 @@ module raim_pop_control
   // Erasure of the popped codeword
   // ==========================================================================
 
-  // A channel on trial is erased when no other channel is, so that its line
-  // decodes right whichever answer it carries. Otherwise its symbols are
-  // used, and the line verdict retries a line that then fails to decode.
   logic [CHANNELS-1:0] absent;
   logic [2:0]          erased;
   logic [2:0]          absent_count;
-  logic [CHANNELS-1:0] trial_used;
 
   assign absent = ~deliver | marked;
 
   always_comb begin
     erased = MARK_NONE;
-    for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
-      if (trying[channel]) begin
-        erased = 3'(channel);
-      end
-    end
     for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
       if (absent[channel]) begin
         erased = 3'(channel);
@@ -165,10 +167,6 @@ module raim_pop_control
     if (mark_valid) begin
       erased = mark;
     end
-  end
-
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_trial
-    assign trial_used[channel] = trying[channel] && erased != 3'(channel);
   end
 
   always_comb begin
@@ -186,14 +184,12 @@ module raim_pop_control
     if (!rst_n) begin
       beat         <= '0;
       aligned      <= '1;
-      on_trial     <= '0;
       late_pending <= 1'b0;
     end else begin
       if (fire) begin
         beat <= beat + 1'b1;
       end
-      aligned      <= (aligned | (deliver & joining)) & ~late_now & ~slipped & ~(on_trial & {CHANNELS{line_popped}});
-      on_trial     <= (on_trial | (deliver & joining & head_step)) & ~late_now & ~slipped & ~{CHANNELS{line_popped}};
+      aligned      <= (aligned | (deliver & joining)) & ~late_now & ~slipped;
       late_pending <= (late_pending || |late_now) && !fire;
     end
   end
@@ -222,7 +218,6 @@ module raim_pop_control
       pop_beat    <= beat;
       pop_fail    <= (deliver | (marked & avail)) & head_fail;
       pop_missing <= absent_count > 3'd1;
-      pop_trial   <= |trial_used;
       pop_late    <= late_pending || |late_now;
     end
   end

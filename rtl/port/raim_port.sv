@@ -238,13 +238,13 @@ module raim_port
   logic [CHANNELS-1:0]                 beat_leading;
   logic [CHANNELS-1:0][ANSWER_BITS-1:0] beat_answer;
   logic [CHANNELS-1:0]                 beat_step;
+  logic [CHANNELS-1:0][CHANNELS-1:0]   beat_joins;
   logic [CHANNELS-1:0][3:0]            beat_position;
   logic [CHANNELS-1:0][BEAT_BITS-1:0]  beat_data;
   logic [CHANNELS-1:0]                 checked_valid;
   logic [CHANNELS-1:0]                 checked_start;
   logic [CHANNELS-1:0]                 checked_leading;
   logic [CHANNELS-1:0][ANSWER_BITS-1:0] checked_answer;
-  logic [CHANNELS-1:0]                 checked_step;
   logic [CHANNELS-1:0]                 checked_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] checked_payload;
 
@@ -265,6 +265,7 @@ module raim_port
     .beat_leading   (beat_leading),
     .beat_answer    (beat_answer),
     .beat_step      (beat_step),
+    .beat_joins     (beat_joins),
     .beat_position  (beat_position),
     .beat_data      (beat_data),
     .answer_start   (answer_start),
@@ -280,10 +281,12 @@ module raim_port
   logic [2:0]                            mark_now;
   logic [CHANNELS-1:0]                   head_avail;
   logic [CHANNELS-1:0]                   head_near_full;
+  logic [CHANNELS-1:0]                   head_backlog;
   logic [CHANNELS-1:0]                   head_start;
   logic [CHANNELS-1:0]                   head_leading;
   logic [CHANNELS-1:0][ANSWER_BITS-1:0]  head_answer;
-  logic [CHANNELS-1:0]                   head_step;
+  logic [CHANNELS-1:0][CHANNELS-1:0]    checked_joins;
+  logic [CHANNELS-1:0][CHANNELS-1:0]    head_joins;
   logic [CHANNELS-1:0]                   head_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] head_payload;
   logic [CHANNELS-1:0]                   head_take;
@@ -298,19 +301,36 @@ module raim_port
       .in_position   (beat_position[channel]),
       .in_leading    (beat_leading[channel]),
       .in_answer     (beat_answer[channel]),
-      .in_step       (beat_step[channel]),
       .in_beat       (beat_data[channel]),
       .out_valid     (checked_valid[channel]),
       .out_start     (checked_start[channel]),
       .out_leading   (checked_leading[channel]),
       .out_answer    (checked_answer[channel]),
-      .out_step      (checked_step[channel]),
       .out_fail      (checked_fail[channel]),
       .out_payload   (checked_payload[channel])
     );
 
+    // Join masks exist only with a skew window, and they wait one cycle beside
+    // the CRC check.
+    if (ALIGN_DEPTH > 4) begin : g_joins
+      logic [CHANNELS-1:0] joins_held;
+
+      always_ff @(posedge clk_port) begin
+        if (!port_rst_n) begin
+          joins_held <= '0;
+        end else begin
+          joins_held <= beat_joins[channel];
+        end
+      end
+
+      assign checked_joins[channel] = joins_held;
+    end else begin : g_no_joins
+      assign checked_joins[channel] = '0;
+    end
+
     raim_align_buffer #(
-      .DEPTH (ALIGN_DEPTH)
+      .DEPTH      (ALIGN_DEPTH),
+      .KEEP_JOINS (ALIGN_DEPTH > 4)
     ) u_align_buffer (
       .clk_port      (clk_port),
       .port_rst_n    (port_cross_rst_n),
@@ -319,7 +339,7 @@ module raim_port
       .write_start   (checked_start[channel]),
       .write_leading (checked_leading[channel]),
       .write_answer  (checked_answer[channel]),
-      .write_step    (checked_step[channel]),
+      .write_joins   (checked_joins[channel]),
       .write_fail    (checked_fail[channel]),
       .write_payload (checked_payload[channel]),
       .clk           (clk),
@@ -327,10 +347,11 @@ module raim_port
       .take          (head_take[channel]),
       .avail         (head_avail[channel]),
       .near_full     (head_near_full[channel]),
+      .backlog       (head_backlog[channel]),
       .head_start    (head_start[channel]),
       .head_leading  (head_leading[channel]),
       .head_answer   (head_answer[channel]),
-      .head_step     (head_step[channel]),
+      .head_joins    (head_joins[channel]),
       .head_fail     (head_fail[channel]),
       .head_payload  (head_payload[channel])
     );
@@ -347,7 +368,6 @@ module raim_port
   logic [CHANNELS-1:0]   pop_fail;
   logic                  pop_missing;
   logic                  pop_late;
-  logic                  pop_trial;
   logic [CHANNELS-1:0]   event_fail;
   logic [CHANNELS-1:0]   event_late;
   logic                  decoded_valid;
@@ -362,10 +382,11 @@ module raim_port
     .mark         (mark_now),
     .avail        (head_avail),
     .near_full    (head_near_full),
+    .backlog      (head_backlog),
     .head_start   (head_start),
     .head_leading (head_leading),
     .head_answer  (head_answer),
-    .head_step    (head_step),
+    .head_joins   (head_joins),
     .head_fail    (head_fail),
     .head_payload (head_payload),
     .take         (head_take),
@@ -376,7 +397,6 @@ module raim_port
     .pop_fail     (pop_fail),
     .pop_missing  (pop_missing),
     .pop_late     (pop_late),
-    .pop_trial    (pop_trial),
     .event_fail   (event_fail),
     .event_late   (event_late)
   );
@@ -431,7 +451,6 @@ module raim_port
     .pop_fail       (pop_fail),
     .pop_missing    (pop_missing),
     .pop_late       (pop_late),
-    .pop_trial      (pop_trial),
     .decoded_valid  (decoded_valid),
     .decoded_data   (decoded_data),
     .decoded_status (decoded_status),

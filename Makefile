@@ -129,6 +129,9 @@ REPAIR_CHECKS = \
   check-late-burst \
   check-late-two \
   check-late-burst-port \
+  check-late-codeword \
+  check-skip-return \
+  check-lead-skip \
   check-read-latency-lost \
   check-read-latency-late
 .PHONY: check-repairs

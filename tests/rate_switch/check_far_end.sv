@@ -73,6 +73,12 @@ module check_far_end #(
   int      late_channel = -1;
   int      late_cycles = 0;
 
+  // The next read answer sends every beat of zero_channel as zeros, CRC
+  // share included, and sends no beat at all on silent_channel. Each
+  // setting is used by that one answer and then cleared.
+  int      zero_channel = -1;
+  int      silent_channel = -1;
+
   int      errors = 0;
   int      crc_failures = 0;
   int      reads_answered = 0;
@@ -82,6 +88,9 @@ module check_far_end #(
   int      writes_answered = 0;
   int      late_answers = 0;
   int      rate_changes = 0;
+  int      zero_answers = 0;
+  int      silent_answers = 0;
+  int      symbol_errors = 0;
 
   // --------------------------------------------------------------------------
   // State
@@ -101,6 +110,8 @@ module check_far_end #(
   bit         sending = 1'b0;
   int         sent = 0;
   link_line_t outgoing;
+  int         outgoing_zero = -1;
+  int         outgoing_silent = -1;
 
   bit         assembling = 1'b0;
   int         assembled = 0;
@@ -170,6 +181,23 @@ module check_far_end #(
       end
     end
     return passing;
+  endfunction
+
+  // A symbol error stored in a line. The frame of the changed beat gets its
+  // CRC again, so only the decoder can see the error.
+  function automatic void store_symbol_error(int address, int beat, int channel, int symbol, logic [7:0] pattern);
+    link_line_t  line;
+    logic [39:0] payload [4];
+    logic [15:0] crc;
+    int          first;
+    line = memory.exists(address) ? memory[address] : blank_line();
+    line[beat][BEAT_BITS*channel + 8*symbol +: 8] = line[beat][BEAT_BITS*channel + 8*symbol +: 8] ^ pattern;
+    first = beat - beat % 4;
+    for (int b = 0; b < 4; b++) payload[b] = line[first + b][BEAT_BITS*channel +: 40];
+    crc = frame_crc(payload[0], payload[1], payload[2], payload[3]);
+    for (int b = 0; b < 4; b++) line[first + b][BEAT_BITS*channel + 40 +: 4] = crc[15 - 4*b -: 4];
+    memory[address] = line;
+    symbol_errors++;
   endfunction
 
   // The zero frame must give the CRC of the specification's vectors
@@ -322,6 +350,12 @@ module check_far_end #(
       outgoing = memory.exists(answers[0].address) ? memory[answers[0].address] : blank_line();
       sending = 1'b1;
       sent = 0;
+      outgoing_zero = zero_channel;
+      outgoing_silent = silent_channel;
+      zero_channel = -1;
+      silent_channel = -1;
+      if (outgoing_zero >= 0 && outgoing_zero < CHANNELS) zero_answers++;
+      if (outgoing_silent >= 0 && outgoing_silent < CHANNELS) silent_answers++;
       reads_answered++;
       if (now + LINE_BEATS - answers[0].accepted > RESPONSE_MAX) late_answers++;
       pop_answer();
@@ -343,6 +377,12 @@ module check_far_end #(
       rx_data = outgoing[sent];
       rx_valid = '1;
       rx_start = (sent == 0) ? '1 : '0;
+      if (outgoing_zero >= 0 && outgoing_zero < CHANNELS) rx_data[BEAT_BITS*outgoing_zero +: BEAT_BITS] = '0;
+      if (outgoing_silent >= 0 && outgoing_silent < CHANNELS) begin
+        rx_data[BEAT_BITS*outgoing_silent +: BEAT_BITS] = '0;
+        rx_valid[outgoing_silent] = 1'b0;
+        rx_start[outgoing_silent] = 1'b0;
+      end
       sent++;
       if (sent == LINE_BEATS) sending = 1'b0;
     end

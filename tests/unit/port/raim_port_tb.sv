@@ -232,6 +232,9 @@ module raim_port_tb;
   int         answer_last = -1;
   int         answer_gap_longest = 0;
 
+  // Longest time from a command to a first beat of its answer, in port cycles
+  int         response_longest = 0;
+
   fault_t     read_fault = FAULT_NONE;
   int         fault_channel = 0;
   int         fault_channel_2 = 1;
@@ -305,6 +308,9 @@ module raim_port_tb;
       skipped = skip_answers > 0 && channel == skip_channel;
       if (!dead_channels[channel] && !skipped) begin
         channel_free[channel] = first[channel] + LINE_BEATS;
+        if (first[channel] - taken > response_longest) begin
+          response_longest = first[channel] - taken;
+        end
         for (int beat = 0; beat < LINE_BEATS; beat++) begin
           scheduled_t entry;
           logic [3:0] share;
@@ -1598,18 +1604,20 @@ module raim_port_tb;
 
   // Issues reads gap_min to gap_max core cycles apart until stream_stop is
   // set, each line read again after a retry verdict as in read_as_top. A
-  // repeat goes ahead of the next new line.
-  task automatic read_stream(input int gap_min, input int gap_max);
+  // repeat goes ahead of the next new line. A nonzero window caps the reads
+  // without a verdict, and a nonzero count the new lines.
+  task automatic read_stream(input int gap_min, input int gap_max, input int window = 0, input int count = 0);
     int        waiting [$];
     int        tags [$];
     int        repeats [$];
     int        line;
     int        tag;
     int        drain;
+    bit        more;
     streamed_t entry;
     streamed.delete();
     drain = 0;
-    while (!stream_stop || waiting.size() != 0 || repeats.size() != 0) begin
+    while ((!stream_stop && (count == 0 || streamed.size() < count)) || waiting.size() != 0 || repeats.size() != 0) begin
       // Verdicts
       for (int index = 0; index < waiting.size(); index++) begin
         line = waiting[index];
@@ -1631,9 +1639,19 @@ module raim_port_tb;
       end
 
       // Next read
+      more = !stream_stop && (count == 0 || streamed.size() < count);
+      if (window != 0 && waiting.size() >= window) begin
+        core_cycles(1);
+        drain++;
+        if (drain > 20000) begin
+          fail($sformatf("%0d reads of the stream got no verdict", waiting.size()));
+          return;
+        end
+        continue;
+      end
       if (repeats.size() != 0) begin
         line = repeats.pop_front();
-      end else if (!stream_stop) begin
+      end else if (more) begin
         entry.addr   = addrs[streamed.size() % addrs.size()];
         entry.phase  = stream_phase;
         entry.reads  = 0;
@@ -1832,6 +1850,134 @@ module raim_port_tb;
     expect_all(results, CLEAN, "reads after the link went quiet");
   endtask
 
+  // One channel leads the others by 1 to SKEW_WINDOW beats in every answer,
+  // sends nothing in the sixth of thirty answers and leads again from the
+  // seventh on. Answers run back to back, and another channel is marked by
+  // software. The sixth line misses two channels and is read again. Every
+  // other line must come back good in one read, so the leading channel is
+  // taken back at its first line start after the skip and its symbols are
+  // used beside the erased marked channel. Channels 0 and 2 lead in turn.
+  task automatic test_lead_skip();
+    int    leading [2] = '{0, 2};
+    int    marked [2] = '{4, 3};
+    int    lines = 30;
+    int    skipped = 5;
+    int    base;
+    int    gap;
+    int    repeats;
+    int    repeats_all;
+    int    earlier;
+    int    later;
+    int    first_bad;
+    int    results [];
+    int    lead_first;
+    int    lead_last;
+    string round;
+    if (SKEW_WINDOW == 0) begin
+      fail("no skew window at this depth, so no channel can lead");
+      return;
+    end
+    if (!$value$plusargs("lead_first=%d", lead_first)) lead_first = 1;
+    if (!$value$plusargs("lead_last=%d", lead_last)) lead_last = SKEW_WINDOW;
+    if (lead_first < 1 || lead_last > SKEW_WINDOW || lead_first > lead_last) begin
+      fail($sformatf("leads %0d to %0d outside the skew window of %0d beats", lead_first, lead_last, SKEW_WINDOW));
+      return;
+    end
+    store_all();
+    answer_delay = 6;
+    back_to_back = 1'b1;
+    repeats_all = 0;
+    foreach (leading[pair]) begin
+      for (int lead = lead_first; lead <= lead_last; lead++) begin
+        round = $sformatf("channel %0d leading by %0d, channel %0d marked", leading[pair], lead, marked[pair]);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          channel_skew[channel] = channel == leading[pair] ? 0 : lead;
+        end
+        write_mark(marked[pair]);
+        skip_channel = leading[pair];
+        skip_answers = 0;
+        answer_last = -1;
+        answer_gap_longest = 0;
+        response_longest = 0;
+        stream_stop = 1'b0;
+        stream_phase = 0;
+        base = reads_answered;
+        gap = -1;
+
+        // Skip, and the gaps of the first thirty answers
+        fork
+          begin
+            wait (reads_answered >= base + skipped);
+            skip_answers = 1;
+            wait (reads_answered >= base + lines);
+            gap = answer_gap_longest;
+          end
+        join_none
+
+        // Six reads without a verdict keep the far end's queue from running
+        // dry, and every first beat well inside the response limit.
+        read_stream(1, 1, 6, lines);
+        disable fork;
+        port_cycles(2 * LINK_RESPONSE_MAX);
+
+        // Lines of the round
+        repeats = 0;
+        earlier = 0;
+        later = 0;
+        first_bad = -1;
+        foreach (streamed[line]) begin
+          repeats += streamed[line].reads - 1;
+          if (line != skipped && (streamed[line].reads != 1 || streamed[line].result != int'(LINE_GOOD) ||
+                                  streamed[line].uncorr != 0)) begin
+            if (line < skipped) begin
+              earlier++;
+            end else begin
+              later++;
+              if (first_bad < 0) begin
+                first_bad = line;
+              end
+            end
+          end
+        end
+        repeats_all += repeats;
+        $display("lead_skip: %s: %0d lines, %0d after the skip read again, %0d repeats, answers at most %0d port cycles apart, first beats at most %0d port cycles after their commands",
+                 round, streamed.size(), later, repeats, gap, response_longest);
+        if (gap != LINE_BEATS) begin
+          fail($sformatf("%s: answers up to %0d port cycles apart, not back to back", round, gap));
+        end
+        if (response_longest >= LINK_RESPONSE_MAX) begin
+          fail($sformatf("%s: a first beat %0d port cycles after its command, past the response limit", round,
+                         response_longest));
+        end
+        if (earlier != 0) begin
+          fail($sformatf("%s: %0d lines before the skip not good in one read", round, earlier));
+        end
+        if (streamed[skipped].reads != 2 || streamed[skipped].result != int'(LINE_GOOD) ||
+            streamed[skipped].uncorr != 0) begin
+          fail($sformatf("%s: line of the skipped answer read %0d times, verdict %0d, not good after one repeat", round,
+                         streamed[skipped].reads, streamed[skipped].result));
+        end
+        if (later != 0) begin
+          fail($sformatf("%s: %0d of %0d lines after the skip not good in one read, %0d repeats in the round, so channel %0d was not taken back (first line %0d of %0d, address %0d: %0d reads, verdict %0d)",
+                         round, later, lines - skipped - 1, repeats, leading[pair], first_bad + 1, lines,
+                         streamed[first_bad].addr, streamed[first_bad].reads, streamed[first_bad].result));
+        end
+        if (mark != 3'(marked[pair])) begin
+          fail($sformatf("%s: mark %0d after the round", round, mark));
+        end
+      end
+    end
+    $display("lead_skip: %0d repeats in %0d rounds", repeats_all, 2 * SKEW_WINDOW);
+
+    // Channels in step, no mark
+    back_to_back = 1'b0;
+    answer_delay = 12;
+    channel_skew = '{0, 0, 0, 0, 0};
+    write_mark(7);
+    fetch(addrs, results);
+    expect_all(results, GOOD_ONLY, "reads after the rounds");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1904,6 +2050,7 @@ module raim_port_tb;
       "skip_marked":   test_skip_marked();
       "late_one":      test_late_one();
       "late_burst":    test_late_burst();
+      "lead_skip":     test_lead_skip();
       default:         fail({"unknown test ", test});
     endcase
 

@@ -10,7 +10,7 @@
         check-core-reset-short check-link-reset-short check-write-ack-burst \
         check-late-rejoin check-mark-move check-skip-steady check-skip-twice check-skip-marked \
         check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew check-late-one \
-        check-late-burst check-late-two check-late-burst-port
+        check-late-burst check-late-two check-late-burst-port check-late-codeword check-skip-return check-lead-skip check-lead-skip-window
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -37,6 +37,7 @@ CORE_RESET_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/core_reset/core_reset_tb.
 READBACK_FILES     = $(CHECK_RTL) $(CHECK_BENCH) tests/register_readback/register_readback_tb.sv
 POISON_FILES       = $(CHECK_RTL) $(CHECK_BENCH) tests/poison/poison_tb.sv
 LATE_BURST_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/late_burst/late_burst_tb.sv
+SKIP_RETURN_FILES  = $(CHECK_RTL) $(CHECK_BENCH) tests/skip_return/skip_return_tb.sv
 LINK_RESET_FILES   = $(CHECK_RTL) $(CHECK_BENCH) tests/rate_switch/check_pulse_monitor.sv \
                      tests/rate_link_reset/rate_link_reset_tb.sv
 
@@ -174,9 +175,11 @@ check-unit-top:
 UNIT_PORT_LIST  = tests/unit/port/raim_port_tb.f
 UNIT_PORT_FILES = $(shell sed -e '/^[[:space:]]*\/\//d' $(UNIT_PORT_LIST) 2> /dev/null)
 UNIT_PORT_DEPTH ?=
+UNIT_PORT_ARGS  ?=
+UNIT_PORT_NAME  ?= $(TEST)
 
 check-unit-port:
-	$(call check_sim,check-unit-port-$(TEST),raim_port_tb,$(UNIT_PORT_FILES),BENCH,+test=$(TEST) $(if $(UNIT_PORT_DEPTH),-GALIGN_DEPTH=$(UNIT_PORT_DEPTH)),test -n "$(UNIT_PORT_FILES)" || { echo "no sources in $(UNIT_PORT_LIST)"; false; })
+	$(call check_sim,check-unit-port-$(UNIT_PORT_NAME),raim_port_tb,$(UNIT_PORT_FILES),BENCH,+test=$(TEST) $(UNIT_PORT_ARGS) $(if $(UNIT_PORT_DEPTH),-GALIGN_DEPTH=$(UNIT_PORT_DEPTH)),test -n "$(UNIT_PORT_FILES)" || { echo "no sources in $(UNIT_PORT_LIST)"; false; })
 
 # ----------------------------------------------------------------------------
 # Repairs after release 1.3.2
@@ -248,6 +251,31 @@ check-late-burst:
 # back-to-back answers
 check-late-two:
 	$(call check_case,check-late-two,late_burst_tb,$(LATE_BURST_FILES),LATE BURST,+case=two)
+
+# Eight lines whose codewords differ only in a late channel and the marked
+# one, read back to back with the late channel one line behind, one pair of
+# channels on each port. Every line must return its own data or uncorrectable.
+check-late-codeword:
+	$(call check_case,check-late-codeword,late_burst_tb,$(LATE_BURST_FILES),LATE BURST,+case=codeword)
+
+# Reads one at a time on port 0 with MARK_0 set to each channel in turn:
+# lines with stored symbol errors, then one answer of zeros and one without
+# beats on the marked channel. Every read must return, the one without beats
+# good or corrected with no repeat.
+check-skip-return:
+	$(call check_case,check-skip-return,skip_return_tb,$(SKIP_RETURN_FILES),SKIP RETURN)
+
+# A channel silent for one of thirty back-to-back answers, leading the
+# others by one to three beats before and after, with another channel
+# marked, channels 0 and 2 in turn, at depth 8
+check-lead-skip:
+	@$(MAKE) --no-print-directory check-unit-port TEST=lead_skip UNIT_PORT_DEPTH=8 UNIT_PORT_ARGS="+lead_first=1 +lead_last=3"
+
+# The same with a lead of the whole window of four beats. The line after the
+# skip is still read again at the fast rate, so this test is a listed miss
+# and stays out of CI.
+check-lead-skip-window:
+	@$(MAKE) --no-print-directory check-unit-port TEST=lead_skip UNIT_PORT_DEPTH=8 UNIT_PORT_NAME=lead_skip_window UNIT_PORT_ARGS="+lead_first=4 +lead_last=4"
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

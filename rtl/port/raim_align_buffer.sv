@@ -16,6 +16,7 @@ module raim_align_buffer
   input  logic                    write_start,
   input  logic                    write_leading,
   input  logic [ANSWER_BITS-1:0]  write_answer,
+  input  logic                    write_step,
   input  logic [CHANNELS-1:0]     write_joins,
   input  logic                    write_fail,
   input  logic [PAYLOAD_BITS-1:0] write_payload,
@@ -30,6 +31,7 @@ module raim_align_buffer
   output logic                    head_start,
   output logic                    head_leading,
   output logic [ANSWER_BITS-1:0]  head_answer,
+  output logic                    head_step,
   output logic [CHANNELS-1:0]     head_joins,
   output logic                    head_fail,
   output logic [PAYLOAD_BITS-1:0] head_payload
@@ -41,7 +43,7 @@ module raim_align_buffer
   localparam int STATES     = 2 * DEPTH;
   localparam int PTR_BITS   = $clog2(STATES);
   localparam int OFFSET     = ((1 << PTR_BITS) - STATES) / 2;
-  localparam int ENTRY_BITS = PAYLOAD_BITS + ANSWER_BITS + 3;
+  localparam int ENTRY_BITS = PAYLOAD_BITS + ANSWER_BITS + 4;
   localparam int NEAR_FULL  = DEPTH - 2;
 
   localparam logic [PTR_BITS-1:0] FIRST_CODE = PTR_BITS'(OFFSET);
@@ -98,7 +100,7 @@ module raim_align_buffer
     );
 
     always_ff @(posedge entry_clk[slot]) begin
-      value <= {write_answer, write_fail, write_leading, write_start, write_payload};
+      value <= {write_answer, write_step, write_fail, write_leading, write_start, write_payload};
     end
 
     assign entry[slot] = value;
@@ -174,11 +176,11 @@ module raim_align_buffer
 
   // Head entry
   always_comb begin
-    {head_answer, head_fail, head_leading, head_start, head_payload} = '0;
+    {head_answer, head_step, head_fail, head_leading, head_start, head_payload} = '0;
     head_joins = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (read_slot[slot]) begin
-        {head_answer, head_fail, head_leading, head_start, head_payload} = {head_answer, head_fail, head_leading, head_start, head_payload} | entry[slot];
+        {head_answer, head_step, head_fail, head_leading, head_start, head_payload} = {head_answer, head_step, head_fail, head_leading, head_start, head_payload} | entry[slot];
         head_joins = head_joins | joins[slot];
       end
     end

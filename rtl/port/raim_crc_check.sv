@@ -15,6 +15,7 @@ module raim_crc_check
   input  logic [3:0]              in_position,
   input  logic                    in_leading,
   input  logic [ANSWER_BITS-1:0]  in_answer,
+  input  logic                    in_step,
   input  logic [BEAT_BITS-1:0]    in_beat,
 
   // Beat with its verdict, to the alignment buffer
@@ -22,6 +23,7 @@ module raim_crc_check
   output logic                    out_start,
   output logic                    out_leading,
   output logic [ANSWER_BITS-1:0]  out_answer,
+  output logic                    out_step,
   output logic                    out_fail,
   output logic [PAYLOAD_BITS-1:0] out_payload
 );
@@ -80,12 +82,14 @@ module raim_crc_check
       out_start   <= 1'b0;
       out_leading <= 1'b0;
       out_answer  <= '0;
+      out_step    <= 1'b0;
       out_fail    <= 1'b0;
     end else begin
       out_valid   <= in_valid;
       out_start   <= in_position == 4'd0;
       out_leading <= in_leading;
       out_answer  <= in_answer;
+      out_step    <= in_step;
       out_fail    <= frame_last && (payload_part ^ sum_part) != crc_received;
     end
   end

@@ -16,6 +16,7 @@ module raim_line_verdict
   input  logic [CHANNELS-1:0]       pop_fail,
   input  logic                      pop_missing,
   input  logic                      pop_late,
+  input  logic                      pop_trial,
 
   // Decoder output
   input  logic                      decoded_valid,
@@ -55,6 +56,9 @@ module raim_line_verdict
   logic                line_retry;
   logic                retry_done;
   logic [2:0]          first_fail;
+  logic                trial_so_far;
+  logic                line_trial;
+  logic                trial_done;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_frame
     assign erased_frame[channel] = (pop_beat[1:0] == 2'd0 || erased_so_far[channel]) && pop_mark == 3'(channel);
@@ -62,6 +66,7 @@ module raim_line_verdict
 
   assign unerased_fail = pop_fail & ~erased_frame;
   assign line_retry    = (pop_beat != 4'd0 && retry_so_far) || pop_missing || pop_late || |unerased_fail;
+  assign line_trial    = (pop_beat != 4'd0 && trial_so_far) || pop_trial;
 
   always_comb begin
     first_fail = MARK_NONE;
@@ -77,15 +82,19 @@ module raim_line_verdict
       erased_so_far <= '0;
       retry_so_far  <= 1'b0;
       retry_done    <= 1'b0;
+      trial_so_far  <= 1'b0;
+      trial_done    <= 1'b0;
       fail_request  <= 1'b0;
       fail_channel  <= MARK_NONE;
     end else begin
       if (pop_valid) begin
         erased_so_far <= erased_frame;
         retry_so_far  <= line_retry;
+        trial_so_far  <= line_trial;
       end
       if (pop_valid && pop_beat == 4'(LINE_BEATS - 1)) begin
         retry_done <= line_retry;
+        trial_done <= line_trial;
       end
       fail_request <= pop_valid && |unerased_fail;
       fail_channel <= first_fail;
@@ -96,6 +105,8 @@ module raim_line_verdict
   // Output registers
   // ==========================================================================
 
+  // A line that used the symbols of a channel on probation and fails to
+  // decode is retried, as that channel may carry another answer's line.
   logic line_end;
   logic corrected_so_far;
   logic uncorrectable_so_far;
@@ -132,7 +143,7 @@ module raim_line_verdict
     end
     if (line_end) begin
       line_tag <= head_tag;
-      if (retry_done) begin
+      if (retry_done || (trial_done && line_uncorrectable)) begin
         line_status <= LINE_RETRY;
       end else if (line_uncorrectable) begin
         line_status <= LINE_UNCORR;

@@ -20,6 +20,7 @@ module raim_link_receive
   // Drop decisions from the link state
   input  logic                         drop_all,
   input  logic                         drop_new_line,
+  input  logic                         reads_idle,
 
   // Beats at the pins and beats of lines kept, to the CRC checks
   output logic [CHANNELS-1:0]          beat_seen,
@@ -73,6 +74,9 @@ module raim_link_receive
   // of them. A dead, misframed or late channel therefore never opens an
   // answer of its own, even when it is more than a line behind. A lag holds
   // up to 15, above the 12 answers that can begin within the response limit.
+  // A start on a channel that owes nothing, while no read is open, answers no
+  // read. It begins no answer, so no other channel comes to owe one, and its
+  // line is dropped.
   localparam int LAG_BITS    = 4;
   localparam int IDLE_BITS   = $clog2(LINK_RESPONSE_MAX + 1);
   localparam int WINDOW_BITS = $clog2(SKEW_WINDOW + 2);
@@ -80,6 +84,7 @@ module raim_link_receive
   logic [CHANNELS-1:0]               line_start;
   logic [CHANNELS-1:0]               owing;
   logic [CHANNELS-1:0]               leading;
+  logic [CHANNELS-1:0]               stray_start;
   logic [CHANNELS-1:0]               start_dropped;
   logic [CHANNELS-1:0][LAG_BITS-1:0] lag;
   logic [CHANNELS-1:0][LAG_BITS-1:0] lag_next;
@@ -115,7 +120,8 @@ module raim_link_receive
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_answer
     assign line_start[channel]    = rx_valid[channel] && rx_start[channel];
     assign owing[channel]         = owes_answer[channel] && !lags_stale && !lost[channel];
-    assign leading[channel]       = line_start[channel] && !owing[channel] && !lost[channel];
+    assign leading[channel]       = line_start[channel] && !owing[channel] && !lost[channel] && !reads_idle;
+    assign stray_start[channel]   = line_start[channel] && !owing[channel] && !lost[channel] && reads_idle;
     assign start_dropped[channel] = owing[channel] ? owes_dropped[channel] : drop_new_line;
   end
 
@@ -172,11 +178,11 @@ module raim_link_receive
   // a channel that owes older answers besides the newest, comes from a
   // channel that skipped those answers or from one that is late by as many
   // lines. A late channel shows itself by a start that comes outside the
-  // window of every answer, and such a channel is held as late until it
-  // starts a line on time again. A start in step on a channel not held late
+  // window of every answer, or while no read is open, and such a channel is
+  // held as late until it starts a line on time again. A start in step on a channel not held late
   // is numbered as the newest answer and takes the channel back, so that
-  // it owes nothing older. On a channel held late it belongs to the oldest
-  // answer owed and is dropped at the pop.
+  // it owes nothing older, and the pop keeps it on probation. On a channel
+  // held late it belongs to the oldest answer owed and is dropped at the pop.
   assign newest_near = newest_age <= WINDOW_BITS'(SKEW_WINDOW);
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_in_step
@@ -222,7 +228,7 @@ module raim_link_receive
     for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
       assign ahead[channel]        = ahead_left[channel] != '0;
       assign joined_early[channel] = answer_start && ahead[channel];
-      assign late_found[channel]   = (late_start[channel] && late_seen[channel])
+      assign late_found[channel]   = (late_start[channel] && late_seen[channel]) || stray_start[channel]
                                   || (ahead_left[channel] == WINDOW_BITS'(1) && !answer_start);
 
       always_ff @(posedge clk) begin
@@ -253,7 +259,7 @@ module raim_link_receive
     end
   end else begin : g_no_ahead
     assign joined_early = '0;
-    assign late_found   = late_start;
+    assign late_found   = late_start | stray_start;
     assign beat_joins   = '0;
   end
 

@@ -22,6 +22,7 @@ module raim_link_state
   // Decisions
   output logic drop_all,
   output logic drop_new_line,
+  output logic reads_idle,
   output logic wack_forward,
 
   // State for the core side
@@ -106,9 +107,11 @@ module raim_link_state
     if (!rst_n) begin
       reads_open  <= '0;
       writes_open <= '0;
+      reads_idle  <= 1'b1;
     end else begin
       reads_open  <= reads_open_next;
       writes_open <= writes_open_next;
+      reads_idle  <= reads_open_next == '0;
     end
   end
 

@@ -17,6 +17,7 @@ module raim_pop_control
   input  logic [CHANNELS-1:0]                     head_start,
   input  logic [CHANNELS-1:0]                     head_leading,
   input  logic [CHANNELS-1:0][ANSWER_BITS-1:0]    head_answer,
+  input  logic [CHANNELS-1:0]                     head_step,
   input  logic [CHANNELS-1:0][CHANNELS-1:0]       head_joins,
   input  logic [CHANNELS-1:0]                     head_fail,
   input  logic [CHANNELS-1:0][PAYLOAD_BITS-1:0]   head_payload,
@@ -30,6 +31,7 @@ module raim_pop_control
   output logic [CHANNELS-1:0]                     pop_fail,
   output logic                                    pop_missing,
   output logic                                    pop_late,
+  output logic                                    pop_trial,
 
   // Failing frames and late channels, for marking and counting
   output logic [CHANNELS-1:0]                     event_fail,
@@ -38,6 +40,7 @@ module raim_pop_control
 
   logic [3:0]          beat;
   logic [CHANNELS-1:0] aligned;
+  logic [CHANNELS-1:0] probation;
   logic                late_pending;
 
   // ==========================================================================
@@ -128,12 +131,16 @@ module raim_pop_control
   logic [CHANNELS-1:0] deliver;
   logic [CHANNELS-1:0] discard;
   logic [CHANNELS-1:0] slipped;
+  logic [CHANNELS-1:0] taken;
+  logic [CHANNELS-1:0] trying;
 
   assign framing  = (ready & ~marked) | joining;
   assign pressure = |(framing & near_full);
   assign fire     = |framing && (!(|missing) || pressure) && (!(|awaited) || pressure);
   assign late_now = misframed | (missing & ~marked & {CHANNELS{pressure}});
   assign deliver  = (ready | joining) & {CHANNELS{fire}};
+  assign taken    = deliver & joining & (head_step | announced);
+  assign trying   = (probation | taken) & deliver;
 
   // A marked channel is popped with each codeword if it has a beat. A
   // channel being realigned drops all but a line start, and holds that
@@ -151,14 +158,24 @@ module raim_pop_control
   // Erasure of the popped codeword
   // ==========================================================================
 
+  // A channel taken back by a start in step, while it owed older answers, may
+  // still be a line late, as the pins cannot tell. It stays on probation while
+  // it is aligned: erased when no other channel is, and otherwise used, with
+  // a line that then fails to decode read again.
   logic [CHANNELS-1:0] absent;
   logic [2:0]          erased;
   logic [2:0]          absent_count;
+  logic [CHANNELS-1:0] trial_used;
 
   assign absent = ~deliver | marked;
 
   always_comb begin
     erased = MARK_NONE;
+    for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
+      if (trying[channel]) begin
+        erased = 3'(channel);
+      end
+    end
     for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
       if (absent[channel]) begin
         erased = 3'(channel);
@@ -167,6 +184,10 @@ module raim_pop_control
     if (mark_valid) begin
       erased = mark;
     end
+  end
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_trial
+    assign trial_used[channel] = trying[channel] && erased != 3'(channel);
   end
 
   always_comb begin
@@ -184,12 +205,14 @@ module raim_pop_control
     if (!rst_n) begin
       beat         <= '0;
       aligned      <= '1;
+      probation    <= '0;
       late_pending <= 1'b0;
     end else begin
       if (fire) begin
         beat <= beat + 1'b1;
       end
       aligned      <= (aligned | (deliver & joining)) & ~late_now & ~slipped;
+      probation    <= (probation | taken) & ~late_now & ~slipped;
       late_pending <= (late_pending || |late_now) && !fire;
     end
   end
@@ -219,6 +242,7 @@ module raim_pop_control
       pop_fail    <= (deliver | (marked & avail)) & head_fail;
       pop_missing <= absent_count > 3'd1;
       pop_late    <= late_pending || |late_now;
+      pop_trial   <= |trial_used;
     end
   end
 

@@ -196,6 +196,7 @@ module raim_port
   logic [CHANNELS-1:0] link_wack_ok;
   logic drop_all;
   logic drop_new_line;
+  logic reads_idle;
   logic wack_forward;
   logic link_up_port;
   logic accept_ok_port;
@@ -214,6 +215,7 @@ module raim_port
     .wack_arrived  (link_wack_valid),
     .drop_all      (drop_all),
     .drop_new_line (drop_new_line),
+    .reads_idle    (reads_idle),
     .wack_forward  (wack_forward),
     .link_up       (link_up_port),
     .accept_ok     (accept_ok_port),
@@ -245,6 +247,7 @@ module raim_port
   logic [CHANNELS-1:0]                 checked_start;
   logic [CHANNELS-1:0]                 checked_leading;
   logic [CHANNELS-1:0][ANSWER_BITS-1:0] checked_answer;
+  logic [CHANNELS-1:0]                 checked_step;
   logic [CHANNELS-1:0]                 checked_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] checked_payload;
 
@@ -260,6 +263,7 @@ module raim_port
     .mem_wack_ok    (mem_wack_ok),
     .drop_all       (drop_all),
     .drop_new_line  (drop_new_line),
+    .reads_idle     (reads_idle),
     .beat_seen      (beat_seen),
     .beat_valid     (beat_valid),
     .beat_leading   (beat_leading),
@@ -287,6 +291,7 @@ module raim_port
   logic [CHANNELS-1:0][ANSWER_BITS-1:0]  head_answer;
   logic [CHANNELS-1:0][CHANNELS-1:0]    checked_joins;
   logic [CHANNELS-1:0][CHANNELS-1:0]    head_joins;
+  logic [CHANNELS-1:0]                   head_step;
   logic [CHANNELS-1:0]                   head_fail;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] head_payload;
   logic [CHANNELS-1:0]                   head_take;
@@ -301,11 +306,13 @@ module raim_port
       .in_position   (beat_position[channel]),
       .in_leading    (beat_leading[channel]),
       .in_answer     (beat_answer[channel]),
+      .in_step       (beat_step[channel]),
       .in_beat       (beat_data[channel]),
       .out_valid     (checked_valid[channel]),
       .out_start     (checked_start[channel]),
       .out_leading   (checked_leading[channel]),
       .out_answer    (checked_answer[channel]),
+      .out_step      (checked_step[channel]),
       .out_fail      (checked_fail[channel]),
       .out_payload   (checked_payload[channel])
     );
@@ -339,6 +346,7 @@ module raim_port
       .write_start   (checked_start[channel]),
       .write_leading (checked_leading[channel]),
       .write_answer  (checked_answer[channel]),
+      .write_step    (checked_step[channel]),
       .write_joins   (checked_joins[channel]),
       .write_fail    (checked_fail[channel]),
       .write_payload (checked_payload[channel]),
@@ -351,6 +359,7 @@ module raim_port
       .head_start    (head_start[channel]),
       .head_leading  (head_leading[channel]),
       .head_answer   (head_answer[channel]),
+      .head_step     (head_step[channel]),
       .head_joins    (head_joins[channel]),
       .head_fail     (head_fail[channel]),
       .head_payload  (head_payload[channel])
@@ -368,6 +377,7 @@ module raim_port
   logic [CHANNELS-1:0]   pop_fail;
   logic                  pop_missing;
   logic                  pop_late;
+  logic                  pop_trial;
   logic [CHANNELS-1:0]   event_fail;
   logic [CHANNELS-1:0]   event_late;
   logic                  decoded_valid;
@@ -386,6 +396,7 @@ module raim_port
     .head_start   (head_start),
     .head_leading (head_leading),
     .head_answer  (head_answer),
+    .head_step    (head_step),
     .head_joins   (head_joins),
     .head_fail    (head_fail),
     .head_payload (head_payload),
@@ -397,6 +408,7 @@ module raim_port
     .pop_fail     (pop_fail),
     .pop_missing  (pop_missing),
     .pop_late     (pop_late),
+    .pop_trial    (pop_trial),
     .event_fail   (event_fail),
     .event_late   (event_late)
   );
@@ -451,6 +463,7 @@ module raim_port
     .pop_fail       (pop_fail),
     .pop_missing    (pop_missing),
     .pop_late       (pop_late),
+    .pop_trial      (pop_trial),
     .decoded_valid  (decoded_valid),
     .decoded_data   (decoded_data),
     .decoded_status (decoded_status),

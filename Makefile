@@ -153,6 +153,19 @@ MUTANT_CHECKS = \
 check-mutants: $(MUTANT_CHECKS)
 	@test -n "$(MUTANT_CHECKS)" || { echo "check-mutants: FAIL (no tests listed)"; exit 1; }
 
+# Tests that fail on the design as it stands, kept as listed misses outside
+# CI (README, open items). The target fails while any of them fails, and
+# runs them all.
+MISSED_CHECKS = check-lead-skip-window check-late-unseen check-late-unseen-window
+.PHONY: check-misses
+
+check-misses:
+	@failed=0; \
+	for check in $(MISSED_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > /dev/null 2>&1 && echo "$$check: passes" || { echo "$$check: fails (listed miss)"; failed=$$((failed + 1)); }; \
+	done; \
+	[ $$failed -eq 0 ]
+
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory LEVEL=raim_port level-floorplan-check CHECK_STAGE=8_scan_stitch
 

@@ -222,6 +222,9 @@ module raim_port_tb;
   // beat of the one before it
   bit         back_to_back = 1'b0;
 
+  // No answer begins before port cycle answer_hold_until
+  int         answer_hold_until = 0;
+
   // skip_channel sends no beat at all in the next skip_answers answers, and
   // skipped_at keeps the port cycle at which the last of them began
   int         skip_channel = 0;
@@ -441,7 +444,7 @@ module raim_port_tb;
     if (far_answers.size() != 0 && phy_cycle + int'(back_to_back) >= rx_free) begin
       command_t head;
       head = far_answers[0];
-      if (!head.write && phy_cycle >= head.taken + answer_delay) begin
+      if (!head.write && phy_cycle >= head.taken + answer_delay && phy_cycle + 1 >= answer_hold_until) begin
         schedule_read(head.addr, head.taken);
         void'(far_answers.pop_front());
       end else if (head.write && far_lines.size() != 0 && (wack_together ? phy_cycle >= head.taken + wack_hold : wack_due < 0)) begin
@@ -541,6 +544,8 @@ module raim_port_tb;
   int                   rd_line_tag = -1;
   logic [DATA_BITS-1:0] rd_line [LINE_BEATS];
   int                   rd_line_uncorr = 0;
+  logic [LINE_BEATS-1:0][DATA_BITS-1:0] returned_data [32];
+  bit                   data_beats_reported = 1'b1;
   bit                   check_outputs_in_reset = 1'b1;
   bit                   core_reset_held = 1'b0;
   bit                   reset_done = 1'b0;
@@ -597,7 +602,10 @@ module raim_port_tb;
       end else begin
         verdicts[tag] = int'(line_status);
         uncorr_beats[tag] = rd_line_uncorr;
-        if (line_status == LINE_GOOD || line_status == LINE_CORRECTED) begin
+        for (int beat = 0; beat < LINE_BEATS; beat++) begin
+          returned_data[tag][beat] = rd_line[beat];
+        end
+        if ((line_status == LINE_GOOD || line_status == LINE_CORRECTED) && data_beats_reported) begin
           for (int beat = 0; beat < LINE_BEATS; beat++) begin
             if (rd_line[beat] !== requests[tag].data[beat]) begin
               fail($sformatf("tag %0d address %0d beat %0d: data %h, expected %h",
@@ -693,10 +701,15 @@ module raim_port_tb;
     req_valid = 1'b0;
   endtask
 
-  task automatic write_line(input int addr, output int tag, input bit poisoned = 1'b0);
+  task automatic write_line(input int addr, output int tag, input bit poisoned = 1'b0, input bit given = 1'b0,
+                            input logic [LINE_BEATS-1:0][DATA_BITS-1:0] data = '0);
     tag = take_tag();
     for (int beat = 0; beat < LINE_BEATS; beat++) begin
-      requests[tag].data[beat] = {$urandom, $urandom, $urandom, $urandom};
+      if (given) begin
+        requests[tag].data[beat] = data[beat];
+      end else begin
+        requests[tag].data[beat] = {$urandom, $urandom, $urandom, $urandom};
+      end
     end
     request(1'b1, addr, tag);
     for (int beat = 0; beat < LINE_BEATS; beat++) begin
@@ -740,10 +753,10 @@ module raim_port_tb;
   endtask
 
   // Writes a line and repeats it until its acknowledge is good
-  task automatic store(input int addr);
+  task automatic store(input int addr, input bit given = 1'b0, input logic [LINE_BEATS-1:0][DATA_BITS-1:0] data = '0);
     int tag;
     for (int attempt = 0; attempt < 3; attempt++) begin
-      write_line(addr, tag);
+      write_line(addr, tag, 1'b0, given, data);
       wait_idle("a write");
       if (wack_results[tag] == 1) begin
         return;
@@ -1979,6 +1992,427 @@ module raim_port_tb;
   endtask
 
   // ==========================================================================
+  // Channel late from the first answer of a run
+  // ==========================================================================
+
+  localparam int RUN_LINES     = 12;
+  localparam int UNSEEN_LINES  = RUN_LINES + 1;
+  localparam int ON_TIME_LINES = 4;
+
+  typedef logic [7:0]                         symbol_t;
+  typedef logic [CHECK_SYMBOLS-1:0][7:0]      checks_t;
+  typedef logic [LINE_BEATS-1:0][DATA_BITS-1:0] host_line_t;
+
+  host_line_t unseen_data [UNSEEN_LINES];
+  int         unseen_addr [UNSEEN_LINES];
+
+  // Check symbol k is the coefficient of x^k and data symbol d that of x^(9+d)
+  function automatic checks_t check_symbols(input logic [DATA_BITS-1:0] data);
+    checks_t remainder;
+    symbol_t feedback;
+    remainder = '0;
+    for (int d = DATA_SYMBOLS - 1; d >= 0; d--) begin
+      feedback = data[8*d +: 8] ^ remainder[CHECK_SYMBOLS-1];
+      for (int k = CHECK_SYMBOLS - 1; k > 0; k--) begin
+        remainder[k] = remainder[k-1] ^ raim_code_pkg::gf_mul(feedback, GEN_COEF[k]);
+      end
+      remainder[0] = raim_code_pkg::gf_mul(feedback, GEN_COEF[0]);
+    end
+    return remainder;
+  endfunction
+
+  function automatic symbol_t determinant(input symbol_t a [3], input symbol_t b [3], input symbol_t c [3]);
+    return raim_code_pkg::gf_mul(a[0], raim_code_pkg::gf_mul(b[1], c[2]) ^ raim_code_pkg::gf_mul(b[2], c[1]))
+         ^ raim_code_pkg::gf_mul(b[0], raim_code_pkg::gf_mul(a[1], c[2]) ^ raim_code_pkg::gf_mul(a[2], c[1]))
+         ^ raim_code_pkg::gf_mul(c[0], raim_code_pkg::gf_mul(a[1], b[2]) ^ raim_code_pkg::gf_mul(a[2], b[1]));
+  endfunction
+
+  // Data symbols of channel data_channel whose check symbols on the other
+  // three data channels are zero. Three equations in four unknowns, so the
+  // solution is the vector of 3 x 3 minors (signs vanish in GF(2^8)).
+  function automatic logic [DATA_BITS-1:0] pattern_with_channel_4(input int data_channel);
+    logic [DATA_BITS-1:0] unit;
+    logic [DATA_BITS-1:0] pattern;
+    checks_t              checks;
+    symbol_t              column [4][3];
+    int                   row;
+    for (int j = 0; j < 4; j++) begin
+      unit = '0;
+      unit[8*(4*data_channel + j) +: 8] = 8'h01;
+      checks = check_symbols(unit);
+      row = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (k != data_channel) begin
+          column[j][row] = checks[k];
+          row++;
+        end
+      end
+    end
+    pattern = '0;
+    pattern[8*(4*data_channel + 0) +: 8] = determinant(column[1], column[2], column[3]);
+    pattern[8*(4*data_channel + 1) +: 8] = determinant(column[0], column[2], column[3]);
+    pattern[8*(4*data_channel + 2) +: 8] = determinant(column[0], column[1], column[3]);
+    pattern[8*(4*data_channel + 3) +: 8] = determinant(column[0], column[1], column[2]);
+    return pattern;
+  endfunction
+
+  // Line k is one random line plus alpha^k times the pattern in every beat,
+  // so any two lines differ only in data_channel and channel 4. The far end
+  // must hold them so.
+  task automatic store_unseen_lines(input int data_channel);
+    logic [DATA_BITS-1:0] pattern;
+    checks_t              checks;
+    host_line_t           base;
+    symbol_t              factor;
+    bit                   differs;
+    pattern = pattern_with_channel_4(data_channel);
+    checks = check_symbols(pattern);
+    for (int k = 0; k < 4; k++) begin
+      if (k != data_channel && checks[k] != 8'h00) begin
+        fail($sformatf("pattern %h has check symbol %0d of %h", pattern, k, checks[k]));
+      end
+    end
+    if (pattern == '0) begin
+      fail("no pattern confined to two channels");
+    end
+    for (int beat = 0; beat < LINE_BEATS; beat++) begin
+      base[beat] = {$urandom, $urandom, $urandom, $urandom};
+    end
+    factor = 8'h01;
+    for (int line = 0; line < UNSEEN_LINES; line++) begin
+      unseen_addr[line] = 5000 + 37 * line;
+      for (int beat = 0; beat < LINE_BEATS; beat++) begin
+        unseen_data[line][beat] = base[beat];
+        for (int d = 0; d < DATA_SYMBOLS; d++) begin
+          unseen_data[line][beat][8*d +: 8] ^= raim_code_pkg::gf_mul(factor, pattern[8*d +: 8]);
+        end
+      end
+      factor = raim_code_pkg::gf_mul(factor, 8'h02);
+      store(unseen_addr[line], 1'b1, unseen_data[line]);
+    end
+
+    for (int line = 1; line < UNSEEN_LINES; line++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        differs = 1'b0;
+        for (int beat = 0; beat < LINE_BEATS; beat++) begin
+          if (far_memory[unseen_addr[line]][beat][channel] !== far_memory[unseen_addr[0]][beat][channel]) begin
+            differs = 1'b1;
+          end
+        end
+        if (differs != (channel == data_channel || channel == CHANNELS - 1)) begin
+          fail($sformatf("lines 0 and %0d %s on channel %0d at the far end", line, differs ? "differ" : "match",
+                         channel));
+        end
+      end
+    end
+  endtask
+
+  typedef struct {
+    string part;
+    int    line;
+    int    attempt;
+    int    tag;
+    int    verdict;
+    int    uncorr;
+    int    mark;
+  } probe_read_t;
+
+  probe_read_t probe_reads [$];
+  probe_read_t probe_repeats [$];
+
+  task automatic probe_issue(input string part, input int line, input int attempt);
+    probe_read_t entry;
+    int          tag;
+    read_line(unseen_addr[line], tag);
+    entry.part    = part;
+    entry.line    = line;
+    entry.attempt = attempt;
+    entry.tag     = tag;
+    entry.verdict = -1;
+    entry.uncorr  = 0;
+    entry.mark    = -1;
+    probe_reads.push_back(entry);
+  endtask
+
+  // Takes the verdicts that have come, and queues a repeat after a retry
+  // verdict as the top does
+  function automatic void probe_collect();
+    probe_read_t entry;
+    foreach (probe_reads[index]) begin
+      if (probe_reads[index].verdict == -1 && verdicts[probe_reads[index].tag] >= 0) begin
+        probe_reads[index].verdict = verdicts[probe_reads[index].tag];
+        probe_reads[index].uncorr  = uncorr_beats[probe_reads[index].tag];
+        probe_reads[index].mark    = int'(mark);
+        if (probe_reads[index].verdict == int'(LINE_RETRY) && probe_reads[index].attempt < RETRY_LIMIT) begin
+          entry = probe_reads[index];
+          entry.attempt++;
+          probe_repeats.push_back(entry);
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit probe_waiting();
+    foreach (probe_reads[index]) begin
+      if (probe_reads[index].verdict == -1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Reads still without a verdict are given up
+  function automatic void probe_give_up();
+    foreach (probe_reads[index]) begin
+      if (probe_reads[index].verdict == -1) begin
+        probe_reads[index].verdict = -2;
+      end
+    end
+  endfunction
+
+  function automatic int data_line_of(input int tag);
+    foreach (unseen_data[line]) begin
+      if (returned_data[tag] === unseen_data[line]) begin
+        return line;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A channel one line late from the first answer of a run of back-to-back
+  // answers, never late before, looks at the pins like a channel that
+  // skipped that answer. After the run it sends one more line, of the run's
+  // last answer, while the extra read waits. Its answer begins gap port
+  // cycles after that line. The link then goes quiet, and lines are read
+  // one at a time with the channel on time. A round in step first clears
+  // the mark and reads two lines, so that every channel is aligned. Without
+  // that, a channel that the port marked in the round before is out of step
+  // once the mark is written.
+  task automatic late_unseen_round(input int late, input int marked, input int gap, input bit in_step,
+                                   output int wrong_data, output int lost);
+    string round;
+    string verdict_text;
+    string data_text;
+    int    answered_before;
+    int    issued;
+    int    issued_at_end;
+    int    next_line;
+    int    waited;
+    int    extra_start;
+    int    extra_gap;
+    int    run_gap;
+    int    last_lag;
+    int    data_line;
+    int    count [4];
+    int    repeats;
+    bit    extra_issued;
+    int    results [];
+    probe_read_t entry;
+    round = $sformatf("depth %0d, channel %0d late, %s, %s, extra line %0d cycles ahead", ALIGN_DEPTH, late,
+                      marked < CHANNELS ? $sformatf("channel %0d marked", marked) : "no mark",
+                      in_step ? "channels in step" : "port's mark cleared", gap);
+    probe_reads.delete();
+    probe_repeats.delete();
+
+    // Quiet link, channels on time
+    back_to_back = 1'b0;
+    answer_delay = 12;
+    late_answers = 0;
+    answer_hold_until = 0;
+    channel_skew = '{0, 0, 0, 0, 0};
+    if (in_step) begin
+      write_mark(MARK_NONE);
+      port_cycles(2 * LINK_RESPONSE_MAX);
+      for (int line = 0; line < 2; line++) begin
+        fetch('{unseen_addr[line]}, results);
+        if (results[0] != int'(LINE_GOOD) || mark != MARK_NONE) begin
+          fail($sformatf("%s: input not as meant: read before the run has verdict %0d, mark %0d", round, results[0],
+                         mark));
+        end
+      end
+    end
+    write_mark(marked);
+    port_cycles(2 * LINK_RESPONSE_MAX);
+    $display("late_unseen: %s: late_seen %b, aligned %b, mark %0d before the run", round,
+             dut.u_link_receive.late_seen, dut.u_pop_control.aligned, mark);
+
+    // Run
+    back_to_back = 1'b1;
+    answer_delay = 6;
+    late_channel = late;
+    late_min = LINE_BEATS;
+    late_max = LINE_BEATS;
+    late_answers = 1;
+    answer_last = -1;
+    answer_gap_longest = 0;
+    response_longest = 0;
+    answered_before = reads_answered;
+    issued = 0;
+    issued_at_end = -1;
+    next_line = 0;
+    extra_issued = 1'b0;
+    extra_start = -1;
+    extra_gap = -1;
+    run_gap = -1;
+    last_lag = -1;
+    waited = 0;
+    while (!extra_issued || probe_waiting() || probe_repeats.size() != 0) begin
+      probe_collect();
+      if (extra_issued && extra_gap < 0 && reads_answered - answered_before > issued_at_end) begin
+        extra_gap = answer_last - extra_start;
+      end
+      if (!extra_issued && next_line == RUN_LINES && probe_repeats.size() == 0 &&
+          reads_answered - answered_before == issued) begin
+        // The far end has begun the answer of every read issued
+        run_gap = answer_gap_longest;
+        extra_start = channel_free[late] - LINE_BEATS;
+        last_lag = extra_start - answer_last;
+        answer_hold_until = extra_start + gap;
+        issued_at_end = issued;
+        probe_issue("extra", RUN_LINES, 0);
+        issued++;
+        extra_issued = 1'b1;
+      end else if (probe_repeats.size() != 0) begin
+        entry = probe_repeats.pop_front();
+        probe_issue(entry.part, entry.line, entry.attempt);
+        issued++;
+      end else if (next_line < RUN_LINES) begin
+        probe_issue("run", next_line, 0);
+        next_line++;
+        issued++;
+      end else begin
+        core_cycles(1);
+        waited++;
+        if (waited > 8000) begin
+          probe_give_up();
+          break;
+        end
+      end
+    end
+    late_answers = 0;
+    back_to_back = 1'b0;
+    answer_delay = 12;
+    answer_hold_until = 0;
+    port_cycles(2 * LINK_RESPONSE_MAX);
+
+    // Lines one at a time
+    for (int line = 0; line < ON_TIME_LINES; line++) begin
+      probe_issue("on time", line, 0);
+      waited = 0;
+      while (probe_waiting() || probe_repeats.size() != 0) begin
+        probe_collect();
+        if (probe_repeats.size() != 0) begin
+          entry = probe_repeats.pop_front();
+          probe_issue(entry.part, entry.line, entry.attempt);
+        end else begin
+          core_cycles(1);
+          waited++;
+          if (waited > 4000) begin
+            probe_give_up();
+          end
+        end
+      end
+    end
+    wait_idle("reads on time");
+
+    // Reads
+    count = '{0, 0, 0, 0};
+    repeats = 0;
+    wrong_data = 0;
+    lost = 0;
+    foreach (probe_reads[index]) begin
+      entry = probe_reads[index];
+      data_line = entry.verdict >= 0 ? data_line_of(entry.tag) : -1;
+      case (entry.verdict)
+        int'(LINE_GOOD):      verdict_text = "good";
+        int'(LINE_CORRECTED): verdict_text = "corrected";
+        int'(LINE_UNCORR):    verdict_text = "uncorrectable";
+        int'(LINE_RETRY):     verdict_text = entry.attempt < RETRY_LIMIT ? "retry" : "retry, limit used up";
+        default:              verdict_text = "no verdict";
+      endcase
+      if (entry.verdict < 0) begin
+        data_text = "no data";
+      end else if (data_line == entry.line) begin
+        data_text = "own data";
+      end else if (data_line >= 0) begin
+        data_text = $sformatf("data of line %0d", data_line);
+      end else begin
+        data_text = "data of no line";
+      end
+      $display("late_unseen: %s: read %0d, %s line %0d, repeat %0d: %s, %s, %0d codewords uncorrectable, mark %0d",
+               round, index, entry.part, entry.line, entry.attempt, verdict_text, data_text, entry.uncorr, entry.mark);
+      repeats += int'(entry.attempt != 0);
+      if (entry.verdict >= 0) begin
+        count[entry.verdict]++;
+      end else begin
+        lost++;
+        fail($sformatf("%s: read %0d (%s line %0d, repeat %0d) got no verdict", round, index, entry.part, entry.line,
+                       entry.attempt));
+      end
+      if ((entry.verdict == int'(LINE_GOOD) || entry.verdict == int'(LINE_CORRECTED)) && data_line != entry.line) begin
+        wrong_data++;
+        fail($sformatf("%s: read %0d (%s line %0d, repeat %0d) returned %s with %s", round, index, entry.part,
+                       entry.line, entry.attempt, verdict_text, data_text));
+      end
+    end
+    $display("late_unseen: %s: %0d reads, %0d repeats, %0d good, %0d corrected, %0d uncorrectable, %0d retry, %0d without a verdict, %0d good or corrected with another line's data",
+             round, probe_reads.size(), repeats, count[LINE_GOOD], count[LINE_CORRECTED], count[LINE_UNCORR],
+             count[LINE_RETRY], lost, wrong_data);
+    $display("late_unseen: %s: answers up to %0d port cycles apart in the run, channel %0d %0d cycles behind in its last answer, extra read answered %0d cycles after the extra line, first beats at most %0d cycles after their commands, mark %0d at the end",
+             round, run_gap, late, last_lag, extra_gap, response_longest, mark);
+
+    // The input must be the one described
+    if (run_gap != LINE_BEATS || last_lag != LINE_BEATS || extra_gap != gap) begin
+      fail($sformatf("%s: input not as meant: answers %0d apart, channel %0d %0d behind at the end, extra answer %0d after the extra line",
+                     round, run_gap, late, last_lag, extra_gap));
+    end
+    if (response_longest >= LINK_RESPONSE_MAX) begin
+      fail($sformatf("%s: a first beat %0d port cycles after its command, past the response limit", round,
+                     response_longest));
+    end
+  endtask
+
+  // Channel 1 is one line late from the first of twelve back-to-back
+  // answers, after a quiet link, with no mark and with channel 4 marked by
+  // software. Lines differ only in channels 1 and 4. Every read must return,
+  // and a read that returns good or corrected must carry its own line. Other
+  // verdicts, repeats and marks are only recorded. The second round follows
+  // the first without the reads in step, so that channel 1 starts it out of
+  // step, its mark from the first round cleared.
+  task automatic test_late_unseen();
+    int marks [$];
+    int gaps [$];
+    bit in_step [$];
+    int wrong_data;
+    int lost;
+    int wrong_all;
+    int lost_all;
+    data_beats_reported = 1'b0;
+    store_unseen_lines(1);
+    marks   = '{MARK_NONE, MARK_NONE, MARK_NONE, 4, 4};
+    gaps    = '{1, LINE_BEATS, LINE_BEATS, 1, LINE_BEATS};
+    in_step = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1};
+    if (SKEW_WINDOW > 0) begin
+      marks.insert(2, MARK_NONE);
+      gaps.insert(2, SKEW_WINDOW + 1);
+      in_step.insert(2, 1'b1);
+      marks.insert(5, 4);
+      gaps.insert(5, SKEW_WINDOW + 1);
+      in_step.insert(5, 1'b1);
+    end
+    wrong_all = 0;
+    lost_all = 0;
+    foreach (marks[round]) begin
+      late_unseen_round(1, marks[round], gaps[round], in_step[round], wrong_data, lost);
+      wrong_all += wrong_data;
+      lost_all += lost;
+    end
+    $display("late_unseen: depth %0d: %0d rounds, %0d reads good or corrected with another line's data, %0d without a verdict",
+             ALIGN_DEPTH, marks.size(), wrong_all, lost_all);
+    data_beats_reported = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2051,6 +2485,7 @@ module raim_port_tb;
       "late_one":      test_late_one();
       "late_burst":    test_late_burst();
       "lead_skip":     test_lead_skip();
+      "late_unseen":   test_late_unseen();
       default:         fail({"unknown test ", test});
     endcase
 

@@ -10,7 +10,8 @@
         check-core-reset-short check-link-reset-short check-write-ack-burst \
         check-late-rejoin check-mark-move check-skip-steady check-skip-twice check-skip-marked \
         check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew check-late-one \
-        check-late-burst check-late-two check-late-burst-port check-late-codeword check-skip-return check-lead-skip check-lead-skip-window
+        check-late-burst check-late-two check-late-burst-port check-late-codeword check-skip-return check-lead-skip check-lead-skip-window \
+        check-late-unseen check-late-unseen-window
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -276,6 +277,17 @@ check-lead-skip:
 # and stays out of CI.
 check-lead-skip-window:
 	@$(MAKE) --no-print-directory check-unit-port TEST=lead_skip UNIT_PORT_DEPTH=8 UNIT_PORT_NAME=lead_skip_window UNIT_PORT_ARGS="+lead_first=4 +lead_last=4"
+
+# A channel one line late from the first of twelve back-to-back answers, never
+# seen late before, with no mark and with channel 4 marked, at the built depth
+# and at depth 8. With the mark, lines whose codewords differ only in the late
+# channel and the marked one come back with the previous line's data, so this
+# test is a listed miss and stays out of CI.
+check-late-unseen:
+	@$(MAKE) --no-print-directory check-unit-port TEST=late_unseen UNIT_PORT_DEPTH=4
+
+check-late-unseen-window:
+	@$(MAKE) --no-print-directory check-unit-port TEST=late_unseen UNIT_PORT_DEPTH=8 UNIT_PORT_NAME=late_unseen_window
 
 # Tests of the release 1.3 review findings
 check-review: check-unit-top check-core-reset check-core-reset-slow check-core-reset-write-ack check-register-readback

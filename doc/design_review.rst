@@ -178,16 +178,18 @@ The faults, their fixes and the runs that cover them are listed below.
        on a line start. Every line start carries the number of its answer,
        and a realigning channel joins only the answer that its start belongs
        to. Starts of older answers are dropped. A start in step with the
-       newest answer, on a channel that owes older ones, may come from a
-       channel that skipped them or from one late by whole lines. It joins
-       the newest answer's pop on trial for that line only, erased unless
-       another channel is, and a line that uses it and fails to decode is
-       read again.
+       newest answer, before or after its leading start, on a channel that
+       owes older ones, may come from a channel that skipped them or from
+       one late by whole lines. A channel that has sent a line outside the
+       window of every answer is held late, and its start is dropped.
+       Otherwise the start takes the channel back on probation and clears
+       its older debts.
      - Testbench run ``channels``, ``make check-late-rejoin``, ``make
        check-mark-move``, ``make check-skip-steady``, ``make
        check-skip-twice``, ``make check-skip-marked``, ``make
-       check-late-burst``, ``make check-late-two`` and ``make
-       check-late-burst-port``
+       check-late-burst``, ``make check-late-two``, ``make
+       check-late-burst-port``, ``make check-late-codeword``, ``make
+       check-skip-return`` and ``make check-lead-skip``
 
 3. Release 1.3 change
 =====================

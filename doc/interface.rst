@@ -179,11 +179,10 @@ ports are independent.
 * Reads to different lines may return in any order.
 * A read whose line fails CRC on a channel that was not decoded as erased is
   read again. So is a line that fails to decode while it uses a channel on
-  trial, one whose line start came in step with the other channels while it
-  still owed older answers (specification, section 5.2). After
-  ``RETRY_LIMIT`` repeated reads that still fail, the line is returned with
-  status uncorrectable, ``STATUS.uncorr`` is set and the address is logged in
-  ``ERROR_ADDR``.
+  probation, one that the port took back after it skipped answers or came
+  late (specification, section 5.2). After ``RETRY_LIMIT`` repeated reads that
+  still fail, the line is returned with status uncorrectable,
+  ``STATUS.uncorr`` is set and the address is logged in ``ERROR_ADDR``.
 * A partial write whose old line is uncorrectable writes the line with a
   poison pattern. A poisoned line is sent with good frame CRCs and with check
   symbols 0, 1 and 2 of every codeword inverted, so that the decoder reports

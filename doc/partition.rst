@@ -55,7 +55,7 @@ Verdict            Meaning
 3 retry            a frame failed CRC on a channel not erased in all four of its
                    beats, an unmarked channel was late, more than one channel
                    was missing or marked, or a codeword that used a channel on
-                   trial was uncorrectable; the data is not valid
+                   probation was uncorrectable; the data is not valid
 =================  =================================================================
 
 4. Write acknowledges
@@ -77,8 +77,10 @@ A marked channel stays in use while its beats arrive in step. After the mark
 of a channel that has fallen out of step is cleared, the channel stays erased
 until its alignment buffer has been realigned on a line start of its own
 answer. A line start in step with the others on a channel that still owes
-older answers is used for its line only, on trial (specification, section
-5.2). ``crc_event`` pulses once for each frame that fails CRC on any channel.
+older answers takes the channel back on probation, unless the channel has
+sent a line outside the skew window of every answer, and is then dropped
+(specification, section 5.2). ``crc_event`` pulses once for each frame that fails CRC on any
+channel.
 
 6. Link state
 =============

@@ -602,38 +602,77 @@ A channel whose mark is cleared while it is out of step is fed as erasures
 until it rejoins on a line start. It joins a pop only with a start of the
 answer that the aligned channels pop, and a start of an older answer is
 dropped. It may lead a pop only with a line start that began an answer, so a
-stale start cannot make a line out of nothing.
+stale start cannot make a line out of nothing. A realigning channel is waited
+for at a line start within the skew window, but not while it is dropping two
+or more beats of an earlier line, because its next start comes after them.
 
 A line start within the skew window of the newest answer's leading start,
-on a channel that still owes older answers, comes either from a channel
-that skipped those answers or from one that is late by as many lines. While
-reads keep coming the two give the same starts and counts, and differ only
-in the data of their lines and in the extra lines that a late channel sends
-after the last answer. Such a start is therefore numbered as the newest
-answer and marked in step. The channel joins that answer's pop with it on
-trial, for that line only, and realigns at the next line start. The table
-below gives the use of a channel on trial.
+before or after it, on a channel that still owes older answers, comes either
+from a channel that skipped those answers or from one that is late by as
+many lines. At the pins the two differ in the lines that a late channel sends
+after their answers, each of which starts outside the window of every answer.
+The link side therefore holds a channel as late from such a start until the
+channel begins an answer, or starts a line within the window of the one
+answer that it owes. A start in step with the newest answer is treated as
+the table below gives.
 
-=================================  ===========================================
-Other channels in the pop          Channel on trial
-=================================  ===========================================
-none erased                        erased, so the line decodes right whichever
-                                   answer the channel carries
-one marked or missing              its symbols are used, and a line that then
-                                   decodes uncorrectable is read again
-=================================  ===========================================
+==================  ===========================================================
+Channel             Start in step with the newest answer
+==================  ===========================================================
+not held late       numbered as the newest answer, the channel's older debts
+                    are cleared and the pop aligns it there on probation, so
+                    the channel is taken back and may begin later answers
+held late           belongs to the oldest answer owed and is dropped at the pop,
+                    so its line is never decoded as part of another answer's
+                    line, and the channel's count is paid as for any start
+==================  ===========================================================
 
-A channel that skipped answers thus supplies its symbols to every line
-that needs them. A channel that is late by whole lines is never aligned on
-another answer's line, its lines are erased or read again, and its extra
-lines after the last answer are dropped as stale. Its count is paid as for
-any start and clears once the link has been quiet for 192 port cycles.
-When a late channel's line is used beside a marked channel, the decoder
-corrects it if it differs from the right line in one symbol of a codeword,
-and reports the codeword uncorrectable if it differs in two or three. A
-difference in four or five symbols can decode to a wrong codeword, with a
-chance of about 10^-6 for each such codeword. The line is returned only if
-every codeword in which it differs decodes in that way.
+A start after the newest answer's window is numbered as the oldest answer
+owed when it arrives. With a skew window, the next answer may still begin
+within the window after it. If it does and the channel is not held late, the
+line starts of that answer carry the channel in a join mask through the
+alignment buffers, the pop aligns the channel on its start and the link side
+clears its debts. Otherwise the channel is held late once the window has
+passed. The mask is kept only at depths 6 and 8.
+
+A channel on probation is erased whenever no other channel is, which costs
+no correction, since one erased channel leaves one more symbol correctable.
+Beside another erased channel its symbols are used, and a line that then
+fails to decode gets verdict retry. Probation ends when the channel leaves
+alignment. A line start on a channel that owes nothing, while no read is
+open, begins no answer, so no other channel comes to owe one. Its line is
+dropped and the channel is held late.
+
+These rules leave the cases below, which the pins cannot tell apart or the
+buffers cannot absorb.
+
+* A channel held late that then skips an answer stays out of step while
+  answers keep coming in step, because each of its starts belongs to the
+  answer that it skipped. Its count clears, and it rejoins, once the link has
+  been quiet for 192 port cycles.
+* At depth 8 and the fast rate, the wait for a missing channel leaves the
+  other buffers about three beats full for the next line. A channel that
+  skipped an answer and leads the others by the whole window of four beats
+  then reaches the late threshold before their start is visible, so it is
+  taken back one line later and the line after the skip is read again.
+  Leads of up to three beats at depth 8, and of up to the whole window at
+  depth 6, are taken back on the line after the skip. The slow rate was not
+  run.
+* A channel that has not been seen late and is late by whole lines from the
+  first answer of a run of back-to-back answers gives the same starts as one
+  that skipped that answer, so it is taken back. While no other channel is
+  erased, every line of the run returns its own data. Beside a marked
+  channel its lines are used, and a codeword made with another line's
+  symbols on that channel fails to decode, so the line is read again. If
+  the two lines' codewords differ only in that channel and the marked one,
+  as a host can write them, the line returns corrected with the other
+  line's data. For random data the chance of that is about 10^-6 for each
+  codeword. ``make check-late-unseen`` shows the case and fails.
+* When such a run ends, the channel's extra line is dropped if no read is
+  open. If a read is waiting, the line begins that read's answer. The read
+  returns its own data when the other channels start within the window, and
+  is read again, with a healthy channel marked, when they start a line
+  later.
 
 5.3 Marks and retries
 ---------------------

@@ -147,7 +147,9 @@ MUTANT_CHECKS = \
   check-rejoin-number \
   check-port-skew \
   check-write-ack-burst \
-  check-late-one
+  check-late-one \
+  check-rejoin-leading \
+  check-lost-return
 .PHONY: check-mutants
 
 check-mutants: $(MUTANT_CHECKS)

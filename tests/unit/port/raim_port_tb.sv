@@ -231,6 +231,11 @@ module raim_port_tb;
   int         skip_answers = 0;
   int         skipped_at = -1;
 
+  // Channels in short_channels send only the first short_beats beats of
+  // their line in the next answer
+  bit [CHANNELS-1:0] short_channels = '0;
+  int         short_beats = LINE_BEATS;
+
   // Longest time between the first beats of two answers, in port cycles
   int         answer_last = -1;
   int         answer_gap_longest = 0;
@@ -326,6 +331,9 @@ module raim_port_tb;
           if (read_fault == FAULT_NO_START && channel == fault_channel && beat == 0) begin
             entry.start = 1'b0;
           end
+          if (short_channels[channel] && beat >= short_beats) begin
+            break;
+          end
           far_schedule[CHANNELS * (first[channel] + beat) + channel] = entry;
         end
       end
@@ -336,6 +344,7 @@ module raim_port_tb;
     end
     rx_free = base + LINE_BEATS;
     read_fault = FAULT_NONE;
+    short_channels = '0;
     reads_answered++;
   endtask
 
@@ -2413,6 +2422,94 @@ module raim_port_tb;
   endtask
 
   // ==========================================================================
+  // Realigning channels framing a pop
+  // ==========================================================================
+
+  // All channels but one arrive beyond the window in one answer and leave
+  // step, and software moves the mark to the one still in step. That channel
+  // then sends nothing in the next answer. The others began that answer on
+  // the link, so they frame its pop without a channel in step, and the line
+  // comes back in one read with only the marked channel erased. Each channel
+  // takes its turn as the one in step.
+  // The late lines are one beat short, so that the next line start of each
+  // late channel moves to another entry of its alignment buffer each round.
+  task automatic test_rejoin_leading();
+    int results [];
+    int tag;
+    store_all();
+    for (int kept = 0; kept < CHANNELS; kept++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        channel_skew[channel] = channel == kept ? 0 : SKEW_WINDOW + 4;
+      end
+      short_channels = ~(CHANNELS'(1) << kept);
+      short_beats = LINE_BEATS - 1;
+      fetch('{addrs[kept]}, results);
+      expect_all(results, RETRY_ONLY, $sformatf("all channels but %0d beyond the window", kept));
+      channel_skew = '{0, 0, 0, 0, 0};
+      write_mark(kept);
+
+      skip_channel = kept;
+      skip_answers = 1;
+      read_line(addrs[kept + 1], tag);
+      wait_idle("a read without beats on the only channel in step");
+      if (!CLEAN[verdicts[tag]] || uncorr_beats[tag] != 0 || mark != 3'(kept)) begin
+        fail($sformatf("no beats on channel %0d, the only one in step: verdict %0d, %0d codewords uncorrectable, mark %0d",
+                       kept, verdicts[tag], uncorr_beats[tag], mark));
+      end
+
+      write_mark(7);
+      fetch(addrs, results);
+      expect_all(results, GOOD_ONLY, $sformatf("reads after channel %0d skipped an answer alone in step", kept));
+    end
+  endtask
+
+  // ==========================================================================
+  // Channel silent past the response limit
+  // ==========================================================================
+
+  // One channel sends nothing while reads keep line starts coming on the
+  // others, for more than the response limit, so its debts clear. Its first
+  // line start back comes one beat past the skew window, and later ones in
+  // step. That start belongs to the newest answer, so once software clears
+  // the mark every line comes back good. Each channel takes its turn.
+  task automatic test_lost_return();
+    int results [];
+    int result;
+    int retries;
+    int silent_from;
+    store_all();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      answer_last = -1;
+      answer_gap_longest = 0;
+      dead_channels = CHANNELS'(1) << channel;
+      silent_from = phy_cycle;
+      fetch_until_done(addrs[0], result, retries);
+      if (retries != 1 || !CLEAN[result] || mark != 3'(channel)) begin
+        fail($sformatf("channel %0d dead: %0d retries, verdict %0d, mark %0d", channel, retries, result, mark));
+      end
+      while (phy_cycle - silent_from <= LINK_RESPONSE_MAX + LINE_BEATS) begin
+        fetch(addrs, results);
+        expect_all(results, CLEAN, $sformatf("reads with channel %0d dead and marked", channel));
+      end
+
+      // Back one beat past the window, then in step
+      dead_channels = '0;
+      channel_skew[channel] = SKEW_WINDOW + 1;
+      fetch('{addrs[1]}, results);
+      expect_all(results, CLEAN, $sformatf("channel %0d back one beat past the window", channel));
+      channel_skew[channel] = 0;
+      write_mark(7);
+      fetch(addrs, results);
+      expect_all(results, GOOD_ONLY, $sformatf("channel %0d back after %0d port cycles of silence", channel,
+                                               LINK_RESPONSE_MAX));
+      if (answer_gap_longest >= LINK_RESPONSE_MAX) begin
+        fail($sformatf("answers %0d port cycles apart, so the link was quiet for a response limit",
+                       answer_gap_longest));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2486,6 +2583,8 @@ module raim_port_tb;
       "late_burst":    test_late_burst();
       "lead_skip":     test_lead_skip();
       "late_unseen":   test_late_unseen();
+      "rejoin_leading": test_rejoin_leading();
+      "lost_return":   test_lost_return();
       default:         fail({"unknown test ", test});
     endcase
 

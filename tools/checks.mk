@@ -11,7 +11,7 @@
         check-late-rejoin check-mark-move check-skip-steady check-skip-twice check-skip-marked \
         check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew check-late-one \
         check-late-burst check-late-two check-late-burst-port check-late-codeword check-skip-return check-lead-skip check-lead-skip-window \
-        check-late-unseen check-late-unseen-window
+        check-late-unseen check-late-unseen-window check-rejoin-leading check-lost-return
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -315,6 +315,16 @@ check-port-skew:
 # A realigning channel one answer and one beat late, at the built depth
 check-late-one:
 	@$(MAKE) --no-print-directory check-unit-port TEST=late_one UNIT_PORT_DEPTH=4
+
+# Channels out of step framing the pop of an answer that the only channel in
+# step, marked, sends nothing of, at the built depth
+check-rejoin-leading:
+	@$(MAKE) --no-print-directory check-unit-port TEST=rejoin_leading UNIT_PORT_DEPTH=4
+
+# A channel silent past the response limit under steady reads, back one beat
+# past the window, at the built depth
+check-lost-return:
+	@$(MAKE) --no-print-directory check-unit-port TEST=lost_return UNIT_PORT_DEPTH=4
 
 # ----------------------------------------------------------------------------
 # Netlist models

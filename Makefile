@@ -149,7 +149,8 @@ MUTANT_CHECKS = \
   check-write-ack-burst \
   check-late-one \
   check-rejoin-leading \
-  check-lost-return
+  check-lost-return \
+  check-late-quiet
 .PHONY: check-mutants
 
 check-mutants: $(MUTANT_CHECKS)

@@ -1313,6 +1313,12 @@ module raim_port_tb;
     end
     write_mark(7);
 
+    // Channel 2's late lines of the first step may still be arriving. Wait
+    // for them, or they push its starts in the burst later than set here.
+    while (phy_cycle < channel_free[2]) begin
+      port_cycles(1);
+    end
+
     late_min = LINE_BEATS + 1 + SKEW_WINDOW + 1;
     late_max = LINE_BEATS + 1 + SKEW_WINDOW + 1;
     late_answers = 8;
@@ -2510,6 +2516,67 @@ module raim_port_tb;
   endtask
 
   // ==========================================================================
+  // Late line on a quiet link
+  // ==========================================================================
+
+  // Channel 2 is marked, and in the next answer it starts 100 to 160 port
+  // cycles late, within the response limit, while no other line starts.
+  // Software clears the mark and a read waits, answered after that start.
+  // The start pays the answer that channel 2 owes and is dropped, so the
+  // waiting read and all later ones come back good.
+  task automatic test_late_quiet();
+    int results [];
+    int result;
+    int retries;
+    int tag;
+    int limit;
+    int lates [4] = '{100, 120, 140, 160};
+    store_all();
+    foreach (lates[turn]) begin
+      answer_delay = 40;
+      channel_skew[2] = LINE_BEATS + 8;
+      fetch_until_done(addrs[0], result, retries);
+      if (retries != 1 || !CLEAN[result] || mark != 3'd2) begin
+        fail($sformatf("channel 2 past the window: %0d retries, verdict %0d, mark %0d", retries, result, mark));
+      end
+      port_cycles(2 * LINE_BEATS);
+
+      // Late answer, its verdict before channel 2 starts
+      answer_delay = 12;
+      channel_skew[2] = lates[turn];
+      read_line(addrs[1], tag);
+      limit = 0;
+      while (verdicts[tag] < 0 && limit < 2000) begin
+        core_cycles(1);
+        limit++;
+      end
+      if (!CLEAN[verdicts[tag]] || uncorr_beats[tag] != 0) begin
+        fail($sformatf("channel 2 marked and %0d port cycles late: verdict %0d, %0d codewords uncorrectable",
+                       lates[turn], verdicts[tag], uncorr_beats[tag]));
+      end
+
+      // Read waiting across the quiet link
+      write_mark(7);
+      answer_delay = lates[turn] + 20;
+      channel_skew[2] = 0;
+      fetch('{addrs[2]}, results);
+      expect_all(results, GOOD_ONLY, $sformatf("read waiting while channel 2 starts %0d port cycles late",
+                                               lates[turn]));
+      answer_delay = 12;
+      fetch(addrs, results);
+      expect_all(results, GOOD_ONLY, $sformatf("reads after channel 2 started %0d port cycles late", lates[turn]));
+      if (mark != MARK_NONE) begin
+        fail($sformatf("channel %0d marked after channel 2 started %0d port cycles late", mark, lates[turn]));
+      end
+      if (response_longest >= LINK_RESPONSE_MAX) begin
+        fail($sformatf("far end answered %0d port cycles after a command, past the response limit",
+                       response_longest));
+      end
+      $display("late_quiet: channel 2 %0d port cycles late, longest response %0d", lates[turn], response_longest);
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2585,6 +2652,7 @@ module raim_port_tb;
       "late_unseen":   test_late_unseen();
       "rejoin_leading": test_rejoin_leading();
       "lost_return":   test_lost_return();
+      "late_quiet":    test_late_quiet();
       default:         fail({"unknown test ", test});
     endcase
 

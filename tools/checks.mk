@@ -11,7 +11,7 @@
         check-late-rejoin check-mark-move check-skip-steady check-skip-twice check-skip-marked \
         check-switch-reset check-rejoin-skew check-rejoin-number check-port-skew check-late-one \
         check-late-burst check-late-two check-late-burst-port check-late-codeword check-skip-return check-lead-skip check-lead-skip-window \
-        check-late-unseen check-late-unseen-window check-rejoin-leading check-lost-return
+        check-late-unseen check-late-unseen-window check-rejoin-leading check-lost-return check-late-quiet
 
 CHECK_DIR      ?= build/checks
 CHECK_CPUS     ?= 6,7
@@ -325,6 +325,12 @@ check-rejoin-leading:
 # past the window, at the built depth
 check-lost-return:
 	@$(MAKE) --no-print-directory check-unit-port TEST=lost_return UNIT_PORT_DEPTH=4
+
+# A marked channel late by 100 to 160 port cycles in one answer, within the
+# response limit, on a link with no other line start, its mark then cleared
+# and a read waiting, at the built depth
+check-late-quiet:
+	@$(MAKE) --no-print-directory check-unit-port TEST=late_quiet UNIT_PORT_DEPTH=4
 
 # ----------------------------------------------------------------------------
 # Netlist models

@@ -1664,6 +1664,78 @@ release 1.4.2, and fail on it. Top 98 lies in the
 acknowledge crossing and Top 95 in the ordering unit, which the release
 does not change.
 
+The runs of release 1.4.3, on the RTL of the fourth round of repairs, drew
+a new sample at both levels. The partition's sign-off bench caught 25 of 30
+mutants over all modules, one short of its bar (row ``raim_port:mutants:all``
+of the pending list), and 18 of 20 in control logic. The top's caught 27 of
+30 and 16 of 20. The survivors that the earlier samples did not have, and
+the earlier ones whose module the release changes, are listed below. Each
+was applied by hand to a copy of the RTL of release 1.4.3, and each test
+fails on its copy with seeds 1 to 4 and passes on the unchanged RTL. The
+other survivors are Partition 7, 18, 28 and 107 and Top 95, answered above,
+whose modules the release does not change.
+
+=============  ============================================  ==========================
+Mutant         Change                                        Answer
+=============  ============================================  ==========================
+Partition 3    ``with_newest`` of ``u_link_receive`` stuck   caught by
+               at 1, so a start counts as in step at any     ``check-late-burst-port``
+               distance from the newest answer's leading     and ``check-late-one``
+               start
+Partition 13   ``reads_idle`` of ``u_link_state`` also set   caught by
+               with eight reads open                         ``check-rejoin-leading``
+Partition 109  bit 3 of the quiet count's increment of       caught by
+               ``u_link_receive`` stuck at 1, so lags go     ``check-late-quiet``
+               stale after about 96 port cycles (control
+               logic)
+Top 0          ``head_leading`` of channel 4's alignment     caught by
+               buffer in ``u_port2`` stuck at 0              ``check-rejoin-leading``
+Top 18         ``stale`` in ``u_port0.u_pop_control`` set    caught by
+               for a start of the answer being popped, as    ``check-rejoin-skew``
+               Top 17 above
+Top 27         bit 2 of the answer number of channel 0 in    caught by
+               ``u_port3`` stuck at 1, as above              ``check-rejoin-number``
+Top 90         bit 1 of the silence count's increment of     caught by
+               channel 1 in ``u_port2`` stuck at 0, so the   ``check-lost-return``
+               channel is never lost (control logic)
+Top 96         ``lost[2]`` of ``u_port0.u_link_receive``     caught by
+               stuck at 1 in ``owing``, as above             ``check-port-skew``
+Top 98         ``write_ptr[3]`` of                           caught by
+               ``u_port0.u_wack_crossing`` held at 0, as     ``check-write-ack-burst``
+               above
+=============  ============================================  ==========================
+
+Partition 3. On the mutant a late channel's line that comes alone is taken
+as on time, so the channel is never held late, and its starts in step with
+later answers are numbered in step. ``late_burst`` at depth 8 counts them
+("1 starts of channel 0 numbered in step, not 6"), and so does ``late_one``.
+
+Partition 13. The link side takes a start on a channel that owes nothing
+for a stray line only while no read is open. On the mutant it does so with
+eight reads open as well, and that answer's line is dropped. The sign-off
+bench never has eight reads open when an answer starts. ``rejoin_leading``
+keeps more reads open at the partition's pins and fails ("reads after
+channel 0 skipped an answer alone in step: read 0 has verdict 1").
+
+Partition 109. ``late_quiet`` makes a marked channel late by 100 to 160
+port cycles in one answer on a link with no other line start, then clears
+the mark with a read waiting. On the mutant the lags are stale before the
+late line arrives, so the line is taken for the waiting read's answer
+("read waiting while channel 2 starts 100 port cycles late: read 0 has
+verdict 3").
+
+Top 0. A realigning channel frames a pop alone only with a start that began
+an answer. ``rejoin_leading`` makes four channels leave step and marks the
+fifth, which then sends nothing, so the four must frame that answer's pop
+with their leading starts. On the mutant the line is retried ("no beats on
+channel 0, the only one in step: verdict 3").
+
+Top 90. ``lost_return`` keeps a marked channel dead for more than the
+response limit under steady reads and brings it back one beat past the
+window. On the mutant the channel is never lost, so that start is taken as
+late and its later starts are dropped until the link is quiet ("channel 1
+back after 192 port cycles of silence: read 0 has verdict 1").
+
 10.3 Project checks
 -------------------
 

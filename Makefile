@@ -334,7 +334,7 @@ $(eval $(call stage,13_detail_route,$(L)/12_global_route.odb,flow/detail_route.t
 $(eval $(call stage,14_clock_trim,$(L)/13_detail_route.odb,flow/clock_trim.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/clock_trim.tcl flow/$(LEVEL)/clock_shares.tcl,$(CLOCK_VIEWS)))
 $(eval $(call stage,15_eco,$(L)/14_clock_trim.odb,flow/eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl,$(CLOCK_VIEWS)))
 $(eval $(call stage,16_input_hold,$(L)/15_eco.odb,flow/input_hold.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/repair_scope.tcl flow/$(LEVEL)/port_hold.tcl,$(CLOCK_VIEWS) $(FLAT_HOLD_INPUTS)))
-$(eval $(call stage,17_output_eco,$(L)/16_input_hold.odb,flow/output_eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/output_eco.tcl,$(CLOCK_VIEWS)))
+$(eval $(call stage,17_output_eco,$(L)/16_input_hold.odb,flow/output_eco.tcl,flow/timing_scenes.tcl flow/$(LEVEL)/output_eco.tcl flow/$(LEVEL)/input_setup.tcl,$(CLOCK_VIEWS)))
 $(eval $(call stage,final,$(L)/17_output_eco.odb,flow/finish.tcl,flow/timing_scenes.tcl flow/area_report.tcl flow/scan_tree.tcl flow/$(LEVEL)/clock_shares.tcl,$(SCENE_VIEWS)))
 
 .PHONY: $(addprefix level-,$(STAGES)) level-abstract level-views level-picture level-placed-picture level-unit-picture level-equivalence \

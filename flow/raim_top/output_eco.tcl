@@ -23,3 +23,6 @@ set output_ports host_*
 set output_hold_margin 70.0
 
 set rounds 3
+
+# Host input paths short of setup, taken first
+source $::env(FLOW_DIR)/$level/input_setup.tcl

@@ -12,4 +12,4 @@ mode     = "shift"
 workload = "+test=shift"
 from_ns  = "shift_start_ns"
 to_ns    = "shift_end_ns"
-macro_mw.raim_port = 3.39
+macro_mw.raim_port = 3.56

@@ -10,4 +10,4 @@ include = "signoff/raim_top.toml"
 [power]
 mode     = "slow"
 workload = "+test=workload_slow"
-macro_mw.raim_port = 5.27
+macro_mw.raim_port = 5.72

@@ -151,7 +151,7 @@ shortest port-clock phase is one phase of the fast clock, 625 ps, less the
 duty-cycle distortion listed below.
 
 The measured insertion delay and skew are listed below, from the flat check
-of release 1.4.2 (commit 1ccf771) at SS on extracted
+of release 1.4.3 (commit 1842d69) at SS on extracted
 wires. Insertion runs from the block's clock pin to the registers, and skew
 is the spread over all registers of one clock in one mode. The port clock
 comes from ``clk_mem_fast`` in ``fast`` and from ``clk_mem_slow`` in
@@ -162,16 +162,16 @@ specification, section 3.4.1.
 ============  =====  ===============  ============================  ============  =========
 Clock         Mode   Target (ps)      Insertion (ps)                Skew (ps)     Run
 ============  =====  ===============  ============================  ============  =========
-``clk_core``  fast   595 +/- 29.75,   577.2 to 590.5 (partition     55.6          rel. 1.4.2
-                     skew 100         means), 619.0 (top's own
+``clk_core``  fast   595 +/- 29.75,   578.0 to 595.9 (partition     50.0          rel. 1.4.3
+                     skew 100         means), 602.8 (top's own
                                       registers)
-``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       55.6          rel. 1.4.2
+``clk_core``  slow   595 +/- 29.75,   the same as in ``fast``       50.0          rel. 1.4.3
                      skew 100
-``clk_port``  fast   714 +/- 35.7,    703.6 to 710.8 (partition     13.6 in each  rel. 1.4.2
+``clk_port``  fast   714 +/- 35.7,    702.7 to 708.6 (partition     17.2 in each  rel. 1.4.3
                      skew 100         means)                        partition
-``clk_port``  slow   714 +/- 35.7,    707.5 to 714.2 (partition     13.5 in each  rel. 1.4.2
+``clk_port``  slow   714 +/- 35.7,    705.5 to 712.5 (partition     17.2 in each  rel. 1.4.3
                      skew 100         means)                        partition
-``clk_scan``  shift  skew 100         873.5 to 901.2 (mean 887.0)   27.7          rel. 1.4.2
+``clk_scan``  shift  skew 100         859.2 to 913.2 (mean 876.8)   54.0          rel. 1.4.3
 Mux enables   fast,  none             not measured                  not measured
               slow
 ============  =====  ===============  ============================  ============  =========
@@ -188,24 +188,24 @@ that requirement 9 bounds.
 ============================  =====  ======  =====================  ==============
 Clock, point                  Mode   Corner  Distortion (ps)        Shortest phase
 ============================  =====  ======  =====================  ==============
-``clk_core``, registers       fast,  SS      +6.8 to +39.5          460.5 ps
-                              slow   TT      +11.5 to +19.7         480.3 ps
-                                     FF      +7.2 to +17.9          482.1 ps
-Port clock, mux outputs       fast   SS      -1.7 to -0.6           623.3 ps
-                                     TT      +1.9 to +2.8           622.2 ps
-                                     FF      +2.8 to +3.9           621.1 ps
-Port clock, registers         fast   SS      +40.5 to +46.2         578.8 ps
-                                     TT      +17.8 to +21.2         603.8 ps
-                                     FF      +7.8 to +12.1          612.9 ps
-Port clock, mux outputs       slow   SS      +0.9 to +1.3           832.2 ps
-                                     TT      +3.8 to +5.1           828.4 ps
+``clk_core``, registers       fast,  SS      +3.1 to +45.1          454.9 ps
+                              slow   TT      +8.6 to +28.4          471.6 ps
+                                     FF      +5.8 to +24.6          475.4 ps
+Port clock, mux outputs       fast   SS      -2.2 to -1.6           622.8 ps
+                                     TT      +1.6 to +2.7           622.3 ps
+                                     FF      +2.6 to +3.7           621.3 ps
+Port clock, registers         fast   SS      +36.0 to +42.8         582.2 ps
+                                     TT      +15.4 to +19.4         605.6 ps
+                                     FF      +7.4 to +10.0          615.0 ps
+Port clock, mux outputs       slow   SS      +1.1 to +2.2           831.3 ps
+                                     TT      +4.0 to +5.2           828.3 ps
                                      FF      +4.4 to +5.8           827.7 ps
-Port clock, registers         slow   SS      +43.1 to +48.2         785.3 ps
-                                     TT      +19.8 to +23.5         810.0 ps
-                                     FF      +9.4 to +14.1          819.4 ps
-``clk_scan``, registers       shift  SS      +50.2 to +114.9        4,885.1 ps
-                                     TT      +33.0 to +49.0         4,951.0 ps
-                                     FF      +18.8 to +33.1         4,966.9 ps
+Port clock, registers         slow   SS      +39.2 to +46.6         786.9 ps
+                                     TT      +17.8 to +21.8         811.7 ps
+                                     FF      +9.2 to +12.2          821.3 ps
+``clk_scan``, registers       shift  SS      +53.4 to +115.1        4,884.9 ps
+                                     TT      +36.4 to +50.3         4,949.7 ps
+                                     FF      +19.1 to +31.6         4,968.4 ps
 ============================  =====  ======  =====================  ==============
 
 The memory clocks reach the port-clock muxes through inverter pairs and
@@ -227,9 +227,9 @@ read-return channel, first and last beat included.
 Figure                         Limit  ``fast``        ``slow``        Run
 =============================  =====  ==============  ==============  ===================================
 Pop to read-return SRAM write  14     9, in all       9, in all       read-latency checks on the RTL,
-                                      13,184          11,360          release 1.4.2 (commit 1ccf771)
+                                      13,184          11,360          release 1.4.3 (commit 1842d69)
                                       codewords       codewords
-Line drain                     16     16              not measured    so-port-16 and so-top-14, workload
+Line drain                     16     16              not measured    so-port-17 and so-top-15, workload
 =============================  =====  ==============  ==============  ===================================
 
 The read latency is fixed by the pipeline (``DECODER_LATENCY`` + 3), and the
@@ -341,21 +341,21 @@ Switch time        34 to 229 ns from the ``RATE``   RTL at commit d811954, seeds
 =======
 
 The block has 40 scan chains, listed below with the flop counts of
-release 1.4.2 (commit 1ccf771). Every partition has
+release 1.4.3 (commit 1842d69). Every partition has
 the same chains, and p runs from 0 to 3. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``, and all scan pins are on M4 on the west edge.
 
 ============  ============  =====================================  ======================================
 Chains        Instance      Clock tree                             Flops per chain
 ============  ============  =====================================  ======================================
-8p to 8p+2    ``u_portp``   port clock (``u_port_clock_mux``)      1,072 each
-8p+3 to 8p+7  ``u_portp``   partition core clock                   1,150, 1,147, 1,147, 1,148 and 1,143
+8p to 8p+2    ``u_portp``   port clock (``u_port_clock_mux``)      1,074, 1,075 and 1,073
+8p+3 to 8p+7  ``u_portp``   partition core clock                   1,147, 1,147, 1,148, 1,147 and 1,146
                             (``u_core_clock_mux``)
 32 to 39      top           top core clock (``u_core_clock_mux``)  1,096, then 1,100 each
 ============  ============  =====================================  ======================================
 
-The chains hold 44,600 flops, 8,951 in each partition and 8,796 in the
-top's own logic. The longest chain needs 1,150 shift cycles, 11.50 us at
+The chains hold 44,624 flops, 8,957 in each partition and 8,796 in the
+top's own logic. The longest chain needs 1,148 shift cycles, 11.48 us at
 100 MHz. No chain crosses from one clock tree to another. The port-clock mux
 enable flops and the two flops of each reset synchronizer are the only flops
 left off the chains.
@@ -389,12 +389,12 @@ use the activity of ``u_port0``. The results are listed below.
 =========  ============  ============  ============  ================================
 Level      ``fast``      ``slow``      ``shift``     Run
 =========  ============  ============  ============  ================================
-Block      125.7 mW      119.5 mW      58.2 mW       so-top-14 (fast), power runs of
+Block      127.5 mW      120.9 mW      58.7 mW       so-top-15 (fast), power runs of
            (estimate)    (estimate)    (estimate)    the mode configurations (slow,
-                                                     shift), release 1.4.2
-Partition  6.6 mW        5.3 mW        3.4 mW        so-port-16 (fast), power runs of
+                                                     shift), release 1.4.3
+Partition  7.1 mW        5.7 mW        3.6 mW        so-port-17 (fast), power runs of
                                                      the mode configurations (slow,
-                                                     shift), release 1.4.2
+                                                     shift), release 1.4.3
 =========  ============  ============  ============  ================================
 
 The block figures count each SRAM at the power that its view and the
@@ -411,8 +411,8 @@ shares and the measured drops are listed below.
 =========  =====  =================  ====================
 Level      Share  Measured           Run
 =========  =====  =================  ====================
-Partition  1%     0.19%              so-port-16
-Top        2%     1.91% (estimate)   so-top-14
+Partition  1%     0.20%              so-port-17
+Top        2%     1.91% (estimate)   so-top-15
 =========  =====  =================  ====================
 
 The supply assumptions are listed below.
@@ -428,7 +428,7 @@ SRAM power for IR        2 mW for each ``fakeregfile_128x64`` and 4 mW for
                          block
 =======================  ====================================================
 
-The IR analysis of so-top-14 fed each supply net over all of its M7 strap
+The IR analysis of so-top-15 fed each supply net over all of its M7 strap
 pins. The chip's bump sites were not modelled, so the chip's own analysis
 must confirm the top's 2% share with its bump pattern.
 
@@ -559,19 +559,19 @@ side.
 =================  ==================================================  ==================
 Figure             Rests on                                            Run
 =================  ==================================================  ==================
-SRAM paths         the typical SRAM view, for the slack of every path  so-top-14 and the
+SRAM paths         the typical SRAM view, for the slack of every path  so-top-15 and the
                    into or out of an SRAM in sign-off, in the flow's   flat check of
-                   reports and in flat timing                          release 1.4.2
+                   reports and in flat timing                          release 1.4.3
 Top views          the typical SRAM view, for arcs through an SRAM in  hand-off of
-                   the top's ``ss`` and ``ff`` timing views            release 1.4.2
-Top slack          the partition's abstract and timing views, for the  so-top-14
+                   the top's ``ss`` and ``ff`` timing views            release 1.4.3
+Top slack          the partition's abstract and timing views, for the  so-top-15
                    top's sign-off slack and electrical figures
-Block power        the assumed SRAM power and the partitions at their  so-top-14 and the
-                   own run's figure, for the 125.7, 119.5 and 58.2 mW  mode power runs
-Top IR drop        the assumed SRAM power, the partitions as           so-top-14
+Block power        the assumed SRAM power and the partitions at their  so-top-15 and the
+                   own run's figure, for the 127.5, 120.9 and 58.7 mW  mode power runs
+Top IR drop        the assumed SRAM power, the partitions as           so-top-15
                    abstracts and the supply fed over every M7 strap,
                    for the 1.91%
-Top DRC and LVS    the SRAMs, which have no layout                     so-top-14
+Top DRC and LVS    the SRAMs, which have no layout                     so-top-15
 =================  ==================================================  ==================
 
 The insertion delays, skews and flat timing of paths without an SRAM read

@@ -73,7 +73,11 @@ release 1.4.1, with the partition's slacks from so-port-15 and the top's
 flat slacks after its output sizing stage. Runs port-23 and top-47 are
 the layout of the repaired RTL of release 1.4.2, with the partition's
 slacks from so-port-16 and the top's flat slacks; release-1.4.2 is top-47
-after the output sizing stage with its wider margin.
+after the output sizing stage with its wider margin. Runs port-24 and
+top-48 are the layout of the repaired RTL of release 1.4.3, with the
+partition's slacks from so-port-17 and the top's flat slacks, whose hold
+misses on host input paths; release-1.4.3 is top-48 after the output stage
+took the host input paths short of setup.
 
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 Run              Stage reached      WNS (ps)        TNS (ps)        Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -166,6 +170,9 @@ release-1.4.1    GDS                +12.3 (flat)    0 (flat)        +0.6       n
 port-23          GDS                +39.5           0               +7.6       n/a        0      5,886       ``release_1.4.2.rst``
 top-47           GDS                -11.0 (flat)    -43.5 (flat)    +2.7       n/a        8      7,410       ``release_1.4.2.rst``
 release-1.4.2    GDS                +10.3 (flat)    0 (flat)        +2.7       n/a        8      7,452       ``release_1.4.2.rst``
+port-24          GDS                +16.5           0               +7.3       n/a        0      5,994       ``release_1.4.3.rst``
+top-48           GDS                +20.0 (flat)    0 (flat)        -5.1       n/a        8      7,755       ``release_1.4.3.rst``
+release-1.4.3    GDS                +20.3 (flat)    0 (flat)        -5.1       n/a        8      7,755       ``release_1.4.3.rst``
 ===============  =================  ==============  ==============  =========  =========  =====  ==========  =================================
 
 2. Notes
